@@ -3,6 +3,8 @@ module uci_config_master
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  // resets of the stages beside each slice, released in the same cycle as rst_n
+  input  logic [SLICES-1:0]            slice_rst_n,
 
   // request from the apb domain, address and data held while it is up
   input  logic                         apb_request,
@@ -30,6 +32,7 @@ module uci_config_master
 );
 
   localparam int PAIRS = SLICES / 2;
+  localparam int HALVES = 2;
   localparam int BUS_BITS = 1 + CFG_ADDR_BITS + 32;
 
   typedef enum logic [2:0] {
@@ -186,19 +189,27 @@ module uci_config_master
     end
   end
 
-  // two stages out, one shared first stage and one register a pair of slices after it
-  logic [SLICES-1:0]              start_near;
-  logic [BUS_BITS-1:0]            bus_near;
-  logic [PAIRS-1:0][BUS_BITS-1:0] bus_far;
-  logic [PAIRS-1:0]               ack_near;
-  logic [PAIRS-1:0][31:0]         rdata_near;
-  logic [31:0]                    rdata_joined;
+  // three stages out: one shared first stage, one for each half of the row and one register a
+  // pair of slices after it; the answers come back through one register beside each pair and
+  // one for each half, so that no link is longer than about 300 um
+  logic [SLICES-1:0]                start_near;
+  logic [SLICES-1:0]                start_mid;
+  logic [BUS_BITS-1:0]              bus_near;
+  logic [HALVES-1:0][BUS_BITS-1:0]  bus_mid;
+  logic [PAIRS-1:0][BUS_BITS-1:0]   bus_far;
+  logic [PAIRS-1:0]                 ack_near;
+  logic [PAIRS-1:0][31:0]           rdata_near;
+  logic [HALVES-1:0]                ack_mid;
+  logic [HALVES-1:0][31:0]          rdata_mid;
+  logic [31:0]                      rdata_joined;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_near <= '0;
+      start_mid <= '0;
     end else begin
       start_near <= start;
+      start_mid <= start_near;
     end
   end
 
@@ -206,14 +217,32 @@ module uci_config_master
     bus_near <= bus;
   end
 
+  for (genvar h = 0; h < HALVES; h++) begin : half
+    always_ff @(posedge clk) begin
+      bus_mid[h] <= bus_near;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ack_mid[h] <= 1'b0;
+      end else begin
+        ack_mid[h] <= ack_near[2*h] | ack_near[2*h+1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rdata_mid[h] <= rdata_near[2*h] | rdata_near[2*h+1];
+    end
+  end
+
   for (genvar p = 0; p < PAIRS; p++) begin : pair
     always_ff @(posedge clk) begin
-      bus_far[p] <= bus_near;
+      bus_far[p] <= bus_mid[p*HALVES/PAIRS];
     end
 
     // answers are 0 unless acknowledged, so an or joins them
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!slice_rst_n[2*p]) begin
         ack_near[p] <= 1'b0;
       end else begin
         ack_near[p] <= cfg_ack[2*p] | cfg_ack[2*p+1];
@@ -228,9 +257,9 @@ module uci_config_master
   // valid at the slice is held from the start until the slice acknowledges
   for (genvar s = 0; s < SLICES; s++) begin : slice
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!slice_rst_n[s]) begin
         cfg_valid[s] <= 1'b0;
-      end else if (start_near[s]) begin
+      end else if (start_mid[s]) begin
         cfg_valid[s] <= 1'b1;
       end else if (cfg_ack[s]) begin
         cfg_valid[s] <= 1'b0;
@@ -246,14 +275,14 @@ module uci_config_master
     if (!rst_n) begin
       returned <= 1'b0;
     end else begin
-      returned <= |ack_near;
+      returned <= |ack_mid;
     end
   end
 
   always_comb begin
     rdata_joined = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      rdata_joined = rdata_joined | rdata_near[p];
+    for (int h = 0; h < HALVES; h++) begin
+      rdata_joined = rdata_joined | rdata_mid[h];
     end
   end
 

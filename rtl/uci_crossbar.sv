@@ -5,6 +5,8 @@ module uci_crossbar
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  // resets of the stages beside each slice, released in the same cycle as rst_n
+  input  logic [SLICES-1:0]            slice_rst_n,
 
   // stream heads and the slices they address
   input  logic [STREAMS-1:0]           head_valid,
@@ -103,19 +105,27 @@ module uci_crossbar
       .WIDTH (BUS_BITS)
     ) u_bus_far (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (slice_rst_n[s]),
       .in_valid  (stage1_valid),
       .in_data   (stage1_word),
       .out_valid (bus_valid[s]),
       .out_data  (bus_word[s*BUS_BITS +: BUS_BITS])
     );
 
-    // credit return in two stages
+    // credit return in two stages, the first beside the slice
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[s]) begin
+        credit_return[0] <= 1'b0;
+      end else begin
+        credit_return[0] <= slice_credit[s];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit_return <= '0;
+        credit_return[1] <= 1'b0;
       end else begin
-        credit_return <= {credit_return[0], slice_credit[s]};
+        credit_return[1] <= credit_return[0];
       end
     end
 

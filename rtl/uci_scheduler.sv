@@ -3,6 +3,8 @@ module uci_scheduler
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  // resets of the stages beside each slice, released in the same cycle as rst_n
+  input  logic [SLICES-1:0]                          slice_rst_n,
   input  logic                                       enable,
   input  logic [TIME_BITS-1:0]                       urgent_threshold,
 
@@ -43,20 +45,35 @@ module uci_scheduler
   localparam int STATUS_BITS = USERS_PER_SLICE * (2 + SLOT_BITS);
   localparam int JOB_BITS = LOCAL_WIDTH + FIELD_BITS + 1;
 
-  // region state, registered on its way back from the slices
+  // region state, registered beside the slice and again halfway on its way back, since the
+  // outer slices are some 600 um from the scheduler
   logic [SLICES-1:0]                  done;
   logic [SLICES-1:0][STATUS_BITS-1:0] status;
 
   for (genvar s = 0; s < SLICES; s++) begin : status_return
+    logic                   edge_done;
+    logic [STATUS_BITS-1:0] edge_status;
+
     uci_pipe #(
       .WIDTH (STATUS_BITS)
     ) u_return (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (slice_rst_n[s]),
       .in_valid  (slice_done[s]),
       .in_data   ({slice_slot[s*USERS_PER_SLICE*SLOT_BITS +: USERS_PER_SLICE*SLOT_BITS],
                    slice_complete[s*USERS_PER_SLICE +: USERS_PER_SLICE],
                    slice_held[s*USERS_PER_SLICE +: USERS_PER_SLICE]}),
+      .out_valid (edge_done),
+      .out_data  (edge_status)
+    );
+
+    uci_pipe #(
+      .WIDTH (STATUS_BITS)
+    ) u_mid (
+      .clk       (clk),
+      .rst_n     (slice_rst_n[s]),
+      .in_valid  (edge_done),
+      .in_data   (edge_status),
       .out_valid (done[s]),
       .out_data  (status[s])
     );
@@ -380,10 +397,13 @@ module uci_scheduler
     end
   end
 
-  // job bus, two stages to every slice
+  // job bus, three stages to every slice: one beside the scheduler, one halfway and one beside
+  // the slice, so that no link is longer than about 300 um
   for (genvar s = 0; s < SLICES; s++) begin : job_bus
     logic                near_valid;
     logic [JOB_BITS-1:0] near_job;
+    logic                mid_valid;
+    logic [JOB_BITS-1:0] mid_job;
     logic [JOB_BITS-1:0] far_job;
 
     uci_pipe #(
@@ -399,11 +419,22 @@ module uci_scheduler
 
     uci_pipe #(
       .WIDTH (JOB_BITS)
-    ) u_far (
+    ) u_mid (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (slice_rst_n[s]),
       .in_valid  (near_valid),
       .in_data   (near_job),
+      .out_valid (mid_valid),
+      .out_data  (mid_job)
+    );
+
+    uci_pipe #(
+      .WIDTH (JOB_BITS)
+    ) u_far (
+      .clk       (clk),
+      .rst_n     (slice_rst_n[s]),
+      .in_valid  (mid_valid),
+      .in_data   (mid_job),
       .out_valid (job_valid[s]),
       .out_data  (far_job)
     );

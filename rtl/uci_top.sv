@@ -48,13 +48,24 @@ module uci_top
   localparam int HEAD_BITS = SLICE_BITS + BUS_BITS;
 
   // resets
-  logic [SLICES:0] core_rst_n;
-  logic            top_rst_n;
-  logic            apb_rst_n;
+  // one chain of four stages for each slice, one for the top's stages beside each slice, and one
+  // for each of the top's central units: the configuration master with the core registers, the
+  // input stages and the crossbar's centre (north), the scheduler (south), and each uci merge.
+  // All are released in the same cycle, and each chain ends beside what it resets, so that no
+  // reset net spans the row.
+  localparam int CENTRAL = 2 * SLICES;
+  localparam int RESETS = 2 * SLICES + 4;
+
+  logic [RESETS-1:0] core_rst_n;
+  logic [SLICES-1:0] edge_rst_n;
+  logic              top_rst_n;
+  logic              scheduler_rst_n;
+  logic [1:0]        merge_rst_n;
+  logic              apb_rst_n;
 
   uci_reset_sync #(
     .STAGES  (4),
-    .OUTPUTS (SLICES + 1)
+    .OUTPUTS (RESETS)
   ) u_core_reset (
     .clk     (clk),
     .raw_n   (rst_n),
@@ -62,7 +73,10 @@ module uci_top
     .rst_n   (core_rst_n)
   );
 
-  assign top_rst_n = core_rst_n[SLICES];
+  assign edge_rst_n = core_rst_n[CENTRAL-1:SLICES];
+  assign top_rst_n = core_rst_n[CENTRAL];
+  assign scheduler_rst_n = core_rst_n[CENTRAL+1];
+  assign merge_rst_n = core_rst_n[CENTRAL+3:CENTRAL+2];
 
   uci_reset_sync u_apb_reset (
     .clk     (apb_pclk),
@@ -115,6 +129,7 @@ module uci_top
   uci_config_master u_config (
     .clk          (clk),
     .rst_n        (top_rst_n),
+    .slice_rst_n  (edge_rst_n),
     .apb_request  (core_request),
     .apb_address  (core_address),
     .apb_wdata    (core_wdata),
@@ -202,6 +217,7 @@ module uci_top
   ) u_crossbar (
     .clk          (clk),
     .rst_n        (top_rst_n),
+    .slice_rst_n  (edge_rst_n),
     .head_valid   (head_valid),
     .head_slice   (head_slice),
     .head_word    (head_word),
@@ -225,7 +241,8 @@ module uci_top
 
   uci_scheduler u_scheduler (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (scheduler_rst_n),
+    .slice_rst_n      (edge_rst_n),
     .enable           (enable),
     .urgent_threshold (urgent_threshold),
     .part1_valid      (part1_valid),
@@ -313,7 +330,7 @@ module uci_top
       .WIDTH (WORD_BITS + DAT_HIGH)
     ) u_data_port (
       .clk       (clk),
-      .rst_n     (top_rst_n),
+      .rst_n     (edge_rst_n[s]),
       .accept    (1'b1),
       .in_valid  (slice_dat_valid[s]),
       .in_ready  (slice_dat_ready[s]),
@@ -334,7 +351,7 @@ module uci_top
       .FIRST_SLICE (FIRST)
     ) u_merge (
       .clk         (clk),
-      .rst_n       (top_rst_n),
+      .rst_n       (merge_rst_n[m]),
       .slice_valid (slice_uci_valid[FIRST +: SLICES/2]),
       .slice_ready (slice_uci_ready[FIRST +: SLICES/2]),
       .slice_data  (slice_uci_data[FIRST*WORD_BITS +: SLICES/2*WORD_BITS]),

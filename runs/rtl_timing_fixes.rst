@@ -185,3 +185,78 @@ Misses and open items
 * The sizer's own paths from the edge register keep 26 to 27 levels.
 * The job bus still has one first stage per slice. Sharing it would move that stage out of the ``job_bus`` names by which the top flow places it in the north band, so it was left.
 * Placement, equivalence, gate-level simulation, coverage, mutants and crossings were not run on the new RTL.
+
+Top reset regions and three-stage buses, after routing
+======================================================
+
+The routed top runs T13 to T18 (``runs/top_t13_route.rst``) missed setup by 400 to 900 ps at SS, and their worst paths came from the top's RTL: the last flop of a single reset chain reset the top's logic along the whole 1,280 um row, the configuration bus had one shared stage ``bus_near`` some 600 um from the ``bus_far`` stages beside the outer pairs, the answers of the outer pairs (``rdata_near``, ``ack_near``) came back to the middle in one cycle, and each job-bus ``u_near`` stage reached its ``u_far`` stage beside the slice in one cycle. Four changes were made to the top's RTL; the slice's RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - change
+     - cycles added
+   * - the top's reset, from ``u_core_reset.copy[8]``
+     - the reset synchronizer drives 20 chains of four stages, all released in the same cycle: one for each slice as before, one for the top's stages beside each slice (crossbar ``u_bus_far`` and first credit stage, data port, job and status stages beside the slice, ``cfg_valid``, ``ack_near``), one for the central units of the north band (configuration master, core registers, input stages, crossbar centre), one for the scheduler and one for each uci merge
+     - none
+   * - ``u_config.bus_near`` to ``bus_far``, ``start_near`` to ``cfg_valid``
+     - a stage for each half of the row (``bus_mid``) and one for each slice's start (``start_mid``)
+     - one on every configuration access
+   * - ``rdata_near``, ``ack_near`` to ``returned_data``, ``returned``
+     - a stage for each half of the row (``rdata_mid``, ``ack_mid``)
+     - one on every configuration access
+   * - ``u_scheduler.job_bus[*].u_near`` to ``u_far``, ``status_return[*].u_return`` to the scheduler
+     - a stage halfway (``u_mid``) on every job bus and every status return
+     - one on the job bus, one on the status return
+
+The top's layout flow follows the new names: the reset chains of the slices and of the stages beside them end at each slice's ``rst_n`` pin, the north chain at the middle of the north band, the scheduler's at the middle of the south band and each merge's at its ``uci_valid`` pin. The stage anchors now take each register array alone. Before, the three arrays of the pair rule (``bus_far``, ``rdata_near``, ``ack_near``) shared one top index, so ``ack_near`` and most of ``rdata_near`` were held beside the wrong pair, ``ack_near[2]`` and ``ack_near[3]`` beside pair 0, about 500 um from their slices. The new half stages are held above the middle of their half.
+
+Behaviour
+---------
+
+The ports and the stream rate are unchanged. A configuration access takes two more core cycles (one out, one back). A job reaches its slice one cycle later, so the part-2 latency of the latency run rose from 13 to 14 cycles against the limit of 15. A slice's status reaches the scheduler one cycle later, so a slice counts as busy one cycle longer after its job ends. The sign-off bench (lock, design and all 16 bench items) passed on the new RTL:
+
+::
+
+    PASS  bench        16 of 16 items passed, 125 s
+    figures: bench_llr_re_per_cycle=8 bench_part2_latency_cycles=14 bench_random_re_per_cycle=5.765 bench_uci_dense_re_per_cycle=8
+
+Layout results
+--------------
+
+Runs T19 and T20 took the new RTL through the top's flow on the slice's routed views, with the gate of the global route stage as in ``flow/top/global_route.tcl``. T19 had the reset regions for the slices' stages and the middle stages, but one central chain and the old anchors. T20 added the central units' chains and the anchor fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed WNS (ps)
+     - after the trees, repaired (ps)
+     - global route, first (ps)
+     - global route, repaired WNS / TNS (ps)
+     - hold SS / FF after repair (ps)
+     - overflow
+   * - T18 (old RTL)
+     -
+     -
+     - -578
+     - -918.4 / -437,595.5
+     - -2.6 / -37.4
+     - 1
+   * - T19
+     - 87.8
+     - 12.9
+     - -265.5
+     - -408.4 / -146,367.4
+     - -87.2 / -93.5
+     - 2
+   * - T20
+     - 120.5
+     - 67.5
+     - -69.2
+     - -2.0 / -2.0
+     - -60.9 / -96.3
+     - 2
+
+In T19 the worst paths were ``slice[5]`` ``cfg_ack`` to ``ack_near[2]`` (-408.4 ps, the misplaced anchor) and the single central reset chain to the scheduler's ``issued_slice`` and ``entry_valid`` in the south band (-351.2 ps). T20 removed both. The top synthesized to 30,473 cells with 8,993 registers (T20), against 29,746 cells before.

@@ -90,10 +90,13 @@ foreach {name band} [array get member] {
 puts "cells in the bands: [llength [array names member]], with no banded neighbour: [llength $open]"
 
 # reset pipeline
-# each slice's reset passes its own chain of flops from the synchronizer at the west edge. The
-# placer leaves the chains beside the synchronizer, so their flops are spread evenly along the
-# way from the rst_n pin to each slice's rst_n pin, just above the slices, and held there while
-# the cells between them are placed.
+# each slice's reset passes its own chain of flops from the synchronizer at the west edge, and so
+# does the reset of the top's stages beside each slice. The placer leaves the chains beside the
+# synchronizer, so their flops are spread evenly along the way from the rst_n pin to each slice's
+# rst_n pin, just above the slices, and held there while the cells between them are placed.
+# Chains 0 to 7 reset the slices, chains 8 to 15 the top's stages beside slices 0 to 7, chain 16
+# the central units of the north band, chain 17 the scheduler in the south band, and chains 18
+# and 19 the two uci merges beside their pins in the south band.
 set dbu [$block getDefUnits]
 set reset_pin [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
 set source_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
@@ -104,37 +107,47 @@ foreach inst [$block getInsts] {
         dict set stages $copy $stage $inst
     }
 }
-set reset_flops {}
+set slice_count 0
 foreach slice_inst [$block getInsts] {
-    if {[[$slice_inst getMaster] getName] ne $slice_master} continue
-    regexp {(\d+)\D*$} [$slice_inst getName] -> copy
-    if {![dict exists $stages $copy]} {
-        error "no reset chain for [$slice_inst getName]"
+    if {[[$slice_inst getMaster] getName] eq $slice_master} {
+        incr slice_count
     }
-    set pin [[$slice_inst findITerm rst_n] getBBox]
-    set target_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set count [dict size [dict get $stages $copy]]
-    dict for {stage inst} [dict get $stages $copy] {
+}
+if {[dict size $stages] != 2 * $slice_count + 4} {
+    error "expected [expr {2 * $slice_count + 4}] reset chains, found [dict size $stages]"
+}
+proc place_chain {chain target_x row} {
+    upvar source_x source_x reset_flops reset_flops
+    set count [dict size $chain]
+    dict for {stage inst} $chain {
         set x [expr {round($source_x + ($stage + 1) * double($target_x - $source_x) / $count)}]
-        $inst setLocation $x $reset_row
+        $inst setLocation $x $row
         $inst setPlacementStatus FIRM
         lappend reset_flops $inst
     }
 }
-
-# the last chain resets the top's own logic along the whole strip, so it ends at the middle
-set copy [dict size $stages]
-incr copy -1
-if {![dict exists $stages $copy] || $copy != 8} {
-    error "expected a ninth reset chain for the top's own logic"
+set reset_flops {}
+foreach slice_inst [$block getInsts] {
+    if {[[$slice_inst getMaster] getName] ne $slice_master} continue
+    regexp {(\d+)\D*$} [$slice_inst getName] -> copy
+    foreach chain [list $copy [expr {$copy + $slice_count}]] row [list $reset_row [expr {$reset_row + round($row_height * $dbu)}]] {
+        if {![dict exists $stages $chain]} {
+            error "no reset chain $chain for [$slice_inst getName]"
+        }
+        set pin [[$slice_inst findITerm rst_n] getBBox]
+        place_chain [dict get $stages $chain] [expr {([$pin xMin] + [$pin xMax]) / 2}] $row
+    }
 }
-set target_x [expr {[$die xMax] / 2}]
-set count [dict size [dict get $stages $copy]]
-dict for {stage inst} [dict get $stages $copy] {
-    set x [expr {round($source_x + ($stage + 1) * double($target_x - $source_x) / $count)}]
-    $inst setLocation $x $reset_row
-    $inst setPlacementStatus FIRM
-    lappend reset_flops $inst
+
+# the central chains end at the middle of the north band, at the middle of the south band, and
+# at the two uci merges' valid pins in the south band
+set central [expr {2 * $slice_count}]
+set south_row [expr {$south_top - 2 * round($row_height * $dbu)}]
+place_chain [dict get $stages $central] [expr {[$die xMax] / 2}] [expr {$reset_row + 2 * round($row_height * $dbu)}]
+place_chain [dict get $stages [expr {$central + 1}]] [expr {[$die xMax] / 2}] $south_row
+foreach merge {0 1} {
+    set pin [[lindex [[$block findBTerm "uci_valid\[$merge\]"] getBPins] 0] getBBox]
+    place_chain [dict get $stages [expr {$central + 2 + $merge}]] [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {$south_row - $merge * round($row_height * $dbu)}]
 }
 puts "reset chains: [llength $reset_flops] flops spread towards their slices and the middle"
 
@@ -164,7 +177,8 @@ proc pin_centre {slice_inst prefix} {
     return [expr {$sum / $count}]
 }
 set anchored 0
-foreach {pattern kind prefix} $anchor_rules {
+set slice_total [dict size $slice_of]
+foreach {pattern group_size prefix} $anchor_rules {
     set matches {}
     set top_index 0
     foreach inst [$block getInsts] {
@@ -176,17 +190,17 @@ foreach {pattern kind prefix} $anchor_rules {
     if {![llength $matches]} {
         error "no registers match the anchor $pattern"
     }
+    # a rule's registers form one array, whose flattened index gives the group of slices
     set groups [dict create]
+    set group_count [expr {$slice_total / $group_size}]
     foreach match $matches {
         lassign $match index inst
-        set slice [expr {$kind eq "pair" ? 2 * ($index * 4 / ($top_index + 1)) : $index}]
+        set slice [expr {$group_size * ($index * $group_count / ($top_index + 1))}]
         dict lappend groups $slice $inst
     }
     dict for {slice insts} $groups {
-        set centre [pin_centre [dict get $slice_of $slice] $prefix]
-        if {$kind eq "pair"} {
-            set centre [expr {($centre + [pin_centre [dict get $slice_of [expr {$slice + 1}]] $prefix]) / 2}]
-        }
+        set last [expr {$slice + $group_size - 1}]
+        set centre [expr {([pin_centre [dict get $slice_of $slice] $prefix] + [pin_centre [dict get $slice_of $last] $prefix]) / 2}]
         set columns [expr {int(ceil([llength $insts] / double($anchor_rows)))}]
         set step [expr {round($anchor_step * $dbu)}]
         set left [expr {round($centre - $columns * $step / 2.0)}]

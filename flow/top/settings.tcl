@@ -47,8 +47,8 @@ set llr_span 160.0
 set part1_span 24.0
 set uci_span 60.0
 set dat_inset 8.0
-set north_units {{^stream\[} {^u_crossbar\.} {^u_config\.} {^u_scheduler\.(job_bus|status_return)\[} {^u_core_reset\.copy\[[0-7]\]} {^u_registers\.}}
-set south_units {{^u_scheduler\.} {^merge\[} {^slice\[\d+\]\.u_data_port\.}}
+set north_units {{^stream\[} {^u_crossbar\.} {^u_config\.} {^u_scheduler\.(job_bus|status_return)\[} {^u_core_reset\.copy\[(?:[0-9]|1[0-6])\]} {^u_registers\.}}
+set south_units {{^u_scheduler\.} {^merge\[} {^slice\[\d+\]\.u_data_port\.} {^u_core_reset\.copy\[1[7-9]\]}}
 set west_units {{^u_apb\.} {^u_apb_reset\.} {^u_core_reset\.u_sync\.}}
 
 # power grid
@@ -87,12 +87,20 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set place_density 0.55
 set anchor_rows 8
 set anchor_step 1.35
+# pattern, the slices in a group (1, a slice; 2, a pair; 4, a half of the row), and the pins
+# whose centre the group's registers are held beside; a pattern matches one array, since its
+# flattened index gives the group
 set anchor_rules {
-    {^u_crossbar\.slice\[(\d+)\]\.u_bus_far\.} slice in_
-    {^u_scheduler\.job_bus\[(\d+)\]\.u_far\.} slice job_
-    {^u_scheduler\.status_return\[(\d+)\]\.u_return\.} slice job_
-    {^u_config\.cfg_valid\[(\d+)\]} slice cfg_
-    {^u_config\.(?:bus_far|rdata_near|ack_near)\[(\d+)\]} pair cfg_
+    {^u_crossbar\.slice\[(\d+)\]\.u_bus_far\.} 1 in_
+    {^u_scheduler\.job_bus\[(\d+)\]\.u_far\.} 1 job_
+    {^u_scheduler\.status_return\[(\d+)\]\.u_return\.} 1 job_
+    {^u_config\.cfg_valid\[(\d+)\]} 1 cfg_
+    {^u_config\.bus_far\[(\d+)\]} 2 cfg_
+    {^u_config\.rdata_near\[(\d+)\]} 2 cfg_
+    {^u_config\.ack_near\[(\d+)\]} 2 cfg_
+    {^u_config\.bus_mid\[(\d+)\]} 4 cfg_
+    {^u_config\.rdata_mid\[(\d+)\]} 4 cfg_
+    {^u_config\.ack_mid\[(\d+)\]} 4 cfg_
 }
 
 # clock trees and repair
