@@ -102,7 +102,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/top/route.tcl $(TOP_COMMON
 	$(call top_stage,$(filter-out top-force,$^),$(TOP_PNR) flow/top/route.tcl)
 
 $(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/7_route.odb flow/top/route_repair.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON) top-force
-	$(call top_stage,$(filter-out top-force,$^),TOP_ROUTE_UNGATED=$(TOP_ROUTE_UNGATED) $(TOP_PNR) flow/top/route_repair.tcl)
+	$(call top_stage,$(filter-out top-force,$^),$(TOP_PNR) flow/top/route_repair.tcl)
 
 $(TOP_BUILD)/9_final.odb: $(TOP_BUILD)/8_repair.odb flow/top/finish.tcl $(TOP_COMMON) top-force
 	$(call top_stage,$(filter-out top-force,$^),$(TOP_PNR) flow/top/finish.tcl)

@@ -23,11 +23,12 @@ foreach scene {ss ff ss_shift ff_shift} {
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $build/route_repair_before.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $build/route_repair_before.rpt
 
-# a layout routed past a failed gate goes on unrepaired, because a round against misses of that
-# size adds thousands of cells to routed rows and leaves the route with shorts
-set ungated [expr {[info exists ::env(TOP_ROUTE_UNGATED)] && $::env(TOP_ROUTE_UNGATED) eq "1"}]
-if {$ungated} {
-    puts $report "repair round left out: the layout was routed past a failed gate"
+# a layout that misses setup by more than the gate's margin goes on unrepaired, because a round
+# against misses of that size adds thousands of cells to routed rows and leaves the route with
+# shorts
+set routed_worst [worst_slack -max]
+if {$routed_worst < -$route_slack_gate} {
+    puts $report [format "repair round left out: setup misses by %.1f ps on the routed layout" [expr {-$routed_worst}]]
     close $report
     write_db $build/8_repair.odb
     write_def $build/8_repair.def
