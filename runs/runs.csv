@@ -27,3 +27,4 @@ T14,uci_top,-,grt,-1720.7,-405369.6,-133.2,1,-,-,29491,new RTL with the event co
 T15,uci_top,746f4e204707,route,-634.0,-209981.5,-132.2,1,349,-,29746,routed past the gate; 300 router violations between the edge pins and the edge rails' via stacks
 T16,uci_top,746f4e204707,route,-759.0,-197153.9,-103.9,0,0,-,29746,edge margins and stage anchors; routed clean; the repair round left 612 violations
 S12,uci_slice,746f4e204707,signoff,222.1,0.0,6.2,0,239,-,30348,whole sign-off with mutants and gate simulation passing; V1.S.3 left open
+S13,uci_slice,61d87be,signoff,222.1,0.0,6.2,0,239,-,30348,whole sign-off on a clean rebuild; pending list confirmed, record renewed for the part-2 latency of 14

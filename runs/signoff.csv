@@ -1,6 +1,6 @@
 name,figure,value
 uci_slice,bench_llr_re_per_cycle,8
-uci_slice,bench_part2_latency_cycles,13
+uci_slice,bench_part2_latency_cycles,14
 uci_slice,bench_random_re_per_cycle,5.765
 uci_slice,bench_uci_dense_re_per_cycle,8
 uci_slice,cell_area_um2,5891.21
