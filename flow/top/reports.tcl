@@ -110,8 +110,9 @@ proc balance_apb_tree {{parasitics -placement}} {
             error "the apb tree is still [format %.1f [expr {$core_mean - [mean_arrival apb_pclk]}]] ps early after $index buffers"
         }
         set root [[$block findBTerm apb_pclk] getNet]
+        # the net takes a name of its own, since netlist readers refuse a cell and a net of one name
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::apb_delay_master] apb_clock_delay_$index]
-        set net [odb::dbNet_create $block apb_clock_delay_$index]
+        set net [odb::dbNet_create $block apb_clock_delayed_$index]
         foreach iterm [$root getITerms] {
             $iterm disconnect
             $iterm connect $net
