@@ -55,3 +55,12 @@ equiv-slice: $(SLICE_BUILD)/place.odb
 	  echo "report_json: report.json"; \
 	  echo "log_file: equiv.log" ) > $(SLICE_EQUIV)/job.yaml
 	cd $(SLICE_EQUIV) && $(EQUIV) --config job.yaml
+
+# gate-level checks: a netlist starts from X, with the cell models' paths and timing checks off
+SIM_GATE_THREADS := 4
+SIM_GATE_SEED := 1
+SIM_GATE = $(SIM) sim --threads $(SIM_GATE_THREADS) --seed $(SIM_GATE_SEED) -nospecify --top $(1)
+
+# the latency run of the testbench alone, for the latency check
+LATENCY_SIM_THREADS := 2
+LATENCY_SIM_RUN = $(SIM) sim --threads $(LATENCY_SIM_THREADS) --top $(BENCH_TOP) --seed $(BENCH_SEED) +test=latency
