@@ -30,7 +30,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan pdn place cts route eco finish views views-early picture-route check-routed check-routed-negative check check-floorplan-negative picture ci-flow ci model bench clean-slice
+.PHONY: synth floorplan pdn place cts route eco finish views views-early picture-route check-routed check-routed-negative check check-floorplan-negative picture ci-flow ci signoff model bench clean-slice
 
 # slice stages, each saving its database
 synth: $(SLICE_BUILD)/synth.v
@@ -144,6 +144,10 @@ ci-flow: place check
 ci:
 	bash scripts/ci_steps.sh
 
+# both levels to GDS, the sign-off command at both levels, and the project's own checks; outside CI
+signoff:
+	bash scripts/signoff_steps.sh
+
 model:
 	$(MAKE) -C model
 
@@ -152,3 +156,6 @@ bench: $(BENCH_FILES)
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)
+
+-include tests/sim.mk
+-include scripts/checks.mk

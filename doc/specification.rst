@@ -123,7 +123,7 @@ Each LLR stream enters a two-entry stage at the pins. The stage's head requests 
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failure, deadline and overdue bit. A result is registered at the south pins (cycle 1), checked and written into the table (cycle 2), and selected in two pipelined stages (cycles 3 and 4). The selection compares deadlines modulo 2^16 relative to the current time, ranking overdue entries first. A slice is busy from the cycle a job is issued to it until its ``job_done`` returns. The job bus runs to the farthest slice in two register stages (cycles 5 and 6).
+The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failure, deadline and overdue bit. A result is registered at the south pins (cycle 1), checked and written into the table (cycle 2), and selected in two pipelined stages (cycles 3 and 4). The selection compares deadlines modulo 2^16 relative to the current time, ranking overdue entries first. A slice is busy from the cycle a job is issued to it until its ``job_done`` returns through the two register stages of its status return. The job bus runs to every slice in three register stages (cycles 5 to 7), one beside the scheduler, one halfway and one beside the slice, so that no link is longer than about 300 um.
 
 UCI merges
 ~~~~~~~~~~
@@ -133,12 +133,12 @@ Slices 0 to 3 share UCI stream 0, and slices 4 to 7 stream 1. Each slice's UCI o
 APB and configuration
 ~~~~~~~~~~~~~~~~~~~~~
 
-The APB3 slave runs on ``apb_pclk``. An access to a core register is passed to the core domain by a four-phase request and acknowledge, each side synchronized in two stages, with the address and data held stable meanwhile. The core side decodes the address, serves its own registers, or sends the access on the configuration bus to one slice and waits for ``cfg_ack``.
+The APB3 slave runs on ``apb_pclk``. An access to a core register is passed to the core domain by a four-phase request and acknowledge, each side synchronized in two stages, with the address and data held stable meanwhile. The core side decodes the address, serves its own registers, or sends the access on the configuration bus to one slice and waits for ``cfg_ack``. The bus has three register stages out (one shared, one for each half of the row, one for each pair of slices) and two back (one for each pair, one for each half).
 
 Resets
 ~~~~~~
 
-Each reset is synchronized in two stages at the west edge and is forced inactive while ``scan_en`` is 1. The core reset then passes an equal number of pipeline registers to every slice and to the top's own logic, so every slice leaves reset in the same cycle. Every register has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+Each reset is synchronized in two stages at the west edge and is forced inactive while ``scan_en`` is 1. The core reset then passes four pipeline registers on its way to each slice, to the top's stages beside each slice, and to each of the top's central units (the configuration master with the core registers and the input stages, the scheduler, and each UCI merge). Every chain ends beside the logic that it resets, so no reset net spans the row, and everything leaves reset in the same cycle. Every register has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
 
 Latency
 -------
@@ -156,8 +156,8 @@ From the part-1 transfer at ``part1_*`` to the first CSI part-2 word at ``uci_*`
      - 1
    * - earliest-deadline select
      - 2
-   * - job bus to the farthest slice
-     - 2
+   * - job bus to the slice
+     - 3
    * - slice job register, configuration copy
      - 1
    * - bank request
@@ -173,7 +173,7 @@ From the part-1 transfer at ``part1_*`` to the first CSI part-2 word at ``uci_*`
    * - merge and UCI output register at the south pins
      - 1
    * - total
-     - 13 of the 15 allowed
+     - 14 of the 15 allowed
 
 Clocks and modes
 ----------------

@@ -104,8 +104,12 @@ Some registers are held in place while global placement runs, and are legalized 
      - place
    * - reset chain of slice ``s`` (``u_core_reset.copy[s]``, four flops)
      - spread evenly on the row above the slices, from the ``rst_n`` pin to the ``rst_n`` pin of slice ``s``
-   * - reset chain of the top's own logic (``copy[8]``)
-     - spread evenly from the ``rst_n`` pin to the middle of the strip
+   * - reset chain of the top's stages beside slice ``s`` (``copy[8+s]``)
+     - spread evenly on the next row, from the ``rst_n`` pin to the ``rst_n`` pin of slice ``s``
+   * - reset chain of the north band's central units (``copy[16]``)
+     - spread evenly from the ``rst_n`` pin to the middle of the north band
+   * - reset chains of the scheduler and the two UCI merges (``copy[17]`` to ``copy[19]``)
+     - spread evenly along the south band, to its middle and to the ``uci_valid`` pin of each merge
    * - ``u_crossbar.slice[s].u_bus_far``
      - eight rows above slice ``s``, centred on its ``in_*`` pins
    * - ``u_scheduler.job_bus[s].u_far`` and ``status_return[s].u_return``
@@ -114,6 +118,8 @@ Some registers are held in place while global placement runs, and are legalized 
      - above slice ``s``, centred on its ``cfg_*`` pins
    * - ``u_config.bus_far``, ``ack_near`` and ``rdata_near`` of pair ``p``
      - above the middle of the ``cfg_*`` pins of slices ``2p`` and ``2p+1``
+   * - ``u_config.bus_mid``, ``ack_mid`` and ``rdata_mid`` of half ``h``
+     - above the middle of the ``cfg_*`` pins of slices ``4h`` to ``4h+3``
 
 Pins
 ----

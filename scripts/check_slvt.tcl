@@ -1,19 +1,12 @@
-source [expr {[info exists ::env(SLICE_SETTINGS)] ? $::env(SLICE_SETTINGS) : "flow/slice/settings.tcl"}]
-set def [expr {[info exists ::env(SLICE_DEF)] ? $::env(SLICE_DEF) : "$build/final.def"}]
+source scripts/check_level.tcl
+set def [level_input DEF $build/final.def]
 set limit_pct 32.0
 
-if {![file exists $def]} {
-    puts "missing $def"
-    exit 1
-}
-read_lef $tech_lef
-foreach lef $cell_lefs {
-    read_lef $lef
-}
-read_lef $bank_lef
+require slvt $def
+read_views
 read_def $def
 
-# logic cells by threshold voltage; banks, taps, fill and decap are left out
+# logic cells by threshold voltage; macros, taps, fill and decap are left out
 set counts [dict create LVT 0 SLVT 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -26,13 +19,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     } elseif {[string match *_ASAP7_75t_L $name]} {
         dict incr counts LVT
     } else {
-        puts "slvt check: FAIL: [$inst getName] is a $name, of neither LVT nor SLVT"
+        puts "slvt check: FAIL: $level: [$inst getName] is a $name, of neither LVT nor SLVT"
         exit 1
     }
 }
 set total [expr {[dict get $counts LVT] + [dict get $counts SLVT]}]
 if {!$total} {
-    puts "slvt check: FAIL: no logic cells in $def"
+    puts "slvt check: FAIL: $level: no logic cells in $def"
     exit 1
 }
 set share [expr {100.0 * [dict get $counts SLVT] / $total}]
@@ -40,9 +33,9 @@ puts [format "%-6s %8s" flavour cells]
 foreach flavour {LVT SLVT} {
     puts [format "%-6s %8d" $flavour [dict get $counts $flavour]]
 }
-puts [format "SLVT share %.2f%% of %d cells (limit %.0f%%)" $share $total $limit_pct]
+set summary [format "%s: SLVT share %.2f%% of %d cells (limit %.0f%%)" $level $share $total $limit_pct]
 if {$share > $limit_pct} {
-    puts "slvt check: FAIL"
+    puts "slvt check: FAIL: $summary"
     exit 1
 }
-puts "slvt check: pass"
+puts "slvt check: PASS: $summary"
