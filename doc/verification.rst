@@ -126,4 +126,27 @@ Not checked
 * The time base itself never wraps in a run, because a wrap takes 4.2 million cycles. Only the deadline values wrap.
 * Rotation among slices of equal urgency on a UCI merge is not checked, and neither is the order in which banks are granted, which no port shows.
 * A result that meets a change of region status in flight (the status lags the slice by a few cycles) is avoided by timing, since the interface document does not say which outcome it gets.
-* ``scan_en`` stays 0, and scan is left to the scan scripts.
+* ``scan_en`` stays 0 in the testbench. Scan shift is simulated on the netlists (Netlist checks).
+
+Netlist checks
+--------------
+
+Short simulations of the routed netlists cover what the testbench and the sign-off command leave out. They run in the event simulator from an unknown state, with the kit's cell models and no delays, and each has a negative target that breaks a copy of the netlist and expects the check to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - broken copy
+   * - ``make scan-sim-slice``, ``make scan-sim-top``
+     - with ``scan_en`` at 1 and both clocks in phase at 10 ns, 16,384 bits of a PRBS-31 sequence (seed 0x1ace5eed) are shifted in at ``scan_in``. The chain's length and polarity are found at ``scan_out``, the length must equal the flops counted in the netlist (8,022 in a slice, 73,169 at the top), and every bit must come out with the polarity of that many inversions
+     - one flop takes the scan input of the flop before it
+   * - ``make reset-sim-slice``, ``make reset-sim-top``
+     - with ``scan_en`` at 0 and every input idle, the resets are applied from an unknown state and released, and no valid, ready or acknowledge output may be unknown at any falling clock edge afterwards; the top then gets a second reset of both domains, a core reset alone and an APB reset alone
+     - the flop behind ``cfg_ack`` (slice) or ``part1_ready`` (top) gets an undriven data input
+   * - ``make check-latency``
+     - the latency run alone, whose worst part-2 latency must be at most 15 cycles
+     - a log with a latency of 16, and one with no latency line
+
+CI runs the slice's scan and reset checks on the placed netlist and the latency check on the RTL. The simulations have no delays, so they say nothing about shift timing, and a chain without the lockup latch would pass them too. Capture and the switching of ``scan_en`` are not simulated. The reset check drives no traffic and no APB access, so the resets in mid-run meet an idle design, and data outputs (``dat_data``, ``scan_out``) are not judged.

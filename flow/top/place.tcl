@@ -229,6 +229,13 @@ foreach band {north south} {
 }
 
 
+# constants
+# one tie cell of each kind drives the buffers of every constant port along the row, and repair
+# leaves tie nets alone, so each buffer gets a tie cell of its own beside it
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */$tie] 0]
+}
+
 # ports and electrical repair
 # scan_en is held constant by the functional constraints, which hide its fan-out from repair, so
 # the case is lifted while its buffer tree is built
