@@ -28,3 +28,7 @@ T15,uci_top,746f4e204707,route,-634.0,-209981.5,-132.2,1,349,-,29746,routed past
 T16,uci_top,746f4e204707,route,-759.0,-197153.9,-103.9,0,0,-,29746,edge margins and stage anchors; routed clean; the repair round left 612 violations
 S12,uci_slice,746f4e204707,signoff,222.1,0.0,6.2,0,239,-,30348,whole sign-off with mutants and gate simulation passing; V1.S.3 left open
 S13,uci_slice,61d87be,signoff,222.1,0.0,6.2,0,239,-,30348,whole sign-off on a clean rebuild; pending list confirmed, record renewed for the part-2 latency of 14
+T19,uci_top,-,grt,-408.4,-146367.4,-93.5,2,-,-,30473,reset regions for the slices' stages and middle bus stages; ack_near anchored beside the wrong pair and one central reset chain
+T20,uci_top,61d87be,grt,-2.0,-2.0,-96.3,2,-,-,30473,reset chains for the central units and each register array anchored alone
+T21,uci_top,61d87be,signoff,14.9,0.0,7.2,2,756,-,30465,routed past the two-cell gate with the repair round; whole sign-off failed on tie-net slews and on listings besides V1.S.3 and mutants
+T22,uci_top,61d87be,route,5.5,0.0,0.1,1,0,-,30465,a tie cell beside each constant port's buffer; flow figures, router violations 0
