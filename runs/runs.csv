@@ -32,3 +32,4 @@ T19,uci_top,-,grt,-408.4,-146367.4,-93.5,2,-,-,30473,reset regions for the slice
 T20,uci_top,61d87be,grt,-2.0,-2.0,-96.3,2,-,-,30473,reset chains for the central units and each register array anchored alone
 T21,uci_top,61d87be,signoff,14.9,0.0,7.2,2,756,-,30465,routed past the two-cell gate with the repair round; whole sign-off failed on tie-net slews and on listings besides V1.S.3 and mutants
 T22,uci_top,61d87be,route,5.5,0.0,0.1,1,0,-,30465,a tie cell beside each constant port's buffer; flow figures, router violations 0
+S14,uci_slice,61d87be,signoff,222.1,0.0,6.2,0,239,-,30348,whole sign-off after the record was renewed; SIGNOFF OPEN on V1.S.3 alone

@@ -42,3 +42,14 @@ The pending list of run S12 was confirmed: nothing failed under a row that no lo
      - 20,355 um2
 
 Not covered: the DRC deck ran on 42 of the die's 210 windows, as in S12.
+
+Run S14
+-------
+
+The whole run was repeated on the same layout after the record was renewed (``signoff run signoff/uci_slice.toml -j 6``). Every check passed but the DRC rule V1.S.3, which is pending, and the record now passed with 18 of 18 figures:
+
+::
+
+    OPEN  drc          3 of 4 items passed, 1611 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN uci_slice (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, goals, faults
