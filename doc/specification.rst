@@ -322,7 +322,7 @@ A reference model and a self-checking top-level testbench are written from this 
    * - latency
      - one part-1 result with no other traffic, which prints ``FIGURE part2_latency_cycles`` (at most 15)
    * - random_users
-     - uniformly random users on every stream, whose measured rate is printed and has no bound
+     - random users on every stream, each stream sending to every slice in turn, whose measured rate is printed and has no bound
    * - wide_symbol
      - wide last part-2 symbols, with rank entries that end in one symbol at different strides
    * - harq_small

@@ -41,11 +41,11 @@ Runs
      - ``FIGURE part2_latency_cycles``, the larger count of edges from the one at which ``part1_valid`` and ``part1_ready`` were both 1 to the first at which ``uci_valid`` shows the first CSI part-2 word. The run fails above 15.
      - DR-12
    * - random_users
-     - Sixteen users drawn at random, each with a random configuration. Every stream takes its next slot from a user chosen uniformly among those free, so streams meet on slices. Results carry random rank entries, a fifth of them with a failed CRC.
-     - ``FIGURE random_re_per_cycle``, over the cycles in which every stream offers a word.
+     - All 24 users, each with a random configuration. Each stream sends eight slots, one to each slice, starting at its own slice and taking the next slice each time, with the user chosen at random among that slice's free users; so every stream reaches every slice and streams meet on slices. Results carry random rank entries, a fifth of them with a failed CRC.
+     - ``FIGURE random_re_per_cycle``, over the cycles in which every stream offers a word. Status of every user.
      - DR-1
    * - wide_symbol
-     - Four users of 50 PRBs, whose 500 CSI part-2 positions in symbol 0 take four rank entries of 200, 120, 75 and 45 REs at strides 2, 4, 6 and 11. Each user reports a different entry.
+     - Four users of 50 PRBs, whose 500 CSI part-2 positions in symbol 0 take four rank entries of 200, 120, 75 and 45 REs at strides 2, 4, 6 and 11, on slices 0 to 3, and users of 25 PRBs with entries spread over three symbols on slices 4 to 7. Each user reports a different entry. A second slot swaps the two shapes between the halves, so every slice holds both.
      - ``CSI2_COUNT01`` and ``CSI2_COUNT23``, and the held count (249) in ``USER_STATUS``.
      - DR-2, DR-14
    * - harq_small
@@ -69,8 +69,8 @@ Runs
      - ``CORE_STATUS``, ``ID`` and ``pslverr`` with ``prdata`` 0 for core registers during the core reset, a write that has no effect, registers and counters cleared, the first access after each reset, configuration kept through the APB reset.
      - DR-7
    * - errors
-     - A tag out of order with the result after the discard, and another with the result while the region fills. Region overflow (88 candidates beyond ``REGION_CANDIDATES``). Results with no held region, a duplicate sent back to back, a failed CRC, a result after the next slot started, words of an unconfigured user.
-     - Every counter, the sticky overflow bit and its clearing, unmapped addresses, reserved bits, counters cleared by a write, ``TIME``.
+     - A tag out of order with the result after the discard, and another with the result while the region fills. Region overflow (88 candidates beyond ``REGION_CANDIDATES``). Results with no held region, a duplicate sent back to back, a failed CRC, a result after the next slot started, words of an unconfigured user, and then such words for every slice, each from the stream of the next slice.
+     - Every counter, the sticky overflow bit and its clearing, unmapped addresses, reserved bits, counters cleared by a write (three alone, then all 32 of the slices), ``TIME``.
      - DR-3, DR-4, DR-8, DR-16
    * - deadline_wrap
      - Three slices whose readouts are held busy while results arrive. Slice 0 gets an entry that becomes overdue and one whose deadline value wraps past 65535, slice 1 two equal deadlines, and slice 2 two deadlines in the order opposite to the users. Then an entry urgent by ``URGENT_THRESHOLD`` alone, and an urgent part-2 readout against CSI part 1 of another slice on UCI stream 1.

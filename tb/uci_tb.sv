@@ -858,19 +858,13 @@ module uci_tb;
     $display("FIGURE part2_latency_cycles %0d", worst);
   endtask
 
-  // uniformly random users
+  // random configurations for every user; each stream takes the slices in turn, starting at its
+  // own, so that every stream sends a slot to every slice and every crossbar request is used
   task automatic test_random_users();
     int users[$];
     int remaining[STREAMS];
     watchdog_cycles = 150000;
-    while (users.size() < 16) begin
-      int candidate;
-      bit known;
-      candidate = rng.range(0, NUM_USERS - 1);
-      known = 0;
-      foreach (users[i]) if (users[i] == candidate) known = 1;
-      if (!known) users.push_back(candidate);
-    end
+    for (int u = 0; u < NUM_USERS; u++) users.push_back(u);
     foreach (users[i]) begin
       configure(users[i], random_config(users[i]));
       result_mode[users[i]] = 1;
@@ -880,19 +874,21 @@ module uci_tb;
     enable();
     for (int s = 0; s < STREAMS; s++) begin
       automatic int stream = s;
-      remaining[stream] = 5;
+      remaining[stream] = SLICES;
       generators++;
       fork
         begin
           while (remaining[stream] > 0) begin
             int pick;
+            int slice;
+            slice = (stream + SLICES - remaining[stream]) % SLICES;
             pick = -1;
             while (pick < 0) begin
               int free[$];
               free.delete();
               while (stream_queue[stream].size() > 12) @(posedge clk);
               foreach (users[i])
-                if (slot_allowed(users[i])) free.push_back(users[i]);
+                if (users[i] % SLICES == slice && slot_allowed(users[i])) free.push_back(users[i]);
               if (free.size() > 0) pick = free[rng.range(0, free.size() - 1)];
               else @(posedge clk);
             end
@@ -911,6 +907,7 @@ module uci_tb;
     wait_drain(30000, "random users");
     info($sformatf("random window of %0d cycles, %0d REs", measure_cycles, measure_res));
     report_stalls("random users");
+    foreach (users[i]) check_user(users[i], "random users");
     check_counters("random users");
     $display("FIGURE random_re_per_cycle %s", rate(measure_res, measure_cycles));
   endtask
@@ -945,33 +942,38 @@ module uci_tb;
     return cfg;
   endfunction
 
+  // a second round swaps the wide and spread halves, so that every slice holds both shapes
   task automatic test_wide_symbol();
     int users[$];
     watchdog_cycles = 60000;
-    for (int s = 0; s < STREAMS; s++) begin
-      if (s < 4) configure(s, wide_config(s));
-      else configure(s, spread_config(s));
-      users.push_back(s);
+    for (int round = 0; round < 2; round++) begin
+      users.delete();
+      for (int s = 0; s < STREAMS; s++) begin
+        if ((s < 4) == (round == 0)) configure(s, wide_config(s));
+        else configure(s, spread_config(s));
+        users.push_back(s);
+      end
+      if (round == 0)
+        for (int s = 0; s < 2; s++) begin
+          configure(s + 2 * SLICES, narrow_config(s + 2 * SLICES));
+          configure(s + 4 + SLICES, spread_config(s + 4 + SLICES));
+          users.push_back(s + 2 * SLICES);
+          users.push_back(s + 4 + SLICES);
+        end
+      foreach (users[i]) check_sizes(users[i], "wide symbol");
+      if (round == 0) enable();
+      foreach (users[i]) push_slot(users[i] % STREAMS, users[i]);
+      foreach (users[i]) wait_slot_end(users[i], round + 1);
+      wait_drain(6000, "wide symbol slots");
+      foreach (users[i]) begin
+        info($sformatf("user %0d holds %0d candidates", users[i], model.users[users[i]].held.size()));
+        check_user(users[i], "wide symbol region");
+      end
+      foreach (users[i]) send_result(users[i], (users[i] + users[i] / SLICES + round) % RANKS, 0, round, 4000);
+      wait_drain(12000, "wide symbol readout");
+      foreach (users[i]) check_user(users[i], "wide symbol after the jobs");
+      check_counters("wide symbol");
     end
-    for (int s = 0; s < 2; s++) begin
-      configure(s + 2 * SLICES, narrow_config(s + 2 * SLICES));
-      configure(s + 4 + SLICES, spread_config(s + 4 + SLICES));
-      users.push_back(s + 2 * SLICES);
-      users.push_back(s + 4 + SLICES);
-    end
-    foreach (users[i]) check_sizes(users[i], "wide symbol");
-    enable();
-    foreach (users[i]) push_slot(users[i] % STREAMS, users[i]);
-    foreach (users[i]) wait_slot_end(users[i], 1);
-    wait_drain(6000, "wide symbol slots");
-    foreach (users[i]) begin
-      info($sformatf("user %0d holds %0d candidates", users[i], model.users[users[i]].held.size()));
-      check_user(users[i], "wide symbol region");
-    end
-    foreach (users[i]) send_result(users[i], (users[i] + users[i] / SLICES) % RANKS, 0, 0, 4000);
-    wait_drain(12000, "wide symbol readout");
-    foreach (users[i]) check_user(users[i], "wide symbol after the jobs");
-    check_counters("wide symbol");
   endtask
 
   // one- and two-bit HARQ-ACK
@@ -1317,6 +1319,18 @@ module uci_tb;
     wait_slot_end(15, 2);
     send_result(15, 0, 0, 0, 4000, 20);
 
+    // words of an unconfigured user in every slice, from the stream of the next slice, so that
+    // every slice's drop counter moves before the counters are cleared below
+    for (int s = 0; s < SLICES; s++) begin
+      int user;
+      user = 2 * SLICES + s;
+      for (int i = 0; i < 6; i++)
+        stream_queue[(s + 1) % STREAMS].push_back('{user: user, symbol: 0, subcarrier: i, last: i == 5,
+                                                    data: rng.word(), gap: 0});
+      queued_slots[user]++;
+    end
+    for (int s = 0; s < SLICES; s++) wait_slot_end(2 * SLICES + s, 1);
+
     wait_drain(20000, "errors");
     for (int u = 1; u <= 6; u++) check_user(u, "errors");
     check_counters("errors");
@@ -1339,6 +1353,12 @@ module uci_tb;
     apb_write(ADDR_SLICE + 32 * 6 + 8, 32'h0);
     model.clear_counter(ADDR_SLICE + 32 * 6 + 8);
     check_counters("counters after clearing");
+    for (int s = 0; s < SLICES; s++)
+      for (int index = 0; index < 4; index++) begin
+        apb_write(ADDR_SLICE + 32 * s + 4 * index, 32'h0);
+        model.clear_counter(ADDR_SLICE + 32 * s + 4 * index);
+      end
+    check_counters("every slice counter after clearing");
     apb_read(ADDR_TIME, value, error);
     if (error || value[31:16] != 0 || value[15:0] > model.now() + 2 || value[15:0] + 2 < model.now())
       fail($sformatf("TIME reads %08h, expected about %0d", value, model.now()));
