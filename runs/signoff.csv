@@ -10,7 +10,7 @@ uci_slice,excepted_endpoints,2
 uci_slice,exceptions,4
 uci_slice,hold_slack_ns,0.006231
 uci_slice,period_ns,1.176
-uci_slice,power_mw,68.7035
+uci_slice,power_mw,68.7019
 uci_slice,setup_slack_ns,0.222066
 uci_slice,synth_cells,30348
 uci_slice,timed_endpoints,33778
