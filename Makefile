@@ -60,13 +60,13 @@ SLICE_CORNERS := flow/slice/load_corners.tcl flow/slice/report.tcl flow/slice/sc
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice/cts.tcl flow/slice/bank_clock.tcl $(SLICE_CORNERS) $(SLICE_COMMON)
 	$(call stage,$^,$(PNR_RUN) flow/slice/cts.tcl)
 
-$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice/route.tcl $(SLICE_CORNERS) $(SLICE_COMMON)
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice/route.tcl flow/slice/v1_guard.tcl $(SLICE_CORNERS) $(SLICE_COMMON)
 	$(call stage,$^,$(PNR_RUN) flow/slice/route.tcl)
 
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/slice/eco.tcl $(SLICE_CORNERS) $(SLICE_COMMON)
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/slice/eco.tcl flow/slice/v1_guard.tcl $(SLICE_CORNERS) $(SLICE_COMMON)
 	$(call stage,$^,$(PNR_RUN) flow/slice/eco.tcl)
 
-$(SLICE_BUILD)/finish.odb: $(SLICE_BUILD)/eco.odb flow/slice/finish.tcl $(SLICE_CORNERS) $(SLICE_COMMON)
+$(SLICE_BUILD)/finish.odb: $(SLICE_BUILD)/eco.odb flow/slice/finish.tcl flow/slice/v1_guard.tcl $(SLICE_CORNERS) $(SLICE_COMMON)
 	$(call stage,$^,$(PNR_RUN) flow/slice/finish.tcl)
 
 # GDS from the final DEF with the platform's layer map, the cells kept as instances of their

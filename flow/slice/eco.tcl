@@ -1,5 +1,6 @@
 source flow/slice/load_corners.tcl
 source flow/slice/report.tcl
+source flow/slice/v1_guard.tcl
 
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -43,6 +44,7 @@ while {[missed] && $round < $eco_rounds} {
     filler_placement $fill_cells
     global_connect
     global_route -end_incremental
+    guard_power_vias
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
     extract eco
     stage_report eco_$round

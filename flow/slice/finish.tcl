@@ -1,5 +1,6 @@
 source flow/slice/load_corners.tcl
 source flow/slice/report.tcl
+source flow/slice/v1_guard.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
@@ -7,6 +8,9 @@ source flow/slice/timing.tcl
 source flow/slice/scan_timing.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the V1 blockages of routing go, so that they reach no view
+release_power_via_guard
 
 # final checks
 check_placement -verbose

@@ -1,5 +1,6 @@
 source flow/slice/load_corners.tcl
 source flow/slice/report.tcl
+source flow/slice/v1_guard.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -39,6 +40,7 @@ global_connect
 check_placement -verbose
 
 # detailed route
+guard_power_vias
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 write_db $build/route.odb
 write_def $build/route.def
