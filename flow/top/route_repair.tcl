@@ -14,6 +14,68 @@ proc extract {name} {
     read_spef $::build/$name.spef
 }
 
+# constant ports
+# the shared tie net pulled the constant ports' buffers together at the west end, up to 1.1 mm
+# from their ports, and repair leaves port buffers alone. Each buffer and its tie cell move beside
+# the port on the routed layout, with every other cell locked, and only their nets are routed again.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moves {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq ""} continue
+    set tie_net [[$buffer findITerm A] getNet]
+    set tie ""
+    foreach iterm [$tie_net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            set tie [$iterm getInst]
+        }
+    }
+    if {$tie eq ""} continue
+    lappend moves [list $bterm $buffer $tie $net $tie_net]
+}
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach move $moves {
+    lassign $move bterm buffer tie net tie_net
+    set pin [$bterm getBBox]
+    set width [expr {[[$buffer getMaster] getWidth] + [[$tie getMaster] getWidth]}]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    foreach inst [list $buffer $tie] {
+        $inst setPlacementStatus PLACED
+    }
+    $buffer setLocation $x $y
+    $tie setLocation [expr {$x + [[$buffer getMaster] getWidth]}] $y
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach move $moves {
+    foreach net [lrange $move 3 4] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/constant_ports_drc.rpt -droute_end_iter $route_iterations -verbose 1
+puts "constant ports: [llength $moves] buffers moved beside their ports, router violations [drc_count $build/constant_ports_drc.rpt]"
+
 extract route_repair_before
 set report [open $build/route_repair.rpt w]
 puts $report "routed: [slack_summary]"

@@ -53,6 +53,10 @@ set west_units {{^u_apb\.} {^u_apb_reset\.} {^u_core_reset\.u_sync\.}}
 
 # power grid
 set rail_width 0.018
+# the M2 rail stands 7 nm beyond its V1 cuts above and below, so that the deck counts them as
+# capped, and a V1 cut on the next track, 27 nm away, then needs 27 nm (V1.S.4) in place of 30
+# (V1.S.3); M2 on that track keeps 20 nm of spacing
+set m2_rail_width 0.032
 set m7_width 0.544
 set m7_pitch 5.4
 set m7_offset 1.0
@@ -77,7 +81,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set slice_layers {M1 M2 M3 M4 M5 M6}
 set slice_pin_inset 0.5
-set route_slack_gate 30
+# run T24 routed 41 ps short on the data outputs, and one repair round closed it without router
+# violations
+set route_slack_gate 45
 set route_iterations 64
 set route_setup_margin 5
 set route_hold_margin 0
