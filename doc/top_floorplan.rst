@@ -150,6 +150,8 @@ Top-level pins are on M5 on the north and south edges and on M4 on the west edge
 
 The eight llr streams are interleaved bit by bit: bit ``b`` of a field is followed by the same bit of the next stream. Each bit of the crossbar's eight multiplexers then finds its eight inputs side by side, and the crossbar lies along the band as bit slices rather than as eight blocks whose head words cross each other. The equalizer's output pins must follow the same order.
 
+Constant outputs (the slice-number bits of the tags) are driven by a buffer and a tie cell of their own. Global placement leaves these buffers where the shared tie net pulled them, at the west end up to 1.1 mm from their ports, and placement repair leaves port buffers alone, so their outputs slewed 1.44 ns at SS in run T22. The post-route stage moves each buffer and its tie cell beside its port, with every other cell locked, and routes their two nets again.
+
 Layers
 ------
 
@@ -202,7 +204,7 @@ Run T22 stitched 8,993 flops, in segments of 121, 213, 328, 349, 1,235, 2,040, 2
 Routing gate
 ------------
 
-Detailed routing starts only when global route after repair leaves no routing cell over capacity and setup misses by no more than 30 ps, which the post-route repair stage can take on. ``TOP_ROUTE_UNGATED=1`` routes a layout for the layout checks while the gate fails, and the global route report then says which condition was overridden. Such a layout is no timing result.
+Detailed routing starts only when global route after repair leaves no routing cell over capacity and setup misses by no more than 45 ps, which the post-route repair stage can take on. The gate was 30 ps until run T24, whose routed layout missed by 41 ps on the data outputs and was closed by one repair round without router violations. ``TOP_ROUTE_UNGATED=1`` routes a layout for the layout checks while the gate fails, and the global route report then says which condition was overridden. Such a layout is no timing result.
 
 Power grid
 ----------
@@ -217,9 +219,14 @@ The grid is a two-way mesh of M7, M8 and M9 over the whole strip, fed at the chi
      - width (um)
      - pitch for each net (um)
      - connects to
-   * - M1, M2
+   * - M1
      - horizontal rails
      - 0.018
+     - 0.54
+     - M2 by a row of V1 cuts along the whole rail
+   * - M2
+     - horizontal rails
+     - 0.032
      - 0.54
      - M7 by a via stack at each crossing
    * - M7
@@ -237,6 +244,8 @@ The grid is a two-way mesh of M7, M8 and M9 over the whole strip, fed at the chi
      - 1.6
      - 7.2
      - the bumps
+
+The M2 rails are 32 nm wide, so they stand 7 nm beyond their V1 cuts above and below. The deck then counts those cuts as capped, and a V1 cut on the next M2 track, 27 nm away, needs 27 nm (V1.S.4) in place of the 30 nm of V1.S.3 that run T21 broke 756 times. pdngen takes only the widths of M2's width table (18 and 90 nm), so the rails are built at 18 nm and widened by a second box after global routing, which would otherwise count the next track as lost. That track keeps 20 nm of M2 spacing.
 
 The M7 straps cross every supply pin of a slice each 5.4 um for each net. The drop along a slice pin between two crossings is counted neither in the slice nor at the top, so the crossings are kept close.
 
