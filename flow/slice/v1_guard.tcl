@@ -115,6 +115,8 @@ proc guard_power_vias {} {
     puts "power vias: $guarded stacks guarded on V1, $removed taken out beside cells' own V1"
 }
 
+# the blockages go, and so do the fill patches that pdngen gave the stacks taken out, which
+# would otherwise float
 proc release_power_via_guard {} {
     set block [ord::get_db_block]
     set v1 [[[ord::get_db] getTech] findLayer V1]
@@ -123,4 +125,39 @@ proc release_power_via_guard {} {
             odb::dbObstruction_destroy $obstruction
         }
     }
+
+    set orphans 0
+    foreach net_name {VDD VSS} {
+        set patches {}
+        set vias [dict create]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    lassign [$sbox getViaXY] x y
+                    dict lappend vias [expr {$x / 1000}],[expr {$y / 1000}] [list $x $y]
+                } elseif {[$sbox getWireShapeType] eq "DRCFILL"} {
+                    lappend patches $sbox
+                }
+            }
+        }
+        foreach sbox $patches {
+            set covered 0
+            for {set column [expr {[$sbox xMin] / 1000}]} {$column <= [$sbox xMax] / 1000} {incr column} {
+                for {set row [expr {[$sbox yMin] / 1000}]} {$row <= [$sbox yMax] / 1000} {incr row} {
+                    if {![dict exists $vias $column,$row]} continue
+                    foreach place [dict get $vias $column,$row] {
+                        lassign $place x y
+                        if {$x >= [$sbox xMin] && $x <= [$sbox xMax] && $y >= [$sbox yMin] && $y <= [$sbox yMax]} {
+                            set covered 1
+                        }
+                    }
+                }
+            }
+            if {!$covered} {
+                odb::dbSBox_destroy $sbox
+                incr orphans
+            }
+        }
+    }
+    puts "power vias: $orphans fill patches of removed stacks taken out"
 }
