@@ -33,3 +33,9 @@ T20,uci_top,61d87be,grt,-2.0,-2.0,-96.3,2,-,-,30473,reset chains for the central
 T21,uci_top,61d87be,signoff,14.9,0.0,7.2,2,756,-,30465,routed past the two-cell gate with the repair round; whole sign-off failed on tie-net slews and on listings besides V1.S.3 and mutants
 T22,uci_top,61d87be,route,5.5,0.0,0.1,1,0,-,30465,a tie cell beside each constant port's buffer; flow figures, router violations 0
 S14,uci_slice,61d87be,signoff,222.1,0.0,6.2,0,239,-,30348,whole sign-off after the record was renewed; SIGNOFF OPEN on V1.S.3 alone
+T22,uci_top,61d87be,signoff,-,-,-,1,-,-,30465,whole run on the rebuilt layout stopped after 3545 s for run T23; electrical failed on 12 constant-port outputs at up to 1.44 ns (their buffers sat up to 1.1 mm from the ports); slack 36/36 passed
+S15,uci_slice,61d87be,drc,210.6,0.0,7.1,0,0,-,30348,V1 blocked beside the power stacks' cuts and 2703 stacks taken out; flow figures; the sign-off DRC alone found no V1.S.3 in its 42 windows but the grid check then failed on the removed stacks' fill patches
+T23,uci_top,61d87be,route,-35.1,-786.6,-93.6,-,-,-,30465,M2 rails widened to 32 nm in the grid on slice S15; placement and global route changed and the 30 ps gate left the routed miss unrepaired
+T24,uci_top,61d87be,route,15.7,0.0,6.7,2,-,-,30465,rails widened after global route instead; routed -41.1 ps on the data outputs; the repair round closed it once its gate was 45 ps
+T25,uci_top,61d87be,route,14.1,0.0,6.7,2,-,-,30465,constant ports' buffers and tie cells moved beside their ports on the routed layout (moved at placement instead; global route then missed by 284 ps)
+S16,uci_slice,61d87be,signoff,221.3,0.0,6.5,0,0,-,30348,fill patches of the removed stacks taken out; whole sign-off SIGNOFF PASS; VSS drop 0.455% of 0.5%
