@@ -39,3 +39,4 @@ T23,uci_top,61d87be,route,-35.1,-786.6,-93.6,-,-,-,30465,M2 rails widened to 32 
 T24,uci_top,61d87be,route,15.7,0.0,6.7,2,-,-,30465,rails widened after global route instead; routed -41.1 ps on the data outputs; the repair round closed it once its gate was 45 ps
 T25,uci_top,61d87be,route,14.1,0.0,6.7,2,-,-,30465,constant ports' buffers and tie cells moved beside their ports on the routed layout (moved at placement instead; global route then missed by 284 ps)
 S16,uci_slice,61d87be,signoff,221.3,0.0,6.5,0,0,-,30348,fill patches of the removed stacks taken out; whole sign-off SIGNOFF PASS; VSS drop 0.455% of 0.5%
+T26,uci_top,61d87be,signoff,-9.9,-176.6,9.0,1,0,-,30465,slice S16 and the T25 flow; whole sign-off FAIL on setup (-9.9 ps on 51 dat_ready endpoints) and on the stale V1.S.3 pending row; no judged DRC marker; electrical 13/13
