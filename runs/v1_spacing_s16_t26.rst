@@ -160,4 +160,12 @@ The DRC deck found no judged marker, so the V1.S.3 row left the pending list. Th
      - 
      - 99.41% / 98.92%
 
-Not covered: this run was made before the pending row of the setup miss and without the V1.S.3 row removed, so its verdict is FAIL. A run of ``--only drc,slack`` with the new list was started after it.
+Not covered: this run was made before the pending row of the setup miss and without the V1.S.3 row removed, so its verdict is FAIL. ``signoff run signoff/uci_top.toml --only drc,slack`` on the same layout with the new list then gave:
+
+::
+
+    OPEN  slack        35 of 36 items passed, 1150 s
+    PASS  drc          3 of 3 items passed, 3432 s
+    SIGNOFF PARTIAL uci_top (not signed off): 1 passed; open: slack
+
+No whole run has been made with the new list.
