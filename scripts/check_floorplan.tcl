@@ -43,8 +43,8 @@ set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # settings against the targets
-result settings [expr {$utilization == 0.52 && $aspect == 1.1 && $arbiter_density <= 60 && $tap_reach <= 30}] \
-    "utilization $utilization, aspect $aspect, arbiter density $arbiter_density%, tap reach $tap_reach um"
+result settings [expr {$core_width == 147.42 && $core_height == 133.92 && $arbiter_density <= 60 && $tap_reach <= 30}] \
+    "frozen core $core_width x $core_height um, arbiter density $arbiter_density%, tap reach $tap_reach um"
 result layers [expr {$top_layer eq "M6" && [lindex [split $signal_layers -] end] eq "M6" && [lindex [split $clock_layers -] end] eq "M6"}] \
     "signals $signal_layers, clocks $clock_layers, top $top_layer"
 

@@ -13,7 +13,7 @@ proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
 
-# outline from the synthesized area
+# frozen outline, with the utilization that this netlist gives on it
 set cell_area 0.0
 set macro_area 0.0
 set banks {}
@@ -34,9 +34,10 @@ if {[llength $banks] != 8} {
 }
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 || \
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "the core outline $core_width x $core_height um is off the site grid"
+}
 puts [format "outline: cells %.1f um2, banks %.1f um2, core %.2f x %.2f um (%.1f um2) at %.1f%%" \
     $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

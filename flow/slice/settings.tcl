@@ -26,8 +26,10 @@ set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_AS
 
 # floorplan
 set site asap7sc7p5t
-set utilization 0.52
-set aspect 1.1
+# the outline is frozen at 149.58 x 136.08 um (2,730 sites by 496 rows inside a 1.08 um margin);
+# it was sized at the first synthesis for 52% of the core
+set core_width 147.42
+set core_height 133.92
 set core_margin 1.08
 set channel_width 20.16
 set bank_row_gap 0.27

@@ -19,23 +19,28 @@ if {[llength $slices] != 8} {
     error "expected 8 instances of $slice_master, found [llength $slices]"
 }
 
-# strip outline
+# frozen strip outline
 # slice origins sit on a 0.432 um step, which both the site and the M5 track pitch divide, so
 # the slices' pins land on the top's tracks
 set master [[ord::get_db] findMaster $slice_master]
 set slice_width [ord::dbu_to_microns [$master getWidth]]
 set slice_height [ord::dbu_to_microns [$master getHeight]]
-set pitch [expr {floor(($slice_width + $channel_limit) / $slice_step) * $slice_step}]
+if {abs($slice_width - $frozen_slice_width) > 1e-6 || abs($slice_height - $frozen_slice_height) > 1e-6} {
+    error "the slice view is $slice_width x $slice_height um, not the frozen $frozen_slice_width x $frozen_slice_height um"
+}
 set channel [expr {$pitch - $slice_width}]
 set west [expr {$west_steps * $slice_step}]
 set east [expr {$east_steps * $slice_step}]
 set south [expr {$south_rows * $row_height}]
 set slice_rows [expr {int(ceil($slice_height / $row_height - 1e-6))}]
-set die_width [expr {ceil(($west + 7 * $pitch + $slice_width + $east) / $site_width - 1e-6) * $site_width}]
 # the rows stop short of the north and south edges, because the via stacks of an edge rail
 # otherwise lie on the M5 pins there
 set edge [expr {$edge_rows * $row_height}]
-set die_height [expr {($south_rows + $slice_rows + $north_rows + 2 * $edge_rows) * $row_height}]
+set die_width_sum [expr {ceil(($west + 7 * $pitch + $slice_width + $east) / $site_width - 1e-6) * $site_width}]
+set die_height_sum [expr {($south_rows + $slice_rows + $north_rows + 2 * $edge_rows) * $row_height}]
+if {abs($die_width_sum - $die_width) > 1e-6 || abs($die_height_sum - $die_height) > 1e-6} {
+    error "bands and channels add to $die_width_sum x $die_height_sum um, not the frozen $die_width x $die_height um"
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 $edge $die_width [expr {$die_height - $edge}]]
@@ -114,6 +119,20 @@ puts $report [format "slice %.3f x %.3f um, pitch %.3f um, channel %.3f um" $sli
 puts $report [format "south band %.2f um, north band %.2f um, edge margins %.2f um, west column %.3f um, east margin %.3f um" \
     $south [expr {$north_rows * $row_height + $slice_rows * $row_height - $slice_height}] $edge $west \
     [expr {$die_width - $west - 7 * $pitch - $slice_width}]]
+set own_area 0.0
+set row_area 0.0
+foreach inst [$block getInsts] {
+    set inst_master [$inst getMaster]
+    if {![$inst_master isBlock] && [$inst_master getType] ne "CORE_WELLTAP"} {
+        set own_area [expr {$own_area + [ord::dbu_to_microns [$inst_master getWidth]] * [ord::dbu_to_microns [$inst_master getHeight]]}]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+puts $report [format "netlist cells %.1f um2 on %.1f um2 of rows outside the slices: %.1f%%" \
+    $own_area $row_area [expr {100.0 * $own_area / $row_area}]]
 close $report
 
 # scan flops

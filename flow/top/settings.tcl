@@ -32,8 +32,14 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
+# the outline is frozen at 1,280.988 x 177.660 um, with slices of 149.58 x 136.08 um at a pitch of
+# 369 steps of 0.432 um (channels of 9.828 um)
+set die_width 1280.988
+set die_height 177.660
+set frozen_slice_width 149.58
+set frozen_slice_height 136.08
 set slice_step 0.432
-set channel_limit 10.0
+set pitch 159.408
 set west_steps 24
 set east_steps 12
 set south_rows 40
