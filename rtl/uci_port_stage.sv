@@ -14,41 +14,50 @@ module uci_port_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             in_move;
-  logic             out_move;
-  logic             load_head;
-  logic             head_valid_next;
-  logic             spare_valid_next;
+  logic [1:0][WIDTH-1:0] entry;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic                  full;
+  logic                  in_move;
+  logic                  out_move;
+  logic                  write_pointer_next;
+  logic                  read_pointer_next;
+  logic                  out_valid_next;
+  logic                  full_next;
+
+  // both pointers meet when the stage is empty or full
+  assign full = out_valid & (write_pointer == read_pointer);
 
   assign in_move = in_valid & in_ready;
   assign out_move = out_valid & out_ready;
-  assign load_head = out_move | !out_valid;
 
-  // the spare entry is only ever filled behind a full head
-  assign head_valid_next = (out_valid & !out_move) | spare_valid | in_move;
-  assign spare_valid_next = !out_move & (spare_valid | (out_valid & in_move));
+  assign write_pointer_next = write_pointer ^ in_move;
+  assign read_pointer_next = read_pointer ^ out_move;
+  assign out_valid_next = full | (out_valid & !out_move) | in_move;
+  assign full_next = out_valid_next & (write_pointer_next == read_pointer_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      out_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
-      in_ready <= accept & !spare_valid_next;
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      out_valid <= out_valid_next;
+      in_ready <= accept & !full_next;
     end
   end
 
+  // the entry enables come from flops alone, to keep out_ready and in_valid off the data
+  // registers, so a free entry takes in_data on every cycle whether it is valid or not
   always_ff @(posedge clk) begin
-    if (load_head) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-    if (!spare_valid) begin
-      spare_data <= in_data;
+    if (!full) begin
+      entry[write_pointer] <= in_data;
     end
   end
+
+  assign out_data = entry[read_pointer];
 
 endmodule

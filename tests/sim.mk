@@ -146,3 +146,44 @@ reset-sim-top-negative: $(CHECK_SIM)/cells.v
 	  || { echo "reset check: FAIL: the broken copy could not be made"; exit 1; }
 	@! cmp -s $(CHECK_SIM)/reset_top_bad/good.v $(CHECK_SIM)/reset_top_bad/uci_top.v
 	@$(call sim_check_negative,reset check,$(CHECK_SIM)/reset_top_bad,reset_x_top_tb,$(CHECK_SIM)/reset_top_bad/uci_slice.v $(CHECK_SIM)/reset_top_bad/uci_top.v,tests/cases/reset_x_tb.sv,(.* )?part1_ready( .*)? unknown at)
+
+PORT_STAGE_EQUIV ?= build/port_stage_equiv
+PORT_STAGE_CASE := tests/cases/port_stage_equiv
+PORT_STAGE_CASE_FILES := $(addprefix $(PORT_STAGE_CASE)/,port_stage_equiv.sby port_stage_miter.sv uci_port_stage_registered.sv)
+SBY ?= sby
+
+.PHONY: port-stage-equiv port-stage-equiv-negative
+
+# $(1) folder holding the case and the stage under test
+define port_stage_proof
+status=0; (cd $(1) && $(SBY) -f -d run port_stage_equiv.sby > sby.log 2>&1) || status=$$?; \
+verdict=$$(grep -oE 'DONE \([A-Z]+, rc=[0-9]+\)' $(1)/sby.log | tail -n 1); \
+echo "sby: exit status $$status, $${verdict:-no verdict}, log $(1)/sby.log"
+endef
+
+# the stage against its earlier registered form, by k-induction from reset at a width of 3
+port-stage-equiv:
+	@rm -rf $(PORT_STAGE_EQUIV)/good && mkdir -p $(PORT_STAGE_EQUIV)/good
+	@cp $(PORT_STAGE_CASE_FILES) rtl/uci_port_stage.sv $(PORT_STAGE_EQUIV)/good/
+	@$(call port_stage_proof,$(PORT_STAGE_EQUIV)/good); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "DONE (PASS, rc=0)" ] && grep -q 'successful proof by k-induction' $(PORT_STAGE_EQUIV)/good/sby.log; then \
+	  echo "port stage equivalence: PASS: every output equal from reset, proven by k-induction (out_data of an empty stage except in the cycle after a reset's first cycle)"; \
+	else \
+	  echo "port stage equivalence: FAIL: no proof"; exit 1; \
+	fi
+
+# the broken copy reads the entry that the read pointer does not select; the run must find a trace
+# from reset on which out_data differs
+port-stage-equiv-negative:
+	@rm -rf $(PORT_STAGE_EQUIV)/broken && mkdir -p $(PORT_STAGE_EQUIV)/broken
+	@cp $(PORT_STAGE_CASE_FILES) $(PORT_STAGE_EQUIV)/broken/
+	@sed 's/entry\[read_pointer\]/entry[!read_pointer]/' rtl/uci_port_stage.sv > $(PORT_STAGE_EQUIV)/broken/uci_port_stage.sv
+	@! cmp -s rtl/uci_port_stage.sv $(PORT_STAGE_EQUIV)/broken/uci_port_stage.sv || { echo "port stage equivalence: FAIL: the broken copy could not be made"; exit 1; }
+	@$(call port_stage_proof,$(PORT_STAGE_EQUIV)/broken); \
+	line=$$(grep -oE 'basecase: .*Assert failed in port_stage_miter: port_stage_miter\.sv:[0-9]+' $(PORT_STAGE_EQUIV)/broken/sby.log | head -n 1 | sed 's/.*\.sv://'); \
+	failed=$$([ -n "$$line" ] && sed -n "$${line}p" $(PORT_STAGE_CASE)/port_stage_miter.sv | sed 's/^ *//'); \
+	if [ $$status -eq 2 ] && [ "$$verdict" = "DONE (FAIL, rc=2)" ] && [ "$$failed" = "assert (stage_out_data == reference_out_data);" ]; then \
+	  echo "port stage equivalence: PASS: negative case rejected, $$failed fails on a trace from reset"; \
+	else \
+	  echo "port stage equivalence: FAIL: negative case not rejected as expected ($${failed:-no failed assertion from reset})"; exit 1; \
+	fi
