@@ -1,3 +1,4 @@
+source flow/top/port_reference.tcl
 read_sdc -mode func $func_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
