@@ -23,7 +23,11 @@ read_spef $build/final.spef
 # arrival at each slice's clock pin, because the sign-off reads the top flat and counts the
 # slices' registers into the mean that its port budgets start from
 set corner [lindex $corners 0]
-set arrivals [dict get [::clock_arrival::sinks clk] $corner]
+set found [::clock_arrival::sinks clk]
+if {[dict size $found] != 1} {
+    error "expected the clock arrivals of one corner, found [dict keys $found]"
+}
+set arrivals [lindex [dict values $found] 0]
 set stream [open $build/uci_slice_$corner.clock w]
 puts $stream [format "clk %d %.3f" [dict size $arrivals] [::clock_arrival::mean $arrivals]]
 close $stream
