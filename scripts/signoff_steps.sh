@@ -41,7 +41,9 @@ step top-routed make check-top-routed check-top-routed-negative
 step scan-shift make scan-sim-slice scan-sim-slice-negative scan-sim-top scan-sim-top-negative
 step reset make reset-sim-slice reset-sim-slice-negative reset-sim-top reset-sim-top-negative
 step top-scan-trace make top-scan-check top-scan-check-negative TOP_ROUTE_UNGATED=1
-step flat-timing make top-flat-timing top-flat-timing-negative TOP_ROUTE_UNGATED=1
+# the negative case goes first, because flat_timing.tcl deletes flat_timing.rpt before it reads the
+# figures; the bad input then leaves flat_cut.log and the good run's flat_timing.rpt stays
+step flat-timing make top-flat-timing-negative top-flat-timing TOP_ROUTE_UNGATED=1
 step total-ir make check-total-ir check-total-ir-negative
 step latency make check-latency check-latency-negative
 
