@@ -79,7 +79,7 @@ Progress is checked as a rumur liveness property, which asks that idle is reacha
 Results
 -------
 
-Measured by ``make model`` with two verifier threads:
+Measured by ``make model`` with two verifier threads, both on one CPU:
 
 .. list-table::
    :header-rows: 1
@@ -93,27 +93,29 @@ Measured by ``make model`` with two verifier threads:
    * - message
      - base
      - 4,213,164
-     - 26,232,088
-     - 88 s
+     - 26,585,776
+     - 144 s
      - no error
    * - message
      - later change
      - 8,373,756
-     - 52,773,388
-     - 183 s
+     - 53,480,764
+     - 270 s
      - no error
    * - pipeline
      - base
-     - 1,616,324
-     - 7,762,776
-     - 56 s
+     - 1,626,828
+     - 7,813,400
+     - 85 s
      - no error
    * - pipeline
      - later change
-     - 3,252,108
-     - 15,619,320
-     - 119 s
+     - 3,272,308
+     - 15,716,608
+     - 246 s
      - no error
+
+The first base run of the revised message model failed in 14 steps on "result for the open slot dropped": a result for an ended next slot arrived while a further slot start of its user was on its way to the store. The further slot discards that slot, so the result is dropped by design, and the property now exempts an open slot with a newer slot start behind it. The trace is testbench case 13 below.
 
 A first message model with four slot numbers, a two-word status pipeline to the scheduler and a separate part-1 result channel was still growing past 75 million states after ten minutes, so it was cut to the form above.
 
@@ -125,6 +127,8 @@ What the models leave out
 * A failed part 1 is a job with an empty CSI part-2 set in both models.
 * The message model has two candidates a slot and a two-entry write queue. The pipeline model has three candidates a slot and the full four-entry queue.
 * Deadlines, the time base, configuration writes, the region overflow and the UCI and data output stages beyond their ready signals are not modelled. The scheduler issues any eligible job.
+* The message model stands for the configuration by the slot number: every slot start at the front end is taken to make a new configuration active, the worst case for a held region. A slot that starts while the sizer works keeps the previous configuration and so changes less. That the sizer replaces its results in one cycle, and that a slot of an unconfigured user leaves the placement active, are properties of the RTL and are not modelled.
+* The status of a filling or complete region with a slot start of its user still on the way to the store shows the old slot in the block, for the few cycles the slot start needs to reach the head of the write queue. The message model shows it only for a region being read, where a first candidate can hold the slot start at the head for a whole first pass.
 * With three candidates on two banks, at most two reads in a row fall on one bank, so a write never loses more than twice in a row and the counter of the later change never reaches three. The path in which the write wins on the fourth cycle is therefore not exercised. In the block a strided CSI part-2 set with a stride of 8 puts every read of the first pass on one bank, so the counter is what bounds the wait there (not run).
 
 Decisions
@@ -133,8 +137,10 @@ Decisions
 The specification left these points open. The models assume the rule given, and the RTL and the specification must follow it.
 
 * A discarded slot takes its queued writes with it. When a region is discarded (bad slot end, or the next slot starts before a job), every write of that user still in the queue is dropped without a bank access.
-* While a region is being read and the user's next slot has started, ``job_held`` and ``job_slot_held`` report the next slot, and ``job_complete`` is 0. A part-1 result for the next slot is then accepted while the job runs.
-* While a region is being read and the next slot has started, a third slot start of that user waits at the store's input until the job's second pass ends. The input stalls for every user meanwhile.
+* While a region is being read and the user's next slot has been classified, ``job_held`` and ``job_slot_held`` report the next slot, and ``job_complete`` is 0. A part-1 result for the next slot is then accepted while the job runs. In the message model a slot start counts as classified once the front end has put it on the store's input.
+* While a region is being read, the next slot's end is taken at once. A good end makes the next slot complete when the second pass ends, and a bad end discards it while the job goes on.
+* While a region is being read and the next slot has ended, a further slot start of that user discards the ended slot and opens the new one behind the readout. The input does not wait for the job. An earlier form of the models held this slot start at the store's input until the second pass ended, which stopped the input for every user.
+* A job is refused while a slot start of its user is between the front end and the store, because the active configuration has already changed. The status reports such a region as not complete.
 * The next slot's candidate ``i`` may request its bank only in a cycle after the one in which the second pass was granted word ``i``.
 * With the later change, the second write is granted in a cycle in which the oldest write is refused only if the two belong to different users. The base rule is unchanged by this, because a refused oldest write there waits for the readout, and so does a younger write of the same user.
 * The loss counter counts cycles in which the oldest write is refused because of the urgent read, and clears when the oldest write is granted.
@@ -163,8 +169,8 @@ Each wrong variant was run by ``make faults`` and failed as listed. A length cou
      - write for a slot the region does not hold
      - 7 steps
    * - message, fault 4: status reports the slot being read
-     - result for the open slot dropped
-     - 10 steps
+     - result for the next slot dropped during a readout
+     - 9 steps
    * - message, fault 5: a job is issued on a held region before it is complete
      - read before the write reached the bank
      - 8 steps
@@ -192,6 +198,18 @@ Each wrong variant was run by ``make faults`` and failed as listed. A length cou
    * - pipeline, fault 7: the second pass starts where the first ended
      - a held word was not read
      - 20 steps, 12 cycles
+   * - message, fault 7: a further slot start behind a readout keeps the ended slot's counts
+     - write for a slot the region does not hold
+     - 16 steps
+   * - message, fault 8: the status under a readout ignores a slot start on its way to the store
+     - result for the next slot dropped during a readout
+     - 9 steps
+   * - message, fault 9: a job is accepted while a slot start of its user is on its way to the store
+     - job copies another slot's configuration
+     - 8 steps
+   * - pipeline, fault 8: a further slot start behind a readout does not discard the ended slot
+     - write for a slot the region does not hold
+     - 16 steps, 8 cycles
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -205,3 +223,7 @@ Testbench cases
 7. Slot end racing its last write (pipeline fault 5). User A's slot 0 completes with no candidate, slot 1 starts in the cycle its job starts, and slot 1's only candidate is queued in the next cycle and its slot ends in the cycle after that. ``job_complete`` for slot 1 must stay 0 until that candidate has reached its bank.
 8. Output order under back-pressure (pipeline fault 6). A job with CSI part 2 on two candidates runs with ``uci_ready`` 0 until both words are in the capture buffer, and then 1. The CSI part-2 words must leave in index order with their ordinals increasing.
 9. Second pass coverage (pipeline fault 7). A job whose CSI part-2 set is the last candidate of a three-candidate region must send candidates 0 and 1 as held UL-SCH, each exactly once, and the end bit on candidate 1.
+10. Next slot ended behind the readout (message fault 7, pipeline fault 8). User A's slot 0 completes and its job starts with ``uci_ready`` 0, so the job stays in its first pass. Slot 1 starts, sends candidate 0 (held behind the readout) and ends good. Slot 2 starts and sends candidates 0 and 1, and ``uci_ready`` then goes to 1. Slot 1 must be discarded (``DISCARDED_REGIONS`` counts 1), slot 2's candidates must reach the banks only behind the second pass, and slot 2 must complete after the job with exactly two candidates.
+11. Result for the next slot while its first candidate waits (message fault 8). User A's slot 0 completes with several CSI part-2 words and its job starts with ``uci_ready`` 0. Slot 1 starts with a reserved RE of a one-bit HARQ-ACK as its first RE, so its first word is candidate 0 and waits at the head of the write queue. A part-1 result for slot 1 sent while that candidate waits must be accepted (``PART1_DROPPED`` stays 0), and slot 1's job must follow the first job.
+12. Job racing a slot start (message fault 9). User A's slot 0 completes, and slot 1's first word enters the slice in the cycle that slot 0's job reaches the scheduler's output. Slot 1 has another configuration (a different ``Q'CSI1``). Either the job starts first and reads slot 0 with slot 0's configuration, or it is refused (``JOBS_DROPPED`` or ``JOBS_STALE`` counts it) and slot 0's region is discarded. No held word of slot 0 may be classified with slot 1's configuration.
+13. Result for a slot that a further slot discards (the first base run of the revised message model, below). User A's slot 0 completes with no candidate, its result arrives and its job starts. Slot 1 starts and ends good behind the job, and slot 2 starts. A part-1 result for slot 1 sent after slot 2's first word has entered the slice is dropped (``PART1_DROPPED`` counts 1), slot 1's region is discarded when slot 2 reaches the store, and slot 2 fills behind the job.

@@ -17,13 +17,17 @@ FAULTS := \
   region_messages.fault4-base \
   region_messages.fault5-base \
   region_messages.fault6-base \
+  region_messages.fault7-base \
+  region_messages.fault8-base \
+  region_messages.fault9-base \
   bank_pipeline.fault1-eco \
   bank_pipeline.fault2-base \
   bank_pipeline.fault3-base \
   bank_pipeline.fault4-base \
   bank_pipeline.fault5-base \
   bank_pipeline.fault6-base \
-  bank_pipeline.fault7-base
+  bank_pipeline.fault7-base \
+  bank_pipeline.fault8-base
 
 RUNS := $(foreach m,$(MODELS),$(foreach c,$(CONFIGS),$(m).$(c)))
 

@@ -236,6 +236,14 @@ begin
       empty_region(u);
       close_fill(u);
     end;
+    -- an ended slot behind the readout is discarded by the slot after it
+    if region[u].state = READING & region[u].fill.active & FAULT != 8 then
+      kill_writes(u);
+      for i: index_t do
+        if i < region[u].fill.written then undefine bank[u][i]; end;
+      end;
+      close_fill(u);
+    end;
     region[u].fill.active := true;
     region[u].fill.slot := w.slot;
     region[u].fill.taken := 0;
@@ -521,10 +529,6 @@ ruleset uci_ready: boolean; data_free: boolean do
     -- input stage
     if offer_valid then
       take := !queue_full;
-      if offer.kind = SLOT_START & region[offer.user].state = READING
-         & region[offer.user].fill.active then
-        take := false;
-      end;
       if take then
         take_input(offer);
         offer_valid := false;

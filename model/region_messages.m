@@ -112,15 +112,24 @@ begin
   return s + 1;
 end;
 
+-- a slot start of the user on its way from the classifier to the store
+function start_pending(u: user_t): boolean;
+begin
+  return input_valid & input.kind = SLOT_START & input.user = u;
+end;
+
 function region_status(u: user_t): status_t;
 var st: status_t;
 begin
-  st.complete := region[u].state = COMPLETE;
+  st.complete := region[u].state = COMPLETE & !start_pending(u);
   if region[u].state = READING then
-    -- a region being read offers the next slot once it has started
+    -- a region being read offers the next slot once it has been classified
     if FAULT = 4 then
       st.held := true;
       st.slot := region[u].slot;
+    elsif start_pending(u) & FAULT != 8 then
+      st.held := true;
+      st.slot := input.slot;
     else
       st.held := region[u].fill.active;
       if st.held then st.slot := region[u].fill.slot; else st.slot := 0; end;
@@ -305,9 +314,8 @@ end;
 -- store input, in arrival order
 rule "take slot start"
   input_valid & input.kind = SLOT_START
-  & !(region[input.user].state = READING & region[input.user].fill.active)
 ==>
-var u: user_t; s: slot_t;
+var u: user_t; s: slot_t; keep: boolean;
 begin
   u := input.user;
   s := input.slot;
@@ -325,11 +333,19 @@ begin
     close_fill(u);
   end;
 
+  -- an ended slot behind the readout is discarded by the slot after it
+  keep := FAULT = 7 & region[u].state = READING & region[u].fill.active;
+  if region[u].state = READING & region[u].fill.active & !keep then
+    discard_fill(u);
+  end;
+
   region[u].fill.active := true;
   region[u].fill.slot := s;
-  region[u].fill.taken := 0;
-  region[u].fill.written := 0;
   region[u].fill.ended := false;
+  if !keep then
+    region[u].fill.taken := 0;
+    region[u].fill.written := 0;
+  end;
   if region[u].state = EMPTY then
     region[u].state := FILLING;
     region[u].slot := s;
@@ -411,8 +427,11 @@ ruleset u: user_t; s: slot_t do
         entry[u].valid := true;
         entry[u].slot := s;
       else
-        assert !(region[u].fill.active & region[u].fill.slot = s)
+        -- an open slot that a newer slot start is about to discard may lose its result
+        assert !(region[u].fill.active & region[u].fill.slot = s & !start_pending(u))
           "result for the open slot dropped";
+        assert !(region[u].state = READING & start_pending(u) & input.slot = s)
+          "result for the next slot dropped during a readout";
       end;
     end;
   end;
@@ -474,7 +493,8 @@ ruleset c0: boolean; c1: boolean do
     u := job.user;
     assert readout.phase = IDLE "job while the readout runs";
     if (region[u].state = COMPLETE | (FAULT = 5 & region[u].state = FILLING))
-       & region[u].slot = job.slot then
+       & region[u].slot = job.slot & (!start_pending(u) | FAULT = 9) then
+      assert front_end[u].slot = job.slot "job copies another slot's configuration";
       if region[u].state = FILLING then
         readout.count := region[u].fill.taken;
       else

@@ -23,6 +23,14 @@ module uci_classifier
   output logic [USERS_PER_SLICE-1:0]                   slot_start,
   output logic [USERS_PER_SLICE-1:0]                   slot_opened,
 
+  // sizes of one- and two-bit CSI, copied like the sizer's results
+  input  logic                                         sized,
+  input  logic [LOCAL_BITS-1:0]                        sized_user,
+  input  logic [1:0]                                   sized_csi1_size,
+  input  logic [PAYLOAD_BITS*RANKS-1:0]                sized_payload,
+  output logic [RANKS*USERS_PER_SLICE-1:0]             active_csi2_one,
+  output logic [RANKS*USERS_PER_SLICE-1:0]             active_csi2_two,
+
   // descrambler control, in the cycle of the pop
   output logic [USERS_PER_SLICE-1:0] user_open,
   output logic [USERS_PER_SLICE-1:0] user_step,
@@ -63,6 +71,8 @@ module uci_classifier
   logic [USERS_PER_SLICE-1:0]  overflow_u;
   logic [INDEX_BITS-1:0]       index_u     [USERS_PER_SLICE];
   ack_mode_t                   ack_mode_u  [USERS_PER_SLICE];
+  logic [USERS_PER_SLICE-1:0]  csi1_one_u;
+  logic [USERS_PER_SLICE-1:0]  csi1_two_u;
 
   logic                   known_user;
   logic                   configured;
@@ -76,6 +86,8 @@ module uci_classifier
   logic                   overflow;
   logic [INDEX_BITS-1:0]  index;
   ack_mode_t              ack_mode;
+  logic                   csi1_one;
+  logic                   csi1_two;
 
   assign pop = head_valid && room;
 
@@ -112,6 +124,51 @@ module uci_classifier
     assign slot_start[u] = take[u] && !user_open[u];
     assign slot_opened[u] = slot_start[u] && configured_u[u];
     assign user_step[u]  = take[u] && configured_u[u] && tag_ok_u[u];
+
+    // small CSI sizes, next and active
+    logic             next_one;
+    logic             next_two;
+    logic [RANKS-1:0] next_entry_one;
+    logic [RANKS-1:0] next_entry_two;
+    logic             active_one;
+    logic             active_two;
+    logic [RANKS-1:0] active_entry_one;
+    logic [RANKS-1:0] active_entry_two;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_one <= 1'b0;
+        next_two <= 1'b0;
+        next_entry_one <= '0;
+        next_entry_two <= '0;
+      end else if (sized && sized_user == LOCAL_BITS'(u)) begin
+        next_one <= sized_csi1_size == 2'd1;
+        next_two <= sized_csi1_size == 2'd2;
+        for (int r = 0; r < RANKS; r++) begin
+          next_entry_one[r] <= sized_payload[PAYLOAD_BITS*r +: PAYLOAD_BITS] == PAYLOAD_BITS'(1);
+          next_entry_two[r] <= sized_payload[PAYLOAD_BITS*r +: PAYLOAD_BITS] == PAYLOAD_BITS'(2);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        active_one <= 1'b0;
+        active_two <= 1'b0;
+        active_entry_one <= '0;
+        active_entry_two <= '0;
+      end else if (slot_opened[u]) begin
+        active_one <= next_one;
+        active_two <= next_two;
+        active_entry_one <= next_entry_one;
+        active_entry_two <= next_entry_two;
+      end
+    end
+
+    assign csi1_one_u[u] = user_open[u] ? active_one : next_one;
+    assign csi1_two_u[u] = user_open[u] ? active_two : next_two;
+    assign active_csi2_one[RANKS*u +: RANKS] = active_entry_one;
+    assign active_csi2_two[RANKS*u +: RANKS] = active_entry_two;
   end
 
   // outcome of the head user
@@ -128,6 +185,8 @@ module uci_classifier
     overflow = 1'b0;
     index = '0;
     ack_mode = ACK_NONE;
+    csi1_one = 1'b0;
+    csi1_two = 1'b0;
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
       if (head_user == LOCAL_BITS'(u)) begin
         known_user = 1'b1;
@@ -142,12 +201,14 @@ module uci_classifier
         overflow = overflow_u[u];
         index = index_u[u];
         ack_mode = ack_mode_u[u];
+        csi1_one = csi1_one_u[u];
+        csi1_two = csi1_two_u[u];
       end
     end
   end
 
-  assign placeholder_one = harq_ack && (ack_mode == ACK_ONE);
-  assign placeholder_two = harq_ack && (ack_mode == ACK_TWO);
+  assign placeholder_one = (harq_ack && (ack_mode == ACK_ONE)) || (csi1 && csi1_one);
+  assign placeholder_two = (harq_ack && (ack_mode == ACK_TWO)) || (csi1 && csi1_two);
 
   // classified word
   always_ff @(posedge clk) begin

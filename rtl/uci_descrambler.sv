@@ -17,6 +17,10 @@ module uci_descrambler
   input  logic                  placeholder_one,
   input  logic                  placeholder_two,
 
+  // destination of the classified word
+  input  logic                  s1_write,
+  input  logic                  s1_erase,
+
   // descrambled word of the classified stage
   output logic [WORD_BITS-1:0]  s1_llrs
 );
@@ -31,6 +35,7 @@ module uci_descrambler
   logic [WORD_BITS-1:0] s1_data;
   logic                 s1_one;
   logic                 s1_two;
+  logic signed [7:0]    s1_y;
 
   for (genvar u = 0; u < USERS_PER_SLICE; u++) begin : g_user
     assign qm_u[u] = user_open[u] ? active_qm[4*u +: 4] : next_qm[4*u +: 4];
@@ -82,6 +87,17 @@ module uci_descrambler
       end else begin
         s1_llrs[8*j +: 8] = llr;
       end
+    end
+
+    // a held word keeps LLR 1, descrambled with the bit of LLR 0, in its unused LLR 7 for the
+    // y bit of a one-bit CSI part 2. A punctured candidate is left alone, because the same word
+    // leaves as HARQ-ACK and is erased in the bank.
+    s1_y = s1_data[15:8];
+    if (s1_bits[0]) begin
+      s1_y = (s1_y == -8'sd128) ? 8'sd127 : -s1_y;
+    end
+    if (s1_write && !s1_erase && s1_qm > 4'd1 && s1_qm < 4'd8) begin
+      s1_llrs[63:56] = s1_y;
     end
   end
 

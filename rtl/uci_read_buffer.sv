@@ -14,6 +14,9 @@ module uci_read_buffer
   input  logic                             allocate_urgent,
   input  logic                             allocate_sealed,
   input  logic                             allocate_end,
+  input  logic                             allocate_spare,
+  input  logic                             allocate_blank,
+  input  logic                             allocate_y,
   output logic [1:0]                       allocate_entry,
   output logic                             space,
 
@@ -58,12 +61,19 @@ module uci_read_buffer
   logic [DEPTH-1:0][SLOT_BITS-1:0]   slot;
   logic [DEPTH-1:0]                  urgent;
   logic [DEPTH-1:0][WORD_BITS-1:0]   data;
+  logic [DEPTH-1:0]                  spare;
+  logic [DEPTH-1:0]                  blank;
+  logic [DEPTH-1:0]                  take_y;
 
   logic [1:0]                        head;
   logic [1:0]                        tail;
   logic [1:0]                        count;
   logic                              pop;
   logic [WORD_BITS-1:0]              selected_data;
+  logic [WORD_BITS-1:0]              head_data;
+  logic                              head_spare;
+  logic                              head_blank;
+  logic                              head_y;
 
   function automatic logic [1:0] advance(input logic [1:0] pointer);
     return (pointer == 2'(DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
@@ -133,6 +143,9 @@ module uci_read_buffer
         user[e] <= allocate_user;
         slot[e] <= allocate_slot;
         urgent[e] <= allocate_urgent;
+        spare[e] <= allocate_spare;
+        blank[e] <= allocate_blank;
+        take_y[e] <= allocate_y;
       end else if (fix && fix_entry == 2'(e)) begin
         symbol[e] <= fix_symbol;
       end
@@ -146,7 +159,10 @@ module uci_read_buffer
   always_comb begin
     ro_valid = 1'b0;
     ro_csi2 = 1'b0;
-    ro_data = data[0];
+    head_data = data[0];
+    head_spare = spare[0];
+    head_blank = blank[0];
+    head_y = take_y[0];
     ro_user = user[0];
     ro_symbol = symbol[0];
     ro_ordinal = ordinal[0];
@@ -157,7 +173,10 @@ module uci_read_buffer
       if (head == 2'(e)) begin
         ro_valid = used[e] && filled[e] && sealed[e];
         ro_csi2 = csi2[e];
-        ro_data = data[e];
+        head_data = data[e];
+        head_spare = spare[e];
+        head_blank = blank[e];
+        head_y = take_y[e];
         ro_user = user[e];
         ro_symbol = symbol[e];
         ro_ordinal = ordinal[e];
@@ -165,6 +184,20 @@ module uci_read_buffer
         ro_urgent = urgent[e];
         ro_end = ends[e];
       end
+    end
+  end
+
+  // placeholder LLRs of a one- or two-bit CSI part 2; LLR 7 may hold the kept y LLR
+  always_comb begin
+    ro_data = head_data;
+    if (head_spare) begin
+      ro_data[63:56] = '0;
+    end
+    if (head_blank) begin
+      ro_data[63:16] = '0;
+    end
+    if (head_y) begin
+      ro_data[15:8] = head_spare ? head_data[63:56] : 8'd0;
     end
   end
 

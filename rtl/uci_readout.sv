@@ -5,6 +5,9 @@ module uci_readout
   input  logic rst_n,
 
   input  placement_t [USERS_PER_SLICE-1:0]      active_place,
+  input  logic [4*USERS_PER_SLICE-1:0]          active_qm,
+  input  logic [RANKS*USERS_PER_SLICE-1:0]      active_csi2_one,
+  input  logic [RANKS*USERS_PER_SLICE-1:0]      active_csi2_two,
 
   // part-2 jobs
   input  logic                                  job_valid,
@@ -59,11 +62,17 @@ module uci_readout
   logic [SLOT_BITS-1:0]         slot;
   logic                         urgent;
   logic                         fail;
+  logic                         spare_clear;
+  logic                         entry_one;
+  logic                         entry_two;
 
   logic                         owner_complete;
   logic [SLOT_BITS-1:0]         owner_slot;
   logic [INDEX_BITS-1:0]        owner_count;
   logic                         owner_rank_used;
+  logic                         owner_spare;
+  logic                         owner_one;
+  logic                         owner_two;
   logic                         accept;
 
   // walk
@@ -153,13 +162,28 @@ module uci_readout
     owner_slot = '0;
     owner_count = '0;
     owner_rank_used = 1'b0;
+    owner_spare = 1'b0;
+    owner_one = 1'b0;
+    owner_two = 1'b0;
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
       if (owner == LOCAL_BITS'(u)) begin
         owner_complete = region_complete[u];
         owner_slot = region_slot[SLOT_BITS*u +: SLOT_BITS];
         owner_count = region_count[INDEX_BITS*u +: INDEX_BITS];
         owner_rank_used = active_place[u].csi2[rank].used;
+        owner_spare = active_qm[4*u +: 4] < 4'd8;
+        owner_one = active_csi2_one[RANKS*u + int'(rank)];
+        owner_two = active_csi2_two[RANKS*u + int'(rank)];
       end
+    end
+  end
+
+  // placeholder handling of the job's words
+  always_ff @(posedge clk) begin
+    if (job_new) begin
+      spare_clear <= owner_spare;
+      entry_one <= owner_one;
+      entry_two <= owner_two;
     end
   end
 
@@ -398,6 +422,9 @@ module uci_readout
     .allocate_urgent  (urgent),
     .allocate_sealed  (allocate_sealed),
     .allocate_end     (allocate_sealed),
+    .allocate_spare   (spare_clear),
+    .allocate_blank   (first_pass && (entry_one || entry_two)),
+    .allocate_y       (first_pass && entry_one),
     .allocate_entry   (allocate_entry),
     .space            (space),
     .capture          (in_flight),

@@ -39,11 +39,13 @@ module uci_region_state
 
   region_t [USERS_PER_SLICE-1:0]                 state;
   logic    [USERS_PER_SLICE-1:0]                 follower;
+  logic    [USERS_PER_SLICE-1:0]                 ended;
   logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  slot;
   logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] count;
 
   region_t [USERS_PER_SLICE-1:0]                 next_state;
   logic    [USERS_PER_SLICE-1:0]                 next_follower;
+  logic    [USERS_PER_SLICE-1:0]                 next_ended;
   logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  next_slot;
   logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] next_count;
   logic    [1:0]                                 discards;
@@ -59,6 +61,7 @@ module uci_region_state
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
       next_state[u] = state[u];
       next_follower[u] = follower[u];
+      next_ended[u] = ended[u];
       next_slot[u] = slot[u];
       next_count[u] = count[u];
       dropped[u] = 1'b0;
@@ -69,19 +72,27 @@ module uci_region_state
 
       // the slot that started behind the job keeps its words
       if (job_end && job_user == LOCAL_BITS'(u)) begin
-        if (follower[u]) begin
+        if (follower[u] && ended[u]) begin
+          next_state[u] = COMPLETE;
+        end else if (follower[u]) begin
           next_state[u] = FILLING;
         end else begin
           next_state[u] = EMPTY;
           next_count[u] = '0;
         end
         next_follower[u] = 1'b0;
+        next_ended[u] = 1'b0;
       end
 
+      // slot starts and ends behind a job leave the queue at once
       if (head_pop && head_user == LOCAL_BITS'(u)) begin
         if (head_first) begin
           if (next_state[u] == READING) begin
+            if (next_follower[u]) begin
+              discards = discards + 1'b1;
+            end
             next_follower[u] = 1'b1;
+            next_ended[u] = 1'b0;
           end else begin
             if (next_state[u] != EMPTY) begin
               discards = discards + 1'b1;
@@ -91,7 +102,16 @@ module uci_region_state
           next_slot[u] = head_slot;
           next_count[u] = '0;
         end
-        if (head_last && next_state[u] == FILLING) begin
+        if (head_last && next_state[u] == READING && next_follower[u]) begin
+          if (head_bad) begin
+            next_follower[u] = 1'b0;
+            next_count[u] = '0;
+            dropped[u] = 1'b1;
+            discards = discards + 1'b1;
+          end else begin
+            next_ended[u] = 1'b1;
+          end
+        end else if (head_last && next_state[u] == FILLING) begin
           if (head_bad) begin
             next_state[u] = EMPTY;
             next_count[u] = '0;
@@ -114,11 +134,13 @@ module uci_region_state
     if (!rst_n) begin
       state <= '{default: EMPTY};
       follower <= '0;
+      ended <= '0;
       slot <= '0;
       count <= '0;
     end else begin
       state <= next_state;
       follower <= next_follower;
+      ended <= next_ended;
       slot <= next_slot;
       count <= next_count;
     end
@@ -146,12 +168,15 @@ module uci_region_state
   end
 
   // status
+  // under a job, a slot start still on its way to the head is reported as the next number,
+  // because a first candidate can wait at the head for the whole first pass
   always_comb begin
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
       reading[u] = state[u] == READING;
-      job_held[u] = (state[u] == FILLING) || (state[u] == COMPLETE) || (state[u] == READING && follower[u]);
+      job_held[u] = (state[u] == FILLING) || (state[u] == COMPLETE)
+                 || (state[u] == READING && (follower[u] || pending_first[u]));
       job_complete[u] = (state[u] == COMPLETE) && !pending_first[u];
-      job_slot_held[SLOT_BITS*u +: SLOT_BITS] = slot[u];
+      job_slot_held[SLOT_BITS*u +: SLOT_BITS] = (state[u] == READING && pending_first[u]) ? SLOT_BITS'(slot[u] + 1'b1) : slot[u];
       held_count[INDEX_BITS*u +: INDEX_BITS] = count[u];
     end
   end

@@ -86,6 +86,8 @@ module uci_slice
   logic [31*USERS_PER_SLICE-1:0]        next_x2;
   logic [USERS_PER_SLICE-1:0]           active_configured;
   logic [4*USERS_PER_SLICE-1:0]         active_qm;
+  logic [RANKS*USERS_PER_SLICE-1:0]     active_csi2_one;
+  logic [RANKS*USERS_PER_SLICE-1:0]     active_csi2_two;
   placement_t [USERS_PER_SLICE-1:0]     active_place;
   logic [SC_BITS*USERS_PER_SLICE-1:0]   active_last_subcarrier;
 
@@ -206,6 +208,12 @@ module uci_slice
     .next_configured        (next_configured),
     .slot_start             (slot_start),
     .slot_opened            (slot_opened),
+    .sized                  (sizer_done),
+    .sized_user             (access_user),
+    .sized_csi1_size        (selected_word[4][17:16]),
+    .sized_payload          ({selected_word[8][26:16], selected_word[8][10:0], selected_word[7][26:16], selected_word[7][10:0]}),
+    .active_csi2_one        (active_csi2_one),
+    .active_csi2_two        (active_csi2_two),
     .user_open              (user_open),
     .user_step              (user_step),
     .placeholder_one        (placeholder_one),
@@ -242,6 +250,8 @@ module uci_slice
     .head_data       (head_data),
     .placeholder_one (placeholder_one),
     .placeholder_two (placeholder_two),
+    .s1_write        (s1_write),
+    .s1_erase        (s1_erase),
     .s1_llrs         (s1_llrs)
   );
 
@@ -320,6 +330,9 @@ module uci_slice
     .fe_data        (fe_data),
     .fe_opening     (opening),
     .active_place   (active_place),
+    .active_qm      (active_qm),
+    .active_csi2_one (active_csi2_one),
+    .active_csi2_two (active_csi2_two),
     .job_valid      (job_valid),
     .job_user       (job_user),
     .job_rank       (job_rank),

@@ -20,6 +20,9 @@ module uci_store
 
   // active configuration of every local user
   input  placement_t [USERS_PER_SLICE-1:0] active_place,
+  input  logic [4*USERS_PER_SLICE-1:0]     active_qm,
+  input  logic [RANKS*USERS_PER_SLICE-1:0] active_csi2_one,
+  input  logic [RANKS*USERS_PER_SLICE-1:0] active_csi2_two,
 
   // part-2 jobs
   input  logic                    job_valid,
@@ -153,6 +156,9 @@ module uci_store
     .clk             (clk),
     .rst_n           (rst_n),
     .active_place    (active_place),
+    .active_qm       (active_qm),
+    .active_csi2_one (active_csi2_one),
+    .active_csi2_two (active_csi2_two),
     .job_valid       (job_valid),
     .job_user        (job_user),
     .job_rank        (job_rank),

@@ -47,7 +47,7 @@ module uci_user_config
     32'h0000_3fff,
     32'h03ff_ffff,
     32'h1fff_1fff,
-    32'h0000_1fff,
+    32'h0003_1fff,
     32'h00ff_ffff,
     32'h000f_1fff,
     32'h07ff_07ff,
@@ -131,27 +131,43 @@ module uci_user_config
     assign csi2_count[u]                              = csi2_count_reg;
 
     // active configuration
+    // an unconfigured slot changes only the configured bit, so a region held from the last
+    // configured slot is still read with its own placement
     logic               active_clk;
+    logic               active_configured_clk;
     logic               active_configured_reg;
     logic [3:0]         active_qm_reg;
     placement_t         active_place_reg;
     logic [SC_BITS-1:0] active_last_subcarrier_reg;
 
-    uci_clock_gate u_active_gate (
+    uci_clock_gate u_active_configured_gate (
       .CLK  (clk),
       .ENA  (!rst_n || slot_start[u]),
+      .SE   (scan_en),
+      .GCLK (active_configured_clk)
+    );
+
+    always_ff @(posedge active_configured_clk) begin
+      if (!rst_n) begin
+        active_configured_reg <= 1'b0;
+      end else begin
+        active_configured_reg <= next_configured_reg;
+      end
+    end
+
+    uci_clock_gate u_active_gate (
+      .CLK  (clk),
+      .ENA  (!rst_n || (slot_start[u] && next_configured_reg)),
       .SE   (scan_en),
       .GCLK (active_clk)
     );
 
     always_ff @(posedge active_clk) begin
       if (!rst_n) begin
-        active_configured_reg <= 1'b0;
         active_qm_reg <= '0;
         active_place_reg <= '0;
         active_last_subcarrier_reg <= '0;
       end else begin
-        active_configured_reg <= next_configured_reg;
         active_qm_reg <= next_qm_reg;
         active_place_reg <= next_place_reg;
         active_last_subcarrier_reg <= next_last_subcarrier_reg;

@@ -94,8 +94,7 @@ module uci_write_queue
     incoming.data = fe_data;
   end
 
-  // an entry of a user under a job waits until the second pass has read past
-  // its word, and a slot end waits for the whole job
+  // a write of a user under a job waits until the second pass has read past its word
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       logic held;
@@ -105,7 +104,7 @@ module uci_write_queue
           held = 1'b1;
         end
       end
-      may_go[k] = !held || (!entry[k].last && (!entry[k].write || (second_pass && entry[k].index < read_index)));
+      may_go[k] = !held || !entry[k].write || (second_pass && entry[k].index < read_index);
     end
   end
 
