@@ -178,7 +178,8 @@ proc pin_centre {slice_inst prefix} {
 }
 set anchored 0
 set slice_total [dict size $slice_of]
-foreach {pattern group_size prefix} $anchor_rules {
+set row_centre [expr {[[$block getCoreArea] xCenter]}]
+foreach {pattern group_size prefix pull} $anchor_rules {
     set matches {}
     set top_index 0
     foreach inst [$block getInsts] {
@@ -201,6 +202,7 @@ foreach {pattern group_size prefix} $anchor_rules {
     dict for {slice insts} $groups {
         set last [expr {$slice + $group_size - 1}]
         set centre [expr {([pin_centre [dict get $slice_of $slice] $prefix] + [pin_centre [dict get $slice_of $last] $prefix]) / 2}]
+        set centre [expr {$row_centre + $pull * ($centre - $row_centre)}]
         set columns [expr {int(ceil([llength $insts] / double($anchor_rows)))}]
         set step [expr {round($anchor_step * $dbu)}]
         set left [expr {round($centre - $columns * $step / 2.0)}]

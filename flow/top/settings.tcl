@@ -98,23 +98,34 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # placement
 set place_density 0.55
 set anchor_rows 8
-set anchor_step 1.35
-# pattern, the slices in a group (1, a slice; 2, a pair; 4, a half of the row), and the pins
-# whose centre the group's registers are held beside; a pattern matches one array, since its
+# anchored flops packed at 1.35 um left a routing cell over capacity above slice 3's pins (T28)
+set anchor_step 2.16
+# pattern, the slices in a group (1, a slice; 2, a pair; 4, a half of the row; 8, the row), the
+# pins whose centre the group's registers are held beside, and how far they are pulled from the
+# row's centre towards those pins (1, all the way); a pattern matches one array, since its
 # flattened index gives the group
+# The crossbar sits near the middle of the row and the configuration master west of it, by the
+# read return's last register. The crossbar's first bus stages are held halfway out to the last,
+# the master's first write stage and start strobes in the middle, the second start strobes
+# halfway out, and the read joins of each half a third of the way out, so that no stage spans
+# much more than two slice pitches (run T27 left them to the placer, which put them beside their
+# units, and missed setup by 180 ps on the longer spans).
 set anchor_rules {
-    {^u_crossbar\.slice\[(\d+)\]\.u_bus_far\.} 1 in_
-    {^u_scheduler\.job_bus\[(\d+)\]\.u_far\.} 1 job_
-    {^u_scheduler\.status_return\[(\d+)\]\.u_return\.} 1 job_
-    {^u_config\.cfg_valid\[(\d+)\]} 1 cfg_
-    {^u_config\.bus_far\[(\d+)\]} 2 cfg_
-    {^u_config\.rdata_near\[(\d+)\]} 2 cfg_
-    {^u_config\.ack_near\[(\d+)\]} 2 cfg_
-    {^u_config\.bus_mid\[(\d+)\]} 4 cfg_
-    {^u_config\.rdata_mid\[(\d+)\]} 4 cfg_
-    {^u_config\.ack_mid\[(\d+)\]} 4 cfg_
+    {^u_crossbar\.slice\[(\d+)\]\.u_bus_far\.} 1 in_ 1.0
+    {^u_crossbar\.slice\[(\d+)\]\.u_bus_near\.} 1 in_ 0.5
+    {^u_scheduler\.job_bus\[(\d+)\]\.u_far\.} 1 job_ 1.0
+    {^u_scheduler\.status_return\[(\d+)\]\.u_return\.} 1 job_ 1.0
+    {^u_config\.cfg_valid\[(\d+)\]} 1 cfg_ 1.0
+    {^u_config\.bus_far\[(\d+)\]} 2 cfg_ 1.0
+    {^u_config\.rdata_near\[(\d+)\]} 2 cfg_ 1.0
+    {^u_config\.ack_near\[(\d+)\]} 2 cfg_ 1.0
+    {^u_config\.bus_mid\[(\d+)\]} 4 cfg_ 1.0
+    {^u_config\.rdata_mid\[(\d+)\]} 4 cfg_ 0.3
+    {^u_config\.ack_mid\[(\d+)\]} 4 cfg_ 0.3
+    {^u_config\.bus_near\[(\d+)\]} 8 cfg_ 1.0
+    {^u_config\.start_near\[(\d+)\]} 1 cfg_ 0.0
+    {^u_config\.start_mid\[(\d+)\]} 1 cfg_ 0.5
 }
-
 # clock trees and repair
 set max_skew 40
 set setup_margin 10
