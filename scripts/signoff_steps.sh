@@ -24,12 +24,9 @@ step() {
   fi
 }
 
-# layouts
-# the top's global route leaves two routing cells over capacity at a slice's north edge, which its
-# gate refuses; the layout is routed past the gate, and detailed routing then ends without a
-# violation (run T21)
+# layouts, the top behind its global route gate
 step slice-layout make finish views
-step top-layout make top-gds TOP_ROUTE_UNGATED=1
+step top-layout make top-gds
 
 # the sign-off command, whole, at both levels
 step slice-signoff signoff run signoff/uci_slice.toml -j "$jobs"
@@ -40,10 +37,10 @@ step slice-routed make check-routed check-routed-negative
 step top-routed make check-top-routed check-top-routed-negative
 step scan-shift make scan-sim-slice scan-sim-slice-negative scan-sim-top scan-sim-top-negative
 step reset make reset-sim-slice reset-sim-slice-negative reset-sim-top reset-sim-top-negative
-step top-scan-trace make top-scan-check top-scan-check-negative TOP_ROUTE_UNGATED=1
+step top-scan-trace make top-scan-check top-scan-check-negative
 # the negative case goes first, because flat_timing.tcl deletes flat_timing.rpt before it reads the
 # figures; the bad input then leaves flat_cut.log and the good run's flat_timing.rpt stays
-step flat-timing make top-flat-timing-negative top-flat-timing TOP_ROUTE_UNGATED=1
+step flat-timing make top-flat-timing-negative top-flat-timing
 step total-ir make check-total-ir check-total-ir-negative
 step latency make check-latency check-latency-negative
 
