@@ -85,8 +85,12 @@ foreach bank $banks {
     if {![llength $best]} {
         set best [nearest_tap $pin_x $pin_y -1e9 [expr {$aim - $added}]]
     }
+    # a bank that even the root's net reaches late stays on the earliest tap, a few ps short of
+    # the advance, and hold repair takes the rest
     if {![llength $best]} {
-        error "no tree buffer reaches $name/clk before $aim ps"
+        set earliest [lindex [lsort -real -index 3 $::taps] 0 3]
+        set best [nearest_tap $pin_x $pin_y -1e9 $earliest]
+        puts [format "bank clock %s: no tap early enough, %.1f ps short of the aim" $name [expr {$earliest + $added - $aim}]]
     }
     $input disconnect
     $input connect [lindex $best 1]
