@@ -28,34 +28,25 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
-# the layout flow reads the slices as timing models, whose registers the flat sign-off counts into
-# the mean clock arrival, so it names its own register nearest that mean and shifts the budgets by
-# the gap (late at the slow corner, early at the fast one); here both gaps are zero
-set core_late 0.0
-set core_early 0.0
-if {[llength [info procs ::flow_port_reference]]} {
-    lassign [::flow_port_reference clk] core_outside core_late core_early
-}
-
 # llr streams from the equalizer
-set_input_delay {*}$core_outside -max [expr {470 + $core_late}] [get_ports -filter "direction == input" llr_*]
-set_input_delay {*}$core_outside -min $core_early [get_ports -filter "direction == input" llr_*]
-set_output_delay {*}$core_outside -max [expr {530 - $core_late}] [get_ports -filter "direction == output" llr_*]
-set_output_delay {*}$core_outside -min [expr {-$core_early}] [get_ports -filter "direction == output" llr_*]
+set_input_delay {*}$core_outside -max 470 [get_ports -filter "direction == input" llr_*]
+set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" llr_*]
+set_output_delay {*}$core_outside -max 530 [get_ports -filter "direction == output" llr_*]
+set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output" llr_*]
 
 # part-1 results from the decoders
-set_input_delay {*}$core_outside -max [expr {590 + $core_late}] [get_ports -filter "direction == input" part1_*]
-set_input_delay {*}$core_outside -min $core_early [get_ports -filter "direction == input" part1_*]
-set_output_delay {*}$core_outside -max [expr {530 - $core_late}] [get_ports -filter "direction == output" part1_*]
-set_output_delay {*}$core_outside -min [expr {-$core_early}] [get_ports -filter "direction == output" part1_*]
+set_input_delay {*}$core_outside -max 590 [get_ports -filter "direction == input" part1_*]
+set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" part1_*]
+set_output_delay {*}$core_outside -max 530 [get_ports -filter "direction == output" part1_*]
+set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output" part1_*]
 
 # data and uci streams to the decoders
 set decoder_inputs [get_ports -filter "direction == input" {dat_* uci_*}]
 set decoder_outputs [get_ports -filter "direction == output" {dat_* uci_*}]
-set_input_delay {*}$core_outside -max [expr {590 + $core_late}] $decoder_inputs
-set_input_delay {*}$core_outside -min $core_early $decoder_inputs
-set_output_delay {*}$core_outside -max [expr {530 - $core_late}] $decoder_outputs
-set_output_delay {*}$core_outside -min [expr {-$core_early}] $decoder_outputs
+set_input_delay {*}$core_outside -max 590 $decoder_inputs
+set_input_delay {*}$core_outside -min 0 $decoder_inputs
+set_output_delay {*}$core_outside -max 530 $decoder_outputs
+set_output_delay {*}$core_outside -min 0 $decoder_outputs
 
 # apb
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

@@ -28,20 +28,13 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
-# the layout flow's reference of the flat mean (functional constraints)
-set core_late 0.0
-set core_early 0.0
-if {[llength [info procs ::flow_port_reference]]} {
-    lassign [::flow_port_reference clk] core_outside core_late core_early
-}
-
 # every port at half the shift period
 set core_inputs [get_ports -filter "direction == input" {llr_* part1_* dat_* uci_* scan_in}]
 set core_outputs [get_ports -filter "direction == output" {llr_* part1_* dat_* uci_* scan_out}]
-set_input_delay {*}$core_outside -max [expr {5000 + $core_late}] $core_inputs
-set_input_delay {*}$core_outside -min $core_early $core_inputs
-set_output_delay {*}$core_outside -max [expr {5000 - $core_late}] $core_outputs
-set_output_delay {*}$core_outside -min [expr {-$core_early}] $core_outputs
+set_input_delay {*}$core_outside -max 5000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 5000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
 set_input_delay {*}$apb_outside -max 5000 $apb_inputs

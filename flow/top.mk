@@ -24,8 +24,7 @@ export TOP_BUILD TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_FAST_LIB
 
 TOP_SDC := constraints/uci_top_func.sdc
 TOP_SHIFT_SDC := constraints/uci_top_shift.sdc
-TOP_COMMON := flow/top/settings.tcl flow/top/load.tcl flow/top/timing.tcl flow/top/port_reference.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_SLICE_LEF) \
-	$(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_FAST_LIB:.lib=.clock)
+TOP_COMMON := flow/top/settings.tcl flow/top/load.tcl flow/top/timing.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
 TOP_VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 TOP_VIEWER_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_init
 TOP_CPUS ?= 0-3

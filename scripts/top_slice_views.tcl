@@ -47,14 +47,4 @@ estimate_parasitics -placement
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/uci_slice.lef
 }
-# the registers' count and mean clock arrival, for the top's port reference
-set ::clock_tree_built 1
-set found [::clock_arrival::sinks clk]
-if {[dict size $found] != 1} {
-    error "expected the clock arrivals of one corner, found [dict keys $found]"
-}
-set arrivals [lindex [dict values $found] 0]
-set stream [open $out/uci_slice_$corner.clock w]
-puts $stream [format "clk %d %.3f" [dict size $arrivals] [::clock_arrival::mean $arrivals]]
-close $stream
 write_timing_model -library_name uci_slice_$corner $out/uci_slice_$corner.lib

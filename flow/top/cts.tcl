@@ -28,6 +28,7 @@ set ::clock_tree_built 1
 source flow/top/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+refresh_port_budgets
 
 set report [open $build/cts_timing.rpt w]
 puts $report "after the trees: [slack_summary]"

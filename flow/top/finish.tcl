@@ -23,6 +23,7 @@ write_def $build/final.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+refresh_port_budgets
 set report [open $build/final_timing.rpt w]
 puts $report "final: [slack_summary]"
 foreach scene {ss ff ss_shift ff_shift} {

@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 # first route
 global_route -allow_congestion -verbose -congestion_report_file $build/grt_first_congestion.rpt
 estimate_parasitics -global_routing
+refresh_port_budgets
 set report [open $build/grt_timing.rpt w]
 puts $report "first route: [slack_summary]"
 
@@ -46,6 +47,7 @@ file delete $build/grt_congestion.rpt
 with_output_to_variable route_log [list global_route -allow_congestion -congestion_report_file $build/grt_congestion.rpt]
 puts $route_log
 estimate_parasitics -global_routing
+refresh_port_budgets
 puts $report "repaired: [slack_summary]"
 foreach scene {ss ff ss_shift ff_shift} {
     puts $report "$scene: [slack_summary $scene]"

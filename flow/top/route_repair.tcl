@@ -12,6 +12,7 @@ proc extract {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build/$name.spef
     read_spef $::build/$name.spef
+    refresh_port_budgets
 }
 
 # constant ports

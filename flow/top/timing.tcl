@@ -1,4 +1,3 @@
-source flow/top/port_reference.tcl
 read_sdc -mode func $func_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -17,10 +16,28 @@ proc repair_hold {margin} {
     set_dont_use $::hold_cells
 }
 
+# port budgets
+# the constraints place every port budget at the register nearest the mean clock arrival, which
+# they find when they are read. Read before the wires are estimated, they pick a register that
+# is nearest only without wire delay (T26 started 52 ps ahead of the sign-off's reference), so
+# each stage reads them again once it has parasitics, and the sign-off's register is found.
+proc refresh_port_budgets {} {
+    read_sdc -mode func $::func_sdc
+    set_mode func
+    set_propagated_clock [all_clocks]
+    if {[info exists ::shift_mode] && $::shift_mode} {
+        read_sdc -mode shift $::shift_sdc
+        set_mode shift
+        set_propagated_clock [all_clocks]
+        set_mode func
+    }
+}
+
 # shift mode
 # the scan ports and the lockup latch are timed for hold only while shifting, so the stages
 # that repair hold time the shift mode beside the functional one, at both corners
 proc add_shift_mode {} {
+    set ::shift_mode 1
     read_sdc -mode shift $::shift_sdc
     set_mode shift
     set_propagated_clock [all_clocks]
