@@ -114,4 +114,4 @@ The top's grid is a mesh of M7, M8 and M9 and is fed at bump-sized groups of sou
 Open items
 ----------
 
-Sign-off has not yet been run at either level, and no figure in this document comes from a layout or a simulation run. The outline, the band heights and the power are estimates from the specification. The revision with the late functional change of the bank arbiter, in which an urgent part-2 read wins a bank conflict, has the same outline, pins and views and has not been built. Two cases of the design review remain open: a long second pass of the readout can delay the slice's next job and stop its input (DR-15), and CSI of one or two bits is descrambled without the placeholder rule (DR-18).
+Sign-off has not yet been run at either level, and no figure in this document comes from a layout or a simulation run. The outline, the band heights and the power are estimates from the specification. The revision with the late functional change of the bank arbiter, in which an urgent part-2 read wins a bank conflict, has the same outline, pins and views and has not been built. Two cases of the design review remain open: a long second pass of the readout can delay the slice's next job (DR-15), and CSI of one or two bits is descrambled without the placeholder rule (DR-18).

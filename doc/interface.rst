@@ -112,12 +112,14 @@ LLRs
 
 An RE carries ``Qm`` coded bits (``Qm`` is 1, 2, 4, 6 or 8). LLR ``j`` for ``j < Qm`` belongs to coded bit ``Qm * n + j``, where ``n`` is the RE's index in the slot's mapping order. A positive LLR favours bit 0. LLRs ``j >= Qm`` are ignored at the input and are 0 at the outputs.
 
-Descrambling negates LLR ``j`` where the scrambling bit ``c(Qm * n + j)`` of TS 38.211, clause 6.3.1.1 is 1 (the negation of -128 is +127). The sequence restarts at every slot with ``c_init = n_RNTI * 2^15 + n_ID`` and runs over every RE of the slot in mapping order, whatever its class. For a HARQ-ACK RE of a one-bit or two-bit HARQ-ACK the placeholder bits of TS 38.212, clauses 5.3.3.1 and 5.3.3.2 are treated as TS 38.211, clause 6.3.1.1 defines them:
+Descrambling negates LLR ``j`` where the scrambling bit ``c(Qm * n + j)`` of TS 38.211, clause 6.3.1.1 is 1 (the negation of -128 is +127). The sequence restarts at every slot with ``c_init = n_RNTI * 2^15 + n_ID`` and runs over every RE of the slot in mapping order, whatever its class. Below, ``i = Qm * n + j`` is the coded bit of the LLR in question.
+
+For an RE of a one-bit or two-bit HARQ-ACK or CSI part 1 the placeholder bits of TS 38.212, clauses 5.3.3.1 and 5.3.3.2 are treated as TS 38.211, clause 6.3.1.1 defines them. The HARQ-ACK size is set in ``CFG_SHAPE`` and the CSI part-1 size in ``CFG_CSI1``, both in the configuration of the RE's slot.
 
 .. list-table::
    :header-rows: 1
 
-   * - HARQ-ACK
+   * - HARQ-ACK or CSI part 1
      - LLR 0
      - LLR 1
      - LLRs 2 and up
@@ -130,7 +132,38 @@ Descrambling negates LLR ``j`` where the scrambling bit ``c(Qm * n + j)`` of TS 
      - descrambled with ``c(i)``
      - ``x`` bits: set to 0
 
-The placeholder rule is applied to HARQ-ACK only. CSI part 1 and CSI part 2 of one or two bits are descrambled as ordinary bits.
+The size of CSI part 2 is known only from the part-1 result, so its REs are descrambled as ordinary bits on arrival and the part-2 job applies the placeholder rule to the words that it sends as CSI part 2 (kind 2). The rule applies when the payload size of the job's rank entry (``CFG_PAYLOAD01`` or ``CFG_PAYLOAD23`` in the configuration of the region's slot) is 1 or 2. The banks keep the ``y`` bit's correct sign only where the RE leaves an LLR unused, so at ``Qm`` = 8 the ``y`` LLR is set to 0 instead of corrected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CSI part 2
+     - ``Qm``
+     - LLR 0
+     - LLR 1
+     - LLRs 2 and up
+   * - one bit
+     - 1
+     - descrambled with ``c(i)``
+     - 0 (not carried)
+     - 0 (not carried)
+   * - one bit
+     - 2, 4, 6
+     - descrambled with ``c(i)``
+     - a ``y`` bit: descrambled with ``c(i-1)``, the bit of LLR 0
+     - ``x`` bits: set to 0
+   * - one bit
+     - 8
+     - descrambled with ``c(i)``
+     - a ``y`` bit: set to 0
+     - ``x`` bits: set to 0
+   * - two bits
+     - every ``Qm``
+     - descrambled with ``c(i)``
+     - descrambled with ``c(i)`` (0 at ``Qm`` = 1)
+     - ``x`` bits: set to 0
+
+Every other held word is descrambled as ordinary bits: the words of a job whose entry has a payload size other than 1 or 2, every held UL-SCH word (including a word that is CSI part 2 for another entry), and every word of a job with ``crc_fail``. An erasure stays all zero. LLRs ``j >= Qm`` are 0 in every case.
 
 Data tag
 ~~~~~~~~
@@ -253,14 +286,16 @@ User ``u`` is served by slice ``u mod 8`` as its local user ``u / 8``. Each RE i
 Held words
 ~~~~~~~~~~
 
-When a part-2 job runs, the slice reads the user's region in two passes, in candidate order. The first pass sends every candidate that is CSI part 2 for the job's rank entry to the UCI stream (kind 2). The second sends every other candidate to the data stream. A job with ``crc_fail`` has only the second pass. A held word's position is its ordinal among the REs of its symbol that are available to CSI part 2 (the REs that are neither CSI part 1 nor, for HARQ-ACK of more than two bits, HARQ-ACK), counted from 0. The region is free once the second pass ends.
+When a part-2 job runs, the slice reads the user's region in two passes, in candidate order. The first pass sends every candidate that is CSI part 2 for the job's rank entry to the UCI stream (kind 2). The second sends every other candidate to the data stream. A job with ``crc_fail`` has only the second pass. If the user's next slot starts while the first pass runs, the first pass stops and the second pass also sends, each to the UCI stream, the CSI part-2 candidates that the first pass has not sent. A held word's position is its ordinal among the REs of its symbol that are available to CSI part 2 (the REs that are neither CSI part 1 nor, for HARQ-ACK of more than two bits, HARQ-ACK), counted from 0. The region is free once the second pass ends.
+
+A job's held CSI part-2 words leave in candidate order, and so do its held UL-SCH words. The end bit of each kind is on the last word of that kind. In a second pass that sends both kinds, a CSI part-2 word can wait for a held UL-SCH word that was read before it.
 
 Direct UL-SCH words have priority at the slice's data output, and held UL-SCH words use the free cycles. The slice's UCI output holds its words in a FIFO, so a blocked UCI stream does not stop UL-SCH until that FIFO is full.
 
 Part-2 jobs
 -----------
 
-A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u`` (filling or complete), and the region's slot number equals the result's. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from reset and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
+A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u``, and the region's slot number equals the result's. A region is held while it fills or is complete. While a job reads the region of ``u``, the slice holds instead the region of the user's next slot, from the cycle after that slot's first word is classified, so a result for the next slot is accepted while the job runs. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from reset and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
 
 An entry is eligible when its slice reports the region complete (its slot has ended and every candidate has reached the banks) with the entry's slot number, and the slice's readout is free. Among eligible entries the scheduler issues the one with the earliest deadline. Overdue entries come first, equal deadlines go to the lower user number. At most one job a cycle is issued, and a slice runs one job at a time.
 
@@ -303,9 +338,17 @@ Requests that meet
    * - the user's next slot starts while its region is held and no job has started
      - the region is discarded, ``DISCARDED_REGIONS`` counts it
    * - the user's next slot starts while its job reads the region
-     - the new slot's candidate ``i`` is written only after the job's second pass has passed word ``i``; the input waits meanwhile
+     - a running first pass stops and the second pass starts (Held words); the new slot's candidate ``i`` is written only after the job's second pass has passed word ``i``, and the input waits while such a candidate is at the head of the write queue; the slice reports the new slot (held, not complete) at once
+   * - that next slot ends while the job still reads
+     - the end is taken at once and the input does not wait; a good end makes the new region complete when the second pass ends, a bad end discards it at once and counts it in ``DISCARDED_REGIONS``, and the job goes on
+   * - a further slot of the user starts while the job still reads and the next slot has ended
+     - the ended slot's region is discarded and counted in ``DISCARDED_REGIONS``, and the new slot fills behind the job in its place
    * - a configuration write while the user's slot runs
      - it goes to the user's next configuration, which takes effect at the user's next slot start
+   * - the user's slot starts while the sizer works on a write for that user
+     - the slot takes the next configuration as it was before the write, whole; the write takes effect at the slot after
+   * - a slot of a user whose next configuration is not configured starts while a region of that user is held
+     - the slot's words are dropped; the region keeps its state and is read with the configuration of its own slot
 
 Resets
 ------
@@ -420,7 +463,7 @@ APB3 with wait states. Every register is 32 bits at a word address. Reserved bit
 Per-user registers
 ~~~~~~~~~~~~~~~~~~
 
-Writes to the configuration registers (offsets 0x00 to 0x20) go to the user's next configuration, which becomes active at the user's next slot start. Reads return the next configuration. A write completes once the part-2 sizes for the new values are computed, within 256 core cycles.
+Writes to the configuration registers (offsets 0x00 to 0x20) go to the user's next configuration, which becomes active at the user's next slot start. Reads return the written values. A write completes once the part-2 sizes for the new values are computed, within 256 core cycles. A write applies to a slot only if it has completed before the slot's first RE reaches the slice, and a slot that starts earlier takes the configuration sized before the write.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +491,7 @@ Writes to the configuration registers (offsets 0x00 to 0x20) go to the user's ne
    * - 0x10
      - ``CFG_CSI1``
      - RW
-     - 12:0: CSI part-1 REs ``Q'CSI1``
+     - 12:0: CSI part-1 REs ``Q'CSI1``; 17:16: CSI part-1 size (1 one bit, 2 two bits, 0 or 3 more than two)
    * - 0x14
      - ``CFG_CSI2_SCALE``
      - RW
@@ -558,3 +601,39 @@ Slice ports
      - read data, valid with ``cfg_ack``, 0 otherwise
 
 South-edge ports: ``dat_valid``, ``dat_ready``, ``dat_data`` (64), ``dat_tag`` (24), ``uci_valid``, ``uci_ready``, ``uci_data`` (64) and ``uci_tag`` (28), in the formats above, except that the user field of each tag carries the local user in bits 5:3 and 0 in bits 2:0. The top fills bits 2:0 with the slice number, because the identical slices have no port that tells them their place.
+
+Revision B: urgent part-2 reads
+-------------------------------
+
+In revision B a bank read of an urgent part-2 job (``job_urgent`` 1 at the slice) takes the bank from a write of the slice's write queue, and the write waits at most three cycles as the oldest entry (specification, Revision B). No port, register, format or tag changes, and the block behaves as in revision A while no urgent job runs.
+
+These stay exactly as in revision A:
+
+* the words that leave the block and their data, and no word is lost or added,
+* every tag field, except that the urgent bit can follow a job whose issue moves (below),
+* the order of the words within each user's direct data, held data, direct UCI and held CSI part-2 words,
+* the counters and status registers once the traffic has drained,
+* the part-1 latency with no other traffic, since a lone job meets no write,
+* the scheduler's choice among eligible entries, and every row of Requests that meet except the first.
+
+These can change while an urgent job reads on a slice that is also writing:
+
+* the cycle in which each word leaves, so the interleaving of different users on a slice's data stream and of different slices on a UCI stream,
+* the cycle in which the other users' candidates reach the banks, so ``job_complete`` of those users rises later, and the order in which a slice's jobs are issued can change where two entries become eligible within a few cycles of each other,
+* the slice's ``in_credit`` pulses and the streams' ``llr_ready``, because a refused write holds its queue entry longer,
+* the urgent bit of a job whose issue moves past the cycle in which its entry becomes urgent, because the bit is taken when the job is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - revision A, and revision B with a job that is not urgent
+     - revision B with an urgent job
+   * - two queued writes and a part-2 read on one bank
+     - the older write gets the bank, then the younger; the read waits
+     - the read gets the bank, then the older write, then the younger; the older write waits at most three cycles
+   * - the oldest write and a part-2 read on one bank in four cycles in a row, which the readout's order does not cause
+     - the write gets the bank in the first
+     - the read gets the bank in the first three and the write in the fourth
+
+While an urgent job reads on a slice whose input brings a candidate in every cycle, each refused cycle of the oldest write can cost that slice one input cycle, so the stream contract's rate of 8 REs a cycle is not promised then. No run has measured this loss.

@@ -53,14 +53,18 @@ Part-2 sizes and the configuration
 
 ``Q'CSI2`` of rank entry ``r`` is ``min(ceil(payload_r * scale / 4096), cap)`` with the payload size (CSI part-2 bits and CRC bits), the scale (``beta_offset * sum(M_UCI) / sum(K_r)`` of TS 38.212, clause 6.3.2.4.1, in 12 fraction bits) and the cap (``ceil(alpha * sum(M_UCI)) - Q'ACK - Q'CSI1``) that software writes. The UL-SCH ratio and the cap are precomputed by software because they need the UL-SCH code block sizes, which the slice does not see.
 
-Each user has a next configuration, written over the configuration bus, and an active one. Every write starts the sizer, which computes ``Q'CSI2`` for the four entries, the spans of every class and the scrambler's second sequence advanced by 1600 steps, and acknowledges the write when done (at most 256 cycles, one division at a time). The written fields and their computed results change together when the sizer finishes, so a slot that starts during sizing takes the previous next configuration whole. At the user's next slot start the next configuration and its results become active. A held region is read with the configuration that was active for its slot, because its job either starts before the next slot starts and copies that configuration, or the region is discarded at the next slot start.
+Each user has a next configuration, written over the configuration bus, and an active one. Every write starts the sizer, which computes ``Q'CSI2`` for the four entries, the spans of every class and the scrambler's second sequence advanced by 1600 steps, and acknowledges the write when done (at most 256 cycles, one division at a time). The slice classifies, descrambles and reads only with sized results. The next configuration's results are replaced in one cycle, the cycle in which the sizer finishes, and ``cfg_ack`` follows. A register read returns the written value at once.
 
-While a job reads a region and the user's next slot fills it, the slice reports the new slot's region (its number, and complete once its slot has ended and its candidates are written). Its candidates wait for the second pass, so the new region cannot become complete before the old job ends. A held-back write stops the slice's whole write queue and so its input, for at most the time the second pass needs to pass the word.
+At the user's slot start the next configuration's results become active. The swap never waits for the sizer. A slot that starts while the sizer works on a write for its user, or in the cycle in which the sizer finishes, takes the previous results whole, and the write takes effect at the slot after. Waiting would stop the slice's input for up to 256 cycles, because the first word of a slot is classified with the next configuration in the cycle it is taken. A write therefore applies to a slot only if its ``cfg_ack`` came before the slot's first word reached the slice. Software that changes several registers for one slot must see the last ``cfg_ack`` before that slot starts, because a slot that starts between two writes takes the results sized after the earlier one.
+
+A held region is read with the configuration that was active for its slot. Its job either starts before the user's next slot is classified and copies that configuration, or the region is refused to jobs from then on and discarded when the next slot reaches the store. A slot that starts while the next configuration is not configured is not a slot of the region (its words are dropped and it has no number). It makes only the configured bit active, and the placement and ``Qm`` of the last configured slot stay active, so a region held from that slot is still read with its own configuration.
 
 Descrambler
 -----------
 
-The Gold sequence of TS 38.211, clause 5.2.1 is kept for each user as two 31-bit registers, advanced by ``Qm`` steps each RE. The classifier runs one stage ahead of the descrambler because the placeholder bits of one- and two-bit HARQ-ACK depend on the class (interface document, LLRs).
+The Gold sequence of TS 38.211, clause 5.2.1 is kept for each user as two 31-bit registers, advanced by ``Qm`` steps each RE. The classifier runs one stage ahead of the descrambler because the placeholder bits of one- and two-bit HARQ-ACK and CSI part 1 depend on the class (interface document, LLRs).
+
+A part-2 candidate is descrambled as ordinary bits, because the size of its CSI part 2 is not known yet. At ``Qm`` of 2, 4 and 6 the word written to the banks also carries, in LLR 7, which the RE does not use, LLR 1 descrambled with the bit of LLR 0 (``c(i-1)``) instead of its own. This is the ``y`` LLR that a one-bit CSI part 2 needs. At ``Qm`` of 1 and 8, LLR 7 of the held word is as in the direct word (0 at ``Qm`` = 1). An erasure is written as all zero.
 
 Held regions
 ------------
@@ -78,21 +82,76 @@ Candidate ``i`` of local user ``u`` is stored in bank ``i mod 8`` at address ``u
      - the user's slot starts (filling)
    * - filling
      - the slot starts
-     - the slot ends good and every candidate is written (complete), or it ends bad (discarded)
+     - the slot ends good and every candidate is written (complete), or it ends bad (discarded, empty)
    * - complete
-     - as above
-     - a job with its slot number starts (reading), or the next slot starts (discarded)
+     - as above, or the second pass ends after the next slot ended good
+     - a job with its slot number starts (reading), or the next slot starts (discarded, filling)
    * - reading
      - a job starts
-     - the second pass ends (empty, or filling if the next slot has started)
+     - the second pass ends: empty with no next slot, filling with the next slot open, complete with the next slot ended good
+
+While a region is being read, the user's next slot fills behind the readout. The reading state therefore also records the next slot, with these transitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - next slot
+     - event
+     - becomes
+   * - none
+     - the next slot starts
+     - open
+   * - open
+     - the next slot ends good
+     - ended
+   * - open
+     - the next slot ends bad
+     - none, and the next slot is discarded
+   * - ended
+     - a further slot starts
+     - open, and the ended slot is discarded
+
+Each of these takes effect when the entry that carries it reaches the head of the write queue, and the entry leaves the queue in that cycle. Only a candidate waits for the readout. The job goes on through every transition of the table, and a discard here is counted in ``DISCARDED_REGIONS`` like any other. Because the queue keeps arrival order, every candidate of an ended slot has been written when its end leaves the queue, so that region is complete in the cycle after the second pass ends and can take its job at once.
 
 A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank, and the next slot's candidate ``i`` waits at the head of the write queue until the second pass has passed word ``i``. The write queue keeps arrival order, so a user's written candidates always form a prefix.
+
+The slice reports each region on ``job_held``, ``job_complete`` and ``job_slot_held``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - ``job_held``
+     - ``job_complete``
+     - ``job_slot_held``
+   * - empty
+     - 0
+     - 0
+     - not defined
+   * - filling
+     - 1
+     - 0
+     - its slot
+   * - complete
+     - 1
+     - 1, or 0 from the cycle after the user's next slot is classified
+     - its slot
+   * - reading, no next slot
+     - 0
+     - 0
+     - not defined
+   * - reading, a later slot classified, open or ended
+     - 1
+     - 0
+     - the user's latest classified slot, one more than the job's slot (modulo 4) for the next slot
+
+While a region is read, a later slot is reported from the cycle after its first word is classified, before that word reaches the store. A further slot therefore replaces an ended next slot in the status as soon as it is classified, and a part-1 result for the ended slot that arrives after that is dropped, because the further slot discards that region. Its part-1 result, which can only follow that word's CSI part 1 out of the slice, is therefore accepted while the old job still runs, and its job is issued once the region is complete after the second pass.
 
 The protocol models (see Protocol models) fixed these further rules:
 
 * A discard takes effect at the head of the write queue, in order with the writes, so no write of a discarded region reaches a bank after the discard.
 * While a job reads a region and the user's next slot has started, the status reports the next slot's number, because a part-1 result for that slot must not be dropped.
-* A further slot start of that user, with the next slot already open, waits at the input until the second pass ends.
+* A further slot start of that user, with the next slot already ended, discards the ended slot and opens the new one. The input does not wait for the job.
 * The next slot's candidate ``i`` requests its bank only in a cycle after the second pass was granted word ``i``.
 * A job and a slot start of one user in the same cycle: the job claims the region, and the slot start opens the next slot.
 * The readout requests a bank only when its output buffer has room for every word already requested.
@@ -105,7 +164,62 @@ The write queue has four entries in arrival order. Each cycle the two oldest ent
 Readout
 -------
 
-A job carries the local user, the rank entry, the slot number, the urgency bit and the CRC failure bit. The readout replays the placement of CSI part 2 without visiting other REs: in each symbol it keeps, for every valid entry, the next ordinal that the entry takes among the REs available to CSI part 2. The smallest of these is the next held word. The word is CSI part 2 when the job's entry takes that ordinal, and every entry whose next ordinal equals it moves on. The count available to CSI part 2 in a full symbol follows from the spans of steps 1 and 2. The first pass reads the CSI part-2 words and sends them to the UCI output. The second pass walks again and reads the rest, which go to the data output in the cycles that direct UL-SCH leaves free. A failed CSI part 1 has the second pass only, over every held word. The first word's bank request is made in the cycle after the job register, which holds the copied configuration.
+A job carries the local user, the rank entry, the slot number, the urgency bit and the CRC failure bit. The readout replays the placement of CSI part 2 without visiting other REs: in each symbol it keeps, for every valid entry, the next ordinal that the entry takes among the REs available to CSI part 2. The smallest of these is the next held word. The word is CSI part 2 when the job's entry takes that ordinal, and every entry whose next ordinal equals it moves on. The count available to CSI part 2 in a full symbol follows from the spans of steps 1 and 2. The first pass reads the CSI part-2 words and sends them to the UCI output. The second pass walks again and reads the rest, which go to the data output in the cycles that direct UL-SCH leaves free. A failed CSI part 1 has the second pass only, over every held word. When the user's next slot starts during the first pass, the two passes are merged (Second pass and the input). The first word's bank request is made in the cycle after the job register, which holds the copied configuration.
+
+Read words wait in a buffer of three entries until their data has arrived and it is known whether each is the last word of its kind, which is the end bit of its tag. The oldest such word leaves first, and no word passes an older word of its own kind. A word of one kind can therefore leave while an older word of the other kind still waits for the walk to find the next word of that kind.
+
+Second pass and the input
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job on a region of ``C`` candidates, ``P`` of them CSI part 2 for the job's entry, ends after ``P`` words have entered the UCI FIFO, ``C - P`` words have left in free cycles of the data output, and the read path has emptied (about 4 cycles). Under the stream contract a slice can take a direct UL-SCH word in every cycle, for example from a user with no UCI, and then the data output has no free cycle. The delay that a second pass puts on the slice's next job therefore has no bound in cycles. It is ``C - P`` free data cycles, and a busy data output can postpone them for as long as its direct UL-SCH lasts. This costs no input rate. It can cost a complete region of another user of the slice, which is discarded if that user's next slot reaches the store before its job starts.
+
+The input waits on a job only through the next slot of the job's own user, because the slot starts and slot ends of that slot leave the write queue at once (Held regions). Its candidate ``i`` waits at the head of the write queue until the second pass has passed word ``i``. Four entries later the queue is full and the slice stops taking words.
+
+A first pass still running at that point would hold the input until it ended, because the second pass only starts after it. That is up to ``REGION_CANDIDATES`` words (680 at ``USERS_PER_SLICE`` = 3) when every candidate of the region is CSI part 2 for the job's entry. The UCI clause of the stream contract counts REs as they enter the slice, so it spreads those 680 REs over at least 2,720 input cycles of their own slot but does not limit how fast the first pass sends them back, and no clause keeps the user's next slot from starting meanwhile.
+
+The readout therefore merges the passes as soon as the job's user has a later slot, which is the case from the cycle in which that slot's start enters the write queue. The merge is made while the first pass runs within a symbol, after the fix of the first word. The first pass stops after word ``s - 1``, the last word that it passed, and the second pass starts at word 0. This second pass reads every word that is not CSI part 2 for the job's entry, as usual, and also every CSI part-2 word from word ``s`` on. Each word goes to the output of its kind, and the CSI part-2 words before ``s``, which the first pass has read, are stepped over. Every word is therefore read once, and each output receives its words in candidate order. The end bit of each kind goes on the last word of that kind that the job reads. Because the write queue waits on the second pass as before, Held regions and the protocol models' rule on the next slot's writes apply unchanged.
+
+Once running, the second pass steps one candidate a cycle and waits only for a bank grant, room in the read buffer or the plan of the next symbol. While a candidate waits at the head of the write queue no write takes a bank, and once the queue is full no direct word reaches either output, so with ``dat_ready`` and ``uci_ready`` at 1 the walk then moves one candidate a cycle. The walk falls behind a later candidate only by cycles in which a write of the next slot takes its bank, at most one for each such write. The UCI clause of the stream contract allows at most 16 of those candidates in any 64 cycles, while the walk steps every cycle, so the walk gains on them and the first candidate's wait is the longest. The longest wait of the input is therefore
+
+``W = L + R - F``
+
+where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, which is longest when the slot start arrives with the job (the job's start-up of about 14 cycles), plus about 5 cycles for the second pass to restart at word 0. ``W`` is therefore about 20 cycles at most and does not depend on the size of the region.
+
+The merge has a cost in part-2 latency. A CSI part-2 word read after the split can wait behind up to three held UL-SCH words of the same job, which leave only in free cycles of the data output. While the next slot is open, direct UL-SCH can therefore delay the job's remaining CSI part-2 words as it delays a second pass, without a bound in cycles, at no cost in input rate. A job whose user has no later slot keeps its first pass, so the part-1 latency and the rule that held UL-SCH never delays CSI part 2 are unchanged in that case. A job with a failed CSI part 1 or no valid entry has no first pass and is never merged.
+
+The worst case is reached with one slice and two of its users on one stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - slice and stream
+     - slice 0, stream 0
+   * - user 0
+     - ``Qm`` 2, 20 PRBs, symbols 0 to 13, DMRS in symbol 2, no HARQ-ACK, ``Q'CSI1`` = 12, one valid rank entry (entry 0) with payload 680, scale 4096 and cap 680, so ``Q'CSI2`` = 680
+   * - user 0 placement
+     - 13 data symbols of 240 REs (3,120 REs a slot). CSI part 1 at ordinals 0, 20, ..., 220 of symbol 0. CSI part 2 on the other 228 REs of symbol 0, all 240 of symbol 1 and ordinals 0 to 211 of symbol 3, which is 680 candidates, exactly the region
+   * - user 8
+     - ``Qm`` 2, 100 PRBs, symbols 0 to 13, no DMRS, no HARQ-ACK, no CSI part 1 and no valid rank entry, so every RE is UL-SCH
+   * - stream order
+     - one RE of user 0 and then three of user 8, repeated over user 0's slot, so UCI is a quarter of the slice's REs
+   * - part-1 result
+     - user 0's slot, rank entry 0, no CRC failure, a slack far from urgent, sent once user 0's twelve CSI part-1 words have left ``uci_*``
+   * - slot timing
+     - after the last RE of user 0's slot, only user 8 for 32 cycles, and user 0's next slot (same configuration, same order) starts in the cycle after the first CSI part-2 word of the job is valid at ``uci_*``
+   * - ready
+     - ``dat_ready`` and ``uci_ready`` 1 throughout, no other slice sending
+
+The next slot's candidate 0 is user 0's second RE of that slot, and the first pass still has about 670 words to send when the slot starts. Its slot start merges the passes, and the second pass is at word 0 before candidate 0 reaches the head of the write queue. The input of stream 0 did not wait in the second_pass_delay run (seed 1). The same scenario with ``crc_fail`` set in the part-1 result and only user 8 on the stream after user 0's slot shows the delay on the next job: the second pass of 680 words waits for the first free data cycle, which comes only when user 8's traffic stops.
+
+The job register also copies ``Qm`` and whether the job's rank entry has a payload of one or two bits. Each held word is rewritten after its buffer entry, on its way to the output stages, as follows:
+
+* A CSI part-2 word of a one-bit entry takes LLR 7 as its LLR 1 at ``Qm`` of 2, 4 and 6, and 0 as its LLR 1 at ``Qm`` = 8.
+* A CSI part-2 word of a one-bit or two-bit entry has LLRs 2 to 7 set to 0.
+* Every other word has LLR 7 set to 0 when ``Qm`` is less than 8.
+
+This costs nothing at ``Qm`` of 1, 2, 4 and 6, where the result equals the placeholder rule exactly. At ``Qm`` = 8 every LLR of the word is used by UL-SCH, so the bank cannot keep the corrected ``y`` LLR and it is sent as 0. The decoder then has LLR 0 only, one of the two LLRs that carry the one-bit CSI part 2 in each RE. Both are sign bits of a 256QAM symbol and equally reliable, so the bit's combined LLR loses about 3 dB at ``Qm`` = 8, an estimate that no run has measured. The ``x`` LLRs carry no information at any ``Qm``, and a two-bit CSI part 2 has no ``y`` bit, so setting them to 0 loses nothing.
 
 Output stages
 -------------
@@ -310,7 +424,7 @@ These figures are estimates. The banks are taken at 5 mW each, the value at whic
 Verification
 ------------
 
-A reference model and a self-checking top-level testbench are written from this document and the interface document, not from the RTL, and not by the RTL's author. The testbench drives only the top's ports and registers, and tests each slice where it stands. Its twelve runs together stay under 40 seconds, because gate-level and mutant checks repeat them many times.
+A reference model and a self-checking top-level testbench are written from this document and the interface document, not from the RTL, and not by the RTL's author. The testbench drives only the top's ports and registers, and tests each slice where it stands. Its twelve runs together stay under 40 seconds, because gate-level and mutant checks repeat them many times. A run can hold further cases, and each of them starts from a reset of both domains.
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +440,11 @@ A reference model and a self-checking top-level testbench are written from this 
    * - wide_symbol
      - wide last part-2 symbols, with rank entries that end in one symbol at different strides
    * - harq_small
-     - one- and two-bit HARQ-ACK at every ``Qm``, with reserved REs and punctured candidates
+     - one- and two-bit HARQ-ACK at every ``Qm``, with reserved REs and punctured candidates, then one- and two-bit CSI part 1 and CSI part 2
    * - bank_conflict
      - two queued writes and a read on one bank, and three requests on three banks
    * - backpressure
-     - ``dat_ready`` and ``uci_ready`` low in bursts, a full write queue and long second passes
+     - ``dat_ready`` and ``uci_ready`` low in bursts, a full write queue and long second passes, then the worst case described under Second pass and the input, which prints ``FIGURE second_pass_input_wait_cycles`` and ``FIGURE second_pass_job_wait_cycles``
    * - uci_dense
      - UCI at the contract's limit, with urgent jobs on slices of one merge
    * - resets
@@ -340,10 +454,121 @@ A reference model and a self-checking top-level testbench are written from this 
    * - deadline_wrap
      - deadline order across a wrap of the time base, with overdue entries
    * - model_cases
-     - the counterexamples of the protocol models, and back-to-back slots of one user with different configurations
+     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots while both passes of a job are held, and slot starts while the sizer works
 
 The ordering and ownership rules of the write queue, the bank arbiter and the readout are model-checked in Murphi before their RTL is written. The protocol models document gives what each model checks and what it leaves out, and each counterexample becomes a case of model_cases.
 
 Short scripts of the project cover what the sign-off command does not measure: a scan shift simulation through every chain, a four-state reset simulation in which no control output is unknown after reset, flat timing across the hierarchy from each level's final netlist and parasitics, the utilization, the share of SLVT cells (at most 32% of the cells at each level) and the latency. Every synthesized and routed netlist is proved equivalent to the RTL, with ``scan_en`` held at 0 and the scan outputs left out of the comparison.
 
 Sign-off runs at each level, the slice first and then the top. It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, structure and clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics, port budgets, clocks, slew, capacitance and fanout, the constraints and their exceptions, placement, macros, routing, antennas, the grid, power and static IR drop, DRC and LVS, and the goals above. The design is signed off when one run gives a pass at every level and the scripts above pass.
+
+Revision B: urgent part-2 reads
+-------------------------------
+
+Revision B changes the bank arbiter of each slice and nothing else. The sections above describe revision A, and all of them hold in revision B except the outcome of a conflict between a part-2 read and a write, which is given here. The interface document, section Revision B, gives what the change shows at the ports.
+
+Rule
+~~~~
+
+The arbiter keeps its own copy of the job's urgency bit, loaded when ``job_valid`` is 1 together with the readout's job register, and a 2-bit counter of consecutive cycles in which the oldest write was refused. While the running job is not urgent the arbiter follows revision A. While it is urgent:
+
+* The read gets its bank against either write, and the write that loses stays in the write queue and requests again in the next cycle.
+* The second write also waits in every cycle in which the oldest write is refused, even when its own bank is free, because it retires only with the oldest.
+* When the counter reads 3, the oldest write gets its bank against the read, and the read waits a cycle.
+* The counter counts a cycle in which the oldest write is refused and clears in every other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests in one cycle
+     - revision A, and revision B with a job that is not urgent
+     - revision B with an urgent job
+   * - oldest write and read on one bank
+     - the write
+     - the read, unless the write was refused in each of the three cycles before
+   * - second write and read on one bank, oldest write on another
+     - both writes, and the read waits
+     - the oldest write and the read, and the second write waits
+   * - oldest write refused, second write on a free bank
+     - does not occur
+     - the second write waits
+
+The change adds three flops to each slice (the urgency copy and the counter). Its logic lies in front of the bank enables, whose path into the macros is timed in the request cycle (Clocks and modes).
+
+Bound on a write's wait
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter bounds the wait whatever the reads do. The oldest write can be refused in at most three cycles in a row, because in the fourth the counter reads 3 and the write wins. The counter needs the values 0 to 3, which fit in two bits, and it never wraps, because a count of 3 always ends in a grant that clears it. A write behind the oldest waits for it as in revision A, and then at most three more cycles once it is the oldest.
+
+In the slice the readout's order gives a tighter bound. Candidate ``i`` is held in bank ``i mod 8``, and a pass reads its words in candidate order and steps at most one candidate a cycle. Once the read has taken bank ``b`` for word ``i``, its next request for bank ``b`` in the same pass is for word ``i + 8`` or later, at least 8 cycles on. A new pass starts again at word 0 only after its restart, which takes at least two cycles without a bank request. An urgent read that wins therefore asks for another bank in the next cycle, and the oldest write loses at most once each time the read passes its bank. It gets the bank in the cycle after, so the counter never passes 1 in the slice. The counter is kept so that the bound does not rest on the readout's order, which a later change of the readout could alter.
+
+Each cycle in which the oldest write is refused retires no write. A slice whose input brings a candidate in every cycle can therefore lose one input cycle for each such refusal, and no run has measured how many that costs under the stream contract. A next-slot write held behind its own user's job (Held regions) is not refused by the arbiter, because it makes no request, so the bound ``W`` of Second pass and the input grows by at most the one cycle that such a write can lose once it is released.
+
+Verification of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of revision B and the testbench's additions are kept as patches, which are applied to a copy of the RTL and the testbench. ``make urgent-bench`` runs every run of the base testbench, a directed run and a testbench of the arbiter alone on that copy. ``make urgent-mutants`` runs the same on hand mutants of the revised arbiter and fails if one of them passes every run.
+
+In every run a checker beside each slice's arbiter recomputes the grants, the bank enables, the write bits, addresses and write data from the requests with the rule above, using its own urgency copy and counter, and compares them in every cycle. It also fails a run in which the oldest write is refused in more than three cycles in a row, counted from the grants the design gives. The reference model is unchanged, because it compares each user's four sequences of words, whose order revision B keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - urgent_read
+     - User 0 of slice 0 holds 200 candidates, and users 8 and 16 of the same slice write all 288 REs of a slot while a job of rank entry 1 reads user 0 (100 CSI part-2 words, then 100 words of the second pass). The job is urgent against both writers, urgent against user 8 alone with gaps of one or two cycles before 30% of its REs, and then not urgent against both. A fourth job, urgent and with a failed CSI part 1, reads all 200 words with data ready in 30% of cycles while user 0's next slot and user 8 write. Every writer's region is read back. The urgent rounds must show the read meeting a write, the first two also the oldest write, the second write and writes in consecutive cycles, and the round that is not urgent must show meetings in which the writes win.
+   * - arbiter
+     - The arbiter and the checker alone, driven by a four-entry write queue and a read that walks the banks, keeps one bank or jumps at random. A read that keeps one bank against writes to that bank, which the readout never does, must bring the oldest write to exactly three refusals in a row. Then 300 rounds of random traffic, urgency and a reset in mid-run, with at least 100 meetings of each kind counted below.
+
+Every run passed on the RTL patch of revision B with seed 1 in the team's event simulator (see ``tools/``). urgent_read also passed with seeds 2 to 8, and in Verilator 5.046 with seed 1, together with bank_conflict and latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count, seed 1
+     - urgent_read
+     - arbiter
+   * - urgent read against the oldest write
+     - 12, 4 and 0 in the first three rounds
+     - 2,818
+   * - urgent read against the second write
+     - 12, 10 and 0
+     - 1,888
+   * - urgent meetings in consecutive cycles
+     - 12, 10 and 0
+     - 2,431
+   * - second write held behind a refused oldest write on a free bank
+     - 0
+     - 956
+   * - read that is not urgent against a write
+     - 0, 0 and 167
+     - 3,637
+   * - meetings in the fourth round
+     - 19
+     -
+   * - longest run of refusals of the oldest write
+     - 1 cycle
+     - 3 cycles
+
+In the other runs of the base testbench the oldest write was never refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant of the revised arbiter
+     - runs that failed
+   * - the counter never counts
+     - arbiter
+   * - the oldest write wins on the fifth cycle, not the fourth
+     - arbiter
+   * - every read wins, urgent or not
+     - workload, random_users, bank_conflict, backpressure, urgent_read, arbiter
+   * - no read wins (the urgency bit is not used)
+     - urgent_read, arbiter
+   * - the urgency bit inverted
+     - workload, random_users, bank_conflict, backpressure, urgent_read, arbiter
+   * - the second write granted while the oldest is refused
+     - arbiter
+
+The first two mutants pass every run of the whole testbench, because they differ from the design only after three refusals in a row, which the readout's order never causes. The last passes it because a second write held behind a refused oldest write never arose in the slice in any run. The write queue retires the second write only with the oldest, so that mutant writes the same word twice and nothing differs at the ports. It is the case of the protocol models' first counterexample under the later change (protocol models document, Testbench cases). The arbiter's own testbench kills all three.

@@ -3,6 +3,8 @@ Verification
 
 The top-level testbench ``uci_tb`` (``tb/uci_tb.sv``) drives ``uci_top`` only at its ports and checks every word that leaves it against a transaction-level reference model, the package ``uci_model`` (``tb/uci_model.sv``). Both were written from the specification and the interface document. Each run is chosen with ``+test=NAME``, takes ``+seed=N`` for its random choices (1 when absent) and ``+period_ns`` for the core clock. ``apb_pclk`` runs at 10 ns with no fixed phase to ``clk``. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line and has a watchdog of its own. ``+trace`` prints every part-1 result, every slot end and every job that the model issues.
 
+Some runs hold further cases after their own stimulus, and each starts with a line ``case NAME``. Before it, the bench checks that no expected word is left, then waits for the next multiple of 1470 ns, where ``clk`` at 1.176 ns and ``apb_pclk`` are back in the phase they had at time 0. It then resets both domains as at power-on, with a new model and the run's seed. The case therefore runs cycle for cycle as it would in a run of its own, and its printed lines differ from such a run only by a constant number of cycles.
+
 The bench files are listed in ``tb/uci_tb.f``. They follow ``rtl/uci_pkg.sv`` and the other RTL files, and the timescale is 1 ns / 1 ps.
 
 Reference model
@@ -49,16 +51,16 @@ Runs
      - ``CSI2_COUNT01`` and ``CSI2_COUNT23``, and the held count (249) in ``USER_STATUS``.
      - DR-2, DR-14
    * - harq_small
-     - One- and two-bit HARQ-ACK at QPSK and 16QAM, and one bit at pi/2-BPSK. Reserved REs fill one symbol and part of the next, and HARQ-ACK punctures both part-2 candidates (which leave erasures) and UL-SCH. The second slot reports another entry, with a failed CRC on two users.
-     - Placeholder bits, erasures read back as CSI part 2 and as UL-SCH.
-     - DR-10
+     - One- and two-bit HARQ-ACK at QPSK and 16QAM, and one bit at pi/2-BPSK. Reserved REs fill one symbol and part of the next, and HARQ-ACK punctures both part-2 candidates (which leave erasures) and UL-SCH. The second slot reports another entry, with a failed CRC on two users. Then the case csi_placeholder: users 0 to 7, one a slice, at ``Qm`` of 1 to 8 with CSI part 1 of none, one or two bits and rank entries 0 and 1 of one, two or 20 bits, for two slots. User 3 also has a one-bit HARQ-ACK whose reserved REs puncture part-2 candidates. Users 0 and 1 swap their two payloads for the next slot before the first job. The second slot reports entry 1 (entry 0 on user 3), with a failed CRC on users 2 and 7.
+     - Placeholder bits, erasures read back as CSI part 2 and as UL-SCH. The CSI part-1 size read back from ``CFG_CSI1``. The model counts the words that the placeholder rule changes, and the case fails if a user with ``Qm`` above 1 has fewer than 8 such CSI part-2 words, a user with a one- or two-bit CSI part 1 above ``Qm`` = 2 fewer than 4 such CSI part-1 words, or a one-bit entry fewer than 4 (CSI part 2) or 2 (CSI part 1) words whose ``y`` LLR differs from plain descrambling.
+     - DR-10, DR-18
    * - bank_conflict
      - A readout on slice 0 runs with data ready 30% of cycles while the other users of slice 0, each on its own stream, write candidates in every cycle. Their jobs then run with UCI ready half the time.
      - Words and counters only, since the order of bank grants is not visible at the ports.
      -
    * - backpressure
-     - Random configurations on all eight streams, random gaps on the inputs, data ready 55% and UCI ready 45% of cycles, and six holds of 20 to 80 cycles on random outputs.
-     - The stability rule under stalls.
+     - Random configurations on all eight streams, random gaps on the inputs, data ready 55% and UCI ready 45% of cycles, and six holds of 20 to 80 cycles on random outputs. Then the case second_pass_delay, the worst case given in the specification (Second pass and the input): user 0's full region of CSI part 2 for entry 0 and user 8's UL-SCH on stream 0, user 0's next slot started as the first pass begins, then a failed CRC for that slot, a result for user 16's waiting region, and 1,500 more REs of user 8.
+     - The stability rule under stalls. ``FIGURE second_pass_input_wait_cycles``, the longest run of cycles in which stream 0 offers a word without ``llr_ready``, at most ``REGION_CANDIDATES`` + 12 and no more than 40 cycles short of what was left of the first pass, which must be at least ``REGION_CANDIDATES`` - 40. User 16's first CSI part-2 word comes after user 8's last word, by at least the number of second-pass words left then and at most 18 cycles more. ``FIGURE second_pass_job_wait_cycles`` counts from the acceptance of user 16's result.
      - DR-15
    * - uci_dense
      - Sixteen users of one symbol of 48 REs, CSI part 1 on every fourth RE, so every slice carries exactly 16 UCI REs in any 64 cycles and each UCI stream is offered one word a cycle. No result is sent, so every slot after a user's first discards a region.
@@ -77,8 +79,8 @@ Runs
      - Issue order on each slice, urgent bits in the tags, and on the UCI stream exactly three urgent words between two normal ones while both slices hold words.
      - DR-5
    * - model_cases
-     - A configuration rewritten while the slot before runs, the next slot started while the job reads the region, a job on a region with no candidate, a result while the region fills, and a discarded slot whose writes are still queued when the next slot starts. New cases from the protocol models are added to ``protocol_cases``.
-     - The job reads with its own slot's configuration, and ``CSI2_COUNT`` shows the next one.
+     - A configuration rewritten while the slot before runs, the next slot started while the job reads the region, a job on a region with no candidate, a result while the region fills, and a discarded slot whose writes are still queued when the next slot starts. New cases from the protocol models are added to ``protocol_cases``. Then the case slot_overlap: user 5's job on a region of 120 candidates, with its first pass held by the UCI stream and then its second pass by the data output, while a next slot of 12 candidates starts and ends and a further slot replaces it. Then the case sizer_race: writes of user 6's scrambling, CSI part-1 count, CSI part-2 scale, shape and configured bit, each with the user's slot starting at the pins during the write, and user 14 configured by a write during which its first slot starts.
+     - The job reads with its own slot's configuration, and ``CSI2_COUNT`` shows the next one. ``USER_STATUS`` of user 5 during each pass and the results for its next slots. Each slot start falls at least 55 cycles inside its write, so that it meets the sizer at work.
      - DR-13, DR-17
 
 Results

@@ -26,10 +26,13 @@ module uci_read_buffer
   input  logic [BANKS-1:0]                 capture_bank,
   input  logic [BANKS-1:0][WORD_BITS-1:0]  read_data,
 
-  // a word leaves only once it is known whether it ends its pass
-  input  logic                             seal,
-  input  logic [1:0]                       seal_entry,
-  input  logic                             seal_end,
+  // a word leaves only once it is known whether it is the last of its kind
+  input  logic                             seal_uci,
+  input  logic [1:0]                       seal_uci_entry,
+  input  logic                             seal_uci_end,
+  input  logic                             seal_data,
+  input  logic [1:0]                       seal_data_entry,
+  input  logic                             seal_data_end,
   input  logic                             fix,
   input  logic [1:0]                       fix_entry,
   input  logic [SYMBOL_BITS-1:0]           fix_symbol,
@@ -65,9 +68,12 @@ module uci_read_buffer
   logic [DEPTH-1:0]                  blank;
   logic [DEPTH-1:0]                  take_y;
 
-  logic [1:0]                        head;
-  logic [1:0]                        tail;
-  logic [1:0]                        count;
+  logic [DEPTH-1:0][DEPTH-1:0]       older;
+  logic [DEPTH-1:0]                  eligible;
+  logic [DEPTH-1:0]                  pick;
+  logic [DEPTH-1:0]                  seal_hit;
+  logic [DEPTH-1:0]                  seal_last;
+  logic [1:0]                        free_entry;
   logic                              pop;
   logic [WORD_BITS-1:0]              selected_data;
   logic [WORD_BITS-1:0]              head_data;
@@ -75,12 +81,18 @@ module uci_read_buffer
   logic                              head_blank;
   logic                              head_y;
 
-  function automatic logic [1:0] advance(input logic [1:0] pointer);
-    return (pointer == 2'(DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
-  endfunction
+  // a new word takes the lowest free entry
+  always_comb begin
+    free_entry = 2'(DEPTH - 1);
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      if (!used[e]) begin
+        free_entry = 2'(e);
+      end
+    end
+  end
 
-  assign allocate_entry = tail;
-  assign space = count < 2'(DEPTH);
+  assign allocate_entry = free_entry;
+  assign space = !(&used);
 
   // read data straight from the banks into the buffer
   always_comb begin
@@ -92,7 +104,32 @@ module uci_read_buffer
     end
   end
 
+  // the oldest sealed word leaves first, and no word passes an older one of its own kind
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      eligible[e] = used[e] && filled[e] && sealed[e];
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      pick[e] = eligible[e];
+      for (int f = 0; f < DEPTH; f++) begin
+        if (f != e && used[f] && older[f][e] && (csi2[f] == csi2[e] || eligible[f])) begin
+          pick[e] = 1'b0;
+        end
+      end
+    end
+  end
+
   assign pop = ro_valid && ro_ready;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      seal_hit[e] = (seal_uci && seal_uci_entry == 2'(e)) || (seal_data && seal_data_entry == 2'(e))
+                 || (fix && fix_seal && fix_entry == 2'(e));
+      seal_last[e] = (seal_uci && seal_uci_entry == 2'(e) && seal_uci_end)
+                  || (seal_data && seal_data_entry == 2'(e) && seal_data_end)
+                  || (fix && fix_seal && fix_entry == 2'(e) && fix_end);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,43 +138,44 @@ module uci_read_buffer
       csi2 <= '0;
       sealed <= '0;
       ends <= '0;
-      head <= '0;
-      tail <= '0;
-      count <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (allocate && tail == 2'(e)) begin
+        if (allocate && free_entry == 2'(e)) begin
           used[e] <= 1'b1;
           filled[e] <= 1'b0;
           csi2[e] <= allocate_csi2;
           sealed[e] <= allocate_sealed;
           ends[e] <= allocate_end;
         end else begin
-          if (pop && head == 2'(e)) begin
+          if (pop && pick[e]) begin
             used[e] <= 1'b0;
           end
           if (capture && capture_entry == 2'(e)) begin
             filled[e] <= 1'b1;
           end
-          if ((seal && seal_entry == 2'(e)) || (fix && fix_seal && fix_entry == 2'(e))) begin
+          if (seal_hit[e]) begin
             sealed[e] <= 1'b1;
-            ends[e] <= (seal && seal_entry == 2'(e) && seal_end) || (fix && fix_seal && fix_entry == 2'(e) && fix_end);
+            ends[e] <= seal_last[e];
           end
         end
       end
-      if (allocate) begin
-        tail <= advance(tail);
-      end
-      if (pop) begin
-        head <= advance(head);
-      end
-      count <= count + 2'(allocate) - 2'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (allocate && tail == 2'(e)) begin
+      if (allocate && free_entry == 2'(e)) begin
+        for (int f = 0; f < DEPTH; f++) begin
+          older[f][e] <= (f != e) && used[f];
+          older[e][f] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (allocate && free_entry == 2'(e)) begin
         symbol[e] <= allocate_symbol;
         ordinal[e] <= allocate_ordinal;
         user[e] <= allocate_user;
@@ -170,8 +208,8 @@ module uci_read_buffer
     ro_urgent = urgent[0];
     ro_end = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (head == 2'(e)) begin
-        ro_valid = used[e] && filled[e] && sealed[e];
+      if (pick[e]) begin
+        ro_valid = 1'b1;
         ro_csi2 = csi2[e];
         head_data = data[e];
         head_spare = spare[e];

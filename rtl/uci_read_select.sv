@@ -27,7 +27,8 @@ module uci_read_select
   output logic [SYMBOL_BITS-1:0]        symbol,
   output logic [SC_BITS-1:0]            ordinal,
   output logic                          symbol_done,
-  output logic                          rank_final
+  output logic                          rank_final,
+  output logic                          own
 );
 
   // per entry the next ordinal, the one after it, the ordinals left in the
@@ -66,6 +67,7 @@ module uci_read_select
 
   // current candidate, the smallest next ordinal of the active entries
   assign candidate   = lowest != '0;
+  assign own         = lowest[rank];
   assign rank_final  = lowest[rank] && single[rank] && closing[rank];
   assign symbol_done = (~active | (lowest & single)) == '1;
 

@@ -23,6 +23,7 @@ module uci_readout
   input  logic [USERS_PER_SLICE-1:0]            region_complete,
   input  logic [SLOT_BITS*USERS_PER_SLICE-1:0]  region_slot,
   input  logic [INDEX_BITS*USERS_PER_SLICE-1:0] region_count,
+  input  logic [USERS_PER_SLICE-1:0]            region_later,
   output logic                                  job_start,
   output logic                                  job_end,
   output logic [LOCAL_BITS-1:0]                 job_owner,
@@ -73,18 +74,25 @@ module uci_readout
   logic                         owner_spare;
   logic                         owner_one;
   logic                         owner_two;
+  logic                         owner_later;
   logic                         accept;
 
   // walk
   walk_t                        walk;
   logic                         busy;
   logic                         first_pass;
+  logic                         merged;
+  logic                         past_split;
+  logic [INDEX_BITS-1:0]        split;
   logic [INDEX_BITS-1:0]        index;
   logic [BANKS-1:0]             index_bank;
   logic [INDEX_BITS-1:0]        remaining;
   logic [INDEX_BITS-1:0]        held;
 
   logic                         on_word;
+  logic                         word_csi2;
+  logic                         merge_now;
+  logic [INDEX_BITS-1:0]        index_after;
   logic                         walk_request;
   logic                         walk_step;
   logic                         final_step;
@@ -101,15 +109,19 @@ module uci_readout
   logic                         early_request;
   logic                         skip_first;
   logic                         fix_pending;
+  logic                         fix_csi2;
   logic [1:0]                   fix_entry;
   logic                         fix_now;
   logic                         fix_seal;
   logic                         fix_end;
 
-  // words in the buffer
-  logic                         open_valid;
-  logic [1:0]                   open_entry;
-  logic                         seal_now;
+  // words in the buffer, the newest of each kind open until its end is known
+  logic                         open_uci;
+  logic [1:0]                   open_uci_entry;
+  logic                         open_data;
+  logic [1:0]                   open_data_entry;
+  logic                         seal_uci;
+  logic                         seal_data;
   logic                         allocate_sealed;
   logic [1:0]                   allocate_entry;
   logic                         space;
@@ -136,6 +148,7 @@ module uci_readout
   logic [SC_BITS-1:0]            ordinal;
   logic                          symbol_done;
   logic                          rank_final;
+  logic                          own;
 
   // job register
   always_ff @(posedge clk) begin
@@ -165,6 +178,7 @@ module uci_readout
     owner_spare = 1'b0;
     owner_one = 1'b0;
     owner_two = 1'b0;
+    owner_later = 1'b0;
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
       if (owner == LOCAL_BITS'(u)) begin
         owner_complete = region_complete[u];
@@ -174,6 +188,7 @@ module uci_readout
         owner_spare = active_qm[4*u +: 4] < 4'd8;
         owner_one = active_csi2_one[RANKS*u + int'(rank)];
         owner_two = active_csi2_two[RANKS*u + int'(rank)];
+        owner_later = region_later[u];
       end
     end
   end
@@ -193,7 +208,8 @@ module uci_readout
 
   // bank reads
   // the region's first word is read right after the job starts, before the walk reaches it
-  assign on_word       = (walk == WALK_RUN) && pass_word && !skip_first;
+  assign on_word       = (walk == WALK_RUN) && (pass_word || (merged && own && past_split)) && !skip_first;
+  assign word_csi2     = first_pass || (merged && own);
   assign walk_request  = on_word && space;
   assign early_request = early_pending && space && (walk != WALK_RUN);
   assign read_request  = (walk_request || early_request) ? index_bank : '0;
@@ -214,6 +230,12 @@ module uci_readout
                  || ((walk == WALK_FETCH) && ((remaining == '0) || (!next_valid && next_end)))
                  || ((walk == WALK_START) && (remaining == '0));
 
+  // a later slot of the owner ends the first pass, and the second pass then also reads the
+  // CSI part-2 words from the split on, so the next slot's writes never wait for a first pass
+  assign merge_now   = first_pass && owner_later && (walk == WALK_RUN) && !pass_end && !fix_pending
+                    && !early_pending && !skip_first;
+  assign index_after = (walk_step && candidate) ? index + 1'b1 : index;
+
   assign finish      = pass_end && !first_pass;
   assign second_pass = busy && !first_pass;
   assign read_index  = index;
@@ -223,6 +245,8 @@ module uci_readout
       walk <= WALK_IDLE;
       busy <= 1'b0;
       first_pass <= 1'b0;
+      merged <= 1'b0;
+      past_split <= 1'b0;
       index <= '0;
       index_bank <= BANKS'(1);
       remaining <= '0;
@@ -232,6 +256,8 @@ module uci_readout
       walk <= WALK_START;
       busy <= 1'b1;
       first_pass <= !fail && owner_rank_used;
+      merged <= 1'b0;
+      past_split <= 1'b0;
       index <= '0;
       index_bank <= BANKS'(1);
       remaining <= owner_count;
@@ -246,6 +272,9 @@ module uci_readout
       end
 
       if (walk_step && candidate) begin
+        if (index + 1'b1 == split) begin
+          past_split <= 1'b1;
+        end
         index <= index + 1'b1;
         index_bank <= {index_bank[BANKS-2:0], index_bank[BANKS-1]};
         remaining <= remaining - 1'b1;
@@ -273,7 +302,16 @@ module uci_readout
       endcase
 
       // the second pass walks the region again from its first word
-      if (pass_end && first_pass) begin
+      if (merge_now) begin
+        first_pass <= 1'b0;
+        merged <= 1'b1;
+        past_split <= index_after == '0;
+        walk <= WALK_START;
+        index <= '0;
+        index_bank <= BANKS'(1);
+        remaining <= held;
+        skip_first <= 1'b0;
+      end else if (pass_end && first_pass) begin
         first_pass <= 1'b0;
         walk <= WALK_START;
         index <= '0;
@@ -291,6 +329,9 @@ module uci_readout
   always_ff @(posedge clk) begin
     if (accept) begin
       held <= owner_count;
+    end
+    if (merge_now) begin
+      split <= index_after;
     end
   end
 
@@ -326,14 +367,16 @@ module uci_readout
 
   assign fix_now = fix_pending && plan_ready;
 
-  // a word is sealed when the walk finds the next word of its pass, or the pass ends
-  assign seal_now        = open_valid && (on_word || pass_end);
-  assign allocate_sealed = walk_request && pass_end;
+  // a word is sealed when the walk finds the next word of its kind, or the pass ends
+  assign seal_uci        = open_uci && ((on_word && word_csi2) || pass_end);
+  assign seal_data       = open_data && ((on_word && !word_csi2) || pass_end);
+  assign allocate_sealed = walk_request && (pass_end || (merged && rank_final));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fix_pending <= 1'b0;
-      open_valid <= 1'b0;
+      open_uci <= 1'b0;
+      open_data <= 1'b0;
       in_flight <= 1'b0;
     end else begin
       if (early_request && read_grant) begin
@@ -342,10 +385,16 @@ module uci_readout
         fix_pending <= 1'b0;
       end
 
-      if (read_grant && !allocate_sealed) begin
-        open_valid <= 1'b1;
-      end else if (read_grant || seal_now || (fix_now && fix_seal)) begin
-        open_valid <= 1'b0;
+      if (read_grant && word_csi2 && !allocate_sealed) begin
+        open_uci <= 1'b1;
+      end else if (seal_uci || (fix_now && fix_seal && fix_csi2)) begin
+        open_uci <= 1'b0;
+      end
+
+      if (read_grant && !word_csi2 && !allocate_sealed) begin
+        open_data <= 1'b1;
+      end else if (seal_data || (fix_now && fix_seal && !fix_csi2)) begin
+        open_data <= 1'b0;
       end
 
       in_flight <= read_grant;
@@ -355,9 +404,15 @@ module uci_readout
   always_ff @(posedge clk) begin
     if (early_request && read_grant) begin
       fix_entry <= allocate_entry;
+      fix_csi2 <= first_pass;
+    end
+    if (read_grant && word_csi2) begin
+      open_uci_entry <= allocate_entry;
+    end
+    if (read_grant && !word_csi2) begin
+      open_data_entry <= allocate_entry;
     end
     if (read_grant) begin
-      open_entry <= allocate_entry;
       in_flight_entry <= allocate_entry;
       in_flight_bank <= index_bank;
     end
@@ -407,14 +462,15 @@ module uci_readout
     .symbol       (symbol),
     .ordinal      (ordinal),
     .symbol_done  (symbol_done),
-    .rank_final   (rank_final)
+    .rank_final   (rank_final),
+    .own          (own)
   );
 
   uci_read_buffer u_buffer (
     .clk              (clk),
     .rst_n            (rst_n),
     .allocate         (read_grant),
-    .allocate_csi2    (first_pass),
+    .allocate_csi2    (word_csi2),
     .allocate_symbol  (symbol),
     .allocate_ordinal (early_request ? '0 : ordinal),
     .allocate_user    (owner),
@@ -423,17 +479,20 @@ module uci_readout
     .allocate_sealed  (allocate_sealed),
     .allocate_end     (allocate_sealed),
     .allocate_spare   (spare_clear),
-    .allocate_blank   (first_pass && (entry_one || entry_two)),
-    .allocate_y       (first_pass && entry_one),
+    .allocate_blank   (word_csi2 && (entry_one || entry_two)),
+    .allocate_y       (word_csi2 && entry_one),
     .allocate_entry   (allocate_entry),
     .space            (space),
     .capture          (in_flight),
     .capture_entry    (in_flight_entry),
     .capture_bank     (in_flight_bank),
     .read_data        (read_data),
-    .seal             (seal_now),
-    .seal_entry       (open_entry),
-    .seal_end         (!on_word),
+    .seal_uci         (seal_uci),
+    .seal_uci_entry   (open_uci_entry),
+    .seal_uci_end     (!(on_word && word_csi2)),
+    .seal_data        (seal_data),
+    .seal_data_entry  (open_data_entry),
+    .seal_data_end    (!(on_word && !word_csi2)),
     .fix              (fix_now),
     .fix_entry        (fix_entry),
     .fix_symbol       (first_symbol),

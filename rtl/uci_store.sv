@@ -170,6 +170,7 @@ module uci_store
     .region_complete (job_complete),
     .region_slot     (job_slot_held),
     .region_count    (held_count),
+    .region_later    (job_held & reading),
     .job_start       (job_start),
     .job_end         (job_end),
     .job_owner       (job_owner),
