@@ -193,7 +193,7 @@ The grid has M1 rails on every row (0.018 um, the cells' rail width), M5 straps 
 
 A rail can take only one cut per via level, so the drop is set by how often a rail meets an M5 strap. With a strap pitch of 2.88 um the drop at placement was 0.78%, and at 0.96 um it is well inside the slice's share (runs S1 and S2).
 
-The deck wants 30 nm corner to corner between V1 cuts that have no M2 end cap (V1.S.3), which the technology LEF does not carry, so the router put V1 on the M2 track next to a rail, 27 nm from a stack's cuts and a few nm aside (239 markers in run S14). Before each detailed route the flow blocks V1 on that track along every stack's cuts, and takes out the stacks that meet a cell's own V1 there, which the scan flops have at the row edges (2,703 of 49,730 stacks in run S15). The blockages go before the final database is written.
+The deck wants 30 nm corner to corner between V1 cuts that have no M2 end cap (V1.S.3), which the technology LEF does not carry, so the router put V1 on the M2 track next to a rail, 27 nm from a stack's cuts and a few nm aside (239 markers in run S14). Before each detailed route the flow blocks V1 on that track along every stack's cuts. Where a cell's own V1 lies there, which the scan flops have at the row edges, the stack keeps its straps and only its V1 moves along the rail to the nearest clear place, in 18 nm steps up to 0.432 um, joined to the stack by an M2 strip (2,703 of 49,730 stacks, moved 18 to 162 nm). Run S15 took those stacks out instead, which left rail segments fed from one end and raised the VSS drop from 0.18% to 0.455% (S16); with the moved vias it is 0.167%. The blockages go before the final database is written.
 
 The IR-drop limit of 3% is shared between the levels: 0.5% inside the slice, measured from its M6 pins, and 2.5% from the bumps to those pins. At 0.7 V the slice's share is 3.5 mV.
 
