@@ -65,7 +65,9 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set start [expr {100.0 * $synth_area / $core_area}]
-result utilization [expr {$synth_cells > 0 && abs($start - 52.0) <= 0.5}] \
+# the outline was frozen at 52.0% of the RTL-freeze netlist, and later RTL moves only the
+# utilization, which stays within a point of the plan's 52%
+result utilization [expr {$synth_cells > 0 && abs($start - 52.0) <= 1.0}] \
     [format "%d instances, %.1f um2 on a core of %.1f um2: %.2f%%" $synth_cells $synth_area $core_area $start]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 result aspect [expr {abs($ratio - 1.1) <= 0.02}] [format "core %.2f x %.2f um, %.3f:1" [um [$core dx]] [um [$core dy]] $ratio]

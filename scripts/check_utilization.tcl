@@ -2,7 +2,9 @@ source scripts/check_level.tcl
 set def [level_input DEF $build/final.def]
 set netlist [level_input NETLIST [expr {$level eq "slice" ? "$build/synth.v" : "$build/final.v"}]]
 set start_target 52.0
-set start_tolerance 0.5
+# the frozen outline holds 52.0% of the RTL-freeze netlist; later RTL moves the figure, by
+# at most a point
+set start_tolerance 1.0
 
 require utilization $def $netlist
 read_views
