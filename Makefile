@@ -145,11 +145,10 @@ ci:
 	bash scripts/ci_steps.sh
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlist and SPEF in build/uci_slice and
-# build/uci_top, beside the SDC in constraints/; the top is routed past its global route gate, which
-# one or two overflowing routing cells fail (run T22)
+# build/uci_top, beside the SDC in constraints/
 handoff:
 	$(MAKE) finish views
-	$(MAKE) top-gds TOP_ROUTE_UNGATED=1
+	$(MAKE) top-gds
 
 # both levels to GDS, the sign-off command at both levels, and the project's own checks; outside CI
 signoff:
@@ -166,3 +165,5 @@ clean-slice:
 
 -include tests/sim.mk
 -include scripts/checks.mk
+-include eco/urgent_read.mk
+-include flow/urgent_read.mk
