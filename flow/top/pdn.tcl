@@ -24,7 +24,10 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset
     -spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 # V6 cuts at 0.078 um keep the deck's 45 nm spacing, and V8 cuts need 0.114 um
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $v6_cut_pitch
+# two columns of cuts at each rail, because stacks as wide as the strap filled M3 to M6 under it
+# at every rail, and global route left M5 edges over capacity where those columns met the pin
+# fields of the slices (T30)
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $v6_cut_pitch -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 

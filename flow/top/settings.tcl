@@ -88,8 +88,9 @@ set clock_layers M4-M7
 set slice_layers {M1 M2 M3 M4 M5 M6}
 set slice_pin_inset 0.5
 # run T24 routed 41 ps short on the data outputs, and one repair round closed it without router
-# violations
-set route_slack_gate 45
+# violations; global route prices some clock leaves up to 250 ps above their extracted delay, and
+# T30 and T31 went from -44.6 and -78.8 ps there to +7.7 and +24.1 ps after the repair round
+set route_slack_gate 100
 set route_iterations 64
 set route_setup_margin 5
 set route_hold_margin 0
