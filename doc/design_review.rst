@@ -78,7 +78,7 @@ The last column names the testbench run or flow run that exercises the case. It 
      - One copy of a user's configuration cannot serve back-to-back slots with different grants. A write for the next slot changes the sizes and spans of a region that is still being filled or read.
      - high
      - Each user has a next and an active configuration, swapped at the user's slot start, and a job copies the active one when it starts (specification, Part-2 sizes and the configuration). The swap never waits for the sizer. A slot that starts while the sizer works, or in the cycle it finishes, takes the previous sized results whole, which the RTL already did because the results are replaced in one cycle. A job is refused once its user's next slot is classified. A slot of an unconfigured user now changes only the active configured bit, so a region held from the last configured slot keeps its placement for its job. The message model checks that every job copies its own slot's configuration (fault 9).
-     - model_cases, sizer_race
+     - model_cases, model_cases (sizer_race case)
    * - DR-14
      - Candidate counts per symbol cannot tell which held REs are CSI part 2 when two rank entries end in one symbol with different strides, because the candidates there are a union, not a prefix.
      - high
@@ -88,7 +88,7 @@ The last column names the testbench run or flow run that exercises the case. It 
      - Held UL-SCH words have no bandwidth at the data port when the input runs at the full rate, since direct UL-SCH can fill every cycle.
      - high
      - The readout reads CSI part 2 in a first pass and held UL-SCH in a second, which uses the data port's free cycles while direct UL-SCH keeps priority. The next job waits for ``C - P`` free data cycles, which the stream contract does not bound in cycles, at no cost in input rate. The input waits only while the job's own user's next candidate waits for its word, because that slot's start and end do not wait for the job. When that slot starts during a first pass, the passes are merged: the first pass stops, and the second pass starts at word 0 and also reads the CSI part-2 words that the first pass has not read, each going to its own output. The input then waits about 20 cycles at most, instead of up to about 680 for a first pass over a full region. In exchange, the remaining CSI part-2 words of a merged job can wait behind held UL-SCH words for free data cycles. The delays are derived in the specification (Readout, Second pass and the input).
-     - backpressure, workload, second_pass_delay, slot_overlap, merge_random
+     - workload, backpressure, backpressure (second_pass_delay case), model_cases (slot_overlap case), bank_conflict (merge_random case)
    * - DR-16
      - A part-1 result that arrives late is applied to the user's next slot and splits that slot's candidates with the wrong rank.
      - high
@@ -98,11 +98,11 @@ The last column names the testbench run or flow run that exercises the case. It 
      - The next slot can overwrite candidates that a running job has not read yet.
      - high
      - The next slot's candidate ``i`` waits at the head of the write queue until the job's second pass has passed word ``i``. The reading state records the next slot as open or ended (specification, Held regions). Its slot end leaves the queue at once, a good end makes it complete when the second pass ends and a bad end discards it, and a further slot start discards an ended next slot. ``job_slot_held`` reports the user's latest classified slot from the cycle after its first word is classified, so a result for the next slot is accepted during the old readout. Both models cover these transitions (faults 7 and 8 of the message model, fault 8 of the pipeline model).
-     - model_cases, the protocol models, slot_overlap
+     - model_cases, model_cases (slot_overlap case), the protocol models
    * - DR-18
      - A CSI part 2 of one or two bits is descrambled without its placeholder rule, so its ``y`` and ``x`` bits are wrong in the same way as in DR-10.
      - medium
      - CSI part 1 has its size in ``CFG_CSI1``, and the descrambler treats its placeholder bits as those of HARQ-ACK. The size of CSI part 2 is known only at readout. At ``Qm`` of 2, 4 and 6 each held word keeps, in its unused LLR 7, LLR 1 descrambled with the bit of LLR 0, and the first pass of a job whose entry carries one bit sends it as the ``y`` LLR. The ``x`` LLRs of a one- or two-bit entry are set to 0. At ``Qm`` = 8 no LLR is free, so the ``y`` LLR is set to 0, which costs the one-bit CSI part 2 an estimated 3 dB there (specification, Descrambler and Readout; interface document, LLRs). The configuration registers do not yet store the CSI part-1 size, so it reads as 0 and CSI part 1 is still descrambled as ordinary bits until they do.
-     - csi_placeholder
+     - harq_small (csi_placeholder case)
 
 The review also checked these points and found them sound: the bound on a write that loses a bank to an urgent read in the late arbiter change, an APB reset alone with the four-phase handshake, the bank read path (the macro's 218 ps read, 240 ps with derate, then an 8:1 multiplexer), the path from the arbiter into a bank, hold into the banks met by clocking them early, a bus register stage about every two slice pitches, the port budgets, and the top's cell estimate by unit. These are estimates made on the plan, not results of a run.

@@ -438,23 +438,23 @@ A reference model and a self-checking top-level testbench are written from this 
    * - random_users
      - random users on every stream, each stream sending to every slice in turn, whose measured rate is printed and has no bound
    * - wide_symbol
-     - wide last part-2 symbols, with rank entries that end in one symbol at different strides
+     - wide last part-2 symbols, with rank entries that end in one symbol at different strides, then part-2 end symbols on every slice
    * - harq_small
-     - one- and two-bit HARQ-ACK at every ``Qm``, with reserved REs and punctured candidates, then one- and two-bit CSI part 1 and CSI part 2
+     - one- and two-bit HARQ-ACK at every ``Qm``, with reserved REs and punctured candidates, HARQ-ACK shapes on every slice, then one- and two-bit CSI part 1 and CSI part 2
    * - bank_conflict
-     - two queued writes and a read on one bank, and three requests on three banks
+     - two queued writes and a read on one bank, and three requests on three banks, then random regions of one slice, some overflowing, whose jobs meet the user's next slots with both outputs ready 70% of cycles
    * - backpressure
-     - ``dat_ready`` and ``uci_ready`` low in bursts, a full write queue and long second passes, then the worst case described under Second pass and the input, which prints ``FIGURE second_pass_input_wait_cycles`` and ``FIGURE second_pass_job_wait_cycles``
+     - ``dat_ready`` and ``uci_ready`` low in bursts, a full write queue and long second passes, then the worst case described under Second pass and the input, which prints ``FIGURE second_pass_input_wait_cycles`` (at most 16) and ``FIGURE second_pass_job_wait_cycles``
    * - uci_dense
      - UCI at the contract's limit, with urgent jobs on slices of one merge
    * - resets
      - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
    * - errors
-     - tags out of order, region overflow, unconfigured users, and missing, duplicate, failed and late part-1 results
+     - tags out of order, region overflow, unconfigured users, and missing, duplicate, failed and late part-1 results, then tag errors and full regions on every slice
    * - deadline_wrap
-     - deadline order across a wrap of the time base, with overdue entries
+     - deadline order across a wrap of the time base, with overdue entries, then jobs that start on every slice while the last job's words wait in the read buffer
    * - model_cases
-     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots while both passes of a job are held, and slot starts while the sizer works
+     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots that merge the passes of a job whose outputs are held, and slot starts while the sizer works
 
 The ordering and ownership rules of the write queue, the bank arbiter and the readout are model-checked in Murphi before their RTL is written. The protocol models document gives what each model checks and what it leaves out, and each counterexample becomes a case of model_cases.
 
@@ -521,7 +521,7 @@ In every run a checker beside each slice's arbiter recomputes the grants, the ba
    * - arbiter
      - The arbiter and the checker alone, driven by a four-entry write queue and a read that walks the banks, keeps one bank or jumps at random. A read that keeps one bank against writes to that bank, which the readout never does, must bring the oldest write to exactly three refusals in a row. Then 300 rounds of random traffic, urgency and a reset in mid-run, with at least 100 meetings of each kind counted below.
 
-Every run passed on the RTL patch of revision B with seed 1 in the team's event simulator (see ``tools/``). urgent_read also passed with seeds 2 to 8, and in Verilator 5.046 with seed 1, together with bank_conflict and latency.
+The figures below are from RTL snapshot 581e031d0453 (computed as in the verification document) with the patch of revision B, seed 1 and the team's event simulator (see ``tools/``), where every run passed. urgent_read also passed with seeds 2 to 8, and in Verilator 5.046 with seed 1, together with bank_conflict and latency. On the next snapshot, 2853e0b7cf1e, whose readout merges the two passes, urgent_read and arbiter gave the same counts, and backpressure and model_cases failed in revision A and revision B alike, with the same error in the same cycle, so those two runs were not judged there.
 
 .. list-table::
    :header-rows: 1

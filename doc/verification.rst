@@ -21,7 +21,24 @@ Every run also checks the following at every edge once the reset has acted:
 * ``llr_ready``, ``part1_ready``, ``dat_valid`` and ``uci_valid`` are 0 from the moment a core reset has acted until ``CTRL.enable`` is written,
 * a configuration write completes within 316 core cycles (the sizer's 256 cycles and six ``apb_pclk`` periods for the handshake).
 
-At its end a run reads the counters and the user registers it touched and compares them with the model.
+At its end a run reads the counters and the user registers it touched and compares them with the model. A counter check inside a case reads only the counters whose expected value has moved since the last check or since reset. The counters only count up between clears, so each case still ends with a check of all 36 counters before it clears a counter or gives way to the next case.
+
+Four groups of cases run on all eight slices at once, one or two users in each slice, after the stimulus of their host run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - group (host run)
+     - stimulus
+   * - end symbols (wide_symbol)
+     - Rank entry 0 holds one RE, so its only word ends the first pass, and entry 1 ends last, in symbol 5. A second slot holds a single candidate and has a failed CSI part 1. CSI part 1 then ends in each of the 14 symbols in turn and leaves six REs of it to part 2.
+   * - HARQ-ACK shapes (harq_small)
+     - CSI part 1 fills symbol 0 and a many-bit HARQ-ACK fills symbols 2 and 3, so part 2 starts beside the end of HARQ-ACK. A second user on each slice starts before its HARQ-ACK symbol and ends the reserved REs at stride 4 in symbol 3, together with CSI part 1.
+   * - slice errors (errors)
+     - A tag out of order in each slice, then a full region whose only word of entry 1 must end its first pass, with the overflow bit read and cleared.
+   * - held buffer (deadline_wrap)
+     - A job starts while the last job's words wait in the read buffer, with the outputs passing one word at a time. The held words must keep their own urgency, and the next job must still read its first word.
 
 Runs
 ----
@@ -52,15 +69,23 @@ Runs
      - DR-2, DR-14
    * - harq_small
      - One- and two-bit HARQ-ACK at QPSK and 16QAM, and one bit at pi/2-BPSK. Reserved REs fill one symbol and part of the next, and HARQ-ACK punctures both part-2 candidates (which leave erasures) and UL-SCH. The second slot reports another entry, with a failed CRC on two users. Then the case csi_placeholder: users 0 to 7, one a slice, at ``Qm`` of 1 to 8 with CSI part 1 of none, one or two bits and rank entries 0 and 1 of one, two or 20 bits, for two slots. User 3 also has a one-bit HARQ-ACK whose reserved REs puncture part-2 candidates. Users 0 and 1 swap their two payloads for the next slot before the first job. The second slot reports entry 1 (entry 0 on user 3), with a failed CRC on users 2 and 7.
-     - Placeholder bits, erasures read back as CSI part 2 and as UL-SCH. The CSI part-1 size read back from ``CFG_CSI1``. The model counts the words that the placeholder rule changes, and the case fails if a user with ``Qm`` above 1 has fewer than 8 such CSI part-2 words, a user with a one- or two-bit CSI part 1 above ``Qm`` = 2 fewer than 4 such CSI part-1 words, or a one-bit entry fewer than 4 (CSI part 2) or 2 (CSI part 1) words whose ``y`` LLR differs from plain descrambling.
+     - Placeholder bits, erasures read back as CSI part 2 and as UL-SCH. The CSI part-1 size read back from ``CFG_CSI1``. In the case csi_placeholder the model counts the words that the placeholder rule changes, and the case fails if a user with ``Qm`` above 1 has fewer than 8 such CSI part-2 words, a user with a one- or two-bit CSI part 1 above ``Qm`` = 2 fewer than 4 such CSI part-1 words, or a one-bit entry fewer than 4 (CSI part 2) or 2 (CSI part 1) words whose ``y`` LLR differs from plain descrambling.
      - DR-10, DR-18
    * - bank_conflict
      - A readout on slice 0 runs with data ready 30% of cycles while the other users of slice 0, each on its own stream, write candidates in every cycle. Their jobs then run with UCI ready half the time.
      - Words and counters only, since the order of bank grants is not visible at the ports.
      -
+   * - bank_conflict (case merge_random)
+     - Users 2, 10 and 18 of slice 2 with random configurations, half of them replaced by regions of 10 to 30 PRBs and up to ``REGION_CANDIDATES`` + 200 part-2 candidates, so that some overflow and some hold entries with different end symbols. Six rounds each send a slot and its result, and once the job has read its first word, send the user's next slot and sometimes a further one. Both outputs are ready 70% of cycles.
+     - ``USER_STATUS`` after every round, and the words of merged and unmerged jobs.
+     - DR-15
    * - backpressure
-     - Random configurations on all eight streams, random gaps on the inputs, data ready 55% and UCI ready 45% of cycles, and six holds of 20 to 80 cycles on random outputs. Then the case second_pass_delay, the worst case given in the specification (Second pass and the input): user 0's full region of CSI part 2 for entry 0 and user 8's UL-SCH on stream 0, user 0's next slot started as the first pass begins, then a failed CRC for that slot, a result for user 16's waiting region, and 1,500 more REs of user 8.
-     - The stability rule under stalls. ``FIGURE second_pass_input_wait_cycles``, the longest run of cycles in which stream 0 offers a word without ``llr_ready``, at most ``REGION_CANDIDATES`` + 12 and no more than 40 cycles short of what was left of the first pass, which must be at least ``REGION_CANDIDATES`` - 40. User 16's first CSI part-2 word comes after user 8's last word, by at least the number of second-pass words left then and at most 18 cycles more. ``FIGURE second_pass_job_wait_cycles`` counts from the acceptance of user 16's result.
+     - Random configurations on all eight streams, random gaps on the inputs, data ready 55% and UCI ready 45% of cycles, and six holds of 20 to 80 cycles on random outputs.
+     - The stability rule under stalls.
+     -
+   * - backpressure (case second_pass_delay)
+     - The worst case given in the specification (Second pass and the input). User 0's full region of CSI part 2 for entry 0 and user 8's UL-SCH share stream 0, and user 0's next slot starts as the first pass begins. Then come a failed CRC for that slot, a result for user 16's waiting region, and 1,500 more REs of user 8.
+     - ``FIGURE second_pass_input_wait_cycles``, the longest run of cycles in which stream 0 offers a word without ``llr_ready``. It must be at most 16 (the merge within 8 cycles and the credit loop of 8), with at least ``REGION_CANDIDATES`` - 40 words of the first pass left at the next slot's start. User 16's first CSI part-2 word comes after user 8's last word, by at least the number of second-pass words left then and at most 18 cycles more. ``FIGURE second_pass_job_wait_cycles`` counts from the acceptance of user 16's result.
      - DR-15
    * - uci_dense
      - Sixteen users of one symbol of 48 REs, CSI part 1 on every fourth RE, so every slice carries exactly 16 UCI REs in any 64 cycles and each UCI stream is offered one word a cycle. No result is sent, so every slot after a user's first discards a region.
@@ -79,9 +104,17 @@ Runs
      - Issue order on each slice, urgent bits in the tags, and on the UCI stream exactly three urgent words between two normal ones while both slices hold words.
      - DR-5
    * - model_cases
-     - A configuration rewritten while the slot before runs, the next slot started while the job reads the region, a job on a region with no candidate, a result while the region fills, and a discarded slot whose writes are still queued when the next slot starts. New cases from the protocol models are added to ``protocol_cases``. Then the case slot_overlap: user 5's job on a region of 120 candidates, with its first pass held by the UCI stream and then its second pass by the data output, while a next slot of 12 candidates starts and ends and a further slot replaces it. Then the case sizer_race: writes of user 6's scrambling, CSI part-1 count, CSI part-2 scale, shape and configured bit, each with the user's slot starting at the pins during the write, and user 14 configured by a write during which its first slot starts.
-     - The job reads with its own slot's configuration, and ``CSI2_COUNT`` shows the next one. ``USER_STATUS`` of user 5 during each pass and the results for its next slots. Each slot start falls at least 55 cycles inside its write, so that it meets the sizer at work.
+     - A configuration rewritten while the slot before runs, the next slot started while the job reads the region, a job on a region with no candidate, a result while the region fills, and a discarded slot whose writes are still queued when the next slot starts. New cases from the protocol models are added to ``protocol_cases``.
+     - The job reads with its own slot's configuration, and ``CSI2_COUNT`` shows the next one.
      - DR-13, DR-17
+   * - model_cases (case slot_overlap)
+     - User 5's job on a region of 120 candidates, of which entry 0 takes 60 and the first UL-SCH word is candidate 43, with both outputs held. A next slot of 12 candidates starts during the first pass, and a further slot replaces it. The UCI output is then freed while the data output stays held, and freed last.
+     - The next slot ends without a word leaving, and ``USER_STATUS`` shows it open, then ended, then replaced, with the results for both slots taken. Once the UCI output is freed, at most 17 and at least one CSI part-2 word stay behind the held UL-SCH words, and at least 40 UL-SCH words are still held.
+     - DR-15, DR-17
+   * - model_cases (case sizer_race)
+     - Writes of user 6's scrambling, CSI part-1 count, CSI part-2 scale, shape and configured bit, each with the user's slot starting at the pins during the write, and user 14 configured by a write during which its first slot starts.
+     - Each slot start falls at least 55 cycles inside its write, so that it meets the sizer at work.
+     - DR-13
 
 Results
 -------

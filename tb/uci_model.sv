@@ -22,6 +22,7 @@ package uci_model;
     logic [11:0] ordinal;
     logic [3:0]  ranks;
     logic [63:0] data;
+    logic [7:0]  y_llr;
   } candidate_t;
 
   typedef struct packed {
@@ -122,7 +123,7 @@ package uci_model;
         1: return 32'h0000_3FFF;
         2: return 32'h03FF_FFFF;
         3: return 32'h1FFF_1FFF;
-        4: return 32'h0000_1FFF;
+        4: return 32'h0003_1FFF;
         5: return 32'h00FF_FFFF;
         6: return 32'h000F_1FFF;
         7: return 32'h07FF_07FF;
@@ -181,6 +182,10 @@ package uci_model;
 
     function int q_csi1();
       return regs[4][12:0];
+    endfunction
+
+    function int csi1_size();
+      return int'(regs[4][17:16]);
     endfunction
 
     function int scale();
@@ -426,8 +431,13 @@ package uci_model;
 
     region_state_t region;
     int region_slot;
+    user_config region_cfg;
     candidate_t held[$];
     bit overflow;
+
+    // words of each kind that the rule for one- and two-bit payloads changed
+    int placeholder_words[3];
+    int y_changed[3];
 
     bit entry;
     int entry_rank;
@@ -461,8 +471,13 @@ package uci_model;
       candidate = 0;
       region = REGION_EMPTY;
       region_slot = 0;
+      region_cfg = null;
       held.delete();
       overflow = 0;
+      foreach (placeholder_words[kind]) begin
+        placeholder_words[kind] = 0;
+        y_changed[kind] = 0;
+      end
       entry = 0;
       entry_rank = 0;
       entry_fail = 0;
@@ -559,8 +574,10 @@ package uci_model;
       bit [31:0] value;
       us = users[user];
       value = 0;
-      value[0] = us.region != REGION_EMPTY;
-      value[1] = us.region == REGION_COMPLETE;
+
+      // while the user's own job reads, only a next slot is held, and it is not complete yet
+      value[0] = us.region == REGION_FILLING || us.region == REGION_COMPLETE;
+      value[1] = us.region == REGION_COMPLETE && job_done(user);
       value[3:2] = us.region_slot[1:0];
       value[4] = us.overflow;
       value[25:16] = us.held.size();
@@ -607,6 +624,7 @@ package uci_model;
       drop_entry(us.user);
       us.region = REGION_FILLING;
       us.region_slot = us.slot;
+      us.region_cfg = us.active_cfg;
       us.held.delete();
     endfunction
 
@@ -634,7 +652,10 @@ package uci_model;
       bit [3:0] rank_set;
       bit c[8];
       logic [63:0] out;
+      logic [63:0] ordinary;
+      logic [7:0] y_llr;
       bit placeholder;
+      int payload_bits;
 
       us = users[re.user];
       slice = re.user % SLICES;
@@ -658,26 +679,33 @@ package uci_model;
       rank_set = us.place.ranks[us.k][us.sc];
       for (int j = 0; j < 8; j++) c[j] = j < qm ? us.gold.next() : 0;
       placeholder = (f & FLAG_ACKP) != 0;
-      out = '0;
-      for (int j = 0; j < 8 && j < qm; j++) begin
-        if (!placeholder) begin
-          out[8*j +: 8] = flip(re.data[8*j +: 8], c[j]);
-        end else if (j == 0) begin
-          out[7:0] = flip(re.data[7:0], c[0]);
-        end else if (j == 1) begin
-          out[15:8] = flip(re.data[15:8], mode == 1 ? c[0] : c[1]);
-        end
+
+      // one- and two-bit HARQ-ACK on reserved REs, and CSI part 1 of one or two bits
+      payload_bits = 0;
+      if (placeholder) payload_bits = mode;
+      else if ((f & (FLAG_ACK | FLAG_CSI1)) == FLAG_CSI1 &&
+               (us.active_cfg.csi1_size() == 1 || us.active_cfg.csi1_size() == 2))
+        payload_bits = us.active_cfg.csi1_size();
+      ordinary = '0;
+      for (int j = 0; j < 8 && j < qm; j++) ordinary[8*j +: 8] = flip(re.data[8*j +: 8], c[j]);
+      y_llr = qm == 2 || qm == 4 || qm == 6 ? flip(re.data[15:8], c[0]) : 8'h00;
+      out = ordinary;
+      if (payload_bits != 0) begin
+        out = '0;
+        out[7:0] = ordinary[7:0];
+        if (qm > 1) out[15:8] = payload_bits == 1 ? flip(re.data[15:8], c[0]) : ordinary[15:8];
+        note_placeholder(us, placeholder ? int'(KIND_ACK) : int'(KIND_CSI1), payload_bits, out, ordinary);
       end
 
       if ((f & FLAG_ACK) != 0 || placeholder) begin
         us.direct_uci.push_back('{out, uci_tag(re.user, KIND_ACK, re.symbol, re.subcarrier,
                                                us.slot, 0, re.last)});
-        if (placeholder && rank_set != 0) void'(store(us, rank_set, '0));
+        if (placeholder && rank_set != 0) void'(store(us, rank_set, '0, 8'h00));
       end else if ((f & FLAG_CSI1) != 0) begin
         us.direct_uci.push_back('{out, uci_tag(re.user, KIND_CSI1, re.symbol, re.subcarrier,
                                                us.slot, 0, re.last)});
       end else if (rank_set != 0) begin
-        if (!store(us, rank_set, out))
+        if (!store(us, rank_set, out, y_llr))
           us.direct_data.push_back('{out, data_tag(re.user, re.symbol, re.subcarrier, 0, re.last)});
       end else begin
         us.direct_data.push_back('{out, data_tag(re.user, re.symbol, re.subcarrier, 0, re.last)});
@@ -691,7 +719,27 @@ package uci_model;
       if (re.last) slot_end(us);
     endfunction
 
-    function bit store(user_state us, bit [3:0] rank_set, logic [63:0] data);
+    function void note_placeholder(user_state us, int kind, int payload_bits, logic [63:0] out,
+                                   logic [63:0] ordinary);
+      if (out !== ordinary) us.placeholder_words[kind]++;
+      if (payload_bits == 1 && out[15:8] !== ordinary[15:8]) us.y_changed[kind]++;
+    endfunction
+
+    // the first pass of a job whose entry carries one or two bits
+    function logic [63:0] csi2_word(user_state us, candidate_t held, int size);
+      logic [63:0] out;
+      int qm;
+      if (size != 1 && size != 2) return held.data;
+      qm = us.region_cfg.qm();
+      out = '0;
+      out[7:0] = held.data[7:0];
+      if (size == 2) out[15:8] = held.data[15:8];
+      else if (qm == 2 || qm == 4 || qm == 6) out[15:8] = held.y_llr;
+      note_placeholder(us, int'(KIND_CSI2), size, out, held.data);
+      return out;
+    endfunction
+
+    function bit store(user_state us, bit [3:0] rank_set, logic [63:0] data, logic [7:0] y_llr);
       candidate_t held;
       us.candidate++;
       if (us.held.size() >= REGION_CANDIDATES) begin
@@ -702,6 +750,7 @@ package uci_model;
       held.ordinal = us.place.ordinal[us.k][us.sc][11:0];
       held.ranks = rank_set;
       held.data = data;
+      held.y_llr = y_llr;
       us.held.push_back(held);
       return 1;
     endfunction
@@ -769,6 +818,7 @@ package uci_model;
       job_record job;
       int csi2_last;
       int data_last;
+      int size;
       us = users[user];
       job = new();
       job.user = user;
@@ -780,6 +830,7 @@ package uci_model;
       us.entry = 0;
       us.region = REGION_READING;
 
+      size = us.region_cfg == null ? 0 : us.region_cfg.payload(job.rank);
       csi2_last = -1;
       data_last = -1;
       foreach (us.held[i]) begin
@@ -790,8 +841,9 @@ package uci_model;
         candidate_t held;
         held = us.held[i];
         if (!job.fail && held.ranks[job.rank])
-          us.held_csi2.push_back('{held.data, uci_tag(user, KIND_CSI2, held.symbol, held.ordinal,
-                                                      job.slot, job.urgent, i == csi2_last)});
+          us.held_csi2.push_back('{csi2_word(us, held, size), uci_tag(user, KIND_CSI2, held.symbol,
+                                                                      held.ordinal, job.slot, job.urgent,
+                                                                      i == csi2_last)});
         else
           us.held_data.push_back('{held.data, data_tag(user, held.symbol, held.ordinal, 1,
                                                        i == data_last)});

@@ -143,6 +143,7 @@ module uci_tb;
   bit [SLICES-1:0] dat_hold;
   int dat_passes[SLICES];
   bit [1:0] uci_hold;
+  int uci_passes[2];
 
   bit dat_stalled[SLICES];
   logic [63:0] dat_saved_data[SLICES];
@@ -183,6 +184,12 @@ module uci_tb;
   bit uci_record[$];
   int uci_record_user[$];
 
+  // slot of the UL-SCH user that shares a stream with a directed case
+  re_t filler_res[$];
+
+  // expected counter values at their last read
+  bit [31:0] counter_checked[int];
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 30) $display("ERROR at cycle %0d: %s", cycle, message);
@@ -196,6 +203,13 @@ module uci_tb;
   initial begin
     errors = 0;
     cycle = 0;
+    watchdog_cycles = 200000;
+    longest_write = 0;
+    clear_bench();
+  end
+
+  // pins and bench state as at power-on
+  function automatic void clear_bench();
     judge = 0;
     quiet = 0;
     reset_window = 0;
@@ -227,22 +241,28 @@ module uci_tb;
     dat_hold = '0;
     uci_hold = '0;
     foreach (dat_passes[s]) dat_passes[s] = 0;
+    foreach (uci_passes[t]) uci_passes[t] = 0;
     generators = 0;
-    longest_write = 0;
     measuring = 0;
     measure_full_only = 0;
     measure_done = 0;
     measure_cycles = 0;
     measure_res = 0;
     record_uci = 0;
-    watchdog_cycles = 200000;
+    uci_record.delete();
+    uci_record_user.delete();
+    filler_res.delete();
+    counter_checked.delete();
     for (int s = 0; s < STREAMS; s++) begin
+      stream_queue[s].delete();
       presenting[s] = 0;
       gap_left[s] = 0;
       stream_stop[s] = 0;
       dat_stalled[s] = 0;
       stall_cycles[s] = 0;
     end
+    foreach (job_order[s]) job_order[s].delete();
+    result_queue.delete();
     uci_stalled[0] = 0;
     uci_stalled[1] = 0;
     for (int u = 0; u < NUM_USERS; u++) begin
@@ -260,7 +280,7 @@ module uci_tb;
       direct_seen_cycle[u] = -1000;
       seen_held[u] = 0;
     end
-  end
+  endfunction
 
   // one RE moved at the pins
   function automatic void accept_re(int stream, re_t re);
@@ -412,6 +432,7 @@ module uci_tb;
           if ($isunknown(data) || $isunknown(tag)) fail($sformatf("uci stream %0d: unknown bits in a valid word", t));
           if (uci_ready[t]) begin
             string message;
+            if (uci_passes[t] > 0) uci_passes[t]--;
             if (tag[7:6] == KIND_CSI2) held_seen(tag[5:0], 1);
             else direct_seen_cycle[tag[5:0]] = cycle;
             if (record_uci && t == 1) begin
@@ -461,7 +482,7 @@ module uci_tb;
     for (int s = 0; s < SLICES; s++)
       dat_ready[s] <= (!dat_hold[s] || dat_passes[s] > 0) && (ready_percent_data >= 100 || rng.chance(ready_percent_data));
     for (int t = 0; t < 2; t++)
-      uci_ready[t] <= !uci_hold[t] && (ready_percent_uci >= 100 || rng.chance(ready_percent_uci));
+      uci_ready[t] <= (!uci_hold[t] || uci_passes[t] > 0) && (ready_percent_uci >= 100 || rng.chance(ready_percent_uci));
   end
 
   // apb master
@@ -562,17 +583,31 @@ module uci_tb;
     model.urgent_threshold = units;
   endtask
 
-  task automatic check_counters(input string what);
-    apb_expect(ADDR_PART1_DROPPED, model.counter(ADDR_PART1_DROPPED), {what, " PART1_DROPPED"});
-    apb_expect(ADDR_PART1_DUPLICATE, model.counter(ADDR_PART1_DUPLICATE), {what, " PART1_DUPLICATE"});
-    apb_expect(ADDR_JOBS_STALE, model.counter(ADDR_JOBS_STALE), {what, " JOBS_STALE"});
-    apb_expect(ADDR_SCHED_STATUS, model.counter(ADDR_SCHED_STATUS), {what, " SCHED_STATUS"});
+  // with every = 0 only the counters whose expected value moved since the last check, or since
+  // reset, are read. The counters only count up between clears, so a case must still end with a
+  // full check before it clears one or restarts
+  task automatic check_counters(input string what, input bit every = 1);
+    int addresses[$];
+    addresses = '{ADDR_PART1_DROPPED, ADDR_PART1_DUPLICATE, ADDR_JOBS_STALE, ADDR_SCHED_STATUS};
     for (int s = 0; s < SLICES; s++)
-      for (int index = 0; index < 4; index++) begin
-        int address;
-        address = ADDR_SLICE + 32 * s + 4 * index;
-        apb_expect(address, model.counter(address), $sformatf("%s slice %0d counter %0d", what, s, index));
-      end
+      for (int index = 0; index < 4; index++) addresses.push_back(ADDR_SLICE + 32 * s + 4 * index);
+    foreach (addresses[i]) begin
+      int address;
+      bit [31:0] expected;
+      string name;
+      address = addresses[i];
+      expected = model.counter(address);
+      if (!every && expected == (counter_checked.exists(address) ? counter_checked[address] : 0)) continue;
+      case (address)
+        ADDR_PART1_DROPPED: name = "PART1_DROPPED";
+        ADDR_PART1_DUPLICATE: name = "PART1_DUPLICATE";
+        ADDR_JOBS_STALE: name = "JOBS_STALE";
+        ADDR_SCHED_STATUS: name = "SCHED_STATUS";
+        default: name = $sformatf("slice %0d counter %0d", (address - ADDR_SLICE) / 32, (address - ADDR_SLICE) % 32 / 4);
+      endcase
+      apb_expect(address, expected, {what, " ", name});
+      counter_checked[address] = expected;
+    end
   endtask
 
   task automatic check_user(int user, input string what);
@@ -759,6 +794,20 @@ module uci_tb;
     #0.21 rst_n = 1'b1;
     model.core_reset(cycle + 4);
     wait_cycles(10);
+  endtask
+
+  // a further case of a run starts from power-on with a new model and the run's seed
+  // the reset waits for a multiple of 1470 ns, where a 1.176 ns clock and apb_pclk are back in
+  // their phase at time 0, so that the case runs cycle for cycle as it would alone
+  task automatic restart(input string name);
+    wait_cycles(20);
+    if (model.pending() != 0) fail($sformatf("words never seen before %s:%s", name, model.pending_summary()));
+    #(1470.0 * $ceil($realtime / 1470.0) - $realtime);
+    clear_bench();
+    model = new();
+    rng = new(seed);
+    power_on();
+    info($sformatf("case %s", name));
   endtask
 
   task automatic finish();
@@ -972,8 +1021,9 @@ module uci_tb;
       foreach (users[i]) send_result(users[i], (users[i] + users[i] / SLICES + round) % RANKS, 0, round, 4000);
       wait_drain(12000, "wide symbol readout");
       foreach (users[i]) check_user(users[i], "wide symbol after the jobs");
-      check_counters("wide symbol");
+      check_counters("wide symbol", 0);
     end
+    end_symbol_cases();
   endtask
 
   // one- and two-bit HARQ-ACK
@@ -1012,7 +1062,8 @@ module uci_tb;
     foreach (users[i]) wait_slot_end(users[i], 2);
     foreach (users[i]) send_result(users[i], 1, i >= 2, 1, 4000);
     wait_drain(3000, "harq jobs 1");
-    check_counters("harq");
+    check_counters("harq", 0);
+    harq_shape_cases();
   endtask
 
   // writes of one slice against a running readout
@@ -1362,6 +1413,7 @@ module uci_tb;
     apb_read(ADDR_TIME, value, error);
     if (error || value[31:16] != 0 || value[15:0] > model.now() + 2 || value[15:0] + 2 < model.now())
       fail($sformatf("TIME reads %08h, expected about %0d", value, model.now()));
+    slice_error_cases();
   endtask
 
   // earliest deadline, across a wrap of the deadline values
@@ -1453,7 +1505,8 @@ module uci_tb;
     wait_drain(4000, "merge share");
     record_uci = 0;
     check_merge_share();
-    check_counters("deadline");
+    check_counters("deadline", 0);
+    held_buffer_cases();
   endtask
 
   function automatic void check_order(int slice, int expected[$]);
@@ -1506,6 +1559,187 @@ module uci_tb;
     if (first_normal < 0 || last_urgent < 16 || window < 32)
       fail($sformatf("UCI merge: the burst did not hold both kinds (%0d words)", uci_record.size()));
   endfunction
+
+  // HARQ-ACK shapes on every slice
+  // for users 8 to 15 CSI part 1 fills symbol 0 and HARQ-ACK of many bits fills symbols 2 and 3,
+  // so part 2 starts in symbol 4 beside the end of HARQ-ACK. Users 16 to 23 start before their
+  // HARQ-ACK symbol and end the reserved REs at stride 4 in symbol 3, where CSI part 1 ends too
+  task automatic harq_shape_cases();
+    int users[$];
+    for (int s = 0; s < SLICES; s++) begin
+      user_config cfg;
+      cfg = base_config(SLICES + s, 2, 2, 0, 6, 14'b10);
+      set_ack(cfg, 3, 58, 0);
+      cfg.regs[4] = 24;
+      cfg.set_csi2(32'h1000, 100, 4'b0011, 10, 30, 0, 0);
+      configure(SLICES + s, cfg);
+      cfg = base_config(2 * SLICES + s, 4, 2, 0, 5, 14'b10);
+      set_ack(cfg, s % 2 + 1, 3, 30);
+      cfg.regs[4] = 34;
+      cfg.set_csi2(32'h1000, 100, 4'b0011, 30, 40, 0, 0);
+      configure(2 * SLICES + s, cfg);
+      users.push_back(SLICES + s);
+      users.push_back(2 * SLICES + s);
+    end
+    foreach (users[i]) push_slot(users[i] % STREAMS, users[i]);
+    foreach (users[i]) wait_slot_end(users[i], slots_ended[users[i]] + queued_slots[users[i]]);
+    wait_drain(4000, "harq shapes");
+    foreach (users[i]) check_user(users[i], "harq shapes");
+    foreach (users[i]) send_result(users[i], i / 2 % 2, 0, model.users[users[i]].slot, 4000);
+    wait_drain(4000, "harq shape jobs");
+    foreach (users[i]) check_user(users[i], "harq shape jobs");
+    check_counters("harq shapes");
+  endtask
+
+  // part-2 end symbols on every slice
+  // entry 0 holds one RE, so its only word ends the first pass, and entry 1 ends last, in
+  // symbol 5. A second slot holds a single candidate and has a failed part 1
+  task automatic end_symbol_cases();
+    int users[$];
+    watchdog_cycles = cycle + 60000;
+    for (int s = 0; s < SLICES; s++) begin
+      user_config cfg;
+      cfg = base_config(2 * SLICES + s, 2, 1, 0, 6, 14'h0);
+      cfg.set_csi2(32'h1000, 200, 4'b1111, 1, 62, 30, 50);
+      configure(2 * SLICES + s, cfg);
+      users.push_back(2 * SLICES + s);
+    end
+    foreach (users[i]) push_slot(users[i] % STREAMS, users[i]);
+    foreach (users[i]) wait_slot_end(users[i], slots_ended[users[i]] + queued_slots[users[i]]);
+    wait_drain(3000, "end symbols");
+    foreach (users[i]) send_result(users[i], 0, 0, model.users[users[i]].slot, 4000);
+    wait_drain(4000, "end symbol jobs");
+
+    foreach (users[i]) begin
+      user_config cfg;
+      cfg = model.users[users[i]].next_cfg.copy();
+      cfg.set_csi2(32'h1000, 200, 4'b0001, 1, 0, 0, 0);
+      configure(users[i], cfg);
+    end
+    foreach (users[i]) push_slot(users[i] % STREAMS, users[i]);
+    foreach (users[i]) wait_slot_end(users[i], slots_ended[users[i]] + queued_slots[users[i]]);
+    wait_drain(3000, "single candidate");
+    foreach (users[i]) send_result(users[i], 0, 1, model.users[users[i]].slot, 4000);
+    wait_drain(3000, "single candidate jobs");
+    foreach (users[i]) check_user(users[i], "single candidate");
+
+    // CSI part 1 ends in each symbol in turn and leaves six REs of it to part 2
+    foreach (users[i]) begin
+      user_config cfg;
+      cfg = base_config(users[i], 2, 1, 0, 13, 14'h0);
+      cfg.set_csi2(32'h1000, 200, 4'b0001, 12, 0, 0, 0);
+      configure(users[i], cfg);
+    end
+    for (int symbol = 0; symbol < 14; symbol++) begin
+      foreach (users[i]) begin
+        user_config cfg;
+        cfg = model.users[users[i]].next_cfg.copy();
+        cfg.regs[4] = 12 * symbol + 6;
+        configure(users[i], cfg);
+      end
+      foreach (users[i]) push_slot(users[i] % STREAMS, users[i]);
+      foreach (users[i]) wait_slot_end(users[i], slots_ended[users[i]] + queued_slots[users[i]]);
+      wait_drain(2000, $sformatf("CSI part 1 to symbol %0d", symbol));
+      foreach (users[i]) send_result(users[i], 0, 0, model.users[users[i]].slot, 4000);
+      wait_drain(2000, $sformatf("jobs after CSI part 1 to symbol %0d", symbol));
+    end
+    check_counters("end symbols");
+  endtask
+
+  // tag errors and region overflow on every slice
+  // entry 0 fills 700 of the 1368 REs of the symbol and entry 1 takes ordinals 0 and 684, so the
+  // full region holds one word of entry 1, which must end its first pass
+  task automatic slice_error_cases();
+    int users[SLICES] = '{8, 9, 10, 11, 12, 13, 14, 7};
+    for (int s = 0; s < SLICES; s++) begin
+      user_config cfg;
+      cfg = base_config(users[s], 2, 114, 0, 0, 14'h0);
+      cfg.set_csi2(32'h1000, 2000, 4'b0011, 700, 2, 0, 0);
+      configure(users[s], cfg);
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      re_t slot[$];
+      slot = slot_res(model.users[users[s]].next_cfg, users[s], rng);
+      slot.insert(30, '{user: users[s], symbol: 0, subcarrier: 40, last: 0, data: rng.word(), gap: 0});
+      queued_slots[users[s]]++;
+      foreach (slot[i]) stream_queue[s].push_back(slot[i]);
+    end
+    for (int s = 0; s < SLICES; s++) wait_slot_end(users[s], slots_ended[users[s]] + queued_slots[users[s]]);
+    wait_drain(4000, "bad slots");
+    for (int s = 0; s < SLICES; s++) check_user(users[s], "bad slot");
+    for (int s = 0; s < SLICES; s++) send_result(users[s], 1, 0, model.users[users[s]].slot, 4000);
+    wait_drain(2000, "results of bad slots");
+
+    for (int s = 0; s < SLICES; s++) push_slot(s, users[s]);
+    for (int s = 0; s < SLICES; s++) wait_slot_end(users[s], slots_ended[users[s]] + queued_slots[users[s]]);
+    wait_drain(4000, "full regions");
+    for (int s = 0; s < SLICES; s++) check_user(users[s], "full region");
+    for (int s = 0; s < SLICES; s++) send_result(users[s], 1, 0, model.users[users[s]].slot, 4000);
+    wait_drain(8000, "full region jobs");
+    for (int s = 0; s < SLICES; s++) begin
+      apb_expect(user_address(users[s], 9), 32'h10, "overflow bit after the full region's job", 32'h10);
+      apb_write(user_address(users[s], 9), 32'h10);
+      model.users[users[s]].overflow = 0;
+    end
+    check_counters("slice errors");
+  endtask
+
+  // a job starts while the last job's words wait in the read buffer
+  // the outputs pass one word at a time, so the last job ends with its buffer full. Its words
+  // must keep their own urgency, and the next job must still read its first word
+  task automatic held_buffer_cases();
+    for (int s = 0; s < SLICES; s++) begin
+      user_config cfg;
+      cfg = base_config(2 * SLICES + s, 2, 4, 0, 0, 14'h0);
+      cfg.set_csi2(32'h1000, 100, 4'b0001, 40, 0, 0, 0);
+      configure(2 * SLICES + s, cfg);
+      cfg = base_config(SLICES + s, 2, 1, 0, 0, 14'h0);
+      cfg.set_csi2(32'h1000, 100, 4'b0001, 6, 0, 0, 0);
+      configure(SLICES + s, cfg);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      bit waiting;
+      for (int s = 0; s < SLICES; s++) begin
+        push_slot(s, 2 * SLICES + s);
+        push_slot(s, SLICES + s);
+      end
+      for (int s = 0; s < SLICES; s++) wait_slot_end(SLICES + s, slots_ended[SLICES + s] + queued_slots[SLICES + s]);
+      wait_drain(3000, "held buffer slots");
+
+      // round 0 holds the data outputs behind failed part-1 results, and both jobs send to the
+      // data output, because the model orders the jobs of a slice by their words. Round 1 holds
+      // the UCI streams
+      if (round == 0) dat_hold = '1;
+      else uci_hold = 2'b11;
+      for (int s = 0; s < SLICES; s++) send_result(2 * SLICES + s, 0, round == 0, model.users[2 * SLICES + s].slot, 4000);
+      wait_results();
+      wait_cycles(30);
+      for (int s = 0; s < SLICES; s++) send_result(SLICES + s, 0, round == 0, model.users[SLICES + s].slot, round == 0 ? 4000 : 5);
+      wait_results();
+      do begin
+        waiting = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          int user;
+          user = 2 * SLICES + s;
+          if (round == 0 && model.users[user].held_data.size() != 0) begin
+            dat_passes[s] = 1;
+            waiting = 1;
+          end
+          if (round == 1 && model.users[user].held_csi2.size() != 0) begin
+            uci_passes[s / 4] = 1;
+            waiting = 1;
+          end
+        end
+        wait_cycles(round == 0 ? 40 : 16);
+      end while (waiting && cycle < watchdog_cycles);
+      dat_hold = '0;
+      uci_hold = '0;
+      wait_drain(3000, "held buffer jobs");
+    end
+    check_counters("held buffer");
+  endtask
 
   // cases from the specification and the protocol models
   task automatic test_model_cases();
@@ -1657,6 +1891,447 @@ module uci_tb;
     check_user(19, "next slot behind a stalled word");
   endtask
 
+  // one- and two-bit CSI part 1 and CSI part 2
+  // user 3 also has a one-bit HARQ-ACK whose reserved REs puncture part-2 candidates, so its
+  // one-bit CSI part 2 holds erasures
+  task automatic csi_placeholder_cases();
+    int qm[SLICES] = '{2, 4, 4, 4, 2, 8, 1, 6};
+    int csi1_bits[SLICES] = '{0, 1, 2, 1, 2, 1, 2, 1};
+    int payload0[SLICES] = '{1, 1, 2, 1, 2, 1, 1, 1};
+    int payload1[SLICES] = '{2, 20, 1, 2, 1, 2, 2, 20};
+    int second_rank[SLICES] = '{1, 1, 1, 0, 1, 1, 1, 1};
+    bit second_fail[SLICES] = '{0, 0, 1, 0, 0, 0, 0, 1};
+    watchdog_cycles = cycle + 40000;
+    for (int u = 0; u < SLICES; u++) begin
+      user_config cfg;
+      cfg = base_config(u, qm[u], 2, 0, 3, 14'h0);
+      if (u == 3) set_ack(cfg, 1, 3, 10);
+      cfg.regs[4] = {14'b0, csi1_bits[u][1:0], 3'b0, 13'd6};
+      cfg.set_csi2(32'h10000, 60, 4'b0011, payload0[u], payload1[u], 0, 0);
+      configure(u, cfg);
+    end
+    check_config(1, "CSI part-1 size");
+    check_config(2, "CSI part-1 size");
+    enable();
+
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int u = 0; u < SLICES; u++) push_slot(u, u);
+      for (int u = 0; u < SLICES; u++) wait_slot_end(u, slot + 1);
+      wait_drain(3000, $sformatf("small payloads, slot %0d", slot));
+      for (int u = 0; u < SLICES; u++) check_user(u, "small payloads");
+
+      // users 0 and 1 swap their payloads for the next slot before the job, which must keep the
+      // sizes of its own slot
+      if (slot == 0)
+        for (int u = 0; u < 2; u++) begin
+          user_config cfg;
+          cfg = model.users[u].next_cfg.copy();
+          cfg.set_csi2(32'h10000, 60, 4'b0011, payload1[u], payload0[u], 0, 0);
+          configure(u, cfg);
+        end
+      for (int u = 0; u < SLICES; u++)
+        send_result(u, slot == 0 ? 0 : second_rank[u], slot == 1 && second_fail[u], slot, 4000);
+      wait_drain(3000, $sformatf("small payloads, jobs %0d", slot));
+    end
+    check_counters("small payloads");
+
+    // the words must be ones where the rule and plain descrambling disagree
+    for (int u = 0; u < SLICES; u++)
+      info($sformatf("user %0d at Qm %0d, words changed by the rule: HARQ-ACK %0d, CSI part 1 %0d (y %0d), %s%0d (y %0d)",
+                     u, qm[u], model.users[u].placeholder_words[KIND_ACK],
+                     model.users[u].placeholder_words[KIND_CSI1], model.users[u].y_changed[KIND_CSI1],
+                     "CSI part 2 ", model.users[u].placeholder_words[KIND_CSI2],
+                     model.users[u].y_changed[KIND_CSI2]));
+    for (int u = 0; u < SLICES; u++) begin
+      if (payload0[u] == 1 && qm[u] != 1 && qm[u] != 8 && model.users[u].y_changed[KIND_CSI2] < 4)
+        fail($sformatf("user %0d: only %0d one-bit CSI part-2 words where c(i-1) and c(i) differ",
+                       u, model.users[u].y_changed[KIND_CSI2]));
+      if (qm[u] != 1 && model.users[u].placeholder_words[KIND_CSI2] < 8)
+        fail($sformatf("user %0d: only %0d CSI part-2 words changed by the rule", u,
+                       model.users[u].placeholder_words[KIND_CSI2]));
+      if (csi1_bits[u] != 0 && qm[u] > 2 && model.users[u].placeholder_words[KIND_CSI1] < 4)
+        fail($sformatf("user %0d: only %0d CSI part-1 words changed by the rule", u,
+                       model.users[u].placeholder_words[KIND_CSI1]));
+      if (csi1_bits[u] == 1 && qm[u] != 1 && model.users[u].y_changed[KIND_CSI1] < 2)
+        fail($sformatf("user %0d: only %0d one-bit CSI part-1 words where c(i-1) and c(i) differ",
+                       u, model.users[u].y_changed[KIND_CSI1]));
+    end
+  endtask
+
+  // a configuration write of the user whose slot starts at the pins `delay` cycles after the
+  // write begins; `slot` holds the REs that the user sends
+  task automatic write_at_slot_start(int stream, int user, int word, bit [31:0] value, int delay,
+                                     re_t slot[$]);
+    longint started;
+    longint slot_started;
+    longint done;
+    int count;
+    started = cycle;
+    slot_started = -1;
+    count = slots_ended[user];
+    fork
+      begin
+        wait_cycles(delay);
+        queued_slots[user]++;
+        foreach (slot[i]) stream_queue[stream].push_back(slot[i]);
+        while (!model.users[user].in_slot && slots_ended[user] == count) @(posedge clk);
+        slot_started = cycle;
+      end
+    join_none
+    apb_write(user_address(user, word), value);
+    done = cycle;
+    model.cfg_write(user, word, value);
+    while (slot_started < 0) @(posedge clk);
+    info($sformatf("user %0d word %0d: write from %0d to %0d, slot start at the pins at %0d",
+                   user, word, started, done, slot_started));
+
+    // the request reaches the slice about 30 cycles into the write and the acknowledge takes about
+    // 40 back, so a slot start 55 cycles clear of both ends meets the sizer at work
+    if (slot_started - started < 55 || done - slot_started < 55)
+      fail($sformatf("user %0d: slot start %0d cycles into a write of %0d cycles, outside the sizer's run",
+                     user, slot_started - started, done - started));
+  endtask
+
+  // with late_result the job of the slot during sizing starts only after the following slot
+  task automatic sizer_case(int user, int word, bit [31:0] value, int rank, bit late_result = 0);
+    re_t slot[$];
+    int stream;
+    int region_slot;
+    stream = user % STREAMS;
+    slot = slot_res(model.users[user].next_cfg, user, rng);
+    write_at_slot_start(stream, user, word, value, 88, slot);
+    wait_slot_end(user, slots_ended[user] + 1);
+    wait_drain(3000, $sformatf("slot during sizing, word %0d", word));
+    check_sizes(user, $sformatf("after the write of word %0d", word));
+    check_user(user, $sformatf("slot during sizing, word %0d", word));
+    region_slot = model.users[user].region_slot;
+    if (!late_result && model.users[user].region == REGION_COMPLETE) begin
+      send_result(user, rank, 0, region_slot, 4000);
+      wait_drain(3000, $sformatf("job of the slot during sizing, word %0d", word));
+    end
+
+    // the following slot takes the written value
+    push_slot(stream, user);
+    wait_slot_end(user, slots_ended[user] + 1);
+    wait_drain(3000, $sformatf("slot after the write of word %0d", word));
+    check_user(user, $sformatf("slot after the write of word %0d", word));
+    if (late_result) begin
+      send_result(user, rank, 0, region_slot, 4000);
+      wait_drain(3000, $sformatf("late job of the slot during sizing, word %0d", word));
+    end else if (model.users[user].region == REGION_COMPLETE) begin
+      send_result(user, rank, 0, model.users[user].region_slot, 4000);
+      wait_drain(3000, $sformatf("job after the write of word %0d", word));
+    end
+  endtask
+
+  task automatic sizer_race_cases();
+    user_config cfg;
+    user_config late;
+    re_t slot[$];
+    watchdog_cycles = cycle + 60000;
+    cfg = base_config(6, 4, 2, 0, 4, 14'h0);
+    cfg.regs[4] = 6;
+    cfg.set_csi2(32'h1000, 60, 4'b0011, 20, 40, 0, 0);
+    configure(6, cfg);
+    late = base_config(6 + SLICES, 2, 3, 1, 4, 14'b100);
+    late.regs[0][0] = 1'b0;
+    late.regs[4] = 4;
+    late.set_csi2(32'h1800, 50, 4'b0001, 12, 0, 0, 0);
+    configure(6 + SLICES, late);
+    enable();
+
+    // scrambling, part-1 and part-2 sizes, modulation, then unconfigured
+    // the unconfigured slot comes between the region and its job, which must still read the
+    // region with its own placement and Qm, not with the new shape
+    sizer_case(6, 2, {6'b0, 10'd777, 16'h2B5D}, 0);
+    sizer_case(6, 4, 32'd14, 1);
+    sizer_case(6, 5, 32'h2000, 1);
+    cfg = model.users[6].next_cfg.copy();
+    cfg.regs[0][4:1] = 4'd6;
+    cfg.regs[0][13:5] = 9'd3;
+    sizer_case(6, 0, cfg.regs[0], 0);
+    cfg.regs[0][0] = 1'b0;
+    cfg.regs[0][4:1] = 4'd2;
+    cfg.regs[0][13:5] = 9'd1;
+    sizer_case(6, 0, cfg.regs[0], 1, 1);
+
+    // a user that becomes configured while its slot starts
+    late.regs[0][0] = 1'b1;
+    slot = slot_res(late, 6 + SLICES, rng);
+    write_at_slot_start(6, 6 + SLICES, 0, late.regs[0], 88, slot);
+    wait_slot_end(6 + SLICES, 1);
+    wait_drain(3000, "slot of a user configured during sizing");
+    push_slot(6, 6 + SLICES);
+    wait_slot_end(6 + SLICES, 2);
+    send_result(6 + SLICES, 0, 0, model.users[6 + SLICES].region_slot, 4000);
+    wait_drain(3000, "job of a user configured during sizing");
+    check_user(6 + SLICES, "user configured during sizing");
+    check_counters("sizer race");
+  endtask
+
+  // next slots of one user while its job reads the old region
+  // the old region holds 120 candidates, of which rank entry 0 takes 60, the first UL-SCH word being
+  // candidate 43. Each next slot is 12 candidates and nothing else.
+  task automatic slot_overlap_cases();
+    user_config old_cfg;
+    user_config new_cfg;
+    int user;
+    int slice;
+    int csi2_left;
+    user = 5;
+    slice = user % SLICES;
+    watchdog_cycles = cycle + 40000;
+    old_cfg = base_config(user, 4, 4, 0, 5, 14'h0);
+    old_cfg.regs[4] = 6;
+    old_cfg.set_csi2(32'h1000, 200, 4'b0011, 60, 120, 0, 0);
+    configure(user, old_cfg);
+    enable();
+
+    push_slot(slice, user);
+    wait_slot_end(user, 1);
+    wait_drain(3000, "slot before the overlap");
+    check_user(user, "slot before the overlap");
+    new_cfg = base_config(user, 2, 1, 0, 0, 14'h0);
+    new_cfg.set_csi2(32'h1000, 12, 4'b0001, 12, 0, 0, 0);
+    configure(user, new_cfg);
+
+    // both outputs held, so the first pass stops once the UCI FIFO is full
+    uci_hold[slice / 4] = 1;
+    dat_hold[slice] = 1;
+    send_result(user, 0, 0, 0, 4000);
+    wait_results();
+    wait_cycles(60);
+    apb_expect(user_address(user, 9), 32'h0, "region under its job", 32'h0000_0013);
+
+    // a next slot during the first pass merges the passes, and the merged walk passes the
+    // candidates that the first pass has read without a word leaving, so the slot ends at once
+    push_slot(slice, user);
+    while (model.users[user].slot != 1) @(posedge clk);
+    wait_cycles(60);
+    if (model.users[user].held_csi2.size() < 20)
+      fail($sformatf("first pass of the old job not held: %0d words left", model.users[user].held_csi2.size()));
+    if (slots_ended[user] != 2) fail("the next slot waited for the first pass");
+    apb_expect(user_address(user, 9), {28'h0, 2'd1, 1'b0, 1'b1}, "next slot during the first pass", 32'h0000_001F);
+    send_result(user, 0, 0, 1, 4000);
+    wait_results();
+    check_counters("result for the next slot during the first pass", 0);
+
+    // a further slot discards the ended one and its entry, and its own result is taken
+    push_slot(slice, user);
+    wait_slot_end(user, 3);
+    wait_cycles(60);
+    if (model.users[user].held_csi2.size() < 20)
+      fail($sformatf("old job ended early: %0d CSI part-2 words left", model.users[user].held_csi2.size()));
+    apb_expect(user_address(user, 9), {28'h0, 2'd2, 1'b0, 1'b1}, "further slot during the first pass",
+               32'h0000_001F);
+    send_result(user, 0, 0, 2, 4000);
+    wait_results();
+    check_counters("further slot during the first pass", 0);
+
+    // the merged walk reads in candidate order, so CSI part-2 words after candidate 43 wait
+    // behind the UL-SCH words that the held data output keeps in the read buffer
+    uci_hold[slice / 4] = 0;
+    wait_cycles(200);
+    csi2_left = model.users[user].held_csi2.size();
+    if (csi2_left == 0 || csi2_left > 60 - 43)
+      fail($sformatf("merged walk stopped at the wrong word: %0d CSI part-2 words left", csi2_left));
+    if (model.users[user].held_data.size() < 40)
+      fail($sformatf("held UL-SCH left while the data output was held: %0d words left",
+                     model.users[user].held_data.size()));
+
+    // the old job ends, and the region of the further slot takes its job at once
+    dat_hold[slice] = 0;
+    wait_drain(4000, "job of the further slot");
+    check_user(user, "after both jobs");
+    check_counters("slot overlap");
+  endtask
+
+  // the longest wait that a part-2 job puts on the input and on the slice's next job
+  // user 0's region is exactly full and every candidate is CSI part 2 for entry 0, and user 8
+  // sends only UL-SCH on the same stream, one RE of user 0 to three of user 8
+  task automatic feed_stream(int stream, re_t re);
+    while (stream_queue[stream].size() >= 1) @(posedge clk);
+    stream_queue[stream].push_back(re);
+  endtask
+
+  task automatic feed_filler(int stream, int user, user_config cfg);
+    if (filler_res.size() == 0) begin
+      filler_res = slot_res(cfg, user, rng);
+      queued_slots[user]++;
+    end
+    feed_stream(stream, filler_res.pop_front());
+  endtask
+
+  task automatic feed_interleaved(int user, user_config cfg, int filler, user_config filler_cfg);
+    re_t slot[$];
+    slot = slot_res(cfg, user, rng);
+    queued_slots[user]++;
+    foreach (slot[i]) begin
+      feed_stream(0, slot[i]);
+      repeat (3) feed_filler(0, filler, filler_cfg);
+    end
+  endtask
+
+  task automatic second_pass_delay_cases();
+    user_config full_cfg;
+    user_config filler_cfg;
+    user_config small_cfg;
+    int longest_wait;
+    int run;
+    bit watching;
+    int first_pass_left;
+    longint small_accepted;
+    longint traffic_end;
+    int second_pass_left;
+    int after_traffic;
+    int job_wait;
+    watchdog_cycles = cycle + 80000;
+    full_cfg = base_config(0, 2, 20, 0, 13, 14'b100);
+    full_cfg.regs[4] = 12;
+    full_cfg.set_csi2(32'h1000, REGION_CANDIDATES, 4'b0001, REGION_CANDIDATES, 0, 0, 0);
+    configure(0, full_cfg);
+    filler_cfg = base_config(8, 2, 100, 0, 13, 14'h0);
+    configure(8, filler_cfg);
+    small_cfg = base_config(16, 2, 1, 0, 0, 14'h0);
+    small_cfg.set_csi2(32'h1000, 12, 4'b0001, 12, 0, 0, 0);
+    configure(16, small_cfg);
+    enable();
+
+    // a complete region of user 16 that waits for its result
+    push_slot(0, 16);
+    wait_slot_end(16, 1);
+    wait_drain(2000, "region of user 16");
+
+    // user 0's first slot, and its result once its CSI part 1 has left
+    fork
+      begin
+        while (!(model.users[0].in_slot && model.users[0].k >= 1 && model.users[0].direct_uci.size() == 0))
+          @(posedge clk);
+        send_result(0, 0, 0, 0, 4000);
+      end
+    join_none
+    feed_interleaved(0, full_cfg, 8, filler_cfg);
+    repeat (32) feed_filler(0, 8, filler_cfg);
+    while (first_csi2_cycle[0] < 0) feed_filler(0, 8, filler_cfg);
+
+    // the next slot's candidate 0 meets the first pass, and the input waits for the rest of it
+    longest_wait = 0;
+    run = 0;
+    watching = 1;
+    first_pass_left = -1;
+    fork
+      begin
+        while (watching) begin
+          @(posedge clk);
+          if (first_pass_left < 0 && model.users[0].slot == 1) first_pass_left = model.users[0].held_csi2.size();
+          if (presenting[0] && llr_ready[0] !== 1'b1) run++;
+          else run = 0;
+          if (run > longest_wait) longest_wait = run;
+        end
+      end
+    join_none
+    feed_interleaved(0, full_cfg, 8, filler_cfg);
+    wait_slot_end(0, 2);
+    watching = 0;
+    info($sformatf("first pass left %0d words at the next slot's start, longest input wait %0d cycles",
+                   first_pass_left, longest_wait));
+
+    // the next slot merges the passes, and the merged walk restarts at word 0 within 8 cycles of
+    // the slot start entering the write queue. The pins see the slice's stop through the credit loop
+    if (longest_wait > 8 + 8)
+      fail($sformatf("input waited %0d cycles on the job, more than %0d", longest_wait, 8 + 8));
+    if (first_pass_left < REGION_CANDIDATES - 40)
+      fail($sformatf("not the worst case: %0d words of the first pass left", first_pass_left));
+    $display("FIGURE second_pass_input_wait_cycles %0d", longest_wait);
+
+    // a failed CSI part 1 for the region of the second slot while user 8 fills the data output
+    repeat (40) feed_filler(0, 8, filler_cfg);
+    send_result(0, 0, 1, 1, 4000);
+    while (model.jobs[0] == null) feed_filler(0, 8, filler_cfg);
+    repeat (40) feed_filler(0, 8, filler_cfg);
+    send_result(16, 0, 0, 0, 4000);
+    while (result_queue.size() != 0 || result_presenting) feed_filler(0, 8, filler_cfg);
+    small_accepted = part1_moved_cycle;
+    repeat (1500) feed_filler(0, 8, filler_cfg);
+    while (stream_queue[0].size() != 0 || presenting[0] || model.users[8].direct_data.size() != 0)
+      @(posedge clk);
+    traffic_end = direct_seen_cycle[8];
+    second_pass_left = model.users[0].held_data.size();
+    while (first_csi2_cycle[16] < 0) @(posedge clk);
+    after_traffic = int'(first_csi2_cycle[16] - traffic_end);
+    job_wait = int'(first_csi2_cycle[16] - small_accepted);
+    info($sformatf("second pass left %0d of %0d words when user 8 stopped; user 16's job began %0d cycles later",
+                   second_pass_left, REGION_CANDIDATES, after_traffic));
+
+    // after the direct traffic the second pass takes one word a cycle, then the read path (about 4),
+    // the status return (2), the select (2) and the job's 10 cycles to the UCI pins
+    if (first_csi2_cycle[16] <= traffic_end)
+      fail("the next job of the slice started while direct UL-SCH still filled the data output");
+    if (second_pass_left < REGION_CANDIDATES - 40)
+      fail($sformatf("second pass not held by the direct traffic: %0d words left", second_pass_left));
+    if (after_traffic < second_pass_left || after_traffic > second_pass_left + 4 + 2 + 2 + 10)
+      fail($sformatf("next job %0d cycles after the direct traffic, with %0d second-pass words left",
+                     after_traffic, second_pass_left));
+    $display("FIGURE second_pass_job_wait_cycles %0d", job_wait);
+    wait_drain(4000, "second pass delay");
+    check_counters("second pass delay");
+  endtask
+
+  // next slots that start while random regions are read, with outputs ready 70% of the time
+  // half of the users get a large region that overflows or holds entries with different end symbols
+  task automatic merge_random_cases();
+    int users[3] = '{2, 10, 18};
+    user_config cfg;
+    watchdog_cycles = cycle + 400000;
+    foreach (users[i]) begin
+      cfg = random_config(users[i]);
+      if (rng.chance(50)) begin
+        cfg = base_config(users[i], 2, rng.range(10, 30), 0, 13, 14'b100);
+        cfg.regs[4] = rng.range(0, 16);
+        cfg.set_csi2(rng.range(32'h0800, 32'h3000), rng.range(100, REGION_CANDIDATES + 200), 4'(rng.range(1, 15)),
+                     rng.range(50, 900), rng.range(50, 900), rng.range(50, 900), rng.range(50, 900));
+      end
+      configure(users[i], cfg);
+    end
+    enable();
+    ready_percent_data = 70;
+    ready_percent_uci = 70;
+
+    // six rounds keep the run short, since the gate-level and mutant checks repeat it
+    for (int round = 0; round < 6; round++) begin
+      int user;
+      int slot;
+      int ended;
+      longint issued;
+      int words;
+      user = users[rng.range(0, 2)];
+      ended = slots_ended[user];
+      push_slot(2, user);
+      wait_slot_end(user, ended + 1);
+      slot = model.users[user].slot;
+      while (model.users[user].direct_uci.size() != 0) @(posedge clk);
+      issued = issue_cycle[user];
+      send_result(user, rng.range(0, 3), rng.chance(15), slot, 4000);
+      wait_results();
+      while (issue_cycle[user] == issued) @(posedge clk);
+
+      // the model issues a job some cycles before the slice starts it
+      words = model.users[user].held_csi2.size() + model.users[user].held_data.size();
+      if (words == 0) wait_cycles(40);
+      while (words != 0 && model.users[user].held_csi2.size() + model.users[user].held_data.size() == words)
+        @(posedge clk);
+
+      // the next slot, and sometimes a further one, while the job may still be in its first pass
+      wait_cycles(rng.range(0, 40));
+      push_slot(2, user);
+      if (rng.chance(30)) push_slot(2, user);
+      wait_slot_end(user, ended + 1 + queued_slots[user]);
+      wait_drain(40000, $sformatf("merge round %0d", round));
+      check_user(user, $sformatf("merge round %0d", round));
+    end
+    check_counters("merge random");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1670,14 +2345,32 @@ module uci_tb;
       "latency": test_latency();
       "random_users": test_random_users();
       "wide_symbol": test_wide_symbol();
-      "harq_small": test_harq_small();
-      "bank_conflict": test_bank_conflict();
-      "backpressure": test_backpressure();
+      "harq_small": begin
+        test_harq_small();
+        restart("csi_placeholder");
+        csi_placeholder_cases();
+      end
+      "bank_conflict": begin
+        test_bank_conflict();
+        restart("merge_random");
+        merge_random_cases();
+      end
+      "backpressure": begin
+        test_backpressure();
+        restart("second_pass_delay");
+        second_pass_delay_cases();
+      end
       "uci_dense": test_uci_dense();
       "resets": test_resets();
       "errors": test_errors();
       "deadline_wrap": test_deadline_wrap();
-      "model_cases": test_model_cases();
+      "model_cases": begin
+        test_model_cases();
+        restart("slot_overlap");
+        slot_overlap_cases();
+        restart("sizer_race");
+        sizer_race_cases();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish();
