@@ -40,3 +40,11 @@ T24,uci_top,61d87be,route,15.7,0.0,6.7,2,-,-,30465,rails widened after global ro
 T25,uci_top,61d87be,route,14.1,0.0,6.7,2,-,-,30465,constant ports' buffers and tie cells moved beside their ports on the routed layout (moved at placement instead; global route then missed by 284 ps)
 S16,uci_slice,61d87be,signoff,221.3,0.0,6.5,0,0,-,30348,fill patches of the removed stacks taken out; whole sign-off SIGNOFF PASS; VSS drop 0.455% of 0.5%
 T26,uci_top,61d87be,signoff,-9.9,-176.6,9.0,1,0,-,30465,slice S16 and the T25 flow; whole sign-off FAIL on setup (-9.9 ps on 51 dat_ready endpoints) and on the stale V1.S.3 pending row; no judged DRC marker; electrical 13/13
+T27,uci_top,4b29a80,route,-180.5,-12383.2,-24.5,2,-,-,-,two-entry port stage and a port reference weighted by the slices' registers; single bus stages spanned up to four slice pitches; routed past the gate
+T28,uci_top,4b29a80,route,5.4,0.0,7.8,1,-,-,-,stage anchors at the middle and halfway out; sign-off slack alone +12.9 ps setup and +1.1 ps hold; routed past the gate
+T29,uci_top,4b29a80,route,5.3,0.0,9.2,0,-,-,-,anchored flops spread at 2.16 um; global route -12.5 ps within the gate; sign-off slack alone +36.5 ps setup and +8.4 ps hold
+S17,uci_slice,61d87be,signoff,219.4,0.0,6.0,0,0,-,30356,stacks beside cells' V1 keep their straps and move their V1 along the rail; VSS drop 0.455% to 0.167% (sign-off ir alone)
+S18,uci_slice,4c328c9,route,113.8,0.0,8.4,0,-,-,31057,review rows DR-13 DR-17 DR-18 on the frozen outline; bank clock falls back to the earliest tap
+S19,uci_slice,60363a8,route,161.2,0.0,9.0,0,-,-,31414,review row DR-15 (merged readout passes) as well; starting utilization 52.53% of the frozen core
+T30,uci_top,60363a8,route,7.7,0.0,7.0,2,0,-,-,slice S19 and the refreshed port reference; two M5 edges over capacity on strap columns; routed past the gate
+T31,uci_top,60363a8,route,24.1,0.0,3.5,0,0,-,-,two columns of cuts in the rail-to-M7 stacks; gate passes with its setup bound at 100 ps
