@@ -3,7 +3,9 @@ Protocol models
 
 The ordering and ownership rules of the slice's memory path (held regions, write queue, bank arbiter and readout) are checked in two small Murphi models before their RTL is written. Both are explicit-state models for the checker rumur, and ``make model`` builds and runs them outside CI. Each model has a constant ``ECO``, which selects the later change in which an urgent part-2 read wins a bank conflict, and a constant ``FAULT``, which selects one of the deliberately wrong variants listed below. ``make model`` runs both models with ``FAULT`` 0, once with the base rule and once with ``ECO`` set. ``make faults`` runs the wrong variants and fails if any of them passes.
 
-Both models are cut to the smallest size at which requests collide: two local users, slot numbers of one bit, and in the pipeline model two banks.
+Both models are cut to the smallest size at which requests collide: two local users, slot numbers of one bit, and in the pipeline model two banks. The users are a scalarset in both models, so two states that differ only by swapping the users are stored once.
+
+Both models hold the merged passes of the readout (specification, Readout, Second pass and the input). While a first pass runs and CSI part-2 words are left, a later slot of the job's user lets the readout record the split, the first word that the first pass has not passed, and start the second pass at word 0. That pass reads every word that is not CSI part 2 for the job's entry and every CSI part-2 word from the split on, and a CSI part-2 word before the split is stepped over. The split is stored as the next CSI part-2 word that the merged pass still has to read, and it is cleared once that pass has read its last one. A merged pass that has nothing left to do differently is then the same state as a plain second pass, which keeps the state count close to that of the models without the merge.
 
 Message model
 -------------
@@ -26,11 +28,13 @@ Message model
    * - banks
      - per user and index: the slot number of the word written there, undefined when no region holds it
    * - readout
-     - user, slot, urgency, the job's CSI part-2 set, pass and position
+     - user, slot, urgency, the job's CSI part-2 set, pass, position, split and the words read
    * - scheduler
      - per user: entry valid and slot, the busy bit, one job and one ``job_done`` in flight
    * - decoders
      - any part-1 result for any user and slot at any time, until they stop
+
+The merge is a step of the readout that can be taken at any point of a first pass, once the classifier has presented a slot start of the job's user, for as long as a CSI part-2 word is left. A slot start on its way to the store therefore counts as a later slot, as it does for the status.
 
 Pipeline model
 --------------
@@ -49,11 +53,15 @@ Pipeline model
    * - banks
      - per user and index, the slot number of the written word
    * - readout
-     - job register (user, slot, urgency, CSI part-2 set), pass, position, words read, output order
-   * - read path
-     - one word in the SRAM output stage and a two-entry capture buffer ahead of the outputs
+     - job register (user, slot, urgency, CSI part-2 set), pass, position, split, words read, output order
+   * - read buffer
+     - 3 entries in age order, each with its candidate, its output, a seal and an end bit
    * - arbiter
      - the 2-bit loss counter of the later change
+
+A read takes a buffer entry in its grant cycle, and the readout requests a bank only while an entry is free at the start of the cycle. Each output kind has at most one open word, the newest of its kind. It is sealed without its end bit in the cycle in which the walk finds the next word of the same kind, and with its end bit in the cycle in which the pass ends. Each cycle the oldest sealed word is offered to its output, unless an older word of its own kind is still in the buffer, and it leaves if that output is free. The word's data arrives in the cycle after its grant and can never be later than its seal, so the model keeps no separate data bit.
+
+Each cycle the environment chooses whether to merge, in any cycle of the first pass in which the user's later slot is held and a CSI part-2 word is left. This covers the cycles that the RTL's walk spends on a symbol change or a restart before it merges. A cycle in which the first pass is granted its last CSI part-2 word ends that pass, as the RTL's last step does, and does not merge.
 
 Properties
 ----------
@@ -64,22 +72,24 @@ Properties
    * - property
      - checked as
    * - ownership
-     - a write lands only in the open slot of its user, and a word of a region being read is overwritten only after the second pass has read past it
+     - a write lands only in the open slot of its user, and a word of a region being read is overwritten only after the second pass has passed it and the word has been read
    * - data
-     - each read returns a word written for the job's slot, every held word is read exactly once, and a complete region holds exactly its candidates
+     - each read returns a word written for the job's slot, every held word is read exactly once across the split, and a complete region holds exactly its candidates
    * - order
-     - each user's written candidates form a prefix, the CSI part-2 words of the first pass and the UL-SCH words of the second leave in index order
+     - each user's written candidates form a prefix, and in the pipeline model each output receives exactly the words of its own kind in candidate order, so no CSI part-2 word is lost or sent twice, with the end bit on the last word of each kind and on no other
    * - arbitration
      - with the base rule the oldest write is never refused, and with the later change it waits at most three cycles
    * - progress
      - from every state the slice can return to idle (no job running, queue empty, input free), and no state is a deadlock
+
+The message model checks the exactly-once read at the end of each second pass and at every read. It has no read buffer, so order and end bits are checked in the pipeline model only.
 
 Progress is checked as a rumur liveness property, which asks that idle is reachable from every reachable state. It is therefore a check for deadlock and livelock under a cooperative environment, not a bound on waiting. The decoders can stop for good, so progress never depends on a part-1 result.
 
 Results
 -------
 
-Measured by ``make model`` with two verifier threads, both on one CPU:
+Measured by ``make model`` with two verifier threads, pinned to two CPUs (``taskset -c 0-1``) of a machine that other jobs shared. The times vary by up to a factor of two between runs of the same model on that machine, so they show the margin to the five-minute limit and not the speed of the checker.
 
 .. list-table::
    :header-rows: 1
@@ -92,28 +102,58 @@ Measured by ``make model`` with two verifier threads, both on one CPU:
      - result
    * - message
      - base
-     - 4,213,164
-     - 26,585,776
-     - 144 s
+     - 4,819,116
+     - 30,679,792
+     - 110 s
      - no error
    * - message
-     - later change
-     - 8,373,756
-     - 53,480,764
-     - 270 s
+     - later change, every job urgent
+     - 4,819,116
+     - 31,387,120
+     - 118 s
      - no error
    * - pipeline
      - base
-     - 1,626,828
-     - 7,813,400
-     - 85 s
+     - 1,231,283
+     - 6,013,988
+     - 55 s
      - no error
    * - pipeline
      - later change
-     - 3,272,308
-     - 15,716,608
-     - 246 s
+     - 2,230,979
+     - 10,904,788
+     - 99 s
      - no error
+
+The models before the merge were run by the same make rules on the same machine and CPUs. The first form with the merge was run with the same flags and two threads pinned to two other CPUs (``taskset -c 2-3`` and ``4-5``), with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - rule
+     - before the merge
+     - first form with the merge
+   * - message
+     - base
+     - 4,213,164 states, 90 s
+     - 8,548,140 states, 314 s
+   * - message
+     - later change
+     - 8,373,756 states, 192 s
+     - 17,043,708 states, 385 s
+   * - pipeline
+     - base
+     - 1,626,828 states, 65 s
+     - 3,512,396 states, 240 s
+   * - pipeline
+     - later change
+     - 3,272,308 states, 194 s
+     - not run
+
+The first form stored the split as the first-pass position, kept both urgencies in the later-change run of the message model and numbered the users of the pipeline model. Its later-change message run went past the time limit. Three changes brought both models back within it. The split is stored as the next CSI part-2 word to read, which took the message model's base run from 8,548,140 to 4,819,116 states. In the pipeline model a separate data bit for each buffer entry was dropped (3,483,740 states), the users became a scalarset (1,741,879 states), and the stored split and the rule that a grant for the last CSI part-2 word does not merge took it to the figure above. The later-change run of the message model issues only urgent jobs. A job that is not urgent follows the base rule, which the base run checks, and a run with both urgencies only doubles the state count. In the form before the merge, the later-change run had 8,373,756 states against 4,213,164 in the base run, and with every job urgent both runs now reach exactly the same number of states. A write that passes the head of the queue in the message model therefore reaches no state that another order of arrival does not also reach. Mixed sequences of urgent and plain jobs under the later change are not run in the message model, and they are run in the pipeline model.
+
+No run of either model with ``FAULT`` 0 found an error after the merge was added.
 
 The first base run of the revised message model failed in 14 steps on "result for the open slot dropped": a result for an ended next slot arrived while a further slot start of its user was on its way to the store. The further slot discards that slot, so the result is dropped by design, and the property now exempts an open slot with a newer slot start behind it. The trace is testbench case 13 below.
 
@@ -124,7 +164,11 @@ What the models leave out
 
 * The scheduler in both models reads the region status without delay. A status that lags the slice is not modelled, and a job in flight stands in for a stale view.
 * Slot numbers are one bit wide. A job or result that outlives two slots of its user would be taken for the current slot, which the timing of the block (two cycles of job bus against a slot of at least one RE and the 2-bit slot number) rules out. That timing argument is not checked.
-* A failed part 1 is a job with an empty CSI part-2 set in both models.
+* A failed part 1 is a job with an empty CSI part-2 set in both models, so such a job is never merged, as in the RTL.
+* The message model's later-change run issues only urgent jobs (Results).
+* The message model has no read buffer and no end bits. It checks the merge for reads and writes, and the pipeline model checks the outputs.
+* The pipeline model's walk moves to the next word of its pass in one cycle. The RTL steps one candidate a cycle over words of the other kind, fetches the plan of each symbol and restarts at a merge, so its split can lie anywhere between the last word read and the next CSI part-2 word. Those words are UL-SCH, and the stored split is the same for all of them. The early read of the region's first word and its fix are not modelled.
+* The RTL seals the last word of a pass as the read is allocated. The model seals it in the next cycle, when it finds that the pass has no word left. The buffer keeps its age order as a list rather than the RTL's matrix of older entries and lowest free entry.
 * The message model has two candidates a slot and a two-entry write queue. The pipeline model has three candidates a slot and the full four-entry queue.
 * Deadlines, the time base, configuration writes, the region overflow and the UCI and data output stages beyond their ready signals are not modelled. The scheduler issues any eligible job.
 * The message model stands for the configuration by the slot number: every slot start at the front end is taken to make a new configuration active, the worst case for a held region. A slot that starts while the sizer works keeps the previous configuration and so changes less. That the sizer replaces its results in one cycle, and that a slot of an unconfigured user leaves the placement active, are properties of the RTL and are not modelled.
@@ -145,7 +189,7 @@ The specification left these points open. The models assume the rule given, and 
 * With the later change, the second write is granted in a cycle in which the oldest write is refused only if the two belong to different users. The base rule is unchanged by this, because a refused oldest write there waits for the readout, and so does a younger write of the same user.
 * The loss counter counts cycles in which the oldest write is refused because of the urgent read, and clears when the oldest write is granted.
 * A job and a slot start of the same user in one cycle: the job claims the complete region, and the slot start opens the next slot.
-* The readout requests a bank only when the capture buffer can take every word already read, so one read a cycle is sustained with a two-entry buffer and no word is dropped.
+* The readout requests a bank only while the read buffer has a free entry at the start of the cycle, as the RTL's ``space`` does. With one open word of each kind, three entries always hold a sealed word that can leave, so the buffer never stops the walk for good, and the progress property holds with it.
 * The region is released in the cycle after the second pass's last read is granted, and ``job_done`` follows once the read path has emptied.
 
 Counterexamples
@@ -161,13 +205,13 @@ Each wrong variant was run by ``make faults`` and failed as listed. A length cou
      - length
    * - message, fault 1 (later change): the second write passes a refused oldest write of its own user
      - written candidates are not a prefix
-     - 17 steps
+     - 18 steps
    * - message, fault 2: the next slot's write does not wait for the readout
      - write over a word the readout has not passed
      - 12 steps
    * - message, fault 3: queued writes survive a discard
      - write for a slot the region does not hold
-     - 7 steps
+     - 9 steps
    * - message, fault 4: status reports the slot being read
      - result for the next slot dropped during a readout
      - 9 steps
@@ -176,31 +220,31 @@ Each wrong variant was run by ``make faults`` and failed as listed. A length cou
      - 8 steps
    * - message, fault 6: the readout waits for the write queue to drain
      - deadlock
-     - 21 steps
+     - 20 steps
    * - pipeline, fault 1 (later change): as message fault 1
      - written candidates are not a prefix
      - 18 steps, 9 cycles
    * - pipeline, fault 2: the next slot's write checks the pass position one word early
      - write over a word the readout has not passed
-     - 11 steps, 6 cycles
+     - 12 steps, 6 cycles
    * - pipeline, fault 3: queued writes survive a discard
      - write for a slot the region does not hold
      - 12 steps, 6 cycles
    * - pipeline, fault 4: the readout requests only with an empty write queue
      - deadlock
-     - 18 steps, 8 cycles
+     - 20 steps, 9 cycles
    * - pipeline, fault 5: a region is complete at its slot end without waiting for its writes
      - a complete region holds every candidate
      - 12 steps, 6 cycles
-   * - pipeline, fault 6: the capture buffer lets its younger word leave first
+   * - pipeline, fault 6: the read buffer offers its newest sealed word and ignores older words of the same kind
      - CSI part 2 out of order
-     - 16 steps, 11 cycles
+     - 19 steps, 12 cycles
    * - pipeline, fault 7: the second pass starts where the first ended
      - a held word was not read
-     - 20 steps, 12 cycles
+     - 14 steps, 9 cycles
    * - message, fault 7: a further slot start behind a readout keeps the ended slot's counts
      - write for a slot the region does not hold
-     - 16 steps
+     - 20 steps
    * - message, fault 8: the status under a readout ignores a slot start on its way to the store
      - result for the next slot dropped during a readout
      - 9 steps
@@ -210,6 +254,17 @@ Each wrong variant was run by ``make faults`` and failed as listed. A length cou
    * - pipeline, fault 8: a further slot start behind a readout does not discard the ended slot
      - write for a slot the region does not hold
      - 16 steps, 8 cycles
+   * - message, fault 10: the merge takes its split one word early
+     - word read twice
+     - 18 steps
+   * - pipeline, fault 9: the merged pass steps over the CSI part-2 word at the split
+     - a held word was not read
+     - 14 steps, 8 cycles
+   * - pipeline, fault 10: a read seals the open word of either kind, as with the single open word before the merge
+     - end bit on the wrong word
+     - 18 steps, 11 cycles
+
+Two of the new checks never fail first in the variants above, so each was seen to fail once in a probe run by hand outside ``make faults``. With the merged pass marking its words by pass, as the readout did before the merge, the pipeline model failed on "word sent to the wrong output" (10 of the first 50 errors with ``--max-errors 50``, the other 40 on the end bit). With the message model's merged pass stepping over the CSI part-2 word at the split and its end-of-pass check removed, the message model failed on "write over a word not yet read" after 17 steps.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -221,9 +276,11 @@ Testbench cases
 5. Early job (message fault 5). A part-1 result for a slot whose candidates are still queued must not start the readout. The job is issued only after ``job_complete``, and no held word may come out before every candidate of the slot has reached its bank.
 6. Readout and writes that wait on each other (fault 4 in the pipeline model, fault 6 in the message model). User A's slot 0 with one candidate completes and its job starts in the cycle that slot 1 starts. Slot 1's candidate 0 is queued and its slot ends. The job must end, slot 1's candidate must then be written, and slot 1 must complete.
 7. Slot end racing its last write (pipeline fault 5). User A's slot 0 completes with no candidate, slot 1 starts in the cycle its job starts, and slot 1's only candidate is queued in the next cycle and its slot ends in the cycle after that. ``job_complete`` for slot 1 must stay 0 until that candidate has reached its bank.
-8. Output order under back-pressure (pipeline fault 6). A job with CSI part 2 on two candidates runs with ``uci_ready`` 0 until both words are in the capture buffer, and then 1. The CSI part-2 words must leave in index order with their ordinals increasing.
+8. Output order under back-pressure (pipeline fault 6). A job with CSI part 2 on two candidates runs with ``uci_ready`` 0 until both words are in the read buffer and sealed, and then 1. The CSI part-2 words must leave in index order with their ordinals increasing.
 9. Second pass coverage (pipeline fault 7). A job whose CSI part-2 set is the last candidate of a three-candidate region must send candidates 0 and 1 as held UL-SCH, each exactly once, and the end bit on candidate 1.
 10. Next slot ended behind the readout (message fault 7, pipeline fault 8). User A's slot 0 completes and its job starts with ``uci_ready`` 0, so the job stays in its first pass. Slot 1 starts, sends candidate 0 (held behind the readout) and ends good. Slot 2 starts and sends candidates 0 and 1, and ``uci_ready`` then goes to 1. Slot 1 must be discarded (``DISCARDED_REGIONS`` counts 1), slot 2's candidates must reach the banks only behind the second pass, and slot 2 must complete after the job with exactly two candidates.
 11. Result for the next slot while its first candidate waits (message fault 8). User A's slot 0 completes with several CSI part-2 words and its job starts with ``uci_ready`` 0. Slot 1 starts with a reserved RE of a one-bit HARQ-ACK as its first RE, so its first word is candidate 0 and waits at the head of the write queue. A part-1 result for slot 1 sent while that candidate waits must be accepted (``PART1_DROPPED`` stays 0), and slot 1's job must follow the first job.
 12. Job racing a slot start (message fault 9). User A's slot 0 completes, and slot 1's first word enters the slice in the cycle that slot 0's job reaches the scheduler's output. Slot 1 has another configuration (a different ``Q'CSI1``). Either the job starts first and reads slot 0 with slot 0's configuration, or it is refused (``JOBS_DROPPED`` or ``JOBS_STALE`` counts it) and slot 0's region is discarded. No held word of slot 0 may be classified with slot 1's configuration.
 13. Result for a slot that a further slot discards (the first base run of the revised message model, below). User A's slot 0 completes with no candidate, its result arrives and its job starts. Slot 1 starts and ends good behind the job, and slot 2 starts. A part-1 result for slot 1 sent after slot 2's first word has entered the slice is dropped (``PART1_DROPPED`` counts 1), slot 1's region is discarded when slot 2 reaches the store, and slot 2 fills behind the job.
+14. Split between two CSI part-2 words (message fault 10, pipeline fault 9). User A's slot 0 completes with two candidates, both CSI part 2 for the job's entry, and its job starts with ``uci_ready`` 0. Slot 1's start reaches the store in the cycle in which the job starts, so the passes merge as soon as the first pass has read candidate 0. Candidate 0 must leave the UCI output exactly once, candidate 1 must follow it exactly once with the end bit, and slot 1's candidates 0 and 1 must reach their banks only after the second pass has passed those words.
+15. End bits of a merged job (pipeline fault 10). User A's slot 0 completes with three candidates, CSI part 2 for the job's entry on candidates 0 and 1, and its job starts with ``uci_ready`` 1 and ``dat_ready`` 0. Slot 1's start reaches the store in the cycle in which the job starts, and the passes merge after candidate 0. The merged pass reads candidate 1 for the UCI output and then candidate 2 for the data output. Candidate 1 must leave with the end bit while candidate 2 still waits for a free data cycle, and candidate 2 must carry the end bit at the data output.

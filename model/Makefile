@@ -20,6 +20,7 @@ FAULTS := \
   region_messages.fault7-base \
   region_messages.fault8-base \
   region_messages.fault9-base \
+  region_messages.fault10-base \
   bank_pipeline.fault1-eco \
   bank_pipeline.fault2-base \
   bank_pipeline.fault3-base \
@@ -27,7 +28,9 @@ FAULTS := \
   bank_pipeline.fault5-base \
   bank_pipeline.fault6-base \
   bank_pipeline.fault7-base \
-  bank_pipeline.fault8-base
+  bank_pipeline.fault8-base \
+  bank_pipeline.fault9-base \
+  bank_pipeline.fault10-base
 
 RUNS := $(foreach m,$(MODELS),$(foreach c,$(CONFIGS),$(m).$(c)))
 

@@ -11,11 +11,11 @@ const
   CANDIDATES: 3;
   SLOTS: 2;
   QUEUE_DEPTH: 4;
-  CAPTURE_DEPTH: 2;
+  BUFFER_DEPTH: 3;
   LOSS_LIMIT: 3;
 
 type
-  user_t: 0..USERS-1;
+  user_t: scalarset(USERS);
   slot_t: 0..SLOTS-1;
   index_t: 0..CANDIDATES-1;
   count_t: 0..CANDIDATES;
@@ -62,6 +62,14 @@ type
   word_t: record
     index: index_t;
     csi2: boolean;
+    sealed: boolean;
+    last: boolean;
+  end;
+
+  job_t: record
+    user: user_t;
+    urgent: boolean;
+    csi2: array [index_t] of boolean;
   end;
 
   readout_phase_t: enum {IDLE, START, PASS1, PASS2, DRAIN};
@@ -74,6 +82,7 @@ type
     csi2: array [index_t] of boolean;
     count: count_t;
     position: count_t;
+    split: count_t;
     read: array [index_t] of boolean;
     last_uci: count_t;
     last_data: count_t;
@@ -92,13 +101,11 @@ var
   bank: array [user_t] of array [index_t] of slot_t;
 
   readout: readout_t;
-  fetch_valid: boolean;
-  fetch: word_t;
-  capture_count: 0..CAPTURE_DEPTH;
-  capture: array [0..CAPTURE_DEPTH-1] of word_t;
+  buffer_count: 0..BUFFER_DEPTH;
+  buffer: array [0..BUFFER_DEPTH-1] of word_t;
 
   job_valid: boolean;
-  job: 0..USERS*2*8;
+  job: job_t;
 
   loss_count: 0..LOSS_LIMIT;
   oldest_wait: 0..LOSS_LIMIT+1;
@@ -115,10 +122,18 @@ begin
   return i % BANKS;
 end;
 
+-- a merged second pass also reads the csi part-2 words from the split on
 function in_pass(i: index_t): boolean;
 begin
   if readout.phase = PASS1 then return readout.csi2[i]; end;
-  return !readout.csi2[i];
+  if FAULT = 9 then return !readout.csi2[i] | i > readout.split; end;
+  return !readout.csi2[i] | i >= readout.split;
+end;
+
+-- output of a word that the running pass reads
+function word_kind(i: index_t): boolean;
+begin
+  return readout.csi2[i] & (readout.phase = PASS1 | i >= readout.split);
 end;
 
 -- next word of the running pass, or CANDIDATES when it has none
@@ -128,6 +143,21 @@ begin
     if i >= readout.position & i < readout.count & in_pass(i) then return i; end;
   end;
   return CANDIDATES;
+end;
+
+-- first word of a kind from a given index on, or CANDIDATES when the job has none
+function next_of_kind(start: count_t; csi2: boolean): count_t;
+begin
+  for i: index_t do
+    if i >= start & i < readout.count & readout.csi2[i] = csi2 then return i; end;
+  end;
+  return CANDIDATES;
+end;
+
+-- a later slot of the job's user ends the first pass while csi part-2 words are left
+function merge_possible(): boolean;
+begin
+  return readout.phase = PASS1 & region[readout.user].fill.active & next_word() < CANDIDATES;
 end;
 
 -- the next slot's word waits until the second pass has read past it
@@ -204,6 +234,7 @@ begin
   if region[u].state = READING then
     assert readout.user = u & readout.phase = PASS2 & readout.position > w.index
       "write over a word the readout has not passed";
+    assert w.index >= readout.count | readout.read[w.index] "write over a word not yet read";
   end;
   bank[u][w.index] := w.slot;
   region[u].fill.written := region[u].fill.written + 1;
@@ -218,9 +249,45 @@ begin
   assert bank[u][i] = readout.slot "read returned another slot's word";
   assert !readout.read[i] "word read twice";
   readout.read[i] := true;
-  fetch_valid := true;
-  fetch.index := i;
-  fetch.csi2 := readout.phase = PASS1;
+  buffer[buffer_count].index := i;
+  buffer[buffer_count].csi2 := word_kind(i);
+  buffer[buffer_count].sealed := false;
+  buffer[buffer_count].last := false;
+  buffer_count := buffer_count + 1;
+end;
+
+-- the walk has found the next word of a kind, or the pass has ended
+procedure seal_words(csi2: boolean; any: boolean; last: boolean);
+begin
+  for e: 0..BUFFER_DEPTH-1 do
+    if e < buffer_count then
+      if !buffer[e].sealed & (any | buffer[e].csi2 = csi2) then
+        buffer[e].sealed := true;
+        buffer[e].last := last;
+      end;
+    end;
+  end;
+end;
+
+procedure send_word(e: 0..BUFFER_DEPTH-1);
+var w: word_t;
+begin
+  w := buffer[e];
+  assert w.csi2 = readout.csi2[w.index] "word sent to the wrong output";
+  if w.csi2 then
+    assert w.index = next_of_kind(readout.last_uci, true) "csi part 2 out of order";
+    readout.last_uci := w.index + 1;
+  else
+    assert w.index = next_of_kind(readout.last_data, false) "held ul-sch out of order";
+    readout.last_data := w.index + 1;
+  end;
+  assert w.last = (next_of_kind(w.index + 1, w.csi2) = CANDIDATES) "end bit on the wrong word";
+  readout.delivered := readout.delivered + 1;
+  for k: 0..BUFFER_DEPTH-2 do
+    if k >= e then buffer[k] := buffer[k+1]; end;
+  end;
+  undefine buffer[BUFFER_DEPTH-1];
+  buffer_count := buffer_count - 1;
 end;
 
 procedure take_input(w: input_word_t);
@@ -282,22 +349,16 @@ begin
   end;
 end;
 
--- front end choices: start, candidate, good end and bad end of each user
-function offer_legal(action: 1..4*USERS): boolean;
-var u: user_t; kind: 0..3;
+-- front end choices: start, candidate, good end and bad end
+function offer_legal(u: user_t; kind: 0..3): boolean;
 begin
-  u := (action - 1) / 4;
-  kind := (action - 1) % 4;
   if kind = 0 then return !front_end[u].in_slot; end;
   if kind = 1 then return front_end[u].in_slot & front_end[u].sent < CANDIDATES; end;
   return front_end[u].in_slot;
 end;
 
-procedure make_offer(action: 1..4*USERS);
-var u: user_t; kind: 0..3;
+procedure make_offer(u: user_t; kind: 0..3);
 begin
-  u := (action - 1) / 4;
-  kind := (action - 1) % 4;
   offer_valid := true;
   offer.user := u;
   if kind = 0 then
@@ -317,15 +378,6 @@ begin
   offer.slot := front_end[u].slot;
 end;
 
--- scheduler choices: user, urgency and csi part-2 set of a new job
-function job_legal(choice: 1..USERS*2*8): boolean;
-var u: user_t;
-begin
-  u := (choice - 1) / 16;
-  if !ECO & ((choice - 1) / 8) % 2 = 1 then return false; end;
-  return readout.phase = IDLE & region[u].state = COMPLETE;
-end;
-
 startstate
 begin
   for u: user_t do
@@ -337,36 +389,38 @@ begin
   offer_valid := false;
   queue_count := 0;
   readout.phase := IDLE;
-  fetch_valid := false;
-  capture_count := 0;
+  buffer_count := 0;
   job_valid := false;
   loss_count := 0;
   oldest_wait := 0;
 end;
 
 -- inputs of the next cycle
-ruleset action: 1..4*USERS do
+ruleset u: user_t; kind: 0..3 do
   rule "front end offers"
-    !offer_valid & offer_legal(action)
+    !offer_valid & offer_legal(u, kind)
   ==>
   begin
-    make_offer(action);
+    make_offer(u, kind);
   end;
 end;
 
-ruleset choice: 1..USERS*2*8 do
+-- user, urgency and csi part-2 set of a new job
+ruleset u: user_t; urgent: boolean; set: 0..7 do
   rule "scheduler issues"
-    !job_valid & job_legal(choice)
+    !job_valid & (ECO | !urgent) & readout.phase = IDLE & region[u].state = COMPLETE
   ==>
   begin
     job_valid := true;
-    job := choice;
+    job.user := u;
+    job.urgent := urgent;
+    for i: index_t do job.csi2[i] := (set >> i) % 2 = 1; end;
   end;
 end;
 
-ruleset uci_ready: boolean; data_free: boolean do
+ruleset uci_ready: boolean; data_free: boolean; merge: boolean do
   rule "cycle"
-    true
+    !merge | merge_possible()
   ==>
   var
     w0_request: boolean; w1_request: boolean; read_request: boolean;
@@ -374,13 +428,12 @@ ruleset uci_ready: boolean; data_free: boolean do
     w0_bank: bank_t; w1_bank: bank_t; read_bank: bank_t;
     w0: write_t; w1: write_t;
     next: count_t;
-    room: 0..CAPTURE_DEPTH+1;
+    pick: 0..BUFFER_DEPTH;
     leaving: boolean;
     phase: readout_phase_t;
     u: user_t;
     take: boolean;
     queue_full: boolean;
-    swap: word_t;
   begin
     phase := readout.phase;
     queue_full := queue_count = QUEUE_DEPTH;
@@ -399,19 +452,35 @@ ruleset uci_ready: boolean; data_free: boolean do
       w1_bank := bank_of(w1.index);
     end;
 
-    leaving := false;
-    if capture_count > 0 then
-      if capture[0].csi2 then leaving := uci_ready; else leaving := data_free; end;
+    -- oldest finished word, held back by an older word of its own kind
+    -- a word's data arrives in the cycle after its grant, never after its seal, so only the
+    -- seal is kept
+    pick := BUFFER_DEPTH;
+    for e: 0..BUFFER_DEPTH-1 do
+      if e < buffer_count & (pick = BUFFER_DEPTH | FAULT = 6) then
+        if buffer[e].sealed then pick := e; end;
+      end;
     end;
-    room := capture_count;
-    if leaving then room := room - 1; end;
-    if fetch_valid then room := room + 1; end;
+    leaving := false;
+    if pick < BUFFER_DEPTH then
+      leaving := true;
+      for f: 0..BUFFER_DEPTH-1 do
+        if f < pick & FAULT != 6 then
+          if buffer[f].csi2 = buffer[pick].csi2 then leaving := false; end;
+        end;
+      end;
+      if buffer[pick].csi2 then
+        leaving := leaving & uci_ready;
+      else
+        leaving := leaving & data_free;
+      end;
+    end;
 
     next := CANDIDATES;
     read_request := false;
     if phase = PASS1 | phase = PASS2 then
       next := next_word();
-      read_request := next < CANDIDATES & room < CAPTURE_DEPTH;
+      read_request := next < CANDIDATES & buffer_count < BUFFER_DEPTH;
       if FAULT = 4 & queue_count > 0 then read_request := false; end;
       if read_request then read_bank := bank_of(next); end;
     end;
@@ -448,40 +517,35 @@ ruleset uci_ready: boolean; data_free: boolean do
     if w1_grant then remove_write(1); end;
     if w0_grant then remove_write(0); end;
 
-    -- read pipeline and outputs
-    if leaving & FAULT = 6 & capture_count = CAPTURE_DEPTH then
-      swap := capture[0];
-      capture[0] := capture[1];
-      capture[1] := swap;
-    end;
-    if leaving then
-      if capture[0].csi2 then
-        assert capture[0].index >= readout.last_uci "csi part 2 out of order";
-        readout.last_uci := capture[0].index + 1;
+    -- read buffer and outputs
+    if leaving then send_word(pick); end;
+    if phase = PASS1 | phase = PASS2 then
+      if next = CANDIDATES then
+        seal_words(false, true, true);
       else
-        assert capture[0].index >= readout.last_data "held ul-sch out of order";
-        readout.last_data := capture[0].index + 1;
+        seal_words(word_kind(next), FAULT = 10, false);
       end;
-      readout.delivered := readout.delivered + 1;
-      for k: 0..CAPTURE_DEPTH-2 do capture[k] := capture[k+1]; end;
-      undefine capture[CAPTURE_DEPTH-1];
-      capture_count := capture_count - 1;
-    end;
-    if fetch_valid then
-      capture[capture_count] := fetch;
-      capture_count := capture_count + 1;
-      fetch_valid := false;
-      undefine fetch;
     end;
     if read_grant then
       read_word(next);
       readout.position := next + 1;
     end;
 
+    -- the split is kept as the next csi part-2 word still to read, so a merged pass that has
+    -- read its last one is the same state as a plain second pass
+    if phase = PASS2 & readout.split < readout.position then
+      readout.split := next_of_kind(readout.position, true);
+    end;
+
     -- readout passes
     if phase = PASS1 & next = CANDIDATES then
       readout.phase := PASS2;
       if FAULT != 7 then readout.position := 0; end;
+    -- a grant for the last csi part-2 word ends the first pass without a merge
+    elsif phase = PASS1 & merge & !(read_grant & next_of_kind(next + 1, true) = CANDIDATES) then
+      readout.phase := PASS2;
+      readout.split := next_of_kind(readout.position, true);
+      readout.position := 0;
     elsif phase = PASS2 & next = CANDIDATES then
       for i: index_t do
         assert (i < readout.count) = readout.read[i] "a held word was not read";
@@ -497,7 +561,7 @@ ruleset uci_ready: boolean; data_free: boolean do
         forget_words(u, 0);
         empty_region(u);
       end;
-    elsif phase = DRAIN & !fetch_valid & capture_count = 0 then
+    elsif phase = DRAIN & buffer_count = 0 then
       assert readout.delivered = readout.count "a held word did not reach its output";
       undefine readout;
       readout.phase := IDLE;
@@ -507,18 +571,17 @@ ruleset uci_ready: boolean; data_free: boolean do
 
     -- a job claims its region before a slot start of the same cycle
     if job_valid then
-      u := (job - 1) / 16;
+      u := job.user;
       region[u].state := READING;
       readout.phase := START;
       readout.user := u;
       readout.slot := region[u].slot;
-      readout.urgent := ((job - 1) / 8) % 2 = 1;
-      for i: index_t do
-        readout.csi2[i] := (((job - 1) % 8) >> i) % 2 = 1;
-        readout.read[i] := false;
-      end;
+      readout.urgent := job.urgent;
+      readout.csi2 := job.csi2;
+      for i: index_t do readout.read[i] := false; end;
       readout.count := region[u].count;
       readout.position := 0;
+      readout.split := CANDIDATES;
       readout.last_uci := 0;
       readout.last_data := 0;
       readout.delivered := 0;
