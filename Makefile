@@ -144,11 +144,30 @@ ci-flow: place check
 ci:
 	bash scripts/ci_steps.sh
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist and SPEF in build/uci_slice and
-# build/uci_top, beside the SDC in constraints/
+# hand-off views of both levels for the base (rev_a) and the late change, urgent read (rev_b),
+# each copied with a manifest under build/handoff. The late change's top is the base top's
+# layout, netlist and parasitics, with the revised slice merged into its GDS and read by its
+# timing models.
+HANDOFF := build/handoff
+TOP_URGENT_BUILD := build/uci_top_urgent
+HANDOFF_SDC = $(foreach sdc,$(SLICE_SDC) constraints/uci_slice_shift.sdc $(TOP_SDC) $(TOP_SHIFT_SDC),$(notdir $(sdc))=$(sdc))
+handoff_slice = uci_slice.gds=$(1)/final.gds uci_slice.v=$(1)/final.v uci_slice.spef=$(1)/final.spef uci_slice.lef=$(1)/uci_slice.lef \
+	$(foreach corner,ss tt ff,uci_slice_$(corner).lib=$(1)/uci_slice_$(corner).lib)
+handoff_top_views = uci_top.lef=$(1)/uci_top.lef $(foreach corner,ss tt ff,uci_top_$(corner).lib=$(1)/uci_top_$(corner).lib)
+
 handoff:
 	$(MAKE) finish views
 	$(MAKE) top-gds
+	$(MAKE) top-views-final
+	$(MAKE) urgent-read
+	$(MAKE) top-views-final top-views-gds TOP_VIEW_DIR=$(TOP_URGENT_BUILD) TOP_VIEW_SLICE=$(URGENT_BUILD)
+	rm -rf $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/rev_a $(call handoff_slice,$(SLICE_BUILD)) \
+		uci_top.gds=$(TOP_BUILD)/final.gds uci_top.v=$(TOP_BUILD)/final.v uci_top.spef=$(TOP_BUILD)/final.spef \
+		$(call handoff_top_views,$(TOP_BUILD)) $(HANDOFF_SDC)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/rev_b $(call handoff_slice,$(URGENT_BUILD)) \
+		uci_top.gds=$(TOP_URGENT_BUILD)/final.gds uci_top.v=$(TOP_BUILD)/final.v uci_top.spef=$(TOP_BUILD)/final.spef \
+		$(call handoff_top_views,$(TOP_URGENT_BUILD)) $(HANDOFF_SDC)
 
 # both levels to GDS, the sign-off command at both levels, and the project's own checks; outside CI
 signoff:

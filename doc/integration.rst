@@ -84,25 +84,90 @@ An APB reset alone leaves the core configured and its traffic running. A core re
 Hand-off views
 --------------
 
+``make handoff`` builds both revisions of the block and copies their views into ``build/handoff/rev_a`` (the base) and ``build/handoff/rev_b`` (the late change of the bank arbiter, in which an urgent part-2 read wins a bank conflict). Both folders have the same file names. Each has a ``manifest.tsv`` that gives every file's size in bytes, its sha256 and the build file it was copied from. The target stops when a view is missing or empty, or when a timing model's pins differ from the signal pins of the LEF of its cell. Layout stages whose inputs are unchanged are not run again. ``make signoff`` rebuilds every level from a clean checkout and runs sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - written by (revision A)
+     - revision B
+   * - ``uci_slice.gds``
+     - layout of the slice, with the banks as empty cells
+     - ``make finish``
+     - ``make urgent-read``, from the revised layout
+   * - ``uci_slice.v``
+     - routed netlist of the slice
+     - ``make finish``
+     - ``make urgent-read``, revised netlist
+   * - ``uci_slice.spef``
+     - parasitics of the slice
+     - ``make finish``
+     - ``make urgent-read``, extracted from the revised layout
+   * - ``uci_slice.lef``
+     - abstract of the slice (outline, pins, blockages)
+     - ``make views``
+     - ``make urgent-read``, from the revised layout
+   * - ``uci_slice_ss.lib``, ``uci_slice_tt.lib``, ``uci_slice_ff.lib``
+     - timing models of the slice at SS, TT and FF
+     - ``make views``
+     - ``make urgent-read``, from the revised layout
+   * - ``uci_top.gds``
+     - layout of the top with the slice's GDS merged into its eight instances
+     - ``make top-gds``
+     - the base top's DEF merged with the revised slice's GDS (``make top-views-gds``)
+   * - ``uci_top.v``
+     - routed netlist of the top, with the slices as instances
+     - ``make top-gds``
+     - the base top's file
+   * - ``uci_top.spef``
+     - parasitics of the top's own nets
+     - ``make top-gds``
+     - the base top's file
+   * - ``uci_top.lef``
+     - abstract of the top for the chip floorplan
+     - ``make top-views-final``
+     - written again from the base top's database
+   * - ``uci_top_ss.lib``, ``uci_top_tt.lib``, ``uci_top_ff.lib``
+     - timing models of the top at SS, TT and FF
+     - ``make top-views-final``
+     - written again with the revised slice's models
+   * - ``uci_slice_func.sdc``, ``uci_slice_shift.sdc``, ``uci_top_func.sdc``, ``uci_top_shift.sdc``
+     - constraints of ``func`` and ``shift`` at both levels
+     - ``constraints/``
+     - the same files
+
+The top's views are made as the slice's are. Each corner's model is written in a session with that corner's libraries alone, from the final database, the SPEF and a copy of the functional constraints without ``set_driving_cell``, because the model would otherwise count the port's driving cell into every arc. The scan ports lose their functional exceptions in that session, so the model has setup and hold arcs on ``scan_in`` and a clock-to-output arc on ``scan_out``, and the chip can time its chain through the block. The router warns that a model leaves out exceptions given with ``-to``. In the top's constraints these are the bounds and hold cuts between ``clk`` and ``apb_pclk``, so an arc that crossed between the two clocks would be tighter in the model than in the constraints. The extraction rules of ASAP7 have one set of values, so one SPEF of each level serves every corner. The bank macro's views come from the ASAP7 platform and are not handed off. The platform has no layout of the bank, so the GDS of either level places the 64 banks of each slice but holds none of their contents.
+
+The bank's Liberty view is typical only, and the slice's models at SS and FF take the bank's arcs from it. Every figure that rests on bank paths at SS and FF is therefore an estimate. This covers the slice models' arcs into and out of the banks, the same arcs where the top's SS and FF models pass through a slice, and bank hold. The TT models match the bank's view. GDS, netlists, SPEF, LEF and SDC do not depend on the bank's timing.
+
+Differences between revisions
+-----------------------------
+
+Revision B is a netlist change on the routed base slice. It must add, remove, resize or move at most 250 cells against the base (``make urgent-read-check``), and it keeps the slice's outline and pins. The top is not laid out again. The chip therefore sees one change, the contents and timing of the slice.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-   * - GDS
-     - layout of ``uci_top`` with its eight slices merged in
-   * - LEF
-     - abstract of ``uci_top`` (outline, pins, blockages) for the chip floorplan
-   * - Liberty
-     - timing models of ``uci_top`` and ``uci_slice`` at the slow and fast corners
-   * - netlist
-     - routed Verilog of ``uci_top`` and ``uci_slice``
-   * - SPEF
-     - parasitics of each level at each corner
+     - revision B against revision A
+   * - slice GDS, netlist, SPEF and models
+     - revised
+   * - slice LEF
+     - written from the revised layout, with the outline and pins of the base
+   * - top netlist and SPEF
+     - copies of the base top's files
+   * - top GDS
+     - the base top's layout with the revised slice's layout in every instance
+   * - top LEF
+     - written from the base top's database, so its outline, pins and blockages are those of revision A
+   * - top models
+     - the base top's database and SPEF with the revised slice's models at each corner
    * - SDC
-     - constraints of ``func`` and ``shift``
+     - unchanged
 
-``make handoff`` writes the views under ``build/handoff/``, and ``make signoff`` rebuilds every level from a clean checkout and runs sign-off. Both targets are still being built, and no view has been produced yet. The bank macro's views come from the ASAP7 platform and are not handed off. The platform has no layout of the bank, so the GDS places the 64 banks but holds none of their contents.
+The two manifests show which files are equal, since equal files have the same sha256. The top's timing with the revised slice rests on the slice's models alone. The top's sign-off of revision B reads the base top's layout with the revised slice's views in the same way.
 
 Power
 -----
@@ -114,4 +179,4 @@ The top's grid is a mesh of M7, M8 and M9 and is fed at bump-sized groups of sou
 Open items
 ----------
 
-Sign-off has not yet been run at either level, and no figure in this document comes from a layout or a simulation run. The outline, the band heights and the power are estimates from the specification. The revision with the late functional change of the bank arbiter, in which an urgent part-2 read wins a bank conflict, has the same outline, pins and views and has not been built. Two cases of the design review remain open: a long second pass of the readout can delay the slice's next job (DR-15), and CSI of one or two bits is descrambled without the placeholder rule (DR-18).
+Sign-off has not yet been run at either level, and no figure in this document comes from a layout or a simulation run. The outline, the band heights and the power are estimates from the specification. The revision with the late functional change of the bank arbiter is made as an ECO on the routed slice, and its views are listed in the section Hand-off views. Two cases of the design review remain open: a long second pass of the readout can delay the slice's next job (DR-15), and CSI of one or two bits is descrambled without the placeholder rule (DR-18).

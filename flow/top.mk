@@ -123,6 +123,58 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TOP_SL
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py)
 
+# hand-off views of the routed top: abstract LEF, and a timing model for each corner, each
+# written in a session with that corner alone. The routed top is read, never made here, so the
+# late change (urgent read) gets its views from the base top's layout with the revised slice's
+# views in their place:
+#   make top-views-final top-views-gds TOP_VIEW_DIR=build/uci_top_urgent TOP_VIEW_SLICE=build/uci_slice_urgent
+# Leave TOP_SLICE_LIB and the other slice views of the top's stages as they are for that call,
+# or the stages run again on the revised slice.
+TOP_VIEW_DIR ?= $(TOP_BUILD)
+TOP_VIEW_SLICE ?= $(SLICE_DIR)
+TOP_VIEW_SLICE_DIR := $(abspath $(TOP_VIEW_SLICE))
+TOP_VIEW_INPUTS = $(TOP_BUILD)/9_final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_VIEW_SLICE_DIR)/uci_slice.lef
+
+.PHONY: top-views-inputs top-views-final top-views-gds
+
+top-views-inputs:
+	@for file in $(TOP_VIEW_INPUTS) $(foreach corner,ss tt ff,$(TOP_VIEW_SLICE_DIR)/uci_slice_$(corner).lib); do \
+	  [ -s $$file ] || { echo "top views: FAIL: $$file is missing"; exit 1; }; done
+
+top-views-final: $(TOP_VIEW_DIR)/uci_top.lef $(TOP_VIEW_DIR)/uci_top_ss.lib $(TOP_VIEW_DIR)/uci_top_tt.lib $(TOP_VIEW_DIR)/uci_top_ff.lib
+
+$(TOP_VIEW_DIR)/uci_top_views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEW_DIR)/uci_top_%.lib: $(TOP_VIEW_DIR)/uci_top_views.sdc flow/top/views.tcl flow/top/settings.tcl top-views-inputs
+	$(call top_stage,$(TOP_VIEW_INPUTS) $(TOP_VIEW_SLICE_DIR)/uci_slice_$*.lib $(filter-out top-views-inputs,$^),TOP_CORNER=$* TOP_VIEW_DIR=$(TOP_VIEW_DIR) TOP_VIEW_SDC=$< TOP_VIEW_SLICE_LEF=$(TOP_VIEW_SLICE_DIR)/uci_slice.lef TOP_VIEW_SLICE_LIB=$(TOP_VIEW_SLICE_DIR)/uci_slice_$*.lib $(TOP_PNR) flow/top/views.tcl)
+
+$(TOP_VIEW_DIR)/uci_top.lef: $(TOP_VIEW_DIR)/uci_top_ss.lib
+
+# the top's GDS holds a copy of the slice's GDS, so a revised slice needs a merge of its own on
+# the base top's DEF. The LEF paths in the technology file are taken relative to the DEF, which
+# stays in TOP_BUILD.
+ifeq ($(abspath $(TOP_VIEW_DIR)),$(abspath $(TOP_BUILD)))
+top-views-gds: $(TOP_BUILD)/final.gds
+else
+top-views-gds: $(TOP_VIEW_DIR)/final.gds
+
+$(TOP_VIEW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt top-views-inputs
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_VIEW_SLICE_DIR)/uci_slice.lef \
+		--reference-dir $(TOP_BUILD)
+
+$(TOP_VIEW_DIR)/final.gds: $(TOP_VIEW_DIR)/klayout.lyt top-views-inputs
+	@[ -s $(TOP_VIEW_SLICE_DIR)/final.gds ] || { echo "top views: FAIL: $(TOP_VIEW_SLICE_DIR)/final.gds is missing"; exit 1; }
+	$(call top_stage,$(TOP_BUILD)/final.def $(TOP_VIEW_SLICE_DIR)/final.gds $(TOP_VIEW_DIR)/klayout.lyt,GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=uci_top -rd in_def=$(TOP_BUILD)/final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(TOP_VIEW_SLICE_DIR)/final.gds" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_VIEW_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+endif
+
 # scan chain from scan_in through the top's flops and the slices to scan_out, on a DEF
 TOP_SCAN_DEF ?= $(TOP_BUILD)/final.def
 top-scan-check: $(TOP_SCAN_DEF)
