@@ -28,9 +28,21 @@ step() {
 step slice-layout make finish views
 step top-layout make top-gds
 
-# the sign-off command, whole, at both levels
+# the late change (urgent read) on the routed slice, and the base top's views and GDS with the
+# revised slice in place
+step urgent-layout make urgent-read
+step urgent-top-views make top-views-final top-views-gds TOP_VIEW_DIR=build/uci_top_urgent TOP_VIEW_SLICE=build/uci_slice_urgent
+
+# the sign-off command, whole, at both levels of both revisions; a top reads its slice's run
 step slice-signoff signoff run signoff/uci_slice.toml -j "$jobs"
 step top-signoff signoff run signoff/uci_top.toml -j "$jobs"
+step urgent-slice-signoff signoff run signoff/uci_slice_eco.toml -j "$jobs"
+step urgent-top-signoff signoff run signoff/uci_top_eco.toml -j "$jobs"
+
+# the late change's own checks: its count of changed cells with a bad input, and equivalence to
+# the patched RTL and against the base RTL
+step urgent-count make urgent-read-check urgent-read-negative
+step urgent-equivalence make urgent-read-equiv
 
 # the project's own checks, each with its bad input
 step slice-routed make check-routed check-routed-negative
