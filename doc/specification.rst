@@ -1,7 +1,7 @@
 Leszno-UCI specification
 ========================
 
-Leszno-UCI extracts the uplink control information (UCI) that up to 32 co-scheduled users carry on PUSCH over two 100 MHz carriers. Eight equalized LLR streams enter from the MIMO equalizer on the north side. Every resource element (RE) is steered to the slice that serves its user, classified and descrambled. HARQ-ACK, CSI part 1 and UL-SCH REs leave at once. CSI part-2 candidates wait in SRAM until the UCI decoders return the user's CSI part-1 result. A scheduler then issues a part-2 job in deadline order, and the slice reads the held REs back and splits them into CSI part 2 and UL-SCH. The decoder cluster on the south side takes eight data streams and two UCI streams. The chip contains two instances of the block.
+Leszno-UCI extracts the uplink control information (UCI) that up to 24 co-scheduled users (three a slice) carry on PUSCH over two 100 MHz carriers. Eight equalized LLR streams enter from the MIMO equalizer on the north side. Every resource element (RE) is steered to the slice that serves its user, classified and descrambled. HARQ-ACK, CSI part 1 and UL-SCH REs leave at once. CSI part-2 candidates wait in SRAM until the UCI decoders return the user's CSI part-1 result. A scheduler then issues a part-2 job in deadline order, and the slice reads the held REs back and splits them into CSI part 2 and UL-SCH. The decoder cluster on the south side takes eight data streams and two UCI streams. The chip contains two instances of the block.
 
 The block is built in ASAP7 at 850 MHz. The top level ``uci_top`` contains eight identical hardened slices ``uci_slice``, each with eight single-port 256 x 64 SRAM banks (``fakeram_256x64``), 64 macros in all. Ports, tags, registers and the outcome of every contention are given in the interface document. This document gives the function behind them, the sizes and the margins.
 
@@ -15,13 +15,13 @@ Sizing
      - value
      - rule
    * - ``USERS_PER_SLICE`` (U)
-     - 4
-     - 3 to 6, set at the first synthesis to bring the slice nearest 22,000 cells
+     - 3
+     - 3 to 6, set at the first synthesis to bring the slice nearest 22,000 cells (31,260 cells at 3, 35,094 at 4)
    * - ``NUM_USERS``
-     - 32
+     - 24
      - 8 x U; the scheduler has one entry a user
    * - region per user
-     - 64 words a bank, 512 candidates
+     - 85 words a bank, 680 candidates
      - ``floor(256 / U)`` words in each of the 8 banks
    * - throughput
      - 8 REs a cycle, 6.8 G RE/s
