@@ -4,12 +4,23 @@ proc take_netlist {netlist} {
     update_netlist $netlist
 }
 
-# repair of the changed logic alone: no cell moves, pin swaps, clones, rebuilt cones or removed
-# buffers, which would reach cells of the base. Setup repair stops 40 ps short of the placement
-# estimate, because a repair to zero there came out 58 ps positive once routed and extracted, with
-# 131 buffers where this took 69 (base of 05:34).
-proc repair_changed_logic {hold_margin} {
-    repair_timing -setup -setup_margin -40 -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal -skip_remap -skip_last_gasp
+# estimates that follow the extraction rules, as the base was extracted
+proc estimate_changed_parasitics {rules} {
+    set_extraction_rules_file $rules
+    estimate_parasitics -placement
+}
+
+# repair of the changed logic alone: no cell moves, clones or rebuilt cones, which would reach
+# cells of the base or add to the count; sizes, threshold flavours and pin swaps at high effort
+proc size_changed_logic {} {
+    set_effort high
+    repair_timing -setup -skip_cell_moves -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_buffering
+}
+
+proc buffer_changed_logic {} {
+    repair_timing -setup -skip_cell_moves -skip_gate_cloning -skip_buffer_removal -skip_remap
+}
+
+proc repair_changed_hold {hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 }
