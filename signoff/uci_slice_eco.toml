@@ -29,8 +29,8 @@ reason = "the scan chain is stitched after global placement, so the RTL ties sca
 [frozen]
 start = "build/uci_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_store.u_bank_arbiter.*", "u_store._*", "u_store.u_bank_*", "u_store.u_write_queue._*", "remap*", "rebuffer*", "load_slew*", "hold*"]
-reason = "the macros, ports, pin shapes, pin order, outline and clock tree stay as in the base. Exceptions: the three registers of the bank arbiter (u_store.u_bank_arbiter.*) are new sinks on existing clock leaves; the gates of the store and of the bank pins (u_store._*, u_store.u_bank_*) are the arbiter's, and the write queue's gates on the old grants (u_store.u_write_queue._*) read them, so the netlist change removes, replaces or moves them; remap*, rebuffer*, load_slew* and hold* are repair cells, of the base on the old arbiter's nets, which go with them, and of the revision on the new nets"
+except = ["u_store.u_bank_arbiter.*", "u_store._*", "u_store.u_bank_*", "remap*", "rebuffer*", "load_slew*"]
+reason = "the macros, ports, pin shapes, pin order, outline and clock tree stay as in the base. Exceptions: the three registers of the bank arbiter (u_store.u_bank_arbiter.*) are new sinks on existing clock leaves; the gates of the store and of the bank pins (u_store._*, u_store.u_bank_*) are the arbiter's, so the netlist change removes or replaces them, and the bank-pin gates that it makes anew under their old names change cell and, where the new cell is wider, place; remap*, rebuffer* and load_slew* are repair cells of the base on the old arbiter's nets, which go with them"
 
 # port budgets from the top's floorplan: one top register stage and its wire outside every pin
 [[timing.port]]

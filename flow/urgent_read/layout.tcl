@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+set_thread_count $::env(URGENT_THREADS)
 
 proc nearest_flop {block x y skip} {
     set best ""
@@ -29,6 +30,12 @@ proc nearest_flop {block x y skip} {
         }
     }
     return $best
+}
+
+proc pin_list {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $pins]
 }
 
 proc wire_again {net} {
@@ -52,11 +59,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# pins of every net before the change
+set net_pins [dict create]
+foreach net [$block getNets] {
+    dict set net_pins [$net getName] [pin_list $net]
+}
+
 # new netlist
 global_route -start_incremental
 take_netlist $::env(URGENT_NETLIST)
 set new_cells {}
-set kept_places 0
+set remade {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $status $name]} {
@@ -76,34 +89,41 @@ foreach inst [$block getInsts] {
         } else {
             $inst setPlacementStatus PLACED
         }
-        incr kept_places
+        lappend remade $name
     }
 }
-puts "urgent read: $kept_places cells made anew under their old names put back in place"
+puts "urgent read: [llength $remade] cells made anew under their old names put back in place"
 set new_flops [lmap inst $new_cells {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 puts "urgent read: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
-# placement of the new cells
-# each starts at the centre of the cells it connects to, kept inside the area of the store's own
-# logic beside the banks, and legalisation then finds it free sites there
-set area_x {}
-set area_y {}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_store\.(u_bank_[0-9]+\.)?_[0-9]+_$} [$inst getName]] && [dict exists $status [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend area_x $x
-        lappend area_y $y
+# port buffers
+# the netlist change hangs new loads straight on an input port's net, so they move behind the
+# port's own buffer, as the base's loads are
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![llength [$net getBTerms]]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set buffer [$other getInst]
+            if {[dict exists $status [$buffer getName]] && [string match BUF* [[$buffer getMaster] getName]]} {
+                $iterm disconnect
+                $iterm connect [[$buffer findITerm Y] getNet]
+                puts "urgent read: [$inst getName] moved behind [$buffer getName] on [[lindex [$net getBTerms] 0] getName]"
+                break
+            }
+        }
     }
 }
-if {![llength $area_x]} {
-    error "no cell of the store's own logic to place the new cells beside"
-}
-set area [list [tcl::mathfunc::min {*}$area_x] [tcl::mathfunc::min {*}$area_y] \
-    [tcl::mathfunc::max {*}$area_x] [tcl::mathfunc::max {*}$area_y]]
-puts "urgent read: store logic area [lmap value $area {expr {$value / 1000.0}}] um"
-foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
+
+# placement of the new cells
+# each new cell goes to the centre of the pins it connects to, bank pins and other new cells
+# included, over a few rounds so that chains of new cells settle; legalisation then finds it the
+# nearest free sites while every cell of the base stays locked
+proc pin_centre {inst} {
+    set sum_x 0.0
+    set sum_y 0.0
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -111,36 +131,43 @@ foreach inst $new_cells {
             continue
         }
         foreach other [$net getITerms] {
-            set peer [$other getInst]
-            if {$peer eq $inst || ![dict exists $status [$peer getName]] || [[$peer getMaster] isBlock]} {
+            if {[$other getInst] eq $inst} {
                 continue
             }
-            lassign [$peer getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
+            lassign [$other getAvgXY] found x y
+            if {$found} {
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
         }
     }
-    lassign $area left bottom right top
-    set x [expr {$count ? $sum_x / $count : ($left + $right) / 2}]
-    set y [expr {$count ? $sum_y / $count : ($bottom + $top) / 2}]
+    if {!$count} {
+        return {}
+    }
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+foreach inst $new_cells {
     $inst setPlacementStatus PLACED
-    $inst setLocation [expr {min(max($x, $left), $right)}] [expr {min(max($y, $bottom), $top)}]
+}
+for {set round 0} {$round < 6} {incr round} {
+    foreach inst $new_cells {
+        set centre [pin_centre $inst]
+        if {[llength $centre]} {
+            $inst setLocation {*}$centre
+        }
+    }
 }
 detailed_placement
-
-# timing repair of the new logic
-# the cells of the base are kept as they are, so only new cells are sized and only nets that
-# new cells drive are buffered
-set base_cells [get_cells [lmap inst [$block getInsts] {
-    expr {[dict exists $status [$inst getName]] ? [$inst getName] : [continue]}
-}]]
-set_dont_touch $base_cells
-estimate_parasitics -placement
-repair_design
-repair_changed_logic $hold_margin
-detailed_placement
-unset_dont_touch $base_cells
 check_placement -verbose
 
 # clock leaves
@@ -186,6 +213,71 @@ foreach flop $new_flops {
     }
     puts "urgent read: [$flop getName] stitched ahead of [$neighbour getName]"
 }
+
+# changed nets
+# a net is changed when its pins differ from the base's or one of its cells can move
+set changed_set [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pin_list $net]} {
+        dict set changed_set $name 1
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+            dict set changed_set $name 1
+            break
+        }
+    }
+}
+puts "urgent read: [dict size $changed_set] of [llength [$block getNets]] nets changed"
+
+# timing repair of the new logic
+# cells and nets of the base are kept as they are, so only new cells, and cells that the netlist
+# change made anew under an old name, are sized, and only changed nets are buffered
+set base_cells [get_cells [lmap inst [$block getInsts] {
+    set name [$inst getName]
+    expr {[dict exists $status $name] && $name ni $remade ? $name : [continue]}
+}]]
+set kept_nets [lmap net [$block getNets] {expr {[dict exists $changed_set [$net getName]] ? [continue] : $net}}]
+set_dont_touch $base_cells
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
+estimate_changed_parasitics $rc_rules
+stage_report urgent_placed
+
+# slew margin on the changed nets
+# sign-off read 0.35 ns of slew into the bank pins' gates where the estimate passed them under the
+# limit of 0.32 ns, so repair keeps 15 % in hand
+repair_design -slew_margin 15
+size_changed_logic
+
+# buffers on wide nets alone
+# changed nets of up to 12 pins are left to sizing, because buffering those of 9 to 12 pins as
+# well took 49 more cells for 35 ps at SS and broke the cell limit
+set buffered_fanout $::env(URGENT_BUFFERED_FANOUT)
+set narrow_nets {}
+foreach name [dict keys $changed_set] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= $buffered_fanout} {
+        $net setDoNotTouch 1
+        lappend narrow_nets $net
+    }
+}
+buffer_changed_logic
+foreach net $narrow_nets {
+    $net setDoNotTouch 0
+}
+repair_changed_hold $hold_margin
+repair_design -slew_margin 15
+detailed_placement
+unset_dont_touch $base_cells
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+check_placement -verbose
+stage_report urgent_repaired
 
 # routing of the changed nets
 global_route -end_incremental

@@ -1,0 +1,170 @@
+Late change "urgent read" on the routed slice (runs U1 to U6)
+==============================================================
+
+Revision B of the bank arbiter lets an urgent part-2 read win a bank conflict, and a 2-bit count of consecutive refusals gives the oldest write its bank on the fourth try. It is taken into the routed base slice as a netlist change (``make urgent-read``). The netlist change brings 129 cells, 3 of them flops, removes 33 cells of the base and gives 36 more another cell under their old names. The sign-off allows 250 changed cells in all (added, removed, resized and moved), so the repair has about 50 cells to spend.
+
+Run U1 is the stage as it stood. It missed both limits:
+
+.. code-block:: text
+
+   cells added 394, removed 33, resized 36, moved 17, total 480 (limit 250); fill and decap added 558, removed 554
+   change check: FAIL: 480 cells changed, over the limit of 250
+   [INFO RSZ-0040] Inserted 252 buffers.
+   ss max worst slack -51.4
+
+Cause
+-----
+
+The failing path of U1 runs from ``u_store.u_readout.rank[0]`` through the readout's read request, the new arbiter logic and the gates of bank 7's pins, and back into the readout (``remaining[5]``). The same endpoint has 228.6 ps of slack on the base. In the base, the read request leaves ``u_store._0999_`` and reaches the readout's grant gate 95 ps later, through four cells. In U1 this takes 418 ps, through eight new gates, six repair buffers and two buffers of the base.
+
+The netlist change keeps the readout's own gates, which build the read grant as the base did, from the read request of a bank and the absence of its write (``read_request & ~write_holds``). In the revision that write term contains ``first_refused``, the OR over all eight banks of the urgent read against the oldest write. Every read path of the readout therefore waits for that OR tree and for its 18-load net to the bank-pin gates. The revision's own grant (``read_wins``) does not need ``first_refused``. The two forms are equal (the proof against the patched RTL passes with the kept gates), so the netlist change has no reason to replace them. All ten worst endpoints of U1 and of U6 are registers of the readout behind this grant.
+
+U1's repair could buffer any net that a new cell drives, and the stage placed the new cells at the centre of their neighbours, clamped to the box of the store's logic. It answered the deep path with 252 buffers, and the netlist change's own 129 cells then left the count at 480.
+
+Fix
+---
+
+The stage now works as follows.
+
+* Each new cell is placed at the centre of the pins it connects to (other new cells and the banks' pins included), over six rounds, and is legalised while every cell of the base is locked. Legalisation still took 42 new cells up to 13.4 um from their centres, because the rows by the arbiter are full.
+* A new load that the netlist change hangs straight on an input port goes behind that port's buffer, as the base's loads are (``job_urgent``, which a first sign-off run flagged under ``port_buffers``).
+* A net counts as changed when its pins differ from the base's or one of its cells can move (294 of 38,180 nets). Every other net and every cell of the base is set dont_touch, so repair works on the new logic alone.
+* Wires are estimated with the extraction rules. Repair first sizes the new cells, swaps them to SLVT and swaps their pins, at high effort, without buffers. Then only changed nets of more than 12 pins may take buffers, and hold repair follows. ``repair_design`` keeps 15 % of the slew limit in hand, for the reason given under Sign-off.
+* Rebuilt cones (``-remap``) are left out. They brought the setup miss down to 12 ps in U3, but they replaced 55 new cells with 98 and used up the cell budget.
+
+Results
+-------
+
+All figures are the stage's own, from ``final_timing.rpt`` on the extracted layout and from ``count_changes.py``. Hold is met in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair of the changed logic
+     - added / removed / resized / moved
+     - total
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - U1
+     - buffers on any changed net, estimates by wire values
+     - 394 / 33 / 36 / 17
+     - 480
+     - -51.4
+     - +428.6
+     - +23.1
+     - +8.8
+   * - U2
+     - sizes and thresholds only, the base's extracted parasitics on unchanged nets
+     - 133 / 33 / 36 / 3
+     - 205
+     - -270.9
+     - +365.5
+     - +23.7
+     - +8.8
+   * - U3
+     - rebuilt cones, then buffers on any changed net
+     - 220 / 34 / 35 / 6
+     - 295
+     - -12.0
+     - +488.2
+     - +23.7
+     - +8.9
+   * - U4
+     - sizes, thresholds and pin swaps at high effort
+     - 135 / 33 / 36 / 3
+     - 207
+     - -175.7
+     - +394.5
+     - +23.6
+     - +8.8
+   * - U5
+     - as U4, then buffers on changed nets of more than 8 pins
+     - 185 / 33 / 36 / 7
+     - 261
+     - -97.3
+     - +438.7
+     - +23.1
+     - +8.5
+   * - U6
+     - as U4, then buffers on changed nets of more than 12 pins, slew margin, port buffer
+     - 146 / 33 / 36 / 3
+     - 218
+     - -121.6
+     - +425.9
+     - +23.5
+     - +8.8
+
+With the base's extracted parasitics loaded (U2), the repair ran only its steps for extracted wires and stopped after 60 resizes, so U3 to U6 estimate every net from the extraction rules. U6 is the stage as it now stands. Its worst path is still the one of U1, now ending at ``u_store.u_readout.u_select.left[45]``:
+
+.. code-block:: text
+
+   u_store._1064__eco6068/Y (NAND2x2_ASAP7_75t_SL)      577.6
+   u_store._1155__eco6023/Y (AND3x4_ASAP7_75t_SL)       753.1
+   u_store.u_bank_0._079__eco6013/Y (OR2x6_ASAP7_75t_SL) 851.0
+   u_store.u_readout._0902_/Y (AO33x2_ASAP7_75t_SL)     904.9
+   u_store.u_readout.u_select.left[45]$_DFFE_PP_/D     1454.1   required 1332.5, slack -121.6
+
+Sign-off
+--------
+
+Sign-off was run on U6 with ``--only frozen,goals,slack,electrical,size`` (output ``build/g4_so2``). Frozen, electrical and size passed. Slack failed at SS in the functional mode, by less than the flow's figure:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.087028 ns (at least 0), u_store.u_readout.rank[0]$_DFFE_PP_/QN to u_store.u_readout.u_select.left[45]$_DFFE_PP_/D; 235 of 16868 endpoints miss, by 9.053 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS (ps)
+     - setup TT (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold TT (ps)
+     - hold FF (ps)
+   * - func
+     - -87.0
+     - +255.4
+     - +440.2
+     - +23.4
+     - +15.9
+     - +9.0
+   * - shift
+     - +4405.8
+     - +4572.2
+     - +4663.2
+     - +23.4
+     - +15.9
+     - +9.0
+
+Both goals of the change passed (218 cells changed, 149 added and moved). The goal on die area ended as an error, because none of the selected checks measures ``die_area_um2``. The outline itself is held by the frozen check. A first sign-off run (``build/g4_so1``) was started on U2, and later runs overwrote its input files while it ran, so none of its figures is quoted. It did show two entries of the frozen exceptions that no longer matched any change (``u_store.u_write_queue._*`` and ``hold*``), which were taken out, the unbuffered port load on ``job_urgent`` and slews of 0.350 ns at ``u_store.u_bank_2._087_/C2`` and ``u_store.u_bank_3._087_/C2`` against the limit of 0.32 ns. U6 mends the last two.
+
+Equivalence
+-----------
+
+``make urgent-read-equiv`` was run on U6's routed netlist. The proof against the patched RTL passed in 31 s:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 2 ticks of clk: rst_n=0; ... instances dropped: 0 in the golden, 58021 in the candidate
+
+The proof that the revision differs from the base RTL is still undecided, so the target fails. The job now holds ``job_urgent`` at 1 and has a budget of 2,700 s. It ended after 2,206 s without a run that reaches a difference:
+
+.. code-block:: text
+
+   diagnosis: no trace: no run was found that reaches a case in which the designs part; 2952 registers of the golden stayed unknown
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2205 s; no-proof no relation between the registers was found
+   urgent read equivalence: FAIL: against the base RTL the checker ended with 2, not with a difference
+
+Two other forms of the job were tried by hand and also ended undecided (exit 2). With registers paired, on U1's netlist, 521 registers found no partner. In mode ``settled``, on U6's netlist with a budget of 900 s, runs made paired registers differ, but no port showed it within 779 s. A difference needs an urgent read that meets the oldest write on its bank, many clocks after the reset, and the search does not reach that depth.
+
+Open
+----
+
+Setup at SS is not met. Within 250 cells the best result is U6 (-121.6 ps in the flow). The cause lies in the readout's kept gates, not in placement or sizing. Either the readout's grant inputs are rewired to the revision's ``read_wins``, which avoids ``first_refused``, or the few readout gates that combine the read request with the bank's write term are rebuilt with the new logic. Neither was tried, so it is open whether both limits can be met together.
+
+The proof that the revision differs from the base RTL remains undecided. A run of the revision's testbench cases for urgent reads would be evidence of the difference, but no proof, and none was run here. The top level (``signoff/uci_top_eco.toml``) was not run on the revised views.
