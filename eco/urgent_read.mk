@@ -1,16 +1,17 @@
 URGENT_BENCH := build/urgent_bench
 URGENT_MUT := build/urgent_mut
 URGENT_CPUS ?= 0-3
-URGENT_RTL_PATCH := eco/urgent_read_rtl.patch
+URGENT_RTL_PATCH ?= eco/urgent_read_rtl.patch
 URGENT_TB_PATCH := eco/urgent_read_tb.patch
+URGENT_UNIT_FILES := tests/cases/uci_arbiter_check.sv tests/cases/uci_arbiter_tb.sv
 
-# every run of the slice's bench list, the directed case and the arbiter's own testbench
+# every run of the slice's bench list, which hosts the directed case, and the arbiter's own testbench
 URGENT_LISTED = $(patsubst +test=%,%,$(shell jq -r '.bench.plusargs[]' designs/uci_slice.json))
-URGENT_RUNS = $(URGENT_LISTED) urgent_read arbiter
+URGENT_RUNS = $(URGENT_LISTED) arbiter
 
 # file lists inside a patched copy
-URGENT_BENCH_FILES = rtl/uci_pkg.sv $(filter-out rtl/uci_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.sv)) tb/uci_model.sv tb/uci_arbiter_check.sv tb/uci_tb.sv
-URGENT_ARBITER_FILES = rtl/uci_pkg.sv rtl/uci_bank_arbiter.sv tb/uci_arbiter_check.sv tb/uci_arbiter_tb.sv
+URGENT_BENCH_FILES = rtl/uci_pkg.sv $(filter-out rtl/uci_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.sv)) tb/uci_model.sv tb/uci_tb.sv
+URGENT_ARBITER_FILES = rtl/uci_pkg.sv rtl/uci_bank_arbiter.sv $(URGENT_UNIT_FILES)
 
 # hand mutants of the patched arbiter: the change and the number of lines it must touch
 URGENT_MUTANTS := counter_stuck bound_four urgent_ignored urgent_dropped grant_inverted second_passes
@@ -29,10 +30,11 @@ URGENT_LINES_second_passes := 1
 
 .PHONY: urgent-bench urgent-mutants
 
-# $(1) folder that receives rtl/ and tb/ with both patches applied
+# $(1) folder that receives rtl/ and tb/ with both patches applied, and the arbiter's testbench
 define urgent_copy
-rm -rf $(1) && mkdir -p $(1)
+rm -rf $(1) && mkdir -p $(1)/tests/cases
 cp -r rtl tb $(1)/
+cp $(URGENT_UNIT_FILES) $(1)/tests/cases/
 patch --batch --forward --no-backup-if-mismatch -r - -p1 -d $(1) < $(URGENT_RTL_PATCH)
 patch --batch --forward --no-backup-if-mismatch -r - -p1 -d $(1) < $(URGENT_TB_PATCH)
 endef

@@ -39,6 +39,7 @@ step slice-equivalence make equiv-slice
 step slice-scan-shift make scan-sim-slice scan-sim-slice-negative CHECK_SIM_SLICE_NETLIST=build/uci_slice/place.v
 step slice-reset make reset-sim-slice reset-sim-slice-negative CHECK_SIM_SLICE_NETLIST=build/uci_slice/place.v
 step latency make check-latency check-latency-negative
+step urgent-read make -j2 urgent-bench urgent-mutants
 step slice-early verdict build/ci/slice-early signoff/uci_slice.toml --early build/uci_slice/place.def
 step top-synthesis make top-synth
 step top-early verdict build/ci/top-early signoff/uci_top.toml --early build/uci_top/1_synth.v
