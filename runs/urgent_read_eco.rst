@@ -1,4 +1,4 @@
-Late change "urgent read" on the routed slice (runs U1 to U6)
+Late change "urgent read" on the routed slice (runs U1 to U7)
 ==============================================================
 
 Revision B of the bank arbiter lets an urgent part-2 read win a bank conflict, and a 2-bit count of consecutive refusals gives the oldest write its bank on the fourth try. It is taken into the routed base slice as a netlist change (``make urgent-read``). The netlist change brings 129 cells, 3 of them flops, removes 33 cells of the base and gives 36 more another cell under their old names. The sign-off allows 250 changed cells in all (added, removed, resized and moved), so the repair has about 50 cells to spend.
@@ -26,9 +26,10 @@ Fix
 
 The stage now works as follows.
 
-* Each new cell is placed at the centre of the pins it connects to (other new cells and the banks' pins included), over six rounds, and is legalised while every cell of the base is locked. Legalisation still took 42 new cells up to 13.4 um from their centres, because the rows by the arbiter are full.
+* The readout's four grant gates (``u_store.u_readout._0900_`` to ``_0903_``) take the write term of each bank from the base's nets of ``~(first_request | second_request)``, which the netlist change keeps and drives with the revision's ``~write_holds``. Each of these eight inputs is moved to a new gate for its bank (``u_store.u_bank_arbiter.read_free_0`` to ``read_free_7``, OA222), which gives the revision's own term for a read on that bank, ``(urgent | ~first_request) & (urgent | ~second_request) & (~first_request | ~first_due)``. The term follows from ``read_wins``. With a read on the bank, ``first_wins`` reduces to ``first_request & (~urgent | first_due)``, and the second write can hold the bank only while no urgent job reads. The new gates read registers alone, through one new inverter of ``urgent`` and one OR of the two refusal bits, so the rebuild adds 10 cells. The bank pins keep the full write term. The stage stops when one of the eight nets does not have exactly one readout load.
+* Each new cell is placed at the centre of the pins it connects to (other new cells and the banks' pins included), over six rounds, and is legalised while every cell of the base is locked. In U6 legalisation still took 42 new cells up to 13.4 um from their centres, because the rows by the arbiter are full.
 * A new load that the netlist change hangs straight on an input port goes behind that port's buffer, as the base's loads are (``job_urgent``, which a first sign-off run flagged under ``port_buffers``).
-* A net counts as changed when its pins differ from the base's or one of its cells can move (294 of 38,180 nets). Every other net and every cell of the base is set dont_touch, so repair works on the new logic alone.
+* A net counts as changed when its pins differ from the base's or one of its cells can move (308 of 38,190 nets in U7). Every other net and every cell of the base is set dont_touch, so repair works on the new logic alone.
 * Wires are estimated with the extraction rules. Repair first sizes the new cells, swaps them to SLVT and swaps their pins, at high effort, without buffers. Then only changed nets of more than 12 pins may take buffers, and hold repair follows. ``repair_design`` keeps 15 % of the slew limit in hand, for the reason given under Sign-off.
 * Rebuilt cones (``-remap``) are left out. They brought the setup miss down to 12 ps in U3, but they replaced 55 new cells with 98 and used up the cell budget.
 
@@ -96,8 +97,16 @@ All figures are the stage's own, from ``final_timing.rpt`` on the extracted layo
      - +425.9
      - +23.5
      - +8.8
+   * - U7
+     - as U6, the readout's grant from the revision's own write term
+     - 142 / 33 / 36 / 3
+     - 214
+     - +5.1
+     - +478.6
+     - +23.8
+     - +8.7
 
-With the base's extracted parasitics loaded (U2), the repair ran only its steps for extracted wires and stopped after 60 resizes, so U3 to U6 estimate every net from the extraction rules. U6 is the stage as it now stands. Its worst path is still the one of U1, now ending at ``u_store.u_readout.u_select.left[45]``:
+With the base's extracted parasitics loaded (U2), the repair ran only its steps for extracted wires and stopped after 60 resizes, so U3 to U6 estimate every net from the extraction rules. In U6 the worst path was still the one of U1, then ending at ``u_store.u_readout.u_select.left[45]``:
 
 .. code-block:: text
 
@@ -107,10 +116,30 @@ With the base's extracted parasitics loaded (U2), the repair ran only its steps 
    u_store.u_readout._0902_/Y (AO33x2_ASAP7_75t_SL)     904.9
    u_store.u_readout.u_select.left[45]$_DFFE_PP_/D     1454.1   required 1332.5, slack -121.6
 
+U7 is the stage as it now stands. The read grant no longer waits for ``first_refused``, and the same endpoint has 98.3 ps of slack at SS. Repair needed 3 buffers instead of 17, so the new gates cost 10 cells and the count still fell by 4. The worst path at SS now ends at the write queue:
+
+.. code-block:: text
+
+   u_store._1095__eco6064/Y (AND4x2_ASAP7_75t_SL)          641.9
+   u_store._1096__eco6055/Y (NOR2x2_ASAP7_75t_SL)          696.7
+   u_store._1326_/Y (AND4x2_ASAP7_75t_SL)                  845.2
+   u_store.u_write_queue._1633_/Y (AND2x4_ASAP7_75t_L)    1311.6
+   u_store.u_write_queue.second_request[0]$_SDFF_PP0_/D   1315.7   required 1320.7, slack 5.1
+
+It starts at ``u_store.u_readout.u_select.lowest[0]`` and runs through the read request and the arbiter's grant of the oldest write into the queue's request registers. That dependence is the revision's own, since an urgent read refuses the oldest write, so it is not a kept gate of the base. The nine worst endpoints after it are request registers of the write queue and the region counters (+12.1 ps to +15.4 ps). The worst path through ``first_refused`` now ends at the address pins of bank 1 with 79.6 ps of slack.
+
 Sign-off
 --------
 
-Sign-off was run on U6 with ``--only frozen,goals,slack,electrical,size`` (output ``build/g4_so2``). Frozen, electrical and size passed. Slack failed at SS in the functional mode, by less than the flow's figure:
+Sign-off was run on U7 with ``--only frozen,goals,slack,electrical`` (output ``build/g5_so``). Frozen passed on all 7 items, and every entry of the frozen exceptions still matches a change. Electrical passed on 13 of 13 items and slack on 36 of 36. The worst setup path at SS is the write-queue path of the flow's report:
+
+.. code-block:: text
+
+   pass setup/func/SS: 0.024531 ns (at least 0), u_store.u_readout.u_select.lowest[0]$_SDFFE_PP0P_/QN to u_store.u_write_queue.second_request[0]$_SDFF_PP0_/D
+
+Both goals of the change passed (214 cells changed, 145 added and moved). The goal on die area again ended as an error, because none of the selected checks measures ``die_area_um2``. A separate run of ``size`` with the goals (``build/g5_so_size``) passed both items of ``size`` but measures no die area either.
+
+U6 had been signed off with ``--only frozen,goals,slack,electrical,size`` (output ``build/g4_so2``). Frozen, electrical, size and both goals of the change (218 cells changed, 149 added and moved) passed there, and slack failed at SS in the functional mode:
 
 .. code-block:: text
 
@@ -119,40 +148,75 @@ Sign-off was run on U6 with ``--only frozen,goals,slack,electrical,size`` (outpu
 .. list-table::
    :header-rows: 1
 
-   * - mode
+   * - run
+     - mode
      - setup SS (ps)
      - setup TT (ps)
      - setup FF (ps)
      - hold SS (ps)
      - hold TT (ps)
      - hold FF (ps)
-   * - func
+   * - U6
+     - func
      - -87.0
      - +255.4
      - +440.2
      - +23.4
      - +15.9
      - +9.0
-   * - shift
+   * - U6
+     - shift
      - +4405.8
      - +4572.2
      - +4663.2
      - +23.4
      - +15.9
      - +9.0
+   * - U7
+     - func
+     - +24.5
+     - +330.5
+     - +488.4
+     - +23.9
+     - +16.0
+     - +9.1
+   * - U7
+     - shift
+     - +4413.0
+     - +4574.5
+     - +4665.4
+     - +23.9
+     - +16.0
+     - +9.1
 
-Both goals of the change passed (218 cells changed, 149 added and moved). The goal on die area ended as an error, because none of the selected checks measures ``die_area_um2``. The outline itself is held by the frozen check. A first sign-off run (``build/g4_so1``) was started on U2, and later runs overwrote its input files while it ran, so none of its figures is quoted. It did show two entries of the frozen exceptions that no longer matched any change (``u_store.u_write_queue._*`` and ``hold*``), which were taken out, the unbuffered port load on ``job_urgent`` and slews of 0.350 ns at ``u_store.u_bank_2._087_/C2`` and ``u_store.u_bank_3._087_/C2`` against the limit of 0.32 ns. U6 mends the last two.
+The outline itself is held by the frozen check. A first sign-off run (``build/g4_so1``) was started on U2, and later runs overwrote its input files while it ran, so none of its figures is quoted. It did show two entries of the frozen exceptions that no longer matched any change (``u_store.u_write_queue._*`` and ``hold*``), which were taken out, the unbuffered port load on ``job_urgent`` and slews of 0.350 ns at ``u_store.u_bank_2._087_/C2`` and ``u_store.u_bank_3._087_/C2`` against the limit of 0.32 ns. U6 mends the last two.
 
 Equivalence
 -----------
 
-``make urgent-read-equiv`` was run on U6's routed netlist. The proof against the patched RTL passed in 31 s:
+``make urgent-read-equiv`` was run on U7's routed netlist. The proof against the patched RTL passed:
 
 .. code-block:: text
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 2 ticks of clk: rst_n=0; ... instances dropped: 0 in the golden, 58021 in the candidate
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 2 ticks of clk: rst_n=0; ... instances dropped: 0 in the golden, 58025 in the candidate
 
-The proof that the revision differs from the base RTL is still undecided, so the target fails. The job now holds ``job_urgent`` at 1 and has a budget of 2,700 s. It ended after 2,206 s without a run that reaches a difference:
+The proof against the base RTL was stopped by hand 60 s after it started, so the target did not finish on U7. It had ended undecided on U6, as described below, and its budget of 2,700 s is longer than the time that U7's run had.
+
+To see that the proof notices a wrong rewiring, the job against the patched RTL was run on a copy of the routed netlist in which the grant gate ``u_store.u_readout._0902_`` took the terms of banks 0 and 1 the wrong way round. The copy was taken from a first U7 layout, which differs from the final one only in the names of the ten new nets (a net named as its cell stopped the sign-off's netlist reader). With a budget of 600 s it did not pass:
+
+.. code-block:: text
+
+   diagnosis: points that differ, with registers paired by name or behaviour (7732): job_complete[0], job_complete[1], job_complete[2], job_held[0] and 7728 more
+   diagnosis: no trace: no run was found that reaches a case in which the designs part; 2445 registers of the golden stayed unknown
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 578 s; no-proof no relation between the registers was found
+
+The target would fail on it, since only exit 0 passes, but the checker gave no trace of the difference. The stage's own guard was also tried on a bad input. With the decode net ``u_store._0936_`` listed in place of bank 2's write term in a copy of the layout script, the layout stopped before any output was written:
+
+.. code-block:: text
+
+   Error: layout_bad.tcl, 135 urgent read: u_store._0936_ of bank 2 has 6 readout loads, not 1
+
+On U6 the proof against the patched RTL passed in 31 s. The proof that the revision differs from the base RTL was undecided, so the target failed. The job holds ``job_urgent`` at 1 and has a budget of 2,700 s. It ended after 2,206 s without a run that reaches a difference:
 
 .. code-block:: text
 
@@ -165,6 +229,6 @@ Two other forms of the job were tried by hand and also ended undecided (exit 2).
 Open
 ----
 
-Setup at SS is not met. Within 250 cells the best result is U6 (-121.6 ps in the flow). The cause lies in the readout's kept gates, not in placement or sizing. Either the readout's grant inputs are rewired to the revision's ``read_wins``, which avoids ``first_refused``, or the few readout gates that combine the read request with the bank's write term are rebuilt with the new logic. Neither was tried, so it is open whether both limits can be met together.
+Setup is met at every corner in U7, but by little at SS: 5.1 ps in the flow and 24.5 ps at sign-off, on the path from the read request through the oldest write's grant into the write queue. That path belongs to the revision's own logic, not to a kept gate of the base, and no further repair was tried on it.
 
-The proof that the revision differs from the base RTL remains undecided. A run of the revision's testbench cases for urgent reads would be evidence of the difference, but no proof, and none was run here. The top level (``signoff/uci_top_eco.toml``) was not run on the revised views.
+The proof that the revision differs from the base RTL remains undecided, and it was not run to its end on U7. A run of the revision's testbench cases for urgent reads would be evidence of the difference, but no proof, and none was run here. The die-area goal was not measured on U7, because no check that was run measures it. The top level (``signoff/uci_top_eco.toml``) was not run on the revised views.

@@ -68,6 +68,72 @@ foreach net [$block getNets] {
 # new netlist
 global_route -start_incremental
 take_netlist $::env(URGENT_NETLIST)
+
+# read grant of the readout
+# The netlist change keeps the readout's grant gates, which take each bank's write term, and in
+# the revision that term waits for first_refused, an OR over all banks of the urgent read against
+# the oldest write. The gates read instead one new gate a bank with the revision's own term for a
+# read on that bank, (urgent | ~first) & (urgent | ~second) & (~first | ~due), which needs no read
+# request (first and second are the bank's write requests, due is the oldest write's fourth try).
+proc register_output {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "urgent read: no register $name"
+    }
+    return [[$inst findITerm QN] getNet]
+}
+
+proc add_gate {block master name inputs} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $inputs {
+        [$inst findITerm $pin] connect $net
+    }
+    # a net named as a cell stops the sign-off's netlist reader
+    set output [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+set arbiter u_store.u_bank_arbiter
+set not_urgent [register_output $block "$arbiter.urgent\$_DFFE_PP_"]
+set refusals [lmap bit {0 1} {register_output $block "$arbiter.refusals\\\[$bit\\\]\$_SDFF_PP0_"}]
+set urgent [add_gate $block INVx2_ASAP7_75t_L $arbiter.read_urgent [list A $not_urgent]]
+set not_due [add_gate $block OR2x2_ASAP7_75t_L $arbiter.read_not_due [list A [lindex $refusals 0] B [lindex $refusals 1]]]
+foreach changed [list $not_urgent {*}$refusals] {
+    wire_again $changed
+}
+
+# the base's nets of ~(first_request | second_request) by bank, kept by the netlist change with
+# the revision's write term on them
+set write_terms {
+    0 u_store._0943_ 1 u_store._0939_ 2 u_store._0935_ 3 u_store._0931_
+    4 u_store._0927_ 5 u_store._0923_ 6 u_store._0919_ 7 u_store._0719_
+}
+foreach {bank term} $write_terms {
+    set first [register_output $block "u_store.u_write_queue.first_request\\\[$bank\\\]\$_SDFF_PP0_"]
+    set second [register_output $block "u_store.u_write_queue.second_request\\\[$bank\\\]\$_SDFF_PP0_"]
+    set free [add_gate $block OA222x2_ASAP7_75t_L $arbiter.read_free_$bank \
+        [list A1 $urgent A2 $first B1 $urgent B2 $second C1 $first C2 $not_due]]
+    set net [$block findNet $term]
+    if {$net eq "NULL"} {
+        error "urgent read: no net $term for bank $bank"
+    }
+    set readers [lmap iterm [$net getITerms] {
+        expr {[string match u_store.u_readout.* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $readers] != 1} {
+        error "urgent read: $term of bank $bank has [llength $readers] readout loads, not 1"
+    }
+    foreach iterm $readers {
+        $iterm disconnect
+        $iterm connect $free
+    }
+    foreach changed [list $net $first $second] {
+        wire_again $changed
+    }
+    puts "urgent read: [[[lindex $readers 0] getInst] getName] of bank $bank reads $arbiter.read_free_$bank"
+}
+
 set new_cells {}
 set remade {}
 foreach inst [$block getInsts] {
