@@ -14,7 +14,7 @@
    // the two oldest writes and the readout, one-hot by bank
    input  logic [BANKS-1:0]                     first_request,
    input  logic [BANK_ADDR_BITS-1:0]            first_address,
-@@ -22,19 +29,56 @@
+@@ -22,24 +29,66 @@
    output logic [BANKS-1:0][WORD_BITS-1:0]      bank_write_data
  );
  
@@ -75,7 +75,17 @@
  
    assign first_grant  = |first_wins;
    assign second_grant = |second_wins;
-@@ -52,7 +96,7 @@
+   assign read_grant   = |read_wins;
+ 
++  // bound on the oldest write's wait
++  oldest_write_waits_three: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    (first_request != '0 && !first_grant) && $past(first_request != '0 && !first_grant) &&
++    $past(first_request != '0 && !first_grant, 2) |=> (first_request == '0 || first_grant));
++
+   // pins, driven in the request cycle
+   always_comb begin
+     for (int b = 0; b < BANKS; b++) begin
+@@ -52,7 +101,7 @@
        end else begin
          bank_address[b] = read_address;
        end
@@ -86,7 +96,7 @@
  
 --- a/rtl/uci_store.sv
 +++ b/rtl/uci_store.sv
-@@ -186,6 +186,10 @@
+@@ -193,6 +193,10 @@
    );
  
    uci_bank_arbiter u_bank_arbiter (
