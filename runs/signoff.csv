@@ -2,19 +2,21 @@ name,figure,value
 uci_slice,bench_llr_re_per_cycle,8
 uci_slice,bench_part2_latency_cycles,14
 uci_slice,bench_random_re_per_cycle,4.778
+uci_slice,bench_second_pass_input_wait_cycles,0
+uci_slice,bench_second_pass_job_wait_cycles,2203
 uci_slice,bench_uci_dense_re_per_cycle,8
-uci_slice,cell_area_um2,5891.21
+uci_slice,cell_area_um2,5990.13
 uci_slice,core_area_um2,19742.5
 uci_slice,die_area_um2,20354.8
 uci_slice,excepted_endpoints,2
 uci_slice,exceptions,4
-uci_slice,hold_slack_ns,0.006522
+uci_slice,hold_slack_ns,0.009016
 uci_slice,period_ns,1.176
-uci_slice,power_mw,68.7046
-uci_slice,setup_slack_ns,0.221289
-uci_slice,synth_cells,30348
-uci_slice,timed_endpoints,33778
-uci_slice,wire_length_um,355032
+uci_slice,power_mw,69.1439
+uci_slice,setup_slack_ns,0.181208
+uci_slice,synth_cells,31406
+uci_slice,timed_endpoints,34172
+uci_slice,wire_length_um,361006
 uci_top,bench_llr_re_per_cycle,8
 uci_top,bench_part2_latency_cycles,14
 uci_top,bench_random_re_per_cycle,4.778
