@@ -102,7 +102,7 @@ The last column names the testbench run or flow run that exercises the case. It 
    * - DR-18
      - A CSI part 2 of one or two bits is descrambled without its placeholder rule, so its ``y`` and ``x`` bits are wrong in the same way as in DR-10.
      - medium
-     - CSI part 1 has its size in ``CFG_CSI1``, and the descrambler treats its placeholder bits as those of HARQ-ACK. The size of CSI part 2 is known only at readout. At ``Qm`` of 2, 4 and 6 each held word keeps, in its unused LLR 7, LLR 1 descrambled with the bit of LLR 0, and the first pass of a job whose entry carries one bit sends it as the ``y`` LLR. The ``x`` LLRs of a one- or two-bit entry are set to 0. At ``Qm`` = 8 no LLR is free, so the ``y`` LLR is set to 0, which costs the one-bit CSI part 2 an estimated 3 dB there (specification, Descrambler and Readout; interface document, LLRs). The configuration registers do not yet store the CSI part-1 size, so it reads as 0 and CSI part 1 is still descrambled as ordinary bits until they do.
+     - CSI part 1 has its size in ``CFG_CSI1``, and the descrambler treats its placeholder bits as those of HARQ-ACK. The size of CSI part 2 is known only at readout. At ``Qm`` of 2, 4 and 6 each held word keeps, in its unused LLR 7, LLR 1 descrambled with the bit of LLR 0, and the first pass of a job whose entry carries one bit sends it as the ``y`` LLR. The ``x`` LLRs of a one- or two-bit entry are set to 0. At ``Qm`` = 8 no LLR is free, so the ``y`` LLR is set to 0, which costs the one-bit CSI part 2 an estimated 3 dB there (specification, Descrambler and Readout; interface document, LLRs). The per-user register stores the CSI part-1 size in bits 17:16.
      - harq_small (csi_placeholder case)
 
 The review also checked these points and found them sound: the bound on a write that loses a bank to an urgent read in the late arbiter change, an APB reset alone with the four-phase handshake, the bank read path (the macro's 218 ps read, 240 ps with derate, then an 8:1 multiplexer), the path from the arbiter into a bank, hold into the banks met by clocking them early, a bus register stage about every two slice pitches, the port budgets, and the top's cell estimate by unit. These are estimates made on the plan, not results of a run.
