@@ -20,17 +20,19 @@ uci_slice,wire_length_um,361006
 uci_top,bench_llr_re_per_cycle,8
 uci_top,bench_part2_latency_cycles,14
 uci_top,bench_random_re_per_cycle,4.778
+uci_top,bench_second_pass_input_wait_cycles,0
+uci_top,bench_second_pass_job_wait_cycles,2203
 uci_top,bench_uci_dense_re_per_cycle,8
-uci_top,cell_area_um2,8250.44
+uci_top,cell_area_um2,8746.41
 uci_top,core_area_um2,226197
 uci_top,die_area_um2,227580
 uci_top,excepted_endpoints,180
 uci_top,exceptions,14
-uci_top,hold_slack_ns,0.008992
+uci_top,hold_slack_ns,0.003431
 uci_top,max_delays_ns,6.176
 uci_top,period_ns,1.176
-uci_top,power_mw,567.439
-uci_top,setup_slack_ns,-0.009913
-uci_top,synth_cells,30465
-uci_top,timed_endpoints,39976
-uci_top,wire_length_um,1.02935e+06
+uci_top,power_mw,571.064
+uci_top,setup_slack_ns,0.028878
+uci_top,synth_cells,32307
+uci_top,timed_endpoints,40080
+uci_top,wire_length_um,1.11025e+06
