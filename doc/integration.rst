@@ -1,7 +1,7 @@
 Leszno-UCI integration notes
 ============================
 
-``uci_top`` is a hard block in ASAP7, a strip of about 1,165 x 150 um (an estimate from the outline derivation in the specification, section Floorplan) that is placed between the MIMO equalizer to the north and the decoder cluster to the south. It runs on one core clock of 1.176 ns and an asynchronous APB clock of 10 ns. The chip contains two instances, and each is integrated the same way.
+``uci_top`` is a hard block in ASAP7, a strip of 1,280.988 x 177.660 um (the outline frozen at RTL freeze) that is placed between the MIMO equalizer to the north and the decoder cluster to the south. It runs on one core clock of 1.176 ns and an asynchronous APB clock of 10 ns. The chip contains two instances, and each is integrated the same way.
 
 Edges and neighbours
 --------------------
@@ -179,4 +179,4 @@ The top's grid is a mesh of M7, M8 and M9 and is fed at bump-sized groups of sou
 Open items
 ----------
 
-Sign-off has not yet been run at either level, and no figure in this document comes from a layout or a simulation run. The outline, the band heights and the power are estimates from the specification. The revision with the late functional change of the bank arbiter is made as an ECO on the routed slice, and its views are listed in the section Hand-off views. Two cases of the design review remain open: a long second pass of the readout can delay the slice's next job (DR-15), and CSI of one or two bits is descrambled without the placeholder rule (DR-18).
+Revision A is signed off at both levels: the whole sign-off runs S19 (slice) and T31 (top) end SIGNOFF PASS, with the figures in ``runs/signoff_s19_t31.rst``. Their power figures (69.1 mW a slice and 571.1 mW for the block on the workload at TT) replace the estimate under Power, and every figure through a bank at SS or FF remains an estimate, as said above. Revision B is routed at the slice and proved equal to its patched RTL; the state of its sign-off runs is given in the README and in ``runs/urgent_read_eco.rst``. The proof that revision B differs from the base RTL ended undecided, and its difference is shown by the urgent-read case in simulation. Release 1.0 has not been declared.

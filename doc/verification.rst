@@ -119,41 +119,40 @@ Runs
 Results
 -------
 
-Every run was made in Verilator 5.046 (``--binary --timing``) and in the team's event simulator (see ``tools/``), with seed 1 and ``+period_ns=1.176``, on RTL snapshot e650661e17cf (the first twelve digits of the sha256 of ``rtl/uci_pkg.sv`` and then the other RTL files in name order), which has ``USERS_PER_SLICE`` = 3. All twelve runs took 12.5 s together in Verilator.
+The figures below come from the sign-off command's bench, coverage and mutant checks in the whole runs S19 (slice) and T31 (top), started at commit ``4e4a703`` with the testbench of commit ``893a996``, seed 1 and ``+period_ns=1.176`` in Verilator 5.046. ``USERS_PER_SLICE`` is 3. Every run passed, at both levels, and the twelve runs took 59 s together in the slice's bench check.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - result
-     - figure
-   * - workload
-     - pass
-     - ``llr_re_per_cycle`` 7.988, below the goal of 8.0
-   * - latency
-     - pass
-     - ``part2_latency_cycles`` 13
-   * - random_users
-     - pass
-     - ``random_re_per_cycle`` 5.816 (5.423 in the other simulator)
-   * - uci_dense
-     - pass
-     - ``uci_dense_re_per_cycle`` 8.000
-   * - errors
-     - fail
-     -
-   * - the other seven
-     - pass
-     -
+   * - figure
+     - value
+   * - ``bench_llr_re_per_cycle`` (workload)
+     - 8.000, the goal is 8.0
+   * - ``bench_part2_latency_cycles`` (latency)
+     - 14, the goal is at most 15
+   * - ``bench_random_re_per_cycle`` (random_users)
+     - 4.778
+   * - ``bench_uci_dense_re_per_cycle`` (uci_dense)
+     - 8.000
+   * - ``bench_second_pass_input_wait_cycles`` (backpressure, case second_pass_delay)
+     - 0, the bound is 16
+   * - ``bench_second_pass_job_wait_cycles`` (the same case)
+     - 2,203
+   * - coverage, slice
+     - 99.21% of lines and 98.90% of branches
+   * - coverage, top
+     - 99.28% of lines and 98.99% of branches
+   * - mutants, slice
+     - 29 of 30 over all modules, 19 of 20 in control logic and one more proved equivalent
+   * - mutants, top
+     - 27 of 30 over all modules, 19 of 20 in control logic and one more proved equivalent
 
-The random_users figure differs between the simulators because the stream generators pick their users at the same edge in a different order, so the traffic is not the same. Seeds 2 to 5 of nine runs (all but latency, uci_dense and errors) also passed in Verilator. From a random start of the design's state in the event simulator, latency, resets and errors gave the same bench results, but four of the RTL's own assertions (``depth_bounds_credit`` in three credit counters of the crossbar and ``no_overrun`` in one input buffer) failed at the first clock edge, before the reset had reached them.
+The random-users rate was 6.002 REs a cycle on the RTL before the review-row changes and is 4.778 now. No goal applies to it, and the cause of the drop (the merged readout passes, the new region states or the folded cases, which change the run's traffic) has not been traced. The surviving slice mutants are the region state's condition ``follower[u] && ended[u]`` and the read buffer's spare-entry condition, which are listed for better tests.
 
 Known misses
 ~~~~~~~~~~~~
 
-The workload run loses 2 to 7 cycles on each stream in a window of 2,474 cycles. The stalls fall at subcarrier 43 of symbol 0 and subcarriers 1 to 7 of symbol 1 of each slot, where the readout's CSI part-2 words of the slot before meet the slot's own CSI part-1 words. The slice's UCI FIFO takes one word a cycle and gives held CSI part-2 words the first claim (specification, Output stages), so a direct word in the same cycle stops the classifier, and a slice with no spare input rate cannot make the cycle up. A copy of the run whose results all name rank entry 3, which holds no CSI part 2, reached 8.000 in the event simulator on the same snapshot. The contract counts held CSI part 2 in the UCI share and promises 8 REs a cycle, so the specification and the interface document disagree here.
-
-The errors run fails on one read: address 0x1600 completes without ``apb_pslverr``. With 24 users it maps no register.
+The testbench's twelve runs take 53 to 59 s together, above the 40 s that keeps the sign-off's gate-level and mutant checks short; the sign-off notes it and passes. The counterexamples of the protocol models' cases 14 and 15 (models document) are not yet testbench cases. Of the late change's hand mutants, three are seen only by the arbiter's own testbench, because the readout never lets the refusal counter pass 1.
 
 Not checked
 ~~~~~~~~~~~
@@ -175,7 +174,7 @@ Short simulations of the routed netlists cover what the testbench and the sign-o
      - checks
      - broken copy
    * - ``make scan-sim-slice``, ``make scan-sim-top``
-     - with ``scan_en`` at 1 and both clocks in phase at 10 ns, 16,384 bits of a PRBS-31 sequence (seed 0x1ace5eed) are shifted in at ``scan_in``. The chain's length and polarity are found at ``scan_out``, the length must equal the flops counted in the netlist (8,022 in a slice, 73,169 at the top), and every bit must come out with the polarity of that many inversions
+     - with ``scan_en`` at 1 and both clocks in phase at 10 ns, 16,384 bits of a PRBS-31 sequence (seed 0x1ace5eed) are shifted in at ``scan_in``. The chain's length and polarity are found at ``scan_out``, the length must equal the flops counted in the netlist (8,119 in a slice and 73,971 at the top in runs S19 and T31), and every bit must come out with the polarity of that many inversions
      - one flop takes the scan input of the flop before it
    * - ``make reset-sim-slice``, ``make reset-sim-top``
      - with ``scan_en`` at 0 and every input idle, the resets are applied from an unknown state and released, and no valid, ready or acknowledge output may be unknown at any falling clock edge afterwards; the top then gets a second reset of both domains, a core reset alone and an APB reset alone
