@@ -59,4 +59,4 @@ Report lines
 
 The bench's twelve runs took 59 s together in the bench check of the slice, which the sign-off notes as over the 40 s that keeps its gate-level and mutant checks short; they passed. The surviving mutants are the slice's region-state condition ``follower[u] && ended[u]`` (all) and the read buffer's spare-entry condition (control), and at the top three of the all draw; they are listed in the reports' mutant tables.
 
-The project's own checks on these layouts, run apart from ``make signoff`` (``make check-routed``, ``check-top-routed``, the scan shift, reset and scan trace simulations, each with its negative case) passed: routed utilization 59.22% of the slice's core and 17.13% of the top's rows outside the slices, SLVT 1.58% of 37,220 cells in the slice and 12.85% of 69,989 at the top.
+The project's own checks on these layouts, run apart from ``make signoff`` but with its targets and each with its negative case, passed: utilization and SLVT (routed utilization 59.22% of the slice's core and 17.13% of the top's rows outside the slices, SLVT 1.58% of 37,220 cells in the slice and 12.85% of 69,989 at the top), the clock trees, scan shift through the chains of 8,119 and 73,971 flops, the reset simulations, the top's scan trace, total IR drop (1.222% VDD, 1.009% VSS of 3%), latency (14 cycles) and flat timing, whose worst slacks with both netlists and the slices' parasitics are +3.5 ps setup and +18.9 ps hold at SS and +252.4 ps setup and +2.5 ps hold at FF.
