@@ -50,3 +50,4 @@ T30,uci_top,60363a8,route,7.7,0.0,7.0,2,0,-,-,slice S19 and the refreshed port r
 T31,uci_top,60363a8,route,24.1,0.0,3.5,0,0,-,-,two columns of cuts in the rail-to-M7 stacks; gate passes with its setup bound at 100 ps
 S19,uci_slice,60363a8,signoff,181.2,0.0,9.0,0,0,20355,31406,whole sign-off SIGNOFF PASS at commit 4e4a703; IR 0.136% VDD 0.154% VSS; mutants 29/30 and 19/20
 T31,uci_top,60363a8,signoff,28.9,0.0,3.4,0,0,227580,32307,whole sign-off SIGNOFF PASS at commit 4e4a703 on slice S19; IR 1.086% VDD 0.855% VSS; mutants 27/30 and 19/20
+U8,uci_slice,6463cf7,signoff,24.5,0.0,9.1,0,0,20355,31227,revision B (urgent reads) by ECO on S19; 214 cells changed; whole sign-off SIGNOFF PASS

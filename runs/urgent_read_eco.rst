@@ -232,3 +232,8 @@ Open
 Setup is met at every corner in U7, but by little at SS: 5.1 ps in the flow and 24.5 ps at sign-off, on the path from the read request through the oldest write's grant into the write queue. That path belongs to the revision's own logic, not to a kept gate of the base, and no further repair was tried on it.
 
 The proof that the revision differs from the base RTL remains undecided, and it was not run to its end on U7. A run of the revision's testbench cases for urgent reads would be evidence of the difference, but no proof, and none was run here. The die-area goal was not measured on U7, because no check that was run measures it. The top level (``signoff/uci_top_eco.toml``) was not run on the revised views.
+
+Whole sign-off of the revision (U8)
+-----------------------------------
+
+U8 is U7 rebuilt with the RTL patch that carries the bound's assertion; its netlist and layout are byte-identical to U7's. ``signoff run signoff/uci_slice_eco.toml --record`` ended ``SIGNOFF PASS uci_slice_eco: 29 passed`` (setup +24.5 ps and hold +9.1 ps at the worst corners, IR 0.14% VDD and 0.15% VSS, 214 cells changed and 145 added and moved). The top of the revision had only ``--only frozen,slack,electrical,goals,size``: slack, electrical and size pass (setup +28.9 ps at SS, hold +3.4 ps at FF); frozen and goals ended in errors, because its configuration then still named the base DEF as its own start and the goals' figures come from checks that were not run. No whole run of the revision's top was made.
