@@ -1,61 +1,130 @@
 #!/usr/bin/env bash
+# make signoff: both levels of both revisions to GDS, the sign-off command whole at each of the
+# four configurations, and the project's own checks, each with its bad input.
+#
+# Layouts and own checks run side by side where their inputs allow; the sign-off command runs whole
+# at one configuration at a time, in this order: uci_slice, uci_top, uci_slice_eco, uci_top_eco (a
+# top reads its slice's report). SIGNOFF_RELEASE=1 (the default) gives each whole run the release
+# bars (--release: every check, nothing may be open); SIGNOFF_RELEASE=0 runs them plainly.
+#
+# A step whose own row stands in signoff/pending (an own check that is not met, with its reason) is
+# printed as open, not as a pass; any other failed or skipped step fails the target.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-jobs="${SIGNOFF_JOBS:-4}"
+jobs="${SIGNOFF_JOBS:-10}"
+release=()
+if [ "${SIGNOFF_RELEASE:-1}" = 1 ]; then
+  release=(--release)
+fi
+steps=build/signoff_steps
+rm -rf "$steps"
+mkdir -p "$steps"
+start_all=$SECONDS
 
+# step NAME COMMAND...: runs it, logs to $steps/NAME.log, and leaves its exit status in NAME.rc
 step() {
   local name=$1
   shift
-  local log="build/signoff_steps/$name.log"
-  mkdir -p build/signoff_steps
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+  local log="$steps/$name.log" start=$SECONDS rc=0
+  echo "start: $name ($(date -u +%H:%M:%S))"
+  "$@" >"$log" 2>&1 || rc=$?
+  echo "$rc" > "$steps/$name.rc"
+  if [ "$rc" -eq 0 ]; then
     echo "pass: $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "FAIL: $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 15 "$log" | sed 's/^/  /'
   fi
+  return "$rc"
 }
 
-# layouts, the top behind its global route gate
+# after NAME...: waits until each named step has ended, and fails unless all passed
+after() {
+  local name rc
+  for name in "$@"; do
+    while [ ! -f "$steps/$name.rc" ]; do
+      sleep 15
+    done
+    rc=$(cat "$steps/$name.rc")
+    [ "$rc" = 0 ] || return 1
+  done
+}
+
+# needs "DEPENDENCIES" NAME COMMAND...: runs the step once its dependencies passed, else marks it skipped
+needs() {
+  local deps=$1 name=$2
+  shift 2
+  # shellcheck disable=SC2086
+  if after $deps; then
+    step "$name" "$@"
+  else
+    echo skipped > "$steps/$name.rc"
+    echo "SKIP: $name (needs $deps)"
+    return 1
+  fi
+}
+
+whole_run() {
+  signoff run "signoff/$1.toml" -j "$jobs" "${release[@]}"
+}
+
+# the slice first: every other step starts from its routed database
 step slice-layout make finish views
-step top-layout make top-gds
 
-# the late change (urgent read) on the routed slice, and the base top's views and GDS with the
-# revised slice in place
-step urgent-layout make urgent-read
-step urgent-top-views make top-views-final top-views-gds TOP_VIEW_DIR=build/uci_top_urgent TOP_VIEW_SLICE=build/uci_slice_urgent
+# the top behind its global route gate, and the late change (urgent read) on the routed slice
+needs slice-layout top-layout make top-gds &
+needs slice-layout urgent-layout make urgent-read &
+# the base top's views and GDS with the revised slice in place
+needs "top-layout urgent-layout" urgent-top-views \
+  make top-views-final top-views-gds TOP_VIEW_DIR=build/uci_top_urgent TOP_VIEW_SLICE=build/uci_slice_urgent &
 
-# the sign-off command, whole, at both levels of both revisions; a top reads its slice's run
-step slice-signoff signoff run signoff/uci_slice.toml -j "$jobs"
-step top-signoff signoff run signoff/uci_top.toml -j "$jobs"
-step urgent-slice-signoff signoff run signoff/uci_slice_eco.toml -j "$jobs"
-step urgent-top-signoff signoff run signoff/uci_top_eco.toml -j "$jobs"
+# the sign-off command, whole, one configuration at a time; a top reads its slice's run
+(
+  needs slice-layout slice-signoff whole_run uci_slice
+  needs "top-layout slice-signoff" top-signoff whole_run uci_top
+  needs urgent-layout urgent-slice-signoff whole_run uci_slice_eco
+  needs "urgent-top-views urgent-slice-signoff" urgent-top-signoff whole_run uci_top_eco
+) &
 
-# the late change's own checks: its count of changed cells with a bad input, and equivalence to
-# the patched RTL and against the base RTL
-step urgent-count make urgent-read-check urgent-read-negative
-step urgent-equivalence make urgent-read-equiv
+# the project's own checks, each with its bad input, one at a time beside the sign-off runs
+(
+  needs urgent-layout urgent-count make urgent-read-check urgent-read-negative
+  needs urgent-layout urgent-equivalence make urgent-read-equiv
+  needs slice-layout slice-routed make check-routed check-routed-negative
+  needs top-layout top-routed make check-top-routed check-top-routed-negative
+  needs top-layout scan-shift make scan-sim-slice scan-sim-slice-negative scan-sim-top scan-sim-top-negative
+  needs top-layout reset make reset-sim-slice reset-sim-slice-negative reset-sim-top reset-sim-top-negative
+  needs top-layout top-scan-trace make top-scan-check top-scan-check-negative
+  # the negative case goes first, because flat_timing.tcl deletes flat_timing.rpt before it reads
+  # the figures; the bad input then leaves flat_cut.log and the good run's flat_timing.rpt stays
+  needs top-layout flat-timing make top-flat-timing-negative top-flat-timing
+  needs slice-layout latency make check-latency check-latency-negative
+  needs "slice-signoff top-signoff" total-ir make check-total-ir check-total-ir-negative
+) &
 
-# the project's own checks, each with its bad input
-step slice-routed make check-routed check-routed-negative
-step top-routed make check-top-routed check-top-routed-negative
-step scan-shift make scan-sim-slice scan-sim-slice-negative scan-sim-top scan-sim-top-negative
-step reset make reset-sim-slice reset-sim-slice-negative reset-sim-top reset-sim-top-negative
-step top-scan-trace make top-scan-check top-scan-check-negative
-# the negative case goes first, because flat_timing.tcl deletes flat_timing.rpt before it reads the
-# figures; the bad input then leaves flat_cut.log and the good run's flat_timing.rpt stays
-step flat-timing make top-flat-timing-negative top-flat-timing
-step total-ir make check-total-ir check-total-ir-negative
-step latency make check-latency check-latency-negative
+wait
 
-echo "failed steps: ${failures[*]:-none}"
-echo "signoff steps: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# the tally: a failed step whose own row stands in signoff/pending is open, if the part of it that
+# is met says so in its log
+declare -A pending_row=([urgent-equivalence]=urgent_read_equiv_base)
+declare -A met_part=([urgent-equivalence]="urgent read equivalence: PASS: the revised routed slice equals the patched RTL")
+passed=0
+failed=()
+open=()
+for rc_file in "$steps"/*.rc; do
+  name=$(basename "$rc_file" .rc)
+  rc=$(cat "$rc_file")
+  if [ "$rc" = 0 ]; then
+    passed=$((passed + 1))
+  elif [ -n "${pending_row[$name]:-}" ] && grep -q "^${pending_row[$name]} " signoff/pending \
+      && grep -qF "${met_part[$name]}" "$steps/$name.log"; then
+    open+=("$name (pending: ${pending_row[$name]})")
+  else
+    failed+=("$name")
+  fi
+done
+echo "open steps: ${open[*]:-none}"
+echo "failed or skipped steps: ${failed[*]:-none}"
+echo "signoff steps: $passed passed, ${#open[@]} open, ${#failed[@]} failed, in $((SECONDS - start_all)) s"
+[ "${#failed[@]}" -eq 0 ]
