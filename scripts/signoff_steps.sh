@@ -12,7 +12,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs="${SIGNOFF_JOBS:-10}"
+# the top's run reads all eight slices' GDS, so it takes fewer tools at once than the slice's
+jobs_slice="${SIGNOFF_JOBS_SLICE:-10}"
+jobs_top="${SIGNOFF_JOBS_TOP:-5}"
 release=()
 if [ "${SIGNOFF_RELEASE:-1}" = 1 ]; then
   release=(--release)
@@ -66,6 +68,8 @@ needs() {
 }
 
 whole_run() {
+  local jobs=$jobs_slice
+  case $1 in uci_top*) jobs=$jobs_top ;; esac
   signoff run "signoff/$1.toml" -j "$jobs" "${release[@]}"
 }
 
