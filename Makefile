@@ -155,12 +155,17 @@ handoff_slice = uci_slice.gds=$(1)/final.gds uci_slice.v=$(1)/final.v uci_slice.
 	$(foreach corner,ss tt ff,uci_slice_$(corner).lib=$(1)/uci_slice_$(corner).lib)
 handoff_top_views = uci_top.lef=$(1)/uci_top.lef $(foreach corner,ss tt ff,uci_top_$(corner).lib=$(1)/uci_top_$(corner).lib)
 
+# Each sub-make chooses the slice's views for the top itself (flow/top.mk): this make exports the
+# choice that it made as it started, which names the early views whenever the slice was not yet
+# routed then, and a top built on them would differ from one built on the routed slice's views.
+SUBMAKE = env -u TOP_SLICE_LEF -u TOP_SLICE_LIB -u TOP_SLICE_FAST_LIB $(MAKE)
+
 handoff:
-	$(MAKE) finish views
-	$(MAKE) top-gds
-	$(MAKE) top-views-final
-	$(MAKE) urgent-read
-	$(MAKE) top-views-final top-views-gds TOP_VIEW_DIR=$(TOP_URGENT_BUILD) TOP_VIEW_SLICE=$(URGENT_BUILD)
+	$(SUBMAKE) finish views
+	$(SUBMAKE) top-gds
+	$(SUBMAKE) top-views-final
+	$(SUBMAKE) urgent-read
+	$(SUBMAKE) top-views-final top-views-gds TOP_VIEW_DIR=$(TOP_URGENT_BUILD) TOP_VIEW_SLICE=$(URGENT_BUILD)
 	rm -rf $(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/rev_a $(call handoff_slice,$(SLICE_BUILD)) \
 		uci_top.gds=$(TOP_BUILD)/final.gds uci_top.v=$(TOP_BUILD)/final.v uci_top.spef=$(TOP_BUILD)/final.spef \
@@ -171,7 +176,7 @@ handoff:
 
 # both levels to GDS, the sign-off command at both levels, and the project's own checks; outside CI
 signoff:
-	bash scripts/signoff_steps.sh
+	env -u TOP_SLICE_LEF -u TOP_SLICE_LIB -u TOP_SLICE_FAST_LIB bash scripts/signoff_steps.sh
 
 model:
 	$(MAKE) -C model

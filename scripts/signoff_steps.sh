@@ -11,6 +11,9 @@
 # printed as open, not as a pass; any other failed or skipped step fails the target.
 set -u
 cd "$(dirname "$0")/.."
+# each make below chooses the slice's views for the top itself once the slice is routed; a choice
+# exported by a make that started before (make signoff on an empty build) would name the early ones
+unset TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_FAST_LIB
 
 # the top's run reads all eight slices' GDS, so it takes fewer tools at once than the slice's
 jobs_slice="${SIGNOFF_JOBS_SLICE:-10}"
