@@ -511,7 +511,7 @@ Writes to the configuration registers (offsets 0x00 to 0x20) go to the user's ne
    * - 0x24
      - ``USER_STATUS``
      - RO, bit 4 W1C
-     - 0: region held; 1: region complete; 3:2: held slot number; 4: overflow (sticky); 25:16: candidates held
+     - 0: region held; 1: region complete; 3:2: held slot number; 4: overflow (sticky); 25:16: candidates held (0 once the region is free)
    * - 0x28
      - ``CSI2_COUNT01``
      - RO

@@ -21,7 +21,7 @@ Every run also checks the following at every edge once the reset has acted:
 * ``llr_ready``, ``part1_ready``, ``dat_valid`` and ``uci_valid`` are 0 from the moment a core reset has acted until ``CTRL.enable`` is written,
 * a configuration write completes within 316 core cycles (the sizer's 256 cycles and six ``apb_pclk`` periods for the handshake).
 
-At its end a run reads the counters and the user registers it touched and compares them with the model. A counter check inside a case reads only the counters whose expected value has moved since the last check or since reset. The counters only count up between clears, so each case still ends with a check of all 36 counters before it clears a counter or gives way to the next case.
+At its end a run reads the counters and the user registers it touched and compares them with the model. The held count in ``USER_STATUS`` is compared while the region is complete, and must read 0 once the region is free. Because the model frees a region with its job's last word and the slice only when the second pass ends, that read is repeated for up to 4,096 cycles until the count is 0. A counter check inside a case reads only the counters whose expected value has moved since the last check or since reset. The counters only count up between clears, so each case still ends with a check of all 36 counters before it clears a counter or gives way to the next case.
 
 Four groups of cases run on all eight slices at once, one or two users in each slice, after the stimulus of their host run:
 
@@ -38,7 +38,7 @@ Four groups of cases run on all eight slices at once, one or two users in each s
    * - slice errors (errors)
      - A tag out of order in each slice, then a full region whose only word of entry 1 must end its first pass, with the overflow bit read and cleared.
    * - held buffer (deadline_wrap)
-     - A job starts while the last job's words wait in the read buffer, with the outputs passing one word at a time. The held words must keep their own urgency, and the next job must still read its first word.
+     - A job starts while the last job's words wait in the read buffer, with the outputs passing one word at a time. One of the two jobs on each slice is 256QAM and the other QPSK, in either order. The held words must keep their own urgency and their own LLR 7, and the next job must still read its first word.
 
 Runs
 ----

@@ -615,6 +615,20 @@ module uci_tb;
     bit [31:0] mask;
     expected = model.user_status(user);
     mask = expected[1] ? 32'h03FF_001F : 32'h0000_0013;
+
+    // a free region holds no candidates
+    // the model frees a region with its job's last word, but the slice only once the second pass
+    // has passed every candidate, so the count is polled for up to four region sizes
+    if (model.users[user].region == REGION_EMPTY && model.job_done(user)) begin
+      bit [31:0] status;
+      bit error;
+      longint start;
+      start = cycle;
+      mask[25:16] = '1;
+      do begin
+        apb_read(user_address(user, 9), status, error);
+      end while (!error && status[25:16] != 0 && cycle - start < 4096);
+    end
     apb_expect(user_address(user, 9), expected, $sformatf("%s USER_STATUS of user %0d", what, user), mask);
   endtask
 
@@ -1687,14 +1701,16 @@ module uci_tb;
 
   // a job starts while the last job's words wait in the read buffer
   // the outputs pass one word at a time, so the last job ends with its buffer full. Its words
-  // must keep their own urgency, and the next job must still read its first word
+  // must keep their own urgency and their own LLR 7 rule, and the next job must still read its
+  // first word. One of the two jobs on each slice is 256QAM, which keeps LLR 7, and the other
+  // QPSK, which clears it
   task automatic held_buffer_cases();
     for (int s = 0; s < SLICES; s++) begin
       user_config cfg;
-      cfg = base_config(2 * SLICES + s, 2, 4, 0, 0, 14'h0);
+      cfg = base_config(2 * SLICES + s, s % 2 == 0 ? 2 : 8, 4, 0, 0, 14'h0);
       cfg.set_csi2(32'h1000, 100, 4'b0001, 40, 0, 0, 0);
       configure(2 * SLICES + s, cfg);
-      cfg = base_config(SLICES + s, 2, 1, 0, 0, 14'h0);
+      cfg = base_config(SLICES + s, s % 2 == 0 ? 8 : 2, 1, 0, 0, 14'h0);
       cfg.set_csi2(32'h1000, 100, 4'b0001, 6, 0, 0, 0);
       configure(SLICES + s, cfg);
     end
