@@ -179,4 +179,4 @@ The top's grid is a mesh of M7, M8 and M9 and is fed at bump-sized groups of sou
 Open items
 ----------
 
-Revision A is signed off at both levels: the whole sign-off runs S19 (slice) and T31 (top) end SIGNOFF PASS, with the figures in ``runs/signoff_s19_t31.rst``. Their power figures (69.1 mW a slice and 571.1 mW for the block on the workload at TT) replace the estimate under Power, and every figure through a bank at SS or FF remains an estimate, as said above. Revision B is routed at the slice and proved equal to its patched RTL; the state of its sign-off runs is given in the README and in ``runs/urgent_read_eco.rst``. The proof that revision B differs from the base RTL ended undecided, and its difference is shown by the urgent-read case in simulation. Release 1.0 has not been declared.
+Release 1.0 is the design of commit ``c70739e``. The release runs of a clean build end SIGNOFF PASS at the slice and the top of revision A (S20, T32) and at the slice and the top of revision B (U9, V1), with the figures in ``runs/release_1_0.rst``. Their power figures (69.1 mW a slice and 571.1 mW for the block on the workload at TT) replace the estimate under Power, and every figure through a bank at SS or FF remains an estimate, as said above. The proof that revision B differs from the base RTL ended undecided, and its difference is shown by the urgent-read case in simulation. This proof is the one item left open in ``signoff/pending``.

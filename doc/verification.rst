@@ -119,7 +119,7 @@ Runs
 Results
 -------
 
-The figures below come from the sign-off command's bench, coverage and mutant checks in the whole runs S19 (slice) and T31 (top), started at commit ``4e4a703`` with the testbench of commit ``893a996``, seed 1 and ``+period_ns=1.176`` in Verilator 5.046. ``USERS_PER_SLICE`` is 3. Every run passed, at both levels, and the twelve runs took 59 s together in the slice's bench check.
+The figures below come from the sign-off command's bench, coverage and mutant checks in the release runs S20 (slice) and T32 (top) of a clean build at commit ``c70739e``, whose testbench is that of commit ``893a996``, with seed 1 and ``+period_ns=1.176`` in Verilator 5.046. ``USERS_PER_SLICE`` is 3. Every run passed, at both levels, and the twelve runs took 34.6 s together in the slice's bench check (34.1 s at the top). The mutant figures of the testbench of commit ``2688ada`` are given in their own row, from a run of the slice's bench, coverage and mutant checks alone.
 
 .. list-table::
    :header-rows: 1
@@ -144,15 +144,17 @@ The figures below come from the sign-off command's bench, coverage and mutant ch
      - 99.28% of lines and 98.99% of branches
    * - mutants, slice
      - 29 of 30 over all modules, 19 of 20 in control logic and one more proved equivalent
+   * - mutants, slice, testbench of ``2688ada``
+     - 30 of 30 over all modules, 20 of 20 in control logic and one more proved equivalent
    * - mutants, top
      - 27 of 30 over all modules, 19 of 20 in control logic and one more proved equivalent
 
-The random-users rate was 6.002 REs a cycle on the RTL before the review-row changes and is 4.778 now. No goal applies to it, and the cause of the drop (the merged readout passes, the new region states or the folded cases, which change the run's traffic) has not been traced. The surviving slice mutants are the region state's condition ``follower[u] && ended[u]`` and the read buffer's spare-entry condition, which are listed for better tests.
+The random-users rate was 6.002 REs a cycle on the RTL before the review-row changes and is 4.778 now. No goal applies to it, and the cause of the drop (the merged readout passes, the new region states or the folded cases, which change the run's traffic) has not been traced. The slice mutants that survived S20, the region state's condition ``follower[u] && ended[u]`` and the read buffer's spare-entry condition, are caught by the testbench of commit ``2688ada``: the first leaves a free region's held count behind, and the second shows when a 256QAM and a QPSK job meet in the read buffer. The top's draw leaves three mutants of all and one of control logic alive, with the testbench of either commit: the plan's end-symbol comparison (``uci_symbol_plan.sv``, one bit of ``csi2[r].end_symbol`` inverted), ``region_later`` stuck at 0 in one slice's store, ``head_first`` stuck at 1 as the condition of the region state's slot update, and the read select's ``smallest != '0`` stuck at 1. They have no better test yet.
 
 Known misses
 ~~~~~~~~~~~~
 
-The testbench's twelve runs take 53 to 59 s together, above the 40 s that keeps the sign-off's gate-level and mutant checks short; the sign-off notes it and passes. The counterexamples of the protocol models' cases 14 and 15 (models document) are not yet testbench cases. Of the late change's hand mutants, three are seen only by the arbiter's own testbench, because the readout never lets the refusal counter pass 1.
+The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs made while the machine was busier (S19), above the 40 s that keeps the sign-off's gate-level and mutant checks short. The sign-off notes it then and passes. The counterexamples of the protocol models' cases 14 and 15 (models document) are not yet testbench cases. Of the late change's hand mutants, three are seen only by the arbiter's own testbench, because the readout never lets the refusal counter pass 1. The sign-off's draw on revision B's top (run V1) left one survivor in the revised arbiter as well, bit 4 of ``~first_request`` stuck at 1 in ``second_free``, which lets a second write retire on bank 4 while the oldest write also requests it. It has no better test yet.
 
 Not checked
 ~~~~~~~~~~~

@@ -51,3 +51,7 @@ T31,uci_top,60363a8,route,24.1,0.0,3.5,0,0,-,-,two columns of cuts in the rail-t
 S19,uci_slice,60363a8,signoff,181.2,0.0,9.0,0,0,20355,31406,whole sign-off SIGNOFF PASS at commit 4e4a703; IR 0.136% VDD 0.154% VSS; mutants 29/30 and 19/20
 T31,uci_top,60363a8,signoff,28.9,0.0,3.4,0,0,227580,32307,whole sign-off SIGNOFF PASS at commit 4e4a703 on slice S19; IR 1.086% VDD 0.855% VSS; mutants 27/30 and 19/20
 U8,uci_slice,6463cf7,signoff,24.5,0.0,9.1,0,0,20355,31227,revision B (urgent reads) by ECO on S19; 214 cells changed; whole sign-off SIGNOFF PASS
+S20,uci_slice,60363a8,signoff,181.2,0.0,9.0,0,0,20355,31406,clean make signoff at c70739e; release run SIGNOFF PASS (28 checks); layout repeats S19
+T32,uci_top,60363a8,signoff,28.9,0.0,3.4,0,0,227580,32307,clean make signoff at c70739e on S20; release run SIGNOFF PASS (29 checks); layout repeats T31
+U9,uci_slice,6463cf7,signoff,24.5,0.0,9.1,0,0,20355,31227,clean make signoff at c70739e; revision B on S20; 214 cells changed; release run SIGNOFF PASS (30 checks)
+V1,uci_top,6463cf7,signoff,28.9,0.0,3.4,0,0,227580,32307,clean make signoff at c70739e; revision A's top with U9's views; release run SIGNOFF PASS (30 checks)
