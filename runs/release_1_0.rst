@@ -1,5 +1,5 @@
 Release runs from a clean build (S20, T32, U9, V1)
-=================================================
+==================================================
 
 ``make signoff`` ran on a fresh clone of commit ``c70739e`` with an empty build folder. It rebuilt the slice, the top and the late change (revision B) to GDS, ran the sign-off command whole with the release bars (``--release``) at each of the four configurations, one at a time, and ran the project's own checks beside them. The RTL of revision A is that of commit ``60363a8`` (runs S19 and T31), and revision B is that RTL with the patch in ``eco/``. The testbench is that of commit ``c70739e``. ``make handoff`` then ran in the same clone.
 
