@@ -191,3 +191,8 @@ clean-slice:
 -include scripts/checks.mk
 -include eco/urgent_read.mk
 -include flow/urgent_read.mk
+-include scripts/spares.mk
+-include scripts/handoff_sdc.mk
+-include flow/urgent_read_frozen.mk
+-include eco/urgent_read_gate.mk
+-include tests/trace.mk
