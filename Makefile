@@ -51,7 +51,7 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice/floorplan.tcl fl
 $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/pdn.tcl $(SLICE_COMMON)
 	$(call stage,$^,$(PNR_RUN) flow/slice/pdn.tcl)
 
-$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/pdn.odb flow/slice/place.tcl flow/slice/scan_stitch.tcl $(SLICE_COMMON)
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/pdn.odb flow/slice/place.tcl flow/spares.tcl flow/slice/spares.tcl flow/slice/spares.txt flow/slice/scan_stitch.tcl $(SLICE_COMMON)
 	$(call stage,$^,$(PNR_RUN) flow/slice/place.tcl)
 
 SLICE_CORNERS := flow/slice/load_corners.tcl flow/slice/report.tcl flow/slice/scan_timing.tcl

@@ -287,6 +287,47 @@ Every flop is replaced by its scan twin after the floorplan (DFFHQN by SDFH, whi
 
 At 100 MHz a load of the slice's chain takes 8,022 x 10 ns = 80.2 us, and the top's single chain of 73,169 flops (its own 8,993 and eight slices) 731.7 us. Shift timing does not bound the length: each link is one flop's output to the next flop's scan input within an 18.5 um column, far inside 10 ns, and needs hold repair rather than setup. The port count bounds it. Eight chains of about 1,003 flops, one for each column, would cut the load to about 10 us, and need eight ``scan_in`` and ``scan_out`` ports on the slice and on the top.
 
+Spare cells
+-----------
+
+A change after the base layers are released is made in metal alone, so the slice carries spare gates and spare scan flops from release 1.1 on. A metal-only change keeps every cell where the base placed it and reconnects spares and wires only. Each spare must therefore already stand near the logic that a change of that size touches, in the kind, drive and threshold flavour that the change needs.
+
+The plan is sized from the late change "urgent read" (revision B), the only functional change so far. Taken into the routed base, it added 142 cells (3 of them flops) and gave 36 gates of the base another cell. A re-mapped gate also needs a spare in metal alone, so the change needs 178 cells. By region they stood 115 in the arbiter area between the channels, 34 in the east channel, 17 in the west channel, 9 in the north band and 3 in the south band. Most of the channel cells are bank-pin gates, which serve banks 2, 3, 6 and 7 in the east channel and banks 0, 1, 4 and 5 in the west. Each region's plan is the change's count there, by kind and flavour, about a quarter over. The two channels get equal shares, sized by the larger, because a change can fall on either half of the banks. The bands get a thinner spread of the common kinds.
+
+.. list-table:: Spares of the slice (``flow/slice/spares.txt``)
+   :header-rows: 1
+
+   * - region
+     - box
+     - spares
+     - revision B's cells there
+   * - ``centre``
+     - between the channels, over the bank rows
+     - 150 (4 flops)
+     - 115
+   * - ``west``
+     - the west channel (banks 0, 1, 4, 5)
+     - 49 (1 flop)
+     - 17
+   * - ``east``
+     - the east channel (banks 2, 3, 6, 7)
+     - 49 (1 flop)
+     - 34
+   * - ``north``
+     - the north band, whole width
+     - 24 (2 flops)
+     - 9
+   * - ``south``
+     - the south band, whole width
+     - 24 (2 flops)
+     - 3
+
+By kind, the 296 spares cover revision B's 178 cells with room: 79 AO332 against 50, 78 inverters against 51, 14 AO21 against 10, 14 AND3 against 9, 13 OR2 against 9, 11 OA222 against 8 and 10 scan flops against 3, with every other kind of the change at least once over. 162 spares are LVT and 134 SLVT, against 104 and 74 in the change. The boxes keep clear of the banks' halos, so every channel spare lies within 18 um of its banks' pin edges.
+
+``flow/slice/spares.tcl`` places them after global placement and before the chain is stitched, in the place stage. Each region's box comes from the banks' positions. The spares of a region are spread over a grid of the box with their kinds interleaved, so that each part of the region has every kind near, and the legalizer then sets them with the logic. One tie cell (``TIELOx1``, named ``spare_tie_<region>_<n>``) holds the inputs of up to four neighbouring spares. Spare gates (``spare_<region>_<n>``) have every input on a tie net and their output open. They and their tie cells and nets are kept from optimization, so that no repair removes, resizes or buffers them. Spare flops are ``SDFHx1`` with D tied. They are clocked from ``clk`` and left free, so that the tree builder hangs each on an existing leaf, and the chain stitch takes them with the other flops, so a change that uses one needs no new sink and no new scan link. The floorplan check, the scan shift check and the top's scan trace see every spare flop on the chain.
+
+The late change's stage carries every spare of the base, with its tie nets and chain links, into its target netlist, removes and uses none, and never picks a spare as the chain neighbour or clock leaf of a new flop, so both revisions keep their spares free. ``scripts/spare_list.py`` writes the spare list of each routed slice (instance, cell, place, region, free or used), and fails on a spare with an input off its tie net, a loaded output, a place outside its region, or a region with fewer free spares than the plan gives.
+
 Checks
 ------
 

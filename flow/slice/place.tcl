@@ -23,6 +23,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# spare cells, ahead of the chain so that their flops join it
+source flow/slice/spares.tcl
+
 # scan chain
 source flow/slice/scan_stitch.tcl
 

@@ -69,6 +69,10 @@ set top_layer M6
 # placement
 set place_density 0.62
 
+# spare cells
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_group 4
+
 # scan
 set scan_columns 8
 set scan_out_buffer BUFx2_ASAP7_75t_L
