@@ -135,7 +135,7 @@ class Layout:
                     self.removed.update(self.design.components[name].line for _, _, _, name in row[start:index + 1])
                     del row[start:index + 1]
                     return first, y, orientation
-        sys.exit(f"no run of fillers for {master} in box {box}")
+        sys.exit(f"no run of fillers for {master} in box {box}, so the copy needs a layout with its fillers")
 
     def chain_links(self):
         links = []
