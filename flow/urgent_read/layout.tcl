@@ -15,11 +15,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set_thread_count $::env(URGENT_THREADS)
 
+# spare flops stay free, so a new flop never takes one's clock leaf or chain place
 proc nearest_flop {block x y skip} {
     set best ""
     set best_distance 1e18
     foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]] || [$inst getName] in $skip} {
+        if {![string match SDF* [[$inst getMaster] getName]] || [$inst getName] in $skip || [string match spare_* [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] fx fy

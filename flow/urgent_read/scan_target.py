@@ -4,6 +4,10 @@ Each flop becomes its scan twin, as the floorplan stage swaps them, with SE on s
 the output of the flop that precedes it in the base's chain, and scan_out is driven by the last
 flop of that chain. Flops that the base lacks get SE on scan_en and no SI; the layout stitches
 them in at their place. A netlist change then leaves the chain as it is.
+
+Spare cells of the base (spare_*, with their tie cells spare_tie_*) are carried over as they
+are, with their tie nets and chain links, so that the change removes none and both revisions
+keep them free.
 """
 
 import argparse
@@ -56,6 +60,46 @@ def read_dump(path):
                 pins = tcl_words(words[3]) if len(words) > 3 else []
                 netlist.cells[words[1]] = (words[2], dict(zip(pins[0::2], pins[1::2])))
     return netlist
+
+
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def spare_text(base, outputs, chain):
+    """Verilog of the base's spare cells: ties on their tie nets, gates with open outputs, and
+    flops with D tied, clocked from clk, on scan_en and on their chain links."""
+    wires = []
+    cells = []
+    for name, (master, pins) in sorted(base.cells.items()):
+        if not is_spare(name):
+            continue
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if master.startswith("SDF"):
+                if pin == "CLK":
+                    net = "clk"
+                elif pin == "SE":
+                    net = "scan_en"
+                elif pin == "SI":
+                    kind_of, source, inverted = chain[key(name)]
+                    if inverted:
+                        raise SystemExit("scan_target: the chain into spare %s passes an inverter" % name)
+                    net = source if kind_of == "port" else outputs[source]
+                elif pin == "QN":
+                    net = outputs[key(name)]
+                elif not net.startswith("spare_"):
+                    raise SystemExit("scan_target: spare %s has %s on %s, not on a tie net" % (name, pin, net))
+            elif not net.startswith("spare_"):
+                raise SystemExit("scan_target: spare %s has %s on %s, which is no tie net" % (name, pin, net))
+            if name.startswith("spare_tie_"):
+                wires.append(net)
+            connections.append("    .%s(%s)" % (pin, net))
+        cells.append("  %s %s (\n%s\n  );" % (master, name, ",\n".join(connections)))
+    text = "".join("  wire %s;\n" % wire for wire in wires)
+    text += "".join("  wire %s;\n" % outputs[key(name)] for name, (master, _) in sorted(base.cells.items())
+                    if is_spare(name) and master.startswith("SDF"))
+    return text + "\n".join(cells) + "\n", len(cells)
 
 
 def chain_of(base):
@@ -127,7 +171,12 @@ def main():
             if pin:
                 outputs[key(name)] = pin.group(1)
             end += 1
-    missing = sorted(set(chain) - set(flops))
+    # spare flops give their chain link a net of their own
+    for name, (master, pins) in base.cells.items():
+        if is_spare(name) and master.startswith("SDF"):
+            outputs[key(name)] = "%s_qn" % name
+
+    missing = sorted(name for name in set(chain) - set(flops) if not is_spare(name))
     if missing:
         raise SystemExit("scan_target: %d scan flops of the base are not in the new netlist, such as %s"
                          % (len(missing), missing[:3]))
@@ -158,6 +207,9 @@ def main():
 
     # scan_out from the chain's last flop
     text = "\n".join(lines)
+    spares, spare_count = spare_text(base, outputs, chain)
+    end = text.rindex("endmodule")
+    text = text[:end] + spares + text[end:]
     if inverters:
         end = text.rindex("endmodule")
         text = text[:end] + "\n".join(inverters) + "\n" + text[end:]
@@ -166,8 +218,8 @@ def main():
         raise SystemExit("scan_target: no single buffer drives scan_out in the new netlist")
     with open(arguments.out, "w") as stream:
         stream.write(text)
-    print("scan_target: %d flops as scan twins, chain of the base kept, %d new flops to stitch: %s"
-          % (len(flops), len(added), " ".join(added)))
+    print("scan_target: %d flops as scan twins, chain of the base kept, %d spare cells carried, %d new flops to stitch: %s"
+          % (len(flops), spare_count, len(added), " ".join(added)))
 
 
 if __name__ == "__main__":
