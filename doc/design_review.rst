@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18.
+Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23.
 
 The last column names the testbench run or flow run that exercises the case. It says what covers the case, not that the run passes. The run records say that.
 
@@ -104,5 +104,30 @@ The last column names the testbench run or flow run that exercises the case. It 
      - medium
      - CSI part 1 has its size in ``CFG_CSI1``, and the descrambler treats its placeholder bits as those of HARQ-ACK. The size of CSI part 2 is known only at readout. At ``Qm`` of 2, 4 and 6 each held word keeps, in its unused LLR 7, LLR 1 descrambled with the bit of LLR 0, and the first pass of a job whose entry carries one bit sends it as the ``y`` LLR. The ``x`` LLRs of a one- or two-bit entry are set to 0. At ``Qm`` = 8 no LLR is free, so the ``y`` LLR is set to 0, which costs the one-bit CSI part 2 an estimated 3 dB there (specification, Descrambler and Readout; interface document, LLRs). The per-user register stores the CSI part-1 size in bits 17:16.
      - harq_small (csi_placeholder case)
+   * - DR-19
+     - The floorplan check, the scan shift check and the top's scan trace each require every scan flop on the chain from ``scan_in`` to ``scan_out``. Spare flops placed after the slice's chain is stitched, or left off it, fail all three.
+     - high
+     - Spare flops are scan flops inserted after global placement and before the chain is stitched, with D tied, and the stitch takes them with the other flops. The spare check accepts their chain links (SI from the chain, SE on ``scan_en``, QN to the next SI) and their clock, and wants every other input on a tie net.
+     - ``make check`` (floorplan check), ``scan-sim-slice``, ``top-scan-check``, and the spare check on the routed base
+   * - DR-20
+     - The late change's stage rebuilds the slice's netlist from the patched synthesis, which holds only cells that serve. Spares have open outputs, so they would be removed, the cell-change count would pass 250 and the frozen check would fail on every removed spare. A new flop's chain place is also taken from the nearest flop, which will often be a spare.
+     - high
+     - The stage carries every spare of the base, with its tie nets and chain links, into its target netlist, removes and uses none, and skips spares when it looks for a new flop's chain neighbour and clock leaf. Both revisions keep their spares free.
+     - ``make urgent-read`` on the release 1.1 base (its change count and the frozen check), and the spare check on revision B
+   * - DR-21
+     - Revision B added 142 cells (3 flops) and re-mapped 36 bank-pin gates, which in metal alone also need spares. The bank-pin gates stand in both macro channels, and a single group beside the arbiter is out of reach of half of them at the margin that revision B left.
+     - medium
+     - Spares are sized from revision B's measured change, added and re-mapped cells by region, kind, drive and threshold flavour, about a quarter over, and split by bank between the two channels (slice floorplan, Spare cells).
+     - the spare plan against revision B's change list (slice floorplan, Spare cells)
+   * - DR-22
+     - A frozen exception list taken from the synthesized difference misses the base's repair cells on the changed nets, and the frozen check fails. Taken from the run's own changes, it excepts whatever moved, so the check tests nothing.
+     - medium
+     - The list is predicted before the layout from the base database and the netlist difference (replaced and re-mapped gates, repair cells on their nets by connectivity, the new flops), and the observed changes must be a subset of it.
+     - the frozen check of ``uci_slice_eco``, and its negative case that moves one store gate outside the list
+   * - DR-23
+     - Where a revision uses a spare, a list that still names it as free lets a later metal-only change reuse a cell that already carries logic.
+     - medium
+     - The list generator decides free or used from the connections (inputs on tie nets, output open), the spare check runs on both revisions, and used spares are listed apart.
+     - the spare check on both routed slices and on the top
 
 The review also checked these points and found them sound: the bound on a write that loses a bank to an urgent read in the late arbiter change, an APB reset alone with the four-phase handshake, the bank read path (the macro's 218 ps read, 240 ps with derate, then an 8:1 multiplexer), the path from the arbiter into a bank, hold into the banks met by clocking them early, a bus register stage about every two slice pitches, the port budgets, and the top's cell estimate by unit. These are estimates made on the plan, not results of a run.
