@@ -1,10 +1,14 @@
-include = "signoff/uci_slice.limits.toml"
+include = ["signoff/uci_slice.limits.toml", "signoff/uci_slice_eco_frozen.toml"]
 design = "build/uci_slice_urgent/design/uci_slice.json"
 patience = 3
 
+# the negative case of the frozen list points the layout at a damaged copy
+[vars]
+revised_def = "build/uci_slice_urgent/final.def"
+
 [files]
 synth = "build/uci_slice_urgent/synth/synth.v"
-def = "build/uci_slice_urgent/final.def"
+def = "$revised_def"
 gds = "build/uci_slice_urgent/final.gds"
 
 [[mode]]
@@ -25,12 +29,8 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chain is stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread; the three registers of the urgent-read change join the chain beside the flop of the base nearest to each"
 
-# the revision starts from the routed base slice
-[frozen]
-start = "build/uci_slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_store.u_bank_arbiter.*", "u_store._*", "u_store.u_bank_*", "remap*", "rebuffer*", "load_slew*"]
-reason = "the macros, ports, pin shapes, pin order, outline and clock tree stay as in the base. Exceptions: the three registers of the bank arbiter (u_store.u_bank_arbiter.*) are new sinks on existing clock leaves; the gates of the store and of the bank pins (u_store._*, u_store.u_bank_*) are the arbiter's, so the netlist change removes or replaces them, and the bank-pin gates that it makes anew under their old names change cell and, where the new cell is wider, place; remap*, rebuffer* and load_slew* are repair cells of the base on the old arbiter's nets, which go with them"
+# the revision starts from the routed base slice; its frozen table is the included file, which make
+# urgent-read-frozen-list writes from the cells that the change was predicted to disturb
 
 # port budgets from the top's floorplan: one top register stage and its wire outside every pin
 [[timing.port]]
