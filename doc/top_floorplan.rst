@@ -201,6 +201,32 @@ Run T22 stitched 8,993 flops, in segments of 121, 213, 328, 349, 1,235, 2,040, 2
 
 ``make top-scan-check`` traces the chain on a DEF, through buffers and inverters, and fails unless it passes every flop of the top once and the eight slices in order. ``make top-scan-check-negative`` cuts one scan input in a copy and expects the trace to fail.
 
+Spare cells
+-----------
+
+The top carries spare gates and spare scan flops from release 1.1 on, so that a change after the base layers are released can be made in metal alone. No change has been measured at the top, so each group holds a few of each common kind, enough for a change of a few gates in the unit beside it, as the plan in ``flow/top/spares.txt`` gives.
+
+.. list-table:: Spares of the top
+   :header-rows: 1
+
+   * - region
+     - box
+     - spares
+   * - ``north_crossbar``
+     - 120 um of the north band at the middle of the strip, under the LLR pins and the crossbar
+     - 28 (2 flops)
+   * - ``south_scheduler``
+     - 120 um of the south band about the part-1 pins, beside the scheduler
+     - 28 (2 flops)
+   * - ``south_merge0``, ``south_merge1``
+     - 60 um of the south band about each merge's ``uci_valid`` pin
+     - 12 each (1 flop)
+   * - ``west_apb``
+     - the west column over the height of the apb block's cells
+     - 10 (1 flop on ``apb_pclk``)
+
+``flow/top/spares.tcl`` places them in the place stage after global placement, once the constant ports have their own tie cells, in the same way as the slice does (``flow/spares.tcl``): spread over a grid of each box with kinds interleaved, inputs on a tie cell shared by up to four neighbours, outputs open, gates and ties kept from optimization, and flops left free with D tied. Spare flops take ``clk``, except those of the apb group, which take ``apb_pclk`` so that a change in the apb block can use them. The clock tree stage hangs them on existing leaves and stitches them into the chain with the other flops, so ``make top-scan-check`` sees every one of them on it.
+
 Routing gate
 ------------
 

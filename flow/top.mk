@@ -89,7 +89,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMM
 $(TOP_BUILD)/ir/ir.rpt: $(TOP_BUILD)/3_pdn.odb scripts/ir_floorplan.tcl $(TOP_COMMON) top-force
 	$(call top_stage,$(filter-out top-force,$^),$(TOP_PNR) scripts/ir_floorplan.tcl)
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_COMMON) top-force
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/spares.tcl flow/top/spares.tcl flow/top/spares.txt flow/top/scan_stitch.tcl $(TOP_COMMON) top-force
 	$(call top_stage,$(filter-out top-force,$^),$(TOP_PNR) flow/top/place.tcl)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON) top-force

@@ -238,6 +238,9 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
     repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */$tie] 0]
 }
 
+# spare cells, ahead of the chain, which the clock tree stage stitches
+source flow/top/spares.tcl
+
 # ports and electrical repair
 # scan_en is held constant by the functional constraints, which hide its fan-out from repair, so
 # the case is lifted while its buffer tree is built

@@ -57,6 +57,11 @@ set north_units {{^stream\[} {^u_crossbar\.} {^u_config\.} {^u_scheduler\.(job_b
 set south_units {{^u_scheduler\.} {^merge\[} {^slice\[\d+\]\.u_data_port\.} {^u_core_reset\.copy\[1[7-9]\]}}
 set west_units {{^u_apb\.} {^u_apb_reset\.} {^u_core_reset\.u_sync\.}}
 
+# spare cells
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_group 4
+set spare_group_width 120.0
+
 # power grid
 set rail_width 0.018
 # the M2 rail stands 7 nm beyond its V1 cuts above and below, so that the deck counts them as
