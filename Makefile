@@ -166,13 +166,14 @@ handoff:
 	$(SUBMAKE) top-views-final
 	$(SUBMAKE) urgent-read
 	$(SUBMAKE) top-views-final top-views-gds TOP_VIEW_DIR=$(TOP_URGENT_BUILD) TOP_VIEW_SLICE=$(URGENT_BUILD)
+	$(SUBMAKE) spares-slice spares-top spares-urgent
 	rm -rf $(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/rev_a $(call handoff_slice,$(SLICE_BUILD)) \
 		uci_top.gds=$(TOP_BUILD)/final.gds uci_top.v=$(TOP_BUILD)/final.v uci_top.spef=$(TOP_BUILD)/final.spef \
-		$(call handoff_top_views,$(TOP_BUILD)) $(HANDOFF_SDC)
+		$(call handoff_top_views,$(TOP_BUILD)) $(HANDOFF_SDC) uci_slice_spares.csv=$(SLICE_BUILD)/spares.csv uci_top_spares.csv=$(TOP_BUILD)/spares.csv
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/rev_b $(call handoff_slice,$(URGENT_BUILD)) \
 		uci_top.gds=$(TOP_URGENT_BUILD)/final.gds uci_top.v=$(TOP_BUILD)/final.v uci_top.spef=$(TOP_BUILD)/final.spef \
-		$(call handoff_top_views,$(TOP_URGENT_BUILD)) $(HANDOFF_SDC)
+		$(call handoff_top_views,$(TOP_URGENT_BUILD)) $(HANDOFF_SDC) uci_slice_spares.csv=$(URGENT_BUILD)/spares.csv uci_top_spares.csv=$(TOP_BUILD)/spares.csv
 
 # both levels to GDS, the sign-off command at both levels, and the project's own checks; outside CI
 signoff:

@@ -108,6 +108,9 @@ needs "top-layout urgent-layout" urgent-top-views \
   needs top-layout flat-timing make top-flat-timing-negative top-flat-timing
   needs slice-layout latency make check-latency check-latency-negative
   needs "slice-signoff top-signoff" total-ir make check-total-ir check-total-ir-negative
+  needs "top-layout urgent-layout" spares make spares-slice spares-top spares-urgent spares-slice-negative spares-selftest
+  needs urgent-layout urgent-gate make urgent-read-gate urgent-read-gate-negative
+  needs urgent-layout frozen-list make urgent-read-frozen-list urgent-read-frozen-negative
 ) &
 
 wait
