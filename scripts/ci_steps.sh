@@ -35,6 +35,7 @@ verdict() {
 step slice-function verdict build/ci/slice-function signoff/uci_slice.toml --only lock,design,bench,coverage,mutants
 step top-function verdict build/ci/top-function signoff/uci_top.toml --only lock,design,bench,coverage
 step slice-flow make ci-flow
+step slice-spares make spares-slice-placed
 step slice-equivalence make equiv-slice
 step slice-scan-shift make scan-sim-slice scan-sim-slice-negative CHECK_SIM_SLICE_NETLIST=build/uci_slice/place.v
 step slice-reset make reset-sim-slice reset-sim-slice-negative CHECK_SIM_SLICE_NETLIST=build/uci_slice/place.v

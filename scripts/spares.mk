@@ -16,7 +16,7 @@ SPARES_TOP_CSV ?= $(TOP_BUILD)/spares.csv
 SPARES_URGENT_CSV ?= $(URGENT_BUILD)/spares.csv
 SPARES_URGENT_OPTIONS ?=
 
-.PHONY: spares-slice spares-top spares-urgent spares-lists spares-slice-negative spares-selftest
+.PHONY: spares-slice spares-slice-placed spares-top spares-urgent spares-lists spares-slice-negative spares-selftest
 
 # the layouts are never prerequisites, because their rules would start the layout flows; the
 # script fails on a missing DEF, LEF, plan or region file instead
@@ -27,6 +27,10 @@ endef
 
 spares-slice:
 	$(call spare_check,$(SLICE_BUILD)/final.def,$(SPARE_CELL_LEFS),$(SPARE_SLICE_PLAN),$(SLICE_BUILD)/spare_regions.txt,$(SPARES_SLICE_CSV))
+
+# the placed slice, where the spare flops still take clk at its port
+spares-slice-placed:
+	$(call spare_check,$(SLICE_BUILD)/place.def,$(SPARE_CELL_LEFS),$(SPARE_SLICE_PLAN),$(SLICE_BUILD)/spare_regions.txt,$(SLICE_BUILD)/spares_placed.csv)
 
 spares-top:
 	$(call spare_check,$(TOP_BUILD)/final.def,$(SPARE_TOP_LEFS),$(SPARE_TOP_PLAN),$(TOP_BUILD)/spare_regions.txt,$(SPARES_TOP_CSV))
