@@ -3,7 +3,8 @@ CHECKS_PD_CPUS ?= 12-14
 CHECK_OPENROAD = taskset -c $(CHECKS_PD_CPUS) openroad -no_init -exit
 CHECK_TOP = CHECK_LEVEL=top $(CHECK_OPENROAD)
 
-.PHONY: check-top-routed check-top-routed-negative check-total-ir check-total-ir-negative check-latency check-latency-negative
+.PHONY: check-top-routed check-top-routed-negative check-total-ir check-total-ir-negative check-latency check-latency-negative \
+	check-flat-timing check-flat-timing-negative
 
 # the top's files are never prerequisites here, because their rules would start the top's layout
 # flow; each script fails on a missing input instead, and the date of each input is printed first
@@ -100,3 +101,24 @@ check-latency-negative: check-latency
 	grep -v ' first CSI part-2 word at edge ' $(CHECKS_PD)/latency.log > $(CHECKS_PD)/latency_none.log
 	! python3 scripts/check_latency.py $(CHECKS_PD)/latency_none.log > $(CHECKS_PD)/latency_none.out 2>&1
 	grep -E '^latency check: FAIL: .*no latency line' $(CHECKS_PD)/latency_none.out
+
+# flat timing of the top with the slices' routed netlists and parasitics, against the top's own
+# figures, with the worst paths of the whole design; the record goes to a folder of its own, so
+# that the top's build is only read
+FLAT_TIMING_DIR ?= $(CHECKS_PD)/flat
+FLAT_TIMING_INPUTS = $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/hier_endpoints.rpt $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef
+CHECK_STA_THREADS ?= 4
+CHECK_STA = taskset -c $(CHECKS_PD_CPUS) sta -no_splash -threads $(CHECK_STA_THREADS) -exit
+
+check-flat-timing:
+	$(call show_inputs,$(FLAT_TIMING_INPUTS))
+	FLAT_OUT=$(FLAT_TIMING_DIR) $(CHECK_STA) scripts/flat_timing.tcl
+
+# the comparison must fail when a section of the top's figures is missing
+check-flat-timing-negative:
+	@mkdir -p $(FLAT_TIMING_DIR)/cut
+	$(call show_inputs,$(FLAT_TIMING_INPUTS))
+	sed '/^== hold ff$$/,$$d' $(TOP_BUILD)/hier_endpoints.rpt > $(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt
+	! grep -q '^== hold ff' $(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt
+	! FLAT_HIER=$(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt FLAT_OUT=$(FLAT_TIMING_DIR)/cut $(CHECK_STA) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/cut/flat_timing.log 2>&1
+	grep -q "section 'hold ff' is missing" $(FLAT_TIMING_DIR)/cut/flat_timing.log

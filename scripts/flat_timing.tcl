@@ -5,13 +5,15 @@ set slice_spef $slice_build/final.spef
 set top_netlist $build/final.v
 set top_spef $build/final.spef
 set hier_file [expr {[info exists ::env(FLAT_HIER)] ? $::env(FLAT_HIER) : "$build/hier_endpoints.rpt"}]
-set out_file $build/flat_timing.rpt
+set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : $build}]
+set out_file $out_dir/flat_timing.rpt
 foreach file [list $slice_netlist $slice_spef $top_netlist $top_spef $hier_file] {
     if {![file exists $file]} {
         error "missing $file"
     }
 }
 file delete $out_file
+file mkdir $out_dir
 
 # both levels as netlists, each corner with the banks' one view
 # This runs in OpenSTA, because the router's timer finds no instance for read_spef -path on the
@@ -129,7 +131,27 @@ foreach corner {ss ff} {
         puts $out [format "%s %s %.1f" $corner $check [tcl::mathfunc::min {*}$slacks]]
     }
 }
+
+# worst paths, one to an endpoint, over every path group
+set path_count 10
+foreach {check corner delay} {setup ss max hold ff min} {
+    set paths {}
+    foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count $path_count -sort_by_slack] {
+        lappend paths [list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    if {![llength $paths]} {
+        error "no $check path at $corner"
+    }
+    puts $out ""
+    puts $out "== worst $check paths $corner"
+    puts $out [format "%4s %10s  %-64s %s" rank slack startpoint endpoint]
+    set rank 0
+    foreach path [lrange [lsort -real -index 0 $paths] 0 [expr {$path_count - 1}]] {
+        lassign $path slack startpoint endpoint
+        puts $out [format "%4d %10.1f  %-64s %s" [incr rank] $slack $startpoint $endpoint]
+    }
+}
 close $out
-report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $build/flat_paths.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $build/flat_paths.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $out_dir/flat_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $out_dir/flat_paths.rpt
 puts "flat timing: $out_file"
