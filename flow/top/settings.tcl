@@ -94,11 +94,14 @@ set slice_layers {M1 M2 M3 M4 M5 M6}
 set slice_pin_inset 0.5
 # run T24 routed 41 ps short on the data outputs, and one repair round closed it without router
 # violations; global route prices some clock leaves up to 250 ps above their extracted delay, and
-# T30 and T31 went from -44.6 and -78.8 ps there to +7.7 and +24.1 ps after the repair round
-set route_slack_gate 100
+# T30, T31 and T34 went from -44.6, -78.8 and -105.4 ps there to +7.7, +24.1 and +7.3 ps after
+# the repair round
+set route_slack_gate 110
 set route_iterations 64
 set route_setup_margin 5
-set route_hold_margin 0
+# T34's repair without a hold margin left +1.0 ps at FF on a data output and on a slice input,
+# which flat timing reads some ps worse inside the slice, so the round keeps 5 ps
+set route_hold_margin 5
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # placement
