@@ -197,3 +197,4 @@ clean-slice:
 -include flow/urgent_read_frozen.mk
 -include eco/urgent_read_gate.mk
 -include tests/trace.mk
+-include tests/seed7.mk
