@@ -30,7 +30,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan pdn place cts route eco finish views views-early picture-route check-routed check-routed-negative check check-floorplan-negative picture ci-flow ci handoff signoff model bench clean-slice
+.PHONY: synth floorplan pdn place cts route eco finish views views-early picture-route picture-spares check-routed check-routed-negative check check-floorplan-negative picture ci-flow ci handoff signoff model bench clean-slice
 
 # slice stages, each saving its database
 synth: $(SLICE_BUILD)/synth.v
@@ -138,6 +138,10 @@ picture: $(SLICE_BUILD)/place.odb
 # picture of the routed slice, committed as runs/uci_slice_route.png
 picture-route: $(SLICE_BUILD)/finish.odb
 	SLICE_DEF=$(SLICE_BUILD)/final.def SLICE_IMAGE=runs/uci_slice_route.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/slice/picture.tcl
+
+# the spare cells of the routed slice with its banks, committed as runs/uci_slice_spares.png
+picture-spares: $(SLICE_BUILD)/finish.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/slice/spare_picture.tcl
 
 ci-flow: place check
 
