@@ -283,9 +283,9 @@ TAPCELL_ASAP7_75t_L taps are placed every 25 um in each row and as end caps, so 
 Scan
 ----
 
-Every flop is replaced by its scan twin after the floorplan (DFFHQN by SDFH, which has QN only, so the chain inverts at each flop), and the chain is stitched by location after global placement. The slice has one ``scan_in`` and one ``scan_out``, as the top has, so it holds one chain of all its 8,022 flops. The chain runs through eight columns of 18.5 um, down the first from the west end of the north edge, up the second and so on, and ends at the east end of the north edge.
+Every flop is replaced by its scan twin after the floorplan (DFFHQN by SDFH, which has QN only, so the chain inverts at each flop), and the chain is stitched by location after global placement. The slice has one ``scan_in`` and one ``scan_out``, as the top has, so it holds one chain of all its 8,129 flops, 8,119 of the logic and 10 spares (run S22). The chain runs through eight columns of 18.5 um, down the first from the west end of the north edge, up the second and so on, and ends at the east end of the north edge.
 
-At 100 MHz a load of the slice's chain takes 8,022 x 10 ns = 80.2 us, and the top's single chain of 73,169 flops (its own 8,993 and eight slices) 731.7 us. Shift timing does not bound the length: each link is one flop's output to the next flop's scan input within an 18.5 um column, far inside 10 ns, and needs hold repair rather than setup. The port count bounds it. Eight chains of about 1,003 flops, one for each column, would cut the load to about 10 us, and need eight ``scan_in`` and ``scan_out`` ports on the slice and on the top.
+At 100 MHz a load of the slice's chain takes 8,129 x 10 ns = 81.3 us, and the top's single chain of 74,058 flops (its own 9,026 and eight slices) 740.6 us. Shift timing does not bound the length: each link is one flop's output to the next flop's scan input within an 18.5 um column, far inside 10 ns, and needs hold repair rather than setup. The port count bounds it. Eight chains of about 1,016 flops, one for each column, would cut the load to about 10 us, and need eight ``scan_in`` and ``scan_out`` ports on the slice and on the top.
 
 Spare cells
 -----------

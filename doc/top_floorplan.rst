@@ -197,7 +197,7 @@ Every flop of the top is replaced by its scan flop after the floorplan (DFFHQN b
 * A synchronizer's second stage follows its first stage, so that the first stage feeds no other flop.
 * The last flop reaches ``scan_out`` through a buffer of its own, because its output also serves its logic.
 
-Run T22 stitched 8,993 flops, in segments of 121, 213, 328, 349, 1,235, 2,040, 243 and 215 flops before the slices and 4,244 on the way back, and five synchronizer second stages, each behind its first stage. ``scan_en`` is held at 0 by case analysis in the functional constraints, which would hide its fan-out from electrical repair, so the case is lifted while placement repair builds its buffer tree.
+Run T35 stitched 9,026 flops, 7 of them spares, in segments of 101, 162, 275, 400, 1,380, 1,877, 373 and 187 flops before the slices and 4,266 on the way back, with each synchronizer second stage behind its first stage. ``scan_en`` is held at 0 by case analysis in the functional constraints, which would hide its fan-out from electrical repair, so the case is lifted while placement repair builds its buffer tree.
 
 ``make top-scan-check`` traces the chain on a DEF, through buffers and inverters, and fails unless it passes every flop of the top once and the eight slices in order. ``make top-scan-check-negative`` cuts one scan input in a copy and expects the trace to fail.
 
