@@ -21,6 +21,11 @@ module uci_tb;
   // reset takes effect inside the block within this many cycles of the pin
   localparam int RESET_ACTS = 12;
 
+  // a slot start put on an idle stream this many cycles after the result for the user's complete
+  // region moved reaches the slice in the cycle after the job starts, the first in which it does
+  // not refuse the job
+  localparam int SLOT_BEHIND_RESULT = 2;
+
   // clocks and resets
   real period_ns;
   logic clk;
@@ -126,6 +131,9 @@ module uci_tb;
   bit presenting[STREAMS];
   int gap_left[STREAMS];
   bit stream_stop[STREAMS];
+  int stop_user[STREAMS];
+  int stop_delay[STREAMS];
+  longint stop_until[STREAMS];
   bit stream_random_gaps;
   longint accepted_total;
 
@@ -258,6 +266,9 @@ module uci_tb;
       presenting[s] = 0;
       gap_left[s] = 0;
       stream_stop[s] = 0;
+      stop_user[s] = -1;
+      stop_delay[s] = 0;
+      stop_until[s] = 0;
       dat_stalled[s] = 0;
       stall_cycles[s] = 0;
     end
@@ -393,6 +404,8 @@ module uci_tb;
       if (trace) info($sformatf("part-1 result %08h moved", result_presented.data));
       if (!reset_window) model.part1_in(result_presented.data);
       part1_moved_cycle = cycle;
+      for (int s = 0; s < STREAMS; s++)
+        if (stream_stop[s] && stop_user[s] == int'(result_presented.data[5:0])) stop_until[s] = cycle + stop_delay[s];
       result_presenting = 0;
     end
     note_issues();
@@ -456,6 +469,7 @@ module uci_tb;
 
     // next words
     for (int s = 0; s < STREAMS; s++) begin
+      if (stream_stop[s] && stop_until[s] != 0 && cycle >= stop_until[s]) stream_stop[s] = 0;
       if (!presenting[s] && !stream_stop[s]) begin
         if (gap_left[s] > 0) begin
           gap_left[s]--;
@@ -1610,7 +1624,7 @@ module uci_tb;
   // symbol 5. A second slot holds a single candidate and has a failed part 1
   task automatic end_symbol_cases();
     int users[$];
-    watchdog_cycles = cycle + 60000;
+    watchdog_cycles = cycle + 70000;
     for (int s = 0; s < SLICES; s++) begin
       user_config cfg;
       cfg = base_config(2 * SLICES + s, 2, 1, 0, 6, 14'h0);
@@ -1657,6 +1671,26 @@ module uci_tb;
       foreach (users[i]) send_result(users[i], 0, 0, model.users[users[i]].slot, 4000);
       wait_drain(2000, $sformatf("jobs after CSI part 1 to symbol %0d", symbol));
     end
+
+    // entry s mod 4 of slice s alone reaches symbols 9 to 13 and ends in symbol 13, after entries
+    // that end in symbols 0, 3 and 8, so that a symbol missed by its end compare loses candidates
+    foreach (users[i]) begin
+      user_config cfg;
+      int counts[RANKS];
+      counts[i % RANKS] = 160;
+      counts[(i + 1) % RANKS] = 6;
+      counts[(i + 2) % RANKS] = 40;
+      counts[(i + 3) % RANKS] = 100;
+      cfg = model.users[users[i]].next_cfg.copy();
+      cfg.regs[4] = 0;
+      cfg.set_csi2(32'h1000, 200, 4'b1111, counts[0], counts[1], counts[2], counts[3]);
+      configure(users[i], cfg);
+    end
+    foreach (users[i]) push_slot(users[i] % STREAMS, users[i]);
+    foreach (users[i]) wait_slot_end(users[i], slots_ended[users[i]] + queued_slots[users[i]]);
+    wait_drain(2000, "last entry alone");
+    foreach (users[i]) send_result(users[i], (i + 1) % RANKS, 0, model.users[users[i]].slot, 4000);
+    wait_drain(3000, "jobs of the last entry alone");
     check_counters("end symbols");
   endtask
 
@@ -2162,6 +2196,170 @@ module uci_tb;
     check_counters("slot overlap");
   endtask
 
+  // merged passes on every slice
+  // local user 1 of each slice reads and local user 2 writes beside it. A region of 40
+  // candidates, each CSI part 2 for entries 0 and 1, is more than the read buffer and the UCI
+  // FIFO hold, so a first pass behind held UCI outputs stops with words left. The scrambling word
+  // keeps its reset value, which saves a write for each of the 16 users
+  function automatic user_config merge_config(int user, int csi1, int count0, int count1);
+    user_config cfg;
+    cfg = base_config(user, 2, 1, 0, 3, 14'h0);
+    cfg.regs[2] = 0;
+    cfg.regs[4] = csi1;
+    cfg.set_csi2(32'h1000, 200, 4'b0011, count0, count1, 0, 0);
+    return cfg;
+  endfunction
+
+  task automatic merge_cases();
+    int readers[SLICES];
+    int writers[SLICES];
+    watchdog_cycles = cycle + 60000;
+    for (int s = 0; s < SLICES; s++) begin
+      readers[s] = SLICES + s;
+      writers[s] = 2 * SLICES + s;
+      configure(readers[s], merge_config(readers[s], 0, 40, 40));
+      configure(writers[s], merge_config(writers[s], 0, 40, 40));
+    end
+    enable();
+    same_bank_writes(readers, writers);
+    held_first_pass(readers);
+    split_cases(readers, writers);
+    for (int s = 0; s < SLICES; s++) begin
+      check_user(readers[s], "merge cases");
+      check_user(writers[s], "merge cases");
+    end
+    check_counters("merge cases");
+  endtask
+
+  // two writes on one bank
+  // the reader's job has a failed CSI part 1 and reads its region to the data output, which is
+  // ready a quarter of the cycles. Its next slot and the writer's slot come RE by RE on one
+  // stream, so each candidate of the reader waits at the head of the write queue for the job,
+  // with the writer's candidate of the same index, and so of the same bank, behind it
+  task automatic same_bank_writes(int readers[SLICES], int writers[SLICES]);
+    for (int s = 0; s < SLICES; s++) push_slot(s, readers[s]);
+    for (int s = 0; s < SLICES; s++) wait_slot_end(readers[s], slots_ended[readers[s]] + queued_slots[readers[s]]);
+    wait_drain(2000, "regions before the same-bank writes");
+    ready_percent_data = 25;
+    for (int s = 0; s < SLICES; s++) send_result(readers[s], 0, 1, model.users[readers[s]].slot, 4000);
+    wait_results();
+    wait_cycles(16);
+    for (int s = 0; s < SLICES; s++) begin
+      re_t reader_res[$];
+      re_t writer_res[$];
+      reader_res = slot_res(model.users[readers[s]].next_cfg, readers[s], rng);
+      writer_res = slot_res(model.users[writers[s]].next_cfg, writers[s], rng);
+      queued_slots[readers[s]]++;
+      queued_slots[writers[s]]++;
+      foreach (reader_res[i]) begin
+        stream_queue[s].push_back(reader_res[i]);
+        stream_queue[s].push_back(writer_res[i]);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      wait_slot_end(readers[s], slots_ended[readers[s]] + queued_slots[readers[s]]);
+      wait_slot_end(writers[s], slots_ended[writers[s]] + queued_slots[writers[s]]);
+    end
+    wait_drain(4000, "same-bank writes");
+    ready_percent_data = 100;
+
+    // both regions read back
+    for (int s = 0; s < SLICES; s++) begin
+      send_result(readers[s], 0, 1, model.users[readers[s]].slot, 4000);
+      send_result(writers[s], 0, 1, model.users[writers[s]].slot, 4000);
+    end
+    wait_drain(4000, "regions after the same-bank writes");
+  endtask
+
+  // next slot behind a held first pass
+  // the merged pass steps over the words that the first pass has read, so the next slot's two
+  // candidates reach the banks while both UCI outputs stay held, and the held count shows them
+  task automatic held_first_pass(int readers[SLICES]);
+    for (int s = 0; s < SLICES; s++) push_slot(s, readers[s]);
+    for (int s = 0; s < SLICES; s++) wait_slot_end(readers[s], slots_ended[readers[s]] + queued_slots[readers[s]]);
+    wait_drain(2000, "regions before the held first pass");
+    uci_hold = 2'b11;
+    for (int s = 0; s < SLICES; s++) send_result(readers[s], 0, 0, model.users[readers[s]].slot, 4000);
+    wait_results();
+    wait_cycles(60);
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.users[readers[s]].held_csi2.size() < 10)
+        fail($sformatf("slice %0d: first pass not held, %0d words left", s, model.users[readers[s]].held_csi2.size()));
+      configure(readers[s], merge_config(readers[s], 0, 2, 2));
+    end
+    for (int s = 0; s < SLICES; s++) push_slot(s, readers[s]);
+    for (int s = 0; s < SLICES; s++) wait_slot_end(readers[s], slots_ended[readers[s]] + queued_slots[readers[s]]);
+    wait_cycles(40);
+    for (int s = 0; s < SLICES; s++)
+      apb_expect(user_address(readers[s], 9), model.user_status(readers[s]),
+                 $sformatf("next slot behind the held first pass of user %0d", readers[s]), 32'h03FF_001F);
+    uci_hold = 2'b00;
+    wait_drain(3000, "held first pass");
+  endtask
+
+  // a stream that waits until some cycles after the result for the user's region has moved
+  task automatic hold_stream(int stream, int user, int delay);
+    stream_stop[stream] = 1;
+    stop_user[stream] = user;
+    stop_delay[stream] = delay;
+    stop_until[stream] = 0;
+  endtask
+
+  // the reader's next slot meets its job as it starts. The writer's first two candidates follow
+  // the slot start on the stream, so that candidate 1 holds bank 1 in the first cycle in which
+  // the job's first pass could read its own candidate 1, and the passes merge after candidate 0
+  task automatic slot_behind_result(int slice, int reader, int writer);
+    re_t reader_res[$];
+    re_t writer_res[$];
+    reader_res = slot_res(model.users[reader].next_cfg, reader, rng);
+    writer_res = slot_res(model.users[writer].next_cfg, writer, rng);
+    queued_slots[reader]++;
+    queued_slots[writer]++;
+    hold_stream(slice, reader, SLOT_BEHIND_RESULT);
+    stream_queue[slice].push_back(reader_res.pop_front());
+    repeat (2) stream_queue[slice].push_back(writer_res.pop_front());
+    foreach (reader_res[i]) stream_queue[slice].push_back(reader_res[i]);
+    foreach (writer_res[i]) stream_queue[slice].push_back(writer_res[i]);
+    send_result(reader, 0, 0, model.users[reader].slot, 4000);
+    while (stream_stop[slice]) @(posedge clk);
+  endtask
+
+  // protocol cases 14 and 15 on every slice
+  // case 14 reads a region of two candidates, both CSI part 2 for the job's entry, with the UCI
+  // outputs held. The next slot has three, the first two for entry 0, after nine REs of CSI part
+  // 1, so that the writer's candidates are queued ahead of its own, and case 15 reads it with the
+  // data outputs held. Its second CSI part-2 word must leave with the end bit while the UL-SCH
+  // word still waits
+  task automatic split_cases(int readers[SLICES], int writers[SLICES]);
+    for (int s = 0; s < SLICES; s++) configure(readers[s], merge_config(readers[s], 9, 2, 3));
+    uci_hold = 2'b11;
+    for (int s = 0; s < SLICES; s++) slot_behind_result(s, readers[s], writers[s]);
+    for (int s = 0; s < SLICES; s++) wait_slot_end(readers[s], slots_ended[readers[s]] + queued_slots[readers[s]]);
+    wait_cycles(40);
+    uci_hold = 2'b00;
+    wait_drain(2000, "case 14");
+    for (int s = 0; s < SLICES; s++) send_result(writers[s], 0, 1, model.users[writers[s]].slot, 4000);
+    wait_drain(2000, "writers' regions of case 14");
+
+    dat_hold = '1;
+    for (int s = 0; s < SLICES; s++) slot_behind_result(s, readers[s], writers[s]);
+    for (int s = 0; s < SLICES; s++) begin
+      longint start;
+      start = cycle;
+      while (model.users[readers[s]].held_csi2.size() != 0 && cycle - start < 400) @(posedge clk);
+      if (model.users[readers[s]].held_csi2.size() != 0 || model.users[readers[s]].held_data.size() != 1)
+        fail($sformatf("case 15, slice %0d: %0d CSI part-2 words and %0d UL-SCH words left with the data output held",
+                       s, model.users[readers[s]].held_csi2.size(), model.users[readers[s]].held_data.size()));
+    end
+    dat_hold = '0;
+    wait_drain(2000, "case 15");
+    for (int s = 0; s < SLICES; s++) begin
+      send_result(readers[s], 0, 0, model.users[readers[s]].slot, 4000);
+      send_result(writers[s], 0, 1, model.users[writers[s]].slot, 4000);
+    end
+    wait_drain(2000, "jobs after case 15");
+  endtask
+
   // the longest wait that a part-2 job puts on the input and on the slice's next job
   // user 0's region is exactly full and every candidate is CSI part 2 for entry 0, and user 8
   // sends only UL-SCH on the same stream, one RE of user 0 to three of user 8
@@ -2386,6 +2584,8 @@ module uci_tb;
         slot_overlap_cases();
         restart("sizer_race");
         sizer_race_cases();
+        restart("merge_cases");
+        merge_cases();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
