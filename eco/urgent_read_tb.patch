@@ -1,6 +1,6 @@
 --- a/tb/uci_tb.sv
 +++ b/tb/uci_tb.sv
-@@ -163,6 +163,7 @@
+@@ -171,6 +171,7 @@
    longint last_accepted_cycle[NUM_USERS];
    longint first_csi2_cycle[NUM_USERS];
    longint first_held_cycle[NUM_USERS];
@@ -8,7 +8,7 @@
    longint issue_cycle[NUM_USERS];
    longint direct_seen_cycle[NUM_USERS];
    int job_order[SLICES][$];
-@@ -276,6 +277,7 @@
+@@ -287,6 +288,7 @@
        last_accepted_cycle[u] = -1;
        first_csi2_cycle[u] = -1;
        first_held_cycle[u] = -1;
@@ -16,7 +16,7 @@
        issue_cycle[u] = -1000;
        direct_seen_cycle[u] = -1000;
        seen_held[u] = 0;
-@@ -331,6 +333,7 @@
+@@ -342,6 +344,7 @@
    function automatic void held_seen(int user, bit csi2);
      if (csi2 && first_csi2_cycle[user] < 0) first_csi2_cycle[user] = cycle;
      if (first_held_cycle[user] < 0) first_held_cycle[user] = cycle;
@@ -24,7 +24,7 @@
      if (!seen_held[user]) begin
        seen_held[user] = 1;
        job_order[user % SLICES].push_back(user);
-@@ -2332,6 +2335,116 @@
+@@ -2546,6 +2549,116 @@
      check_counters("merge random");
    endtask
  
@@ -141,7 +141,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2354,6 +2467,8 @@
+@@ -2568,6 +2681,8 @@
          test_bank_conflict();
          restart("merge_random");
          merge_random_cases();
