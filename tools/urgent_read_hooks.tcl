@@ -24,3 +24,8 @@ proc buffer_changed_logic {} {
 proc repair_changed_hold {hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 }
+
+# moves judged by the timer, for cells on late paths; locked cells stay
+proc place_changed_logic {} {
+    improve_placement -timing_only
+}
