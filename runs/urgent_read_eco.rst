@@ -237,3 +237,167 @@ Whole sign-off of the revision (U8)
 -----------------------------------
 
 U8 is U7 rebuilt with the RTL patch that carries the bound's assertion; its netlist and layout are byte-identical to U7's. ``signoff run signoff/uci_slice_eco.toml --record`` ended ``SIGNOFF PASS uci_slice_eco: 29 passed`` (setup +24.5 ps and hold +9.1 ps at the worst corners, IR 0.14% VDD and 0.15% VSS, 214 cells changed and 145 added and moved). The top of the revision had only ``--only frozen,slack,electrical,goals,size``: slack, electrical and size pass (setup +28.9 ps at SS, hold +3.4 ps at FF); frozen and goals ended in errors, because its configuration then still named the base DEF as its own start and the goals' figures come from checks that were not run. No whole run of the revision's top was made.
+
+Release 1.1 base (runs U10 to U19)
+----------------------------------
+
+Release 1.1 adds 296 spare cells to the slice, and the base's placement and repair moved a little with them. The netlist change is the same (``target.v`` of U11 equals that of the later runs), and every figure below is the stage's own on its extracted layout. U10 was a trial on an earlier spare base and ended at -44.6 ps at SS. U11 is the stage of U7 on the release 1.1 base. It ended at -16.0 ps at SS with a TNS of -228 ps, and its estimate before routing was -28.0 ps.
+
+The failing paths of U11 start at the readout (``u_store.u_readout.rank[0]``) and reach the write queue's shift logic through the read request, the new arbiter gates and the retire logic:
+
+.. code-block:: text
+
+   rebuffer1647/Y (INVx6_ASAP7_75t_SL)                      575.5
+   eco5471/Y (INVx8_ASAP7_75t_SL)                           653.4
+   u_store._1122__eco5472/Y (NOR2x2_ASAP7_75t_SL)           697.9
+   u_store._1323_/Y (OR4x2_ASAP7_75t_SL)                    770.5
+   eco5341/Y (INVx4_ASAP7_75t_SL)                           871.0
+   u_store.u_write_queue._1590_/Y (INVx4_ASAP7_75t_L)      1126.9
+   u_store.u_write_queue.entry[136]$_DFF_P_/D              1361.5   required 1345.5, slack -16.0
+
+The base's own part of the path did not change. From ``u_store._0978_``, the net that ``eco5341`` drives, to ``entry[136]`` the base takes 492.3 ps and U11 490.5 ps, through the same 26-load inverter and the load buffers of 24 and 46 loads. The base reaches ``_0978_`` at 586.7 ps with 266.2 ps of slack, and U11 reaches it 284.3 ps later, so the loss lies in the new logic.
+
+Cause
+~~~~~
+
+The stage placed each new cell at the mean of the pins of all its nets, counting every pin. The second input of ``u_store._1122__eco5472`` comes from ``net1596``, which the base's repair made as a copy of ``_0018_ | _0945_`` (``remap1771``) with 34 loads around bank 0. In U7 the netlist change took ``u_store._0946_`` (3 pins) for the same input, and the gate sat 0.3 um from its pins' centre. In U11, 34 of the gate's 38 neighbouring pins lay on ``net1596``, so the gate went to (29.9, 96.7) beside bank 0, while the rest of its chain lies at (59.2, 71.5) (``eco5471``) and (92.2, 73.7) (``u_store._1323_``). U12 places it at (55.3, 83.3), 39 um from there. ``u_store._1088__eco5478`` was drawn to bank 0 the same way by ``u_store._0942_`` (15 pins).
+
+Legalisation was not the cause. It moved 36 of the 139 new cells more than 5 um (at most 12.8 um), but the gates of the failing path by 0.7 um at most. The repair then sized ``eco5471`` from INVx1 to INVx8 and the NOR gate from NOR2x1 to NOR2x2 to drive nets of 12.5 fF and 13.7 fF (8.3 ps and 11.8 ps of wire delay), and it put ``rebuffer5519`` (BUFx12f) between ``net1596`` and the gate, which stayed where it was. From -228.2 ps after placement it reached only -28.0 ps.
+
+Fix
+~~~
+
+* Each new cell now goes to the mean of its nets' centres, so that every net counts once whatever its pin count. This alone (U12) brings the placed estimate from -228.2 ps to -94.4 ps and the extracted figure to +11.8 ps.
+* After the repair the timer moves the new cells along the late paths that sizing left (``place_changed_logic`` in ``tools/urgent_read_hooks.tcl``), and another round of sizing, hold repair and slew repair follows. Every cell of the base stays locked, and so do the cells that the netlist change made anew under old names. With those free (U16), 28 cells of the base ended up moved.
+
+A setup margin was tried first, since the estimate of U12 read the write-queue endpoints 7 ps to 13 ps better than the extraction. With 20 ps (U13) and 35 ps (U15) the repair ended where it had, at +6.2 ps on ``u_store.u_region_state.count[9]``, because no further size of the five new gates on that path gained and the rest of the path belongs to the base. Letting the repair move cells as well (U14) changed nothing. The margin was therefore not kept. The timer's moves without the net centres (U18) reach only +4.5 ps.
+
+Results
+~~~~~~~
+
+U12 and U17 were made by ``make urgent-read-check`` in ``build/uci_slice_urgent_fix3`` and ``build/uci_slice_urgent_fix2``. The other runs ran the layout script alone on the same target netlist in scratch folders, which were not kept. The layout script gives the same DEF byte for byte as the make target on the same inputs (checked for U12 and U17), and a second make run of U17 in ``build/uci_slice_urgent_fix1`` gave the same DEF again. U19 ran U17's scripts on the release 1.0 base with U7's target netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - added / removed / resized / moved
+     - total
+     - placed (ps)
+     - repaired (ps)
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - U11
+     - as U7
+     - 152 / 31 / 36 / 3
+     - 222
+     - -228.2
+     - -28.0
+     - -16.0
+     - +438.1
+     - +19.9
+     - +7.4
+   * - U12
+     - net centres
+     - 144 / 31 / 36 / 3
+     - 214
+     - -94.4
+     - +6.2
+     - +11.8
+     - +438.4
+     - +20.4
+     - +7.2
+   * - U13
+     - U12, setup margin 20 ps
+     - 144 / 31 / 36 / 3
+     - 214
+     - -94.4
+     - +6.2
+     - +11.6
+     - +438.6
+     - +19.9
+     - +7.4
+   * - U14
+     - U13, repair may move cells
+     - 144 / 31 / 36 / 3
+     - 214
+     - -94.4
+     - +6.2
+     - +11.6
+     - +438.6
+     - +19.9
+     - +7.4
+   * - U15
+     - U12, setup margin 35 ps
+     - 144 / 31 / 36 / 3
+     - 214
+     - -94.4
+     - +6.2
+     - +11.5
+     - +438.4
+     - +20.4
+     - +7.5
+   * - U16
+     - U12, timer moves, cells made anew free
+     - 144 / 31 / 36 / 28
+     - 239
+     - -94.4
+     - +18.6
+     - +26.9
+     - +438.5
+     - +20.4
+     - +7.4
+   * - U17
+     - U12, timer moves
+     - 144 / 31 / 36 / 3
+     - 214
+     - -94.4
+     - +23.2
+     - +26.5
+     - +437.2
+     - +20.2
+     - +7.4
+   * - U18
+     - timer moves, centres by pins
+     - 152 / 31 / 36 / 3
+     - 222
+     - -228.2
+     - +1.5
+     - +4.5
+     - +438.5
+     - +18.4
+     - +7.2
+   * - U19
+     - U17 on the release 1.0 base
+     - 143 / 33 / 36 / 4
+     - 216
+     - -106.3
+     - +17.1
+     - +35.4
+     - +493.1
+     - +23.8
+     - +8.7
+
+U17 is the stage as it now stands. Its cells added and moved come to 147 and its changes to 214, both under the limit of 250. Its worst path at SS runs from the same readout register through other gates of the new logic:
+
+.. code-block:: text
+
+   u_store._1124__eco5491/Y (OR3x2_ASAP7_75t_SL)            626.6
+   u_store._1148__eco5455/Y (AND5x2_ASAP7_75t_SL)           748.4
+   u_store._1220_/Y (INVx2_ASAP7_75t_L)                     827.3
+   u_store.u_write_queue._1592_/Y (INVx13_ASAP7_75t_SL)    1053.8
+   u_store.u_write_queue.second_request[0]$_SDFF_PP0_/D    1293.3   required 1319.8, slack 26.5
+
+On U12 and U17 the router left no violations, ``make spares-urgent`` found all 296 spares free and inside their boxes (none of them is among the changed cells), and ``make urgent-read-frozen-check`` passed with 146 predicted names. No base cell changes in a way that the prediction did not already hold, so ``frozen_list.py`` was not changed. The proof against the patched RTL passed on both:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
+
+Open
+~~~~
+
+The proof against the base RTL was stopped by hand a minute after it started on U12 and U17, as on U7. Spares, frozen list and equivalence were not run on the scratch runs. Sign-off was not run on U17. The three moved cells are cells made anew with another master, which legalisation shifts, and they now are ``u_store.u_bank_3._085_``, ``u_store.u_bank_5._088_`` and ``u_store.u_bank_6._084_``. The committed frozen table (``signoff/uci_slice_eco_frozen.toml``) still names ``u_store.u_bank_4._085_`` and ``u_store.u_bank_6._088_`` of U11, so ``make urgent-read-frozen-list`` will fail until the table is written again from the revision's new layout.

@@ -185,10 +185,12 @@ foreach inst $new_cells {
 }
 
 # placement of the new cells
-# each new cell goes to the centre of the pins it connects to, bank pins and other new cells
-# included, over a few rounds so that chains of new cells settle; legalisation then finds it the
-# nearest free sites while every cell of the base stays locked
-proc pin_centre {inst} {
+# each new cell goes to the mean of its nets' centres, bank pins and other new cells included,
+# over a few rounds so that chains of new cells settle; legalisation then finds it the nearest
+# free sites while every cell of the base stays locked
+# A net counts once, whatever its pin count. Counted pin by pin, a wide net of the base that the
+# netlist change taps (net1596, 34 loads, in U11) drew its gate to bank 0, away from its chain.
+proc net_centre {inst} {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -197,24 +199,32 @@ proc pin_centre {inst} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
             continue
         }
+        set net_x 0.0
+        set net_y 0.0
+        set pins 0
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst} {
                 continue
             }
             lassign [$other getAvgXY] found x y
             if {$found} {
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
+                set net_x [expr {$net_x + $x}]
+                set net_y [expr {$net_y + $y}]
+                incr pins
             }
         }
         foreach bterm [$net getBTerms] {
             lassign [$bterm getFirstPinLocation] found x y
             if {$found} {
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
+                set net_x [expr {$net_x + $x}]
+                set net_y [expr {$net_y + $y}]
+                incr pins
             }
+        }
+        if {$pins} {
+            set sum_x [expr {$sum_x + $net_x / $pins}]
+            set sum_y [expr {$sum_y + $net_y / $pins}]
+            incr count
         }
     }
     if {!$count} {
@@ -228,7 +238,7 @@ foreach inst $new_cells {
 }
 for {set round 0} {$round < 6} {incr round} {
     foreach inst $new_cells {
-        set centre [pin_centre $inst]
+        set centre [net_centre $inst]
         if {[llength $centre]} {
             $inst setLocation {*}$centre
         }
@@ -336,6 +346,19 @@ buffer_changed_logic
 foreach net $narrow_nets {
     $net setDoNotTouch 0
 }
+repair_changed_hold $hold_margin
+repair_design -slew_margin 15
+detailed_placement
+
+# timing-driven moves of the new cells
+# The timer moves new cells along the late paths that sizing left. Cells made anew under old
+# names are locked first, so that no cell of the base moves, and the new wires then get another
+# round of sizing and hold repair.
+foreach name $remade {
+    [$block findInst $name] setPlacementStatus LOCKED
+}
+place_changed_logic
+size_changed_logic
 repair_changed_hold $hold_margin
 repair_design -slew_margin 15
 detailed_placement
