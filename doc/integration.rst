@@ -142,6 +142,120 @@ The top's views are made as the slice's are. Each corner's model is written in a
 
 The bank's Liberty view is typical only, and the slice's models at SS and FF take the bank's arcs from it. Every figure that rests on bank paths at SS and FF is therefore an estimate. This covers the slice models' arcs into and out of the banks, the same arcs where the top's SS and FF models pass through a slice, and bank hold. The TT models match the bank's view. GDS, netlists, SPEF, LEF and SDC do not depend on the bank's timing.
 
+Hand-off constraints
+--------------------
+
+The constraints in ``constraints/`` count every port budget from the clock arrival at one register, the register of the budget's clock whose arrival lies nearest the mean arrival at the block's registers. They find that register while they are read, through a script of the sign-off command that the chip's timer does not have. ``make handoff-sdc`` therefore writes constraints in which the register is named, into ``build/handoff_sdc/rev_a`` and ``build/handoff_sdc/rev_b``. Each folder holds one file for each level, mode and corner, named ``uci_LEVEL_MODE_CORNER.sdc`` (``uci_top_func_ss.sdc``, for example), and ``references.txt``, which lists the registers. Each file is the project's file without its ``source`` line, with every ``[at_mean_arrival CLOCK]`` replaced by ``-clock CLOCK -reference_pin`` and the register's clock pin, and with a comment that names the corner and the layout. Nothing else is changed, and no other file is read.
+
+The register of each file was found on the routed layout of its revision, in an OpenROAD session with that corner's libraries alone, the layout's DEF and the SPEF that is handed off. The project's constraints were read after the parasitics, with the clocks propagated, as the sign-off's timer reads them, and the pin was taken from the constraints as the timer then held them (``write_sdc``). The top of revision B is the base top's layout read with the revised slice's LEF and timing models. At each corner the register is the same in ``func`` and ``shift``, and it differs between corners. Every pin below is the register's ``CLK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision
+     - clock
+     - SS
+     - TT
+     - FF
+   * - slice
+     - A
+     - ``clk``
+     - ``u_uci_fifo.entry[14][72]$_DFFE_PP_``
+     - ``u_uci_fifo.entry[0][0]$_DFFE_PP_``
+     - ``u_user_config.g_user[1].next_place_reg[182]$_SDFF_PP0_``
+   * - slice
+     - B
+     - ``clk``
+     - ``u_user_config.g_user[1].next_last_subcarrier_reg[0]$_SDFF_PP0_``
+     - ``u_data_output.skid_data[55]$_DFFE_PP_``
+     - ``u_sizer.span[3][11]$_DFFE_PP_``
+   * - top
+     - A and B
+     - ``clk``
+     - ``slice[5].u_data_port.entry[72]$_DFFE_PP_``
+     - ``slice[7].u_data_port.entry[19]$_DFFE_PP_``
+     - ``slice[6].u_data_port.entry[123]$_DFFE_PP_``
+   * - top
+     - A and B
+     - ``apb_pclk``
+     - ``u_apb.core_address[1]$_DFFE_PP_``
+     - ``u_apb.core_wdata[1]$_DFFE_PP_``
+     - ``u_apb.core_wdata[4]$_DFFE_PP_``
+
+An input or output delay in SDC has no corner of its own, so each corner has its own file. A timer that reads several corners in one session must give each corner a mode of its own with that corner's file. The FF file of the base slice, read at SS, moves the slice's port slacks by up to 3.2 ps.
+
+The kit's clock-gate cells carry a condition on their falling arc that disables their rising arc while ``scan_en`` holds them open. In ``shift`` the registers behind the gates then lose their rising clock edge, and the mean arrival moves. The sessions therefore read copies of the kit's sequential libraries without that condition, as the sign-off's timer does. With the kit's files unchanged, the project's shift constraints pick another register at SS on the base slice (``u_store.u_readout.u_select.position[3]$_DFFE_PP_``), so the chip's timing in ``shift`` needs the same change to the libraries.
+
+The sign-off command extracts parasitics of its own, and on them it picks other registers. Its runs with ``--only slack`` on the base layouts picked these in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - SS
+     - FF
+   * - slice
+     - ``clk``
+     - ``u_store.u_readout.u_select.stride[28]$_DFFE_PP_``
+     - ``u_user_config.g_user[1].next_place_reg[8]$_SDFF_PP0_``
+   * - top
+     - ``clk``
+     - ``merge[1].u_merge.input_stage[3].u_stage.entry[32]$_DFFE_PP_``
+     - ``slice[6].u_data_port.entry[28]$_DFFE_PP_``
+   * - top
+     - ``apb_pclk``
+     - ``u_apb.core_address[1]$_DFFE_PP_`` (the same)
+     - ``u_apb.core_address[10]$_DFFE_PP_``
+
+Timed with the handed-off SPEF, copies of the hand-off files that name these registers move the port slacks by at most 0.9 ps at SS and 0.6 ps at FF in the slice, and by 3.2 ps at SS (setup of ``llr_data[506]``) and 1.1 ps at FF at the top. The hand-off files keep the registers of the handed-off SPEF, because the chip times the block with that SPEF, so a port budget can sit up to 3.2 ps away from the one that the sign-off judged.
+
+``make handoff-sdc-check`` times every port of both levels of both revisions, in both modes at SS, TT and FF, once with the project's constraints and once with the hand-off file of the corner, each in a session of its own. The slack of a port is the worst slack, setup or hold, of the paths from an input or to an output. The target fails when a port's slack differs by more than 1 ps, when a port has paths with one set only, when the constraints as the timer holds them differ, or when a file is missing or a line cannot be read. ``make handoff-sdc-check-negative`` shows it failing on the base slice's functional file at SS with the reference moved to the FF register (3.234 ps of hold slack at ``dat_data[24]``, 2.277 ps of setup slack at ``in_user[1]``), and on a slack table with one line cut short.
+
+The check was run on the layouts built on 24 December 2026 from the committed RTL, constraints and flows of release 1.0 (commit ``c70739e``), whose DEF files begin their sha256 with ``dbbfcb3f`` (base slice), ``22aa5be4`` (revision B's slice) and ``fd88cc14`` (top). In all 24 comparisons every port slack agreed exactly (0.000 ps, setup and hold), and the constraints as held were identical. The slice has 360 ports with paths in ``func`` and 362 in ``shift`` of 373, and the top 1,710 of 1,746 in both modes. The worst port slacks, equal with both files, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, revision, mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - slice A, ``func``
+     - 230.3 ps
+     - 47.0 ps
+     - 488.4 ps
+     - 24.9 ps
+   * - slice A, ``shift``
+     - 4,404.3 ps
+     - 47.0 ps
+     - 4,662.4 ps
+     - 24.9 ps
+   * - slice B, ``func``
+     - 231.0 ps
+     - 47.0 ps
+     - 487.2 ps
+     - 25.2 ps
+   * - slice B, ``shift``
+     - 4,405.0 ps
+     - 47.0 ps
+     - 4,661.2 ps
+     - 25.2 ps
+   * - top A and B, ``func``
+     - 27.3 ps
+     - 38.2 ps
+     - 264.5 ps
+     - 12.7 ps
+   * - top A and B, ``shift``
+     - 1,091.8 ps
+     - 38.2 ps
+     - 1,130.5 ps
+     - 12.7 ps
+
+The registers depend on the layout and its parasitics, so the files must be written again, and checked, whenever a layout of either level changes.
+
 Differences between revisions
 -----------------------------
 
