@@ -154,7 +154,9 @@ ci:
 # timing models.
 HANDOFF := build/handoff
 TOP_URGENT_BUILD := build/uci_top_urgent
-HANDOFF_SDC = $(foreach sdc,$(SLICE_SDC) constraints/uci_slice_shift.sdc $(TOP_SDC) $(TOP_SHIFT_SDC),$(notdir $(sdc))=$(sdc))
+# constraints with every port budget's reference register named, one file for each level, mode
+# and corner, written by make handoff-sdc (scripts/handoff_sdc.mk)
+handoff_sdc = $(foreach level,slice top,$(foreach mode,func shift,$(foreach corner,ss tt ff,uci_$(level)_$(mode)_$(corner).sdc=build/handoff_sdc/$(1)/uci_$(level)_$(mode)_$(corner).sdc)))
 handoff_slice = uci_slice.gds=$(1)/final.gds uci_slice.v=$(1)/final.v uci_slice.spef=$(1)/final.spef uci_slice.lef=$(1)/uci_slice.lef \
 	$(foreach corner,ss tt ff,uci_slice_$(corner).lib=$(1)/uci_slice_$(corner).lib)
 handoff_top_views = uci_top.lef=$(1)/uci_top.lef $(foreach corner,ss tt ff,uci_top_$(corner).lib=$(1)/uci_top_$(corner).lib)
@@ -171,13 +173,14 @@ handoff:
 	$(SUBMAKE) urgent-read
 	$(SUBMAKE) top-views-final top-views-gds TOP_VIEW_DIR=$(TOP_URGENT_BUILD) TOP_VIEW_SLICE=$(URGENT_BUILD)
 	$(SUBMAKE) spares-slice spares-top spares-urgent
+	$(SUBMAKE) handoff-sdc
 	rm -rf $(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/rev_a $(call handoff_slice,$(SLICE_BUILD)) \
 		uci_top.gds=$(TOP_BUILD)/final.gds uci_top.v=$(TOP_BUILD)/final.v uci_top.spef=$(TOP_BUILD)/final.spef \
-		$(call handoff_top_views,$(TOP_BUILD)) $(HANDOFF_SDC) uci_slice_spares.csv=$(SLICE_BUILD)/spares.csv uci_top_spares.csv=$(TOP_BUILD)/spares.csv
+		$(call handoff_top_views,$(TOP_BUILD)) $(call handoff_sdc,rev_a) uci_slice_spares.csv=$(SLICE_BUILD)/spares.csv uci_top_spares.csv=$(TOP_BUILD)/spares.csv
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/rev_b $(call handoff_slice,$(URGENT_BUILD)) \
 		uci_top.gds=$(TOP_URGENT_BUILD)/final.gds uci_top.v=$(TOP_BUILD)/final.v uci_top.spef=$(TOP_BUILD)/final.spef \
-		$(call handoff_top_views,$(TOP_URGENT_BUILD)) $(HANDOFF_SDC) uci_slice_spares.csv=$(URGENT_BUILD)/spares.csv uci_top_spares.csv=$(TOP_BUILD)/spares.csv
+		$(call handoff_top_views,$(TOP_URGENT_BUILD)) $(call handoff_sdc,rev_b) uci_slice_spares.csv=$(URGENT_BUILD)/spares.csv uci_top_spares.csv=$(TOP_BUILD)/spares.csv
 
 # both levels to GDS, the sign-off command at both levels, and the project's own checks; outside CI
 signoff:

@@ -133,10 +133,14 @@ Hand-off views
      - timing models of the top at SS, TT and FF
      - ``make top-views-final``
      - written again with the revised slice's models
-   * - ``uci_slice_func.sdc``, ``uci_slice_shift.sdc``, ``uci_top_func.sdc``, ``uci_top_shift.sdc``
-     - constraints of ``func`` and ``shift`` at both levels
-     - ``constraints/``
-     - the same files
+   * - ``uci_LEVEL_MODE_CORNER.sdc`` (12 files)
+     - constraints of ``func`` and ``shift`` at both levels, one file a corner, with each port budget's reference register named (Hand-off constraints)
+     - ``make handoff-sdc``
+     - written again on the revised slice and with its views at the top
+   * - ``uci_slice_spares.csv``, ``uci_top_spares.csv``
+     - spare cells of each level: instance, cell, place, region, free or used
+     - ``make spares-slice``, ``spares-top``, ``spares-urgent``
+     - the revised slice's list, in which every spare is still free
 
 The top's views are made as the slice's are. Each corner's model is written in a session with that corner's libraries alone, from the final database, the SPEF and a copy of the functional constraints without ``set_driving_cell``, because the model would otherwise count the port's driving cell into every arc. The scan ports lose their functional exceptions in that session, so the model has setup and hold arcs on ``scan_in`` and a clock-to-output arc on ``scan_out``, and the chip can time its chain through the block. The router warns that a model leaves out exceptions given with ``-to``. In the top's constraints these are the bounds and hold cuts between ``clk`` and ``apb_pclk``, so an arc that crossed between the two clocks would be tighter in the model than in the constraints. The extraction rules of ASAP7 have one set of values, so one SPEF of each level serves every corner. The bank macro's views come from the ASAP7 platform and are not handed off. The platform has no layout of the bank, so the GDS of either level places the 64 banks of each slice but holds none of their contents.
 

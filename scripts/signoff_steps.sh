@@ -103,14 +103,13 @@ needs "top-layout urgent-layout" urgent-top-views \
   needs top-layout scan-shift make scan-sim-slice scan-sim-slice-negative scan-sim-top scan-sim-top-negative
   needs top-layout reset make reset-sim-slice reset-sim-slice-negative reset-sim-top reset-sim-top-negative
   needs top-layout top-scan-trace make top-scan-check top-scan-check-negative
-  # the negative case goes first, because flat_timing.tcl deletes flat_timing.rpt before it reads
-  # the figures; the bad input then leaves flat_cut.log and the good run's flat_timing.rpt stays
-  needs top-layout flat-timing make top-flat-timing-negative top-flat-timing
+  needs top-layout flat-timing make check-flat-timing check-flat-timing-negative
   needs slice-layout latency make check-latency check-latency-negative
   needs "slice-signoff top-signoff" total-ir make check-total-ir check-total-ir-negative
   needs "top-layout urgent-layout" spares make spares-slice spares-top spares-urgent spares-slice-negative spares-selftest
   needs urgent-layout urgent-gate make urgent-read-gate urgent-read-gate-negative
   needs urgent-layout frozen-list make urgent-read-frozen-list urgent-read-frozen-negative
+  needs "top-layout urgent-top-views" handoff-sdc make -j3 handoff-sdc-check handoff-sdc-check-negative
 ) &
 
 wait
