@@ -282,5 +282,7 @@ Testbench cases
 11. Result for the next slot while its first candidate waits (message fault 8). User A's slot 0 completes with several CSI part-2 words and its job starts with ``uci_ready`` 0. Slot 1 starts with a reserved RE of a one-bit HARQ-ACK as its first RE, so its first word is candidate 0 and waits at the head of the write queue. A part-1 result for slot 1 sent while that candidate waits must be accepted (``PART1_DROPPED`` stays 0), and slot 1's job must follow the first job.
 12. Job racing a slot start (message fault 9). User A's slot 0 completes, and slot 1's first word enters the slice in the cycle that slot 0's job reaches the scheduler's output. Slot 1 has another configuration (a different ``Q'CSI1``). Either the job starts first and reads slot 0 with slot 0's configuration, or it is refused (``JOBS_DROPPED`` or ``JOBS_STALE`` counts it) and slot 0's region is discarded. No held word of slot 0 may be classified with slot 1's configuration.
 13. Result for a slot that a further slot discards (the first base run of the revised message model, below). User A's slot 0 completes with no candidate, its result arrives and its job starts. Slot 1 starts and ends good behind the job, and slot 2 starts. A part-1 result for slot 1 sent after slot 2's first word has entered the slice is dropped (``PART1_DROPPED`` counts 1), slot 1's region is discarded when slot 2 reaches the store, and slot 2 fills behind the job.
-14. Split between two CSI part-2 words (message fault 10, pipeline fault 9). User A's slot 0 completes with two candidates, both CSI part 2 for the job's entry, and its job starts with ``uci_ready`` 0. Slot 1's start reaches the store in the cycle in which the job starts, so the passes merge as soon as the first pass has read candidate 0. Candidate 0 must leave the UCI output exactly once, candidate 1 must follow it exactly once with the end bit, and slot 1's candidates 0 and 1 must reach their banks only after the second pass has passed those words.
-15. End bits of a merged job (pipeline fault 10). User A's slot 0 completes with three candidates, CSI part 2 for the job's entry on candidates 0 and 1, and its job starts with ``uci_ready`` 1 and ``dat_ready`` 0. Slot 1's start reaches the store in the cycle in which the job starts, and the passes merge after candidate 0. The merged pass reads candidate 1 for the UCI output and then candidate 2 for the data output. Candidate 1 must leave with the end bit while candidate 2 still waits for a free data cycle, and candidate 2 must carry the end bit at the data output.
+14. Split between two CSI part-2 words (message fault 10, pipeline fault 9). User A's slot 0 completes with two candidates, both CSI part 2 for the job's entry, and its job starts with ``uci_ready`` 0. Slot 1's start reaches the store in the cycle in which the job starts, so the passes merge as soon as the first pass has read candidate 0. Candidate 0 must leave the UCI output exactly once, candidate 1 must follow it exactly once with the end bit, and slot 1's candidates 0 and 1 must reach their banks only after the second pass has passed those words. The testbench runs this case on every slice in the case merge_cases of its run model_cases (verification document, Runs), with local user 1 of the slice as user A. In the block a first pass reads candidate 1 in the cycle after candidate 0, so candidate 1 of local user 2 is timed to take bank 1 in that cycle, and the passes merge there with the split at candidate 1. The slot start is classified in the cycle after the job starts, the earliest at which the job is not refused. Slot 1 holds three candidates after nine REs of CSI part 1 and is the region of case 15.
+15. End bits of a merged job (pipeline fault 10). User A's slot 0 completes with three candidates, CSI part 2 for the job's entry on candidates 0 and 1, and its job starts with ``uci_ready`` 1 and ``dat_ready`` 0. Slot 1's start reaches the store in the cycle in which the job starts, and the passes merge after candidate 0. The merged pass reads candidate 1 for the UCI output and then candidate 2 for the data output. Candidate 1 must leave with the end bit while candidate 2 still waits for a free data cycle, and candidate 2 must carry the end bit at the data output. The testbench runs this case on every slice in the same case merge_cases, on the slot that case 14 leaves, with candidate 1 of local user 2 again holding bank 1. Once both CSI part-2 words have left, the UL-SCH word must still be waiting while the data output is held.
+
+Copies of the readout with the faults of cases 14 and 15, each switched on only while its case runs, fail the testbench (verification document, Results).
