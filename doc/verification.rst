@@ -32,7 +32,7 @@ Four groups of cases run on all eight slices at once, one or two users in each s
    * - group (host run)
      - stimulus
    * - end symbols (wide_symbol)
-     - Rank entry 0 holds one RE, so its only word ends the first pass, and entry 1 ends last, in symbol 5. A second slot holds a single candidate and has a failed CSI part 1. CSI part 1 then ends in each of the 14 symbols in turn and leaves six REs of it to part 2.
+     - Rank entry 0 holds one RE, so its only word ends the first pass, and entry 1 ends last, in symbol 5. A second slot holds a single candidate and has a failed CSI part 1. CSI part 1 then ends in each of the 14 symbols in turn and leaves six REs of it to part 2. A last slot has four entries, and on slice ``s`` entry ``s`` mod 4 reaches symbols 9 to 13 alone and ends in symbol 13.
    * - HARQ-ACK shapes (harq_small)
      - CSI part 1 fills symbol 0 and a many-bit HARQ-ACK fills symbols 2 and 3, so part 2 starts beside the end of HARQ-ACK. A second user on each slice starts before its HARQ-ACK symbol and ends the reserved REs at stride 4 in symbol 3, together with CSI part 1.
    * - slice errors (errors)
@@ -104,7 +104,7 @@ Runs
      - Issue order on each slice, urgent bits in the tags, and on the UCI stream exactly three urgent words between two normal ones while both slices hold words.
      - DR-5
    * - model_cases
-     - A configuration rewritten while the slot before runs, the next slot started while the job reads the region, a job on a region with no candidate, a result while the region fills, and a discarded slot whose writes are still queued when the next slot starts. New cases from the protocol models are added to ``protocol_cases``.
+     - A configuration rewritten while the slot before runs, the next slot started while the job reads the region, a job on a region with no candidate, a result while the region fills, and a discarded slot whose writes are still queued when the next slot starts.
      - The job reads with its own slot's configuration, and ``CSI2_COUNT`` shows the next one.
      - DR-13, DR-17
    * - model_cases (case slot_overlap)
@@ -115,6 +115,10 @@ Runs
      - Writes of user 6's scrambling, CSI part-1 count, CSI part-2 scale, shape and configured bit, each with the user's slot starting at the pins during the write, and user 14 configured by a write during which its first slot starts.
      - Each slot start falls at least 55 cycles inside its write, so that it meets the sizer at work.
      - DR-13
+   * - model_cases (case merge_cases)
+     - On every slice local user 1 reads and local user 2 writes, both on the slice's own stream. First a job with a failed CSI part 1 reads a region of 40 candidates to the data output, ready a quarter of the cycles, while the reader's next slot and the writer's slot arrive RE by RE, so that the reader's candidate ``i`` waits at the head of the write queue with the writer's candidate ``i``, on the same bank, behind it. Then a region of 40 candidates is read with both UCI outputs held, and a next slot of two candidates follows. Last come cases 14 and 15 of the protocol models (models document, Testbench cases), for which the writer's candidate 1 takes bank 1 in the cycle in which the first pass would read its candidate 1.
+     - Every region read back. ``USER_STATUS`` shows the next slot's two candidates held while the UCI outputs are still held. In case 15 both CSI part-2 words leave while the UL-SCH word still waits at the held data output.
+     - DR-15, DR-17
 
 Results
 -------
@@ -149,12 +153,72 @@ The figures below come from the sign-off command's bench, coverage and mutant ch
    * - mutants, top
      - 27 of 30 over all modules, 19 of 20 in control logic and one more proved equivalent
 
-The random-users rate was 6.002 REs a cycle on the RTL before the review-row changes and is 4.778 now. No goal applies to it, and the cause of the drop (the merged readout passes, the new region states or the folded cases, which change the run's traffic) has not been traced. The slice mutants that survived S20, the region state's condition ``follower[u] && ended[u]`` and the read buffer's spare-entry condition, are caught by the testbench of commit ``2688ada``: the first leaves a free region's held count behind, and the second shows when a 256QAM and a QPSK job meet in the read buffer. The top's draw leaves three mutants of all and one of control logic alive, with the testbench of either commit: the plan's end-symbol comparison (``uci_symbol_plan.sv``, one bit of ``csi2[r].end_symbol`` inverted), ``region_later`` stuck at 0 in one slice's store, ``head_first`` stuck at 1 as the condition of the region state's slot update, and the read select's ``smallest != '0`` stuck at 1. They have no better test yet.
+The random-users rate was 6.002 REs a cycle on the RTL before the review-row changes and is 4.778 now. No goal applies to it, and the cause of the drop (the merged readout passes, the new region states or the folded cases, which change the run's traffic) has not been traced. The slice mutants that survived S20, the region state's condition ``follower[u] && ended[u]`` and the read buffer's spare-entry condition, are caught by the testbench of commit ``2688ada``: the first leaves a free region's held count behind, and the second shows when a 256QAM and a QPSK job meet in the read buffer. The top's draw left three mutants of all and one of control logic alive with the testbench of either commit, and revision B's top one more (below).
+
+Mutant checks of the testbench of commit ``617ebfe``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``617ebfe`` adds the last slot of the end-symbol group and the case merge_cases. Each row below is one run of ``signoff run CONFIG --only bench,mutants -j 4`` on CPUs 0 to 3 of a machine that other jobs shared. Revision B's rows were run after ``make urgent-read-designs``, on the testbench with the revision's patch. The rows marked as before were run on the testbench of commit ``2688ada``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - testbench
+     - all modules
+     - control logic
+   * - ``signoff/uci_top.toml``
+     - before
+     - 27 of 30
+     - 19 of 20, one more proved equivalent
+   * - ``signoff/uci_top.toml``
+     - ``617ebfe``
+     - 29 of 30
+     - 19 of 20, one more proved equivalent
+   * - ``signoff/uci_slice.toml``
+     - ``617ebfe``
+     - 30 of 30
+     - 20 of 20, one more proved equivalent
+   * - ``signoff/uci_top_eco.toml``
+     - before
+     - 26 of 30
+     - 19 of 20, one more proved equivalent
+   * - ``signoff/uci_top_eco.toml``
+     - ``617ebfe``
+     - 29 of 30
+     - 19 of 20, one more proved equivalent
+
+Every run of the bench passed in each of these, and ``make urgent-bench`` passed its 13 runs of the patched testbench on revision B's RTL (the twelve of the bench and the arbiter's own testbench). The five survivors of the earlier draws fare as follows. Before the sign-off runs, each was copied by hand into a copy of the RTL, limited to the slice that the draw names (revision B's arbiter mutant to each slice in turn), where it passed every run of the old testbench and gave the result in the table with the new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - outcome
+   * - plan (``uci_symbol_plan.sv``, line 174), slice 5: bit 2 of entry 1's end symbol inverted in the compare for symbol 10
+     - caught by wide_symbol. In the end-symbol group's last slot entry 1 alone reaches symbol 10 and ends in symbol 13, so the mutant drops symbol 10 from the walk, and its words leave with the symbol of the next one.
+   * - store (``uci_store.sv``, line 173), slice 4: ``region_later[1]`` stuck at 0
+     - caught by model_cases, case merge_cases. Without the merge the next slot's first candidate stays at the head of the write queue, and ``USER_STATUS`` of user 12 reads a held count of 40, the old region's, instead of 2.
+   * - revision B's arbiter (``uci_bank_arbiter.sv``, line 73), slice 7: bit 4 of ``~first_request`` stuck at 1 in ``second_free``
+     - caught by model_cases, case merge_cases. Where a reader's candidate and the writer's candidate of the same index leave the write queue together on bank 4, both retire, the writer's data is written at the reader's address, and the regions read back differ.
+   * - region state (``uci_region_state.sv``, line 89), slice 6: ``head_first`` stuck at 1 as the condition of the slot update
+     - survives, and changes no output (below)
+   * - read select (``uci_read_select.sv``, line 65), slice 6: ``smallest != '0`` stuck at 1 in ``stepped_pass_word``
+     - survives, and changes no output (below)
+
+The sign-off's proofs of these two ended at their CPU-time limits with no answer, so they count as survivors. With the mutant, the region state copies the slot number of every entry of user ``u`` that leaves the head of the write queue, not only of a slot start. Every such entry already carries the number that the region state holds. The user tracker numbers a slot at its first word and gives that number to every word of the slot, and the classifier queues the first word as a slot start whether or not it writes. The dispatch queue and the write queue keep the order of the words, and only a slot start that leaves the head changes the held number. When a word of slot ``n`` leaves the head, the last slot start of its user to leave was that of slot ``n``, so the number is already ``n``. One reset clears the tracker, both queues and the region state.
+
+The second mutant treats an empty set of entries at the smallest ordinal as a word to read, in the value that a step leaves in ``pass_word``. Because ``ahead`` orders the active entries by their next ordinals, that set is empty after a step only when no entry is left active, which is the step over the symbol's last candidate. In that step the walk either loads the next symbol, which writes ``pass_word`` from the loaded entries, or goes to WALK_FETCH, or ends or merges its pass and goes to WALK_START or WALK_IDLE. The walk reads only in WALK_RUN, which it enters only by a load, and ``pass_word`` is used nowhere else, so the wrong value is never read. Monitors of both arguments in copies of the RTL, run in the simulator over all twelve runs on every slice, saw 33,580 entries leave the head without a slot start, each with the held number, and 1,344,519 cycles with a different ``pass_word``, none of them in WALK_RUN.
+
+Three copies of the readout, each with a fault of the protocol models switched on only while its case runs, fail model_cases: the split taken one word early (candidate 0 leaves twice in case 14), the word at the split stepped over (candidate 1 never leaves in case 14), and every read sealing the open CSI part-2 word without its end bit, with the merged pass no longer sealing its last CSI part-2 word as it reads it (candidate 1 leaves without its end bit in case 15). The checks that the case adds were each seen to fail once. With the UCI outputs left free, the check that the first pass still holds words fails, with the data outputs left free in case 15 the check that the UL-SCH word still waits fails, and the held-count check fails on the ``region_later`` mutant above.
 
 Known misses
 ~~~~~~~~~~~~
 
-The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs made while the machine was busier (S19), above the 40 s that keeps the sign-off's gate-level and mutant checks short. The sign-off notes it then and passes. The counterexamples of the protocol models' cases 14 and 15 (models document) are not yet testbench cases. Of the late change's hand mutants, three are seen only by the arbiter's own testbench, because the readout never lets the refusal counter pass 1. The sign-off's draw on revision B's top (run V1) left one survivor in the revised arbiter as well, bit 4 of ``~first_request`` stuck at 1 in ``second_free``, which lets a second write retire on bank 4 while the oldest write also requests it. It has no better test yet.
+The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs made while the machine was busier (S19), above the 40 s that keeps the sign-off's gate-level and mutant checks short. The sign-off notes it then and passes. The cases of commit ``617ebfe`` add 6.7% to the simulated cycles of the twelve runs (424,821 to 453,401, all in wide_symbol and model_cases). Both Verilator builds of the top's bench check, run side by side on two pinned CPUs of a busy machine, took 9% to 10% more CPU time with the new testbench (42.4 s to 46.2 s, and 50.8 s to 55.8 s with the CPUs swapped), which puts the twelve runs near 38 s on the machine of S20. The bench checks of the runs above measured 58 s (top), 51 s (slice) and 44 s (revision B's top, whose bench also holds the case urgent_read) at load averages of 7 to 20.
+
+``make urgent-mutants`` on the new testbench kills all six of the late change's hand mutants, but four of them only by the arbiter's own testbench: the refusal counter stuck, the bound at four, the urgent bit ignored and the second write passing a refused first. The readout never lets the refusal counter pass 1. With the urgent bit ignored every read takes its bank from a write, and the bench's urgent-read case only asks that writes slow a plain job at all, which the oldest write's fourth try still does (351 cycles against 339 alone). That mutant also passes every run of the testbench of commit ``2688ada`` in the simulator, as the other three do, so the earlier count of three was one short. The merge point of cases 14 and 15 follows from two fixed timings of the stimulus, the next slot two cycles behind the result and the writer's two candidates right behind its slot start, which were found by watching the readout in a copy of the testbench. It is not checked at the ports. A change of the block's latency from a result to its job, or from the pins to the store, would move the merge or have the job refused. A refused job fails the run, because its words never leave, but a merge at another word does not. The last slot of the end-symbol group gives one entry of each slice (entry ``s`` mod 4) the late symbols alone, so the end-symbol compares of the other three entries of a slice at symbols 9 to 13 are not tested by it.
 
 Not checked
 ~~~~~~~~~~~
