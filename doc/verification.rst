@@ -10,7 +10,7 @@ The bench files are listed in ``tb/uci_tb.f``. They follow ``rtl/uci_pkg.sv`` an
 Reference model
 ---------------
 
-The model takes the same transfers as the block, at the edges where they move: every RE accepted on ``llr_*``, every result accepted on ``part1_*``, and every register write. From these it keeps each user's next and active configuration, the placement of TS 38.212, clause 6.2.7 for the active one, the Gold sequence of TS 38.211, clause 5.2.1, the region state, the scheduler table and the counters. Its random numbers come from its own generator, so a seed gives the same stimulus whatever the simulator does with ``$urandom``.
+The model takes the same transfers as the block, at the edges where they move: every RE accepted on ``llr_*``, every result accepted on ``part1_*``, and every register write. From these it keeps each user's next and active configuration, the placement of TS 38.212, clause 6.2.7 for the active one, the Gold sequence of TS 38.211, clause 5.2.1, the region state, the scheduler table and the counters. Its random numbers come from its own generator. The random-users run is an exception: its eight stream processes draw from one generator in the order that the simulator runs them, so its traffic for a seed differs between simulators.
 
 The model predicts words as four queues for each user: direct data words, held data words, direct UCI words (HARQ-ACK and CSI part 1) and held CSI part-2 words. A word that leaves the block is compared, data and tag, with the head of the queue that its user, its held bit or its kind selects. The order within each queue is promised by the interface document, while the interleaving of users, of direct and held words, and of slices on a UCI stream is free. A job's words enter the queues when the model issues the job. The model issues a job when the entry's region is complete and the model's readout of that slice is free, and it takes the earliest deadline, overdue entries first, then the lower user.
 
@@ -153,7 +153,7 @@ The figures below come from the sign-off command's bench, coverage and mutant ch
    * - mutants, top
      - 27 of 30 over all modules, 19 of 20 in control logic and one more proved equivalent
 
-The random-users rate was 6.002 REs a cycle on the RTL before the review-row changes and is 4.778 now. No goal applies to it, and the cause of the drop (the merged readout passes, the new region states or the folded cases, which change the run's traffic) has not been traced. The slice mutants that survived S20, the region state's condition ``follower[u] && ended[u]`` and the read buffer's spare-entry condition, are caught by the testbench of commit ``2688ada``: the first leaves a free region's held count behind, and the second shows when a 256QAM and a QPSK job meet in the read buffer. The top's draw left three mutants of all and one of control logic alive with the testbench of either commit, and revision B's top one more (below).
+The random-users rate is 4.778 REs a cycle in Verilator (the sign-off's bench). The 6.002 once quoted for the RTL before the review-row changes is the event simulator's figure for the same commit, and the current RTL gives 6.002 there too: the eight stream generators share one random generator and draw in the order in which each simulator runs their processes, so the two simulators send different users. Both RTL versions accept every RE in the same cycle on the same traffic, and over 99.6% of the held input cycles are crossbar head-of-line conflicts, which the stream contract permits (runs/random_users_trace.rst, ``make trace-random-users``). No goal applies to the rate. The slice mutants that survived S20, the region state's condition ``follower[u] && ended[u]`` and the read buffer's spare-entry condition, are caught by the testbench of commit ``2688ada``: the first leaves a free region's held count behind, and the second shows when a 256QAM and a QPSK job meet in the read buffer. The top's draw left three mutants of all and one of control logic alive with the testbench of either commit, and revision B's top one more (below).
 
 Mutant checks of the testbench of commit ``617ebfe``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,6 +215,8 @@ Three copies of the readout, each with a fault of the protocol models switched o
 
 Known misses
 ~~~~~~~~~~~~
+
+The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). With seed 7 in Verilator, slice 6 ends user 14's job once its CSI part-2 words are in the UCI FIFO and starts user 6's job ten cycles before those words leave the shared UCI stream, while the model holds the slice busy until the last word leaves the block. The first error is ``data stream 6: unexpected held word, tag 400006`` at cycle 30146. Over seeds 1 to 30 in Verilator only seed 7 fails, and over seeds 1 to 300 in the event simulator 17 fail: four by the same mechanism, six because the model starts its time base two cycles before the block's reset path ends, and seven because the model issues a job in the cycle its result arrives and ignores the scheduler's input register, table write and two select stages. A model change for the first mechanism, tried on a copy, passes seeds 1 to 30 in Verilator and leaves 13 of the 300. The model is not changed in this release. ``make random-users-seed7`` and ``make random-users-misses-sim`` keep each failure as a listed miss that must fail as recorded. The trace also found that the specification and the protocol models let ``job_done`` rise only after the read path has emptied, while the held-buffer cases of this document expect a job to start while the previous job's words wait in the read buffer. In 12 of the 17 failing seeds ``job_done`` rose with words still in the read buffer. This conflict is not settled.
 
 The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs made while the machine was busier (S19), above the 40 s that keeps the sign-off's gate-level and mutant checks short. The sign-off notes it then and passes. The cases of commit ``617ebfe`` add 6.7% to the simulated cycles of the twelve runs (424,821 to 453,401, all in wide_symbol and model_cases). Both Verilator builds of the top's bench check, run side by side on two pinned CPUs of a busy machine, took 9% to 10% more CPU time with the new testbench (42.4 s to 46.2 s, and 50.8 s to 55.8 s with the CPUs swapped), which puts the twelve runs near 38 s on the machine of S20. The bench checks of the runs above measured 58 s (top), 51 s (slice) and 44 s (revision B's top, whose bench also holds the case urgent_read) at load averages of 7 to 20.
 
