@@ -55,3 +55,13 @@ S20,uci_slice,60363a8,signoff,181.2,0.0,9.0,0,0,20355,31406,clean make signoff a
 T32,uci_top,60363a8,signoff,28.9,0.0,3.4,0,0,227580,32307,clean make signoff at c70739e on S20; release run SIGNOFF PASS (29 checks); layout repeats T31
 U9,uci_slice,6463cf7,signoff,24.5,0.0,9.1,0,0,20355,31227,clean make signoff at c70739e; revision B on S20; 214 cells changed; release run SIGNOFF PASS (30 checks)
 V1,uci_top,6463cf7,signoff,28.9,0.0,3.4,0,0,227580,32307,clean make signoff at c70739e; revision A's top with U9's views; release run SIGNOFF PASS (30 checks)
+S21,uci_slice,60363a8,final,169.8,0.0,7.9,0,-,20355,31406,trial of the spare stage with 294 spares (before the AND5 line); the flow's extracted figures
+T33,uci_top,60363a8,final,18.5,0.0,8.8,0,-,227580,32307,trial top with spares on S21's views; global route -57.4 ps; the flow's extracted figures
+U10,uci_slice,6463cf7,final,-44.6,-594.3,7.7,0,-,20355,31227,trial of revision B on S21; carries every spare; 226 cells changed; a new gate drawn to bank 0 by a wide base net
+S22,uci_slice,60363a8,signoff,156.2,0.0,7.3,0,0,20355,31406,release 1.1 base with 296 spares; whole sign-off with --record SIGNOFF PASS (28 checks); no release bars
+T34,uci_top,60363a8,final,7.3,0.0,1.0,0,-,227580,32307,top on S22; stopped at the 100 ps route gate (-105.4 ps); routed past it for the figures; gate then 110 ps and hold margin 5 ps
+U11,uci_slice,6463cf7,final,-16.0,-228.1,7.4,0,-,20355,31227,revision B on S22; 222 cells changed; pin-weighted placement of new cells; see runs/urgent_read_eco.rst
+U12,uci_slice,6463cf7,final,11.8,0.0,7.2,0,-,20355,31227,revision B on S22 with each net counted once in the new cells' placement; 214 cells changed
+U17,uci_slice,6463cf7,final,26.5,0.0,7.4,0,-,20355,31227,U12 with timing-driven moves of the new cells after repair, base cells locked; 214 cells changed; U13 to U19 in runs/urgent_read_eco.rst
+T35,uci_top,60363a8,signoff,53.2,0.0,8.4,0,0,227580,32307,top on S22 with 90 spares; whole sign-off with --record SIGNOFF PASS (29 checks); no release bars
+U20,uci_slice,6463cf7,signoff,49.4,0.0,7.4,0,-,20355,31227,revision B on S22 with net-centre placement and timing-driven moves (repeats U17); 214 cells changed; figure checks only with --record
