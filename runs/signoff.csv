@@ -5,57 +5,57 @@ uci_slice,bench_random_re_per_cycle,4.778
 uci_slice,bench_second_pass_input_wait_cycles,0
 uci_slice,bench_second_pass_job_wait_cycles,2203
 uci_slice,bench_uci_dense_re_per_cycle,8
-uci_slice,cell_area_um2,5990.13
+uci_slice,cell_area_um2,5960.49
 uci_slice,core_area_um2,19742.5
 uci_slice,die_area_um2,20354.8
 uci_slice,excepted_endpoints,2
 uci_slice,exceptions,4
-uci_slice,hold_slack_ns,0.009016
+uci_slice,hold_slack_ns,0.007286
 uci_slice,period_ns,1.176
-uci_slice,power_mw,69.1439
-uci_slice,setup_slack_ns,0.181208
+uci_slice,power_mw,68.6551
+uci_slice,setup_slack_ns,0.156169
 uci_slice,synth_cells,31406
-uci_slice,timed_endpoints,34172
-uci_slice,wire_length_um,361006
+uci_slice,timed_endpoints,34192
+uci_slice,wire_length_um,360869
 uci_slice_eco,bench_llr_re_per_cycle,8
 uci_slice_eco,bench_part2_latency_cycles,14
 uci_slice_eco,bench_random_re_per_cycle,4.778
 uci_slice_eco,bench_second_pass_input_wait_cycles,0
 uci_slice_eco,bench_second_pass_job_wait_cycles,2203
 uci_slice_eco,bench_uci_dense_re_per_cycle,8
-uci_slice_eco,cell_area_um2,6000.02
+uci_slice_eco,cell_area_um2,5970.52
 uci_slice_eco,core_area_um2,19742.5
 uci_slice_eco,die_area_um2,20354.8
 uci_slice_eco,excepted_endpoints,2
 uci_slice_eco,exceptions,4
-uci_slice_eco,hold_slack_ns,0.009086
+uci_slice_eco,hold_slack_ns,0.007354
 uci_slice_eco,period_ns,1.176
-uci_slice_eco,power_mw,69.1501
-uci_slice_eco,setup_slack_ns,0.024531
+uci_slice_eco,power_mw,68.6623
+uci_slice_eco,setup_slack_ns,0.04936
 uci_slice_eco,synth_cells,31227
-uci_slice_eco,timed_endpoints,34184
-uci_slice_eco,urgent_read_cells_added_and_moved,145
+uci_slice_eco,timed_endpoints,34204
+uci_slice_eco,urgent_read_cells_added_and_moved,147
 uci_slice_eco,urgent_read_cells_changed,214
-uci_slice_eco,wire_length_um,365914
+uci_slice_eco,wire_length_um,364653
 uci_top,bench_llr_re_per_cycle,8
 uci_top,bench_part2_latency_cycles,14
 uci_top,bench_random_re_per_cycle,4.778
 uci_top,bench_second_pass_input_wait_cycles,0
 uci_top,bench_second_pass_job_wait_cycles,2203
 uci_top,bench_uci_dense_re_per_cycle,8
-uci_top,cell_area_um2,8746.41
+uci_top,cell_area_um2,8724.86
 uci_top,core_area_um2,226197
 uci_top,die_area_um2,227580
 uci_top,excepted_endpoints,180
 uci_top,exceptions,14
-uci_top,hold_slack_ns,0.003431
+uci_top,hold_slack_ns,0.008398
 uci_top,max_delays_ns,6.176
 uci_top,period_ns,1.176
-uci_top,power_mw,571.064
-uci_top,setup_slack_ns,0.028878
+uci_top,power_mw,567.509
+uci_top,setup_slack_ns,0.05316
 uci_top,synth_cells,32307
-uci_top,timed_endpoints,40080
-uci_top,wire_length_um,1.11025e+06
+uci_top,timed_endpoints,40094
+uci_top,wire_length_um,1.12698e+06
 uci_top_eco,bench_llr_re_per_cycle,8
 uci_top_eco,bench_part2_latency_cycles,14
 uci_top_eco,bench_random_re_per_cycle,4.778
