@@ -299,4 +299,4 @@ Open items
 
 Release 1.0 is the design of commit ``c70739e``. The release runs of a clean build end SIGNOFF PASS at the slice and the top of revision A (S20, T32) and at the slice and the top of revision B (U9, V1), with the figures in ``runs/release_1_0.rst``. Their power figures (69.1 mW a slice and 571.1 mW for the block on the workload at TT) replace the estimate under Power, and every figure through a bank at SS or FF remains an estimate, as said above. The proof that revision B differs from the base RTL ended undecided, and its difference is shown by the urgent-read case in simulation. This proof is the one item left open in ``signoff/pending``.
 
-Release 1.1 adds spare cells to both levels and makes revision B again on that base (``runs/release_1_1_spares.rst``). Its base levels passed whole sign-off runs (S22, T35) that recorded their figures without the release bars, and revision B's levels ran the figure checks only (U20, V2). It is not signed off until a clean ``make signoff`` gives SIGNOFF PASS with the release bars at all four configurations. The hand-off constraint check ran on the layouts of release 1.0 and must run again on those of release 1.1. The random-users run fails with some seeds other than the sign-off's, through faults of the reference model that are listed in the verification document.
+Release 1.1 adds spare cells to both levels and makes revision B again on that base (``runs/release_1_1_spares.rst``). Its base levels passed whole sign-off runs (S22, T35) that recorded their figures without the release bars, and revision B's slice ran the figure checks only (U20). It is not signed off until a clean ``make signoff`` gives SIGNOFF PASS with the release bars at all four configurations. The hand-off constraint check ran on the layouts of release 1.0 and must run again on those of release 1.1. The random-users run fails with some seeds other than the sign-off's, through faults of the reference model that are listed in the verification document.

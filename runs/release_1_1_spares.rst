@@ -22,7 +22,7 @@ Runs
 
 S21 was a trial of the slice stage on a copy of the build, with 294 spares (the plan before its two AND5 spares). Its flow ended at +169.8 ps setup at SS and +7.9 ps hold at FF. S22 is the slice of the release build, with the final plan. T33 was a trial of the top on S21's views, which passed the global route gate at -57.4 ps and ended at +18.5 ps setup at SS. T34, the top of the release build on S22, missed the gate of 100 ps at global route (-105.4 ps, ``u_scheduler.status_return[6].u_return.out_data[0]`` to its ``u_mid`` stage, a span of about 450 um that is clocked 220 ps late at its start and early at its end). Routed past the gate, route repair took it to +7.3 ps at SS, with +1.0 ps of hold at FF on ``dat_data[168]`` and on ``slice[4].u_slice/in_data[26]``. The gate is now 110 ps, since route repair recovered 52 to 113 ps in T30, T31 and T34, and the repair round keeps 5 ps of hold margin. T35 is the top with both changes.
 
-The late change on the spare base (U10, a trial, and U11, the release build) missed setup by 44.6 and 16.0 ps. The stage placed each new cell at the mean of its nets' pins, so that a wide net of the base that the change taps (``net1596``, 34 loads, made by the base's repair) pulled a gate of the retire chain to bank 0, away from its chain. Each net now counts once, and after the repair the timer moves the new cells along the late paths with every base cell locked (runs U12 to U19 in ``runs/urgent_read_eco.rst``). U17 closed at +26.5 ps, with 214 cells changed. U20 is the sign-off's record run on the release build, whose layout repeats U17. V2 is the same for the top with U20's views.
+The late change on the spare base (U10, a trial, and U11, the release build) missed setup by 44.6 and 16.0 ps. The stage placed each new cell at the mean of its nets' pins, so that a wide net of the base that the change taps (``net1596``, 34 loads, made by the base's repair) pulled a gate of the retire chain to bank 0, away from its chain. Each net now counts once, and after the repair the timer moves the new cells along the late paths with every base cell locked (runs U12 to U19 in ``runs/urgent_read_eco.rst``). U17 closed at +26.5 ps, with 214 cells changed. U20 is the sign-off's record run on the release build, whose layout repeats U17. V2 was started for the top with U20's views.
 
 Sign-off
 --------
@@ -122,6 +122,7 @@ Release 1.0 read +3.5 ps setup at SS and +2.5 ps hold at FF. The worst setup pat
 Not done in these runs
 ----------------------
 
+* V2 (revision B's top, figure checks with ``--record``) had not ended when this record was written. Its power check cannot run before a whole run of ``uci_slice_eco``, whose report it reads, so the recorded figures of ``uci_top_eco`` are still V1's.
 * No run here has the release bars, and no ``make signoff`` has run on release 1.1 yet. The whole runs of revision B (``uci_slice_eco``, ``uci_top_eco``) have not run; U20 and V2 ran only their figure checks.
 * S22 and T35 used the testbench as it stood before this release's testbench changes. U20 and V2 used the new one, and its bench figures came out equal to those that S22 and T35 recorded (8.000, 14, 4.778, 0, 2,203 and 8.000).
 * The hand-off constraint check (``make handoff-sdc-check``) ran on the layouts of release 1.0, not on these.
