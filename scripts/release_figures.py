@@ -21,7 +21,8 @@ def item_text(report, check, name):
         raise SystemExit(f"{report['name']}: the check {check} is not in the report")
     for item in report["checks"][check].get("items", []):
         if item["name"] == name:
-            return item["text"]
+            # the report points at its own build folder, which the record cannot name
+            return re.sub(r"; see \S+", "", item["text"])
     raise SystemExit(f"{report['name']}: no item {check}/{name} in the report")
 
 
