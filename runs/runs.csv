@@ -66,3 +66,5 @@ U17,uci_slice,6463cf7,final,26.5,0.0,7.4,0,-,20355,31227,U12 with timing-driven 
 T35,uci_top,60363a8,signoff,53.2,0.0,8.4,0,0,227580,32307,top on S22 with 90 spares; whole sign-off with --record SIGNOFF PASS (29 checks); no release bars
 U20,uci_slice,6463cf7,signoff,49.4,0.0,7.4,0,-,20355,31227,revision B on S22 with net-centre placement and timing-driven moves (repeats U17); 214 cells changed; figure checks only with --record
 V2,uci_top,6463cf7,signoff,53.2,0.0,8.4,0,-,227580,32307,revision B's top on the release 1.1 base (S22 layout rebuilt at deca745, with U20's revised slice views); figure checks bench size placement slack exceptions constrained routing goals with --record; power keeps V1's figure
+S23,uci_slice,60363a8,signoff,156.2,0.0,7.3,0,0,20355,31406,clean make signoff at f698ccc; release run SIGNOFF PASS (29 checks); layout repeats S22; mutants 30/30 and 20/20
+T36,uci_top,60363a8,signoff,53.2,0.0,8.4,0,0,227580,32307,clean make signoff at f698ccc on S23; release run SIGNOFF PASS (30 checks); layout repeats T35; mutants 29/30 and 19/20
