@@ -217,7 +217,7 @@ Timed with the handed-off SPEF, copies of the hand-off files that name these reg
 
 ``make handoff-sdc-check`` times every port of both levels of both revisions, in both modes at SS, TT and FF, once with the project's constraints and once with the hand-off file of the corner, each in a session of its own. The slack of a port is the worst slack, setup or hold, of the paths from an input or to an output. The target fails when a port's slack differs by more than 1 ps, when a port has paths with one set only, when the constraints as the timer holds them differ, or when a file is missing or a line cannot be read. ``make handoff-sdc-check-negative`` shows it failing on the base slice's functional file at SS with the reference moved to the FF register (3.234 ps of hold slack at ``dat_data[24]``, 2.277 ps of setup slack at ``in_user[1]``), and on a slack table with one line cut short.
 
-The check was run on the layouts built on 24 December 2026 from the committed RTL, constraints and flows of release 1.0 (commit ``c70739e``), whose DEF files begin their sha256 with ``dbbfcb3f`` (base slice), ``22aa5be4`` (revision B's slice) and ``fd88cc14`` (top). In all 24 comparisons every port slack agreed exactly (0.000 ps, setup and hold), and the constraints as held were identical. The slice has 360 ports with paths in ``func`` and 362 in ``shift`` of 373, and the top 1,710 of 1,746 in both modes. The worst port slacks, equal with both files, are:
+The check ran in the release run of release 1.1 (``make signoff`` at commit ``f698ccc``, ``runs/release_1_1.rst``), on layouts whose DEF files begin their sha256 with ``30108669`` (base slice), ``980249c9`` (revision B's slice) and ``6b82b96c`` (top). In 23 of the 24 comparisons every port slack agreed exactly (0.000 ps, setup and hold), and in the shift mode of revision B's top at SS the setup slack of ``dat_data[476]`` differed by 0.002 ps. The constraints as held were identical in all 24. The slice has 360 ports with paths in ``func`` and 362 in ``shift`` of 373, and the top 1,710 of 1,746 in both modes. The worst port slacks, equal with both files, are:
 
 .. list-table::
    :header-rows: 1
@@ -228,35 +228,37 @@ The check was run on the layouts built on 24 December 2026 from the committed RT
      - setup at FF
      - hold at FF
    * - slice A, ``func``
-     - 230.3 ps
-     - 47.0 ps
-     - 488.4 ps
-     - 24.9 ps
+     - 208.4 ps
+     - 36.4 ps
+     - 442.9 ps
+     - 12.8 ps
    * - slice A, ``shift``
-     - 4,404.3 ps
-     - 47.0 ps
-     - 4,662.4 ps
-     - 24.9 ps
+     - 4,382.4 ps
+     - 36.4 ps
+     - 4,616.9 ps
+     - 12.8 ps
    * - slice B, ``func``
-     - 231.0 ps
-     - 47.0 ps
-     - 487.2 ps
-     - 25.2 ps
+     - 207.5 ps
+     - 35.7 ps
+     - 441.0 ps
+     - 13.0 ps
    * - slice B, ``shift``
-     - 4,405.0 ps
-     - 47.0 ps
-     - 4,661.2 ps
-     - 25.2 ps
+     - 4,381.5 ps
+     - 35.7 ps
+     - 4,615.0 ps
+     - 13.0 ps
    * - top A and B, ``func``
-     - 27.3 ps
-     - 38.2 ps
-     - 264.5 ps
-     - 12.7 ps
+     - 58.9 ps
+     - 37.4 ps
+     - 277.7 ps
+     - 13.4 ps
    * - top A and B, ``shift``
-     - 1,091.8 ps
-     - 38.2 ps
-     - 1,130.5 ps
-     - 12.7 ps
+     - 1,029.8 ps
+     - 37.4 ps
+     - 1,099.4 ps
+     - 13.4 ps
+
+On the layouts of release 1.0 (commit ``c70739e``) every port slack of the 24 comparisons agreed exactly.
 
 The registers depend on the layout and its parasitics, so the files must be written again, and checked, whenever a layout of either level changes.
 
@@ -299,4 +301,4 @@ Open items
 
 Release 1.0 is the design of commit ``c70739e``. The release runs of a clean build end SIGNOFF PASS at the slice and the top of revision A (S20, T32) and at the slice and the top of revision B (U9, V1), with the figures in ``runs/release_1_0.rst``. Their power figures (69.1 mW a slice and 571.1 mW for the block on the workload at TT) replace the estimate under Power, and every figure through a bank at SS or FF remains an estimate, as said above. The proof that revision B differs from the base RTL ended undecided, and its difference is shown by the urgent-read case in simulation. This proof is the one item left open in ``signoff/pending``.
 
-Release 1.1 adds spare cells to both levels and makes revision B again on that base (``runs/release_1_1_spares.rst``). Its base levels passed whole sign-off runs (S22, T35) that recorded their figures without the release bars, and revision B's slice ran the figure checks only (U20). It is not signed off until a clean ``make signoff`` gives SIGNOFF PASS with the release bars at all four configurations. The hand-off constraint check ran on the layouts of release 1.0 and must run again on those of release 1.1. The random-users run fails with some seeds other than the sign-off's, through faults of the reference model that are listed in the verification document.
+Release 1.1 (commit ``f698ccc``) adds spare cells to both levels and makes revision B again on that base (``runs/release_1_1_spares.rst``). Its release run, one clean ``make signoff``, ended SIGNOFF PASS with the release bars at the slice and the top of revision A (S23, T36) and at revision B's slice (U21), and revision B's top (V3) had not ended when this was written (``runs/release_1_1.rst``). The hand-off constraint check passed on its layouts. The random-users run fails with some seeds other than the sign-off's, through faults of the reference model that are listed in the verification document.
