@@ -122,7 +122,7 @@ Release 1.0 read +3.5 ps setup at SS and +2.5 ps hold at FF. The worst setup pat
 Not done in these runs
 ----------------------
 
-* V2 (revision B's top, figure checks with ``--record``) had not ended when this record was written. Its power check cannot run before a whole run of ``uci_slice_eco``, whose report it reads, so the recorded figures of ``uci_top_eco`` are still V1's.
-* No run here has the release bars, and no ``make signoff`` has run on release 1.1 yet. The whole runs of revision B (``uci_slice_eco``, ``uci_top_eco``) have not run; U20 and V2 ran only their figure checks.
+* V2 (revision B's top) ran only the figure checks, with ``--record``. Its power check cannot run before a whole run of ``uci_slice_eco``, whose report it reads, so the recorded power of ``uci_top_eco`` is still V1's, within 1% of the base top's.
+* No run here has the release bars, and the whole runs of revision B did not run here. The release runs of a clean ``make signoff``, with the bars at all four configurations, are S23, T36, U21 and V3 (``runs/release_1_1.rst``).
 * S22 and T35 used the testbench as it stood before this release's testbench changes. U20 and V2 used the new one, and its bench figures came out equal to those that S22 and T35 recorded (8.000, 14, 4.778, 0, 2,203 and 8.000).
-* The hand-off constraint check (``make handoff-sdc-check``) ran on the layouts of release 1.0, not on these.
+* The hand-off constraint check (``make handoff-sdc-check``) did not run on these layouts. It ran on the release run's layouts, which repeat them.
