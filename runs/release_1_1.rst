@@ -3,7 +3,7 @@ Release runs of release 1.1 from a clean build (S23, T36, U21, V3)
 
 ``make signoff`` ran on a fresh clone of commit ``f698ccc`` with an empty build folder. It rebuilt the slice with its spare cells, the top with its spares, revision B on the routed slice and the base top's views with the revised slice, all to GDS, ran the sign-off command whole with the release bars (``--release``) at each of the four configurations, one at a time, and ran the project's own checks beside them. Every lock check ran and passed. The RTL of revision A is that of release 1.0 (commit ``60363a8``), revision B is that RTL with the patch in ``eco/``, and the testbench is that of commit ``f698ccc``, with the cases of the protocol models (case merge_cases) and the last slot of the end-symbol group.
 
-The layouts repeat S22, T35 and U20. Every record check passed against ``runs/signoff.csv`` (20, 21 and 22 items at S23, T36 and U21), and the late change again changed 214 cells.
+The layouts repeat S22, T35 and U20. Every record check passed against ``runs/signoff.csv`` (20, 21, 22 and 21 items at S23, T36, U21 and V3), and the late change again changed 214 cells.
 
 Sign-off results
 ----------------
@@ -13,8 +13,9 @@ Sign-off results
     SIGNOFF PASS uci_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS uci_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS uci_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uci_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The table is printed by ``scripts/release_figures.py`` from the reports.
+The table is printed by ``scripts/release_figures.py`` from the four reports.
 
 .. list-table::
    :header-rows: 1
@@ -23,46 +24,57 @@ The table is printed by ``scripts/release_figures.py`` from the reports.
      - S23
      - T36
      - U21
+     - V3
    * - verdict
      - PASS, 29 checks passed, with the release bars
+     - PASS, 30 checks passed, with the release bars
      - PASS, 30 checks passed, with the release bars
      - PASS, 30 checks passed, with the release bars
    * - setup at SS / FF, func (ps)
      - +156.2 / +447.1
      - +53.2 / +277.4
      - +49.4 / +444.7
+     - +53.2 / +277.4
    * - hold at SS / FF, func (ps)
      - +19.3 / +7.3
      - +22.0 / +8.4
      - +19.9 / +7.4
+     - +22.0 / +8.4
    * - setup at SS / FF, shift (ps)
      - +4,392.3 / +4,621.1
      - +1,027.3 / +1,097.8
      - +4,392.5 / +4,618.7
+     - +1,027.3 / +1,097.8
    * - hold at SS / FF, shift (ps)
      - +19.3 / +7.3
      - +22.0 / +8.4
      - +19.9 / +7.4
+     - +22.0 / +8.4
    * - static IR drop
      - VDD 0.150%, VSS 0.164%
      - VDD 1.078%, VSS 0.850%
      - VDD 0.150%, VSS 0.165%
+     - VDD 1.078%, VSS 0.850%
    * - synthesized / placed cells
      - 31,406 / 37,059
      - 32,307 / 70,193
      - 31,227 / 37,172
+     - 32,307 / 70,193
    * - die area (um2)
      - 20,355
      - 227,580
      - 20,355
+     - 227,580
    * - power (mW)
      - 68.7
      - 567.5
      - 68.7
+     - 567.6
    * - mutants, all / control
      - 100 % (at least 85), 30 of 30 caught (0 others proved equivalent); 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
      - 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
      - 100 % (at least 85), 30 of 30 caught (0 others proved equivalent); 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+     - 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
 .. list-table:: Margins against release 1.0
    :header-rows: 1
@@ -89,9 +101,9 @@ The table is printed by ``scripts/release_figures.py`` from the reports.
      - +19.9 / +7.4 ps
    * - top, revision B
      - +28.9 / +266.5 ps (V1)
-     - not ended (V3)
+     - +53.2 / +277.4 ps (V3)
      - +18.7 / +3.4 ps
-     - not ended (V3)
+     - +22.0 / +8.4 ps
    * - flat timing of the top
      - +3.5 ps at SS
      - +14.1 ps at SS
@@ -115,14 +127,14 @@ Both slices' margins fell below release 1.0's, except revision B's setup at SS. 
 
 The setup path at SS is the configuration path into the part-2 sizer's multiplier, as in S20. No spare lies on it, and its slack moves with the legalization and repair around the sizer, which fills the area between the channels where the centre spares stand (``runs/release_1_1_spares.rst``). Both worst hold paths are scan links in functional mode, from a register to the next flop's scan input, and they come from the chain order that the spare flops give, since the spares enter before the chain is stitched. Hold repair keeps 10 ps at the flow's estimate. The setup path at FF starts at the reset input and was not traced beyond the report. Revision B's slice keeps the base's hold paths, and its setup at SS is on the revised arbiter, 24.9 ps better than U9's. The top's margins all rose against release 1.0.
 
-V3, the whole run of ``uci_top_eco``, had not ended when this record was written.
+V3 is the base top's layout with revision B's slice views. Its setup and hold margins, IR drop and cell counts equal T36's to the figures shown, and its record check passed on 21 of 21 items against the figures recorded for V2. It has no frozen table, because the command does not take the base top's DEF as the start of a run on the same DEF, so its frozen check is N/A, as in V1, and the slice's frozen check in U21 holds the revised slice's outline, pins and clock tree.
 
 The frozen check of U21 passed on all 7 items (ports, pins, pin order, outline, clock tree, placement and the exception list) against the routed base slice, with the generated table of 37 exceptions. Its goals gave 214 cells changed and 147 added and moved (at most 250 each).
 
 Mutants
 ~~~~~~~
 
-S23 and U21 caught 30 of 30 mutants over all modules and 20 of 20 in control logic, with one more proved equivalent. T36 caught 29 of 30 and 19 of 20. Its survivors are ``head_first`` stuck at 1 in the region state (slice 6, all modules) and the read select's ``smallest != '0`` stuck at 1 (slice 6, control logic). The verification document gives, for each, the argument that it changes no output and the monitor runs that back it. Coverage was 99.2% of lines and 98.9% of branches at the slice (S23), 99.3% and 99.0% at the top (T36), and 99.2% and 98.7% in revision B's slice (U21). The bench's twelve runs took 50 s at the slice and 46 s at the top, over the 40 s that the sign-off suggests, and passed.
+S23 and U21 caught 30 of 30 mutants over all modules and 20 of 20 in control logic, with one more proved equivalent. T36 caught 29 of 30 and 19 of 20. Its survivors are ``head_first`` stuck at 1 in the region state (slice 6, all modules) and the read select's ``smallest != '0`` stuck at 1 (slice 6, control logic). The verification document gives, for each, the argument that it changes no output and the monitor runs that back it. V3 caught 29 of 30 and 19 of 20, with the same two survivors in revision B's RTL. Coverage was 99.2% of lines and 98.9% of branches at the slice (S23), 99.3% and 99.0% at the top (T36), and 99.2% and 98.7% in revision B's slice (U21). The bench's twelve runs took 50 s at the slice and 46 s at the top, over the 40 s that the sign-off suggests, and passed.
 
 Own checks
 ----------
@@ -157,7 +169,7 @@ The flat timing of the top with both routed netlists and the slices' parasitics 
 
 The one step that failed is the proof that revision B differs from the base RTL. It ended undecided after 2,003 s, as in every earlier attempt, and stays open under its row in ``signoff/pending``. The gate-level urgent-read check above shows the difference on the routed netlists.
 
-The tally of ``make signoff`` follows the end of V3.
+``make signoff`` ended with exit status 0: ``signoff steps: 21 passed, 1 open, 0 failed, in 24480 s``, the open step being the proof above.
 
 Timing of the runs
 ------------------
@@ -182,7 +194,7 @@ Timing of the runs
    * - U21, 10 jobs
      - 2,892
    * - V3, 5 jobs
-     - not ended
+     - 9,660
 
 Hand-off
 --------

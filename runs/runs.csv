@@ -69,3 +69,4 @@ V2,uci_top,6463cf7,signoff,53.2,0.0,8.4,0,-,227580,32307,revision B's top on the
 S23,uci_slice,60363a8,signoff,156.2,0.0,7.3,0,0,20355,31406,clean make signoff at f698ccc; release run SIGNOFF PASS (29 checks); layout repeats S22; mutants 30/30 and 20/20
 T36,uci_top,60363a8,signoff,53.2,0.0,8.4,0,0,227580,32307,clean make signoff at f698ccc on S23; release run SIGNOFF PASS (30 checks); layout repeats T35; mutants 29/30 and 19/20
 U21,uci_slice,6463cf7,signoff,49.4,0.0,7.4,0,0,20355,31227,clean make signoff at f698ccc; revision B on S23; 214 cells changed; release run SIGNOFF PASS (30 checks); layout repeats U20; mutants 30/30 and 20/20
+V3,uci_top,6463cf7,signoff,53.2,0.0,8.4,0,0,227580,32307,clean make signoff at f698ccc; revision A top T36 with U21 views; release run SIGNOFF PASS (30 checks); mutants 29/30 and 19/20
