@@ -123,7 +123,7 @@ Runs
 Results
 -------
 
-The figures below come from the sign-off command's bench, coverage and mutant checks in the release runs of release 1.1, S23 (slice), T36 (top) and U21 (revision B's slice), of a clean build at commit ``f698ccc``, whose testbench is that of commit ``617ebfe``, with seed 1 and ``+period_ns=1.176`` in Verilator 5.046. ``USERS_PER_SLICE`` is 3. Every run passed, at both levels, and the twelve runs took 50 s together in the slice's bench check (46 s at the top). Release 1.0's runs S20 and T32 used the testbench of commit ``893a996`` and gave the same bench figures.
+The figures below come from the sign-off command's bench, coverage and mutant checks in the release runs of release 1.1, S23 (slice), T36 (top), U21 (revision B's slice) and V3 (revision B's top), of a clean build at commit ``f698ccc``, whose testbench is that of commit ``617ebfe``, with seed 1 and ``+period_ns=1.176`` in Verilator 5.046. ``USERS_PER_SLICE`` is 3. Every run passed, at both levels, and the twelve runs took 50 s together in the slice's bench check (46 s at the top). Release 1.0's runs S20 and T32 used the testbench of commit ``893a996`` and gave the same bench figures.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,8 @@ The figures below come from the sign-off command's bench, coverage and mutant ch
      - 30 of 30 over all modules, 20 of 20 in control logic and one more proved equivalent (29 of 30 and 19 of 20 in S20)
    * - mutants, top (T36)
      - 29 of 30 over all modules, 19 of 20 in control logic and one more proved equivalent (27 of 30 and 19 of 20 in T32)
+   * - mutants, revision B's top (V3)
+     - 29 of 30 over all modules, 19 of 20 in control logic and one more proved equivalent (26 of 30 and 19 of 20 in V1)
 
 The random-users rate is 4.778 REs a cycle in Verilator (the sign-off's bench). The 6.002 once quoted for the RTL before the review-row changes is the event simulator's figure for the same commit, and the current RTL gives 6.002 there too: the eight stream generators share one random generator and draw in the order in which each simulator runs their processes, so the two simulators send different users. Both RTL versions accept every RE in the same cycle on the same traffic, and over 99.6% of the held input cycles are crossbar head-of-line conflicts, which the stream contract permits (runs/random_users_trace.rst, ``make trace-random-users``). No goal applies to the rate. The slice mutants that survived S20, the region state's condition ``follower[u] && ended[u]`` and the read buffer's spare-entry condition, are caught by the testbench of commit ``2688ada``: the first leaves a free region's held count behind, and the second shows when a 256QAM and a QPSK job meet in the read buffer. The top's draw left three mutants of all and one of control logic alive with the testbench of either commit, and revision B's top one more (below).
 
