@@ -36,7 +36,9 @@ module uci_gold_sequence
   logic [38:0] x2_run;
   logic [3:0]  shift;
 
-  // a closed slot restarts from the initial state at its first word
+  // a closed slot restarts from the initial state at its first word. The registers also take
+  // that state while the slot is closed, because a first word with a wrong tag opens the slot
+  // without a step.
   assign x1_now = open ? x1 : X1_START;
   assign x2_now = open ? x2 : start_x2;
   assign bits   = x1_now[7:0] ^ x2_now[7:0];
@@ -59,6 +61,9 @@ module uci_gold_sequence
     end else if (step) begin
       x1 <= x1_run[6'(shift) +: 31];
       x2 <= x2_run[6'(shift) +: 31];
+    end else if (!open) begin
+      x1 <= X1_START;
+      x2 <= start_x2;
     end
   end
 
