@@ -159,10 +159,10 @@ module uci_config_master
     end
   end
 
+  // no reset: the apb side can still take the data on its synchronized acknowledge after a core
+  // reset has cleared core_ack
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (local_access) begin
+    if (local_access) begin
       core_rdata <= write ? '0 : local_rdata;
     end else if ((state == WAIT) & returned) begin
       core_rdata <= write ? '0 : returned_data;
