@@ -34,6 +34,7 @@ module uci_uci_fifo
 
   // the output register is the sixteenth word
   localparam int WORDS = 16;
+  localparam int HELD_LIMIT = 4;
   localparam int STORE = WORDS - 1;
   localparam int TAG_KEPT = UCI_TAG_BITS - 3;
   localparam int ENTRY_BITS = WORD_BITS + TAG_KEPT;
@@ -55,11 +56,13 @@ module uci_uci_fifo
 
   // direct words first
   // a held word waits a cycle where a direct one would stop the classifier, because the slice
-  // has no spare input rate to win that cycle back
+  // has no spare input rate to win that cycle back. Held words also enter only below HELD_LIMIT
+  // words, so that the rest of the FIFO always has room for a burst of direct words: 16 in 16
+  // cycles, drained at one word in four by the merge's round robin, leave 12 waiting.
   assign full         = total == 5'(WORDS);
   assign direct_ready = !full;
-  assign held_ready   = !full && !direct_valid;
-  assign write        = (held_valid || direct_valid) && !full;
+  assign held_ready   = (total < 5'(HELD_LIMIT)) && !direct_valid;
+  assign write        = (direct_valid && direct_ready) || (held_valid && held_ready);
 
   always_comb begin
     if (direct_valid) begin
