@@ -30,6 +30,8 @@ module uci_classifier
   input  logic [PAYLOAD_BITS*RANKS-1:0]                sized_payload,
   output logic [RANKS*USERS_PER_SLICE-1:0]             active_csi2_one,
   output logic [RANKS*USERS_PER_SLICE-1:0]             active_csi2_two,
+  output logic [RANKS*USERS_PER_SLICE-1:0]             previous_csi2_one,
+  output logic [RANKS*USERS_PER_SLICE-1:0]             previous_csi2_two,
 
   // descrambler control, in the cycle of the pop
   output logic [USERS_PER_SLICE-1:0] user_open,
@@ -134,6 +136,8 @@ module uci_classifier
     logic             active_two;
     logic [RANKS-1:0] active_entry_one;
     logic [RANKS-1:0] active_entry_two;
+    logic [RANKS-1:0] previous_entry_one;
+    logic [RANKS-1:0] previous_entry_two;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -157,11 +161,15 @@ module uci_classifier
         active_two <= 1'b0;
         active_entry_one <= '0;
         active_entry_two <= '0;
+        previous_entry_one <= '0;
+        previous_entry_two <= '0;
       end else if (slot_opened[u]) begin
         active_one <= next_one;
         active_two <= next_two;
         active_entry_one <= next_entry_one;
         active_entry_two <= next_entry_two;
+        previous_entry_one <= active_entry_one;
+        previous_entry_two <= active_entry_two;
       end
     end
 
@@ -169,6 +177,8 @@ module uci_classifier
     assign csi1_two_u[u] = user_open[u] ? active_two : next_two;
     assign active_csi2_one[RANKS*u +: RANKS] = active_entry_one;
     assign active_csi2_two[RANKS*u +: RANKS] = active_entry_two;
+    assign previous_csi2_one[RANKS*u +: RANKS] = previous_entry_one;
+    assign previous_csi2_two[RANKS*u +: RANKS] = previous_entry_two;
   end
 
   // outcome of the head user

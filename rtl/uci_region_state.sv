@@ -15,12 +15,15 @@ module uci_region_state
   input  logic                                 second_pop,
   input  logic [LOCAL_BITS-1:0]                second_user,
   input  logic [USERS_PER_SLICE-1:0]           pending_first,
+  input  logic [USERS_PER_SLICE-1:0]           claimed,
 
   // readout
   input  logic                                 job_start,
   input  logic                                 job_end,
   input  logic [LOCAL_BITS-1:0]                job_user,
   output logic [USERS_PER_SLICE-1:0]           reading,
+  output logic [USERS_PER_SLICE-1:0]           holding,
+  output logic [USERS_PER_SLICE-1:0]           older,
 
   // status
   output logic [USERS_PER_SLICE-1:0]           job_held,
@@ -41,21 +44,38 @@ module uci_region_state
   logic    [USERS_PER_SLICE-1:0]                 follower;
   logic    [USERS_PER_SLICE-1:0]                 ended;
   logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  slot;
+  logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  follower_slot;
   logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] count;
 
   region_t [USERS_PER_SLICE-1:0]                 next_state;
   logic    [USERS_PER_SLICE-1:0]                 next_follower;
   logic    [USERS_PER_SLICE-1:0]                 next_ended;
   logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  next_slot;
+  logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  next_follower_slot;
   logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] next_count;
-  logic    [1:0]                                 discards;
+  logic    [2:0]                                 discards;
   logic    [USERS_PER_SLICE-1:0][1:0]            added;
   logic    [USERS_PER_SLICE-1:0]                 dropped;
+  logic    [USERS_PER_SLICE-1:0]                 kept;
+  logic                                          readout_idle;
 
-  logic    [1:0]                                 backlog;
-  logic    [2:0]                                 waiting;
+  logic    [2:0]                                 backlog;
+  logic    [3:0]                                 waiting;
 
-  // events of one cycle in order: job start, job end, the head entry, the second write
+  // a complete region that a part-1 result has claimed is kept when the user's next slot
+  // reaches the head, if the readout is free, and the next slot waits behind it as behind a job
+  always_comb begin
+    readout_idle = !job_start;
+    for (int u = 0; u < USERS_PER_SLICE; u++) begin
+      kept[u] = (state[u] == COMPLETE) && follower[u];
+      if (state[u] == READING) begin
+        readout_idle = 1'b0;
+      end
+    end
+  end
+
+  // events of one cycle in order: a kept region given up, job start, job end, the head entry,
+  // the second write
   always_comb begin
     discards = '0;
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
@@ -63,11 +83,30 @@ module uci_region_state
       next_follower[u] = follower[u];
       next_ended[u] = ended[u];
       next_slot[u] = slot[u];
+      next_follower_slot[u] = follower_slot[u];
       next_count[u] = count[u];
       dropped[u] = 1'b0;
 
+      // a kept region is given up when its claim has gone, when another user's job takes the
+      // readout, or when a further slot has been classified, because the previous configuration
+      // then belongs to the next slot
+      if (kept[u] && !(job_start && job_user == LOCAL_BITS'(u))
+          && (!claimed[u] || job_start || pending_first[u])) begin
+        discards = discards + 1'b1;
+        next_state[u] = ended[u] ? COMPLETE : FILLING;
+        next_follower[u] = 1'b0;
+        next_ended[u] = 1'b0;
+        next_slot[u] = follower_slot[u];
+        next_count[u] = '0;
+      end
+
+      // the next slot of a kept region goes on behind the job, none of its writes done
       if (job_start && job_user == LOCAL_BITS'(u)) begin
         next_state[u] = READING;
+        if (kept[u]) begin
+          next_slot[u] = follower_slot[u];
+          next_count[u] = '0;
+        end
       end
 
       // the slot that started behind the job keeps its words
@@ -84,7 +123,7 @@ module uci_region_state
         next_ended[u] = 1'b0;
       end
 
-      // slot starts and ends behind a job leave the queue at once
+      // slot starts and ends behind a job or a kept region leave the queue at once
       if (head_pop && head_user == LOCAL_BITS'(u)) begin
         if (head_first) begin
           if (next_state[u] == READING) begin
@@ -93,19 +132,33 @@ module uci_region_state
             end
             next_follower[u] = 1'b1;
             next_ended[u] = 1'b0;
+            next_slot[u] = head_slot;
+            next_count[u] = '0;
+          end else if (next_state[u] == COMPLETE && next_follower[u]) begin
+            if (next_ended[u]) begin
+              discards = discards + 1'b1;
+            end
+            next_ended[u] = 1'b0;
+            next_follower_slot[u] = head_slot;
+          end else if (next_state[u] == COMPLETE && claimed[u] && readout_idle) begin
+            next_follower[u] = 1'b1;
+            next_ended[u] = 1'b0;
+            next_follower_slot[u] = head_slot;
           end else begin
             if (next_state[u] != EMPTY) begin
               discards = discards + 1'b1;
             end
             next_state[u] = FILLING;
+            next_slot[u] = head_slot;
+            next_count[u] = '0;
           end
-          next_slot[u] = head_slot;
-          next_count[u] = '0;
         end
-        if (head_last && next_state[u] == READING && next_follower[u]) begin
+        if (head_last && (next_state[u] == READING || next_state[u] == COMPLETE) && next_follower[u]) begin
           if (head_bad) begin
             next_follower[u] = 1'b0;
-            next_count[u] = '0;
+            if (next_state[u] == READING) begin
+              next_count[u] = '0;
+            end
             dropped[u] = 1'b1;
             discards = discards + 1'b1;
           end else begin
@@ -136,19 +189,20 @@ module uci_region_state
       follower <= '0;
       ended <= '0;
       slot <= '0;
+      follower_slot <= '0;
       count <= '0;
     end else begin
       state <= next_state;
       follower <= next_follower;
       ended <= next_ended;
       slot <= next_slot;
+      follower_slot <= next_follower_slot;
       count <= next_count;
     end
   end
 
   // one pulse for each discarded region
-  // an entry that both starts and ends a bad slot discards two regions at once,
-  // and the second pulse waits a cycle
+  // several regions can be discarded in one cycle, and the further pulses wait
   assign waiting = {1'b0, backlog} + {1'b0, discards};
 
   always_ff @(posedge clk) begin
@@ -159,10 +213,10 @@ module uci_region_state
       discard_event <= waiting != '0;
       if (waiting == '0) begin
         backlog <= '0;
-      end else if (waiting > 3'd3) begin
-        backlog <= 2'd3;
+      end else if (waiting > 4'd7) begin
+        backlog <= 3'd7;
       end else begin
-        backlog <= 2'(waiting - 1'b1);
+        backlog <= 3'(waiting - 1'b1);
       end
     end
   end
@@ -173,9 +227,12 @@ module uci_region_state
   always_comb begin
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
       reading[u] = state[u] == READING;
+      holding[u] = (state[u] == READING) || (state[u] == COMPLETE);
+      older[u] = (state[u] == COMPLETE) && (follower[u] || pending_first[u]);
       job_held[u] = (state[u] == FILLING) || (state[u] == COMPLETE)
                  || (state[u] == READING && (follower[u] || pending_first[u]));
-      job_complete[u] = (state[u] == COMPLETE) && !pending_first[u];
+      job_complete[u] = (state[u] == COMPLETE) && !(follower[u] && pending_first[u])
+                     && (!pending_first[u] || claimed[u]);
       job_slot_held[SLOT_BITS*u +: SLOT_BITS] = (state[u] == READING && pending_first[u]) ? SLOT_BITS'(slot[u] + 1'b1) : slot[u];
       held_count[INDEX_BITS*u +: INDEX_BITS] = count[u];
     end

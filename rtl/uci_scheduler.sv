@@ -26,6 +26,7 @@ module uci_scheduler
   output logic [SLICES*SLOT_BITS-1:0]                job_slot,
   output logic [SLICES-1:0]                          job_urgent,
   output logic [SLICES-1:0]                          job_fail,
+  output logic [SLICES*USERS_PER_SLICE-1:0]          job_claimed,
 
   // register view
   output logic [TIME_BITS-1:0]                       timebase,
@@ -438,6 +439,38 @@ module uci_scheduler
       .out_valid (job_valid[s]),
       .out_data  (far_job)
     );
+
+    // users of this slice with an entry, on the same three stages as the jobs
+    // an entry stays valid in its issue cycle, so the slice sees the claim fall only after the
+    // job has arrived
+    logic [USERS_PER_SLICE-1:0] claimed;
+    logic [USERS_PER_SLICE-1:0] near_claimed;
+    logic [USERS_PER_SLICE-1:0] mid_claimed;
+    logic [USERS_PER_SLICE-1:0] far_claimed;
+
+    for (genvar l = 0; l < USERS_PER_SLICE; l++) begin : local_user
+      assign claimed[l] = entry_valid[l*SLICES + s];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        near_claimed <= '0;
+      end else begin
+        near_claimed <= claimed;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[s]) begin
+        mid_claimed <= '0;
+        far_claimed <= '0;
+      end else begin
+        mid_claimed <= near_claimed;
+        far_claimed <= mid_claimed;
+      end
+    end
+
+    assign job_claimed[s*USERS_PER_SLICE +: USERS_PER_SLICE] = far_claimed;
 
     assign job_user[s*LOCAL_BITS +: LOCAL_BITS] = LOCAL_BITS'(far_job[JOB_BITS-1 -: LOCAL_WIDTH]);
     assign job_rank[s*2 +: 2] = far_job[JOB_BITS-LOCAL_WIDTH-1 -: 2];

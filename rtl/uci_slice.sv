@@ -23,6 +23,7 @@ module uci_slice
   input  logic [SLOT_BITS-1:0]   job_slot,
   input  logic                   job_urgent,
   input  logic                   job_fail,
+  input  logic [USERS_PER_SLICE-1:0] job_claimed,
   output logic                   job_done,
   output logic [USERS_PER_SLICE-1:0]           job_held,
   output logic [USERS_PER_SLICE-1:0]           job_complete,
@@ -88,6 +89,10 @@ module uci_slice
   logic [4*USERS_PER_SLICE-1:0]         active_qm;
   logic [RANKS*USERS_PER_SLICE-1:0]     active_csi2_one;
   logic [RANKS*USERS_PER_SLICE-1:0]     active_csi2_two;
+  logic [RANKS*USERS_PER_SLICE-1:0]     previous_csi2_one;
+  logic [RANKS*USERS_PER_SLICE-1:0]     previous_csi2_two;
+  logic [4*USERS_PER_SLICE-1:0]         previous_qm;
+  placement_t [USERS_PER_SLICE-1:0]     previous_place;
   placement_t [USERS_PER_SLICE-1:0]     active_place;
   logic [SC_BITS*USERS_PER_SLICE-1:0]   active_last_subcarrier;
 
@@ -214,6 +219,8 @@ module uci_slice
     .sized_payload          ({selected_word[8][26:16], selected_word[8][10:0], selected_word[7][26:16], selected_word[7][10:0]}),
     .active_csi2_one        (active_csi2_one),
     .active_csi2_two        (active_csi2_two),
+    .previous_csi2_one      (previous_csi2_one),
+    .previous_csi2_two      (previous_csi2_two),
     .user_open              (user_open),
     .user_step              (user_step),
     .placeholder_one        (placeholder_one),
@@ -314,6 +321,17 @@ module uci_slice
     end
   end
 
+  // claims of the scheduler, registered at the north edge
+  logic [USERS_PER_SLICE-1:0] claimed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed <= '0;
+    end else begin
+      claimed <= job_claimed;
+    end
+  end
+
   uci_store u_store (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -333,12 +351,17 @@ module uci_slice
     .active_qm      (active_qm),
     .active_csi2_one (active_csi2_one),
     .active_csi2_two (active_csi2_two),
+    .previous_place  (previous_place),
+    .previous_qm     (previous_qm),
+    .previous_csi2_one (previous_csi2_one),
+    .previous_csi2_two (previous_csi2_two),
     .job_valid      (job_valid),
     .job_user       (job_user),
     .job_rank       (job_rank),
     .job_slot       (job_slot),
     .job_urgent     (job_urgent),
     .job_fail       (job_fail),
+    .job_claimed    (claimed),
     .job_done       (job_done),
     .job_held       (job_held),
     .job_complete   (job_complete),
@@ -439,7 +462,9 @@ module uci_slice
     .active_configured      (active_configured),
     .active_qm              (active_qm),
     .active_place           (active_place),
-    .active_last_subcarrier (active_last_subcarrier)
+    .active_last_subcarrier (active_last_subcarrier),
+    .previous_qm            (previous_qm),
+    .previous_place         (previous_place)
   );
 
   uci_sizer u_sizer (

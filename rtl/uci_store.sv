@@ -23,6 +23,10 @@ module uci_store
   input  logic [4*USERS_PER_SLICE-1:0]     active_qm,
   input  logic [RANKS*USERS_PER_SLICE-1:0] active_csi2_one,
   input  logic [RANKS*USERS_PER_SLICE-1:0] active_csi2_two,
+  input  placement_t [USERS_PER_SLICE-1:0] previous_place,
+  input  logic [4*USERS_PER_SLICE-1:0]     previous_qm,
+  input  logic [RANKS*USERS_PER_SLICE-1:0] previous_csi2_one,
+  input  logic [RANKS*USERS_PER_SLICE-1:0] previous_csi2_two,
 
   // part-2 jobs
   input  logic                    job_valid,
@@ -31,6 +35,7 @@ module uci_store
   input  logic [SLOT_BITS-1:0]    job_slot,
   input  logic                    job_urgent,
   input  logic                    job_fail,
+  input  logic [USERS_PER_SLICE-1:0] job_claimed,
   output logic                    job_done,
   output logic [USERS_PER_SLICE-1:0]           job_held,
   output logic [USERS_PER_SLICE-1:0]           job_complete,
@@ -56,6 +61,7 @@ module uci_store
 
   // write queue
   logic [USERS_PER_SLICE-1:0]           reading;
+  logic [USERS_PER_SLICE-1:0]           holding;
   logic                                 second_pass;
   logic [INDEX_BITS-1:0]                read_index;
   logic [BANKS-1:0]                     first_request;
@@ -76,6 +82,13 @@ module uci_store
   logic                                 second_pop;
   logic [LOCAL_BITS-1:0]                second_user;
   logic [USERS_PER_SLICE-1:0]           pending_first;
+
+  // configuration of each region
+  logic [USERS_PER_SLICE-1:0]           region_older;
+  placement_t [USERS_PER_SLICE-1:0]     region_place;
+  logic [4*USERS_PER_SLICE-1:0]         region_qm;
+  logic [RANKS*USERS_PER_SLICE-1:0]     region_csi2_one;
+  logic [RANKS*USERS_PER_SLICE-1:0]     region_csi2_two;
 
   // readout
   logic                                 job_start;
@@ -106,6 +119,7 @@ module uci_store
     .fe_index       (fe_index),
     .fe_data        (fe_data),
     .reading        (reading),
+    .holding        (holding),
     .second_pass    (second_pass),
     .read_index     (read_index),
     .first_request  (first_request),
@@ -141,10 +155,13 @@ module uci_store
     .second_pop    (second_pop),
     .second_user   (second_user),
     .pending_first (pending_first | fe_opening),
+    .claimed       (job_claimed),
     .job_start     (job_start),
     .job_end       (job_end),
     .job_user      (job_owner),
     .reading       (reading),
+    .holding       (holding),
+    .older         (region_older),
     .job_held      (job_held),
     .job_complete  (job_complete),
     .job_slot_held (job_slot_held),
@@ -152,13 +169,23 @@ module uci_store
     .discard_event (discard_event)
   );
 
+  // a complete region behind a later slot start is read with the configuration before it
+  for (genvar u = 0; u < USERS_PER_SLICE; u++) begin : g_region
+    assign region_place[u] = region_older[u] ? previous_place[u] : active_place[u];
+    assign region_qm[4*u +: 4] = region_older[u] ? previous_qm[4*u +: 4] : active_qm[4*u +: 4];
+    assign region_csi2_one[RANKS*u +: RANKS] = region_older[u] ? previous_csi2_one[RANKS*u +: RANKS]
+                                                               : active_csi2_one[RANKS*u +: RANKS];
+    assign region_csi2_two[RANKS*u +: RANKS] = region_older[u] ? previous_csi2_two[RANKS*u +: RANKS]
+                                                               : active_csi2_two[RANKS*u +: RANKS];
+  end
+
   uci_readout u_readout (
     .clk             (clk),
     .rst_n           (rst_n),
-    .active_place    (active_place),
-    .active_qm       (active_qm),
-    .active_csi2_one (active_csi2_one),
-    .active_csi2_two (active_csi2_two),
+    .active_place    (region_place),
+    .active_qm       (region_qm),
+    .active_csi2_one (region_csi2_one),
+    .active_csi2_two (region_csi2_two),
     .job_valid       (job_valid),
     .job_user        (job_user),
     .job_rank        (job_rank),

@@ -234,6 +234,7 @@ module uci_top
   logic [SLICES*SLOT_BITS-1:0]                 job_slot;
   logic [SLICES-1:0]                           job_urgent;
   logic [SLICES-1:0]                           job_fail;
+  logic [SLICES*USERS_PER_SLICE-1:0]           job_claimed;
   logic [SLICES-1:0]                           job_done;
   logic [SLICES*USERS_PER_SLICE-1:0]           job_held;
   logic [SLICES*USERS_PER_SLICE-1:0]           job_complete;
@@ -258,6 +259,7 @@ module uci_top
     .job_slot         (job_slot),
     .job_urgent       (job_urgent),
     .job_fail         (job_fail),
+    .job_claimed      (job_claimed),
     .timebase         (timebase),
     .entry_count      (entry_count),
     .dropped_event    (dropped_event),
@@ -303,6 +305,7 @@ module uci_top
       .job_slot      (job_slot[s*SLOT_BITS +: SLOT_BITS]),
       .job_urgent    (job_urgent[s]),
       .job_fail      (job_fail[s]),
+      .job_claimed   (job_claimed[s*USERS_PER_SLICE +: USERS_PER_SLICE]),
       .job_done      (job_done[s]),
       .job_held      (job_held[s*USERS_PER_SLICE +: USERS_PER_SLICE]),
       .job_complete  (job_complete[s*USERS_PER_SLICE +: USERS_PER_SLICE]),

@@ -38,7 +38,12 @@ module uci_user_config
   output logic [USERS_PER_SLICE-1:0]            active_configured,
   output logic [4*USERS_PER_SLICE-1:0]          active_qm,
   output placement_t [USERS_PER_SLICE-1:0]      active_place,
-  output logic [SC_BITS*USERS_PER_SLICE-1:0]    active_last_subcarrier
+  output logic [SC_BITS*USERS_PER_SLICE-1:0]    active_last_subcarrier,
+
+  // the active configuration before the last configured slot start, for a region still waiting
+  // for its job
+  output logic [4*USERS_PER_SLICE-1:0]          previous_qm,
+  output placement_t [USERS_PER_SLICE-1:0]      previous_place
 );
 
   // defined bits of each written register
@@ -139,6 +144,8 @@ module uci_user_config
     logic [3:0]         active_qm_reg;
     placement_t         active_place_reg;
     logic [SC_BITS-1:0] active_last_subcarrier_reg;
+    logic [3:0]         previous_qm_reg;
+    placement_t         previous_place_reg;
 
     uci_clock_gate u_active_configured_gate (
       .CLK  (clk),
@@ -167,10 +174,14 @@ module uci_user_config
         active_qm_reg <= '0;
         active_place_reg <= '0;
         active_last_subcarrier_reg <= '0;
+        previous_qm_reg <= '0;
+        previous_place_reg <= '0;
       end else begin
         active_qm_reg <= next_qm_reg;
         active_place_reg <= next_place_reg;
         active_last_subcarrier_reg <= next_last_subcarrier_reg;
+        previous_qm_reg <= active_qm_reg;
+        previous_place_reg <= active_place_reg;
       end
     end
 
@@ -178,6 +189,8 @@ module uci_user_config
     assign active_qm[4*u +: 4]                          = active_qm_reg;
     assign active_place[u]                              = active_place_reg;
     assign active_last_subcarrier[SC_BITS*u +: SC_BITS] = active_last_subcarrier_reg;
+    assign previous_qm[4*u +: 4]                        = previous_qm_reg;
+    assign previous_place[u]                            = previous_place_reg;
   end
 
   // one user's fields

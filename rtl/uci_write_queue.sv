@@ -16,8 +16,9 @@ module uci_write_queue
   input  logic [INDEX_BITS-1:0]      fe_index,
   input  logic [WORD_BITS-1:0]       fe_data,
 
-  // readout position, for writes behind a running job
+  // readout position, for writes behind a running job or a region kept for its job
   input  logic [USERS_PER_SLICE-1:0] reading,
+  input  logic [USERS_PER_SLICE-1:0] holding,
   input  logic                       second_pass,
   input  logic [INDEX_BITS-1:0]      read_index,
 
@@ -94,17 +95,23 @@ module uci_write_queue
     incoming.data = fe_data;
   end
 
-  // a write of a user under a job waits until the second pass has read past its word
+  // a write of a user under a job waits until the second pass has read past its word, and
+  // one behind a complete region waits until a job reads it or the region is discarded
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       logic held;
+      logic passed;
       held = 1'b0;
+      passed = 1'b0;
       for (int u = 0; u < USERS_PER_SLICE; u++) begin
-        if (entry[k].user == LOCAL_BITS'(u) && reading[u]) begin
+        if (entry[k].user == LOCAL_BITS'(u) && holding[u]) begin
           held = 1'b1;
         end
+        if (entry[k].user == LOCAL_BITS'(u) && reading[u]) begin
+          passed = second_pass && entry[k].index < read_index;
+        end
       end
-      may_go[k] = !held || !entry[k].write || (second_pass && entry[k].index < read_index);
+      may_go[k] = !held || !entry[k].write || passed;
     end
   end
 
