@@ -15,6 +15,7 @@ module uci_region_state
   input  logic                                 second_pop,
   input  logic [LOCAL_BITS-1:0]                second_user,
   input  logic [USERS_PER_SLICE-1:0]           pending_first,
+  input  logic [USERS_PER_SLICE-1:0]           pending_more,
   input  logic [USERS_PER_SLICE-1:0]           claimed,
 
   // readout
@@ -63,7 +64,8 @@ module uci_region_state
   logic    [3:0]                                 waiting;
 
   // a complete region that a part-1 result has claimed is kept when the user's next slot
-  // reaches the head, if the readout is free, and the next slot waits behind it as behind a job
+  // reaches the head, if the readout is free and no further slot has been classified, and the
+  // next slot waits behind it as behind a job
   always_comb begin
     readout_idle = !job_start;
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
@@ -140,7 +142,7 @@ module uci_region_state
             end
             next_ended[u] = 1'b0;
             next_follower_slot[u] = head_slot;
-          end else if (next_state[u] == COMPLETE && claimed[u] && readout_idle) begin
+          end else if (next_state[u] == COMPLETE && claimed[u] && readout_idle && !pending_more[u]) begin
             next_follower[u] = 1'b1;
             next_ended[u] = 1'b0;
             next_follower_slot[u] = head_slot;
@@ -231,7 +233,7 @@ module uci_region_state
       older[u] = (state[u] == COMPLETE) && (follower[u] || pending_first[u]);
       job_held[u] = (state[u] == FILLING) || (state[u] == COMPLETE)
                  || (state[u] == READING && (follower[u] || pending_first[u]));
-      job_complete[u] = (state[u] == COMPLETE) && !(follower[u] && pending_first[u])
+      job_complete[u] = (state[u] == COMPLETE) && !pending_more[u] && !(follower[u] && pending_first[u])
                      && (!pending_first[u] || claimed[u]);
       job_slot_held[SLOT_BITS*u +: SLOT_BITS] = (state[u] == READING && pending_first[u]) ? SLOT_BITS'(slot[u] + 1'b1) : slot[u];
       held_count[INDEX_BITS*u +: INDEX_BITS] = count[u];

@@ -80,6 +80,8 @@ module uci_slice
   logic [USERS_PER_SLICE-1:0]           slot_start;
   logic [USERS_PER_SLICE-1:0]           slot_opened;
   logic [USERS_PER_SLICE-1:0]           opening;
+  logic [USERS_PER_SLICE-1:0]           opening_more;
+  logic                                 write_waits;
   logic [USERS_PER_SLICE-1:0]           next_configured;
   logic [4*USERS_PER_SLICE-1:0]         next_qm;
   placement_t [USERS_PER_SLICE-1:0]     next_place;
@@ -306,18 +308,26 @@ module uci_slice
 
   // slot starts on their way to the store
   // the active configuration changes when the first word is classified, some cycles before the
-  // store sees it, so a job for the old region is refused from that edge on
+  // store sees it, so a region behind it is read with the previous configuration from that edge
+  // on. A slot of one RE lets a second start follow before the first reaches the store, so each
+  // user counts its starts in flight.
+  logic [USERS_PER_SLICE-1:0][2:0] opening_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      opening <= '0;
+      opening_count <= '0;
     end else begin
       for (int u = 0; u < USERS_PER_SLICE; u++) begin
-        if (slot_opened[u]) begin
-          opening[u] <= 1'b1;
-        end else if (fe_valid && fe_ready && fe_first && fe_user == LOCAL_BITS'(u)) begin
-          opening[u] <= 1'b0;
-        end
+        opening_count[u] <= opening_count[u] + 3'(slot_opened[u])
+                          - 3'(fe_valid && fe_ready && fe_first && fe_user == LOCAL_BITS'(u));
       end
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < USERS_PER_SLICE; u++) begin
+      opening[u] = opening_count[u] != '0;
+      opening_more[u] = opening_count[u] > 3'd1;
     end
   end
 
@@ -347,6 +357,7 @@ module uci_slice
     .fe_index       (fe_index),
     .fe_data        (fe_data),
     .fe_opening     (opening),
+    .fe_opening_more (opening_more),
     .active_place   (active_place),
     .active_qm      (active_qm),
     .active_csi2_one (active_csi2_one),
@@ -378,7 +389,8 @@ module uci_slice
     .ro_end         (ro_end),
     .held_count     (held_count),
     .discard_event  (discard_event),
-    .job_drop_event (job_drop_event)
+    .job_drop_event (job_drop_event),
+    .write_waits    (write_waits)
   );
 
   // held words go to the UCI FIFO or the data output by kind
@@ -411,6 +423,7 @@ module uci_slice
     .clk               (clk),
     .rst_n             (rst_n),
     .held_valid        (ro_valid && ro_csi2),
+    .write_waiting     (write_waits),
     .held_ready        (held_uci_ready),
     .held_user         (ro_user),
     .held_symbol       (ro_symbol),

@@ -17,6 +17,7 @@ module uci_store
   input  logic [INDEX_BITS-1:0]   fe_index,
   input  logic [WORD_BITS-1:0]    fe_data,
   input  logic [USERS_PER_SLICE-1:0] fe_opening,
+  input  logic [USERS_PER_SLICE-1:0] fe_opening_more,
 
   // active configuration of every local user
   input  placement_t [USERS_PER_SLICE-1:0] active_place,
@@ -56,7 +57,8 @@ module uci_store
   // status and events for the registers
   output logic [INDEX_BITS*USERS_PER_SLICE-1:0] held_count,
   output logic                    discard_event,
-  output logic                    job_drop_event
+  output logic                    job_drop_event,
+  output logic                    write_waits
 );
 
   // write queue
@@ -82,6 +84,7 @@ module uci_store
   logic                                 second_pop;
   logic [LOCAL_BITS-1:0]                second_user;
   logic [USERS_PER_SLICE-1:0]           pending_first;
+  logic [USERS_PER_SLICE-1:0]           pending_second;
 
   // configuration of each region
   logic [USERS_PER_SLICE-1:0]           region_older;
@@ -139,7 +142,9 @@ module uci_store
     .head_write     (head_write),
     .second_pop     (second_pop),
     .second_user    (second_user),
-    .pending_first  (pending_first)
+    .pending_first  (pending_first),
+    .pending_second (pending_second),
+    .head_waits     (write_waits)
   );
 
   uci_region_state u_region_state (
@@ -155,6 +160,7 @@ module uci_store
     .second_pop    (second_pop),
     .second_user   (second_user),
     .pending_first (pending_first | fe_opening),
+    .pending_more  (pending_second | (pending_first & fe_opening) | fe_opening_more),
     .claimed       (job_claimed),
     .job_start     (job_start),
     .job_end       (job_end),

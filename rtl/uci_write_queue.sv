@@ -43,7 +43,9 @@ module uci_write_queue
   output logic                       second_pop,
   output logic [LOCAL_BITS-1:0]      second_user,
 
-  output logic [USERS_PER_SLICE-1:0] pending_first
+  output logic [USERS_PER_SLICE-1:0] pending_first,
+  output logic [USERS_PER_SLICE-1:0] pending_second,
+  output logic                       head_waits
 );
 
   localparam int DEPTH = 4;
@@ -114,6 +116,9 @@ module uci_write_queue
       may_go[k] = !held || !entry[k].write || passed;
     end
   end
+
+  // a write at the head that waits for the readout stops the queue
+  assign head_waits = valid[0] && entry[0].write && !may_go[0];
 
   // the second entry retires only with the first
   assign head_pop   = valid[0] && lead_allowed && (!entry[0].write || first_grant);
@@ -193,8 +198,10 @@ module uci_write_queue
   always_comb begin
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
       pending_first[u] = 1'b0;
+      pending_second[u] = 1'b0;
       for (int k = 0; k < DEPTH; k++) begin
         if (valid[k] && entry[k].first && entry[k].user == LOCAL_BITS'(u)) begin
+          pending_second[u] = pending_first[u];
           pending_first[u] = 1'b1;
         end
       end
