@@ -4,8 +4,9 @@ module uci_uci_fifo
   input  logic clk,
   input  logic rst_n,
 
-  // held CSI part-2 words
+  // held CSI part-2 words, and a write that waits for them at the head of the write queue
   input  logic                    held_valid,
+  input  logic                    write_waiting,
   output logic                    held_ready,
   input  logic [LOCAL_BITS-1:0]   held_user,
   input  logic [SYMBOL_BITS-1:0]  held_symbol,
@@ -58,10 +59,12 @@ module uci_uci_fifo
   // a held word waits a cycle where a direct one would stop the classifier, because the slice
   // has no spare input rate to win that cycle back. Held words also enter only below HELD_LIMIT
   // words, so that the rest of the FIFO always has room for a burst of direct words: 16 in 16
-  // cycles, drained at one word in four by the merge's round robin, leave 12 waiting.
+  // cycles, drained at one word in four by the merge's round robin, leave 12 waiting. While a
+  // write of the next slot waits at the head of the write queue for the readout, the input stops
+  // four entries later in any case, and the held words may then use the whole FIFO.
   assign full         = total == 5'(WORDS);
   assign direct_ready = !full;
-  assign held_ready   = (total < 5'(HELD_LIMIT)) && !direct_valid;
+  assign held_ready   = !full && ((total < 5'(HELD_LIMIT)) || write_waiting) && !direct_valid;
   assign write        = (direct_valid && direct_ready) || (held_valid && held_ready);
 
   always_comb begin
