@@ -149,7 +149,15 @@ set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
 set die_width [expr {$core_width + 2 * $core_margin}]
 set_io_pin_constraint -pin_names scan_in -region top:0-[expr {$core_margin + $bank_width}]
 set_io_pin_constraint -pin_names scan_out -region top:[expr {$die_width - $core_margin - $bank_width}]-$die_width
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# the clock pin stands at the middle of the north edge with free tracks on either side. The top
+# reaches each pin on M5 in the gcell at the slice's edge, and a clock leaf beside two data pins
+# two tracks away left that gcell over capacity (T37 global route).
+set clock_x [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names clk -region top:[expr {$clock_x - 0.05}]-[expr {$clock_x + 0.05}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
+    -exclude top:[expr {$clock_x - $clock_clearance}]-[expr {$clock_x - 0.05}] \
+    -exclude top:[expr {$clock_x + 0.05}]-[expr {$clock_x + $clock_clearance}]
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

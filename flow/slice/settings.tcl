@@ -39,6 +39,7 @@ set north_ports {in_* job_* cfg_* clk rst_n scan_en}
 set south_ports {dat_* uci_*}
 set pin_hor_layer M4
 set pin_ver_layer M5
+set clock_clearance 0.6
 
 # bands and the arbiter area
 set north_units {u_input_buffer u_classifier u_descrambler}
