@@ -442,7 +442,8 @@ module uci_scheduler
 
     // users of this slice with an entry, on the same three stages as the jobs
     // an entry stays valid in its issue cycle, so the slice sees the claim fall only after the
-    // job has arrived
+    // job has arrived. Like the job fields, the outer stages have no reset of their own, because
+    // a reset lasts long enough to pass the first stage's zeros through them.
     logic [USERS_PER_SLICE-1:0] claimed;
     logic [USERS_PER_SLICE-1:0] near_claimed;
     logic [USERS_PER_SLICE-1:0] mid_claimed;
@@ -461,13 +462,8 @@ module uci_scheduler
     end
 
     always_ff @(posedge clk) begin
-      if (!slice_rst_n[s]) begin
-        mid_claimed <= '0;
-        far_claimed <= '0;
-      end else begin
-        mid_claimed <= near_claimed;
-        far_claimed <= mid_claimed;
-      end
+      mid_claimed <= near_claimed;
+      far_claimed <= mid_claimed;
     end
 
     assign job_claimed[s*USERS_PER_SLICE +: USERS_PER_SLICE] = far_claimed;

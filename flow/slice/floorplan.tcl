@@ -142,7 +142,7 @@ proc port_names {patterns} {
     }
     return $names
 }
-set_io_pin_constraint -pin_names [port_names $north_ports] -region top:*
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $north_ports] clk] -region top:*
 set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
 
 # the chain enters at the west end and leaves at the east end, where the next slice's begins

@@ -124,6 +124,7 @@ set anchor_rules {
     {^u_crossbar\.slice\[(\d+)\]\.u_bus_near\.} 1 in_ 0.5
     {^u_scheduler\.job_bus\[(\d+)\]\.u_far\.} 1 job_ 1.0
     {^u_scheduler\.job_bus\[(\d+)\]\.far_claimed} 1 job_ 1.0
+    {^u_scheduler\.job_bus\[(\d+)\]\.mid_claimed} 1 job_ 0.5
     {^u_scheduler\.status_return\[(\d+)\]\.u_return\.} 1 job_ 1.0
     {^u_config\.cfg_valid\[(\d+)\]} 1 cfg_ 1.0
     {^u_config\.bus_far\[(\d+)\]} 2 cfg_ 1.0
