@@ -1199,6 +1199,150 @@ module uci_tb;
                      rate(measure_res, measure_cycles)));
   endtask
 
+  // held CSI part 2 under the stream contract
+  // user s has HARQ-ACK, CSI part 1 and 32 candidates in symbol 0 of a slot of two symbols of 8 PRBs,
+  // and two rank entries of that size, so no held UL-SCH waits for the data output. CSI part 1 ends
+  // halfway through the slot, so its result is in long before the slot ends. Users s + 8 and
+  // s + 16 send UL-SCH only
+  function automatic user_config held_csi2_config(int user);
+    user_config cfg;
+    int qm_values[4] = '{2, 4, 6, 8};
+    cfg = base_config(user, qm_values[user % 4], 8, 0, 1, 14'h0);
+    cfg.regs[2] = 0;
+    set_ack(cfg, 3, 12, 0);
+    cfg.regs[4] = 12;
+    cfg.set_csi2(32'h1000, 400, 4'b0011, 32, 32, 0, 0);
+    return cfg;
+  endfunction
+
+  // the next RE of a user, from a new slot once the last has ended and while `opening` is 1
+  // each user has a queue of its own, because Verilator 5.046 loses pushes to an element of an
+  // array of queues picked by a local variable
+  function automatic bit take_re(ref re_t queue[$], input int user, input bit opening, output re_t re);
+    if (queue.size() == 0) begin
+      re_t slot[$];
+      if (!opening) return 0;
+      slot = slot_res(model.users[user].next_cfg, user, rng);
+      foreach (slot[i]) queue.push_back(slot[i]);
+      queued_slots[user]++;
+    end
+    re = queue.pop_front();
+    return 1;
+  endfunction
+
+  // the REs of stream s in the order s, s + 8, s + 16, s + 8 for `length` positions, then to the
+  // end of every open slot. A slot of user s starts 16 positions after its last RE, and user s + 16
+  // takes its turns meanwhile. User s starts 8 s positions in, which spreads the slices' region
+  // ends over the scheduler's one issue a cycle, so that every job starts before its user's next
+  // slot reaches the slice
+  task automatic contract_stream(int stream, int length, output int uci_slots);
+    re_t own[$];
+    re_t first[$];
+    re_t second[$];
+    int queued;
+    int resume;
+    queued = queued_slots[stream];
+    resume = 8 * stream;
+    for (int position = 0; position < length || own.size() + first.size() + second.size() != 0; position++) begin
+      bit opening;
+      bit taken;
+      re_t re;
+      opening = position < length;
+      case (position % 4)
+        0:
+          if (own.size() != 0 || (opening && position >= resume)) begin
+            taken = take_re(own, stream, opening, re);
+            if (re.last) resume = position + 16;
+          end else begin
+            taken = take_re(second, stream + 2 * SLICES, opening, re);
+          end
+        2: taken = take_re(second, stream + 2 * SLICES, opening, re);
+        default: taken = take_re(first, stream + SLICES, opening, re);
+      endcase
+      if (taken) stream_queue[stream].push_back(re);
+    end
+    uci_slots = queued_slots[stream] - queued;
+  endtask
+
+  // the part-1 result of every slot of user s once its CSI part-1 words have left
+  task automatic send_after_csi1(int user, int count);
+    placement place;
+    user_state state;
+    int last_csi1;
+    int ended;
+    place = new(model.users[user].next_cfg);
+    last_csi1 = 0;
+    for (int sc = 0; sc < place.width; sc++)
+      if ((place.flags[0][sc] & FLAG_CSI1) != 0) last_csi1 = sc;
+    state = model.users[user];
+    ended = slots_ended[user];
+    for (int i = 0; i < count; i++) begin
+      bit waiting;
+      while (!(state.in_slot && slots_ended[user] == ended + i)) @(posedge clk);
+      do begin
+        @(posedge clk);
+        waiting = state.k == 0 && state.sc <= last_csi1;
+        foreach (state.direct_uci[j])
+          if (state.direct_uci[j].tag[7:6] == KIND_CSI1) waiting = 1;
+      end while (waiting);
+      send_result(user, i % 2, 0, state.slot, 60000);
+    end
+  endtask
+
+  // user s has one RE in four of its stream, so its UCI keeps to the contract whatever its slots
+  // hold, and the input must never wait while a job sends its held CSI part 2 beside the direct
+  // words of the user's next slot. User s's slots are 780 cycles apart, and the window holds the
+  // first job, about 800 cycles in, with the start of the next slot
+  task automatic held_csi2_rate_case();
+    localparam int WARM_UP = 600;
+    localparam int WINDOW = 600;
+    int uci_slots[STREAMS];
+    int waits;
+    watchdog_cycles = cycle + 60000;
+    for (int s = 0; s < SLICES; s++) begin
+      configure(s, held_csi2_config(s));
+      for (int user = s + SLICES; user < NUM_USERS; user += SLICES) begin
+        user_config cfg;
+        cfg = base_config(user, 2, 4, 0, 3, 14'h0);
+        cfg.regs[2] = 0;
+        configure(user, cfg);
+      end
+    end
+    set_threshold(0);
+    enable();
+
+    for (int s = 0; s < STREAMS; s++) contract_stream(s, WARM_UP + WINDOW, uci_slots[s]);
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int user = s;
+      generators++;
+      fork
+        begin
+          send_after_csi1(user, uci_slots[user]);
+          generators--;
+        end
+      join_none
+    end
+    wait_cycles(WARM_UP);
+    measure_full_only = 1;
+    measuring = 1;
+    wait_cycles(WINDOW);
+    measuring = 0;
+    while (generators != 0) @(posedge clk);
+    wait_drain(6000, "held CSI part 2 under the contract");
+    report_stalls("held CSI part 2");
+    waits = 0;
+    foreach (stall_cycles[s]) waits += stall_cycles[s];
+    info($sformatf("held CSI part 2: window of %0d cycles, %0d REs, %0d stream-cycles of input wait",
+                   measure_cycles, measure_res, waits));
+    $display("FIGURE held_csi2_re_per_cycle %s", rate(measure_res, measure_cycles));
+    if (measure_cycles != WINDOW)
+      fail($sformatf("held CSI part 2: streams full for only %0d cycles of the window", measure_cycles));
+    if (measure_res < 8 * measure_cycles)
+      fail($sformatf("held CSI part 2 under the contract: %s REs a cycle, %0d stream-cycles of input wait, the contract owes 8",
+                     rate(measure_res, measure_cycles), waits));
+    check_counters("held CSI part 2", 0);
+  endtask
+
   // each reset alone in mid-traffic
   task automatic test_resets();
     bit [31:0] value;
@@ -1308,6 +1452,42 @@ module uci_tb;
     while (generators != 0) @(posedge clk);
     wait_drain(20000, "resets");
     check_counters("resets");
+    read_across_core_reset();
+  endtask
+
+  // a core register read that meets a core reset
+  // rst_n falls a given number of core cycles after the setup phase of a read of URGENT_THRESHOLD,
+  // from before the core sees the request to after the read has completed. Each read must end
+  // either with an error and 0 or without one and the register's value
+  task automatic read_across_core_reset();
+    info("core register reads that meet a core reset");
+    for (int delay = 8; delay <= 44; delay++) begin
+      bit [31:0] value;
+      bit error;
+      longint released;
+      set_threshold(32'h2C8E);
+      if (delay == 8) apb_expect(ADDR_URGENT, 32'h2C8E, "URGENT_THRESHOLD before a read that meets a core reset");
+      fork
+        apb_read(ADDR_URGENT, value, error);
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (delay) @(posedge clk);
+          #0.13 rst_n = 1'b0;
+        end
+      join
+      if (error ? value != 0 : value != 32'h2C8E)
+        fail($sformatf("read of URGENT_THRESHOLD with rst_n falling %0d core cycles after its setup phase: pslverr %0b prdata %08h, expected pslverr 1 with 0 or pslverr 0 with 00002c8e",
+                       delay, error, value));
+      wait_cycles(RESET_ACTS);
+      model.core_reset(cycle);
+      quiet = 1;
+      #0.29 rst_n = 1'b1;
+      released = cycle;
+      do apb_read(ADDR_CORE_STATUS, value, error);
+      while (value[0] && cycle - released < 200);
+      if (error || value != 0) fail($sformatf("CORE_STATUS %08h %0d cycles after a core reset", value, cycle - released));
+      model.core_reset(released + 4);
+    end
   endtask
 
   // error cases
@@ -1442,6 +1622,7 @@ module uci_tb;
     if (error || value[31:16] != 0 || value[15:0] > model.now() + 2 || value[15:0] + 2 < model.now())
       fail($sformatf("TIME reads %08h, expected about %0d", value, model.now()));
     slice_error_cases();
+    first_word_tag_cases();
   endtask
 
   // earliest deadline, across a wrap of the deadline values
@@ -1733,6 +1914,39 @@ module uci_tb;
     check_counters("slice errors");
   endtask
 
+  // a wrong tag on the word that would open a slot
+  // user 0 sends UL-SCH only, so every RE of the slot behind the bad word leaves at once and shows
+  // the sequence that descrambled it. The second round changes Qm, the placement and c_init
+  // between the slots and adds CSI part 1
+  task automatic first_word_tag_cases();
+    user_config cfg;
+    info("tag errors on the first word of a slot");
+    cfg = base_config(0, 2, 1, 0, 1, 14'h0);
+    configure(0, cfg);
+    for (int round = 0; round < 2; round++) begin
+      re_t slot[$];
+      int ended;
+      ended = slots_ended[0];
+      slot = slot_res(model.users[0].next_cfg, 0, rng);
+      queued_slots[0]++;
+      foreach (slot[i]) stream_queue[0].push_back(slot[i]);
+      if (round == 1) begin
+        wait_slot_end(0, ended + 1);
+        cfg = base_config(0, 4, 1, 0, 2, 14'h0);
+        cfg.set_scramble(16'h1D3B, 613);
+        cfg.regs[4] = 6;
+        configure(0, cfg);
+      end
+      stream_queue[0].push_back('{user: 0, symbol: 1, subcarrier: 5, last: 0, data: rng.word(), gap: 0});
+      slot = slot_res(model.users[0].next_cfg, 0, rng);
+      queued_slots[0]++;
+      foreach (slot[i]) stream_queue[0].push_back(slot[i]);
+      wait_slot_end(0, ended + 2);
+    end
+    wait_drain(2000, "tag error on the first word of a slot");
+    check_counters("tag error on the first word of a slot", 0);
+  endtask
+
   // a job starts while the last job's words wait in the read buffer
   // the outputs pass one word at a time, so the last job ends with its buffer full. Its words
   // must keep their own urgency and their own LLR 7 rule, and the next job must still read its
@@ -1858,6 +2072,7 @@ module uci_tb;
     wait_drain(6000, "next slot during readout");
 
     protocol_cases();
+    slot_behind_accepted_result();
 
     wait_drain(6000, "model cases");
     for (int u = 5; u <= 7; u++) check_user(u, "model cases");
@@ -1939,6 +2154,60 @@ module uci_tb;
     check_user(3, "next slot behind a stalled word");
     check_user(11, "next slot behind a stalled word");
     check_user(19, "next slot behind a stalled word");
+  endtask
+
+  // next slot right behind a slot whose part-1 result was accepted while it filled
+  // the last RE of user 0's slot is held until 20 cycles after the result moves, and the next slot
+  // follows it after `gap` idle cycles, within the job's start-up. The region was claimed, so it
+  // must be read with its own slot's configuration, which the second round changes for the next slot
+  task automatic slot_behind_accepted_result();
+    user_config cfg;
+    int gaps[2] = '{0, 10};
+    info("next slots behind claimed regions");
+    cfg = base_config(0, 2, 2, 0, 3, 14'h0);
+    cfg.regs[4] = 4;
+    cfg.set_csi2(32'h1000, 8191, 4'b0001, 20, 0, 0, 0);
+    configure(0, cfg);
+    foreach (gaps[i]) begin
+      re_t slot[$];
+      re_t last;
+      int ended;
+      string what;
+      bit [31:0] stale;
+      bit error;
+      what = $sformatf("next slot %0d cycles behind a claimed region", gaps[i]);
+      apb_read(ADDR_JOBS_STALE, stale, error);
+      if (error) fail({what, ": JOBS_STALE read gave pslverr"});
+      ended = slots_ended[0];
+      slot = slot_res(model.users[0].next_cfg, 0, rng);
+      last = slot.pop_back();
+      queued_slots[0]++;
+      foreach (slot[j]) stream_queue[0].push_back(slot[j]);
+      while (stream_queue[0].size() != 0 || presenting[0]) @(posedge clk);
+
+      hold_stream(0, 0, 20);
+      last.gap = 16'(gaps[i]);
+      stream_queue[0].push_back(last);
+      if (i == 1) begin
+        cfg = model.users[0].next_cfg.copy();
+        cfg.regs[0][4:1] = 4'd4;
+        cfg.set_csi2(32'h1000, 8191, 4'b0001, 24, 0, 0, 0);
+        configure(0, cfg);
+      end
+      slot = slot_res(model.users[0].next_cfg, 0, rng);
+      queued_slots[0]++;
+      foreach (slot[j]) stream_queue[0].push_back(slot[j]);
+      while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+      send_result(0, 0, 0, model.users[0].slot, 1000);
+      wait_slot_end(0, ended + 2);
+      wait_drain(2000, what);
+      apb_expect(ADDR_SLICE + 8, 32'h0, {what, ", DISCARDED_REGIONS of slice 0"});
+      apb_expect(ADDR_JOBS_STALE, stale, {what, ", JOBS_STALE"});
+
+      // the next slot filled behind the job and takes its own
+      send_result(0, 0, 0, model.users[0].slot, 4000);
+      wait_drain(2000, {what, ", job of the next slot"});
+    end
   endtask
 
   // one- and two-bit CSI part 1 and CSI part 2
@@ -2574,7 +2843,11 @@ module uci_tb;
         restart("second_pass_delay");
         second_pass_delay_cases();
       end
-      "uci_dense": test_uci_dense();
+      "uci_dense": begin
+        test_uci_dense();
+        restart("held_csi2_rate");
+        held_csi2_rate_case();
+      end
       "resets": test_resets();
       "errors": test_errors();
       "deadline_wrap": test_deadline_wrap();
