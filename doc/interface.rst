@@ -1,7 +1,7 @@
 Leszno-UCI interface
 ====================
 
-This document gives what is seen at the ports and registers of ``uci_top`` and of its hardened slice ``uci_slice``. A testbench that drives only these ports and registers can check every rule below. Widths that depend on ``USERS_PER_SLICE`` (U below) are given for the built value of 4.
+This document gives what is seen at the ports and registers of ``uci_top`` and of its hardened slice ``uci_slice``. A testbench that drives only these ports and registers can check every rule below. Widths that depend on ``USERS_PER_SLICE`` (U below) are given for the built value of 3.
 
 Top-level ports
 ---------------
@@ -260,7 +260,9 @@ The contract under which the block owes 8 REs per cycle:
 * In every cycle the eight stream heads address eight different slices, for example when stream ``s`` carries only users whose number is ``s`` modulo 8.
 * Over any 64 cycles, UCI REs (HARQ-ACK, CSI part 1 and held CSI part 2) are at most 16 of each slice's REs.
 
-Under other traffic the block loses and reorders no word within a stream, and is slower.
+Under other traffic the block loses and reorders no word within a stream, and is slower. The UCI merges grant urgent words first (Requests that meet), so while urgent held words of one slice wait at a merge, the other slices of that merge share one grant in four, and their input can wait even under the contract.
+
+A user's next slot may come on another stream only after two more words have moved on the stream that carried its previous slot's last RE, because the block keeps no order between streams. Otherwise the crossbar can pass the next slot's first RE to the slice ahead of that last RE. The previous slot then ends bad, and every RE of the next slot is dropped as a tag error.
 
 Routing of REs
 --------------
@@ -280,8 +282,8 @@ User ``u`` is served by slice ``u mod 8`` as its local user ``u / 8``. Each RE i
      - the UCI stream as HARQ-ACK, and an all-zero word (an erasure) into the region as candidate ``i``
    * - UL-SCH
      - the data stream at once, position = subcarrier
-   * - candidate beyond the region's ``REGION_CANDIDATES`` (512 at U = 4)
-     - the data stream as UL-SCH, and the user's sticky overflow bit is set
+   * - candidate beyond the region's ``REGION_CANDIDATES`` (680 at U = 3)
+     - the data stream as UL-SCH, and the user's sticky overflow bit is set. A candidate there that a one-bit or two-bit HARQ-ACK punctures leaves as HARQ-ACK only and sets the overflow bit too
 
 Held words
 ~~~~~~~~~~
@@ -295,9 +297,9 @@ Direct UL-SCH words have priority at the slice's data output, and held UL-SCH wo
 Part-2 jobs
 -----------
 
-A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u``, and the region's slot number equals the result's. A region is held while it fills or is complete. While a job reads the region of ``u``, the slice holds instead the region of the user's next slot, from the cycle after that slot's first word is classified, so a result for the next slot is accepted while the job runs. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from reset and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
+A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u``, and the region's slot number equals the result's. A region is held while it fills or is complete. While a job reads the region of ``u``, the slice holds instead the region of the user's next slot, from the cycle after that slot's first word is classified, so a result for the next slot is accepted while the job runs. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from the cycle in which the core leaves reset, six cycles after ``rst_n`` is first sampled high (two synchronizer stages and four pipeline registers), and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
 
-An entry is eligible when its slice reports the region complete (its slot has ended and every candidate has reached the banks) with the entry's slot number, and the slice's readout is free. Among eligible entries the scheduler issues the one with the earliest deadline. Overdue entries come first, equal deadlines go to the lower user number. At most one job a cycle is issued, and a slice runs one job at a time.
+An entry is eligible when its slice reports the region complete (its slot has ended and every candidate has reached the banks) with the entry's slot number, and the slice's readout is free. Among eligible entries the scheduler issues the one with the earliest deadline. Overdue entries come first, equal deadlines go to the lower user number. At most one job a cycle is issued. A slice's readout is free again once the slice has released the last job's region and sent ``job_done``, while up to three of that job's words can still wait in the read buffer and more in the output stages. Those words leave ahead of the next job's words of their kind.
 
 Latency: with no other traffic, the region complete and the slice's readout free, the first CSI part-2 word is valid at the UCI pins at most 15 cycles after the edge at which the part-1 result moved.
 
@@ -321,7 +323,7 @@ Requests that meet
      - urgent words first, round robin among slices of equal urgency; after three urgent words in a row, a waiting non-urgent word gets the next slot
    * - equal deadlines
      - the lower user number first
-   * - a result for a user that already has an entry
+   * - a result for a user that already has an entry, whatever its slot number
      - dropped, ``PART1_DUPLICATE`` counts it
    * - a result for a user with no held region, or with another slot number
      - dropped, ``PART1_DROPPED`` counts it
@@ -333,10 +335,12 @@ Requests that meet
      - the rest go to the data stream as UL-SCH, the overflow bit is set
    * - a tag that is not the user's next expected position
      - the word is dropped and ``TAG_ERRORS`` counts it; the expected position does not move; the slot is marked bad, and at its end its region is discarded and counted in ``DISCARDED_REGIONS``
+   * - ``llr_last`` before the last RE of the slot's mapping
+     - the slot ends there, good unless a tag was out of order, and its job reads the candidates held. A word after the mapping's last RE is a tag out of order
    * - a word of a user that is not configured
      - dropped and counted in ``UNCONFIGURED_DROPS``; with ``llr_last`` it ends the user's slot
    * - the user's next slot starts while its region is held and no job has started
-     - the region is discarded, ``DISCARDED_REGIONS`` counts it
+     - the region is discarded, ``DISCARDED_REGIONS`` counts it, unless it is complete, the scheduler holds an entry for the user and the slice's readout is free. Such a region is kept: its job reads it with its own slot's configuration, and the new slot's candidates wait behind it as behind a running job. It is still discarded if the entry leaves without a job, another user's job takes the slice's readout first, or a further slot of the user starts first (specification, Held regions)
    * - the user's next slot starts while its job reads the region
      - a running first pass stops and the second pass starts (Held words); the new slot's candidate ``i`` is written only after the job's second pass has passed word ``i``, and the input waits while such a candidate is at the head of the write queue; the slice reports the new slot (held, not complete) at once
    * - that next slot ends while the job still reads
@@ -355,7 +359,7 @@ Resets
 
 ``rst_n`` and ``apb_presetn`` are synchronized inside the block. Each must be held low for at least 8 cycles of its own clock. Both are ignored while ``scan_en`` is 1.
 
-A core reset alone clears every core register, configuration, counter, scheduler entry and region and sets ``CTRL.enable`` to 0. While it lasts and until software sets ``CTRL.enable``, ``llr_ready`` and ``part1_ready`` are 0, and ``dat_valid`` and ``uci_valid`` are 0. An APB access to a core register during a core reset completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and a write has no effect. The APB-domain registers work throughout.
+A core reset alone clears every core register, configuration, counter, scheduler entry and region and sets ``CTRL.enable`` to 0. While it lasts and until software sets ``CTRL.enable``, ``llr_ready`` and ``part1_ready`` are 0. ``dat_valid`` and ``uci_valid`` are 0 while it lasts and stay 0 until the block has taken a word. An APB access to a core register during a core reset completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and a write has no effect. The APB-domain registers work throughout.
 
 An APB reset alone returns the APB slave to idle and abandons an access in progress. The core keeps its configuration and its traffic continues. The first access after the APB reset ends completes normally.
 
@@ -364,7 +368,7 @@ No port accepts a transfer while the logic behind it is in reset.
 Registers
 ---------
 
-APB3 with wait states. Every register is 32 bits at a word address. Reserved bits read 0. An address that maps no register completes with ``apb_pslverr`` 1. A counter is 16 bits, stops at 65535, and is cleared by any write. Core registers take a few APB cycles longer than APB-domain registers.
+APB3 with wait states. Every register is 32 bits at a word address. Reserved bits read 0. A write to a read-only register or bit is ignored and completes without an error. An address that maps no register completes with ``apb_pslverr`` 1. A counter is 16 bits, stops at 65535, and is cleared by any write. Core registers take a few APB cycles longer than APB-domain registers.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +396,7 @@ APB3 with wait states. Every register is 32 bits at a word address. Reserved bit
      - core
      - RW
      - 0
-     - bit 0: enable; ``llr_ready`` and ``part1_ready`` stay 0 while it is 0
+     - bit 0: enable; ``llr_ready`` and ``part1_ready`` stay 0 while it is 0. Clearing it stops only these two inputs, and the words, results and jobs already taken go on
    * - 0x0104
      - ``URGENT_THRESHOLD``
      - core
@@ -499,7 +503,7 @@ Writes to the configuration registers (offsets 0x00 to 0x20) go to the user's ne
    * - 0x18
      - ``CFG_CSI2_CAP``
      - RW
-     - 12:0: cap on CSI part-2 REs; 19:16: valid rank entries
+     - 12:0: cap on CSI part-2 REs; 19:16: valid rank entries, bit ``r`` for entry ``r``
    * - 0x1C
      - ``CFG_PAYLOAD01``
      - RW
@@ -511,7 +515,7 @@ Writes to the configuration registers (offsets 0x00 to 0x20) go to the user's ne
    * - 0x24
      - ``USER_STATUS``
      - RO, bit 4 W1C
-     - 0: region held; 1: region complete; 3:2: held slot number; 4: overflow (sticky); 25:16: candidates held (0 once the region is free)
+     - 0: region held; 1: region complete; 3:2: held slot number; 4: overflow (sticky); 25:16: candidates held, and while a job reads the region its count, until the user's next slot shows its own a few cycles after that slot starts, or once the second pass has passed word 0 if the slot's first RE is a candidate (0 once the region is free)
    * - 0x28
      - ``CSI2_COUNT01``
      - RO
@@ -567,10 +571,14 @@ Slice ports
      - in
      - 1, 1
      - urgency, part-1 CRC failure
+   * - ``job_claimed``
+     - in
+     - U
+     - per local user: the scheduler holds an entry for it, through the job bus's stages
    * - ``job_done``
      - out
      - 1
-     - one cycle when a job ends or is dropped
+     - one cycle when a job is dropped, or when the slice releases its region in the cycle after the second pass steps past the last candidate
    * - ``job_held``, ``job_complete``
      - out
      - U, U

@@ -170,6 +170,9 @@ What the models leave out
 * The pipeline model's walk moves to the next word of its pass in one cycle. The RTL steps one candidate a cycle over words of the other kind, fetches the plan of each symbol and restarts at a merge, so its split can lie anywhere between the last word read and the next CSI part-2 word. Those words are UL-SCH, and the stored split is the same for all of them. The early read of the region's first word and its fix are not modelled.
 * The RTL seals the last word of a pass as the read is allocated. The model seals it in the next cycle, when it finds that the pass has no word left. The buffer keeps its age order as a list rather than the RTL's matrix of older entries and lowest free entry.
 * The message model has two candidates a slot and a two-entry write queue. The pipeline model has three candidates a slot and the full four-entry queue.
+* The pipeline model issues the next job only once the read buffer is empty, so a job that starts while the previous job's words wait in the buffer is not modelled. The testbench's held-buffer cases start such jobs (verification document).
+* With the later change the pipeline model grants a second write of another user in a cycle in which the urgent read refuses the oldest write, and the message model lets such a write reach its bank ahead of the oldest. The arbiter holds the second write in that cycle, which the pipeline model checks only for writes of one user.
+* The kept region is not modelled: a complete region that the scheduler's entry claims stays behind the user's next slot until its job starts, and the next slot's writes wait for it as behind a running job. Its rules are covered by the testbench's directed cases and the random runs, not by a model check.
 * Deadlines, the time base, configuration writes, the region overflow and the UCI and data output stages beyond their ready signals are not modelled. The scheduler issues any eligible job.
 * The message model stands for the configuration by the slot number: every slot start at the front end is taken to make a new configuration active, the worst case for a held region. A slot that starts while the sizer works keeps the previous configuration and so changes less. That the sizer replaces its results in one cycle, and that a slot of an unconfigured user leaves the placement active, are properties of the RTL and are not modelled.
 * The status of a filling or complete region with a slot start of its user still on the way to the store shows the old slot in the block, for the few cycles the slot start needs to reach the head of the write queue. The message model shows it only for a region being read, where a first candidate can hold the slot start at the head for a whole first pass.
@@ -184,13 +187,12 @@ The specification left these points open. The models assume the rule given, and 
 * While a region is being read and the user's next slot has been classified, ``job_held`` and ``job_slot_held`` report the next slot, and ``job_complete`` is 0. A part-1 result for the next slot is then accepted while the job runs. In the message model a slot start counts as classified once the front end has put it on the store's input.
 * While a region is being read, the next slot's end is taken at once. A good end makes the next slot complete when the second pass ends, and a bad end discards it while the job goes on.
 * While a region is being read and the next slot has ended, a further slot start of that user discards the ended slot and opens the new one behind the readout. The input does not wait for the job. An earlier form of the models held this slot start at the store's input until the second pass ended, which stopped the input for every user.
-* A job is refused while a slot start of its user is between the front end and the store, because the active configuration has already changed. The status reports such a region as not complete.
+* A job is refused while a slot start of its user is between the front end and the store, because the active configuration has already changed, unless the scheduler holds an entry for the user. The status reports such a region as not complete. The RTL keeps the region for the claimed case (specification, Held regions), which the models do not contain.
 * The next slot's candidate ``i`` may request its bank only in a cycle after the one in which the second pass was granted word ``i``.
-* With the later change, the second write is granted in a cycle in which the oldest write is refused only if the two belong to different users. The base rule is unchanged by this, because a refused oldest write there waits for the readout, and so does a younger write of the same user.
-* The loss counter counts cycles in which the oldest write is refused because of the urgent read, and clears when the oldest write is granted.
+* With the later change, the second write is never granted in a cycle in which the oldest write is refused. The loss counter counts the cycles in which the urgent read refuses the oldest write and clears in every other cycle.
 * A job and a slot start of the same user in one cycle: the job claims the complete region, and the slot start opens the next slot.
 * The readout requests a bank only while the read buffer has a free entry at the start of the cycle, as the RTL's ``space`` does. With one open word of each kind, three entries always hold a sealed word that can leave, so the buffer never stops the walk for good, and the progress property holds with it.
-* The region is released in the cycle after the second pass's last read is granted, and ``job_done`` follows once the read path has emptied.
+* The region is released and ``job_done`` is sent in the cycle after the second pass steps past the region's last candidate. The slice's next job can then start while up to three of the job's words still wait in the read buffer, and these leave ahead of the next job's words of their kind.
 
 Counterexamples
 ---------------

@@ -57,7 +57,7 @@ Each user has a next configuration, written over the configuration bus, and an a
 
 At the user's slot start the next configuration's results become active. The swap never waits for the sizer. A slot that starts while the sizer works on a write for its user, or in the cycle in which the sizer finishes, takes the previous results whole, and the write takes effect at the slot after. Waiting would stop the slice's input for up to 256 cycles, because the first word of a slot is classified with the next configuration in the cycle it is taken. A write therefore applies to a slot only if its ``cfg_ack`` came before the slot's first word reached the slice. Software that changes several registers for one slot must see the last ``cfg_ack`` before that slot starts, because a slot that starts between two writes takes the results sized after the earlier one.
 
-A held region is read with the configuration that was active for its slot. Its job either starts before the user's next slot is classified and copies that configuration, or the region is refused to jobs from then on and discarded when the next slot reaches the store. A slot that starts while the next configuration is not configured is not a slot of the region (its words are dropped and it has no number). It makes only the configured bit active, and the placement and ``Qm`` of the last configured slot stay active, so a region held from that slot is still read with its own configuration.
+A held region is read with the configuration that was active for its slot. Beside the active configuration each user keeps the one that was active before its last configured slot start, so a complete region whose next slot has been classified is read with that one. A second later slot would replace it, so a region kept behind its next slot is discarded when a further slot is classified (Held regions). A slot that starts while the next configuration is not configured is not a slot of the region (its words are dropped and it has no number). It makes only the configured bit active, and the placement and ``Qm`` of the last configured slot stay active, so a region held from that slot is still read with its own configuration.
 
 Descrambler
 -----------
@@ -85,12 +85,15 @@ Candidate ``i`` of local user ``u`` is stored in bank ``i mod 8`` at address ``u
      - the slot ends good and every candidate is written (complete), or it ends bad (discarded, empty)
    * - complete
      - as above, or the second pass ends after the next slot ended good
-     - a job with its slot number starts (reading), or the next slot starts (discarded, filling)
+     - a job with its slot number starts (reading), or the next slot reaches the head of the write queue: kept when the scheduler holds an entry for the user (``job_claimed``) and the readout is free, otherwise discarded (filling)
+   * - kept
+     - the next slot reaches the head while the region is complete and claimed, and the readout is free
+     - its job starts (reading, with the next slot behind it), or the claim falls without a job, another user's job starts, or a further slot of the user is classified (discarded; the next slot's region is filling, or complete if that slot has ended)
    * - reading
      - a job starts
      - the second pass ends: empty with no next slot, filling with the next slot open, complete with the next slot ended good
 
-While a region is being read, the user's next slot fills behind the readout. The reading state therefore also records the next slot, with these transitions:
+While a region is being read, the user's next slot fills behind the readout. The kept and reading states therefore also record the next slot, with these transitions:
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +116,9 @@ While a region is being read, the user's next slot fills behind the readout. The
 
 Each of these takes effect when the entry that carries it reaches the head of the write queue, and the entry leaves the queue in that cycle. Only a candidate waits for the readout. The job goes on through every transition of the table, and a discard here is counted in ``DISCARDED_REGIONS`` like any other. Because the queue keeps arrival order, every candidate of an ended slot has been written when its end leaves the queue, so that region is complete in the cycle after the second pass ends and can take its job at once.
 
-A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank, and the next slot's candidate ``i`` waits at the head of the write queue until the second pass has passed word ``i``. The write queue keeps arrival order, so a user's written candidates always form a prefix.
+A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank, and the next slot's candidate ``i`` waits at the head of the write queue until the second pass has passed word ``i``. Behind a complete or kept region a write of its user waits until a job reads the region or it is discarded.
+
+A region is kept so that a part-1 result accepted while its slot filled is not lost when the user's next slot follows at once. The job needs about 9 cycles from the region's completion to the slice (two status stages, the two select stages, the issue register, three job-bus stages and the job register), and more when other slices' jobs are issued first, one a cycle. ``job_claimed`` runs in the job bus's three stages and is registered at the slice, so a claim reaches the region state four cycles after the entry is written and falls only after its job has started. A result whose entry is written less than four cycles before the next slot reaches the head of the write queue can therefore still find its region discarded, and its entry is then removed as stale. Another user's job takes the readout from a kept region, because the next slot's writes would otherwise wait for that whole job. The write queue keeps arrival order, so a user's written candidates always form a prefix.
 
 The slice reports each region on ``job_held``, ``job_complete`` and ``job_slot_held``:
 
@@ -134,7 +139,11 @@ The slice reports each region on ``job_held``, ``job_complete`` and ``job_slot_h
      - its slot
    * - complete
      - 1
-     - 1, or 0 from the cycle after the user's next slot is classified
+     - 1; from the cycle after the user's next slot is classified, 1 only while ``job_claimed`` is 1
+     - its slot
+   * - kept
+     - 1
+     - 1, or 0 from the cycle after a further slot is classified
      - its slot
    * - reading, no next slot
      - 0
@@ -152,7 +161,7 @@ The protocol models (see Protocol models) fixed these further rules:
 * A discard takes effect at the head of the write queue, in order with the writes, so no write of a discarded region reaches a bank after the discard.
 * While a job reads a region and the user's next slot has started, the status reports the next slot's number, because a part-1 result for that slot must not be dropped.
 * A further slot start of that user, with the next slot already ended, discards the ended slot and opens the new one. The input does not wait for the job.
-* The next slot's candidate ``i`` requests its bank only in a cycle after the second pass was granted word ``i``.
+* The next slot's candidate ``i`` requests its bank only in a cycle after the second pass has passed word ``i``, by a granted read or, after a merge, by stepping over a word that the first pass read.
 * A job and a slot start of one user in the same cycle: the job claims the region, and the slot start opens the next slot.
 * The readout requests a bank only when its output buffer has room for every word already requested.
 
@@ -171,7 +180,7 @@ Read words wait in a buffer of three entries until their data has arrived and it
 Second pass and the input
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A job on a region of ``C`` candidates, ``P`` of them CSI part 2 for the job's entry, ends after ``P`` words have entered the UCI FIFO, ``C - P`` words have left in free cycles of the data output, and the read path has emptied (about 4 cycles). Under the stream contract a slice can take a direct UL-SCH word in every cycle, for example from a user with no UCI, and then the data output has no free cycle. The delay that a second pass puts on the slice's next job therefore has no bound in cycles. It is ``C - P`` free data cycles, and a busy data output can postpone them for as long as its direct UL-SCH lasts. This costs no input rate. It can cost a complete region of another user of the slice, which is discarded if that user's next slot reaches the store before its job starts.
+A job on a region of ``C`` candidates, ``P`` of them CSI part 2 for the job's entry, ends when its second pass steps past the last candidate. In the cycle after, the slice releases the region and sends ``job_done``. Its next job can then start while up to three of the job's words still wait in the read buffer and more in the output stages, and these leave ahead of the next job's words of their kind. Under the stream contract a slice can take a direct UL-SCH word in every cycle, for example from a user with no UCI, and then the data output has no free cycle. The delay that a second pass puts on the slice's next job therefore has no bound in cycles. The pass reads only into a free entry of the read buffer, so it ends only once ``C - P - 3`` of its words have left in free data cycles, and a busy data output can postpone them for as long as its direct UL-SCH lasts. This costs no input rate. It can cost a complete region of another user of the slice, which is discarded if that user's next slot reaches the store before its job starts.
 
 The input waits on a job only through the next slot of the job's own user, because the slot starts and slot ends of that slot leave the write queue at once (Held regions). Its candidate ``i`` waits at the head of the write queue until the second pass has passed word ``i``. Four entries later the queue is full and the slice stops taking words.
 
@@ -179,11 +188,11 @@ A first pass still running at that point would hold the input until it ended, be
 
 The readout therefore merges the passes as soon as the job's user has a later slot, which is the case from the cycle in which that slot's start enters the write queue. The merge is made while the first pass runs within a symbol, after the fix of the first word. The first pass stops after word ``s - 1``, the last word that it passed, and the second pass starts at word 0. This second pass reads every word that is not CSI part 2 for the job's entry, as usual, and also every CSI part-2 word from word ``s`` on. Each word goes to the output of its kind, and the CSI part-2 words before ``s``, which the first pass has read, are stepped over. Every word is therefore read once, and each output receives its words in candidate order. The end bit of each kind goes on the last word of that kind that the job reads. Because the write queue waits on the second pass as before, Held regions and the protocol models' rule on the next slot's writes apply unchanged.
 
-Once running, the second pass steps one candidate a cycle and waits only for a bank grant, room in the read buffer or the plan of the next symbol. While a candidate waits at the head of the write queue no write takes a bank, and once the queue is full no direct word reaches either output, so with ``dat_ready`` and ``uci_ready`` at 1 the walk then moves one candidate a cycle. The walk falls behind a later candidate only by cycles in which a write of the next slot takes its bank, at most one for each such write. The UCI clause of the stream contract allows at most 16 of those candidates in any 64 cycles, while the walk steps every cycle, so the walk gains on them and the first candidate's wait is the longest. The longest wait of the input is therefore
+Once running, the second pass steps one candidate a cycle and waits only for a bank grant, room in the read buffer or the plan of the next symbol. While a candidate waits at the head of the write queue no write takes a bank, the UCI FIFO takes held words up to its full 16 words (Output stages), and once the queue is full no direct word reaches either output, so with ``dat_ready`` and ``uci_ready`` at 1 the walk then moves one candidate a cycle. The walk falls behind a later candidate only by cycles in which a write of the next slot takes its bank, at most one for each such write. The UCI clause of the stream contract allows at most 16 of those candidates in any 64 cycles, while the walk steps every cycle, so the walk gains on them and the first candidate's wait is the longest. The longest wait of the input is therefore
 
 ``W = L + R - F``
 
-where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, which is longest when the slot start arrives with the job (the job's start-up of about 14 cycles), plus about 5 cycles for the second pass to restart at word 0. ``W`` is therefore about 20 cycles at most and does not depend on the size of the region.
+where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, plus about 5 cycles for the second pass to restart at word 0. When the slot start arrives with the job, that wait is the job's start-up of about 14 cycles. When the slot start reaches a kept region (Held regions), the job arrives about 9 cycles later, a cycle or two later still for each job that the scheduler issues to another slice first, and then starts up. ``W`` is therefore about 20 cycles when the slot start comes with the job, about 25 when it reaches a kept region and no other job is issued first, and up to about 40 when jobs are issued to all seven other slices first. These figures follow from the stage counts and were not measured. ``W`` does not depend on the size of the region.
 
 The merge has a cost in part-2 latency. A CSI part-2 word read after the split can wait behind up to three held UL-SCH words of the same job, which leave only in free cycles of the data output. While the next slot is open, direct UL-SCH can therefore delay the job's remaining CSI part-2 words as it delays a second pass, without a bound in cycles, at no cost in input rate. A job whose user has no later slot keeps its first pass, so the part-1 latency and the rule that held UL-SCH never delays CSI part 2 are unchanged in that case. A job with a failed CSI part 1 or no valid entry has no first pass and is never merged.
 
@@ -224,7 +233,9 @@ This costs nothing at ``Qm`` of 1, 2, 4 and 6, where the result equals the place
 Output stages
 -------------
 
-The data output merges direct UL-SCH (first) and held UL-SCH words into one registered valid and ready stage. The UCI output is a 16-word FIFO, written by the direct HARQ-ACK and CSI part-1 words (first) and the held CSI part-2 words. A held word waits in a cycle where a direct word arrives, because the slice has no spare input rate to win back a cycle in which the classifier stops. A word that cannot move stops the classifier pipeline, so the slice never drops a word it has taken.
+The data output merges direct UL-SCH (first) and held UL-SCH words into one registered valid and ready stage. The UCI output is a 16-word FIFO, written by the direct HARQ-ACK and CSI part-1 words (first) and the held CSI part-2 words. A held word waits in a cycle where a direct word arrives, because the slice has no spare input rate to win back a cycle in which the classifier stops. A held word also enters only while the FIFO holds fewer than 4 words, so that held words never take the room that direct words need, except while a write of the readout's user waits at the head of the write queue. The input then stops within four entries in any case, and the held words may fill the FIFO so that the walk can pass the waiting write (Second pass and the input). The stream contract allows a slice 16 UCI REs in any 64 cycles, all of them direct in the worst case and arriving one a cycle, and with every word non-urgent the merge's round robin drains the FIFO at one word in four cycles or faster. Such a burst therefore leaves at most 12 direct words waiting, behind at most 4 held words, which the 16 words hold. After a write has waited, held words can hold more of the FIFO when the next burst comes, and that burst can then stop the input until the merge has drained them. The held words of a job make up the difference in the cycles that direct words leave free. A word that cannot move stops the classifier pipeline, so the slice never drops a word it has taken.
+
+The bound rests on the round robin. While urgent held words of other slices of the same merge are waiting, a slice's non-urgent words get one merge slot in four shared with the other non-urgent slices (UCI merges), which is less than the contract's UCI rate, and the input can then wait.
 
 Top level
 ---------
@@ -237,7 +248,7 @@ Each LLR stream enters a two-entry stage at the pins. The stage's head requests 
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failure, deadline and overdue bit. A result is registered at the south pins (cycle 1), checked and written into the table (cycle 2), and selected in two pipelined stages (cycles 3 and 4). The selection compares deadlines modulo 2^16 relative to the current time, ranking overdue entries first. A slice is busy from the cycle a job is issued to it until its ``job_done`` returns through the two register stages of its status return. The job bus runs to every slice in three register stages (cycles 5 to 7), one beside the scheduler, one halfway and one beside the slice, so that no link is longer than about 300 um.
+The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failure, deadline and overdue bit. A result is registered at the south pins (cycle 1), checked and written into the table (cycle 2), and selected in two pipelined stages (cycles 3 and 4). The selection compares deadlines modulo 2^16 relative to the current time, ranking overdue entries first. A slice is busy from the cycle a job is issued to it until its ``job_done`` returns through the two register stages of its status return. The slice sends ``job_done`` as it releases the job's region, before the job's last words have left the read buffer (Second pass and the input). The job bus runs to every slice in three register stages (cycles 5 to 7), one beside the scheduler, one halfway and one beside the slice, so that no link is longer than about 300 um.
 
 UCI merges
 ~~~~~~~~~~

@@ -218,7 +218,7 @@ Three copies of the readout, each with a fault of the protocol models switched o
 Known misses
 ~~~~~~~~~~~~
 
-The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). With seed 7 in Verilator, slice 6 ends user 14's job once its CSI part-2 words are in the UCI FIFO and starts user 6's job ten cycles before those words leave the shared UCI stream, while the model holds the slice busy until the last word leaves the block. The first error is ``data stream 6: unexpected held word, tag 400006`` at cycle 30146. Over seeds 1 to 30 in Verilator only seed 7 fails, and over seeds 1 to 300 in the event simulator 17 fail: four by the same mechanism, six because the model starts its time base two cycles before the block's reset path ends, and seven because the model issues a job in the cycle its result arrives and ignores the scheduler's input register, table write and two select stages. A model change for the first mechanism, tried on a copy, passes seeds 1 to 30 in Verilator and leaves 13 of the 300. The model is not changed in this release. ``make random-users-seed7`` and ``make random-users-misses-sim`` keep each failure as a listed miss that must fail as recorded. The trace also found that the specification and the protocol models let ``job_done`` rise only after the read path has emptied, while the held-buffer cases of this document expect a job to start while the previous job's words wait in the read buffer. In 12 of the 17 failing seeds ``job_done`` rose with words still in the read buffer. This conflict is not settled.
+The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). With seed 7 in Verilator, slice 6 ends user 14's job once its CSI part-2 words are in the UCI FIFO and starts user 6's job ten cycles before those words leave the shared UCI stream, while the model holds the slice busy until the last word leaves the block. The first error is ``data stream 6: unexpected held word, tag 400006`` at cycle 30146. Over seeds 1 to 30 in Verilator only seed 7 fails, and over seeds 1 to 300 in the event simulator 17 fail: four by the same mechanism, six because the model starts its time base two cycles before the block's reset path ends, and seven because the model issues a job in the cycle its result arrives and ignores the scheduler's input register, table write and two select stages. A model change for the first mechanism, tried on a copy, passes seeds 1 to 30 in Verilator and leaves 13 of the 300. The model is not changed in this release. ``make random-users-seed7`` and ``make random-users-misses-sim`` keep each failure as a listed miss that must fail as recorded. In 12 of the 17 failing seeds ``job_done`` rose with words still in the read buffer. The slice sends ``job_done`` as it releases the region, and its next job can start while the last job's words wait in the read buffer, as the held-buffer cases expect (specification, Second pass and the input).
 
 The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs made while the machine was busier (S19), above the 40 s that keeps the sign-off's gate-level and mutant checks short. The sign-off notes it then and passes. The cases of commit ``617ebfe`` add 6.7% to the simulated cycles of the twelve runs (424,821 to 453,401, all in wide_symbol and model_cases). Both Verilator builds of the top's bench check, run side by side on two pinned CPUs of a busy machine, took 9% to 10% more CPU time with the new testbench (42.4 s to 46.2 s, and 50.8 s to 55.8 s with the CPUs swapped), which puts the twelve runs near 38 s on the machine of S20. The bench checks of the runs above measured 58 s (top), 51 s (slice) and 44 s (revision B's top, whose bench also holds the case urgent_read) at load averages of 7 to 20.
 
