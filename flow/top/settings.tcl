@@ -116,9 +116,12 @@ set anchor_step 2.16
 # The crossbar sits near the middle of the row and the configuration master west of it, by the
 # read return's last register. The crossbar's first bus stages are held halfway out to the last,
 # the master's first write stage and start strobes in the middle, the second start strobes
-# halfway out, and the read joins of each half a third of the way out, so that no stage spans
-# much more than two slice pitches (run T27 left them to the placer, which put them beside their
-# units, and missed setup by 180 ps on the longer spans).
+# halfway out, and the read joins of each half halfway out, so that no stage spans much more
+# than two slice pitches (run T27 left them to the placer, which put them beside their
+# units, and missed setup by 180 ps on the longer spans). The status return's and the claims'
+# middle stages are held halfway too: T39 left the status return's to the placer, which spread
+# slice 7's from 4.6 to 955 um across the row, and routing missed setup there by 196 ps, while
+# the read joins a third of the way out left a 388 um first span (-98.6 ps at global route).
 set anchor_rules {
     {^u_crossbar\.slice\[(\d+)\]\.u_bus_far\.} 1 in_ 1.0
     {^u_crossbar\.slice\[(\d+)\]\.u_bus_near\.} 1 in_ 0.5
@@ -126,13 +129,14 @@ set anchor_rules {
     {^u_scheduler\.job_bus\[(\d+)\]\.far_claimed} 1 job_ 1.0
     {^u_scheduler\.job_bus\[(\d+)\]\.mid_claimed} 1 job_ 0.5
     {^u_scheduler\.status_return\[(\d+)\]\.u_return\.} 1 job_ 1.0
+    {^u_scheduler\.status_return\[(\d+)\]\.u_mid\.} 1 job_ 0.5
     {^u_config\.cfg_valid\[(\d+)\]} 1 cfg_ 1.0
     {^u_config\.bus_far\[(\d+)\]} 2 cfg_ 1.0
     {^u_config\.rdata_near\[(\d+)\]} 2 cfg_ 1.0
     {^u_config\.ack_near\[(\d+)\]} 2 cfg_ 1.0
     {^u_config\.bus_mid\[(\d+)\]} 4 cfg_ 1.0
-    {^u_config\.rdata_mid\[(\d+)\]} 4 cfg_ 0.3
-    {^u_config\.ack_mid\[(\d+)\]} 4 cfg_ 0.3
+    {^u_config\.rdata_mid\[(\d+)\]} 4 cfg_ 0.5
+    {^u_config\.ack_mid\[(\d+)\]} 4 cfg_ 0.5
     {^u_config\.bus_near\[(\d+)\]} 8 cfg_ 1.0
     {^u_config\.start_near\[(\d+)\]} 1 cfg_ 0.0
     {^u_config\.start_mid\[(\d+)\]} 1 cfg_ 0.5
