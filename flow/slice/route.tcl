@@ -16,7 +16,11 @@ global_route -guide_file $build/route.guide -congestion_report_file $build/route
 # repair on the global routes
 estimate_parasitics -global_routing
 stage_report global_route_before_repair
+# the scan enable's tree is repaired again on the global routes, with its case lifted as at
+# placement, because signoff read 341 ps of slew into one of its buffers (S25)
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
