@@ -70,3 +70,9 @@ S23,uci_slice,60363a8,signoff,156.2,0.0,7.3,0,0,20355,31406,clean make signoff a
 T36,uci_top,60363a8,signoff,53.2,0.0,8.4,0,0,227580,32307,clean make signoff at f698ccc on S23; release run SIGNOFF PASS (30 checks); layout repeats T35; mutants 29/30 and 19/20
 U21,uci_slice,6463cf7,signoff,49.4,0.0,7.4,0,0,20355,31227,clean make signoff at f698ccc; revision B on S23; 214 cells changed; release run SIGNOFF PASS (30 checks); layout repeats U20; mutants 30/30 and 20/20
 V3,uci_top,6463cf7,signoff,53.2,0.0,8.4,0,0,227580,32307,clean make signoff at f698ccc; revision A top T36 with U21 views; release run SIGNOFF PASS (30 checks); mutants 29/30 and 19/20
+S24,uci_slice,fcaf3bf,final,132.6,0.0,0.2,0,-,20355,33280,four port faults mended (tag restart; claimed regions kept with the previous configuration; held words below four FIFO entries; read data held through a core reset); flow figures only
+T37,uci_top,fcaf3bf,grt,-50.4,-1378.1,-79.6,1,-,227580,-,top on S24; stopped at its global route gate: one routing cell over capacity beside slice 2's clock pin
+S25,uci_slice,3845ba9,signoff-slack,184.0,0.0,4.7,0,-,20355,33092,clock pin centred with 0.6 um free; two slot starts in flight; FIFO open to held words while a write waits; flow +170.9/+18.8/+5.4; signoff --only slack electrical: slack passes; slew fails on load_slew1637/A (341.4 ps of 320)
+T38,uci_top,3845ba9,grt,-717.6,-13053.9,-35.9,0,-,227580,-,top on S25; stopped at the route gate: claim middle stage far from halfway (reset from the slice's chain)
+T39,uci_top,7b264b6,final,-196.1,-4220.9,-11.7,0,-,227580,32512,top on S25; routed 196.1 ps short (status return middle stage of slice 7 at x = 4.6 um); repair round left out
+T40,uci_top,602c59a,final,3.0,0.0,7.7,0,-,227580,32512,top on S25; status return and read joins held halfway; flow figures after route repair

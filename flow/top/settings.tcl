@@ -122,9 +122,16 @@ set anchor_step 2.16
 # middle stages are held halfway too: T39 left the status return's to the placer, which spread
 # slice 7's from 4.6 to 955 um across the row, and routing missed setup there by 196 ps, while
 # the read joins a third of the way out left a 388 um first span (-98.6 ps at global route).
+# The issue registers, the job bus's first stages and the read return's last register stand at
+# the row's centre: T41 found the issue registers at x = 3 to 281 um, slice 0's first job stage
+# at 42 um and slice 7's at 1,009 um, and the last read register at 440 um, 355 um from the east
+# half's join (-131.3 ps at global route).
 set anchor_rules {
     {^u_crossbar\.slice\[(\d+)\]\.u_bus_far\.} 1 in_ 1.0
     {^u_crossbar\.slice\[(\d+)\]\.u_bus_near\.} 1 in_ 0.5
+    {^u_scheduler\.issue_(?:local|field)\[(\d+)\]} 8 job_ 0.0
+    {^u_scheduler\.job_bus\[(\d+)\]\.u_near\.} 1 job_ 0.0
+    {^u_scheduler\.job_bus\[(\d+)\]\.u_mid\.} 1 job_ 0.5
     {^u_scheduler\.job_bus\[(\d+)\]\.u_far\.} 1 job_ 1.0
     {^u_scheduler\.job_bus\[(\d+)\]\.far_claimed} 1 job_ 1.0
     {^u_scheduler\.job_bus\[(\d+)\]\.mid_claimed} 1 job_ 0.5
@@ -138,6 +145,7 @@ set anchor_rules {
     {^u_config\.rdata_mid\[(\d+)\]} 4 cfg_ 0.5
     {^u_config\.ack_mid\[(\d+)\]} 4 cfg_ 0.5
     {^u_config\.bus_near\[(\d+)\]} 8 cfg_ 1.0
+    {^u_config\.returned_data\[(\d+)\]} 8 cfg_ 1.0
     {^u_config\.start_near\[(\d+)\]} 1 cfg_ 0.0
     {^u_config\.start_mid\[(\d+)\]} 1 cfg_ 0.5
 }
