@@ -66,6 +66,53 @@ foreach net [$block getNets] {
     dict set net_pins [$net getName] [pin_list $net]
 }
 
+# each bank's write term in the base, ~first_request & ~second_request, found before the netlist
+# change as the net of the gate that both requests reach (through repair buffers) and that the
+# readout reads; the change keeps these nets and puts the revision's term on them
+proc reached_gates {net} {
+    set gates {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend gates [$inst getName]
+            }
+        }
+    }
+    return $gates
+}
+
+set write_terms {}
+for {set bank 0} {$bank < 8} {incr bank} {
+    set first [[[$block findInst "u_store.u_write_queue.first_request\\\[$bank\\\]\$_SDFF_PP0_"] findITerm QN] getNet]
+    set second [[[$block findInst "u_store.u_write_queue.second_request\\\[$bank\\\]\$_SDFF_PP0_"] findITerm QN] getNet]
+    set found {}
+    foreach gate [reached_gates $first] {
+        if {$gate ni [reached_gates $second]} {
+            continue
+        }
+        set output [[[$block findInst $gate] findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [string match u_store.u_readout.* [[$iterm getInst] getName]]} {
+                lappend found [$output getName]
+                break
+            }
+        }
+    }
+    if {[llength [lsort -unique $found]] != 1} {
+        error "urgent read: bank $bank has [llength [lsort -unique $found]] write terms read by the readout, not 1"
+    }
+    lappend write_terms $bank [lindex $found 0]
+}
+puts "urgent read: write terms by bank $write_terms"
+
 # new netlist
 global_route -start_incremental
 take_netlist $::env(URGENT_NETLIST)
@@ -104,12 +151,7 @@ foreach changed [list $not_urgent {*}$refusals] {
     wire_again $changed
 }
 
-# the base's nets of ~(first_request | second_request) by bank, kept by the netlist change with
-# the revision's write term on them
-set write_terms {
-    0 u_store._0943_ 1 u_store._0939_ 2 u_store._0935_ 3 u_store._0931_
-    4 u_store._0927_ 5 u_store._0923_ 6 u_store._0919_ 7 u_store._0719_
-}
+# the base's write terms, as found above
 foreach {bank term} $write_terms {
     set first [register_output $block "u_store.u_write_queue.first_request\\\[$bank\\\]\$_SDFF_PP0_"]
     set second [register_output $block "u_store.u_write_queue.second_request\\\[$bank\\\]\$_SDFF_PP0_"]
