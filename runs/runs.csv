@@ -76,3 +76,7 @@ S25,uci_slice,3845ba9,signoff-slack,184.0,0.0,4.7,0,-,20355,33092,clock pin cent
 T38,uci_top,3845ba9,grt,-717.6,-13053.9,-35.9,0,-,227580,-,top on S25; stopped at the route gate: claim middle stage far from halfway (reset from the slice's chain)
 T39,uci_top,7b264b6,final,-196.1,-4220.9,-11.7,0,-,227580,32512,top on S25; routed 196.1 ps short (status return middle stage of slice 7 at x = 4.6 um); repair round left out
 T40,uci_top,602c59a,final,3.0,0.0,7.7,0,-,227580,32512,top on S25; status return and read joins held halfway; flow figures after route repair
+S26,uci_slice,8634454,signoff-slack,184.0,0.0,4.7,0,-,20355,33092,route stage repairs the scan_en tree with its case lifted; signoff --only slack electrical passes (13 of 13 electrical; setup +183.95 ps; hold +4.66 ps)
+T41,uci_top,8634454,grt,-131.3,-2396.4,-37.3,0,-,227580,32512,top on S26 with T40's settings; stopped at the route gate: read return join of the east half to the last read register at 440 um (355 um); issue registers at x = 3 to 174 um
+T42,uci_top,8f889e9,grt,-302.4,-13552.7,-65.5,0,-,227580,32512,top on S26; issue registers and first job stages at the centre; last read register at the centre left 300 ps to the master's read data register by the APB block
+T43,uci_top,7dda785,grt,-231.6,-44111.5,-55.8,0,-,227580,32512,top on S26; last read register back to the placer; an inverter between the anchored issue register and first job stage placed at (0 um; 12 um); anchors go back to T40's

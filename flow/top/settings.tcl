@@ -122,16 +122,9 @@ set anchor_step 2.16
 # middle stages are held halfway too: T39 left the status return's to the placer, which spread
 # slice 7's from 4.6 to 955 um across the row, and routing missed setup there by 196 ps, while
 # the read joins a third of the way out left a 388 um first span (-98.6 ps at global route).
-# The issue registers and the job bus's first stages stand at the row's centre: T41 found the
-# issue registers at x = 3 to 281 um and slice 0's first job stage at 42 um, slice 7's at 1,009
-# um. The read return's last register stays with the configuration master, west of the centre:
-# held at the centre in T42, it left 300 ps to the master's read data register.
 set anchor_rules {
     {^u_crossbar\.slice\[(\d+)\]\.u_bus_far\.} 1 in_ 1.0
     {^u_crossbar\.slice\[(\d+)\]\.u_bus_near\.} 1 in_ 0.5
-    {^u_scheduler\.issue_(?:local|field)\[(\d+)\]} 8 job_ 0.0
-    {^u_scheduler\.job_bus\[(\d+)\]\.u_near\.} 1 job_ 0.0
-    {^u_scheduler\.job_bus\[(\d+)\]\.u_mid\.} 1 job_ 0.5
     {^u_scheduler\.job_bus\[(\d+)\]\.u_far\.} 1 job_ 1.0
     {^u_scheduler\.job_bus\[(\d+)\]\.far_claimed} 1 job_ 1.0
     {^u_scheduler\.job_bus\[(\d+)\]\.mid_claimed} 1 job_ 0.5
