@@ -1,0 +1,99 @@
+Four faults at the ports mended, and both levels laid out again (S24 to S26, T37 to T43)
+=======================================================================================
+
+Four faults were seen at the ports of release 1.1: a first word with a wrong tag left the slot descrambled with the previous slot's sequence, a part-1 result accepted while its slot filled lost its region when the user's next slot followed within about ten cycles, held CSI part-2 words filled the slice's UCI FIFO and stopped the input under the stream contract (7.984 to 7.9985 REs a cycle), and a core register read acknowledged just before a core reset returned 0 without an error. Each has a directed case in the testbench that fails on release 1.1's RTL and passes on the mended one (verification document).
+
+The mends are in the RTL, so both levels were laid out again from synthesis. The second fault needed the one change to the architecture: the scheduler tells each slice which of its users it holds an entry for (``job_claimed``), a complete region so claimed is kept when the user's next slot reaches the store while the readout is free, and each user keeps the configuration that was active before its last slot start (specification, Held regions). A review of that change found nine faults (design review, DR-24 to DR-32), and two of them changed the RTL again before layout: a region with two slot starts of its user in flight takes no job, and held words may fill the UCI FIFO while a write waits at the head of the write queue for the readout.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - cells
+     - setup / hold at SS, hold at FF (ps)
+     - result
+   * - S23 (release 1.1)
+     - ``60363a8``
+     - 31,406
+     - +156.2 / +19.3, +7.3 (sign-off)
+     - SIGNOFF PASS
+   * - S24
+     - ``fcaf3bf``
+     - 33,280
+     - +132.6 / +16.9, +0.2 (flow)
+     - routed; the RTL changed again before sign-off
+   * - S25
+     - ``3845ba9``
+     - 33,092
+     - +184.0 / hold +4.7 (sign-off's slack check); flow +170.9 / +18.8, +5.4
+     - ``--only slack,electrical``: slack passes, slew fails on one pin
+   * - S26
+     - ``8634454``
+     - 33,092
+     - +184.0 / hold +4.7 (sign-off's slack check); flow as S25
+     - ``--only slack,electrical``: both pass, 36 of 36 and 13 of 13 items
+
+The claimed regions cost 1,686 synthesized cells (the previous configuration of three users, its multiplexers, the claim inputs and the counts of slot starts in flight). S25's slew failure was ``load_slew1637/A`` at 341.4 ps against 320 ps, a BUFx12f that a BUFx2 on ``scan_en`` drives with four more. The functional constraints hold ``scan_en`` by case analysis, which hid its tree from the repair after placement, so S26's route stage lifts the case around its repair, as placement does.
+
+S25 also moved the clock pin to the middle of the north edge with 0.6 um free on either side, after T37 below.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - on
+     - stage reached
+     - setup / hold (ps, flow)
+     - cause and fix
+   * - T37
+     - S24
+     - global route gate
+     - -50.4 / -79.6
+     - one routing cell over capacity at (408.7, 147.1) um, slice 2's clock leaf beside two data pins two tracks away, where the top reaches each pin on M5 in the gcell at the slice's edge. The new pins had moved the pin order. Fix: the slice's clock pin stands in the middle of the north edge with free tracks on either side.
+   * - T38
+     - S25
+     - global route gate
+     - -717.6 / -35.9
+     - the claim's middle stage of slice 7, which had a reset from the slice's reset chain, was placed far from halfway, and the wire to the anchored far stage took 1.7 ns of buffers. Fix: the outer claim stages carry no reset, as the job bus's data stages do, and the middle stage is held halfway to its slice.
+   * - T39
+     - S25
+     - routed, repair left out
+     - -196.1 / -45.8
+     - the status return's middle stage of slice 7 was placed at x = 4.6 um, its slice standing at 1,126 um (the placer had spread slice 7's middle registers from 4.6 to 955 um), and the configuration read return's first span was 388 um (-98.6 ps at global route). Routed 196.1 ps short, beyond the route gate of 110 ps, so the repair round was left out. Fix: both middle stages are held halfway.
+   * - T40
+     - S25
+     - GDS
+     - +3.0 / +7.7
+     - global route -29.5 ps, routed -24.6 ps, then the route repair round
+   * - T41
+     - S26
+     - global route gate
+     - -131.3 / -37.3
+     - with T40's settings on S26, whose views differ from S25's only through the scan enable's tree: the east half's read return join to the last read register at 440 um, a span of 355 um, and the issue registers at x = 3 to 174 um, 110.5 ps short into slice 6's first job stage
+   * - T42
+     - S26
+     - global route gate
+     - -302.4 / -65.5
+     - the issue registers, the job bus's first stages and the last read register held at the row's centre: the last read register then lay 300 ps from the master's read data register beside the APB block, and the APB crossing into the master was 180 ps short
+   * - T43
+     - S26
+     - global route gate
+     - -231.6 / -55.8
+     - the last read register back to the placer: an inverter between the anchored issue register and a first job stage was placed at (0, 12) um. The anchors went back to T40's.
+
+Revision B
+----------
+
+The late change's stage found its write terms in the base from a table of synthesized net names, which the new synthesis renamed, and stopped. It now finds each bank's term by query (the gate that both of the bank's write requests reach and the readout reads). On S26 it changed 158 cells: 119 added, 23 removed, 14 resized and 2 moved (limit 250), and its change check passed.
+
+Open
+----
+
+The top has not closed on S26. In T39, T41 and T43 global placement left some of the scheduler's registers and gates near the west edge (x below 20 um), far from every cell that they connect to, and the east half's configuration read return needs about 670 um in two spans, because the configuration master stands some 200 um west of the row's centre. Neither cause is mended, and no run has shown which settings hold on every slice view. The sign-off command has not been run whole on any of these layouts, and revision B's top has not been made.
