@@ -221,7 +221,10 @@ foreach {pattern group_size prefix pull} $anchor_rules {
 puts "stage anchors: $anchored registers held beside their slices"
 
 # global placement
-global_placement -timing_driven -density $place_density
+# timing weights the nets, but the placer's own buffering is left out: the buffers that its repair
+# passes kept (T43: 388 of them) lay more than 200 um from every pin that they join, most at the
+# west edge, and doubled the wire length; repair after placement buffers where the cells stand
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 foreach inst $reset_flops {
     $inst setPlacementStatus PLACED
 }
