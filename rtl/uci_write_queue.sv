@@ -79,6 +79,8 @@ module uci_write_queue
   logic   [DEPTH-1:0] next_allowed;
   logic               next_lead_goes;
   logic               next_second_plain;
+  logic               retire;
+  logic               start_only;
 
   // incoming entry
   // REs that neither write nor bound a slot are not queued
@@ -113,17 +115,22 @@ module uci_write_queue
           passed = second_pass && entry[k].index < read_index;
         end
       end
-      may_go[k] = !held || !entry[k].write || passed;
+      may_go[k] = (!held || !entry[k].write || passed) && !(entry[k].first && entry[k].write);
     end
   end
 
   // a write at the head that waits for the readout stops the queue
   assign head_waits = valid[0] && entry[0].write && !may_go[0];
 
+  // a slot start that also writes leaves its start a cycle ahead of its write. The region state
+  // keeps or discards a complete region only when the start reaches it, and the write must wait
+  // on that decision, whose permission is taken a cycle ahead of the bank request.
+  assign start_only = valid[0] && entry[0].first && entry[0].write;
+
   // the second entry retires only with the first
-  assign head_pop   = valid[0] && lead_allowed && (!entry[0].write || first_grant);
-  assign second_pop = head_pop && second_grant;
-  assign pops       = {1'b0, head_pop} + {1'b0, second_pop};
+  assign retire     = valid[0] && lead_allowed && (!entry[0].write || first_grant);
+  assign second_pop = retire && second_grant;
+  assign pops       = {1'b0, retire} + {1'b0, second_pop};
 
   always_comb begin
     count = '0;
@@ -152,6 +159,9 @@ module uci_write_queue
         next_valid[k] = 1'b1;
         next_allowed[k] = 1'b0;
       end
+    end
+    if (start_only) begin
+      next_entry[0].first = 1'b0;
     end
   end
 
@@ -187,12 +197,13 @@ module uci_write_queue
   assign second_address = entry[1].address;
   assign second_data    = entry[1].data;
 
+  assign head_pop    = retire || start_only;
   assign head_user   = entry[0].user;
   assign head_first  = entry[0].first;
   assign head_slot   = entry[0].slot;
-  assign head_last   = entry[0].last;
+  assign head_last   = entry[0].last && !start_only;
   assign head_bad    = entry[0].bad;
-  assign head_write  = entry[0].write;
+  assign head_write  = entry[0].write && !start_only;
   assign second_user = entry[1].user;
 
   always_comb begin
