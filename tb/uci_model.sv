@@ -4,6 +4,7 @@ package uci_model;
 
   localparam int REGISTER_WORDS = 9;
   localparam int COUNTER_MAX = 65535;
+  localparam int JOB_FLIGHT = 9;
 
   typedef enum int {
     REGION_EMPTY,
@@ -412,6 +413,20 @@ package uci_model;
     bit urgent;
     int words;
     longint issued;
+    longint start_at;
+    bit started;
+    bit seen;
+    int number;
+    int left_data;
+    int left_csi2;
+  endclass
+
+  // a slot that started behind a complete region
+  class slot_record;
+    int slot;
+    user_config cfg;
+    bit ended;
+    candidate_t held[$];
   endclass
 
   class user_state;
@@ -434,6 +449,13 @@ package uci_model;
     user_config region_cfg;
     candidate_t held[$];
     bit overflow;
+
+    // slots started behind a complete region whose job has not started
+    slot_record behind[$];
+    bit behind_waits;
+
+    // started jobs with words still to leave, oldest first
+    job_record open_jobs[$];
 
     // words of each kind that the rule for one- and two-bit payloads changed
     int placeholder_words[3];
@@ -474,6 +496,9 @@ package uci_model;
       region_cfg = null;
       held.delete();
       overflow = 0;
+      behind.delete();
+      behind_waits = 0;
+      open_jobs.delete();
       foreach (placeholder_words[kind]) begin
         placeholder_words[kind] = 0;
         y_changed[kind] = 0;
@@ -491,10 +516,20 @@ package uci_model;
     endfunction
   endclass
 
+  // instants of the model's decisions, all at edges where a transfer moves at the pins
+  // a slot start reaches the store when its first RE moves, or, where the bench holds an output
+  // in front of it, when the bench lets that output go (release_starts). A claim is made when the
+  // result moves. A job is issued when its entry, its complete region and a free readout first
+  // meet, and it starts at the slice JOB_FLIGHT cycles later, or when its first word leaves if
+  // that is sooner. A job frees the readout when its last word leaves, or when a held word of the
+  // next job of its slice leaves first. Near these instants the block's own cycles decide, so the
+  // bench keeps its slot starts, results and job ends clear of them.
   class uci_reference;
     user_state users[NUM_USERS];
     job_record jobs[SLICES];
     job_record issued[$];
+    bit starts_held[SLICES];
+    int job_count;
     bit enabled;
     int urgent_threshold;
     longint cycle;
@@ -519,7 +554,11 @@ package uci_model;
 
     function void core_reset(longint origin);
       foreach (users[u]) users[u].reset();
-      foreach (jobs[s]) jobs[s] = null;
+      foreach (jobs[s]) begin
+        jobs[s] = null;
+        starts_held[s] = 0;
+      end
+      job_count = 0;
       issued.delete();
       enabled = 0;
       urgent_threshold = 0;
@@ -562,6 +601,8 @@ package uci_model;
       if (now() != previous)
         foreach (users[u])
           if (users[u].entry && users[u].deadline == now()) users[u].overdue = 1;
+      for (int s = 0; s < SLICES; s++)
+        if (jobs[s] != null && !jobs[s].started && cycle >= jobs[s].start_at) start_job(s);
     endfunction
 
     // configuration
@@ -577,7 +618,7 @@ package uci_model;
 
       // while the user's own job reads, only a next slot is held, and it is not complete yet
       value[0] = us.region == REGION_FILLING || us.region == REGION_COMPLETE;
-      value[1] = us.region == REGION_COMPLETE && job_done(user);
+      value[1] = us.region == REGION_COMPLETE && job_done(user) && us.behind.size() < 2;
       value[3:2] = us.region_slot[1:0];
       value[4] = us.overflow;
       value[25:16] = us.held.size();
@@ -604,8 +645,57 @@ package uci_model;
       end
     endfunction
 
+    function void discard(int slice);
+      discarded_regions[slice] = bump(discarded_regions[slice]);
+    endfunction
+
+    // a job in flight still holds its region
+    function bit claimed(user_state us);
+      job_record job;
+      job = jobs[us.user % SLICES];
+      if (job != null && job.user == us.user && !job.started) return 1;
+      return us.entry && us.entry_slot == us.region_slot;
+    endfunction
+
+    function bit readout_free(int slice);
+      return jobs[slice] == null || !jobs[slice].started;
+    endfunction
+
+    // the oldest slot behind the region takes its place
+    function void promote(user_state us);
+      slot_record next;
+      next = us.behind.pop_front();
+      us.region = next.ended ? REGION_COMPLETE : REGION_FILLING;
+      us.region_slot = next.slot;
+      us.region_cfg = next.cfg;
+      us.held = next.held;
+      if (us.behind.size() == 0) us.behind_waits = 0;
+    endfunction
+
+    function void give_up(user_state us);
+      int slice;
+      slice = us.user % SLICES;
+      discard(slice);
+      drop_entry(us.user);
+      if (jobs[slice] != null && jobs[slice].user == us.user && !jobs[slice].started) begin
+        jobs[slice] = null;
+        jobs_stale = bump(jobs_stale);
+      end
+      promote(us);
+    endfunction
+
+    // the oldest start behind a complete region reaches the store, and the region is kept only
+    // when it is claimed, the readout is free and no further start follows
+    function void start_at_store(user_state us);
+      while (us.behind.size() != 0) begin
+        if (us.behind.size() == 1 && claimed(us) && readout_free(us.user % SLICES)) return;
+        give_up(us);
+      end
+    endfunction
+
     function void slot_start(user_state us);
       int slice;
+      job_record job;
       slice = us.user % SLICES;
       us.in_slot = 1;
       us.active_cfg = us.next_cfg.copy();
@@ -619,8 +709,27 @@ package uci_model;
       us.sc = 0;
       us.candidate = 0;
       us.bad = 0;
-      if (us.region == REGION_COMPLETE || us.region == REGION_FILLING)
-        discarded_regions[slice] = bump(discarded_regions[slice]);
+
+      // a further slot takes the previous configuration from a region kept behind the next one
+      if (us.behind.size() != 0 && !us.behind_waits) give_up(us);
+
+      // behind a complete region that no job reads yet
+      job = jobs[slice];
+      if (us.region == REGION_COMPLETE && (job == null || job.user != us.user || !job.started)) begin
+        slot_record next;
+        next = new();
+        next.slot = us.slot;
+        next.cfg = us.active_cfg;
+        next.ended = 0;
+        us.behind.push_back(next);
+        if (starts_held[slice]) us.behind_waits = 1;
+        if (!us.behind_waits) start_at_store(us);
+        try_issue();
+        return;
+      end
+
+      // behind the user's own job, where an ended next slot gives way
+      if (us.region == REGION_COMPLETE || us.region == REGION_FILLING) discard(slice);
       drop_entry(us.user);
       us.region = REGION_FILLING;
       us.region_slot = us.slot;
@@ -631,13 +740,43 @@ package uci_model;
     function void slot_end(user_state us);
       us.in_slot = 0;
       if (!us.slot_on) return;
+      if (us.behind.size() != 0) begin
+        slot_record last;
+        last = us.behind[us.behind.size() - 1];
+        if (us.bad) begin
+          discard(us.user % SLICES);
+          void'(us.behind.pop_back());
+          if (us.behind.size() == 0) us.behind_waits = 0;
+        end else begin
+          last.ended = 1;
+        end
+        return;
+      end
       if (us.bad) begin
-        discarded_regions[us.user % SLICES] = bump(discarded_regions[us.user % SLICES]);
+        discard(us.user % SLICES);
         drop_entry(us.user);
         us.region = REGION_EMPTY;
         us.held.delete();
       end else begin
         us.region = REGION_COMPLETE;
+      end
+      try_issue();
+    endfunction
+
+    // the bench holds a slice's output in front of the slot starts that follow
+    function void hold_starts(int slice);
+      starts_held[slice] = 1;
+    endfunction
+
+    function void release_starts(int slice);
+      starts_held[slice] = 0;
+      for (int u = slice; u < NUM_USERS; u += SLICES) begin
+        user_state us;
+        us = users[u];
+        if (us.behind_waits) begin
+          us.behind_waits = 0;
+          start_at_store(us);
+        end
       end
       try_issue();
     endfunction
@@ -741,8 +880,10 @@ package uci_model;
 
     function bit store(user_state us, bit [3:0] rank_set, logic [63:0] data, logic [7:0] y_llr);
       candidate_t held;
+      slot_record last;
       us.candidate++;
-      if (us.held.size() >= REGION_CANDIDATES) begin
+      last = us.behind.size() != 0 ? us.behind[us.behind.size() - 1] : null;
+      if ((last != null ? last.held.size() : us.held.size()) >= REGION_CANDIDATES) begin
         us.overflow = 1;
         return 0;
       end
@@ -751,7 +892,8 @@ package uci_model;
       held.ranks = rank_set;
       held.data = data;
       held.y_llr = y_llr;
-      us.held.push_back(held);
+      if (last != null) last.held.push_back(held);
+      else us.held.push_back(held);
       return 1;
     endfunction
 
@@ -802,7 +944,8 @@ package uci_model;
           for (int u = slice; u < NUM_USERS; u += SLICES) begin
             user_state us;
             us = users[u];
-            if (!us.entry || us.region != REGION_COMPLETE || us.region_slot != us.entry_slot) continue;
+            if (!us.entry || us.region != REGION_COMPLETE || us.region_slot != us.entry_slot ||
+                us.behind.size() > 1) continue;
             if (best < 0 || ahead_of(u, best)) best = u;
           end
           if (best >= 0) begin
@@ -816,9 +959,6 @@ package uci_model;
     function void issue(int user);
       user_state us;
       job_record job;
-      int csi2_last;
-      int data_last;
-      int size;
       us = users[user];
       job = new();
       job.user = user;
@@ -827,8 +967,32 @@ package uci_model;
       job.fail = us.entry_fail;
       job.urgent = us.overdue || distance(us.deadline) < urgent_threshold;
       job.issued = cycle;
+      job.start_at = cycle + JOB_FLIGHT;
+      job.words = us.held.size();
       us.entry = 0;
-      us.region = REGION_READING;
+      issued.push_back(job);
+      jobs[user % SLICES] = job;
+    endfunction
+
+    function void start_job(int slice);
+      user_state us;
+      job_record job;
+      int csi2_last;
+      int data_last;
+      int size;
+      job = jobs[slice];
+      us = users[job.user];
+
+      // two slot starts behind the region refuse the job
+      if (us.behind.size() > 1) begin
+        jobs_dropped[slice] = bump(jobs_dropped[slice]);
+        jobs[slice] = null;
+        try_issue();
+        return;
+      end
+      job.started = 1;
+      job.number = job_count;
+      job_count++;
 
       size = us.region_cfg == null ? 0 : us.region_cfg.payload(job.rank);
       csi2_last = -1;
@@ -840,19 +1004,35 @@ package uci_model;
       foreach (us.held[i]) begin
         candidate_t held;
         held = us.held[i];
-        if (!job.fail && held.ranks[job.rank])
-          us.held_csi2.push_back('{csi2_word(us, held, size), uci_tag(user, KIND_CSI2, held.symbol,
+        if (!job.fail && held.ranks[job.rank]) begin
+          us.held_csi2.push_back('{csi2_word(us, held, size), uci_tag(job.user, KIND_CSI2, held.symbol,
                                                                       held.ordinal, job.slot, job.urgent,
                                                                       i == csi2_last)});
-        else
-          us.held_data.push_back('{held.data, data_tag(user, held.symbol, held.ordinal, 1,
+          job.left_csi2++;
+        end else begin
+          us.held_data.push_back('{held.data, data_tag(job.user, held.symbol, held.ordinal, 1,
                                                        i == data_last)});
+          job.left_data++;
+        end
       end
       job.words = us.held.size();
       us.held.delete();
-      issued.push_back(job);
-      jobs[user % SLICES] = job;
-      if (job.words == 0) finish_job(user % SLICES);
+      if (job.words != 0) us.open_jobs.push_back(job);
+
+      // another user's kept region gives way to the job
+      for (int u = slice; u < NUM_USERS; u += SLICES) begin
+        user_state other;
+        other = users[u];
+        if (u != job.user && other.behind.size() != 0 && !other.behind_waits) give_up(other);
+      end
+
+      // the user's next slot goes on behind the job
+      if (us.behind.size() != 0) begin
+        promote(us);
+      end else begin
+        us.region = REGION_READING;
+      end
+      if (job.words == 0) finish_job(slice);
     endfunction
 
     function void finish_job(int slice);
@@ -863,12 +1043,46 @@ package uci_model;
       try_issue();
     endfunction
 
-    function void check_job_end(int user);
+    // a held word shows that its job has started, and that the slice's job before it has freed the
+    // readout while some of its words were still on their way out. That job must have sent a word
+    // already, so that a different choice of the next job is not taken for an early end
+    function void job_seen(int user);
       int slice;
+      job_record job;
       slice = user % SLICES;
-      if (jobs[slice] != null && jobs[slice].user == user &&
-          users[user].held_csi2.size() == 0 && users[user].held_data.size() == 0)
+      job = jobs[slice];
+      if (job != null && job.user != user && job.seen) begin
         finish_job(slice);
+        job = jobs[slice];
+      end
+      if (job != null && job.user == user && !job.started) start_job(slice);
+    endfunction
+
+    // a job's words leave ahead of the words of its kind of every later job of the slice
+    function string job_word(int user, bit csi2);
+      user_state us;
+      job_record job;
+      string result;
+      us = users[user];
+      result = "";
+      if (us.open_jobs.size() == 0) return result;
+      job = us.open_jobs[0];
+      job.seen = 1;
+      for (int u = user % SLICES; u < NUM_USERS; u += SLICES) begin
+        user_state other;
+        other = users[u];
+        if (u != user && other.open_jobs.size() != 0 && other.open_jobs[0].number < job.number &&
+            (csi2 ? other.open_jobs[0].left_csi2 : other.open_jobs[0].left_data) != 0)
+          result = $sformatf("%s word of user %0d left ahead of a held word of user %0d's earlier job",
+                             csi2 ? "CSI part-2" : "held data", user, u);
+      end
+      if (csi2) job.left_csi2--;
+      else job.left_data--;
+      if (job.left_csi2 == 0 && job.left_data == 0) begin
+        void'(us.open_jobs.pop_front());
+        if (jobs[user % SLICES] == job) finish_job(user % SLICES);
+      end
+      return result;
     endfunction
 
     // output words; an empty string is a match
@@ -885,6 +1099,7 @@ package uci_model;
       user_state us;
       word_t expected;
       string result;
+      string order;
       user = tag[5:0];
       data_words_out++;
       if (user >= NUM_USERS || user % SLICES != stream)
@@ -896,12 +1111,14 @@ package uci_model;
         expected = us.direct_data.pop_front();
         return compare($sformatf("data stream %0d direct user %0d", stream, user), expected, data, {4'b0, tag});
       end
+      if (us.held_data.size() == 0) job_seen(user);
       if (us.held_data.size() == 0)
         return $sformatf("data stream %0d: unexpected held word, tag %06h data %016h", stream, tag, data);
       expected = us.held_data.pop_front();
       result = compare($sformatf("data stream %0d held user %0d", stream, user), expected, data, {4'b0, tag});
       if (result != "") result = {result, later_candidate(user, data)};
-      check_job_end(user);
+      order = job_word(user, 0);
+      if (order != "") result = {result, result == "" ? "" : "; ", $sformatf("data stream %0d: %s", stream, order)};
       return result;
     endfunction
 
@@ -910,6 +1127,7 @@ package uci_model;
       user_state us;
       word_t expected;
       string result;
+      string order;
       user = tag[5:0];
       uci_words_out++;
       if (user >= NUM_USERS || (user % SLICES) / 4 != stream)
@@ -921,12 +1139,14 @@ package uci_model;
         expected = us.direct_uci.pop_front();
         return compare($sformatf("uci stream %0d direct user %0d", stream, user), expected, data, tag);
       end
+      if (us.held_csi2.size() == 0) job_seen(user);
       if (us.held_csi2.size() == 0)
         return $sformatf("uci stream %0d: unexpected CSI part-2 word, tag %07h data %016h", stream, tag, data);
       expected = us.held_csi2.pop_front();
       result = compare($sformatf("uci stream %0d CSI part 2 user %0d", stream, user), expected, data, tag);
       if (result != "") result = {result, later_candidate(user, data)};
-      check_job_end(user);
+      order = job_word(user, 1);
+      if (order != "") result = {result, result == "" ? "" : "; ", $sformatf("uci stream %0d: %s", stream, order)};
       return result;
     endfunction
 
@@ -946,6 +1166,8 @@ package uci_model;
       foreach (users[u])
         count += users[u].direct_data.size() + users[u].direct_uci.size() +
                  users[u].held_data.size() + users[u].held_csi2.size();
+      foreach (jobs[s])
+        if (jobs[s] != null && !jobs[s].started) count += jobs[s].words == 0 ? 1 : jobs[s].words;
       return count;
     endfunction
 
@@ -964,7 +1186,9 @@ package uci_model;
     endfunction
 
     function bit job_done(int user);
-      return jobs[user % SLICES] == null || jobs[user % SLICES].user != user;
+      job_record job;
+      job = jobs[user % SLICES];
+      return job == null || job.user != user || !job.started;
     endfunction
 
     function bit slot_open(int user);

@@ -26,6 +26,12 @@ module uci_tb;
   // not refuse the job
   localparam int SLOT_BEHIND_RESULT = 2;
 
+  // user 1's next slot put on the stream this many cycles after user 9's held words are let go
+  // reaches the store 5 cycles after user 9's job ends and 4 before user 17's job starts, so its
+  // region is kept until that job takes the readout. This was found by watching the region state
+  // in a copy of the bench, and the ports do not show it
+  localparam int KEPT_START = 4;
+
   // clocks and resets
   real period_ns;
   logic clk;
@@ -772,6 +778,7 @@ module uci_tb;
       for (int u = slice; u < NUM_USERS; u += SLICES)
         left += model.users[u].direct_data.size() + model.users[u].direct_uci.size() +
                 model.users[u].held_data.size() + model.users[u].held_csi2.size();
+      if (model.jobs[slice] != null && !model.jobs[slice].started) left++;
     end while (left != 0 && waited < limit);
     if (left != 0) fail($sformatf("%s: %0d words of slice %0d never seen", what, left, slice));
   endtask
@@ -2112,8 +2119,10 @@ module uci_tb;
     // user 3 keeps the readout of slice 3 busy behind the held UCI stream. User 19 sends only
     // UL-SCH, which fills the held data path, and words are let through one at a time until all
     // eleven candidates of user 11 are held, so that its last word, UL-SCH, stops at the head of
-    // the classified words with the first word of the next slot behind it. The readout is then
-    // freed, and the old region must neither show complete nor be read.
+    // the classified words with the first word of the next slot behind it. The next slot has
+    // another configuration. The region is claimed, so it shows complete, and once the readout
+    // is freed its job reads it with its own slot's configuration before the next slot's start
+    // reaches the store.
     push_slot(3, 3);
     wait_slot_end(3, 1);
     wait_drain(2000, "busy readout slot");
@@ -2141,19 +2150,33 @@ module uci_tb;
     end
     send_result(11, 0, 0, 0, 4000);
     wait_results();
+    begin
+      user_config cfg;
+      cfg = base_config(11, 2, 1, 0, 0, 14'h0);
+      cfg.set_csi2(32'h1000, 100, 4'b0001, 6, 0, 0, 0);
+      configure(11, cfg);
+    end
+    model.hold_starts(3);
     push_slot(3, 11);
     while (model.users[11].slot != 1 && last_accepted_cycle[11] + 400 > cycle) @(posedge clk);
     wait_cycles(40);
     if (model.users[11].slot != 1) fail("held data path: the next slot of user 11 never started at the pins");
-    apb_expect(user_address(11, 9), 32'h0, "region of user 11 after its next slot started", 32'h2);
+    if (model.user_status(11) != 32'h000b_0003)
+      fail($sformatf("held data path: the model expects USER_STATUS %08h of user 11 rather than held and complete with slot 0 and 11 candidates",
+                     model.user_status(11)));
+    check_user(11, "region of user 11 after its next slot started");
     uci_hold[0] = 0;
     wait_cycles(300);
+    if (first_csi2_cycle[11] < 0 || model.users[11].held_csi2.size() != 0)
+      fail("held data path: the claimed region of user 11 was not read once the readout was free");
     dat_hold[3] = 0;
+    model.release_starts(3);
     wait_slot_end(11, 2);
     wait_drain(2000, "next slot behind a stalled word");
     check_user(3, "next slot behind a stalled word");
     check_user(11, "next slot behind a stalled word");
     check_user(19, "next slot behind a stalled word");
+    check_counters("next slot behind a stalled word", 0);
   endtask
 
   // next slot right behind a slot whose part-1 result was accepted while it filled
@@ -2208,6 +2231,227 @@ module uci_tb;
       send_result(0, 0, 0, model.users[0].slot, 4000);
       wait_drain(2000, {what, ", job of the next slot"});
     end
+  endtask
+
+  // next slots that reach complete regions with entries, all on slice 1
+  // user 9 holds the readout with a failed CSI part 1 behind the held data output. Users 1 and
+  // 17 send no UL-SCH, so their words never wait for it. Every first RE of user 1 is CSI part 1,
+  // and every first RE of user 17 a part-2 candidate
+  function automatic user_config kept_config(int user, int qm, int csi1, int payload);
+    user_config cfg;
+    cfg = base_config(user, qm, 1, 0, 0, 14'h0);
+    cfg.regs[2] = 0;
+    cfg.regs[4] = csi1;
+    cfg.set_csi2(32'h1000, 100, 4'b0001, payload, 0, 0, 0);
+    return cfg;
+  endfunction
+
+  task automatic kept_region_cases();
+    watchdog_cycles = cycle + 30000;
+    configure(9, kept_config(9, 2, 0, 12));
+    configure(1, kept_config(1, 2, 2, 10));
+    configure(17, kept_config(17, 2, 0, 12));
+    enable();
+    kept_behind_other_job();
+    further_slot_behind_claim();
+    starts_behind_held_word();
+    claim_behind_busy_readout();
+  endtask
+
+  // fill the region of each user on stream 1, and give user 9's job the readout behind the held
+  // data output
+  task automatic hold_readout(int users[$], string what);
+    foreach (users[i]) begin
+      int ended;
+      ended = slots_ended[users[i]];
+      push_slot(1, users[i]);
+      wait_slot_end(users[i], ended + 1);
+    end
+    wait_drain(2000, {what, ", slots"});
+    dat_hold[1] = 1;
+    send_result(9, 0, 1, model.users[9].slot, 4000);
+    wait_results();
+    wait_cycles(40);
+  endtask
+
+  // another user's job takes the readout from a kept region
+  // user 17 has the earlier deadline, so its job is issued when user 9's ends, and user 1's next
+  // slot reaches the store in between
+  task automatic kept_behind_other_job();
+    string what;
+    int ended;
+    int users[$];
+    what = "kept region and another user's job";
+    info(what);
+    users = '{9, 1, 17};
+    hold_readout(users, what);
+    send_result(1, 0, 0, model.users[1].slot, 4000);
+    send_result(17, 0, 0, model.users[17].slot, 1000);
+    wait_results();
+    wait_cycles(40);
+    ended = slots_ended[1];
+    dat_hold[1] = 0;
+    wait_cycles(KEPT_START);
+    push_slot(1, 1);
+    wait_slot_end(1, ended + 1);
+    wait_drain(2000, what);
+    if (model.discarded_regions[1] != 1 || model.jobs_stale != 1)
+      fail($sformatf("%s: the model discarded %0d regions and removed %0d stale entries", what,
+                     model.discarded_regions[1], model.jobs_stale));
+    check_user(1, what);
+    check_counters(what, 0);
+
+    // the next slot filled behind the kept region and takes its own job
+    send_result(1, 0, 0, model.users[1].slot, 4000);
+    wait_drain(2000, {what, ", job of the next slot"});
+  endtask
+
+  // a one-RE slot and a further slot right behind a claimed region
+  // the result is accepted while the region fills, and the configuration changes before the
+  // one-RE slot, so a job on the region after both starts would read it with the one-RE slot's
+  // placement. The region is discarded instead, its entry is removed as stale, and the ended
+  // one-RE slot is discarded by the further slot
+  task automatic further_slot_behind_claim();
+    string what;
+    re_t slot[$];
+    re_t last;
+    int ended;
+    int discarded;
+    int stale;
+    user_config cfg;
+    what = "further slot behind a claimed region";
+    info(what);
+    discarded = model.discarded_regions[1];
+    stale = model.jobs_stale;
+    ended = slots_ended[1];
+    slot = slot_res(model.users[1].next_cfg, 1, rng);
+    last = slot.pop_back();
+    queued_slots[1]++;
+    foreach (slot[i]) stream_queue[1].push_back(slot[i]);
+    while (stream_queue[1].size() != 0 || presenting[1]) @(posedge clk);
+    send_result(1, 0, 0, model.users[1].slot, 4000);
+    wait_results();
+    cfg = kept_config(1, 4, 2, 5);
+    configure(1, cfg);
+
+    stream_queue[1].push_back(last);
+    slot = slot_res(cfg, 1, rng);
+    slot[0].last = 1;
+    queued_slots[1]++;
+    stream_queue[1].push_back(slot[0]);
+    push_slot(1, 1);
+    wait_slot_end(1, ended + 3);
+    wait_drain(2000, what);
+    if (model.discarded_regions[1] != discarded + 2 || model.jobs_stale != stale + 1)
+      fail($sformatf("%s: the model discarded %0d regions and removed %0d stale entries", what,
+                     model.discarded_regions[1] - discarded, model.jobs_stale - stale));
+    check_user(1, what);
+    check_counters(what, 0);
+
+    // the further slot's own job reads it with its own configuration
+    send_result(1, 0, 0, model.users[1].slot, 4000);
+    wait_drain(2000, {what, ", job of the further slot"});
+  endtask
+
+  // the same with both starts held in front of the store
+  // user 17 sends twelve UL-SCH words into the held data output, and seven are let through, so
+  // that four fill the data output and the last waits at the head of the classified words. The
+  // one-RE slot of user 1 and the further slot's start are classified behind it, and the result
+  // for the region arrives meanwhile. The region must report not complete and take no job,
+  // because its previous configuration is already the one-RE slot's
+  task automatic starts_behind_held_word();
+    string what;
+    re_t slot[$];
+    int ended;
+    int region_slot;
+    int discarded;
+    int stale;
+    user_config cfg;
+    bit [31:0] status;
+    what = "two slot starts in front of the store";
+    info(what);
+    discarded = model.discarded_regions[1];
+    stale = model.jobs_stale;
+    configure(17, kept_config(17, 2, 0, 0));
+    ended = slots_ended[1];
+    push_slot(1, 1);
+    wait_slot_end(1, ended + 1);
+    wait_drain(2000, {what, ", region"});
+    region_slot = model.users[1].slot;
+    cfg = kept_config(1, 2, 0, 0);
+    configure(1, cfg);
+
+    dat_hold[1] = 1;
+    model.hold_starts(1);
+    push_slot(1, 17);
+    slot = slot_res(cfg, 1, rng);
+    slot[0].last = 1;
+    queued_slots[1]++;
+    stream_queue[1].push_back(slot[0]);
+    push_slot(1, 1);
+    repeat (7) pass_data_word(1);
+    wait_cycles(40);
+    status = {28'h0, 2'(region_slot), 2'b01};
+    apb_expect(user_address(1, 9), status, {what, ", region behind both starts"}, 32'h0000_001F);
+    send_result(1, 0, 0, region_slot, 4000);
+    wait_results();
+    wait_cycles(60);
+    apb_expect(user_address(1, 9), status, {what, ", region claimed behind both starts"}, 32'h0000_001F);
+    check_counters(what, 0);
+
+    dat_hold[1] = 0;
+    model.release_starts(1);
+    wait_slot_end(1, ended + 3);
+    wait_drain(2000, what);
+    if (model.discarded_regions[1] != discarded + 2 || model.jobs_stale != stale + 1)
+      fail($sformatf("%s: the model discarded %0d regions and removed %0d stale entries", what,
+                     model.discarded_regions[1] - discarded, model.jobs_stale - stale));
+    check_user(1, what);
+    check_counters(what, 0);
+
+    // the further slot and user 17's slot hold no candidate, and their jobs only end
+    send_result(1, 0, 0, model.users[1].slot, 4000);
+    send_result(17, 0, 0, model.users[17].slot, 4000);
+    wait_drain(2000, {what, ", empty regions"});
+  endtask
+
+  // next slots of users 1 and 17 reach the store while user 9's job holds the readout
+  // both claimed regions are discarded and their entries removed as stale. User 17's start is
+  // also a write, which the region state must not hold behind the complete region
+  task automatic claim_behind_busy_readout();
+    string what;
+    int users[$];
+    int ended[2];
+    what = "claimed regions behind a busy readout";
+    info(what);
+    configure(1, kept_config(1, 2, 2, 10));
+    configure(17, kept_config(17, 2, 0, 12));
+    users = '{9, 1, 17};
+    hold_readout(users, what);
+    send_result(1, 0, 0, model.users[1].slot, 4000);
+    send_result(17, 0, 0, model.users[17].slot, 4000);
+    wait_results();
+    wait_cycles(40);
+    ended[0] = slots_ended[1];
+    ended[1] = slots_ended[17];
+    push_slot(1, 1);
+    push_slot(1, 17);
+    while ((slots_ended[1] == ended[0] || slots_ended[17] == ended[1]) && cycle < last_accepted_cycle[1] + 200)
+      @(posedge clk);
+    wait_cycles(40);
+    if (slots_ended[17] == ended[1]) fail({what, ": user 17's next slot stopped at the pins"});
+    check_user(1, what);
+    check_user(17, what);
+    check_counters(what, 0);
+    dat_hold[1] = 0;
+    wait_drain(2000, what);
+
+    // the next slots take their own jobs
+    send_result(1, 0, 0, model.users[1].slot, 4000);
+    send_result(17, 0, 0, model.users[17].slot, 4000);
+    wait_drain(2000, {what, ", jobs of the next slots"});
+    for (int u = 1; u <= 17; u += 8) check_user(u, what);
+    check_counters("kept regions");
   endtask
 
   // one- and two-bit CSI part 1 and CSI part 2
@@ -2786,7 +3030,7 @@ module uci_tb;
       int slot;
       int ended;
       longint issued;
-      int words;
+      job_record job;
       user = users[rng.range(0, 2)];
       ended = slots_ended[user];
       push_slot(2, user);
@@ -2799,10 +3043,9 @@ module uci_tb;
       while (issue_cycle[user] == issued) @(posedge clk);
 
       // the model issues a job some cycles before the slice starts it
-      words = model.users[user].held_csi2.size() + model.users[user].held_data.size();
-      if (words == 0) wait_cycles(40);
-      while (words != 0 && model.users[user].held_csi2.size() + model.users[user].held_data.size() == words)
-        @(posedge clk);
+      job = model.jobs[user % SLICES];
+      if (job.words == 0) wait_cycles(40);
+      while (job.words != 0 && !job.seen && cycle - issue_cycle[user] < 4000) @(posedge clk);
 
       // the next slot, and sometimes a further one, while the job may still be in its first pass
       wait_cycles(rng.range(0, 40));
@@ -2859,6 +3102,8 @@ module uci_tb;
         sizer_race_cases();
         restart("merge_cases");
         merge_cases();
+        restart("kept_regions");
+        kept_region_cases();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
