@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23.
+Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23. A reading of the kept regions, the UCI FIFO's limit and the other mends of four faults at the ports gave rows DR-24 to DR-32.
 
 The last column names the testbench run or flow run that exercises the case. It says what covers the case, not that the run passes. The run records say that.
 
@@ -129,5 +129,50 @@ The last column names the testbench run or flow run that exercises the case. It 
      - medium
      - The list generator decides free or used from the connections (inputs on tie nets, output open), the spare check runs on both revisions, and used spares are listed apart.
      - the spare check on both routed slices and on the top
+   * - DR-24
+     - A claimed complete region is kept when the user's next slot reaches the store, and the job arrives about 9 cycles later. The next slot's first candidate can then wait longer than the bound ``W`` of about 20 cycles that Second pass and the input gave.
+     - high
+     - ``W`` is restated for a slot start that reaches a kept region: about 25 cycles with no other job issued first, up to about 40 when jobs are issued to the seven other slices first. These are derived from the stage counts and not measured. No priority for kept regions was added to the scheduler.
+     - model_cases (slot_behind_accepted_result); no run measures ``W`` for a kept region
+   * - DR-25
+     - A one-RE slot lets a further slot start be classified before the first reaches the store. The previous configuration then belongs to the slot behind the region, and a job accepted then reads the region with the wrong placement.
+     - high
+     - Each user counts its slot starts between the classifier and the write queue, and the write queue reports a second queued start. A complete region with two starts in flight reports not complete, takes no job and is not kept, and a kept region is discarded when a further slot is classified.
+     - model_cases (kept_regions: further_slot_behind_claim, starts_behind_held_word)
+   * - DR-26
+     - With held words limited to four FIFO entries, a merged second pass behind a slow UCI merge moves at the merge's rate while the next slot's candidates wait for it at the head of the write queue, so the input stops under the stream contract.
+     - medium
+     - While a write waits at the head of the write queue for the readout, held words may fill the whole FIFO (specification, Output stages).
+     - model_cases (slot_overlap case), uci_dense (held_csi2_rate case)
+   * - DR-27
+     - Under urgent held words of one slice, the other slices of a UCI merge share one grant in four, below the contract's UCI rate, and their input waits although the interface owes 8 REs a cycle.
+     - medium
+     - The exception is stated beside the stream contract in the interface document. The merge's urgency rule is unchanged, and no run measures the loss.
+     - none
+   * - DR-28
+     - The slice decides to keep a region from a claim that arrives four cycles after the scheduler's entry is written, so a result accepted shortly before the next slot's start can still find its region discarded, which the ports cannot predict.
+     - medium
+     - The window is stated in Held regions, with the claim's stages. The claim stays 1 until the job has started, so a job in flight is never refused for the claim's fall.
+     - model_cases (slot_behind_accepted_result, with the result 20 cycles ahead); the window itself is not exercised
+   * - DR-29
+     - Every kept job merges its passes, because the next slot is open when it starts, so its CSI part 2 after the split waits for free data cycles behind held UL-SCH, and the readout stays busy meanwhile.
+     - medium
+     - No fix in this release. It is the cost that any merged job already has (Second pass and the input) and costs no input rate. Merging only when a candidate of the next slot reaches the head of the write queue was not made.
+     - none
+   * - DR-30
+     - The kept state, the claim and the previous configuration are not in the protocol models, which the requirements ask for ahead of the RTL.
+     - medium
+     - Not done in this release. The protocol models document lists it among what the models leave out, and directed cases cover the transitions.
+     - model_cases (kept_regions)
+   * - DR-31
+     - An APB access that straddles a core reset has no stated outcome, and a write that crossed before the reset could seem to be repeated after it.
+     - medium
+     - The core's request synchronizer side refuses a request that is still up after a core reset until the APB side drops it, so such an access completes with ``apb_pslverr`` 1 and is not repeated. A read acknowledged just before the reset returns its value (interface, Resets).
+     - resets (read_across_core_reset)
+   * - DR-32
+     - The claim is one bit a user without a slot number, so a claim for a discarded region can keep the user's next complete region, whose next slot then waits until the entry is removed as stale.
+     - low
+     - No fix. The wait ends when the stale entry leaves the scheduler, a few cycles later.
+     - none
 
 The review also checked these points and found them sound: the bound on a write that loses a bank to an urgent read in the late arbiter change, an APB reset alone with the four-phase handshake, the bank read path (the macro's 218 ps read, 240 ps with derate, then an 8:1 multiplexer), the path from the arbiter into a bank, hold into the banks met by clocking them early, a bus register stage about every two slice pitches, the port budgets, and the top's cell estimate by unit. These are estimates made on the plan, not results of a run.

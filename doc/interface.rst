@@ -359,7 +359,7 @@ Resets
 
 ``rst_n`` and ``apb_presetn`` are synchronized inside the block. Each must be held low for at least 8 cycles of its own clock. Both are ignored while ``scan_en`` is 1.
 
-A core reset alone clears every core register, configuration, counter, scheduler entry and region and sets ``CTRL.enable`` to 0. While it lasts and until software sets ``CTRL.enable``, ``llr_ready`` and ``part1_ready`` are 0. ``dat_valid`` and ``uci_valid`` are 0 while it lasts and stay 0 until the block has taken a word. An APB access to a core register during a core reset completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and a write has no effect. The APB-domain registers work throughout.
+A core reset alone clears every core register, configuration, counter, scheduler entry and region and sets ``CTRL.enable`` to 0. While it lasts and until software sets ``CTRL.enable``, ``llr_ready`` and ``part1_ready`` are 0. ``dat_valid`` and ``uci_valid`` are 0 while it lasts and stay 0 until the block has taken a word. An APB access to a core register during a core reset completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and a write has no effect. An access that the core acknowledged just before the reset can instead complete without an error, a read then returning the register's value. An access is never repeated after the reset. The APB-domain registers work throughout.
 
 An APB reset alone returns the APB slave to idle and abandons an access in progress. The core keeps its configuration and its traffic continues. The first access after the APB reset ends completes normally.
 

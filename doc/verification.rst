@@ -91,14 +91,26 @@ Runs
      - Sixteen users of one symbol of 48 REs, CSI part 1 on every fourth RE, so every slice carries exactly 16 UCI REs in any 64 cycles and each UCI stream is offered one word a cycle. No result is sent, so every slot after a user's first discards a region.
      - ``FIGURE uci_dense_re_per_cycle``. The run fails below 8.0, which the contract owes. ``DISCARDED_REGIONS`` counts empty regions.
      - DR-9
+   * - uci_dense (case held_csi2_rate)
+     - Each stream carries the three users of its slice in the order s, s + 8, s + 16, s + 8, one RE a cycle. User s has HARQ-ACK, CSI part 1 and 32 candidates over two equal rank entries, with its part-1 result sent once its CSI part-1 words have left, and its next slot 16 cycles after its last RE. The other two users carry UL-SCH only. User s starts 8 s cycles into its stream.
+     - ``FIGURE held_csi2_re_per_cycle`` over 600 cycles after 600 of start. Any input wait fails the run. Held UL-SCH never passes a second pass here, because the two entries are equal.
+     - DR-26
    * - resets
      - A core reset alone in mid-traffic, with words and a result offered throughout and an APB access to a core register in the first ``apb_pclk`` cycle after it ends. Then an APB reset alone during an APB write to a core register, while traffic continues, with an access in the first cycle after it ends.
      - ``CORE_STATUS``, ``ID`` and ``pslverr`` with ``prdata`` 0 for core registers during the core reset, a write that has no effect, registers and counters cleared, the first access after each reset, configuration kept through the APB reset.
      - DR-7
+   * - resets (its end, task read_across_core_reset)
+     - ``URGENT_THRESHOLD`` written with 0x2c8e and read back, then read 37 times with ``rst_n`` falling 8 to 44 core cycles after the read's setup phase and held low at least 12 cycles.
+     - Each read ends with ``apb_pslverr`` 1 and 0, or ``apb_pslverr`` 0 and 0x2c8e. Each delay meets one APB-to-core phase only.
+     - DR-31
    * - errors
      - A tag out of order with the result after the discard, and another with the result while the region fills. Region overflow (88 candidates beyond ``REGION_CANDIDATES``). Results with no held region, a duplicate sent back to back, a failed CRC, a result after the next slot started, words of an unconfigured user, and then such words for every slice, each from the stream of the next slice.
      - Every counter, the sticky overflow bit and its clearing, unmapped addresses, reserved bits, counters cleared by a write (three alone, then all 32 of the slices), ``TIME``.
      - DR-3, DR-4, DR-8, DR-16
+   * - errors (its end, task first_word_tag_cases)
+     - A slot of user 0 whose first word has a wrong tag (symbol 1, subcarrier 5) after a complete slot, twice, the second time with a new ``Qm``, symbols and scrambling identity and with CSI part 1.
+     - Every RE of the slot descrambled with its own sequence, ``TAG_ERRORS`` and ``DISCARDED_REGIONS``. HARQ-ACK of such a slot is not checked.
+     - 
    * - deadline_wrap
      - Three slices whose readouts are held busy while results arrive. Slice 0 gets an entry that becomes overdue and one whose deadline value wraps past 65535, slice 1 two equal deadlines, and slice 2 two deadlines in the order opposite to the users. Then an entry urgent by ``URGENT_THRESHOLD`` alone, and an urgent part-2 readout against CSI part 1 of another slice on UCI stream 1.
      - Issue order on each slice, urgent bits in the tags, and on the UCI stream exactly three urgent words between two normal ones while both slices hold words.
@@ -128,6 +140,14 @@ The figures below come from the sign-off command's bench, coverage and mutant ch
 .. list-table::
    :header-rows: 1
 
+   * - model_cases (task slot_behind_accepted_result, in the first case)
+     - User 0's part-1 result moves while its slot fills, its last RE 20 cycles later, and its next slot 0 and then 10 idle cycles after that, the second time with a new configuration (``Qm`` 4, ``Q'CSI2`` 24).
+     - The slot's 20 CSI part-2 words leave, ``DISCARDED_REGIONS`` stays 0, ``JOBS_STALE`` does not move, and the next slot's own job follows. Only a free readout is tried.
+     - DR-24, DR-28
+   * - model_cases (case kept_regions)
+     - On slice 1: a kept region of user 1 when user 17's job is issued first; a one-RE slot and a further slot behind a claimed region with a new configuration between them, back to back and held in front of the store; claimed regions of users 1 and 17 while user 9's job holds the readout, user 17's next slot opening with a candidate.
+     - The kept region discarded and its entry counted stale when another job takes the readout; the region behind two slot starts discarded, not read, or reporting not complete while both wait; both claimed regions discarded behind the busy readout. The next slots are read with their own configurations.
+     - DR-25, DR-30
    * - figure
      - value
    * - ``bench_llr_re_per_cycle`` (workload)
@@ -218,7 +238,7 @@ Three copies of the readout, each with a fault of the protocol models switched o
 Known misses
 ~~~~~~~~~~~~
 
-The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). With seed 7 in Verilator, slice 6 ends user 14's job once its CSI part-2 words are in the UCI FIFO and starts user 6's job ten cycles before those words leave the shared UCI stream, while the model holds the slice busy until the last word leaves the block. The first error is ``data stream 6: unexpected held word, tag 400006`` at cycle 30146. Over seeds 1 to 30 in Verilator only seed 7 fails, and over seeds 1 to 300 in the event simulator 17 fail: four by the same mechanism, six because the model starts its time base two cycles before the block's reset path ends, and seven because the model issues a job in the cycle its result arrives and ignores the scheduler's input register, table write and two select stages. A model change for the first mechanism, tried on a copy, passes seeds 1 to 30 in Verilator and leaves 13 of the 300. The model is not changed in this release. ``make random-users-seed7`` and ``make random-users-misses-sim`` keep each failure as a listed miss that must fail as recorded. In 12 of the 17 failing seeds ``job_done`` rose with words still in the read buffer. The slice sends ``job_done`` as it releases the region, and its next job can start while the last job's words wait in the read buffer, as the held-buffer cases expect (specification, Second pass and the input).
+The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). The model now frees a slice's readout when its job's last word leaves, or earlier when a held word of the slice's next job leaves first, as the slice does with ``job_done`` (specification, Second pass and the input), and keeps claimed regions. With it, seed 7 passes in Verilator (checked before the write queue's split of a slot start that also writes, not after), and 12 of seeds 1 to 300 fail in the event simulator on the current RTL, against 17 before: seeds 15, 22, 60, 98, 109, 113, 138, 186, 191, 194, 234 and 292, with the first errors recorded earlier (seed 292's one cycle later). The remaining misses come from the model's time base, which starts two cycles before the block's reset path ends, and from the model issuing a job in the cycle its result arrives, without the scheduler's input register, table write and two select stages. ``make random-users-misses-sim`` keeps each as a listed miss that must fail as recorded, and ``make random-users-seed7`` must now pass.
 
 The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs made while the machine was busier (S19), above the 40 s that keeps the sign-off's gate-level and mutant checks short. The sign-off notes it then and passes. The cases of commit ``617ebfe`` add 6.7% to the simulated cycles of the twelve runs (424,821 to 453,401, all in wide_symbol and model_cases). Both Verilator builds of the top's bench check, run side by side on two pinned CPUs of a busy machine, took 9% to 10% more CPU time with the new testbench (42.4 s to 46.2 s, and 50.8 s to 55.8 s with the CPUs swapped), which puts the twelve runs near 38 s on the machine of S20. The bench checks of the runs above measured 58 s (top), 51 s (slice) and 44 s (revision B's top, whose bench also holds the case urgent_read) at load averages of 7 to 20.
 

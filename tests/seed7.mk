@@ -31,46 +31,39 @@ fi; \
 echo "$(2): listed miss recurs: $$first"
 endef
 
-SEED7_FIRST_ERROR := ERROR at cycle 30146: data stream 6: unexpected held word, tag 400006 data 000000000000c299
-SEED7_LATE_ISSUE := [30158] model issues user 6 rank 0 slot 1 fail 1 urgent 0, 16 words
 
 .PHONY: random-users-seed7 random-users-seed7-trace random-users-misses-sim
 
-# random_users with seed 7 in Verilator: a held word of user 6 leaves before the model issues
-# user 6's job, which the model does once the last CSI part-2 word of user 14's job has left
+# random_users with seed 7 in Verilator failed while the model held a slice busy until its job's
+# last word had left; the model now frees the readout as the slice does, and the run must pass
 random-users-seed7: $(SEED7)/bench/obj/bench
-	@taskset -c $(SEED7_CPUS) $< $(SEED7_RUN) > $(SEED7)/bench/seed7.log 2>&1 || true
-	@$(call expect_miss,$(SEED7)/bench/seed7.log,random_users seed 7,SEED7_FIRST_ERROR)
-	@grep -qxF '$(SEED7_LATE_ISSUE)' $(SEED7)/bench/seed7.log || \
-	  { echo "random_users seed 7: FAIL: no line '$(SEED7_LATE_ISSUE)'"; exit 1; }
-	@echo "random_users seed 7: $(SEED7_LATE_ISSUE)"
+	@taskset -c $(SEED7_CPUS) $< $(SEED7_RUN) > $(SEED7)/bench/seed7.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SEED7)/bench/seed7.log; then \
+	  echo "random_users seed 7: FAIL: $$(grep -m1 '^ERROR' $(SEED7)/bench/seed7.log || echo 'no verdict'), log $(SEED7)/bench/seed7.log"; exit 1; \
+	fi; \
+	echo "random_users seed 7: PASS"
 
-# the same run with the job probe on slice 6 around the first error
+# the same run with the job probe on slice 6 around the cycle of the former first error
 random-users-seed7-trace: $(SEED7)/trace/obj/bench
 	@taskset -c $(SEED7_CPUS) $< $(SEED7_RUN) +job_trace +job_slice=6 +job_from=30040 +job_to=30170 > $(SEED7)/trace/seed7.log 2>&1 || true
-	@$(call expect_miss,$(SEED7)/trace/seed7.log,random_users seed 7 with the job probe,SEED7_FIRST_ERROR)
 	@grep -E '^\[[0-9]+\] (probe|model|part-1|user)' $(SEED7)/trace/seed7.log > $(SEED7)/trace/chain.log
 	@echo "chain of events in $(SEED7)/trace/chain.log, $$(wc -l < $(SEED7)/trace/chain.log) lines"
 
-# random_users misses in the event simulator, seeds 1 to 300, each with its first error
-SIM_MISS_SEEDS := 15 22 57 60 98 109 113 138 164 170 186 191 194 234 255 284 292
+# random_users misses in the event simulator, seeds 1 to 300, each with its first error; five of the
+# earlier seventeen pass since the model frees a slice's readout as the RTL does
+SIM_MISS_SEEDS := 15 22 60 98 109 113 138 186 191 194 234 292
 SIM_MISS_15 := ERROR at cycle 28506: uci stream 0: unexpected CSI part-2 word, tag 1000289 data 0000000000000000
 SIM_MISS_22 := ERROR at cycle 29492: data stream 7: unexpected held word, tag 400007 data 00000000000000e8
-SIM_MISS_57 := ERROR at cycle 28945: data stream 6: unexpected held word, tag 400056 data 000000000000008f
 SIM_MISS_60 := ERROR at cycle 29384: uci stream 0: unexpected CSI part-2 word, tag 1000080 data 00000000a2fddd90
 SIM_MISS_98 := ERROR at cycle 31104: uci stream 1: unexpected CSI part-2 word, tag 3000097 data 0000000000005189
 SIM_MISS_109 := ERROR at cycle 28680: data stream 2: unexpected held word, tag 400092 data 00000000a589ea22
 SIM_MISS_113 := ERROR at cycle 28695: data stream 6: unexpected held word, tag 40008e data 0000000000000000
 SIM_MISS_138 := ERROR at cycle 30311: data stream 5: unexpected held word, tag 400015 data 0000000000000000
-SIM_MISS_164 := ERROR at cycle 28664: data stream 4: unexpected held word, tag 400044 data 00000000000000ae
-SIM_MISS_170 := ERROR at cycle 28994: data stream 1: unexpected held word, tag 400011 data 000000001a3cb7b4
 SIM_MISS_186 := ERROR at cycle 30289: data stream 0: unexpected held word, tag 400088 data 000017e11da7690e
 SIM_MISS_191 := ERROR at cycle 29568: data stream 2: unexpected held word, tag 400012 data 0000000000000095
 SIM_MISS_194 := ERROR at cycle 29251: uci stream 0: unexpected CSI part-2 word, tag 1000088 data e54657e3d56e1e04
 SIM_MISS_234 := ERROR at cycle 28877: data stream 3: unexpected held word, tag 400003 data 0000000000000000
-SIM_MISS_255 := ERROR at cycle 29074: data stream 7: unexpected held word, tag 400017 data 0000000000000000
-SIM_MISS_284 := ERROR at cycle 29713: data stream 3: unexpected held word, tag 400003 data 0000c7f8485ee841
-SIM_MISS_292 := ERROR at cycle 28432: data stream 4: unexpected held word, tag 400084 data 0000000000008d27
+SIM_MISS_292 := ERROR at cycle 28433: data stream 4: unexpected held word, tag 400084 data 0000000000008d27
 
 random-users-misses-sim: SIM_THREADS := 2
 random-users-misses-sim: $(BENCH_FILES)
