@@ -248,7 +248,7 @@ Each LLR stream enters a two-entry stage at the pins. The stage's head requests 
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failure, deadline and overdue bit. A result is registered at the south pins (cycle 1), checked and written into the table (cycle 2), and selected in two pipelined stages (cycles 3 and 4). The selection compares deadlines modulo 2^16 relative to the current time, ranking overdue entries first. A slice is busy from the cycle a job is issued to it until its ``job_done`` returns through the two register stages of its status return. The slice sends ``job_done`` as it releases the job's region, before the job's last words have left the read buffer (Second pass and the input). The job bus runs to every slice in three register stages (cycles 5 to 7), one beside the scheduler, one halfway and one beside the slice, so that no link is longer than about 300 um.
+The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failure, deadline and overdue bit. A result is registered at the south pins (cycle 1), checked and written into the table (cycle 2), and selected in two pipelined stages (cycles 3 and 4). The selection compares deadlines modulo 2^16 relative to the current time, ranking overdue entries first. A slice is busy from the cycle a job is issued to it until its ``job_done`` returns through the two register stages of its status return. The slice sends ``job_done`` as it releases the job's region, before the job's last words have left the read buffer (Second pass and the input). The job bus runs to every slice in three register stages (cycles 5 to 7), one beside the scheduler, one halfway and one beside the slice, so that no link is longer than about 300 um. Beside the jobs it carries ``job_claimed``, one bit for each local user of the slice, set while the scheduler holds an entry for that user, on three stages of its own. An entry counts until the cycle after its issue, so at the slice a claim falls only after its job has arrived (Held regions).
 
 UCI merges
 ~~~~~~~~~~

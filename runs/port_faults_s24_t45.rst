@@ -1,9 +1,9 @@
-Four faults at the ports mended, and both levels laid out again (S24 to S26, T37 to T43)
+Four faults at the ports mended, and both levels laid out again (S24 to S27, T37 to T45)
 =======================================================================================
 
 Four faults were seen at the ports of release 1.1: a first word with a wrong tag left the slot descrambled with the previous slot's sequence, a part-1 result accepted while its slot filled lost its region when the user's next slot followed within about ten cycles, held CSI part-2 words filled the slice's UCI FIFO and stopped the input under the stream contract (7.984 to 7.9985 REs a cycle), and a core register read acknowledged just before a core reset returned 0 without an error. Each has a directed case in the testbench that fails on release 1.1's RTL and passes on the mended one (verification document).
 
-The mends are in the RTL, so both levels were laid out again from synthesis. The second fault needed the one change to the architecture: the scheduler tells each slice which of its users it holds an entry for (``job_claimed``), a complete region so claimed is kept when the user's next slot reaches the store while the readout is free, and each user keeps the configuration that was active before its last slot start (specification, Held regions). A review of that change found nine faults (design review, DR-24 to DR-32), and two of them changed the RTL again before layout: a region with two slot starts of its user in flight takes no job, and held words may fill the UCI FIFO while a write waits at the head of the write queue for the readout.
+The mends are in the RTL, so both levels were laid out again from synthesis. The second fault needed the one change to the architecture: the scheduler tells each slice which of its users it holds an entry for (``job_claimed``), a complete region so claimed is kept when the user's next slot reaches the store while the readout is free, and each user keeps the configuration that was active before its last slot start (specification, Held regions). A review of that change found nine faults (design review, DR-24 to DR-32), and two of them changed the RTL again before layout: a region with two slot starts of its user in flight takes no job, and held words may fill the UCI FIFO while a write waits at the head of the write queue for the readout. A later testbench case (kept_regions) found a third: a next slot whose first RE is a candidate queues one entry that starts the slot and writes, whose write waited on a decision that only its start could bring, so the input stopped for good behind an unclaimed complete region. Such an entry now retires its start a cycle ahead of its write (S27).
 
 Slice
 -----
@@ -36,6 +36,11 @@ Slice
      - 33,092
      - +184.0 / hold +4.7 (sign-off's slack check); flow as S25
      - ``--only slack,electrical``: both pass, 36 of 36 and 13 of 13 items
+   * - S27
+     - ``bf54866``
+     - 34,279
+     - +137.9 / hold +6.0 (sign-off's slack check); flow +128.6 / +20.8, +5.8
+     - ``--only slack,electrical``: both pass
 
 The claimed regions cost 1,686 synthesized cells (the previous configuration of three users, its multiplexers, the claim inputs and the counts of slot starts in flight). S25's slew failure was ``load_slew1637/A`` at 341.4 ps against 320 ps, a BUFx12f that a BUFx2 on ``scan_en`` drives with four more. The functional constraints hold ``scan_en`` by case analysis, which hid its tree from the repair after placement, so S26's route stage lifts the case around its repair, as placement does.
 
@@ -87,13 +92,30 @@ Top
      - global route gate
      - -231.6 / -55.8
      - the last read register back to the placer: an inverter between the anchored issue register and a first job stage was placed at (0, 12) um. The anchors went back to T40's.
+   * - T44
+     - S26
+     - global route gate
+     - -128.0 / -47.3
+     - global placement keeps none of its own buffers (below). First route -64.6 ps, then 9,788 hold buffers and the configuration master's spans to its read data register by the APB block
+   * - T45
+     - S27
+     - GDS
+     - +24.2 / +7.4
+     - first route +11.6 ps, -16.0 ps after the global route repair, routed +26.2 ps
+
+Global placement of the top
+---------------------------
+
+A diagnostic copy of the placement stage on T43's floorplan listed every cell that lay more than 200 um from all the pins that it connects to: 388 cells, all buffers that the timing-driven placer's own repair passes had kept, most at x = 2 um on the west edge. They explain the scattered registers of T39, T41 and T43, which timing repair then buffered towards. With ``-keep_resize_below_overflow 0`` the nets keep their timing weights, the placer changes no cell, 12 such cells remain (inverters of the scheduler held in the south band) and the wire length after global placement falls from 1.40 to 0.76 m. T44 and T45 place so.
 
 Revision B
 ----------
 
 The late change's stage found its write terms in the base from a table of synthesized net names, which the new synthesis renamed, and stopped. It now finds each bank's term by query (the gate that both of the bank's write requests reach and the readout reads). On S26 it changed 158 cells: 119 added, 23 removed, 14 resized and 2 moved (limit 250), and its change check passed.
 
+On S27 the same query finds no term for bank 0: there synthesis folded banks 0 and 6's terms into the bank wrappers and reads the other banks' terms through an inverter, so no net carries the term to the readout, and the stage stopped (``urgent read: bank 0 has 0 write terms read by the readout, not 1``). Revision B is therefore not made on S27. A term that the base's synthesis keeps under its own name would let the stage find it on any netlist; that needs a change to the base RTL and a new layout of both levels.
+
 Open
 ----
 
-The top has not closed on S26. In T39, T41 and T43 global placement left some of the scheduler's registers and gates near the west edge (x below 20 um), far from every cell that they connect to, and the east half's configuration read return needs about 670 um in two spans, because the configuration master stands some 200 um west of the row's centre. Neither cause is mended, and no run has shown which settings hold on every slice view. The sign-off command has not been run whole on any of these layouts, and revision B's top has not been made.
+The sign-off command has not been run whole on S27 or T45, revision B's top has not been made on them, and the project's own checks of ``make signoff`` have not run on them. T45 met setup by 24.2 ps and hold by 7.4 ps in the flow's figures only. SIGNOFF_T45
