@@ -101,6 +101,9 @@ if {$routed_worst < -$route_slack_gate} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
     repair_hold $route_hold_margin
+    # the hold buffers' own nets, on extracted wires (T45: a hold buffer drove 29.5 fF of a long
+    # wire into job_bus[5].near_claimed, 572 ps of slew at sign-off)
+    repair_design
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/route_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
