@@ -118,4 +118,13 @@ On S27 the same query finds no term for bank 0: there synthesis folded banks 0 a
 Open
 ----
 
-The sign-off command has not been run whole on S27 or T45, revision B's top has not been made on them, and the project's own checks of ``make signoff`` have not run on them. T45 met setup by 24.2 ps and hold by 7.4 ps in the flow's figures only. SIGNOFF_T45
+The sign-off command's slack and electrical checks on T45 (``--only slack,electrical``): slack passed, 36 of 36 items, setup +33.7 ps and hold +6.5 ps; electrical failed on six pins::
+
+    fail slew/func/SS: 6 pins over; worst u_scheduler.job_bus[5].near_claimed[2]$_DFF_P_/D 0.5722 ns (at most 0.32), hold68487/Y 0.5617 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst hold68487/Y 29.55 fF (at most 23.04)
+
+A hold buffer of the route repair drove a long wire. The repair round now repairs design rules after its hold repair (T46).
+
+On T46 both checks pass: slack 36 of 36 items, setup +33.7 ps and hold +6.5 ps, and electrical 13 of 13 items.
+
+The sign-off command has not been run whole on the top, revision B's top has not been made, and the project's own checks of ``make signoff`` have not run on these layouts.

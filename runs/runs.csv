@@ -83,3 +83,4 @@ T43,uci_top,7dda785,grt,-231.6,-44111.5,-55.8,0,-,227580,32512,top on S26; last 
 T44,uci_top,63b6dd1,grt,-128.0,-7590.1,-47.3,0,-,227580,32512,top on S26; global placement keeps none of its own buffers (388 strays before); first route -64.6 ps; repair then 9788 hold buffers; configuration master spans short
 S27,uci_slice,bf54866,signoff-slack,137.9,0.0,6.0,0,-,20355,34279,write queue retires a slot start that also writes a cycle ahead of its write; flow +128.6/+20.8/+5.8; signoff --only slack electrical passes
 T45,uci_top,bf54866,final,24.2,0.0,7.4,0,-,227580,32512,top on S27; first route +11.6 ps; global route -16.0 ps after repair; routed +26.2 ps; flow figures after route repair; GDS
+T46,uci_top,28ba57e,signoff-slack,33.7,0.0,6.5,0,-,227580,32512,T45 with design rules repaired after the route repair's hold repair; flow +24.1/+7.4; signoff --only slack electrical passes (36 of 36; 13 of 13)
