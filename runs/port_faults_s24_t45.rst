@@ -127,4 +127,4 @@ A hold buffer of the route repair drove a long wire. The repair round now repair
 
 On T46 both checks pass: slack 36 of 36 items, setup +33.7 ps and hold +6.5 ps, and electrical 13 of 13 items.
 
-The sign-off command has not been run whole on the top, revision B's top has not been made, and the project's own checks of ``make signoff`` have not run on these layouts.
+The slice's starting utilization is 54.27% of its frozen core (10,714.2 um2 of cells and banks on 19,742.5 um2), against the plan's 52% within a point, which the floorplan and utilization checks test; the previous configurations and the claim logic added about 340 um2. It stands open in ``signoff/pending``, and both checks report it as open while that row stands. The sign-off command has not been run whole on the top, revision B's top has not been made, and the project's own checks of ``make signoff`` have not run on these layouts.

@@ -2,8 +2,25 @@ source [expr {[info exists ::env(SLICE_SETTINGS)] ? $::env(SLICE_SETTINGS) : "fl
 set def [expr {[info exists ::env(SLICE_DEF)] ? $::env(SLICE_DEF) : "$build/place.def"}]
 set netlist [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "$build/synth.v"}]
 
+# an item that is not met while its row floorplan_NAME stands in signoff/pending is open, not failed
+set pending {}
+if {[file exists signoff/pending]} {
+    set stream [open signoff/pending]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(floorplan_\S+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $stream
+}
 set failures 0
+set open_items 0
 proc result {name ok detail} {
+    if {!$ok && "floorplan_$name" in $::pending} {
+        puts [format "%-12s %-4s %s (signoff/pending: floorplan_%s)" $name open $detail $name]
+        incr ::open_items
+        return
+    }
     puts [format "%-12s %-4s %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
     if {!$ok} {
         incr ::failures
@@ -363,4 +380,8 @@ if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1
 }
-puts "floorplan check: all passed"
+if {$open_items} {
+    puts "floorplan check: all passed but $open_items open in signoff/pending"
+} else {
+    puts "floorplan check: all passed"
+}

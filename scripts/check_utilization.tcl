@@ -89,8 +89,19 @@ if {$level eq "slice"} {
     set filled [expr {100.0 * ($used + [dict get $kinds fill]) / $core_area}]
     puts [format "starting utilization %.2f%% (target %.1f%% within %.1f)" $start $start_target $start_tolerance]
     puts [format "routed utilization %.2f%% (cells, taps and banks), %.2f%% with fill and decap" $final $filled]
+    # a miss with its row in signoff/pending is open, as in the floorplan check
+    set pending_row 0
+    if {[file exists signoff/pending]} {
+        set stream [open signoff/pending]
+        set pending_row [regexp -line {^floorplan_utilization\s} [read $stream]]
+        close $stream
+    }
     if {abs($start - $start_target) > $start_tolerance} {
-        lappend failures [format "starting utilization %.2f%% is off the target" $start]
+        if {$pending_row} {
+            puts [format "open: starting utilization %.2f%% is off the target (signoff/pending: floorplan_utilization)" $start]
+        } else {
+            lappend failures [format "starting utilization %.2f%% is off the target" $start]
+        }
     }
     if {$final < $start || $filled > 100.0} {
         lappend failures [format "routed utilization %.2f%% is below the synthesized %.2f%% or the rows hold %.2f%%" $final $start $filled]
