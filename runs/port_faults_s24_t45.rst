@@ -46,6 +46,22 @@ The claimed regions cost 1,686 synthesized cells (the previous configuration of 
 
 S25 also moved the clock pin to the middle of the north edge with 0.6 um free on either side, after T37 below.
 
+S27 went through the sign-off command whole, with the release bars (``signoff run signoff/uci_slice.toml -j 6 --release``, 102 minutes while the CI ran beside it). Every check passed but the record check, which compares the figures with those recorded for S23 in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  record       15 of 20 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_held_csi2_re_per_cycle
+           fail cell_area_um2: 6517.3, recorded as 5960.5 (within 119)
+           fail synth_cells: 34271, recorded as 31406 (within 628)
+           fail timed_endpoints: 36716, recorded as 34192 (within 684)
+           fail wire_length_um: 4.0187e+05, recorded as 3.6087e+05 (within 7.22e+03)
+   PASS  mutants      2 of 2 items passed, 6116 s
+           note: survivor 5 (all): rtl/uci_write_queue.sv:114: 'entry[k].user == LOCAL_BITS'(u)' stuck at 1, in the logic of u_store.u_write_queue.may_go
+   SIGNOFF FAIL uci_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures moved with the RTL, and the run was not made with ``--record``, so the record check cannot pass until a run records them. Its other figures: setup +137.9 ps and hold +6.0 ps, power 68.6 mW, DRC on 42 of 210 windows and LVS clean, IR drop and coverage within their limits, gate-level bench 24 of 24. The mutant survivor is argued in the verification document.
+
 Top
 ---
 

@@ -81,6 +81,6 @@ T41,uci_top,8634454,grt,-131.3,-2396.4,-37.3,0,-,227580,32512,top on S26 with T4
 T42,uci_top,8f889e9,grt,-302.4,-13552.7,-65.5,0,-,227580,32512,top on S26; issue registers and first job stages at the centre; last read register at the centre left 300 ps to the master's read data register by the APB block
 T43,uci_top,7dda785,grt,-231.6,-44111.5,-55.8,0,-,227580,32512,top on S26; last read register back to the placer; an inverter between the anchored issue register and first job stage placed at (0 um; 12 um); anchors go back to T40's
 T44,uci_top,63b6dd1,grt,-128.0,-7590.1,-47.3,0,-,227580,32512,top on S26; global placement keeps none of its own buffers (388 strays before); first route -64.6 ps; repair then 9788 hold buffers; configuration master spans short
-S27,uci_slice,bf54866,signoff-slack,137.9,0.0,6.0,0,-,20355,34279,write queue retires a slot start that also writes a cycle ahead of its write; flow +128.6/+20.8/+5.8; signoff --only slack electrical passes
+S27,uci_slice,bf54866,signoff,137.9,0.0,6.0,0,0,20355,34279,write queue retires a slot start that also writes a cycle ahead of its write; flow +128.6/+20.8/+5.8; signoff --only slack electrical passes; whole run --release at 22ff69d: 28 checks passed, record failed (figures of S23 recorded: cells, area, endpoints, wire length, and the new held_csi2 figure); mutant survivor in the write queue
 T45,uci_top,bf54866,final,24.2,0.0,7.4,0,-,227580,32512,top on S27; first route +11.6 ps; global route -16.0 ps after repair; routed +26.2 ps; flow figures after route repair; GDS
 T46,uci_top,28ba57e,signoff-slack,33.7,0.0,6.5,0,-,227580,32512,T45 with design rules repaired after the route repair's hold repair; flow +24.1/+7.4; signoff --only slack electrical passes (36 of 36; 13 of 13)
