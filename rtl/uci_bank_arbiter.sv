@@ -8,7 +8,8 @@ module uci_bank_arbiter
   input  logic [BANKS-1:0]                     second_request,
   input  logic [BANK_ADDR_BITS-1:0]            second_address,
   input  logic [WORD_BITS-1:0]                 second_data,
-  input  logic [BANKS-1:0]                     read_request,
+  input  logic                                 read_valid,
+  input  logic [BANKS-1:0]                     read_bank,
   input  logic [BANK_ADDR_BITS-1:0]            read_address,
 
   output logic                                 first_grant,
@@ -22,10 +23,17 @@ module uci_bank_arbiter
   output logic [BANKS-1:0][WORD_BITS-1:0]      bank_write_data
 );
 
+  logic [BANKS-1:0] read_request;
   logic [BANKS-1:0] first_wins;
   logic [BANKS-1:0] second_wins;
   logic [BANKS-1:0] write_holds;
   logic [BANKS-1:0] read_wins;
+
+  // The read's term by bank stays one net, so that a change of the read's priority can give
+  // the readout a new term without touching the readout's gates.
+  (* keep *) logic [BANKS-1:0] read_free;
+
+  assign read_request = read_valid ? read_bank : '0;
 
   // older write first
   assign first_wins  = first_request;
@@ -34,7 +42,8 @@ module uci_bank_arbiter
   // read against write
   // every write wins its bank in this revision
   assign write_holds = first_wins | second_wins;
-  assign read_wins   = read_request & ~write_holds;
+  assign read_free   = ~write_holds;
+  assign read_wins   = read_request & read_free;
 
   assign first_grant  = |first_wins;
   assign second_grant = |second_wins;

@@ -31,7 +31,8 @@ module uci_readout
   output logic [INDEX_BITS-1:0]                 read_index,
 
   // bank reads
-  output logic [BANKS-1:0]                      read_request,
+  output logic                                  read_valid,
+  output logic [BANKS-1:0]                      read_bank,
   output logic [BANK_ADDR_BITS-1:0]             read_address,
   input  logic                                  read_grant,
   input  logic [BANKS-1:0][WORD_BITS-1:0]       read_data,
@@ -212,7 +213,8 @@ module uci_readout
   assign word_csi2     = first_pass || (merged && own);
   assign walk_request  = on_word && space;
   assign early_request = early_pending && space && (walk != WALK_RUN);
-  assign read_request  = (walk_request || early_request) ? index_bank : '0;
+  assign read_valid    = walk_request || early_request;
+  assign read_bank     = index_bank;
   assign read_address  = BANK_ADDR_BITS'(int'(owner) * REGION_WORDS + int'(index) / BANKS);
 
   // walk steps

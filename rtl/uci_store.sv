@@ -97,7 +97,8 @@ module uci_store
   logic                                 job_start;
   logic                                 job_end;
   logic [LOCAL_BITS-1:0]                job_owner;
-  logic [BANKS-1:0]                     read_request;
+  logic                                 read_valid;
+  logic [BANKS-1:0]                     read_bank;
   logic [BANK_ADDR_BITS-1:0]            read_address;
   logic                                 read_grant;
 
@@ -209,7 +210,8 @@ module uci_store
     .job_owner       (job_owner),
     .second_pass     (second_pass),
     .read_index      (read_index),
-    .read_request    (read_request),
+    .read_valid      (read_valid),
+    .read_bank       (read_bank),
     .read_address    (read_address),
     .read_grant      (read_grant),
     .read_data       (bank_read_data),
@@ -232,7 +234,8 @@ module uci_store
     .second_request  (second_request),
     .second_address  (second_address),
     .second_data     (second_data),
-    .read_request    (read_request),
+    .read_valid      (read_valid),
+    .read_bank       (read_bank),
     .read_address    (read_address),
     .first_grant     (first_grant),
     .second_grant    (second_grant),

@@ -76,11 +76,15 @@ module uci_write_queue
 
   entry_t [DEPTH-1:0] next_entry;
   logic   [DEPTH-1:0] next_valid;
-  logic   [DEPTH-1:0] next_allowed;
-  logic               next_lead_goes;
-  logic               next_second_plain;
   logic               retire;
   logic               start_only;
+
+  // head registers for none, one and two retired entries
+  (* keep *) logic [2:0][DEPTH-1:0] valid_after;
+  (* keep *) logic [2:0]            allowed_after;
+  (* keep *) logic [2:0][BANKS-1:0] first_after;
+  (* keep *) logic [2:0][BANKS-1:0] second_after;
+  (* keep *) logic [2:0]            ready_after;
 
   // incoming entry
   // REs that neither write nor bound a slot are not queued
@@ -146,18 +150,15 @@ module uci_write_queue
     for (int k = 0; k < DEPTH; k++) begin
       next_entry[k] = entry[k];
       next_valid[k] = 1'b0;
-      next_allowed[k] = 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
         if (j == k + int'(pops)) begin
           next_entry[k] = entry[j];
           next_valid[k] = valid[j];
-          next_allowed[k] = valid[j] && may_go[j];
         end
       end
       if (!next_valid[k] && push && fill == 3'(k)) begin
         next_entry[k] = incoming;
         next_valid[k] = 1'b1;
-        next_allowed[k] = 1'b0;
       end
     end
     if (start_only) begin
@@ -166,10 +167,38 @@ module uci_write_queue
   end
 
   // requests for the next cycle
-  // a newly queued entry waits a cycle and takes its permission from the region
-  // state it will meet, because a job may start on its user in the cycle it arrives
-  assign next_lead_goes    = next_valid[0] && next_allowed[0];
-  assign next_second_plain = next_entry[1].write && !next_entry[1].first && !next_entry[1].last;
+  // A newly queued entry waits a cycle and takes its permission from the region state it will
+  // meet, because a job may start on its user in the cycle it arrives. The grants come late in
+  // the cycle, so the head registers are formed for each number of retired entries first, on
+  // kept nets, and the grants pick one last.
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      entry_t [DEPTH-1:0] after;
+      logic   [DEPTH-1:0] after_valid;
+      logic   [DEPTH-1:0] after_allowed;
+      for (int k = 0; k < DEPTH; k++) begin
+        after[k] = entry[k];
+        after_valid[k] = 1'b0;
+        after_allowed[k] = 1'b0;
+        if (k + p < DEPTH) begin
+          after[k] = entry[k + p];
+          after_valid[k] = valid[k + p];
+          after_allowed[k] = valid[k + p] && may_go[k + p];
+        end
+        if (!after_valid[k] && push && count == 3'(k + p)) begin
+          after[k] = incoming;
+          after_valid[k] = 1'b1;
+          after_allowed[k] = 1'b0;
+        end
+      end
+      valid_after[p] = after_valid;
+      allowed_after[p] = after_allowed[0];
+      first_after[p] = (after_valid[0] && after_allowed[0] && after[0].write) ? after[0].bank : '0;
+      second_after[p] = (after_valid[0] && after_allowed[0] && after_valid[1] && after_allowed[1]
+                         && after[1].write && !after[1].first && !after[1].last) ? after[1].bank : '0;
+      ready_after[p] = !after_valid[DEPTH-1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,12 +207,24 @@ module uci_write_queue
       first_request <= '0;
       second_request <= '0;
       fe_ready <= 1'b0;
+    end else if (second_pop) begin
+      valid <= valid_after[2];
+      lead_allowed <= allowed_after[2];
+      first_request <= first_after[2];
+      second_request <= second_after[2];
+      fe_ready <= ready_after[2];
+    end else if (retire) begin
+      valid <= valid_after[1];
+      lead_allowed <= allowed_after[1];
+      first_request <= first_after[1];
+      second_request <= second_after[1];
+      fe_ready <= ready_after[1];
     end else begin
-      valid <= next_valid;
-      lead_allowed <= next_allowed[0];
-      first_request <= (next_lead_goes && next_entry[0].write) ? next_entry[0].bank : '0;
-      second_request <= (next_lead_goes && next_valid[1] && next_allowed[1] && next_second_plain) ? next_entry[1].bank : '0;
-      fe_ready <= !next_valid[DEPTH-1];
+      valid <= valid_after[0];
+      lead_allowed <= allowed_after[0];
+      first_request <= first_after[0];
+      second_request <= second_after[0];
+      fe_ready <= ready_after[0];
     end
   end
 
