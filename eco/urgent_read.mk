@@ -19,13 +19,13 @@ URGENT_MUTATE_counter_stuck := s/refusals <= refusals + 2'd1;/refusals <= refusa
 URGENT_LINES_counter_stuck := 1
 URGENT_MUTATE_bound_four := s/logic \[1:0\]       refusals;/logic [2:0]       refusals;/; s/refusals == 2'd3/refusals == 3'd4/; s/refusals + 2'd1/refusals + 3'd1/
 URGENT_LINES_bound_four := 3
-URGENT_MUTATE_urgent_ignored := s/= urgent ? read_request : '0;/= read_request;/
+URGENT_MUTATE_urgent_ignored := s/read_over_second  = urgent;/read_over_second  = 1'b1;/
 URGENT_LINES_urgent_ignored := 1
-URGENT_MUTATE_urgent_dropped := s/= urgent ? read_request : '0;/= '0;/
+URGENT_MUTATE_urgent_dropped := s/read_over_second  = urgent;/read_over_second  = 1'b0;/
 URGENT_LINES_urgent_dropped := 1
-URGENT_MUTATE_grant_inverted := s/= urgent ? read_request : '0;/= urgent ? '0 : read_request;/
+URGENT_MUTATE_grant_inverted := s/read_over_second  = urgent;/read_over_second  = !urgent;/
 URGENT_LINES_grant_inverted := 1
-URGENT_MUTATE_second_passes := s/= first_refused ? '0 : second_free/= second_free/
+URGENT_MUTATE_second_passes := s/= first_refused || (/= (/
 URGENT_LINES_second_passes := 1
 
 .PHONY: urgent-bench urgent-mutants

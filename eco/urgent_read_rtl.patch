@@ -14,21 +14,27 @@
    // the two oldest writes and the readout, one-hot by bank
    input  logic [BANKS-1:0]                     first_request,
    input  logic [BANK_ADDR_BITS-1:0]            first_address,
-@@ -22,24 +29,66 @@
+@@ -23,7 +30,17 @@
    output logic [BANKS-1:0][WORD_BITS-1:0]      bank_write_data
  );
  
 +  logic             urgent;
 +  logic [1:0]       refusals;
 +  logic             first_due;
-+  logic [BANKS-1:0] read_beats_first;
-+  logic [BANKS-1:0] read_beats_second;
++  logic             read_over_second;
++  logic             read_over_first;
++  logic             first_meets_read;
++  logic             second_meets_read;
 +  logic             first_refused;
++  logic             second_refused;
+   logic [BANKS-1:0] read_request;
 +  logic [BANKS-1:0] second_free;
    logic [BANKS-1:0] first_wins;
    logic [BANKS-1:0] second_wins;
    logic [BANKS-1:0] write_holds;
-   logic [BANKS-1:0] read_wins;
+@@ -35,20 +52,60 @@
+ 
+   assign read_request = read_valid ? read_bank : '0;
  
 +  // urgency of the running job
 +  // loaded as the readout loads its own copy, so the arbiter needs no port from the readout
@@ -50,28 +56,34 @@
 +  end
 +
 +  // urgent read against write
-+  // the read of an urgent job takes its bank from either write, except that the oldest write
-+  // wins on its fourth try
++  // The read of an urgent job takes its bank from either write, except that the oldest write
++  // wins on its fourth try. The requests are one-hot, so each meeting comes from the registered
++  // banks alone and the read's valid, which the readout decides late, joins it last.
 +  assign first_due         = refusals == 2'd3;
-+  assign read_beats_second = urgent ? read_request : '0;
-+  assign read_beats_first  = first_due ? '0 : read_beats_second;
-+  assign first_refused     = |(first_request & read_beats_first);
++  assign read_over_second  = urgent;
++  assign read_over_first   = read_over_second && !first_due;
++  assign second_free       = second_request & ~first_request;
++  assign first_meets_read  = |(first_request & read_bank);
++  assign second_meets_read = |(second_free & read_bank);
++  assign first_refused     = read_over_first && read_valid && first_meets_read;
++  assign second_refused    = first_refused || (read_over_second && read_valid && second_meets_read);
 +
    // older write first
 -  assign first_wins  = first_request;
 -  assign second_wins = second_request & ~first_request;
 +  // the second write retires only with the first, so it also waits while the first is refused
-+  assign second_free = second_request & ~first_request;
-+  assign first_wins  = first_request & ~read_beats_first;
-+  assign second_wins = first_refused ? '0 : second_free & ~read_beats_second;
++  assign first_wins  = first_refused ? '0 : first_request;
++  assign second_wins = second_refused ? '0 : second_free;
  
    // read against write
 -  // every write wins its bank in this revision
-+  // on the read's own bank the second write can hold only while no urgent job reads, and then
-+  // the first write is never refused, so the read's grant need not wait for first_refused
++  // The read's term leaves out the read's own valid and first_refused, the OR over all banks.
++  // On the read's own bank the second write can hold only while no urgent job reads, and then
++  // the first write is never refused.
    assign write_holds = first_wins | second_wins;
--  assign read_wins   = read_request & ~write_holds;
-+  assign read_wins   = read_request & ~first_wins & ~(urgent ? '0 : second_free);
+-  assign read_free   = ~write_holds;
++  assign read_free   = ~(read_over_first ? '0 : first_request) & ~(read_over_second ? '0 : second_free);
+   assign read_wins   = read_request & read_free;
  
    assign first_grant  = |first_wins;
    assign second_grant = |second_wins;
@@ -85,7 +97,7 @@
    // pins, driven in the request cycle
    always_comb begin
      for (int b = 0; b < BANKS; b++) begin
-@@ -52,7 +101,7 @@
+@@ -61,7 +118,7 @@
        end else begin
          bank_address[b] = read_address;
        end
@@ -96,7 +108,7 @@
  
 --- a/rtl/uci_store.sv
 +++ b/rtl/uci_store.sv
-@@ -193,6 +193,10 @@
+@@ -228,6 +228,10 @@
    );
  
    uci_bank_arbiter u_bank_arbiter (

@@ -7,7 +7,7 @@ URGENT_CELL_LIMIT := 250
 URGENT_READ_CPUS ?= 12-13
 URGENT_LAYOUT_CPUS ?= 12-13
 URGENT_THREADS ?= 2
-URGENT_BUFFERED_FANOUT ?= 12
+URGENT_BUFFERED_FANOUT ?= 8
 URGENT_SCRIPTS := flow/urgent_read/scan_target.py
 URGENT_RUN = SLICE_BUILD=$(SLICE_BUILD) URGENT_BUILD=$(URGENT_BUILD)
 
@@ -68,7 +68,7 @@ $(URGENT_BUILD)/target.v: $(URGENT_BUILD)/synth/synth.v $(URGENT_BUILD)/base_net
 	$(call stage,$^,$(PYTHON) flow/urgent_read/scan_target.py --base $(URGENT_BUILD)/base_netlist.txt --new $(URGENT_BUILD)/synth/synth.v --out $@)
 
 # netlist change, placement, clock and scan, repair, routing, fill and extraction
-$(URGENT_BUILD)/finish.odb: $(URGENT_BUILD)/target.v flow/urgent_read/layout.tcl $(URGENT_NETLIST_HOOK) $(SLICE_CORNERS) $(SLICE_COMMON) flow/slice/v1_guard.tcl urgent-read-inputs
+$(URGENT_BUILD)/finish.odb: $(URGENT_BUILD)/target.v flow/urgent_read/layout.tcl flow/urgent_read/loaded.tcl $(URGENT_NETLIST_HOOK) $(SLICE_CORNERS) $(SLICE_COMMON) flow/slice/v1_guard.tcl urgent-read-inputs
 	$(call stage,$(URGENT_BASE_ODB) $(filter-out urgent-read-inputs,$^),$(URGENT_RUN) URGENT_NETLIST=$(URGENT_BUILD)/target.v URGENT_NETLIST_HOOK=$(URGENT_NETLIST_HOOK) URGENT_THREADS=$(URGENT_THREADS) URGENT_BUFFERED_FANOUT=$(URGENT_BUFFERED_FANOUT) taskset -c $(URGENT_LAYOUT_CPUS) $(PNR_RUN) flow/urgent_read/layout.tcl)
 
 # cells added, removed, resized and moved against the base; the stage stops above the limit

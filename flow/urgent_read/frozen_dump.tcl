@@ -1,6 +1,7 @@
 set corners ss
 source flow/slice/load_corners.tcl
 source $::env(URGENT_NETLIST_HOOK)
+source flow/urgent_read/loaded.tcl
 read_db $::env(FROZEN_BASE_ODB)
 set block [ord::get_db_block]
 set stream [open $::env(FROZEN_DUMP) w]
@@ -50,5 +51,10 @@ foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} {
         puts $stream [list removed $name]
     }
+}
+
+# gates of the base that drive new cells
+foreach name [loaded_drivers $block $before] {
+    puts $stream [list loaded $name]
 }
 close $stream

@@ -2,6 +2,7 @@ source flow/slice/load_corners.tcl
 source flow/slice/report.tcl
 source flow/slice/v1_guard.tcl
 source $::env(URGENT_NETLIST_HOOK)
+source flow/urgent_read/loaded.tcl
 
 set urgent_build $::env(URGENT_BUILD)
 read_db $build/finish.odb
@@ -66,116 +67,13 @@ foreach net [$block getNets] {
     dict set net_pins [$net getName] [pin_list $net]
 }
 
-# each bank's write term in the base, ~first_request & ~second_request, found before the netlist
-# change as the net of the gate that both requests reach (through repair buffers) and that the
-# readout reads; the change keeps these nets and puts the revision's term on them
-proc reached_gates {net} {
-    set gates {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            } else {
-                lappend gates [$inst getName]
-            }
-        }
-    }
-    return $gates
-}
-
-set write_terms {}
-for {set bank 0} {$bank < 8} {incr bank} {
-    set first [[[$block findInst "u_store.u_write_queue.first_request\\\[$bank\\\]\$_SDFF_PP0_"] findITerm QN] getNet]
-    set second [[[$block findInst "u_store.u_write_queue.second_request\\\[$bank\\\]\$_SDFF_PP0_"] findITerm QN] getNet]
-    set found {}
-    foreach gate [reached_gates $first] {
-        if {$gate ni [reached_gates $second]} {
-            continue
-        }
-        set output [[[$block findInst $gate] findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal] && [string match u_store.u_readout.* [[$iterm getInst] getName]]} {
-                lappend found [$output getName]
-                break
-            }
-        }
-    }
-    if {[llength [lsort -unique $found]] != 1} {
-        error "urgent read: bank $bank has [llength [lsort -unique $found]] write terms read by the readout, not 1"
-    }
-    lappend write_terms $bank [lindex $found 0]
-}
-puts "urgent read: write terms by bank $write_terms"
-
 # new netlist
+# Both RTLs keep each bank's read term as one net, which the readout's grant gates read, so the
+# change keeps those gates and drives the nets with the revision's term.
 global_route -start_incremental
 take_netlist $::env(URGENT_NETLIST)
-
-# read grant of the readout
-# The netlist change keeps the readout's grant gates, which take each bank's write term, and in
-# the revision that term waits for first_refused, an OR over all banks of the urgent read against
-# the oldest write. The gates read instead one new gate a bank with the revision's own term for a
-# read on that bank, (urgent | ~first) & (urgent | ~second) & (~first | ~due), which needs no read
-# request (first and second are the bank's write requests, due is the oldest write's fourth try).
-proc register_output {block name} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "urgent read: no register $name"
-    }
-    return [[$inst findITerm QN] getNet]
-}
-
-proc add_gate {block master name inputs} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    foreach {pin net} $inputs {
-        [$inst findITerm $pin] connect $net
-    }
-    # a net named as a cell stops the sign-off's netlist reader
-    set output [odb::dbNet_create $block ${name}_out]
-    [$inst findITerm Y] connect $output
-    return $output
-}
-
-set arbiter u_store.u_bank_arbiter
-set not_urgent [register_output $block "$arbiter.urgent\$_DFFE_PP_"]
-set refusals [lmap bit {0 1} {register_output $block "$arbiter.refusals\\\[$bit\\\]\$_SDFF_PP0_"}]
-set urgent [add_gate $block INVx2_ASAP7_75t_L $arbiter.read_urgent [list A $not_urgent]]
-set not_due [add_gate $block OR2x2_ASAP7_75t_L $arbiter.read_not_due [list A [lindex $refusals 0] B [lindex $refusals 1]]]
-foreach changed [list $not_urgent {*}$refusals] {
-    wire_again $changed
-}
-
-# the base's write terms, as found above
-foreach {bank term} $write_terms {
-    set first [register_output $block "u_store.u_write_queue.first_request\\\[$bank\\\]\$_SDFF_PP0_"]
-    set second [register_output $block "u_store.u_write_queue.second_request\\\[$bank\\\]\$_SDFF_PP0_"]
-    set free [add_gate $block OA222x2_ASAP7_75t_L $arbiter.read_free_$bank \
-        [list A1 $urgent A2 $first B1 $urgent B2 $second C1 $first C2 $not_due]]
-    set net [$block findNet $term]
-    if {$net eq "NULL"} {
-        error "urgent read: no net $term for bank $bank"
-    }
-    set readers [lmap iterm [$net getITerms] {
-        expr {[string match u_store.u_readout.* [[$iterm getInst] getName]] ? $iterm : [continue]}
-    }]
-    if {[llength $readers] != 1} {
-        error "urgent read: $term of bank $bank has [llength $readers] readout loads, not 1"
-    }
-    foreach iterm $readers {
-        $iterm disconnect
-        $iterm connect $free
-    }
-    foreach changed [list $net $first $second] {
-        wire_again $changed
-    }
-    puts "urgent read: [[[lindex $readers 0] getInst] getName] of bank $bank reads $arbiter.read_free_$bank"
-}
+set loaded [loaded_drivers $block $status]
+puts "urgent read: [llength $loaded] gates of the base drive new cells"
 
 set new_cells {}
 set remade {}
@@ -352,11 +250,15 @@ foreach net [$block getNets] {
 puts "urgent read: [dict size $changed_set] of [llength [$block getNets]] nets changed"
 
 # timing repair of the new logic
-# cells and nets of the base are kept as they are, so only new cells, and cells that the netlist
-# change made anew under an old name, are sized, and only changed nets are buffered
+# cells and nets of the base are kept as they are, so only new cells, cells that the netlist
+# change made anew under an old name and gates of the base that drive new cells are sized, and
+# only changed nets are buffered
+foreach name $loaded {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 set base_cells [get_cells [lmap inst [$block getInsts] {
     set name [$inst getName]
-    expr {[dict exists $status $name] && $name ni $remade ? $name : [continue]}
+    expr {[dict exists $status $name] && $name ni $remade && $name ni $loaded ? $name : [continue]}
 }]]
 set kept_nets [lmap net [$block getNets] {expr {[dict exists $changed_set [$net getName]] ? [continue] : $net}}]
 set_dont_touch $base_cells
@@ -373,8 +275,10 @@ repair_design -slew_margin 15
 size_changed_logic
 
 # buffers on wide nets alone
-# changed nets of up to 12 pins are left to sizing, because buffering those of 9 to 12 pins as
-# well took 49 more cells for 35 ps at SS and broke the cell limit
+# Changed nets of up to URGENT_BUFFERED_FANOUT pins are left to sizing, which holds the cell count
+# down. At 8 pins the readout's grant net of 10 pins takes buffers, which it needs since the base
+# hangs the grant on the bank wrappers' gates (U28: +9.4 ps at SS, 216 cells changed, where 12
+# pins left -42.7 ps at 183 cells).
 set buffered_fanout $::env(URGENT_BUFFERED_FANOUT)
 set narrow_nets {}
 foreach name [dict keys $changed_set] {
@@ -394,9 +298,9 @@ detailed_placement
 
 # timing-driven moves of the new cells
 # The timer moves new cells along the late paths that sizing left. Cells made anew under old
-# names are locked first, so that no cell of the base moves, and the new wires then get another
+# names and the gates of the base that drive new cells are locked first, so that no cell of the base moves, and the new wires then get another
 # round of sizing and hold repair.
-foreach name $remade {
+foreach name [concat $remade $loaded] {
     [$block findInst $name] setPlacementStatus LOCKED
 }
 place_changed_logic

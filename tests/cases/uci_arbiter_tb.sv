@@ -22,6 +22,8 @@ module uci_arbiter_tb;
   logic [BANKS-1:0]                     second_request;
   logic [BANK_ADDR_BITS-1:0]            second_address;
   logic [WORD_BITS-1:0]                 second_data;
+  logic                                 read_valid;
+  logic [BANKS-1:0]                     read_one_hot;
   logic [BANKS-1:0]                     read_request;
   logic [BANK_ADDR_BITS-1:0]            read_address;
   logic                                 first_grant;
@@ -51,7 +53,8 @@ module uci_arbiter_tb;
     .second_request  (second_request),
     .second_address  (second_address),
     .second_data     (second_data),
-    .read_request    (read_request),
+    .read_valid      (read_valid),
+    .read_bank       (read_one_hot),
     .read_address    (read_address),
     .first_grant     (first_grant),
     .second_grant    (second_grant),
@@ -139,6 +142,9 @@ module uci_arbiter_tb;
       second_address = queue[1].address;
       second_data = queue[1].data;
     end
+    read_valid = reading;
+    read_one_hot = '0;
+    read_one_hot[read_bank] = 1'b1;
     if (reading) read_request[read_bank] = 1'b1;
     read_address = BANK_ADDR_BITS'(read_bank * 3);
   end
