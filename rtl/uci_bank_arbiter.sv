@@ -29,8 +29,8 @@ module uci_bank_arbiter
   logic [BANKS-1:0] write_holds;
   logic [BANKS-1:0] read_wins;
 
-  // The read's term by bank stays one net, so that a change of the read's priority can give
-  // the readout a new term without touching the readout's gates.
+  // the read's term by bank, one net in synthesis so that the late change can give it its own
+  // form
   (* keep *) logic [BANKS-1:0] read_free;
 
   assign read_request = read_valid ? read_bank : '0;
