@@ -84,3 +84,15 @@ T44,uci_top,63b6dd1,grt,-128.0,-7590.1,-47.3,0,-,227580,32512,top on S26; global
 S27,uci_slice,bf54866,signoff,137.9,0.0,6.0,0,0,20355,34279,write queue retires a slot start that also writes a cycle ahead of its write; flow +128.6/+20.8/+5.8; signoff --only slack electrical passes; whole run --release at 22ff69d: 28 checks passed, record failed (figures of S23 recorded: cells, area, endpoints, wire length, and the new held_csi2 figure); mutant survivor in the write queue
 T45,uci_top,bf54866,final,24.2,0.0,7.4,0,-,227580,32512,top on S27; first route +11.6 ps; global route -16.0 ps after repair; routed +26.2 ps; flow figures after route repair; GDS
 T46,uci_top,28ba57e,signoff-slack,33.7,0.0,6.5,0,-,227580,32512,T45 with design rules repaired after the route repair's hold repair; flow +24.1/+7.4; signoff --only slack electrical passes (36 of 36; 13 of 13)
+S28,uci_slice,-,final,175.0,0.0,7.1,0,0,20355,33213,S27's RTL with each bank's read term on a kept net (not committed); flow +175.0/+16.5/+7.1
+U22,uci_slice,-,final,-177.7,-32023.8,6.8,0,-,20355,33213,revision B on S28 without the base's write-term search; 209 cells changed; 430 endpoints miss through the read's valid and the write queue's retire; runs/rev_b_s28_u28.rst
+U23,uci_slice,-,final,-178.5,-,6.8,0,-,20355,33213,U22 with new loads moved to the sources of the base's buffer chains; 208 cells; no gain (taken out)
+U24,uci_slice,-,final,-179.6,-30775.2,6.9,0,-,20355,33213,refusal formed from the registered banks with the read's valid last (readout gives valid and bank apart); 235 cells
+U25,uci_slice,-,final,-16.1,-97.1,7.0,0,-,20355,33213,U24 with every gate of the base that drives a new cell sizable; 288 cells (over 250)
+U26,uci_slice,-,final,-21.6,-,7.0,0,-,20355,33213,only gates whose loads the change doubles sizable (predicted as loaded); 254 cells (over 250)
+S29,uci_slice,3796509,signoff-slack,120.8,0.0,5.9,0,0,20355,33076,write queue head registers formed for each number of retired entries and picked by the grants last (proved equal to S28's netlist); flow +109.4/+19.6/+6.6; figures recorded with --record
+U27,uci_slice,3796509,final,-42.7,-209.4,6.6,0,-,20355,33076,revision B on S29; 183 cells; readout grant from the bank wrappers' gates misses
+U28,uci_slice,1471f1d,signoff-slack,27.5,0.0,5.9,0,-,20355,33076,U27 with nets over 8 pins buffered; 216 cells changed (149 added and moved); flow +9.4/+19.6/+6.6; signoff slack electrical frozen size pass; goals fail on die area only
+T47,uci_top,-,final,5.3,0.0,8.2,0,0,227580,32512,top on S28; global route -75.1 ps after repair; left when the base changed
+T48,uci_top,3796509,grt,-114.2,-5992.0,-111.6,0,-,227580,32512,top on S29; first route -9.2 ps; after repair and the closing route the configuration bus from the centre to the west half misses by 114.2 ps (gate 110)
+T49,uci_top,5f54dfb,signoff-slack,-11.7,-,-0.3,0,0,227580,32512,T48 routed with the gate overridden; routed -64.4 ps; flow -6.4/+5.4 after the repair round; signoff slack fails on 207 input ports (hold buffers with 52 ps or more of hold slack at FF) and one scan input at FF

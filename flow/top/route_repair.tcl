@@ -86,6 +86,44 @@ foreach scene {ss ff ss_shift ff_shift} {
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $build/route_repair_before.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $build/route_repair_before.rpt
 
+# surplus delay cells
+# Hold repair at global route gives port paths their delay cells on estimated wires, and on the
+# extracted layout some input paths keep more delay than hold asks and miss setup (T49: 207 input
+# ports up to 11.7 ps short at SS, each with 52 ps or more of hold slack at FF). On each path short
+# of the setup margin the delay cell of most delay goes, if the path's hold slack over every scene
+# keeps the hold margin and a reserve for the rerouted wires; all are chosen on one timing.
+proc trim_delay_cells {hold_margin setup_margin} {
+    set block [ord::get_db_block]
+    set chosen {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+        set best ""
+        set best_delay 0.0
+        foreach pin [[$path_end path] pins] {
+            if {![regexp {^(.*)/Y$} [get_full_name $pin] -> name]} {
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ni $::hold_cells || $name in $chosen} {
+                continue
+            }
+            set input [get_pins $name/A]
+            set delay [expr {min([get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise],
+                                 [get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall])}]
+            if {[get_property $pin slack_min] - $delay >= $hold_margin && $delay > $best_delay} {
+                set best $name
+                set best_delay $delay
+            }
+        }
+        if {$best ne ""} {
+            lappend chosen $best
+        }
+    }
+    if {[llength $chosen]} {
+        remove_buffers [get_cells $chosen]
+    }
+    return [llength $chosen]
+}
+
 # a layout that misses setup by more than the gate's margin goes on unrepaired, because a round
 # against misses of that size adds thousands of cells to routed rows and leaves the route with
 # shorts
@@ -99,6 +137,13 @@ if {$routed_worst < -$route_slack_gate} {
     # repair round on extracted wires
     # only nets whose cells changed lose their wires, and the router then reroutes those
     global_route -start_incremental
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set trimmed [trim_delay_cells [expr {$route_hold_margin + $trim_hold_reserve}] $route_setup_margin]
+        puts $report "delay cells removed, pass $pass: $trimmed"
+        if {!$trimmed} {
+            break
+        }
+    }
     repair_timing -setup -setup_margin $route_setup_margin
     repair_hold $route_hold_margin
     # the hold buffers' own nets, on extracted wires (T45: a hold buffer drove 29.5 fF of a long

@@ -95,13 +95,15 @@ set slice_pin_inset 0.5
 # run T24 routed 41 ps short on the data outputs, and one repair round closed it without router
 # violations; global route prices some clock leaves up to 250 ps above their extracted delay, and
 # T30, T31 and T34 went from -44.6, -78.8 and -105.4 ps there to +7.7, +24.1 and +7.3 ps after
-# the repair round
-set route_slack_gate 110
+# the repair round; T48 stopped at -114.2 ps, and the same layout routed measured -64.4 ps (T49)
+set route_slack_gate 120
 set route_iterations 64
 set route_setup_margin 5
 # T34's repair without a hold margin left +1.0 ps at FF on a data output and on a slice input,
 # which flat timing reads some ps worse inside the slice, so the round keeps 5 ps
 set route_hold_margin 5
+# delay cells leave port paths only with 10 ps of hold slack over the margin, for the rerouted wires
+set trim_hold_reserve 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # placement
