@@ -18,26 +18,27 @@ uci_slice,setup_slack_ns,0.120761
 uci_slice,synth_cells,33068
 uci_slice,timed_endpoints,36716
 uci_slice,wire_length_um,404724
+uci_slice_eco,bench_held_csi2_re_per_cycle,8
 uci_slice_eco,bench_llr_re_per_cycle,8
 uci_slice_eco,bench_part2_latency_cycles,14
 uci_slice_eco,bench_random_re_per_cycle,4.778
 uci_slice_eco,bench_second_pass_input_wait_cycles,0
 uci_slice_eco,bench_second_pass_job_wait_cycles,2203
 uci_slice_eco,bench_uci_dense_re_per_cycle,8
-uci_slice_eco,cell_area_um2,5970.52
+uci_slice_eco,cell_area_um2,6352.32
 uci_slice_eco,core_area_um2,19742.5
 uci_slice_eco,die_area_um2,20354.8
 uci_slice_eco,excepted_endpoints,2
 uci_slice_eco,exceptions,4
-uci_slice_eco,hold_slack_ns,0.007354
+uci_slice_eco,hold_slack_ns,0.00594
 uci_slice_eco,period_ns,1.176
-uci_slice_eco,power_mw,68.6623
-uci_slice_eco,setup_slack_ns,0.04936
-uci_slice_eco,synth_cells,31227
-uci_slice_eco,timed_endpoints,34204
+uci_slice_eco,power_mw,68.7534
+uci_slice_eco,setup_slack_ns,0.027467
+uci_slice_eco,synth_cells,33352
+uci_slice_eco,timed_endpoints,36728
 uci_slice_eco,urgent_read_cells_added_and_moved,147
 uci_slice_eco,urgent_read_cells_changed,214
-uci_slice_eco,wire_length_um,364653
+uci_slice_eco,wire_length_um,407235
 uci_top,bench_llr_re_per_cycle,8
 uci_top,bench_part2_latency_cycles,14
 uci_top,bench_random_re_per_cycle,4.778
