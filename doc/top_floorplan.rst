@@ -230,7 +230,9 @@ The top carries spare gates and spare scan flops from release 1.1 on, so that a 
 Routing gate
 ------------
 
-Detailed routing starts only when global route after repair leaves no routing cell over capacity and setup misses by no more than 45 ps, which the post-route repair stage can take on. The gate was 30 ps until run T24, whose routed layout missed by 41 ps on the data outputs and was closed by one repair round without router violations. ``TOP_ROUTE_UNGATED=1`` routes a layout for the layout checks while the gate fails, and the global route report then says which condition was overridden. Such a layout is no timing result.
+Detailed routing starts only when global route after repair leaves no routing cell over capacity and setup misses by no more than 120 ps, which the post-route repair round can take on, because global route prices some clock leaves well above their extracted delay (T48 missed by 114.2 ps after global route and by 64.4 ps once routed). ``TOP_ROUTE_UNGATED=1`` routes a layout for the layout checks while the gate fails, and the global route report then says which condition was overridden. Such a layout is no timing result.
+
+The repair round after routing works on extracted wires. Hold repair at global route gives the port paths their delay cells on estimated wires, and some input paths keep more delay than hold asks once routed. So the round removes, on each path that has less than 10 ps of setup slack, the delay cell of most delay whose removal leaves the path's hold slack over every scene at least 15 ps (the round's hold margin of 5 ps and 10 ps for the rerouted wires). It does so before its setup and hold repairs and again after them, because the hold repair puts some delay cells back at input registers' data pins, where the ports' paths share them. It then repairs design rules and routes the changed nets again. The 10 ps of setup slack cover the difference between the flow's extraction and the sign-off's, which read run T50 4.7 ps worse.
 
 Power grid
 ----------

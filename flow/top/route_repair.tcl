@@ -124,6 +124,16 @@ proc trim_delay_cells {hold_margin setup_margin} {
     return [llength $chosen]
 }
 
+proc trim_passes {report when} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set trimmed [trim_delay_cells [expr {$::route_hold_margin + $::trim_hold_reserve}] $::trim_setup_margin]
+        puts $report "delay cells removed $when the repair, pass $pass: $trimmed"
+        if {!$trimmed} {
+            break
+        }
+    }
+}
+
 # a layout that misses setup by more than the gate's margin goes on unrepaired, because a round
 # against misses of that size adds thousands of cells to routed rows and leaves the route with
 # shorts
@@ -136,16 +146,13 @@ if {$routed_worst < -$route_slack_gate} {
 } else {
     # repair round on extracted wires
     # only nets whose cells changed lose their wires, and the router then reroutes those
+    # Delay cells go before the setup repair, and again after the hold repair, which puts some
+    # back at input registers' data pins where the ports' paths share them (T52).
     global_route -start_incremental
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set trimmed [trim_delay_cells [expr {$route_hold_margin + $trim_hold_reserve}] $route_setup_margin]
-        puts $report "delay cells removed, pass $pass: $trimmed"
-        if {!$trimmed} {
-            break
-        }
-    }
+    trim_passes $report before
     repair_timing -setup -setup_margin $route_setup_margin
     repair_hold $route_hold_margin
+    trim_passes $report after
     # the hold buffers' own nets, on extracted wires (T45: a hold buffer drove 29.5 fF of a long
     # wire into job_bus[5].near_claimed, 572 ps of slew at sign-off)
     repair_design

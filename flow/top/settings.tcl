@@ -100,9 +100,13 @@ set route_slack_gate 120
 set route_iterations 64
 set route_setup_margin 5
 # T34's repair without a hold margin left +1.0 ps at FF on a data output and on a slice input,
-# which flat timing reads some ps worse inside the slice, so the round keeps 5 ps
+# which flat timing reads some ps worse inside the slice, so the round keeps 5 ps; 10 ps (T51)
+# put delay cells at input registers' data pins that the ports' paths share, 24.2 ps short
 set route_hold_margin 5
-# delay cells leave port paths only with 10 ps of hold slack over the margin, for the rerouted wires
+# delay cells leave paths that are short of 10 ps of setup slack, since the sign-off read T50 4.7 ps
+# worse in setup than the flow's own extraction (flow +3.7 ps, sign-off -1.0 ps), and only with
+# 10 ps of hold slack over the margin, for the rerouted wires
+set trim_setup_margin 10
 set trim_hold_reserve 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
