@@ -235,7 +235,7 @@ The second mutant treats an empty set of entries at the smallest ordinal as a wo
 
 Three copies of the readout, each with a fault of the protocol models switched on only while its case runs, fail model_cases: the split taken one word early (candidate 0 leaves twice in case 14), the word at the split stepped over (candidate 1 never leaves in case 14), and every read sealing the open CSI part-2 word without its end bit, with the merged pass no longer sealing its last CSI part-2 word as it reads it (candidate 1 leaves without its end bit in case 15). The checks that the case adds were each seen to fail once. With the UCI outputs left free, the check that the first pass still holds words fails, with the data outputs left free in case 15 the check that the UL-SCH word still waits fails, and the held-count check fails on the ``region_later`` mutant above.
 
-The CI run of commit ``bf54866`` (the slice's mutant check on the mended RTL, one draw) caught its draws but one: ``entry[k].user == LOCAL_BITS'(u)`` stuck at 1 in the write queue's ``passed`` term, which lets a held write of one user go on another user's second pass. A write is held without a job on its user's region only while that region is complete, and every such write belongs to a next slot whose start leaves the queue first and either discards the region or keeps it. A kept region is discarded in the cycle in which another user's job starts, and a second pass runs only after its job's start-up, so no held write of a complete region meets another user's second pass. This argument has not been checked by a monitor, and no case kills the mutant.
+The CI run of commit ``bf54866`` (the slice's mutant check on the mended RTL, one draw) caught its draws but one: ``entry[k].user == LOCAL_BITS'(u)`` stuck at 1 in the write queue's ``passed`` term, which lets a held write of one user go on another user's second pass. A write is held without a job on its user's region only while that region is complete, and every such write belongs to a next slot whose start leaves the queue first and either discards the region or keeps it. A kept region is discarded in the cycle in which another user's job starts, and a second pass runs only after its job's start-up, so no held write of a complete region meets another user's second pass. The whole sign-off run of S29 (commit ``1ad7ff2``) drew the same survivor (now line 118) and passed its mutant check with 96.7% of all mutants and 100% of the control mutants caught. This argument has not been checked by a monitor, and no case kills the mutant.
 
 Known misses
 ~~~~~~~~~~~~

@@ -96,3 +96,7 @@ U28,uci_slice,1471f1d,signoff-slack,27.5,0.0,5.9,0,-,20355,33076,U27 with nets o
 T47,uci_top,-,final,5.3,0.0,8.2,0,0,227580,32512,top on S28; global route -75.1 ps after repair; left when the base changed
 T48,uci_top,3796509,grt,-114.2,-5992.0,-111.6,0,-,227580,32512,top on S29; first route -9.2 ps; after repair and the closing route the configuration bus from the centre to the west half misses by 114.2 ps (gate 110)
 T49,uci_top,5f54dfb,signoff-slack,-11.7,-,-0.3,0,0,227580,32512,T48 routed with the gate overridden; routed -64.4 ps; flow -6.4/+5.4 after the repair round; signoff slack fails on 207 input ports (hold buffers with 52 ps or more of hold slack at FF) and one scan input at FF
+T50,uci_top,33c72a8,signoff-slack,-1.0,-3.3,0.05,0,0,227580,32512,repair round removes surplus delay cells first (542 cells) and the gate allows 120 ps; flow +3.7/+6.0; signoff setup fails on 7 llr inputs by up to 1.0 ps, hold +0.05 ps at FF on crossbar scan inputs, electrical passes
+T51,uci_top,-,final,-24.2,-38.8,10.5,0,0,227580,32512,T50 with setup and hold margins of 10 ps in the repair round; 687 delay cells removed, then hold repair put delay cells at input registers data pins that the port paths share; not signed off
+T52,uci_top,-,final,-12.3,-12.3,6.3,0,0,227580,32512,T50 with a 10 ps setup margin in the repair round; 688 delay cells removed, then hold repair put three back at an input register data pin behind the shared AO32; not signed off
+T53,uci_top,039f757,signoff-slack,2.8,0.0,0.36,0,0,227580,32512,repair round removes delay cells before and after its setup and hold repairs with a 10 ps setup target (margins 5 ps); flow +4.6/+6.3; signoff slack and electrical pass
