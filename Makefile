@@ -116,10 +116,11 @@ check-routed: $(SLICE_BUILD)/finish.odb
 
 # each of them must fail on a bad copy of its input: a netlist with every second cell left out,
 # a layout with every LVT cell turned SLVT, and parasitics with the wires of one clock leaf made
-# a thousand times more resistive
+# a thousand times more resistive; the utilization case reads no pending list, since the slice's
+# own utilization row would report the bad netlist as open
 check-routed-negative: $(SLICE_BUILD)/finish.odb
 	awk '/^ +[A-Za-z0-9_]+ +(\\[^ ]+|[^ ]+) +\($$/ { if (++cells % 2) next } { print }' $(SLICE_BUILD)/synth.v > $(SLICE_BUILD)/bad_half_cells.v
-	! SLICE_NETLIST=$(SLICE_BUILD)/bad_half_cells.v openroad -no_init -exit scripts/check_utilization.tcl > $(SLICE_BUILD)/bad_utilization.log 2>&1
+	! PENDING_FILE=/dev/null SLICE_NETLIST=$(SLICE_BUILD)/bad_half_cells.v openroad -no_init -exit scripts/check_utilization.tcl > $(SLICE_BUILD)/bad_utilization.log 2>&1
 	grep -E '^utilization check: FAIL: starting utilization' $(SLICE_BUILD)/bad_utilization.log
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(SLICE_BUILD)/final.def > $(SLICE_BUILD)/bad_slvt.def
 	! SLICE_DEF=$(SLICE_BUILD)/bad_slvt.def openroad -no_init -exit scripts/check_slvt.tcl > $(SLICE_BUILD)/bad_slvt.log 2>&1

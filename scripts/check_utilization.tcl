@@ -90,9 +90,13 @@ if {$level eq "slice"} {
     puts [format "starting utilization %.2f%% (target %.1f%% within %.1f)" $start $start_target $start_tolerance]
     puts [format "routed utilization %.2f%% (cells, taps and banks), %.2f%% with fill and decap" $final $filled]
     # a miss with its row in signoff/pending is open, as in the floorplan check
+    set pending_file signoff/pending
+    if {[info exists ::env(PENDING_FILE)]} {
+        set pending_file $::env(PENDING_FILE)
+    }
     set pending_row 0
-    if {[file exists signoff/pending]} {
-        set stream [open signoff/pending]
+    if {[file exists $pending_file]} {
+        set stream [open $pending_file]
         set pending_row [regexp -line {^floorplan_utilization\s} [read $stream]]
         close $stream
     }
