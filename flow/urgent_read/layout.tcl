@@ -17,11 +17,14 @@ set block [ord::get_db_block]
 set_thread_count $::env(URGENT_THREADS)
 
 # spare flops stay free, so a new flop never takes one's clock leaf or chain place
-proc nearest_flop {block x y skip} {
+proc nearest_flop {block x y skip {clock_nets {}}} {
     set best ""
     set best_distance 1e18
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]] || [$inst getName] in $skip || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        if {[dict size $clock_nets] && ![dict exists $clock_nets [[[$inst findITerm CLK] getNet] getName]]} {
             continue
         }
         lassign [$inst getLocation] fx fy
@@ -32,6 +35,51 @@ proc nearest_flop {block x y skip} {
         }
     }
     return $best
+}
+
+# nets that a clock net reaches through buffers and inverters alone, so not through a clock gate
+proc ungated_nets {net} {
+    set nets [dict create]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $nets [$current getName]]} {
+            continue
+        }
+        dict set nets [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# the net at the head of a clock net's buffers and inverters: a port's net or a clock gate's output
+proc clock_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq ""} {
+            return $net
+        }
+        set net $input
+    }
 }
 
 proc pin_list {net} {
@@ -188,14 +236,22 @@ detailed_placement
 check_placement -verbose
 
 # clock leaves
-# each new flop hangs on the leaf of the nearest flop of the base, so the tree keeps its buffers
+# Each new flop hangs on the leaf of the nearest flop of the base that its own clock reaches
+# through buffers alone, so the tree keeps its buffers. The nearest flop may sit behind a clock
+# gate, and its leaf would then clock the new flop only while that gate is open.
 set new_names [lmap inst $new_flops {$inst getName}]
 foreach flop $new_flops {
     lassign [$flop getLocation] x y
-    set neighbour [nearest_flop $block $x $y $new_names]
-    set leaf [[$neighbour findITerm CLK] getNet]
     set clock_pin [$flop findITerm CLK]
     set old [$clock_pin getNet]
+    if {$old eq "NULL"} {
+        error "urgent read: [$flop getName] has no clock in the netlist change"
+    }
+    set neighbour [nearest_flop $block $x $y $new_names [ungated_nets [clock_root $old]]]
+    if {$neighbour eq ""} {
+        error "urgent read: no flop of the base hangs on an ungated leaf of [[clock_root $old] getName]"
+    }
+    set leaf [[$neighbour findITerm CLK] getNet]
     $clock_pin disconnect
     $clock_pin connect $leaf
     wire_again $leaf
