@@ -39,25 +39,26 @@ uci_slice_eco,timed_endpoints,36728
 uci_slice_eco,urgent_read_cells_added_and_moved,147
 uci_slice_eco,urgent_read_cells_changed,214
 uci_slice_eco,wire_length_um,407235
+uci_top,bench_held_csi2_re_per_cycle,8
 uci_top,bench_llr_re_per_cycle,8
 uci_top,bench_part2_latency_cycles,14
 uci_top,bench_random_re_per_cycle,4.778
 uci_top,bench_second_pass_input_wait_cycles,0
 uci_top,bench_second_pass_job_wait_cycles,2203
 uci_top,bench_uci_dense_re_per_cycle,8
-uci_top,cell_area_um2,8724.86
+uci_top,cell_area_um2,8714.32
 uci_top,core_area_um2,226197
 uci_top,die_area_um2,227580
 uci_top,excepted_endpoints,180
 uci_top,exceptions,14
-uci_top,hold_slack_ns,0.008398
+uci_top,hold_slack_ns,0.000356
 uci_top,max_delays_ns,6.176
 uci_top,period_ns,1.176
 uci_top,power_mw,567.509
-uci_top,setup_slack_ns,0.05316
-uci_top,synth_cells,32307
-uci_top,timed_endpoints,40094
-uci_top,wire_length_um,1.12698e+06
+uci_top,setup_slack_ns,0.002816
+uci_top,synth_cells,32504
+uci_top,timed_endpoints,40430
+uci_top,wire_length_um,1.12712e+06
 uci_top_eco,bench_llr_re_per_cycle,8
 uci_top_eco,bench_part2_latency_cycles,14
 uci_top_eco,bench_random_re_per_cycle,4.778
