@@ -326,7 +326,7 @@ By kind, the 296 spares cover revision B's 178 cells with room: 79 AO332 against
 
 ``flow/slice/spares.tcl`` places them after global placement and before the chain is stitched, in the place stage. Each region's box comes from the banks' positions. The spares of a region are spread over a grid of the box with their kinds interleaved, so that each part of the region has every kind near, and the legalizer then sets them with the logic. One tie cell (``TIELOx1``, named ``spare_tie_<region>_<n>``) holds the inputs of up to four neighbouring spares. Spare gates (``spare_<region>_<n>``) have every input on a tie net and their output open. They and their tie cells and nets are kept from optimization, so that no repair removes, resizes or buffers them. Spare flops are ``SDFHx1`` with D tied. They are clocked from ``clk`` and left free, so that the tree builder hangs each on an existing leaf, and the chain stitch takes them with the other flops, so a change that uses one needs no new sink and no new scan link. The floorplan check, the scan shift check and the top's scan trace see every spare flop on the chain.
 
-The late change's stage carries every spare of the base, with its tie nets and chain links, into its target netlist, removes and uses none, and never picks a spare as the chain neighbour or clock leaf of a new flop, so both revisions keep their spares free. ``scripts/spare_list.py`` writes the spare list of each routed slice (instance, cell, place, region, free or used), and fails on a spare with an input off its tie net, a loaded output, a place outside its region, or a region with fewer free spares than the plan gives.
+The late change's stage carries every spare of the base, with its tie nets and chain links, into its target netlist, removes and uses none, and never picks a spare as the chain neighbour or clock leaf of a new flop, so both revisions keep their spares free. A new flop takes the clock leaf of the nearest flop of the base that its own clock reaches through buffers alone, so that no new flop hangs behind a clock gate of the base. ``scripts/spare_list.py`` writes the spare list of each routed slice (instance, cell, place, region, free or used), and fails on a spare with an input off its tie net, a loaded output, a place outside its region, or a region with fewer free spares than the plan gives.
 
 Checks
 ------

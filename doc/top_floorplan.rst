@@ -177,6 +177,8 @@ Clock trees
 
 While the chain shifts, the tester drives both clocks in phase and the paths between the two domains are timed as ordinary paths. The apb tree is some 600 ps shorter than the core tree, which left the APB block's data to the configuration master 398 ps short of hold in shift mode (run T17). Buffers (BUFx4) are therefore put in front of the apb tree's root, one at a time, until the mean clock arrival at its registers is within half a buffer of the core registers' mean at SS. The tree stage balances on the placement's wire estimate and the global route stage again on the routes.
 
+The builder balances ``clk`` on the placement's wire estimate, and on the routes some leaves at the strip's far corners come out well ahead of the register mean: in T53 the data-port stages of slices 6 and 7 and the second merge's inputs were clocked 65 ps early at SS, over the 58.8 ps (5% of the period) to which ``make check-top-routed`` holds every register. Both tree stages therefore put a buffer (BUFx4) in front of each leaf buffer whose registers lie more than 30 ps ahead of the register mean, in up to three rounds. A leaf that also clocks a slice is left alone, because the slices are balanced against the top's registers through their views. On the placement's estimate no leaf is that early. On the global routes, whose estimate of the clock wires is slower than their extraction, T54 took 529 buffers, and its routed tree spreads over 61.2 ps at SS (936.6 to 997.9 ps), against 102.1 ps in T53. The routed top holds 63,311 cells of its own, against T53's 67,419.
+
 Run T16 built a tree of 443 buffers for ``clk``, with a latency of 627 to 868 ps at placement (the low end at the slices' pins) and a skew of 22.5 ps by the builder's count, and a tree of 15 buffers for ``apb_pclk`` with about 102 ps. The strip is 1.29 mm long and the clock pin lies at its west end, so most of that latency is the trunk. With the routed clock wires the latency at SS is about 1.1 ns.
 
 Hold at the ports

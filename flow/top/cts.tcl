@@ -15,6 +15,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_apb_tree
 
+# early clock leaves
+balance_clock_leaves
+
 # scan chain
 # the chain is stitched once the trees stand, with the flops of each clock leaf kept together,
 # so that most links share their whole clock path and need no hold buffers

@@ -33,6 +33,7 @@ puts $report "first route: [slack_summary]"
 # repair on the routed wires
 global_route -start_incremental
 balance_apb_tree -global_routing
+balance_clock_leaves -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

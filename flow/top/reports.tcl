@@ -127,3 +127,60 @@ proc balance_apb_tree {{parasitics -placement}} {
     puts [format "apb tree: %d buffers added in front of the root, registers at %.1f ps against %.1f ps of the core" \
         $added [mean_arrival apb_pclk] $core_mean]
 }
+
+# early clock leaves
+# The tree builder balances the strip's 1.3 mm on estimated wires, and on the routes some leaves
+# at its far corners come out well ahead of the register mean (T53: the data ports of slices 6
+# and 7 and the inputs of the second merge, 65 ps at SS, over the 58.8 ps that every register is
+# held to). A buffer goes in front of each leaf buffer whose registers are more than
+# clock_leaf_early ahead of the mean, a round at a time. Leaves that also clock a slice keep
+# their delay, since the slices are balanced against the top's registers through their views.
+proc balance_clock_leaves {{parasitics -placement}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_leaf_master]
+    set added 0
+    for {set round 0} {$round < $::clock_leaf_rounds} {incr round} {
+        set mean [mean_arrival clk]
+        set leaves [dict create]
+        foreach pin [all_registers -clock clk -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq $::slice_master} continue
+            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+        }
+        set early {}
+        dict for {name arrivals} $leaves {
+            set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            if {$leaf_mean >= $mean - $::clock_leaf_early} continue
+            set net [$block findNet $name]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            set clocks_slice 0
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] eq $::slice_master} {
+                    set clocks_slice 1
+                }
+            }
+            if {!$clocks_slice} {
+                lappend early [$driver getInst]
+            }
+        }
+        if {![llength $early]} break
+        foreach leaf_buffer $early {
+            set input [$leaf_buffer findITerm A]
+            set parent [$input getNet]
+            set buffer [odb::dbInst_create $block $master clock_leaf_delay_$added]
+            set net [odb::dbNet_create $block clock_leaf_delayed_$added]
+            $net setSigType CLOCK
+            $input disconnect
+            $input connect $net
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation {*}[$leaf_buffer getLocation]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+        detailed_placement
+        estimate_parasitics $parasitics
+    }
+    puts [format "clock leaves: %d buffers added in front of early leaves, registers at %.1f ps on average" \
+        $added [mean_arrival clk]]
+}

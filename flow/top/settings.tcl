@@ -154,6 +154,9 @@ set hold_margin 0
 set apb_delay_master BUFx4_ASAP7_75t_L
 set apb_delay_step 25
 set apb_delay_limit 60
+set clock_leaf_master BUFx4_ASAP7_75t_L
+set clock_leaf_early 30
+set clock_leaf_rounds 3
 
 # scan
 set scan_column_width 4.0
