@@ -100,3 +100,8 @@ T50,uci_top,33c72a8,signoff-slack,-1.0,-3.3,0.05,0,0,227580,32512,repair round r
 T51,uci_top,-,final,-24.2,-38.8,10.5,0,0,227580,32512,T50 with setup and hold margins of 10 ps in the repair round; 687 delay cells removed, then hold repair put delay cells at input registers data pins that the port paths share; not signed off
 T52,uci_top,-,final,-12.3,-12.3,6.3,0,0,227580,32512,T50 with a 10 ps setup margin in the repair round; 688 delay cells removed, then hold repair put three back at an input register data pin behind the shared AO32; not signed off
 T53,uci_top,039f757,signoff-slack,2.8,0.0,0.36,0,0,227580,32512,repair round removes delay cells before and after its setup and hold repairs with a 10 ps setup target (margins 5 ps); flow +4.6/+6.3; signoff slack and electrical pass
+U29,uci_slice,-,final,-8.0,-21.6,6.6,0,-,20355,33076,U28 rebuilt with a reset on the arbiter's urgency bit; 205 cells changed; gate-level urgent read as slow as the base: two of three new flops on configuration clock-gate leaves
+U30,uci_slice,-,stopped,-,-,-,-,-,20355,33076,new flops' leaves from their own clock net; the stage stopped where that net was already a leaf
+U31,uci_slice,-,final,-10.6,-67.3,6.6,0,-,20355,33076,leaves from the head of each new flop's clock; reset kept; gate-level urgent read passes; frozen prediction refuses a region-state gate of the patched synthesis
+U32,uci_slice,4878879,signoff-slack,27.0,0.0,5.9,0,-,20355,33076,leaves from the head of the clock without the reset; 217 cells changed (150 added and moved); flow +8.9/+19.6/+6.6; gate-level urgent read passes; signoff slack electrical frozen size pass
+T54,uci_top,10008e2,signoff-slack,19.7,0.0,6.3,0,0,227580,32512,a buffer in front of each clock leaf more than 30 ps early (529 at global route); tree spread 61.2 ps at SS (T53 102.1); flow +26.1/+6.4; signoff slack electrical clocks pass; flat hold -0.1 ps at FF on dat_ready[6]
