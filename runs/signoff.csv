@@ -46,19 +46,19 @@ uci_top,bench_random_re_per_cycle,4.778
 uci_top,bench_second_pass_input_wait_cycles,0
 uci_top,bench_second_pass_job_wait_cycles,2203
 uci_top,bench_uci_dense_re_per_cycle,8
-uci_top,cell_area_um2,8714.32
+uci_top,cell_area_um2,8353.92
 uci_top,core_area_um2,226197
 uci_top,die_area_um2,227580
 uci_top,excepted_endpoints,180
 uci_top,exceptions,14
-uci_top,hold_slack_ns,0.000356
+uci_top,hold_slack_ns,0.006343
 uci_top,max_delays_ns,6.176
 uci_top,period_ns,1.176
-uci_top,power_mw,567.509
-uci_top,setup_slack_ns,0.002816
+uci_top,power_mw,574.562
+uci_top,setup_slack_ns,0.019726
 uci_top,synth_cells,32504
 uci_top,timed_endpoints,40430
-uci_top,wire_length_um,1.12712e+06
+uci_top,wire_length_um,1.07848e+06
 uci_top_eco,bench_llr_re_per_cycle,8
 uci_top_eco,bench_part2_latency_cycles,14
 uci_top_eco,bench_random_re_per_cycle,4.778
