@@ -303,4 +303,4 @@ Release 1.0 is the design of commit ``c70739e``. The release runs of a clean bui
 
 Release 1.1 (commit ``f698ccc``) adds spare cells to both levels and makes revision B again on that base (``runs/release_1_1_spares.rst``). Its release run, one clean ``make signoff`` at that commit, ended SIGNOFF PASS with the release bars at the slice and the top of revision A (S23, T36) and of revision B (U21, V3), with the figures in ``runs/release_1_1.rst``, and its power figures are 68.7 mW a slice and 567.5 mW for the block. The proof that revision B differs from the base RTL again ended undecided and stays the one open item. The hand-off constraint check passed on its layouts. The random-users run fails with some seeds other than the sign-off's, through faults of the reference model that are listed in the verification document.
 
-The RTL after release 1.1 mends four faults at the ports and adds the slice input ``job_claimed`` (interface, Slice ports). It is not signed off, and its hand-off views are not to be taken for release 1.1's. Its slice passes the sign-off command's slack and electrical checks, its top is routed with the flow's own figures met, and the late change's stage does not yet make revision B on its slice (``runs/port_faults_s24_t45.rst``).
+The RTL after release 1.1 mends four faults at the ports and adds the slice input ``job_claimed`` (interface, Slice ports). It is not signed off at every level, and its hand-off views are not to be taken for release 1.1's. Its slice (S29) ends SIGNOFF PASS in whole runs with the release bars. Revision B's slice (U32) ends SIGNOFF PASS in a whole run with the release bars. The top (T54) and revision B's top pass the sign-off's timing checks, and neither has had a whole run. The records are ``runs/port_faults_s24_t45.rst``, ``runs/rev_b_s28_u28.rst`` and ``runs/rev_b_u32_t54.rst``.

@@ -61,6 +61,23 @@ The stage now takes the leaf of the nearest flop of the base that the new flop's
 
 U32's new flops hang on ``clknet_leaf_132_clk`` (both refusal bits) and ``clknet_leaf_139_clk`` (``urgent``). The frozen list of U32 equals the committed table (46 exceptions). The sign-off command with ``--only slack,electrical,frozen,size`` passed all four: setup +27.0 ps, hold +5.9 ps, frozen 7 of 7.
 
+U32's first whole run with the release bars passed 29 checks and failed the record check, since ``runs/signoff.csv`` still held release 1.1's count of added and moved cells:
+
+.. code-block:: text
+
+   FAIL  record       22 of 23 items passed, 0 s
+           fail urgent_read_cells_added_and_moved: 150, recorded as 147 (within 2.94)
+
+The counts were recorded with the frozen, goals, placement and size checks (``--record``), and the second whole run ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5632 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS uci_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +27.0 ps at SS, hold +5.9 ps at FF, power 68.8 mW, static IR drop 0.191%, mutants 96.7% of all and 100% of the control mutants (the write queue's survivor of S29), equivalence to the patched RTL and the frozen check passed.
+
 Top
 ---
 
