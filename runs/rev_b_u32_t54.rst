@@ -111,6 +111,8 @@ The early registers were the data-port stages of slices 6 and 7 (174 each) and t
 
 The sign-off command with ``--only slack,electrical,clocks`` passed all three on T54: setup +19.7 ps at SS (T53 +2.8 ps), hold +6.3 ps at FF (T53 +0.36 ps), port skew 34.3 ps of the 58.8 ps allowed, clock slew 24.0 ps. ``make check-top-routed`` passes with its bad inputs failing, and the top's scan shift, reset, scan trace and spare checks pass on T54.
 
+Revision B's top, T54's layout with U32's views, passed the sign-off's bench, placement, exceptions, slack, electrical, size, constrained and routing checks, whose figures were recorded (``--record``): setup +19.7 ps, hold +6.3 ps. Its power figure in ``runs/signoff.csv`` is still release 1.1's, since the power check was not among them.
+
 Flat timing of T54 (``make check-flat-timing``) reads +46.3 ps of setup at SS and -0.1 ps of hold at FF, the only miss on the input ``dat_ready[6]`` to ``slice[6].u_data_port.in_ready``. In the flat run the port budgets count from a register chosen among every register of the flat design, the slices' included. The miss stands in ``signoff/pending`` with its figure and is not repaired.
 
 The slice
