@@ -105,3 +105,4 @@ U30,uci_slice,-,stopped,-,-,-,-,-,20355,33076,new flops' leaves from their own c
 U31,uci_slice,-,final,-10.6,-67.3,6.6,0,-,20355,33076,leaves from the head of each new flop's clock; reset kept; gate-level urgent read passes; frozen prediction refuses a region-state gate of the patched synthesis
 U32,uci_slice,4878879,signoff-slack,27.0,0.0,5.9,0,-,20355,33076,leaves from the head of the clock without the reset; 217 cells changed (150 added and moved); flow +8.9/+19.6/+6.6; gate-level urgent read passes; signoff slack electrical frozen size pass
 T54,uci_top,10008e2,signoff-slack,19.7,0.0,6.3,0,0,227580,32512,a buffer in front of each clock leaf more than 30 ps early (529 at global route); tree spread 61.2 ps at SS (T53 102.1); flow +26.1/+6.4; signoff slack electrical clocks pass; flat hold -0.1 ps at FF on dat_ready[6]
+V4,uci_top_eco,10008e2,signoff-slack,19.7,0.0,6.3,0,0,227580,32512,T54's layout with U32's views; bench placement exceptions slack electrical size constrained routing pass and recorded; no whole run
