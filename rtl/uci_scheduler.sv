@@ -87,6 +87,7 @@ module uci_scheduler
   logic [SLICES-1:0]                   busy;
   logic [SLICES-1:0]                   issued_slice;
   logic [NUM_USERS-1:0]                user_busy;
+  logic [NUM_USERS-1:0]                issued_shown;
 
   for (genvar u = 0; u < NUM_USERS; u++) begin : user_view
     localparam int S = u % SLICES;
@@ -173,7 +174,9 @@ module uci_scheduler
   logic                 insert_overdue;
 
   assign known = result_in_range & present[result_user];
-  assign matched = result_in_range & region_held[result_user] & (region_slot[result_user] == result_slot);
+  assign matched = result_in_range & region_held[result_user]
+                 & ((region_slot[result_user] == result_slot)
+                    | (issued_shown[result_user] & (SLOT_BITS'(region_slot[result_user] + 1'b1) == result_slot)));
   assign duplicate = result_valid & known;
   assign insert = result_valid & !known & matched;
   assign dropped = result_valid & !known & !matched;
@@ -209,14 +212,17 @@ module uci_scheduler
 
   // eligibility and stale entries
   logic [NUM_USERS-1:0] region_ours;
+  logic [NUM_USERS-1:0] region_next;
   logic [NUM_USERS-1:0] eligible;
   logic [NUM_USERS-1:0] stale;
   logic [NUM_USERS-1:0][KEY_BITS-1:0] key;
 
   for (genvar u = 0; u < NUM_USERS; u++) begin : check
     assign region_ours[u] = region_held[u] & (region_slot[u] == entry_field[u][1 +: SLOT_BITS]);
+    assign region_next[u] = region_held[u] & issued_shown[u]
+                          & (SLOT_BITS'(region_slot[u] + 1'b1) == entry_field[u][1 +: SLOT_BITS]);
     assign eligible[u] = present[u] & region_ours[u] & region_complete[u] & !user_busy[u];
-    assign stale[u] = present[u] & !region_ours[u];
+    assign stale[u] = present[u] & !region_ours[u] & !region_next[u];
     assign key[u] = {!entry_overdue[u], entry_left[u]};
   end
 
@@ -394,6 +400,44 @@ module uci_scheduler
         busy[s] <= 1'b0;
       end else if (issued_slice[s]) begin
         busy[s] <= 1'b1;
+      end
+    end
+  end
+
+  // an issued job's slot stays in its slice's status until the job has started there and the
+  // status has come back, so meanwhile a result for the user's next slot is taken as matching
+  // and an entry for it is not stale
+  logic [SLICES-1:0]                  issued_valid;
+  logic [SLICES-1:0][LOCAL_WIDTH-1:0] issued_local;
+  logic [SLICES-1:0][SLOT_BITS-1:0]   issued_slot;
+
+  for (genvar s = 0; s < SLICES; s++) begin : issued_view
+    logic                   pending;
+    logic [LOCAL_WIDTH-1:0] local_user;
+    logic [SLOT_BITS-1:0]   local_slot;
+    logic                   shown;
+
+    assign pending = issued_slice[s] | issued_valid[s];
+    assign local_user = issued_slice[s] ? issue_local : issued_local[s];
+    assign local_slot = issued_slice[s] ? issue_field[1 +: SLOT_BITS] : issued_slot[s];
+    assign shown = status[s][local_user] & (status[s][2*USERS_PER_SLICE + SLOT_BITS*local_user +: SLOT_BITS] == local_slot);
+
+    for (genvar l = 0; l < USERS_PER_SLICE; l++) begin : local_view
+      assign issued_shown[l*SLICES + s] = pending & shown & (local_user == LOCAL_WIDTH'(l));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issued_valid[s] <= 1'b0;
+      end else begin
+        issued_valid[s] <= pending & shown;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issued_slice[s]) begin
+        issued_local[s] <= issue_local;
+        issued_slot[s] <= issue_field[1 +: SLOT_BITS];
       end
     end
   end
