@@ -35,7 +35,6 @@ module uci_uci_fifo
 
   // the output register is the sixteenth word
   localparam int WORDS = 16;
-  localparam int HELD_LIMIT = 4;
   localparam int STORE = WORDS - 1;
   localparam int TAG_KEPT = UCI_TAG_BITS - 3;
   localparam int ENTRY_BITS = WORD_BITS + TAG_KEPT;
@@ -57,14 +56,15 @@ module uci_uci_fifo
 
   // direct words first
   // a held word waits a cycle where a direct one would stop the classifier, because the slice
-  // has no spare input rate to win that cycle back. Held words also enter only below HELD_LIMIT
-  // words, so that the rest of the FIFO always has room for a burst of direct words: 16 in 16
-  // cycles, drained at one word in four by the merge's round robin, leave 12 waiting. While a
-  // write of the next slot waits at the head of the write queue for the readout, the input stops
-  // four entries later in any case, and the held words may then use the whole FIFO.
+  // has no spare input rate to win that cycle back. A held word also enters only an empty FIFO,
+  // so that a burst of direct words finds at most one held word ahead of it. At the merge such a
+  // held word can wait up to twelve cycles behind urgent words, and the burst (16 words in 16
+  // cycles, then drained at one word in four) still fits. While a write of the next slot waits
+  // at the head of the write queue for the readout, the input stops four entries later in any
+  // case, and the held words may then use the whole FIFO.
   assign full         = total == 5'(WORDS);
   assign direct_ready = !full;
-  assign held_ready   = !full && ((total < 5'(HELD_LIMIT)) || write_waiting) && !direct_valid;
+  assign held_ready   = !full && ((total == '0) || write_waiting) && !direct_valid;
   assign write        = (direct_valid && direct_ready) || (held_valid && held_ready);
 
   always_comb begin

@@ -24,6 +24,7 @@ module uci_uci_merge
   localparam int HIGH_TAG = UCI_TAG_BITS - SLICE_BITS;
   localparam int WORD_TAG = WORD_BITS + HIGH_TAG;
   localparam int URGENT = WORD_BITS + 26 - SLICE_BITS;
+  localparam int KIND = WORD_BITS + 6 - SLICE_BITS;
 
   // one stage per slice; the slice fills user bits 2:0 with 0, so they are not stored
   logic [INPUTS-1:0]               head_valid;
@@ -47,7 +48,9 @@ module uci_uci_merge
     );
   end
 
-  // urgent words first, but a waiting normal word gets every fourth grant
+  // urgent held words and direct words first, a waiting non-urgent held word every fourth grant
+  // Direct words share the first class, because a direct word that waits stops its slice's
+  // input, and the round robin then gives each slice at least one grant in four.
   logic [INPUTS-1:0] urgent;
   logic [INPUTS-1:0] urgent_request;
   logic [INPUTS-1:0] normal_request;
@@ -56,7 +59,7 @@ module uci_uci_merge
   logic              take_urgent;
 
   for (genvar i = 0; i < INPUTS; i++) begin : class_split
-    assign urgent[i] = head[i][URGENT];
+    assign urgent[i] = head[i][URGENT] | (head[i][KIND +: 2] != KIND_CSI2);
   end
 
   assign urgent_request = head_valid & urgent;
