@@ -53,7 +53,6 @@ module uci_classifier
   output logic                    s1_to_data,
   output logic                    s1_write,
   output logic                    s1_erase,
-  output logic [INDEX_BITS-1:0]   s1_index,
 
   // events
   output logic                    tag_error,
@@ -71,7 +70,6 @@ module uci_classifier
   logic [USERS_PER_SLICE-1:0]  csi1_u;
   logic [USERS_PER_SLICE-1:0]  candidate_u;
   logic [USERS_PER_SLICE-1:0]  overflow_u;
-  logic [INDEX_BITS-1:0]       index_u     [USERS_PER_SLICE];
   ack_mode_t                   ack_mode_u  [USERS_PER_SLICE];
   logic [USERS_PER_SLICE-1:0]  csi1_one_u;
   logic [USERS_PER_SLICE-1:0]  csi1_two_u;
@@ -86,7 +84,6 @@ module uci_classifier
   logic                   csi1;
   logic                   candidate;
   logic                   overflow;
-  logic [INDEX_BITS-1:0]  index;
   ack_mode_t              ack_mode;
   logic                   csi1_one;
   logic                   csi1_two;
@@ -119,7 +116,6 @@ module uci_classifier
       .csi1                   (csi1_u[u]),
       .candidate              (candidate_u[u]),
       .overflow               (overflow_u[u]),
-      .index                  (index_u[u]),
       .ack_mode               (ack_mode_u[u])
     );
 
@@ -193,7 +189,6 @@ module uci_classifier
     csi1 = 1'b0;
     candidate = 1'b0;
     overflow = 1'b0;
-    index = '0;
     ack_mode = ACK_NONE;
     csi1_one = 1'b0;
     csi1_two = 1'b0;
@@ -209,7 +204,6 @@ module uci_classifier
         csi1 = csi1_u[u];
         candidate = candidate_u[u];
         overflow = overflow_u[u];
-        index = index_u[u];
         ack_mode = ack_mode_u[u];
         csi1_one = csi1_one_u[u];
         csi1_two = csi1_two_u[u];
@@ -242,7 +236,6 @@ module uci_classifier
     s1_to_data    <= tag_ok && !harq_ack && !csi1 && (!candidate || overflow);
     s1_write      <= tag_ok && candidate && !overflow;
     s1_erase      <= harq_ack && candidate;
-    s1_index      <= index;
   end
 
   // events, registered here because the status registers are placed away from the classifier

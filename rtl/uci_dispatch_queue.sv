@@ -18,7 +18,6 @@ module uci_dispatch_queue
   input  logic                    s1_to_data,
   input  logic                    s1_write,
   input  logic                    s1_erase,
-  input  logic [INDEX_BITS-1:0]   s1_index,
   input  logic [WORD_BITS-1:0]    s1_llrs,
   output logic                    room,
 
@@ -31,7 +30,6 @@ module uci_dispatch_queue
   output logic                    fe_last,
   output logic                    fe_bad,
   output logic                    fe_write,
-  output logic [INDEX_BITS-1:0]   fe_index,
   output logic [WORD_BITS-1:0]    fe_data,
 
   // direct UL-SCH and UCI words
@@ -63,7 +61,6 @@ module uci_dispatch_queue
   logic                   entry_to_data    [DEPTH];
   logic                   entry_write      [DEPTH];
   logic                   entry_erase      [DEPTH];
-  logic [INDEX_BITS-1:0]  entry_index      [DEPTH];
   logic [WORD_BITS-1:0]   entry_llrs       [DEPTH];
 
   logic [1:0] write_pointer;
@@ -95,7 +92,6 @@ module uci_dispatch_queue
       entry_to_data[write_pointer]    <= s1_to_data;
       entry_write[write_pointer]      <= s1_write;
       entry_erase[write_pointer]      <= s1_erase;
-      entry_index[write_pointer]      <= s1_index;
       entry_llrs[write_pointer]       <= s1_llrs;
     end
   end
@@ -110,7 +106,6 @@ module uci_dispatch_queue
   assign fe_last   = entry_last[read_pointer];
   assign fe_bad    = entry_bad[read_pointer];
   assign fe_write  = entry_write[read_pointer];
-  assign fe_index  = entry_index[read_pointer];
   assign fe_data   = entry_erase[read_pointer] ? '0 : entry_llrs[read_pointer];
 
   assign data_valid      = head_valid && entry_to_data[read_pointer] && !data_done;

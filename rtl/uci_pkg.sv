@@ -21,6 +21,7 @@ package uci_pkg;
   localparam int WORD_BITS = 64;
   localparam int BANK_ADDR_BITS = 8;
   localparam int INDEX_BITS = 10;
+  localparam int RING_BITS = 10;
   localparam int SLOT_BITS = 2;
   localparam int TIME_BITS = 16;
   localparam int COUNT_BITS = 13;

@@ -23,12 +23,15 @@ module uci_readout
   input  logic [USERS_PER_SLICE-1:0]            region_complete,
   input  logic [SLOT_BITS*USERS_PER_SLICE-1:0]  region_slot,
   input  logic [INDEX_BITS*USERS_PER_SLICE-1:0] region_count,
+  input  logic [RING_BITS*USERS_PER_SLICE-1:0]  region_base,
   input  logic [USERS_PER_SLICE-1:0]            region_later,
   output logic                                  job_start,
   output logic                                  job_end,
   output logic [LOCAL_BITS-1:0]                 job_owner,
   output logic                                  second_pass,
   output logic [INDEX_BITS-1:0]                 read_index,
+  output logic [RING_BITS-1:0]                  read_base,
+  output logic [INDEX_BITS-1:0]                 read_count,
 
   // bank reads
   output logic                                  read_valid,
@@ -71,6 +74,7 @@ module uci_readout
   logic                         owner_complete;
   logic [SLOT_BITS-1:0]         owner_slot;
   logic [INDEX_BITS-1:0]        owner_count;
+  logic [RING_BITS-1:0]         owner_base;
   logic                         owner_rank_used;
   logic                         owner_spare;
   logic                         owner_one;
@@ -87,6 +91,8 @@ module uci_readout
   logic [INDEX_BITS-1:0]        split;
   logic [INDEX_BITS-1:0]        index;
   logic [BANKS-1:0]             index_bank;
+  logic [RING_BITS-1:0]         base;
+  logic [RING_BITS-1:0]         position;
   logic [INDEX_BITS-1:0]        remaining;
   logic [INDEX_BITS-1:0]        held;
 
@@ -175,6 +181,7 @@ module uci_readout
     owner_complete = 1'b0;
     owner_slot = '0;
     owner_count = '0;
+    owner_base = '0;
     owner_rank_used = 1'b0;
     owner_spare = 1'b0;
     owner_one = 1'b0;
@@ -185,6 +192,7 @@ module uci_readout
         owner_complete = region_complete[u];
         owner_slot = region_slot[SLOT_BITS*u +: SLOT_BITS];
         owner_count = region_count[INDEX_BITS*u +: INDEX_BITS];
+        owner_base = region_base[RING_BITS*u +: RING_BITS];
         owner_rank_used = active_place[u].csi2[rank].used;
         owner_spare = active_qm[4*u +: 4] < 4'd8;
         owner_one = active_csi2_one[RANKS*u + int'(rank)];
@@ -215,7 +223,7 @@ module uci_readout
   assign early_request = early_pending && space && (walk != WALK_RUN);
   assign read_valid    = walk_request || early_request;
   assign read_bank     = index_bank;
-  assign read_address  = BANK_ADDR_BITS'(int'(owner) * REGION_WORDS + int'(index) / BANKS);
+  assign read_address  = BANK_ADDR_BITS'(int'(owner) * REGION_WORDS + int'(position[RING_BITS-1:3]));
 
   // walk steps
   assign walk_step     = (walk == WALK_RUN) && (!on_word || read_grant);
@@ -241,6 +249,8 @@ module uci_readout
   assign finish      = pass_end && !first_pass;
   assign second_pass = busy && !first_pass;
   assign read_index  = index;
+  assign read_base   = base;
+  assign read_count  = held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,6 +261,7 @@ module uci_readout
       past_split <= 1'b0;
       index <= '0;
       index_bank <= BANKS'(1);
+      position <= '0;
       remaining <= '0;
       early_pending <= 1'b0;
       skip_first <= 1'b0;
@@ -261,7 +272,8 @@ module uci_readout
       merged <= 1'b0;
       past_split <= 1'b0;
       index <= '0;
-      index_bank <= BANKS'(1);
+      index_bank <= BANKS'(1) << owner_base[2:0];
+      position <= owner_base;
       remaining <= owner_count;
       early_pending <= owner_count != '0;
       skip_first <= 1'b0;
@@ -279,6 +291,7 @@ module uci_readout
         end
         index <= index + 1'b1;
         index_bank <= {index_bank[BANKS-2:0], index_bank[BANKS-1]};
+        position <= (position == RING_BITS'(REGION_CANDIDATES - 1)) ? '0 : position + 1'b1;
         remaining <= remaining - 1'b1;
         skip_first <= 1'b0;
       end
@@ -310,14 +323,16 @@ module uci_readout
         past_split <= index_after == '0;
         walk <= WALK_START;
         index <= '0;
-        index_bank <= BANKS'(1);
+        index_bank <= BANKS'(1) << base[2:0];
+        position <= base;
         remaining <= held;
         skip_first <= 1'b0;
       end else if (pass_end && first_pass) begin
         first_pass <= 1'b0;
         walk <= WALK_START;
         index <= '0;
-        index_bank <= BANKS'(1);
+        index_bank <= BANKS'(1) << base[2:0];
+        position <= base;
         remaining <= held;
         skip_first <= 1'b0;
       end else if (pass_end) begin
@@ -331,6 +346,7 @@ module uci_readout
   always_ff @(posedge clk) begin
     if (accept) begin
       held <= owner_count;
+      base <= owner_base;
     end
     if (merge_now) begin
       split <= index_after;

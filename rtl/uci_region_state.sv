@@ -9,6 +9,7 @@ module uci_region_state
   input  logic [LOCAL_BITS-1:0]                head_user,
   input  logic                                 head_first,
   input  logic [SLOT_BITS-1:0]                 head_slot,
+  input  logic [RING_BITS-1:0]                 head_position,
   input  logic                                 head_last,
   input  logic                                 head_bad,
   input  logic                                 head_write,
@@ -31,6 +32,7 @@ module uci_region_state
   output logic [USERS_PER_SLICE-1:0]           job_complete,
   output logic [SLOT_BITS*USERS_PER_SLICE-1:0] job_slot_held,
   output logic [INDEX_BITS*USERS_PER_SLICE-1:0] held_count,
+  output logic [RING_BITS*USERS_PER_SLICE-1:0] held_base,
   output logic                                 discard_event
 );
 
@@ -47,6 +49,9 @@ module uci_region_state
   logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  slot;
   logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  follower_slot;
   logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] count;
+  logic    [USERS_PER_SLICE-1:0][RING_BITS-1:0]  base;
+  logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] follower_count;
+  logic    [USERS_PER_SLICE-1:0][RING_BITS-1:0]  follower_base;
 
   region_t [USERS_PER_SLICE-1:0]                 next_state;
   logic    [USERS_PER_SLICE-1:0]                 next_follower;
@@ -54,6 +59,9 @@ module uci_region_state
   logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  next_slot;
   logic    [USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  next_follower_slot;
   logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] next_count;
+  logic    [USERS_PER_SLICE-1:0][RING_BITS-1:0]  next_base;
+  logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] next_follower_count;
+  logic    [USERS_PER_SLICE-1:0][RING_BITS-1:0]  next_follower_base;
   logic    [2:0]                                 discards;
   logic    [USERS_PER_SLICE-1:0][1:0]            added;
   logic    [USERS_PER_SLICE-1:0]                 dropped;
@@ -64,8 +72,9 @@ module uci_region_state
   logic    [3:0]                                 waiting;
 
   // a complete region that a part-1 result has claimed is kept when the user's next slot
-  // reaches the head, if the readout is free and no further slot has been classified, and the
-  // next slot waits behind it as behind a job
+  // reaches the head, if the readout is free and no further slot has been classified. The next
+  // slot fills behind it on its own count, and only its writes that reach the kept region's
+  // words wait, as behind a job
   always_comb begin
     readout_idle = !job_start;
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
@@ -87,6 +96,9 @@ module uci_region_state
       next_slot[u] = slot[u];
       next_follower_slot[u] = follower_slot[u];
       next_count[u] = count[u];
+      next_base[u] = base[u];
+      next_follower_count[u] = follower_count[u];
+      next_follower_base[u] = follower_base[u];
       dropped[u] = 1'b0;
 
       // a kept region is given up when its claim has gone, when another user's job takes the
@@ -99,15 +111,17 @@ module uci_region_state
         next_follower[u] = 1'b0;
         next_ended[u] = 1'b0;
         next_slot[u] = follower_slot[u];
-        next_count[u] = '0;
+        next_count[u] = follower_count[u];
+        next_base[u] = follower_base[u];
       end
 
-      // the next slot of a kept region goes on behind the job, none of its writes done
+      // the next slot of a kept region goes on behind the job with the writes it has done
       if (job_start && job_user == LOCAL_BITS'(u)) begin
         next_state[u] = READING;
         if (kept[u]) begin
           next_slot[u] = follower_slot[u];
-          next_count[u] = '0;
+          next_count[u] = follower_count[u];
+          next_base[u] = follower_base[u];
         end
       end
 
@@ -136,16 +150,21 @@ module uci_region_state
             next_ended[u] = 1'b0;
             next_slot[u] = head_slot;
             next_count[u] = '0;
+            next_base[u] = head_position;
           end else if (next_state[u] == COMPLETE && next_follower[u]) begin
             if (next_ended[u]) begin
               discards = discards + 1'b1;
             end
             next_ended[u] = 1'b0;
             next_follower_slot[u] = head_slot;
+            next_follower_count[u] = '0;
+            next_follower_base[u] = head_position;
           end else if (next_state[u] == COMPLETE && claimed[u] && readout_idle && !pending_more[u]) begin
             next_follower[u] = 1'b1;
             next_ended[u] = 1'b0;
             next_follower_slot[u] = head_slot;
+            next_follower_count[u] = '0;
+            next_follower_base[u] = head_position;
           end else begin
             if (next_state[u] != EMPTY) begin
               discards = discards + 1'b1;
@@ -153,6 +172,7 @@ module uci_region_state
             next_state[u] = FILLING;
             next_slot[u] = head_slot;
             next_count[u] = '0;
+            next_base[u] = head_position;
           end
         end
         if (head_last && (next_state[u] == READING || next_state[u] == COMPLETE) && next_follower[u]) begin
@@ -160,6 +180,8 @@ module uci_region_state
             next_follower[u] = 1'b0;
             if (next_state[u] == READING) begin
               next_count[u] = '0;
+            end else begin
+              next_follower_count[u] = '0;
             end
             dropped[u] = 1'b1;
             discards = discards + 1'b1;
@@ -178,10 +200,14 @@ module uci_region_state
         end
       end
 
-      // both writes of the cycle in one adder
+      // both writes of the cycle in one adder, counted for the user's latest slot
       added[u] = {1'b0, head_pop && head_user == LOCAL_BITS'(u) && head_write && !dropped[u]}
                + {1'b0, second_pop && second_user == LOCAL_BITS'(u)};
-      next_count[u] = next_count[u] + INDEX_BITS'(added[u]);
+      if (next_state[u] == COMPLETE && next_follower[u]) begin
+        next_follower_count[u] = next_follower_count[u] + INDEX_BITS'(added[u]);
+      end else begin
+        next_count[u] = next_count[u] + INDEX_BITS'(added[u]);
+      end
     end
   end
 
@@ -193,6 +219,9 @@ module uci_region_state
       slot <= '0;
       follower_slot <= '0;
       count <= '0;
+      base <= '0;
+      follower_count <= '0;
+      follower_base <= '0;
     end else begin
       state <= next_state;
       follower <= next_follower;
@@ -200,6 +229,9 @@ module uci_region_state
       slot <= next_slot;
       follower_slot <= next_follower_slot;
       count <= next_count;
+      base <= next_base;
+      follower_count <= next_follower_count;
+      follower_base <= next_follower_base;
     end
   end
 
@@ -237,6 +269,7 @@ module uci_region_state
                      && (!pending_first[u] || claimed[u]);
       job_slot_held[SLOT_BITS*u +: SLOT_BITS] = (state[u] == READING && pending_first[u]) ? SLOT_BITS'(slot[u] + 1'b1) : slot[u];
       held_count[INDEX_BITS*u +: INDEX_BITS] = count[u];
+      held_base[RING_BITS*u +: RING_BITS] = base[u];
     end
   end
 

@@ -116,7 +116,6 @@ module uci_slice
   logic                       s1_to_data;
   logic                       s1_write;
   logic                       s1_erase;
-  logic [INDEX_BITS-1:0]      s1_index;
   logic [WORD_BITS-1:0]       s1_llrs;
   logic                       tag_error;
   logic                       unconfigured_drop;
@@ -132,7 +131,6 @@ module uci_slice
   logic                    fe_last;
   logic                    fe_bad;
   logic                    fe_write;
-  logic [INDEX_BITS-1:0]   fe_index;
   logic [WORD_BITS-1:0]    fe_data;
   logic                    ro_valid;
   logic                    ro_ready;
@@ -240,7 +238,6 @@ module uci_slice
     .s1_to_data             (s1_to_data),
     .s1_write               (s1_write),
     .s1_erase               (s1_erase),
-    .s1_index               (s1_index),
     .tag_error              (tag_error),
     .unconfigured_drop      (unconfigured_drop),
     .overflow_event         (overflow_event),
@@ -280,7 +277,6 @@ module uci_slice
     .s1_to_data      (s1_to_data),
     .s1_write        (s1_write),
     .s1_erase        (s1_erase),
-    .s1_index        (s1_index),
     .s1_llrs         (s1_llrs),
     .room            (room),
     .fe_valid        (fe_valid),
@@ -291,7 +287,6 @@ module uci_slice
     .fe_last         (fe_last),
     .fe_bad          (fe_bad),
     .fe_write        (fe_write),
-    .fe_index        (fe_index),
     .fe_data         (fe_data),
     .data_valid      (direct_data_valid),
     .data_ready      (direct_data_ready),
@@ -354,7 +349,6 @@ module uci_slice
     .fe_last        (fe_last),
     .fe_bad         (fe_bad),
     .fe_write       (fe_write),
-    .fe_index       (fe_index),
     .fe_data        (fe_data),
     .fe_opening     (opening),
     .fe_opening_more (opening_more),

@@ -14,7 +14,6 @@ module uci_store
   input  logic                    fe_last,
   input  logic                    fe_bad,
   input  logic                    fe_write,
-  input  logic [INDEX_BITS-1:0]   fe_index,
   input  logic [WORD_BITS-1:0]    fe_data,
   input  logic [USERS_PER_SLICE-1:0] fe_opening,
   input  logic [USERS_PER_SLICE-1:0] fe_opening_more,
@@ -66,6 +65,8 @@ module uci_store
   logic [USERS_PER_SLICE-1:0]           holding;
   logic                                 second_pass;
   logic [INDEX_BITS-1:0]                read_index;
+  logic [RING_BITS-1:0]                 read_base;
+  logic [INDEX_BITS-1:0]                read_count;
   logic [BANKS-1:0]                     first_request;
   logic [BANK_ADDR_BITS-1:0]            first_address;
   logic [WORD_BITS-1:0]                 first_data;
@@ -78,6 +79,8 @@ module uci_store
   logic [LOCAL_BITS-1:0]                head_user;
   logic                                 head_first;
   logic [SLOT_BITS-1:0]                 head_slot;
+  logic [RING_BITS-1:0]                 head_position;
+  logic [RING_BITS*USERS_PER_SLICE-1:0] held_base;
   logic                                 head_last;
   logic                                 head_bad;
   logic                                 head_write;
@@ -120,12 +123,15 @@ module uci_store
     .fe_last        (fe_last),
     .fe_bad         (fe_bad),
     .fe_write       (fe_write),
-    .fe_index       (fe_index),
     .fe_data        (fe_data),
     .reading        (reading),
     .holding        (holding),
+    .held_base      (held_base),
+    .held_count     (held_count),
     .second_pass    (second_pass),
     .read_index     (read_index),
+    .read_base      (read_base),
+    .read_count     (read_count),
     .first_request  (first_request),
     .first_address  (first_address),
     .first_data     (first_data),
@@ -138,6 +144,7 @@ module uci_store
     .head_user      (head_user),
     .head_first     (head_first),
     .head_slot      (head_slot),
+    .head_position  (head_position),
     .head_last      (head_last),
     .head_bad       (head_bad),
     .head_write     (head_write),
@@ -155,6 +162,7 @@ module uci_store
     .head_user     (head_user),
     .head_first    (head_first),
     .head_slot     (head_slot),
+    .head_position (head_position),
     .head_last     (head_last),
     .head_bad      (head_bad),
     .head_write    (head_write),
@@ -173,6 +181,7 @@ module uci_store
     .job_complete  (job_complete),
     .job_slot_held (job_slot_held),
     .held_count    (held_count),
+    .held_base     (held_base),
     .discard_event (discard_event)
   );
 
@@ -204,12 +213,15 @@ module uci_store
     .region_complete (job_complete),
     .region_slot     (job_slot_held),
     .region_count    (held_count),
+    .region_base     (held_base),
     .region_later    (job_held & reading),
     .job_start       (job_start),
     .job_end         (job_end),
     .job_owner       (job_owner),
     .second_pass     (second_pass),
     .read_index      (read_index),
+    .read_base       (read_base),
+    .read_count      (read_count),
     .read_valid      (read_valid),
     .read_bank       (read_bank),
     .read_address    (read_address),
@@ -246,7 +258,7 @@ module uci_store
     .bank_write_data (bank_write_data)
   );
 
-  // candidate i of local user u is held in bank i mod 8
+  // ring word w of local user u is held in bank w mod 8
 
   uci_bank u_bank_0 (
     .clk        (clk),

@@ -28,7 +28,6 @@ module uci_user_tracker
   output logic                  csi1,
   output logic                  candidate,
   output logic                  overflow,
-  output logic [INDEX_BITS-1:0] index,
   output ack_mode_t             ack_mode
 );
 
@@ -218,7 +217,6 @@ module uci_user_tracker
 
   // candidate index within the region
   // full_reg keeps the region's bound beside the index, out of the class decision
-  assign index    = index_reg;
   assign overflow = candidate && full_reg;
 
   always_ff @(posedge clk) begin

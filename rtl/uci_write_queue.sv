@@ -13,14 +13,17 @@ module uci_write_queue
   input  logic                       fe_last,
   input  logic                       fe_bad,
   input  logic                       fe_write,
-  input  logic [INDEX_BITS-1:0]      fe_index,
   input  logic [WORD_BITS-1:0]       fe_data,
 
-  // readout position, for writes behind a running job or a region kept for its job
-  input  logic [USERS_PER_SLICE-1:0] reading,
-  input  logic [USERS_PER_SLICE-1:0] holding,
-  input  logic                       second_pass,
-  input  logic [INDEX_BITS-1:0]      read_index,
+  // held regions and the readout position, for writes that reach a held region's words
+  input  logic [USERS_PER_SLICE-1:0]                 reading,
+  input  logic [USERS_PER_SLICE-1:0]                 holding,
+  input  logic [RING_BITS*USERS_PER_SLICE-1:0]       held_base,
+  input  logic [INDEX_BITS*USERS_PER_SLICE-1:0]      held_count,
+  input  logic                                       second_pass,
+  input  logic [INDEX_BITS-1:0]                      read_index,
+  input  logic [RING_BITS-1:0]                       read_base,
+  input  logic [INDEX_BITS-1:0]                      read_count,
 
   // bank requests of the two oldest entries
   output logic [BANKS-1:0]           first_request,
@@ -37,6 +40,7 @@ module uci_write_queue
   output logic [LOCAL_BITS-1:0]      head_user,
   output logic                       head_first,
   output logic [SLOT_BITS-1:0]       head_slot,
+  output logic [RING_BITS-1:0]       head_position,
   output logic                       head_last,
   output logic                       head_bad,
   output logic                       head_write,
@@ -57,7 +61,7 @@ module uci_write_queue
     logic                      last;
     logic                      bad;
     logic                      write;
-    logic [INDEX_BITS-1:0]     index;
+    logic [RING_BITS-1:0]      position;
     logic [BANK_ADDR_BITS-1:0] address;
     logic [BANKS-1:0]          bank;
     logic [WORD_BITS-1:0]      data;
@@ -69,6 +73,8 @@ module uci_write_queue
 
   entry_t             incoming;
   logic               push;
+  logic [USERS_PER_SLICE-1:0][RING_BITS-1:0] write_position;
+  logic [RING_BITS-1:0] incoming_position;
   logic   [DEPTH-1:0] may_go;
   logic   [1:0]       pops;
   logic   [2:0]       count;
@@ -90,6 +96,31 @@ module uci_write_queue
   // REs that neither write nor bound a slot are not queued
   assign push = fe_valid && fe_ready && (fe_write || fe_first || fe_last);
 
+  // each user's region is a ring, and every slot goes on from the word after the last one
+  // written, so a next slot reaches the words of a region still held only when the two
+  // together pass the ring's size
+  always_comb begin
+    incoming_position = '0;
+    for (int u = 0; u < USERS_PER_SLICE; u++) begin
+      if (fe_user == LOCAL_BITS'(u)) begin
+        incoming_position = write_position[u];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_position <= '0;
+    end else if (push && fe_write) begin
+      for (int u = 0; u < USERS_PER_SLICE; u++) begin
+        if (fe_user == LOCAL_BITS'(u)) begin
+          write_position[u] <= (write_position[u] == RING_BITS'(REGION_CANDIDATES - 1)) ? '0
+                             : write_position[u] + 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     incoming.user = fe_user;
     incoming.first = fe_first;
@@ -97,28 +128,43 @@ module uci_write_queue
     incoming.last = fe_last;
     incoming.bad = fe_bad;
     incoming.write = fe_write;
-    incoming.index = fe_index;
-    incoming.address = BANK_ADDR_BITS'(int'(fe_user) * REGION_WORDS + int'(fe_index) / BANKS);
-    incoming.bank = BANKS'(1) << (int'(fe_index) % BANKS);
+    incoming.position = incoming_position;
+    incoming.address = BANK_ADDR_BITS'(int'(fe_user) * REGION_WORDS + int'(incoming_position[RING_BITS-1:3]));
+    incoming.bank = BANKS'(1) << incoming_position[2:0];
     incoming.data = fe_data;
   end
 
-  // a write of a user under a job waits until the second pass has read past its word, and
-  // one behind a complete region waits until a job reads it or the region is discarded
+  // a write that reaches a word of its user's held region waits: under a job until the second
+  // pass has read past that word, behind a complete region until a job reads it or the region
+  // is discarded
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      logic held;
-      logic passed;
+      logic                 held;
+      logic                 passed;
+      logic [RING_BITS-1:0] base;
+      logic [INDEX_BITS-1:0] count;
+      logic [RING_BITS:0]   offset;
       held = 1'b0;
       passed = 1'b0;
+      base = '0;
+      count = '0;
       for (int u = 0; u < USERS_PER_SLICE; u++) begin
-        if (entry[k].user == LOCAL_BITS'(u) && holding[u]) begin
-          held = 1'b1;
-        end
-        if (entry[k].user == LOCAL_BITS'(u) && reading[u]) begin
-          passed = second_pass && entry[k].index < read_index;
+        if (entry[k].user == LOCAL_BITS'(u)) begin
+          held = holding[u];
+          base = reading[u] ? read_base : held_base[RING_BITS*u +: RING_BITS];
+          count = reading[u] ? read_count : held_count[INDEX_BITS*u +: INDEX_BITS];
         end
       end
+      offset = {1'b0, entry[k].position} - {1'b0, base};
+      if (offset[RING_BITS]) begin
+        offset = offset + (RING_BITS+1)'(REGION_CANDIDATES);
+      end
+      for (int u = 0; u < USERS_PER_SLICE; u++) begin
+        if (entry[k].user == LOCAL_BITS'(u) && reading[u]) begin
+          passed = second_pass && offset[RING_BITS-1:0] < read_index;
+        end
+      end
+      held = held && (offset[RING_BITS-1:0] < count);
       may_go[k] = (!held || !entry[k].write || passed) && !(entry[k].first && entry[k].write);
     end
   end
@@ -167,6 +213,8 @@ module uci_write_queue
   end
 
   // requests for the next cycle
+  // A write behind a slot start of its own user took its permission before the start reached
+  // the region state, which may keep the region in that cycle, so it waits to be the head.
   // A newly queued entry waits a cycle and takes its permission from the region state it will
   // meet, because a job may start on its user in the cycle it arrives. The grants come late in
   // the cycle, so the head registers are formed for each number of retired entries first, on
@@ -195,7 +243,8 @@ module uci_write_queue
       allowed_after[p] = after_allowed[0];
       first_after[p] = (after_valid[0] && after_allowed[0] && after[0].write) ? after[0].bank : '0;
       second_after[p] = (after_valid[0] && after_allowed[0] && after_valid[1] && after_allowed[1]
-                         && after[1].write && !after[1].first && !after[1].last) ? after[1].bank : '0;
+                         && after[1].write && !after[1].first && !after[1].last
+                         && !(after[0].first && after[0].user == after[1].user)) ? after[1].bank : '0;
       ready_after[p] = !after_valid[DEPTH-1];
     end
   end
@@ -242,6 +291,7 @@ module uci_write_queue
   assign head_user   = entry[0].user;
   assign head_first  = entry[0].first;
   assign head_slot   = entry[0].slot;
+  assign head_position = entry[0].position;
   assign head_last   = entry[0].last && !start_only;
   assign head_bad    = entry[0].bad;
   assign head_write  = entry[0].write && !start_only;
