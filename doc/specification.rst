@@ -69,7 +69,7 @@ A part-2 candidate is descrambled as ordinary bits, because the size of its CSI 
 Held regions
 ------------
 
-Candidate ``i`` of local user ``u`` is stored in bank ``i mod 8`` at address ``u * floor(256 / U) + floor(i / 8)``. A region passes through these states:
+Each local user ``u`` has ``8 * floor(256 / U)`` bank words (680 at ``U`` = 3), used as a ring. Ring word ``w`` of user ``u`` is in bank ``w mod 8`` at address ``u * floor(256 / U) + floor(w / 8)``. The write queue keeps a write position for each user, which moves on by one ring word, modulo 680, with every candidate written and is cleared only by reset. A slot's base is the position at its start, so its candidate ``i`` is held in ring word ``(base + i) mod 680``, and each slot goes on from the word after the last candidate written before it. A region is its slot's base and candidate count, and a job reads its words from the base. A region passes through these states:
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +116,9 @@ While a region is being read, the user's next slot fills behind the readout. The
 
 Each of these takes effect when the entry that carries it reaches the head of the write queue, and the entry leaves the queue in that cycle. Only a candidate waits for the readout. The job goes on through every transition of the table, and a discard here is counted in ``DISCARDED_REGIONS`` like any other. Because the queue keeps arrival order, every candidate of an ended slot has been written when its end leaves the queue, so that region is complete in the cycle after the second pass ends and can take its job at once.
 
-A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank, and the next slot's candidate ``i`` waits at the head of the write queue until the second pass has passed word ``i``. Behind a complete or kept region a write of its user waits until a job reads the region or it is discarded.
+A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank. A write of a later slot waits only when its ring word ``w`` holds a word of the user's held region, that is when ``d = (w - base) mod 680`` is less than the region's count. Under a job it waits at the head of the write queue until the second pass has passed word ``d``. Behind a complete or kept region it waits until a job reads the region or the region is discarded. A next slot therefore reaches the held words only when the two slots hold more than 680 candidates together, and then its first such write meets word 0. The writes that a next slot makes while its region is kept count for the next slot.
 
-A region is kept so that a part-1 result accepted while its slot filled is not lost when the user's next slot follows at once. The job needs about 9 cycles from the region's completion to the slice (two status stages, the two select stages, the issue register, three job-bus stages and the job register), and more when other slices' jobs are issued first, one a cycle. ``job_claimed`` runs in the job bus's three stages and is registered at the slice, so a claim reaches the region state four cycles after the entry is written and falls only after its job has started. A result whose entry is written less than four cycles before the next slot reaches the head of the write queue can therefore still find its region discarded, and its entry is then removed as stale. Another user's job takes the readout from a kept region, because the next slot's writes would otherwise wait for that whole job. The write queue keeps arrival order, so a user's written candidates always form a prefix.
+A region is kept so that a part-1 result accepted while its slot filled is not lost when the user's next slot follows at once. The job needs about 9 cycles from the region's completion to the slice (two status stages, the two select stages, the issue register, three job-bus stages and the job register), and more when other slices' jobs are issued first, one a cycle. ``job_claimed`` runs in the job bus's three stages and is registered at the slice, so a claim reaches the region state four cycles after the entry is written and falls only after its job has started. A result whose entry is written less than four cycles before the next slot reaches the head of the write queue can therefore still find its region discarded, and its entry is then removed as stale. Another user's job takes the readout from a kept region, because a next slot that reaches the kept words would otherwise wait for that whole job. The write queue keeps arrival order, so a user's written candidates always form a prefix.
 
 The slice reports each region on ``job_held``, ``job_complete`` and ``job_slot_held``:
 
@@ -161,14 +161,14 @@ The protocol models (see Protocol models) fixed these further rules:
 * A discard takes effect at the head of the write queue, in order with the writes, so no write of a discarded region reaches a bank after the discard.
 * While a job reads a region and the user's next slot has started, the status reports the next slot's number, because a part-1 result for that slot must not be dropped.
 * A further slot start of that user, with the next slot already ended, discards the ended slot and opens the new one. The input does not wait for the job.
-* The next slot's candidate ``i`` requests its bank only in a cycle after the second pass has passed word ``i``, by a granted read or, after a merge, by stepping over a word that the first pass read.
+* A write that reaches word ``d`` of the region being read requests its bank only in a cycle after the second pass has passed word ``d``, by a granted read or, after a merge, by stepping over a word that the first pass read.
 * A job and a slot start of one user in the same cycle: the job claims the region, and the slot start opens the next slot.
 * The readout requests a bank only when its output buffer has room for every word already requested.
 
 Write queue and bank arbiter
 ----------------------------
 
-The write queue has four entries in arrival order. Each cycle the two oldest entries and the readout request their banks. The oldest write gets its bank. The second write gets its bank unless the first holds it. The read gets its bank if no write took it, so writes always win in this revision. The arbiter drives the bank's enable, address and write data in the request cycle. When the queue is full the slice takes no word from its input buffer and returns no credit.
+The write queue has four entries in arrival order. Each cycle the two oldest entries and the readout request their banks. The oldest write gets its bank. The second write gets its bank unless the first holds it or the oldest entry is a slot start of the same user, because the second write's permission is formed a cycle ahead and cannot yet include whether that start keeps the region. The read gets its bank if no write took it, so writes always win in this revision. The arbiter drives the bank's enable, address and write data in the request cycle. When the queue is full the slice takes no word from its input buffer and returns no credit.
 
 Readout
 -------
@@ -182,17 +182,17 @@ Second pass and the input
 
 A job on a region of ``C`` candidates, ``P`` of them CSI part 2 for the job's entry, ends when its second pass steps past the last candidate. In the cycle after, the slice releases the region and sends ``job_done``. Its next job can then start while up to three of the job's words still wait in the read buffer and more in the output stages, and these leave ahead of the next job's words of their kind. Under the stream contract a slice can take a direct UL-SCH word in every cycle, for example from a user with no UCI, and then the data output has no free cycle. The delay that a second pass puts on the slice's next job therefore has no bound in cycles. The pass reads only into a free entry of the read buffer, so it ends only once ``C - P - 3`` of its words have left in free data cycles, and a busy data output can postpone them for as long as its direct UL-SCH lasts. This costs no input rate. It can cost a complete region of another user of the slice, which is discarded if that user's next slot reaches the store before its job starts.
 
-The input waits on a job only through the next slot of the job's own user, because the slot starts and slot ends of that slot leave the write queue at once (Held regions). Its candidate ``i`` waits at the head of the write queue until the second pass has passed word ``i``. Four entries later the queue is full and the slice stops taking words.
+The input waits on a job only through the next slot of the job's own user, because the slot starts and slot ends of that slot leave the write queue at once, and only when that slot's candidates reach the ring words of the job's region, which needs the two slots to hold more than 680 candidates together (Held regions). The first candidate that does so meets word 0 and waits at the head of the write queue until the second pass has passed that word. Four entries later the queue is full and the slice stops taking words. The same holds for a next slot behind a kept region, whose job has not yet started. Every other next slot fills beside the region at the input's rate.
 
 A first pass still running at that point would hold the input until it ended, because the second pass only starts after it. That is up to ``REGION_CANDIDATES`` words (680 at ``USERS_PER_SLICE`` = 3) when every candidate of the region is CSI part 2 for the job's entry. The UCI clause of the stream contract counts REs as they enter the slice, so it spreads those 680 REs over at least 2,720 input cycles of their own slot but does not limit how fast the first pass sends them back, and no clause keeps the user's next slot from starting meanwhile.
 
-The readout therefore merges the passes as soon as the job's user has a later slot, which is the case from the cycle in which that slot's start enters the write queue. The merge is made while the first pass runs within a symbol, after the fix of the first word. The first pass stops after word ``s - 1``, the last word that it passed, and the second pass starts at word 0. This second pass reads every word that is not CSI part 2 for the job's entry, as usual, and also every CSI part-2 word from word ``s`` on. Each word goes to the output of its kind, and the CSI part-2 words before ``s``, which the first pass has read, are stepped over. Every word is therefore read once, and each output receives its words in candidate order. The end bit of each kind goes on the last word of that kind that the job reads. Because the write queue waits on the second pass as before, Held regions and the protocol models' rule on the next slot's writes apply unchanged.
+The readout therefore merges the passes as soon as the job's user has a later slot, which is the case from the cycle in which that slot's start enters the write queue. The merge is made while the first pass runs within a symbol, after the fix of the first word. The first pass stops after word ``s - 1``, the last word that it passed, and the second pass starts at word 0. This second pass reads every word that is not CSI part 2 for the job's entry, as usual, and also every CSI part-2 word from word ``s`` on. Each word goes to the output of its kind, and the CSI part-2 words before ``s``, which the first pass has read, are stepped over. Every word is therefore read once, and each output receives its words in candidate order. The end bit of each kind goes on the last word of that kind that the job reads. Because a write that reaches the region waits on the second pass as before, Held regions and the protocol models' rule on the next slot's writes apply unchanged.
 
 Once running, the second pass steps one candidate a cycle and waits only for a bank grant, room in the read buffer or the plan of the next symbol. While a candidate waits at the head of the write queue no write takes a bank, the UCI FIFO takes held words up to its full 16 words (Output stages), and once the queue is full no direct word reaches either output, so with ``dat_ready`` and ``uci_ready`` at 1 the walk then moves one candidate a cycle. The walk falls behind a later candidate only by cycles in which a write of the next slot takes its bank, at most one for each such write. The UCI clause of the stream contract allows at most 16 of those candidates in any 64 cycles, while the walk steps every cycle, so the walk gains on them and the first candidate's wait is the longest. The longest wait of the input is therefore
 
 ``W = L + R - F``
 
-where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, plus about 5 cycles for the second pass to restart at word 0. When the slot start arrives with the job, that wait is the job's start-up of about 14 cycles. When the slot start reaches a kept region (Held regions), the job arrives about 9 cycles later, a cycle or two later still for each job that the scheduler issues to another slice first, and then starts up. ``W`` is therefore about 20 cycles when the slot start comes with the job, about 25 when it reaches a kept region and no other job is issued first, and up to about 40 when jobs are issued to all seven other slices first. These figures follow from the stage counts and were not measured. ``W`` does not depend on the size of the region.
+where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, taken as if the slot's first candidate already reached the region (a later first conflict finds the job further on), ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, plus about 5 cycles for the second pass to restart at word 0. When the slot start arrives with the job, that wait is the job's start-up of about 14 cycles. When the slot start reaches a kept region (Held regions), the job arrives about 9 cycles later, a cycle or two later still for each job that the scheduler issues to another slice first, and then starts up. ``W`` is therefore about 20 cycles when the slot start comes with the job, about 25 when it reaches a kept region and no other job is issued first, and up to about 40 when jobs are issued to all seven other slices first. These figures follow from the stage counts and were not measured. They apply only to the slots described above, which hold more than 680 candidates with the slot before them, and the stream contract does not exclude them.
 
 The merge has a cost in part-2 latency. A CSI part-2 word read after the split can wait behind up to three held UL-SCH words of the same job, which leave only in free cycles of the data output. While the next slot is open, direct UL-SCH can therefore delay the job's remaining CSI part-2 words as it delays a second pass, without a bound in cycles, at no cost in input rate. A job whose user has no later slot keeps its first pass, so the part-1 latency and the rule that held UL-SCH never delays CSI part 2 are unchanged in that case. A job with a failed CSI part 1 or no valid entry has no first pass and is never merged.
 
@@ -233,9 +233,9 @@ This costs nothing at ``Qm`` of 1, 2, 4 and 6, where the result equals the place
 Output stages
 -------------
 
-The data output merges direct UL-SCH (first) and held UL-SCH words into one registered valid and ready stage. The UCI output is a 16-word FIFO, written by the direct HARQ-ACK and CSI part-1 words (first) and the held CSI part-2 words. A held word waits in a cycle where a direct word arrives, because the slice has no spare input rate to win back a cycle in which the classifier stops. A held word also enters only while the FIFO holds fewer than 4 words, so that held words never take the room that direct words need, except while a write of the readout's user waits at the head of the write queue. The input then stops within four entries in any case, and the held words may fill the FIFO so that the walk can pass the waiting write (Second pass and the input). The stream contract allows a slice 16 UCI REs in any 64 cycles, all of them direct in the worst case and arriving one a cycle, and with every word non-urgent the merge's round robin drains the FIFO at one word in four cycles or faster. Such a burst therefore leaves at most 12 direct words waiting, behind at most 4 held words, which the 16 words hold. After a write has waited, held words can hold more of the FIFO when the next burst comes, and that burst can then stop the input until the merge has drained them. The held words of a job make up the difference in the cycles that direct words leave free. A word that cannot move stops the classifier pipeline, so the slice never drops a word it has taken.
+The data output merges direct UL-SCH (first) and held UL-SCH words into one registered valid and ready stage. The UCI output is a 16-word FIFO, written by the direct HARQ-ACK and CSI part-1 words (first) and the held CSI part-2 words. A held word waits in a cycle where a direct word arrives, because the slice has no spare input rate to win back a cycle in which the classifier stops. A held word also enters only an empty FIFO, so that a burst of direct words finds at most one held word ahead of it in the slice, except while a write of the readout's user waits at the head of the write queue. The input then stops within four entries in any case, and the held words may fill the FIFO so that the walk can pass the waiting write (Second pass and the input). A word that cannot move stops the classifier pipeline, so the slice never drops a word it has taken.
 
-The bound rests on the round robin. While urgent held words of other slices of the same merge are waiting, a slice's non-urgent words get one merge slot in four shared with the other non-urgent slices (UCI merges), which is less than the contract's UCI rate, and the input can then wait.
+The stream contract allows a slice 16 UCI REs in any 64 cycles, all of them direct in the worst case and arriving one a cycle. A direct word is in the merge's first class (UCI merges), and while its slice's head is a direct word that slice gets at least one grant in four cycles. Ahead of a burst there can be at most three non-urgent held words of the slice, one in the FIFO's output register and two in the merge's input stage, and each of them is granted within 12 cycles, the case of three slices whose heads are non-urgent held words sharing one grant in four. The first of them leaves within 12 cycles, before the FIFO has taken 13 direct words, and the FIFO then holds the output register's word as well. A burst of 16 therefore fits in the 16 words, and the FIFO drains at one word in four or faster until the contract allows the next one. After a write has waited, held words can hold more of the FIFO when the next burst comes, and that burst can then stop the input until the merge has drained them. The held words of a job make up the difference in the cycles that direct words leave free.
 
 Top level
 ---------
@@ -248,12 +248,12 @@ Each LLR stream enters a two-entry stage at the pins. The stage's head requests 
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failure, deadline and overdue bit. A result is registered at the south pins (cycle 1), checked and written into the table (cycle 2), and selected in two pipelined stages (cycles 3 and 4). The selection compares deadlines modulo 2^16 relative to the current time, ranking overdue entries first. A slice is busy from the cycle a job is issued to it until its ``job_done`` returns through the two register stages of its status return. The slice sends ``job_done`` as it releases the job's region, before the job's last words have left the read buffer (Second pass and the input). The job bus runs to every slice in three register stages (cycles 5 to 7), one beside the scheduler, one halfway and one beside the slice, so that no link is longer than about 300 um. Beside the jobs it carries ``job_claimed``, one bit for each local user of the slice, set while the scheduler holds an entry for that user, on three stages of its own. An entry counts until the cycle after its issue, so at the slice a claim falls only after its job has arrived (Held regions).
+The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failure, deadline and overdue bit. A result is registered at the south pins (cycle 1), checked and written into the table (cycle 2), and selected in two pipelined stages (cycles 3 and 4). The selection compares deadlines modulo 2^16 relative to the current time, ranking overdue entries first. A slice is busy from the cycle a job is issued to it until its ``job_done`` returns through the two register stages of its status return. The slice reports the user's next slot only once the job has started there (Held regions), so from the issue until the returned status no longer shows the job's slot for that user, about eight cycles, a result for the next slot number is taken as matching the region, and an entry for it is not removed as stale. If the slice then holds no region for that slot, the entry is removed as stale. The slice sends ``job_done`` as it releases the job's region, before the job's last words have left the read buffer (Second pass and the input). The job bus runs to every slice in three register stages (cycles 5 to 7), one beside the scheduler, one halfway and one beside the slice, so that no link is longer than about 300 um. Beside the jobs it carries ``job_claimed``, one bit for each local user of the slice, set while the scheduler holds an entry for that user, on three stages of its own. An entry counts until the cycle after its issue, so at the slice a claim falls only after its job has arrived (Held regions).
 
 UCI merges
 ~~~~~~~~~~
 
-Slices 0 to 3 share UCI stream 0, and slices 4 to 7 stream 1. Each slice's UCI output passes one register stage to its merge. The merge grants urgent words first and rotates among slices of equal urgency. After three urgent grants in a row with a non-urgent word waiting, the next grant goes to a non-urgent word. The merge's output register sits at the south pins.
+Slices 0 to 3 share UCI stream 0, and slices 4 to 7 stream 1. Each slice's UCI output passes one register stage of two words to its merge. The merge ranks the word at the head of each stage in two classes: urgent held words and every direct word (HARQ-ACK and CSI part 1) form the first, non-urgent held words the second. It grants the first class first and rotates among slices within a class. After three first-class grants in a row with a second-class word waiting, the next grant goes to the second class. Direct words are in the first class because a direct word that waits stops its slice's input, and this way every slice with a direct word waiting gets at least one grant in four, as the stream contract needs. The merge's output register sits at the south pins.
 
 APB and configuration
 ~~~~~~~~~~~~~~~~~~~~~
