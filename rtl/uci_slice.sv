@@ -47,7 +47,8 @@ module uci_slice
   output logic                    uci_valid,
   input  logic                    uci_ready,
   output logic [WORD_BITS-1:0]    uci_data,
-  output logic [UCI_TAG_BITS-1:0] uci_tag
+  output logic [UCI_TAG_BITS-1:0] uci_tag,
+  output logic                    uci_priority
 );
 
   // input buffer
@@ -438,7 +439,8 @@ module uci_slice
     .uci_valid         (uci_valid),
     .uci_ready         (uci_ready),
     .uci_data          (uci_data),
-    .uci_tag           (uci_tag)
+    .uci_tag           (uci_tag),
+    .uci_priority      (uci_priority)
   );
 
   uci_user_config u_user_config (

@@ -277,6 +277,7 @@ module uci_top
   logic [SLICES-1:0]                 slice_uci_ready;
   logic [SLICES*WORD_BITS-1:0]       slice_uci_data;
   logic [SLICES*UCI_TAG_BITS-1:0]    slice_uci_tag;
+  logic [SLICES-1:0]                 slice_uci_priority;
 
   assign scan_chain[0] = scan_in;
   assign scan_out = scan_chain[SLICES];
@@ -323,7 +324,8 @@ module uci_top
       .uci_valid     (slice_uci_valid[s]),
       .uci_ready     (slice_uci_ready[s]),
       .uci_data      (slice_uci_data[s*WORD_BITS +: WORD_BITS]),
-      .uci_tag       (slice_uci_tag[s*UCI_TAG_BITS +: UCI_TAG_BITS])
+      .uci_tag       (slice_uci_tag[s*UCI_TAG_BITS +: UCI_TAG_BITS]),
+      .uci_priority  (slice_uci_priority[s])
     );
 
     // data port, user bits 2:0 carry the slice number
@@ -359,6 +361,7 @@ module uci_top
       .slice_ready (slice_uci_ready[FIRST +: SLICES/2]),
       .slice_data  (slice_uci_data[FIRST*WORD_BITS +: SLICES/2*WORD_BITS]),
       .slice_tag   (slice_uci_tag[FIRST*UCI_TAG_BITS +: SLICES/2*UCI_TAG_BITS]),
+      .slice_priority (slice_uci_priority[FIRST +: SLICES/2]),
       .out_valid   (uci_valid[m]),
       .out_ready   (uci_ready[m]),
       .out_data    (uci_data[m*WORD_BITS +: WORD_BITS]),

@@ -30,11 +30,15 @@ module uci_uci_fifo
   output logic                    uci_valid,
   input  logic                    uci_ready,
   output logic [WORD_BITS-1:0]    uci_data,
-  output logic [UCI_TAG_BITS-1:0] uci_tag
+  output logic [UCI_TAG_BITS-1:0] uci_tag,
+
+  // the slice's input waits on these words
+  output logic                    uci_priority
 );
 
   // the output register is the sixteenth word
   localparam int WORDS = 16;
+  localparam int HELD_LIMIT = 4;
   localparam int STORE = WORDS - 1;
   localparam int TAG_KEPT = UCI_TAG_BITS - 3;
   localparam int ENTRY_BITS = WORD_BITS + TAG_KEPT;
@@ -53,18 +57,20 @@ module uci_uci_fifo
   logic                    bypass;
   logic                    store;
   logic                    unload;
+  logic [4:0]              direct_count;
+  logic                    direct_in;
+  logic                    direct_out;
 
   // direct words first
   // a held word waits a cycle where a direct one would stop the classifier, because the slice
-  // has no spare input rate to win that cycle back. A held word also enters only an empty FIFO,
-  // so that a burst of direct words finds at most one held word ahead of it. At the merge such a
-  // held word can wait up to twelve cycles behind urgent words, and the burst (16 words in 16
-  // cycles, then drained at one word in four) still fits. While a write of the next slot waits
-  // at the head of the write queue for the readout, the input stops four entries later in any
-  // case, and the held words may then use the whole FIFO.
+  // has no spare input rate to win that cycle back. Held words also enter only below HELD_LIMIT
+  // words, so that the rest of the FIFO always has room for a burst of direct words: 16 in 16
+  // cycles, drained at one word in four by the merge, leave 12 waiting. While a write of the next
+  // slot waits at the head of the write queue for the readout, the input stops four entries later
+  // in any case, and the held words may then use the whole FIFO.
   assign full         = total == 5'(WORDS);
   assign direct_ready = !full;
-  assign held_ready   = !full && ((total == '0) || write_waiting) && !direct_valid;
+  assign held_ready   = !full && ((total < 5'(HELD_LIMIT)) || write_waiting) && !direct_valid;
   assign write        = (direct_valid && direct_ready) || (held_valid && held_ready);
 
   always_comb begin
@@ -123,5 +129,20 @@ module uci_uci_fifo
 
   // the top fills the low user bits with the slice number
   assign uci_tag = {tag_kept, 3'b000};
+
+  // direct words in the FIFO, or a write that waits for the walk, give the merge a reason to
+  // treat this slice's held words as it treats direct ones, because the input depends on them
+  assign direct_in  = direct_valid && direct_ready;
+  assign direct_out = uci_valid && uci_ready && (tag_kept[4:3] != KIND_CSI2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_count <= '0;
+      uci_priority <= 1'b0;
+    end else begin
+      direct_count <= direct_count + 5'(direct_in) - 5'(direct_out);
+      uci_priority <= (direct_count + 5'(direct_in) - 5'(direct_out) != '0) || write_waiting;
+    end
+  end
 
 endmodule

@@ -11,6 +11,7 @@ module uci_uci_merge
   output logic [SLICES/2-1:0]             slice_ready,
   input  logic [SLICES/2*WORD_BITS-1:0]   slice_data,
   input  logic [SLICES/2*UCI_TAG_BITS-1:0] slice_tag,
+  input  logic [SLICES/2-1:0]             slice_priority,
 
   // uci stream at the south pins
   output logic                            out_valid,
@@ -48,31 +49,56 @@ module uci_uci_merge
     );
   end
 
-  // urgent held words and direct words first, a waiting non-urgent held word every fourth grant
-  // Direct words share the first class, because a direct word that waits stops its slice's
-  // input, and the round robin then gives each slice at least one grant in four.
-  logic [INPUTS-1:0] urgent;
-  logic [INPUTS-1:0] urgent_request;
-  logic [INPUTS-1:0] normal_request;
-  logic [1:0]        streak;
-  logic              yield;
-  logic              take_urgent;
+  // urgent held words first, and with them every word of a slice whose input waits on its UCI
+  // words: a direct word at the head or behind it in the stage, or the slice's own report of
+  // direct words or a waiting write behind. A non-urgent held word gets every fourth grant.
+  // Such a slice then gets at least one grant in four, which the stream contract's UCI rate needs.
+  logic [INPUTS-1:0]      first_class;
+  logic [INPUTS-1:0]      first_request;
+  logic [INPUTS-1:0]      second_request;
+  logic [1:0]             streak;
+  logic                   yield;
+  logic                   take_first;
+  logic [INPUTS-1:0]      input_waits;
+  logic [INPUTS-1:0][1:0] stage_direct;
 
-  for (genvar i = 0; i < INPUTS; i++) begin : class_split
-    assign urgent[i] = head[i][URGENT] | (head[i][KIND +: 2] != KIND_CSI2);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_waits <= '0;
+    end else begin
+      input_waits <= slice_priority;
+    end
   end
 
-  assign urgent_request = head_valid & urgent;
-  assign normal_request = head_valid & ~urgent;
-  assign yield = (streak == 2'd3) & (|normal_request);
-  assign take_urgent = (|urgent_request) & !yield;
+  for (genvar i = 0; i < INPUTS; i++) begin : class_split
+    logic direct_in;
+    logic direct_out;
+
+    assign direct_in = slice_valid[i] & slice_ready[i] & (slice_tag[i*UCI_TAG_BITS + 6 +: 2] != KIND_CSI2);
+    assign direct_out = grant[i] & (head[i][KIND +: 2] != KIND_CSI2);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_direct[i] <= '0;
+      end else begin
+        stage_direct[i] <= stage_direct[i] + 2'(direct_in) - 2'(direct_out);
+      end
+    end
+
+    assign first_class[i] = head[i][URGENT] | (stage_direct[i] != '0) | input_waits[i];
+  end
+
+  assign first_request = head_valid & first_class;
+  assign second_request = head_valid & ~first_class;
+  assign yield = (streak == 2'd3) & (|second_request);
+  assign take_first = (|first_request) & !yield;
 
   uci_round_robin #(
     .N (INPUTS)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request ((take_urgent ? urgent_request : normal_request) & {INPUTS{room}}),
+    .request ((take_first ? first_request : second_request) & {INPUTS{room}}),
     .grant   (grant)
   );
 
@@ -80,7 +106,7 @@ module uci_uci_merge
     if (!rst_n) begin
       streak <= '0;
     end else if (|grant) begin
-      if (!take_urgent) begin
+      if (!take_first) begin
         streak <= '0;
       end else if (streak != 2'd3) begin
         streak <= streak + 1'b1;
