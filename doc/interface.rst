@@ -260,7 +260,7 @@ The contract under which the block owes 8 REs per cycle:
 * In every cycle the eight stream heads address eight different slices, for example when stream ``s`` carries only users whose number is ``s`` modulo 8.
 * Over any 64 cycles, UCI REs (HARQ-ACK, CSI part 1 and held CSI part 2) are at most 16 of each slice's REs.
 
-Under other traffic the block loses and reorders no word within a stream, and is slower. A user's next slot whose candidates reach the ring words of its held region, which needs the two slots to hold more than 680 candidates together, can make the input wait even under the contract (Requests that meet).
+Under other traffic the block loses and reorders no word within a stream, and is slower. A user's later slot whose candidates reach the bank words of the user's held region can make the input wait even under the contract (Requests that meet). That needs more than 680 candidates in the held region's slot and the slots after it together, a discarded slot's included.
 
 A user's next slot may come on another stream only after two more words have moved on the stream that carried its previous slot's last RE, because the block keeps no order between streams. Otherwise the crossbar can pass the next slot's first RE to the slice ahead of that last RE. The previous slot then ends bad, and every RE of the next slot is dropped as a tag error.
 
@@ -297,7 +297,7 @@ Direct UL-SCH words have priority at the slice's data output, and held UL-SCH wo
 Part-2 jobs
 -----------
 
-A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u``, and the region's slot number equals the result's. A region is held while it fills or is complete. While a job reads the region of ``u``, the slice holds instead the region of the user's next slot, from the cycle after that slot's first word is classified, so a result for the next slot is accepted while the job runs. From the issue of a job until it has started on the slice, a result for the slot after the job's is also accepted, and its entry is removed as stale if the slice then holds no region for that slot. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from the cycle in which the core leaves reset, six cycles after ``rst_n`` is first sampled high (two synchronizer stages and four pipeline registers), and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
+A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u``, and the region's slot number equals the result's. A region is held while it fills or is complete. While a job reads the region of ``u``, the slice holds instead the region of the user's next slot, from the cycle after that slot's first word is classified, so a result for the next slot is accepted while the job runs. From the issue of a job until the slice's status has shown the job started, about eight cycles, a result for the slot after the job's is also accepted, and its entry is removed as stale if the slice then holds no region for that slot. The issue is not seen at the ports. It comes at the earliest three cycles after the result of the job's own slot moved, when that region is complete and the slice's readout free. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from the cycle in which the core leaves reset, six cycles after ``rst_n`` is first sampled high (two synchronizer stages and four pipeline registers), and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
 
 An entry is eligible when its slice reports the region complete (its slot has ended and every candidate has reached the banks) with the entry's slot number, and the slice's readout is free. Among eligible entries the scheduler issues the one with the earliest deadline. Overdue entries come first, equal deadlines go to the lower user number. At most one job a cycle is issued. A slice's readout is free again once the slice has released the last job's region and sent ``job_done``, while up to three of that job's words can still wait in the read buffer and more in the output stages. Those words leave ahead of the next job's words of their kind.
 
@@ -320,7 +320,7 @@ Requests that meet
    * - several stream heads want one slice
      - one is granted a cycle, round robin, and only while the slice has a credit; the others wait in order
    * - UCI merge, several slices offer a word
-     - urgent held words and direct words (HARQ-ACK, CSI part 1) first, round robin among slices within each class; after three such grants in a row, a waiting non-urgent held word gets the next one
+     - urgent held words, and every word of a slice whose HARQ-ACK or CSI part-1 words wait behind its head, first; round robin among slices within each class; after three such grants in a row, a waiting non-urgent held word gets the next one
    * - equal deadlines
      - the lower user number first
    * - a result for a user that already has an entry, whatever its slot number
@@ -342,7 +342,7 @@ Requests that meet
    * - the user's next slot starts while its region is held and no job has started
      - the region is discarded, ``DISCARDED_REGIONS`` counts it, unless it is complete, the scheduler holds an entry for the user and the slice's readout is free. Such a region is kept: its job reads it with its own slot's configuration, and the new slot's candidates are written beside it, waiting only where they reach its words, as behind a running job. It is still discarded if the entry leaves without a job, another user's job takes the slice's readout first, or a further slot of the user starts first (specification, Held regions)
    * - the user's next slot starts while its job reads the region
-     - a running first pass stops and the second pass starts (Held words); the new slot's candidates are written at once, except where the two slots hold more than 680 candidates together: a candidate that reaches word ``d`` of the region being read is written only after the job's second pass has passed word ``d``, and the input waits while it is at the head of the write queue; the slice reports the new slot (held, not complete) at once
+     - a running first pass stops and the second pass starts (Held words); the new slot's candidates are written at once, except where the held region's slot and the slots after it hold more than 680 candidates together, a discarded slot's included: a candidate that reaches word ``d`` of the region being read is written only after the job's second pass has passed word ``d``, and the input waits while it is at the head of the write queue; the slice reports the new slot (held, not complete) at once
    * - that next slot ends while the job still reads
      - the end is taken at once and the input does not wait; a good end makes the new region complete when the second pass ends, a bad end discards it at once and counts it in ``DISCARDED_REGIONS``, and the job goes on
    * - a further slot of the user starts while the job still reads and the next slot has ended
@@ -608,7 +608,7 @@ Slice ports
      - 32
      - read data, valid with ``cfg_ack``, 0 otherwise
 
-South-edge ports: ``dat_valid``, ``dat_ready``, ``dat_data`` (64), ``dat_tag`` (24), ``uci_valid``, ``uci_ready``, ``uci_data`` (64) and ``uci_tag`` (28), in the formats above, except that the user field of each tag carries the local user in bits 5:3 and 0 in bits 2:0. The top fills bits 2:0 with the slice number, because the identical slices have no port that tells them their place.
+South-edge ports: ``dat_valid``, ``dat_ready``, ``dat_data`` (64), ``dat_tag`` (24), ``uci_valid``, ``uci_ready``, ``uci_data`` (64), ``uci_tag`` (28) and ``uci_priority``, in the formats above, except that the user field of each tag carries the local user in bits 5:3 and 0 in bits 2:0. The top fills bits 2:0 with the slice number, because the identical slices have no port that tells them their place. ``uci_priority`` is 1, from the cycle after, while the slice's UCI FIFO holds a HARQ-ACK or CSI part-1 word or a write waits for the readout at the head of the write queue, and the top's UCI merge then ranks the slice's words with urgent ones.
 
 Revision B: urgent part-2 reads
 -------------------------------

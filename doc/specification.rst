@@ -116,7 +116,7 @@ While a region is being read, the user's next slot fills behind the readout. The
 
 Each of these takes effect when the entry that carries it reaches the head of the write queue, and the entry leaves the queue in that cycle. Only a candidate waits for the readout. The job goes on through every transition of the table, and a discard here is counted in ``DISCARDED_REGIONS`` like any other. Because the queue keeps arrival order, every candidate of an ended slot has been written when its end leaves the queue, so that region is complete in the cycle after the second pass ends and can take its job at once.
 
-A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank. A write of a later slot waits only when its ring word ``w`` holds a word of the user's held region, that is when ``d = (w - base) mod 680`` is less than the region's count. Under a job it waits at the head of the write queue until the second pass has passed word ``d``. Behind a complete or kept region it waits until a job reads the region or the region is discarded. A next slot therefore reaches the held words only when the two slots hold more than 680 candidates together, and then its first such write meets word 0. The writes that a next slot makes while its region is kept count for the next slot.
+A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank. A write of a later slot waits only when its ring word ``w`` holds a word of the user's held region, that is when ``d = (w - base) mod 680`` is less than the region's count. Under a job it waits at the head of the write queue until the second pass has passed word ``d``. Behind a complete or kept region it waits until a job reads the region or the region is discarded. A later slot therefore reaches the held words only when the candidates written since the region's base, those of the region, of any discarded slot and of the later slot, pass 680, and then its first such write meets word 0. The writes that a next slot makes while its region is kept count for the next slot.
 
 A region is kept so that a part-1 result accepted while its slot filled is not lost when the user's next slot follows at once. The job needs about 9 cycles from the region's completion to the slice (two status stages, the two select stages, the issue register, three job-bus stages and the job register), and more when other slices' jobs are issued first, one a cycle. ``job_claimed`` runs in the job bus's three stages and is registered at the slice, so a claim reaches the region state four cycles after the entry is written and falls only after its job has started. A result whose entry is written less than four cycles before the next slot reaches the head of the write queue can therefore still find its region discarded, and its entry is then removed as stale. Another user's job takes the readout from a kept region, because a next slot that reaches the kept words would otherwise wait for that whole job. The write queue keeps arrival order, so a user's written candidates always form a prefix.
 
@@ -182,7 +182,7 @@ Second pass and the input
 
 A job on a region of ``C`` candidates, ``P`` of them CSI part 2 for the job's entry, ends when its second pass steps past the last candidate. In the cycle after, the slice releases the region and sends ``job_done``. Its next job can then start while up to three of the job's words still wait in the read buffer and more in the output stages, and these leave ahead of the next job's words of their kind. Under the stream contract a slice can take a direct UL-SCH word in every cycle, for example from a user with no UCI, and then the data output has no free cycle. The delay that a second pass puts on the slice's next job therefore has no bound in cycles. The pass reads only into a free entry of the read buffer, so it ends only once ``C - P - 3`` of its words have left in free data cycles, and a busy data output can postpone them for as long as its direct UL-SCH lasts. This costs no input rate. It can cost a complete region of another user of the slice, which is discarded if that user's next slot reaches the store before its job starts.
 
-The input waits on a job only through the next slot of the job's own user, because the slot starts and slot ends of that slot leave the write queue at once, and only when that slot's candidates reach the ring words of the job's region, which needs the two slots to hold more than 680 candidates together (Held regions). The first candidate that does so meets word 0 and waits at the head of the write queue until the second pass has passed that word. Four entries later the queue is full and the slice stops taking words. The same holds for a next slot behind a kept region, whose job has not yet started. Every other next slot fills beside the region at the input's rate.
+The input waits on a job only through the next slot of the job's own user, because the slot starts and slot ends of that slot leave the write queue at once, and only when that slot's candidates reach the ring words of the job's region, which needs more than 680 candidates written since the region's base (Held regions). The first candidate that does so meets word 0 and waits at the head of the write queue until the second pass has passed that word. Four entries later the queue is full and the slice stops taking words. The same holds for a next slot behind a kept region, whose job has not yet started. Every other next slot fills beside the region at the input's rate.
 
 A first pass still running at that point would hold the input until it ended, because the second pass only starts after it. That is up to ``REGION_CANDIDATES`` words (680 at ``USERS_PER_SLICE`` = 3) when every candidate of the region is CSI part 2 for the job's entry. The UCI clause of the stream contract counts REs as they enter the slice, so it spreads those 680 REs over at least 2,720 input cycles of their own slot but does not limit how fast the first pass sends them back, and no clause keeps the user's next slot from starting meanwhile.
 
@@ -192,7 +192,7 @@ Once running, the second pass steps one candidate a cycle and waits only for a b
 
 ``W = L + R - F``
 
-where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, taken as if the slot's first candidate already reached the region (a later first conflict finds the job further on), ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, plus about 5 cycles for the second pass to restart at word 0. When the slot start arrives with the job, that wait is the job's start-up of about 14 cycles. When the slot start reaches a kept region (Held regions), the job arrives about 9 cycles later, a cycle or two later still for each job that the scheduler issues to another slice first, and then starts up. ``W`` is therefore about 20 cycles when the slot start comes with the job, about 25 when it reaches a kept region and no other job is issued first, and up to about 40 when jobs are issued to all seven other slices first. These figures follow from the stage counts and were not measured. They apply only to the slots described above, which hold more than 680 candidates with the slot before them, and the stream contract does not exclude them.
+where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, taken as if the slot's first candidate already reached the region (a later first conflict finds the job further on), ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, plus about 5 cycles for the second pass to restart at word 0. When the slot start arrives with the job, that wait is the job's start-up of about 14 cycles. When the slot start reaches a kept region (Held regions), the job arrives about 9 cycles later, a cycle or two later still for each job that the scheduler issues to another slice first, and then starts up. ``W`` is therefore about 20 cycles when the slot start comes with the job, about 25 when it reaches a kept region and no other job is issued first, and up to about 40 when jobs are issued to all seven other slices first. These figures follow from the stage counts and were not measured. They apply only to the slots described above, whose candidates pass 680 since the held region's base, and the stream contract does not exclude them. ``W`` bounds the first wait only. Once the walk depends on the UCI merge, because its held words fill the FIFO, it moves at the slice's share of the merge, one word in four or better while the slice is in the merge's first class (UCI merges), and the next slot's later candidates can wait on it again.
 
 The merge has a cost in part-2 latency. A CSI part-2 word read after the split can wait behind up to three held UL-SCH words of the same job, which leave only in free cycles of the data output. While the next slot is open, direct UL-SCH can therefore delay the job's remaining CSI part-2 words as it delays a second pass, without a bound in cycles, at no cost in input rate. A job whose user has no later slot keeps its first pass, so the part-1 latency and the rule that held UL-SCH never delays CSI part 2 are unchanged in that case. A job with a failed CSI part 1 or no valid entry has no first pass and is never merged.
 
@@ -233,9 +233,11 @@ This costs nothing at ``Qm`` of 1, 2, 4 and 6, where the result equals the place
 Output stages
 -------------
 
-The data output merges direct UL-SCH (first) and held UL-SCH words into one registered valid and ready stage. The UCI output is a 16-word FIFO, written by the direct HARQ-ACK and CSI part-1 words (first) and the held CSI part-2 words. A held word waits in a cycle where a direct word arrives, because the slice has no spare input rate to win back a cycle in which the classifier stops. A held word also enters only an empty FIFO, so that a burst of direct words finds at most one held word ahead of it in the slice, except while a write of the readout's user waits at the head of the write queue. The input then stops within four entries in any case, and the held words may fill the FIFO so that the walk can pass the waiting write (Second pass and the input). A word that cannot move stops the classifier pipeline, so the slice never drops a word it has taken.
+The data output merges direct UL-SCH (first) and held UL-SCH words into one registered valid and ready stage. The UCI output is a 16-word FIFO, written by the direct HARQ-ACK and CSI part-1 words (first) and the held CSI part-2 words. A held word waits in a cycle where a direct word arrives, because the slice has no spare input rate to win back a cycle in which the classifier stops. A held word also enters only while the FIFO holds fewer than 4 words, so that held words never take the room that direct words need, except while a write of the readout's user waits at the head of the write queue. The input then stops within four entries in any case, and the held words may fill the FIFO so that the walk can pass the waiting write (Second pass and the input). A word that cannot move stops the classifier pipeline, so the slice never drops a word it has taken.
 
-The stream contract allows a slice 16 UCI REs in any 64 cycles, all of them direct in the worst case and arriving one a cycle. A direct word is in the merge's first class (UCI merges), and while its slice's head is a direct word that slice gets at least one grant in four cycles. Ahead of a burst there can be at most three non-urgent held words of the slice, one in the FIFO's output register and two in the merge's input stage, and each of them is granted within 12 cycles, the case of three slices whose heads are non-urgent held words sharing one grant in four. The first of them leaves within 12 cycles, before the FIFO has taken 13 direct words, and the FIFO then holds the output register's word as well. A burst of 16 therefore fits in the 16 words, and the FIFO drains at one word in four or faster until the contract allows the next one. After a write has waited, held words can hold more of the FIFO when the next burst comes, and that burst can then stop the input until the merge has drained them. The held words of a job make up the difference in the cycles that direct words leave free.
+The slice reports on ``uci_priority``, a cycle later, that its FIFO holds a direct word or that a write waits for the walk. The UCI merge then ranks every word of the slice with urgent words (UCI merges), so a slice whose input depends on its UCI words gets at least one grant in four, whatever the other slices offer. The stream contract allows a slice 16 UCI REs in any 64 cycles, all of them direct in the worst case and arriving one a cycle. Such a burst therefore leaves at most 12 direct words waiting, behind at most 4 held words, which the 16 words hold. After a write has waited, held words can hold more of the FIFO when the next burst comes, and that burst can then stop the input until the merge has drained them.
+
+The contract counts held words as their REs enter the slice, but the words leave later, and the two UCI streams have no capacity beyond the contract's rate. While a slice's direct words take its whole quarter of a merge, its held words enter only as far as the limit of 4 allows and then wait, so a job can stay unfinished for as long as that traffic lasts. Its readout stays busy meanwhile, and a complete region of another user of the slice is discarded if that user's next slot reaches the store first. The held words of a job make up the difference in the cycles that direct words leave free.
 
 Top level
 ---------
@@ -253,7 +255,7 @@ The scheduler keeps one entry a user: valid, slot number, rank entry, CRC failur
 UCI merges
 ~~~~~~~~~~
 
-Slices 0 to 3 share UCI stream 0, and slices 4 to 7 stream 1. Each slice's UCI output passes one register stage of two words to its merge. The merge ranks the word at the head of each stage in two classes: urgent held words and every direct word (HARQ-ACK and CSI part 1) form the first, non-urgent held words the second. It grants the first class first and rotates among slices within a class. After three first-class grants in a row with a second-class word waiting, the next grant goes to the second class. Direct words are in the first class because a direct word that waits stops its slice's input, and this way every slice with a direct word waiting gets at least one grant in four, as the stream contract needs. The merge's output register sits at the south pins.
+Slices 0 to 3 share UCI stream 0, and slices 4 to 7 stream 1. Each slice's UCI output passes one register stage of two words to its merge. The merge ranks each slice in two classes by the word at the head of its stage. The first class holds urgent held words and every word of a slice whose input waits on its UCI words, which is the case when a direct word (HARQ-ACK or CSI part 1) is at the head or behind it in the stage, or the slice reports one in its FIFO or a waiting write on ``uci_priority`` (Output stages). The second class holds the other non-urgent held words. The merge grants the first class first and rotates among slices within a class. After three first-class grants in a row with a second-class word waiting, the next grant goes to the second class. Urgent words therefore take grants only from held words that no input waits on, and every slice in the first class gets at least one grant in four, as the stream contract needs. The merge's output register sits at the south pins.
 
 APB and configuration
 ~~~~~~~~~~~~~~~~~~~~~
