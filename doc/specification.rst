@@ -188,7 +188,7 @@ A first pass still running at that point would hold the input until it ended, be
 
 The readout therefore merges the passes as soon as the job's user has a later slot, which is the case from the cycle in which that slot's start enters the write queue. The merge is made while the first pass runs within a symbol, after the fix of the first word. The first pass stops after word ``s - 1``, the last word that it passed, and the second pass starts at word 0. This second pass reads every word that is not CSI part 2 for the job's entry, as usual, and also every CSI part-2 word from word ``s`` on. Each word goes to the output of its kind, and the CSI part-2 words before ``s``, which the first pass has read, are stepped over. Every word is therefore read once, and each output receives its words in candidate order. The end bit of each kind goes on the last word of that kind that the job reads. Because a write that reaches the region waits on the second pass as before, Held regions and the protocol models' rule on the next slot's writes apply unchanged.
 
-Once running, the second pass steps one candidate a cycle and waits only for a bank grant, room in the read buffer or the plan of the next symbol. While a candidate waits at the head of the write queue no write takes a bank, the UCI FIFO takes held words up to its full 16 words (Output stages), and once the queue is full no direct word reaches either output, so with ``dat_ready`` and ``uci_ready`` at 1 the walk then moves one candidate a cycle. The walk falls behind a later candidate only by cycles in which a write of the next slot takes its bank, at most one for each such write. The UCI clause of the stream contract allows at most 16 of those candidates in any 64 cycles, while the walk steps every cycle, so the walk gains on them and the first candidate's wait is the longest. The longest wait of the input is therefore
+Once running, the second pass steps one candidate a cycle and waits only for a bank grant, room in the read buffer or the plan of the next symbol. While a candidate waits at the head of the write queue no write takes a bank, the UCI FIFO takes held words up to its full 16 words (Output stages), and once the queue is full no direct word reaches either output, so with ``dat_ready`` and ``uci_ready`` at 1 and no other slice using the merge the walk then moves one candidate a cycle. The walk falls behind a later candidate only by cycles in which a write of the next slot takes its bank, at most one for each such write. The UCI clause of the stream contract allows at most 16 of those candidates in any 64 cycles, while the walk steps every cycle, so the walk gains on them and the first candidate's wait is the longest. The longest wait of the input is therefore
 
 ``W = L + R - F``
 
