@@ -92,7 +92,7 @@ module uci_readout
   logic [INDEX_BITS-1:0]        index;
   logic [BANKS-1:0]             index_bank;
   logic [RING_BITS-1:0]         base;
-  logic [RING_BITS-1:0]         position;
+  logic [RING_BITS-4:0]         row;
   logic [INDEX_BITS-1:0]        remaining;
   logic [INDEX_BITS-1:0]        held;
 
@@ -223,7 +223,7 @@ module uci_readout
   assign early_request = early_pending && space && (walk != WALK_RUN);
   assign read_valid    = walk_request || early_request;
   assign read_bank     = index_bank;
-  assign read_address  = BANK_ADDR_BITS'(int'(owner) * REGION_WORDS + int'(position[RING_BITS-1:3]));
+  assign read_address  = BANK_ADDR_BITS'(int'(owner) * REGION_WORDS + int'(row));
 
   // walk steps
   assign walk_step     = (walk == WALK_RUN) && (!on_word || read_grant);
@@ -261,7 +261,7 @@ module uci_readout
       past_split <= 1'b0;
       index <= '0;
       index_bank <= BANKS'(1);
-      position <= '0;
+      row <= '0;
       remaining <= '0;
       early_pending <= 1'b0;
       skip_first <= 1'b0;
@@ -273,7 +273,7 @@ module uci_readout
       past_split <= 1'b0;
       index <= '0;
       index_bank <= BANKS'(1) << owner_base[2:0];
-      position <= owner_base;
+      row <= owner_base[RING_BITS-1:3];
       remaining <= owner_count;
       early_pending <= owner_count != '0;
       skip_first <= 1'b0;
@@ -291,7 +291,9 @@ module uci_readout
         end
         index <= index + 1'b1;
         index_bank <= {index_bank[BANKS-2:0], index_bank[BANKS-1]};
-        position <= (position == RING_BITS'(REGION_CANDIDATES - 1)) ? '0 : position + 1'b1;
+        if (index_bank[BANKS-1]) begin
+          row <= (row == (RING_BITS-3)'(REGION_WORDS - 1)) ? '0 : row + 1'b1;
+        end
         remaining <= remaining - 1'b1;
         skip_first <= 1'b0;
       end
@@ -324,7 +326,7 @@ module uci_readout
         walk <= WALK_START;
         index <= '0;
         index_bank <= BANKS'(1) << base[2:0];
-        position <= base;
+        row <= base[RING_BITS-1:3];
         remaining <= held;
         skip_first <= 1'b0;
       end else if (pass_end && first_pass) begin
@@ -332,7 +334,7 @@ module uci_readout
         walk <= WALK_START;
         index <= '0;
         index_bank <= BANKS'(1) << base[2:0];
-        position <= base;
+        row <= base[RING_BITS-1:3];
         remaining <= held;
         skip_first <= 1'b0;
       end else if (pass_end) begin

@@ -64,10 +64,10 @@ module uci_region_state
   logic    [USERS_PER_SLICE-1:0][RING_BITS-1:0]  next_follower_base;
   logic    [2:0]                                 discards;
   logic    [USERS_PER_SLICE-1:0][1:0]            added;
-  logic    [USERS_PER_SLICE-1:0]                 dropped;
   logic    [USERS_PER_SLICE-1:0]                 kept;
   logic                                          readout_idle;
 
+  logic    [2:0]                                 discarded;
   logic    [2:0]                                 backlog;
   logic    [3:0]                                 waiting;
 
@@ -99,7 +99,16 @@ module uci_region_state
       next_base[u] = base[u];
       next_follower_count[u] = follower_count[u];
       next_follower_base[u] = follower_base[u];
-      dropped[u] = 1'b0;
+
+      // both writes of the cycle in one adder, counted for the user's latest slot
+      // A start of the user never leaves with a write of the same user, so a region that is kept
+      // now stays kept for this cycle's writes unless it is given up or read. The write of a bad
+      // slot's end is not counted, because that slot is discarded.
+      added[u] = {1'b0, head_pop && head_user == LOCAL_BITS'(u) && head_write && !(head_last && head_bad)}
+               + {1'b0, second_pop && second_user == LOCAL_BITS'(u)};
+      if (kept[u]) begin
+        next_follower_count[u] = follower_count[u] + INDEX_BITS'(added[u]);
+      end
 
       // a kept region is given up when its claim has gone, when another user's job takes the
       // readout, or when a further slot has been classified, because the previous configuration
@@ -111,7 +120,7 @@ module uci_region_state
         next_follower[u] = 1'b0;
         next_ended[u] = 1'b0;
         next_slot[u] = follower_slot[u];
-        next_count[u] = follower_count[u];
+        next_count[u] = follower_count[u] + INDEX_BITS'(added[u]);
         next_base[u] = follower_base[u];
       end
 
@@ -120,7 +129,7 @@ module uci_region_state
         next_state[u] = READING;
         if (kept[u]) begin
           next_slot[u] = follower_slot[u];
-          next_count[u] = follower_count[u];
+          next_count[u] = follower_count[u] + INDEX_BITS'(added[u]);
           next_base[u] = follower_base[u];
         end
       end
@@ -183,7 +192,6 @@ module uci_region_state
             end else begin
               next_follower_count[u] = '0;
             end
-            dropped[u] = 1'b1;
             discards = discards + 1'b1;
           end else begin
             next_ended[u] = 1'b1;
@@ -192,7 +200,6 @@ module uci_region_state
           if (head_bad) begin
             next_state[u] = EMPTY;
             next_count[u] = '0;
-            dropped[u] = 1'b1;
             discards = discards + 1'b1;
           end else begin
             next_state[u] = COMPLETE;
@@ -200,12 +207,7 @@ module uci_region_state
         end
       end
 
-      // both writes of the cycle in one adder, counted for the user's latest slot
-      added[u] = {1'b0, head_pop && head_user == LOCAL_BITS'(u) && head_write && !dropped[u]}
-               + {1'b0, second_pop && second_user == LOCAL_BITS'(u)};
-      if (next_state[u] == COMPLETE && next_follower[u]) begin
-        next_follower_count[u] = next_follower_count[u] + INDEX_BITS'(added[u]);
-      end else begin
+      if (!kept[u]) begin
         next_count[u] = next_count[u] + INDEX_BITS'(added[u]);
       end
     end
@@ -236,14 +238,17 @@ module uci_region_state
   end
 
   // one pulse for each discarded region
-  // several regions can be discarded in one cycle, and the further pulses wait
-  assign waiting = {1'b0, backlog} + {1'b0, discards};
+  // several regions can be discarded in one cycle, and the further pulses wait. The count takes
+  // a register first, to keep the adder off the grant paths into the region update.
+  assign waiting = {1'b0, backlog} + {1'b0, discarded};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      discarded <= '0;
       backlog <= '0;
       discard_event <= 1'b0;
     end else begin
+      discarded <= discards;
       discard_event <= waiting != '0;
       if (waiting == '0) begin
         backlog <= '0;
