@@ -63,8 +63,22 @@ module uci_region_state
   logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] next_follower_count;
   logic    [USERS_PER_SLICE-1:0][RING_BITS-1:0]  next_follower_base;
   logic    [2:0]                                 discards;
-  logic    [USERS_PER_SLICE-1:0][1:0]            added;
   logic    [USERS_PER_SLICE-1:0]                 kept;
+  logic    [USERS_PER_SLICE-1:0]                 kept_stays;
+
+  // updates for the head entry left and taken
+  (* keep *) region_t [1:0][USERS_PER_SLICE-1:0]                 state_after;
+  (* keep *) logic    [1:0][USERS_PER_SLICE-1:0]                 follower_after;
+  (* keep *) logic    [1:0][USERS_PER_SLICE-1:0]                 ended_after;
+  (* keep *) logic    [1:0][USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  slot_after;
+  (* keep *) logic    [1:0][USERS_PER_SLICE-1:0][SLOT_BITS-1:0]  follower_slot_after;
+  (* keep *) logic    [1:0][USERS_PER_SLICE-1:0][INDEX_BITS-1:0] count_after;
+  (* keep *) logic    [1:0][USERS_PER_SLICE-1:0][RING_BITS-1:0]  base_after;
+  (* keep *) logic    [1:0][USERS_PER_SLICE-1:0][INDEX_BITS-1:0] follower_count_after;
+  (* keep *) logic    [1:0][USERS_PER_SLICE-1:0][RING_BITS-1:0]  follower_base_after;
+  (* keep *) logic    [1:0][2:0]                                 discards_after;
+  logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] count_second;
+  logic    [USERS_PER_SLICE-1:0][INDEX_BITS-1:0] follower_count_second;
   logic                                          readout_idle;
 
   logic    [2:0]                                 discarded;
@@ -87,129 +101,170 @@ module uci_region_state
 
   // events of one cycle in order: a kept region given up, job start, job end, the head entry,
   // the second write
+  // In revision B the write grants follow the part-2 read's request late in the cycle, so the
+  // update is formed for the head entry left and for it taken, on kept nets, and the grants pick
+  // one last. The second write only adds to a count.
   always_comb begin
-    discards = '0;
     for (int u = 0; u < USERS_PER_SLICE; u++) begin
-      next_state[u] = state[u];
-      next_follower[u] = follower[u];
-      next_ended[u] = ended[u];
-      next_slot[u] = slot[u];
-      next_follower_slot[u] = follower_slot[u];
-      next_count[u] = count[u];
-      next_base[u] = base[u];
-      next_follower_count[u] = follower_count[u];
-      next_follower_base[u] = follower_base[u];
+      kept_stays[u] = kept[u] && !(job_start && job_user == LOCAL_BITS'(u))
+                   && !(!claimed[u] || job_start || pending_first[u]);
+    end
 
-      // both writes of the cycle in one adder, counted for the user's latest slot
-      // A start of the user never leaves with a write of the same user, so a region that is kept
-      // now stays kept for this cycle's writes unless it is given up or read. The write of a bad
-      // slot's end is not counted, because that slot is discarded.
-      added[u] = {1'b0, head_pop && head_user == LOCAL_BITS'(u) && head_write && !(head_last && head_bad)}
-               + {1'b0, second_pop && second_user == LOCAL_BITS'(u)};
-      if (kept[u]) begin
-        next_follower_count[u] = follower_count[u] + INDEX_BITS'(added[u]);
-      end
+    for (int pop = 0; pop < 2; pop++) begin
+      discards_after[pop] = '0;
+      for (int u = 0; u < USERS_PER_SLICE; u++) begin
+        logic head_here;
+        logic head_added;
 
-      // a kept region is given up when its claim has gone, when another user's job takes the
-      // readout, or when a further slot has been classified, because the previous configuration
-      // then belongs to the next slot
-      if (kept[u] && !(job_start && job_user == LOCAL_BITS'(u))
-          && (!claimed[u] || job_start || pending_first[u])) begin
-        discards = discards + 1'b1;
-        next_state[u] = ended[u] ? COMPLETE : FILLING;
-        next_follower[u] = 1'b0;
-        next_ended[u] = 1'b0;
-        next_slot[u] = follower_slot[u];
-        next_count[u] = follower_count[u] + INDEX_BITS'(added[u]);
-        next_base[u] = follower_base[u];
-      end
+        head_here = (pop == 1) && head_user == LOCAL_BITS'(u);
+        state_after[pop][u] = state[u];
+        follower_after[pop][u] = follower[u];
+        ended_after[pop][u] = ended[u];
+        slot_after[pop][u] = slot[u];
+        follower_slot_after[pop][u] = follower_slot[u];
+        count_after[pop][u] = count[u];
+        base_after[pop][u] = base[u];
+        follower_count_after[pop][u] = follower_count[u];
+        follower_base_after[pop][u] = follower_base[u];
 
-      // the next slot of a kept region goes on behind the job with the writes it has done
-      if (job_start && job_user == LOCAL_BITS'(u)) begin
-        next_state[u] = READING;
+        // writes count for the user's latest slot
+        // A start of the user never leaves with a write of the same user, so a region that is
+        // kept now stays kept for this cycle's writes unless it is given up or read. The write of
+        // a bad slot's end is not counted, because that slot is discarded.
+        head_added = head_here && head_write && !(head_last && head_bad);
         if (kept[u]) begin
-          next_slot[u] = follower_slot[u];
-          next_count[u] = follower_count[u] + INDEX_BITS'(added[u]);
-          next_base[u] = follower_base[u];
+          follower_count_after[pop][u] = follower_count[u] + INDEX_BITS'(head_added);
         end
-      end
 
-      // the slot that started behind the job keeps its words
-      if (job_end && job_user == LOCAL_BITS'(u)) begin
-        if (follower[u] && ended[u]) begin
-          next_state[u] = COMPLETE;
-        end else if (follower[u]) begin
-          next_state[u] = FILLING;
-        end else begin
-          next_state[u] = EMPTY;
-          next_count[u] = '0;
+        // a kept region is given up when its claim has gone, when another user's job takes the
+        // readout, or when a further slot has been classified, because the previous configuration
+        // then belongs to the next slot
+        if (kept[u] && !(job_start && job_user == LOCAL_BITS'(u))
+            && (!claimed[u] || job_start || pending_first[u])) begin
+          discards_after[pop] = discards_after[pop] + 1'b1;
+          state_after[pop][u] = ended[u] ? COMPLETE : FILLING;
+          follower_after[pop][u] = 1'b0;
+          ended_after[pop][u] = 1'b0;
+          slot_after[pop][u] = follower_slot[u];
+          count_after[pop][u] = follower_count[u] + INDEX_BITS'(head_added);
+          base_after[pop][u] = follower_base[u];
         end
-        next_follower[u] = 1'b0;
-        next_ended[u] = 1'b0;
-      end
 
-      // slot starts and ends behind a job or a kept region leave the queue at once
-      if (head_pop && head_user == LOCAL_BITS'(u)) begin
-        if (head_first) begin
-          if (next_state[u] == READING) begin
-            if (next_follower[u]) begin
-              discards = discards + 1'b1;
-            end
-            next_follower[u] = 1'b1;
-            next_ended[u] = 1'b0;
-            next_slot[u] = head_slot;
-            next_count[u] = '0;
-            next_base[u] = head_position;
-          end else if (next_state[u] == COMPLETE && next_follower[u]) begin
-            if (next_ended[u]) begin
-              discards = discards + 1'b1;
-            end
-            next_ended[u] = 1'b0;
-            next_follower_slot[u] = head_slot;
-            next_follower_count[u] = '0;
-            next_follower_base[u] = head_position;
-          end else if (next_state[u] == COMPLETE && claimed[u] && readout_idle && !pending_more[u]) begin
-            next_follower[u] = 1'b1;
-            next_ended[u] = 1'b0;
-            next_follower_slot[u] = head_slot;
-            next_follower_count[u] = '0;
-            next_follower_base[u] = head_position;
-          end else begin
-            if (next_state[u] != EMPTY) begin
-              discards = discards + 1'b1;
-            end
-            next_state[u] = FILLING;
-            next_slot[u] = head_slot;
-            next_count[u] = '0;
-            next_base[u] = head_position;
+        // the next slot of a kept region goes on behind the job with the writes it has done
+        if (job_start && job_user == LOCAL_BITS'(u)) begin
+          state_after[pop][u] = READING;
+          if (kept[u]) begin
+            slot_after[pop][u] = follower_slot[u];
+            count_after[pop][u] = follower_count[u] + INDEX_BITS'(head_added);
+            base_after[pop][u] = follower_base[u];
           end
         end
-        if (head_last && (next_state[u] == READING || next_state[u] == COMPLETE) && next_follower[u]) begin
-          if (head_bad) begin
-            next_follower[u] = 1'b0;
-            if (next_state[u] == READING) begin
-              next_count[u] = '0;
+
+        // the slot that started behind the job keeps its words
+        if (job_end && job_user == LOCAL_BITS'(u)) begin
+          if (follower[u] && ended[u]) begin
+            state_after[pop][u] = COMPLETE;
+          end else if (follower[u]) begin
+            state_after[pop][u] = FILLING;
+          end else begin
+            state_after[pop][u] = EMPTY;
+            count_after[pop][u] = '0;
+          end
+          follower_after[pop][u] = 1'b0;
+          ended_after[pop][u] = 1'b0;
+        end
+
+        // slot starts and ends behind a job or a kept region leave the queue at once
+        if (head_here) begin
+          if (head_first) begin
+            if (state_after[pop][u] == READING) begin
+              if (follower_after[pop][u]) begin
+                discards_after[pop] = discards_after[pop] + 1'b1;
+              end
+              follower_after[pop][u] = 1'b1;
+              ended_after[pop][u] = 1'b0;
+              slot_after[pop][u] = head_slot;
+              count_after[pop][u] = '0;
+              base_after[pop][u] = head_position;
+            end else if (state_after[pop][u] == COMPLETE && follower_after[pop][u]) begin
+              if (ended_after[pop][u]) begin
+                discards_after[pop] = discards_after[pop] + 1'b1;
+              end
+              ended_after[pop][u] = 1'b0;
+              follower_slot_after[pop][u] = head_slot;
+              follower_count_after[pop][u] = '0;
+              follower_base_after[pop][u] = head_position;
+            end else if (state_after[pop][u] == COMPLETE && claimed[u] && readout_idle && !pending_more[u]) begin
+              follower_after[pop][u] = 1'b1;
+              ended_after[pop][u] = 1'b0;
+              follower_slot_after[pop][u] = head_slot;
+              follower_count_after[pop][u] = '0;
+              follower_base_after[pop][u] = head_position;
             end else begin
-              next_follower_count[u] = '0;
+              if (state_after[pop][u] != EMPTY) begin
+                discards_after[pop] = discards_after[pop] + 1'b1;
+              end
+              state_after[pop][u] = FILLING;
+              slot_after[pop][u] = head_slot;
+              count_after[pop][u] = '0;
+              base_after[pop][u] = head_position;
             end
-            discards = discards + 1'b1;
-          end else begin
-            next_ended[u] = 1'b1;
           end
-        end else if (head_last && next_state[u] == FILLING) begin
-          if (head_bad) begin
-            next_state[u] = EMPTY;
-            next_count[u] = '0;
-            discards = discards + 1'b1;
-          end else begin
-            next_state[u] = COMPLETE;
+          if (head_last && (state_after[pop][u] == READING || state_after[pop][u] == COMPLETE)
+              && follower_after[pop][u]) begin
+            if (head_bad) begin
+              follower_after[pop][u] = 1'b0;
+              if (state_after[pop][u] == READING) begin
+                count_after[pop][u] = '0;
+              end else begin
+                follower_count_after[pop][u] = '0;
+              end
+              discards_after[pop] = discards_after[pop] + 1'b1;
+            end else begin
+              ended_after[pop][u] = 1'b1;
+            end
+          end else if (head_last && state_after[pop][u] == FILLING) begin
+            if (head_bad) begin
+              state_after[pop][u] = EMPTY;
+              count_after[pop][u] = '0;
+              discards_after[pop] = discards_after[pop] + 1'b1;
+            end else begin
+              state_after[pop][u] = COMPLETE;
+            end
           end
         end
-      end
 
-      if (!kept[u]) begin
-        next_count[u] = next_count[u] + INDEX_BITS'(added[u]);
+        if (!kept[u]) begin
+          count_after[pop][u] = count_after[pop][u] + INDEX_BITS'(head_added);
+        end
       end
+    end
+
+    // the second write pops only with the head
+    for (int u = 0; u < USERS_PER_SLICE; u++) begin
+      count_second[u] = count_after[1][u] + 1'b1;
+      follower_count_second[u] = follower_count_after[1][u] + 1'b1;
+    end
+  end
+
+  // the grants pick last
+  always_comb begin
+    logic pick;
+    pick = head_pop;
+    discards = discards_after[pick];
+    for (int u = 0; u < USERS_PER_SLICE; u++) begin
+      logic second_here;
+      second_here = second_pop && second_user == LOCAL_BITS'(u);
+      next_state[u] = state_after[pick][u];
+      next_follower[u] = follower_after[pick][u];
+      next_ended[u] = ended_after[pick][u];
+      next_slot[u] = slot_after[pick][u];
+      next_follower_slot[u] = follower_slot_after[pick][u];
+      next_base[u] = base_after[pick][u];
+      next_follower_base[u] = follower_base_after[pick][u];
+      next_count[u] = (second_here && !kept_stays[u]) ? count_second[u] : count_after[pick][u];
+      next_follower_count[u] = (second_here && kept_stays[u]) ? follower_count_second[u]
+                             : follower_count_after[pick][u];
     end
   end
 
