@@ -152,6 +152,11 @@ module uci_tb;
   result_t result_presented;
   longint part1_moved_cycle;
 
+  // a moved result kept from the model until the bench has seen at the pins what the block made of it
+  bit defer_result;
+  bit result_deferred;
+  bit [31:0] deferred_result;
+
   int ready_percent_data;
   int ready_percent_uci;
   bit [SLICES-1:0] dat_hold;
@@ -250,6 +255,8 @@ module uci_tb;
     accepted_total = 0;
     result_presenting = 0;
     part1_moved_cycle = -1;
+    defer_result = 0;
+    result_deferred = 0;
     ready_percent_data = 100;
     ready_percent_uci = 100;
     dat_hold = '0;
@@ -408,7 +415,13 @@ module uci_tb;
     end
     if (result_presenting && part1_ready === 1'b1) begin
       if (trace) info($sformatf("part-1 result %08h moved", result_presented.data));
-      if (!reset_window) model.part1_in(result_presented.data);
+      if (!reset_window && defer_result) begin
+        deferred_result = result_presented.data;
+        result_deferred = 1;
+        defer_result = 0;
+      end else if (!reset_window) begin
+        model.part1_in(result_presented.data);
+      end
       part1_moved_cycle = cycle;
       for (int s = 0; s < STREAMS; s++)
         if (stream_stop[s] && stop_user[s] == int'(result_presented.data[5:0])) stop_until[s] = cycle + stop_delay[s];
@@ -1271,8 +1284,9 @@ module uci_tb;
     uci_slots = queued_slots[stream] - queued;
   endtask
 
-  // the part-1 result of every slot of user s once its CSI part-1 words have left
-  task automatic send_after_csi1(int user, int count);
+  // the part-1 result of every slot of user s once its CSI part-1 words have left, with rank entries
+  // 0 and 1 in turn unless a rank is given
+  task automatic send_after_csi1(int user, int count, int rank = -1, int slack = 60000);
     placement place;
     user_state state;
     int last_csi1;
@@ -1292,7 +1306,7 @@ module uci_tb;
         foreach (state.direct_uci[j])
           if (state.direct_uci[j].tag[7:6] == KIND_CSI1) waiting = 1;
       end while (waiting);
-      send_result(user, i % 2, 0, state.slot, 60000);
+      send_result(user, rank < 0 ? i % 2 : rank, 0, state.slot, slack);
     end
   endtask
 
@@ -2452,6 +2466,133 @@ module uci_tb;
     wait_drain(2000, {what, ", jobs of the next slots"});
     for (int u = 1; u <= 17; u += 8) check_user(u, what);
     check_counters("kept regions");
+  endtask
+
+  // user 0's shape in the kept-region timing cases: Qm 2, no DMRS, no HARQ-ACK, CSI part 1 first
+  // and rank entry 0 alone, with a payload of `payload` REs
+  function automatic user_config entry0_config(int user, int prb, int last, int csi1, int payload);
+    user_config cfg;
+    cfg = base_config(user, 2, prb, 0, last, 14'h0);
+    cfg.regs[4] = csi1;
+    cfg.set_csi2(32'h1000, 8191, 4'b0001, payload, 0, 0, 0);
+    return cfg;
+  endfunction
+
+  // returns at the falling edge after which a word put on an idle stream, or a result sent with no
+  // delay, moves at rising edge `target`, or at the next falling edge if that is too late
+  task automatic before_edge(longint target);
+    do @(negedge clk); while (cycle + 2 < target);
+  endtask
+
+  // pin monitor of the kept-region and merge cases
+  // it counts the CSI part-2 words of each user and slot number, and the word that carried the end
+  // bit, and while waits_counted is 1 the cycles in which a stream offers a word and llr_ready is 0
+  int watch_generation;
+  bit waits_counted;
+  int csi2_words[NUM_USERS][4];
+  int csi2_ends[NUM_USERS][4];
+  int csi2_end_word[NUM_USERS][4];
+  int counted_cycles;
+  int stream_offers[STREAMS];
+  int stream_waits[STREAMS];
+  int wait_run[STREAMS];
+  int wait_longest[STREAMS];
+
+  function automatic void clear_csi2(int user);
+    for (int slot = 0; slot < 4; slot++) begin
+      csi2_words[user][slot] = 0;
+      csi2_ends[user][slot] = 0;
+      csi2_end_word[user][slot] = -1;
+    end
+  endfunction
+
+  function automatic void clear_waits();
+    counted_cycles = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_offers[s] = 0;
+      stream_waits[s] = 0;
+      wait_run[s] = 0;
+      wait_longest[s] = 0;
+    end
+  endfunction
+
+  // a monitor of an earlier case stops once a new one starts
+  task automatic watch_pins();
+    watch_generation++;
+    for (int u = 0; u < NUM_USERS; u++) clear_csi2(u);
+    clear_waits();
+    waits_counted = 0;
+    fork
+      begin
+        automatic int generation = watch_generation;
+        while (generation == watch_generation) begin
+          @(posedge clk);
+          for (int t = 0; t < 2; t++) begin
+            logic [27:0] tag;
+            int user;
+            tag = uci_tag[28*t +: 28];
+            user = tag[5:0];
+            if (uci_valid[t] === 1'b1 && uci_ready[t] === 1'b1 && tag[7:6] == KIND_CSI2 && user < NUM_USERS) begin
+              csi2_words[user][tag[25:24]]++;
+              if (tag[27]) begin
+                csi2_ends[user][tag[25:24]]++;
+                csi2_end_word[user][tag[25:24]] = csi2_words[user][tag[25:24]] - 1;
+              end
+            end
+          end
+          if (waits_counted) begin
+            counted_cycles++;
+            for (int s = 0; s < STREAMS; s++) begin
+              if (llr_valid[s] === 1'b1) stream_offers[s]++;
+              if (llr_valid[s] === 1'b1 && llr_ready[s] !== 1'b1) begin
+                stream_waits[s]++;
+                wait_run[s]++;
+                if (wait_run[s] > wait_longest[s]) wait_longest[s] = wait_run[s];
+              end else begin
+                wait_run[s] = 0;
+              end
+            end
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // the bench prints only its first errors, so each of these cases gives its own count
+  function automatic void report_errors(string what, int errors_before);
+    info($sformatf("%s: %0d errors", what, errors - errors_before));
+  endfunction
+
+  // a job's CSI part-2 words at the pins: `count` of them, with the end bit on the last alone
+  function automatic bit csi2_job_whole(int user, int slot, int count);
+    return csi2_words[user][slot] == count && csi2_ends[user][slot] == 1 && csi2_end_word[user][slot] == count - 1;
+  endfunction
+
+  function automatic string csi2_job_text(int user, int slot);
+    return $sformatf("%0d CSI part-2 words of user %0d slot %0d, %0d end bits, the last on word %0d",
+                     csi2_words[user][slot], user, slot, csi2_ends[user][slot], csi2_end_word[user][slot]);
+  endfunction
+
+  // the REs of a stream in the order user, filler, filler, filler for `positions` positions, then to
+  // the end of both open slots. Each user's next slot follows its last RE at once, and `user` sends
+  // at most `limit` slots, after which the filler takes its turns
+  task automatic shared_stream(int stream, int user, int filler, int positions, int limit, output int slots);
+    re_t own[$];
+    re_t other[$];
+    int queued;
+    queued = queued_slots[user];
+    for (int position = 0; position < positions || own.size() + other.size() != 0; position++) begin
+      bit opening;
+      bit taken;
+      re_t re;
+      opening = position < positions;
+      taken = 0;
+      if (position % 4 == 0 && (own.size() != 0 || queued_slots[user] - queued < limit))
+        taken = take_re(own, user, opening, re);
+      if (!taken) taken = take_re(other, filler, opening, re);
+      if (taken) stream_queue[stream].push_back(re);
+    end
+    slots = queued_slots[user] - queued;
   endtask
 
   // one- and two-bit CSI part 1 and CSI part 2
