@@ -2573,6 +2573,78 @@ module uci_tb;
                      csi2_words[user][slot], user, slot, csi2_ends[user][slot], csi2_end_word[user][slot]);
   endfunction
 
+  // two slots behind a job that its UCI stream holds
+  // user 0 sends 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 on REs
+  // 1 to 11 and 13 to 19, and UL-SCH on REs 20 to 23. Slot A's job waits on the held UCI stream 0,
+  // so slot B's candidates wait behind it and the input stops, with B's end, C's start and C's
+  // first candidate queued close behind each other. C starts while A's job still reads and B has
+  // ended, so B's region is discarded and its entry removed as stale, and C's region must hold C's
+  // own 18 candidates
+  task automatic held_job_writes_case();
+    string what;
+    int slot_a;
+    int slot_b;
+    int slot_c;
+    longint moved;
+    longint b_first;
+    longint b_last;
+    int errors_before;
+    errors_before = errors;
+    what = "two slots behind a job held by its UCI stream";
+    watchdog_cycles = cycle + 20000;
+    configure(0, entry0_config(0, 2, 0, 2, 18));
+    enable();
+    watch_pins();
+
+    // slot A, and its job behind the held stream
+    push_slot(0, 0);
+    wait_slot_end(0, 1);
+    wait_drain(2000, {what, ", slot A"});
+    slot_a = model.users[0].slot;
+    slot_b = (slot_a + 1) % 4;
+    slot_c = (slot_a + 2) % 4;
+    uci_hold[0] = 1;
+    send_result(0, 0, 0, slot_a, 3000);
+    while (result_queue.size() != 0 || result_presenting) @(posedge clk);
+    moved = part1_moved_cycle;
+
+    // B and C back to back 30 cycles later, B's result 20 cycles into B, and the stream freed 10
+    // cycles after that
+    before_edge(moved + 30);
+    push_slot(0, 0);
+    push_slot(0, 0);
+    do @(negedge clk); while (!model.users[0].in_slot);
+    b_first = cycle;
+    before_edge(b_first + 20);
+    send_result(0, 0, 0, slot_b, 3000);
+    before_edge(b_first + 30);
+    uci_hold[0] = 0;
+    if (part1_moved_cycle != b_first + 20)
+      fail($sformatf("%s: B's result moved %0d cycles after B's first RE, not 20", what, part1_moved_cycle - b_first));
+    do @(negedge clk); while (slots_ended[0] < 2);
+    b_last = cycle;
+    info($sformatf("%s: B's first RE at %0d, its result at %0d, its last RE at %0d", what, b_first,
+                   part1_moved_cycle, b_last));
+    if (b_last - b_first < 24) fail($sformatf("%s: slot B never waited behind A's job", what));
+
+    // C's result once C has ended and its CSI part-1 words have left
+    wait_slot_end(0, 3);
+    while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+    send_result(0, 0, 0, slot_c, 3000);
+    wait_drain(3000, what);
+
+    info($sformatf("%s: %s; %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b),
+                   csi2_job_text(0, slot_c)));
+    if (!csi2_job_whole(0, slot_a, 18)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
+    if (csi2_words[0][slot_b] != 0 && !csi2_job_whole(0, slot_b, 18))
+      fail($sformatf("%s: B's job sent %s", what, csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_c, 18))
+      fail($sformatf("%s: C's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(0, slot_c)));
+    check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
   // the REs of a stream in the order user, filler, filler, filler for `positions` positions, then to
   // the end of both open slots. Each user's next slot follows its last RE at once, and `user` sends
   // at most `limit` slots, after which the filler takes its turns
@@ -3245,6 +3317,8 @@ module uci_tb;
         merge_cases();
         restart("kept_regions");
         kept_region_cases();
+        restart("held_job_writes");
+        held_job_writes_case();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
