@@ -2645,6 +2645,70 @@ module uci_tb;
     report_errors(what, errors_before);
   endtask
 
+  // a result for the slot that follows a kept region, `offset` cycles after its first RE
+  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs
+  // 1 to 20. Slot A's result is accepted while A fills, and A's last RE is held until at least 20
+  // cycles after it, with slot B one cycle behind, so A's region is kept. B's result must be
+  // accepted while A's job runs, and B's region fills behind A's
+  task automatic kept_next_result_case(int offset);
+    string what;
+    re_t slot[$];
+    re_t last;
+    int slot_a;
+    int slot_b;
+    longint b_first;
+    longint read_done;
+    int errors_before;
+    errors_before = errors;
+    what = $sformatf("result %0d cycles into the slot behind a kept region", offset);
+    watchdog_cycles = cycle + 20000;
+    configure(0, entry0_config(0, 2, 3, 1, 20));
+    enable();
+    watch_pins();
+
+    // slot A but its last RE, and its result once the CSI part-1 word has left
+    slot = slot_res(model.users[0].next_cfg, 0, rng);
+    last = slot.pop_back();
+    queued_slots[0]++;
+    foreach (slot[i]) stream_queue[0].push_back(slot[i]);
+    while (!(model.users[0].in_slot && model.users[0].direct_uci.size() == 0)) @(posedge clk);
+    slot_a = model.users[0].slot;
+    slot_b = (slot_a + 1) % 4;
+    send_result(0, 0, 0, slot_a, 1000);
+    while (result_queue.size() != 0 || result_presenting) @(posedge clk);
+    while (stream_queue[0].size() != 0 || presenting[0]) @(posedge clk);
+
+    // A's last RE, B one cycle behind it, and B's result
+    before_edge(part1_moved_cycle + 20);
+    stream_queue[0].push_back(last);
+    push_slot(0, 0);
+    do @(negedge clk); while (!(model.users[0].in_slot && model.users[0].slot == slot_b));
+    b_first = cycle;
+    before_edge(b_first + offset);
+    send_result(0, 0, 0, slot_b, 1000);
+    while (result_queue.size() != 0 || result_presenting) @(posedge clk);
+    if (part1_moved_cycle != b_first + offset)
+      fail($sformatf("%s: B's result moved %0d cycles after B's first RE", what, part1_moved_cycle - b_first));
+
+    // B's entry stays in the table until B's region is complete, and B's last RE moves 95 cycles
+    // after its first at the earliest
+    apb_expect(ADDR_SCHED_STATUS, 1, {what, ", SCHED_STATUS with B's entry"});
+    read_done = cycle;
+    info($sformatf("%s: B's first RE at %0d, its result at %0d, SCHED_STATUS read by %0d", what,
+                   b_first, part1_moved_cycle, read_done));
+    if (read_done > b_first + 95) fail($sformatf("%s: SCHED_STATUS read ended too late to see B's entry", what));
+
+    wait_slot_end(0, 2);
+    wait_drain(3000, what);
+    info($sformatf("%s: %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_a, 20)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
+    if (!csi2_job_whole(0, slot_b, 20))
+      fail($sformatf("%s: B's job sent %s, expected 20 with the end bit on word 19", what, csi2_job_text(0, slot_b)));
+    check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
   // the REs of a stream in the order user, filler, filler, filler for `positions` positions, then to
   // the end of both open slots. Each user's next slot follows its last RE at once, and `user` sends
   // at most `limit` slots, after which the filler takes its turns
@@ -3319,6 +3383,10 @@ module uci_tb;
         kept_region_cases();
         restart("held_job_writes");
         held_job_writes_case();
+        for (int offset = 12; offset <= 18; offset++) begin
+          restart($sformatf("kept_next_result_%0d", offset));
+          kept_next_result_case(offset);
+        end
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
