@@ -2709,6 +2709,141 @@ module uci_tb;
     report_errors(what, errors_before);
   endtask
 
+  // a slot's result sent d cycles after the slot's last RE, with the next slot one cycle behind it
+  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of
+  // entry 0 on the other REs of symbol 0, with no other traffic. As d grows the block first keeps
+  // the region and runs its job, then accepts the result and removes its entry as stale, then drops
+  // it. The model makes a claim as the result moves and takes a slot start as its first RE moves,
+  // which puts every d above 0 among the drops, so each round's result and slot start are held from
+  // it until the pins show the outcome, and are then given to it in the order that the outcome needs
+  task automatic result_delay_cases();
+    localparam int DELAYS = 15;
+    localparam int RAN = 0;
+    localparam int STALE = 1;
+    localparam int DROPPED = 2;
+    int outcome[DELAYS];
+    int last_ran;
+    int first_stale;
+    int last_stale;
+    int first_dropped;
+    string text;
+    int errors_before;
+    errors_before = errors;
+    watchdog_cycles = cycle + 60000;
+    configure(0, entry0_config(0, 2, 3, 4, 20));
+    enable();
+    watch_pins();
+
+    for (int d = 0; d < DELAYS; d++) begin
+      string what;
+      re_t slot[$];
+      re_t last;
+      int ended;
+      int slot_n;
+      longint last_moved;
+      longint moved;
+      bit ran;
+      what = $sformatf("result %0d cycles after the slot's last RE", d);
+      clear_csi2(0);
+      ended = slots_ended[0];
+      slot = slot_res(model.users[0].next_cfg, 0, rng);
+      last = slot.pop_back();
+      queued_slots[0]++;
+      foreach (slot[i]) stream_queue[0].push_back(slot[i]);
+      while (stream_queue[0].size() != 0 || presenting[0]) @(posedge clk);
+      wait_cycles(40);
+      slot_n = model.users[0].slot;
+
+      // the last RE, the next slot right behind it, and the result
+      model.hold_starts(0);
+      defer_result = 1;
+      @(negedge clk);
+      stream_queue[0].push_back(last);
+      push_slot(0, 0);
+      send_result(0, 0, 0, slot_n, 4000, 1 + d);
+      do @(negedge clk); while (slots_ended[0] == ended);
+      last_moved = cycle;
+      while (!result_deferred) @(negedge clk);
+      moved = part1_moved_cycle;
+      if (moved - last_moved != d)
+        fail($sformatf("%s: the result moved %0d cycles after the last RE", what, moved - last_moved));
+
+      // a word of the job seen at a falling edge moves at the next rising edge, so the model takes
+      // the result and the kept region just before it
+      ran = 0;
+      while (!ran && cycle < moved + 200) begin
+        @(negedge clk);
+        ran = uci_valid[0] === 1'b1 && uci_ready[0] === 1'b1 && uci_tag[5:0] == 0 &&
+              uci_tag[7:6] == KIND_CSI2 && uci_tag[25:24] == slot_n;
+      end
+      if (ran) begin
+        outcome[d] = RAN;
+        model.part1_in(deferred_result);
+        model.release_starts(0);
+      end else begin
+        bit [31:0] dropped;
+        bit [31:0] stale;
+        bit error;
+        apb_read(ADDR_PART1_DROPPED, dropped, error);
+        if (error) fail({what, ": PART1_DROPPED read gave pslverr"});
+        apb_read(ADDR_JOBS_STALE, stale, error);
+        if (error) fail({what, ": JOBS_STALE read gave pslverr"});
+        model.release_starts(0);
+        if (dropped == model.part1_dropped + 1 && stale == model.jobs_stale) begin
+          outcome[d] = DROPPED;
+          model.part1_in(deferred_result);
+        end else if (dropped == model.part1_dropped && stale == model.jobs_stale + 1) begin
+          // the model has no claim in flight, so the entry that the block accepted and then
+          // removed is counted here
+          outcome[d] = STALE;
+          model.jobs_stale = model.bump(model.jobs_stale);
+        end else begin
+          outcome[d] = -1;
+          fail($sformatf("%s: no job and no single outcome, PART1_DROPPED %0d (was %0d), JOBS_STALE %0d (was %0d)",
+                         what, dropped, model.part1_dropped, stale, model.jobs_stale));
+        end
+      end
+      result_deferred = 0;
+      wait_slot_end(0, ended + 2);
+      wait_drain(3000, what);
+      info($sformatf("%s: %s, %s", what,
+                     outcome[d] == RAN ? "region kept and its job ran" :
+                     outcome[d] == STALE ? "accepted, then removed as stale" :
+                     outcome[d] == DROPPED ? "dropped" : "no outcome", csi2_job_text(0, slot_n)));
+      if (outcome[d] == RAN ? !csi2_job_whole(0, slot_n, 20) : csi2_words[0][slot_n] != 0)
+        fail($sformatf("%s: %s", what, csi2_job_text(0, slot_n)));
+      check_counters(what, 0);
+
+      // the next slot's own job
+      send_result(0, 0, 0, model.users[0].slot, 4000);
+      wait_drain(3000, {what, ", job of the next slot"});
+      if (!csi2_job_whole(0, model.users[0].slot, 20))
+        fail($sformatf("%s, job of the next slot: %s", what, csi2_job_text(0, model.users[0].slot)));
+    end
+
+    // the outcomes must run, go stale and drop in that order as d grows
+    last_ran = -1;
+    first_stale = -1;
+    last_stale = -1;
+    first_dropped = -1;
+    for (int d = 0; d < DELAYS; d++) begin
+      if (d > 0 && outcome[d] < outcome[d - 1])
+        fail($sformatf("result delays: outcome %0d at d=%0d after outcome %0d at d=%0d", outcome[d], d,
+                       outcome[d - 1], d - 1));
+      if (outcome[d] == RAN) last_ran = d;
+      if (outcome[d] == STALE && first_stale < 0) first_stale = d;
+      if (outcome[d] == STALE) last_stale = d;
+      if (outcome[d] == DROPPED && first_dropped < 0) first_dropped = d;
+    end
+    text = last_ran < 0 ? "kept for no d" : $sformatf("kept up to d=%0d", last_ran);
+    text = {text, first_stale < 0 ? ", stale for no d" : $sformatf(", stale %0d..%0d", first_stale, last_stale)};
+    text = {text, first_dropped < 0 ? ", dropped for no d" : $sformatf(", dropped from %0d", first_dropped)};
+    info($sformatf("result delays: %s", text));
+    check_user(0, "result delays");
+    check_counters("result delays");
+    report_errors("result delays", errors_before);
+  endtask
+
   // the REs of a stream in the order user, filler, filler, filler for `positions` positions, then to
   // the end of both open slots. Each user's next slot follows its last RE at once, and `user` sends
   // at most `limit` slots, after which the filler takes its turns
@@ -3381,6 +3516,8 @@ module uci_tb;
         merge_cases();
         restart("kept_regions");
         kept_region_cases();
+        restart("result_delays");
+        result_delay_cases();
         restart("held_job_writes");
         held_job_writes_case();
         for (int offset = 12; offset <= 18; offset++) begin
