@@ -2866,6 +2866,130 @@ module uci_tb;
     slots = queued_slots[user] - queued;
   endtask
 
+  // kept regions under the stream contract
+  // users 0 and 8 share stream 0 in the order 0, 8, 8, 8. User 0 has 14 symbols of 2 PRBs with CSI
+  // part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0 in symbol 0, and user 8 UL-SCH
+  // only. Each result follows its slot's CSI part 1, so every region is claimed long before its
+  // slot ends and is kept behind the next slot, which starts at once. The next slot's candidates
+  // wait for that job, and the input must not
+  task automatic kept_region_rate_case();
+    localparam int WARM_UP = 3000;
+    localparam int WINDOW = 12500;
+    string what;
+    int slots;
+    int words;
+    int ends;
+    int errors_before;
+    errors_before = errors;
+    what = "kept regions under the contract";
+    watchdog_cycles = cycle + 40000;
+    configure(0, entry0_config(0, 2, 13, 4, 20));
+    configure(8, base_config(8, 2, 4, 0, 13, 14'h0));
+    enable();
+    watch_pins();
+
+    shared_stream(0, 0, 8, WARM_UP + WINDOW, WARM_UP + WINDOW, slots);
+    generators++;
+    fork
+      begin
+        send_after_csi1(0, slots, 0, 3000);
+        generators--;
+      end
+    join_none
+    wait_cycles(WARM_UP);
+    waits_counted = 1;
+    wait_cycles(WINDOW);
+    waits_counted = 0;
+    while (generators != 0) @(posedge clk);
+    wait_drain(6000, what);
+
+    words = 0;
+    ends = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      words += csi2_words[0][slot];
+      ends += csi2_ends[0][slot];
+    end
+    info($sformatf("%s: stream 0 waited %0d of %0d cycles, the longest wait %0d cycles, %0.4f REs a cycle",
+                   what, stream_waits[0], counted_cycles, wait_longest[0],
+                   real'(stream_offers[0] - stream_waits[0]) / real'(counted_cycles)));
+    info($sformatf("%s: %0d slots of user 0, %0d jobs ended, %0d CSI part-2 words", what, slots, ends, words));
+    if (stream_offers[0] != counted_cycles)
+      fail($sformatf("%s: stream 0 offered a word in only %0d of %0d cycles", what, stream_offers[0], counted_cycles));
+    if (stream_waits[0] != 0)
+      fail($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, stream_waits[0],
+                     wait_longest[0]));
+    if (ends != slots || words != 20 * slots)
+      fail($sformatf("%s: %0d jobs ended with %0d CSI part-2 words for %0d slots of 20 candidates", what,
+                     ends, words, slots));
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
+  // urgent held words at a UCI merge under the stream contract
+  // streams 1 to 3 carry users 1 to 3 in slots of 12 REs with CSI part 1 on REs 0, 4 and 8, so each
+  // of slices 1 to 3 offers a direct UCI word in one cycle of four. Stream 0 carries users 0 and 8
+  // in the order 0, 8, 8, 8, and user 0 sends one slot of 10 PRBs over symbols 0 to 3 with 12 REs
+  // of CSI part 1 and 400 candidates of entry 0. With URGENT_THRESHOLD at 65535 its job is urgent
+  // from the start, and no stream may wait while its words leave
+  task automatic urgent_merge_rate_case();
+    localparam int POSITIONS = 4800;
+    string what;
+    int slots;
+    int slot;
+    int waits;
+    int longest;
+    string text;
+    int errors_before;
+    errors_before = errors;
+    what = "urgent held words at a UCI merge";
+    watchdog_cycles = cycle + 30000;
+    configure(0, entry0_config(0, 10, 3, 12, 400));
+    configure(8, base_config(8, 2, 4, 0, 13, 14'h0));
+    for (int user = 1; user <= 3; user++) begin
+      user_config cfg;
+      cfg = base_config(user, 2, 1, 0, 0, 14'h0);
+      cfg.regs[4] = 3;
+      configure(user, cfg);
+    end
+    set_threshold(65535);
+    enable();
+    watch_pins();
+
+    shared_stream(0, 0, 8, POSITIONS, 1, slots);
+    for (int stream = 1; stream <= 3; stream++) repeat (POSITIONS / 12) push_slot(stream, stream);
+
+    // the result once the slot has ended and its CSI part-1 words have left
+    wait_slot_end(0, 1);
+    while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+    slot = model.users[0].slot;
+    send_result(0, 0, 0, slot, 30000);
+    while (csi2_words[0][slot] == 0 && cycle < watchdog_cycles) @(posedge clk);
+    waits_counted = 1;
+    while (csi2_words[0][slot] < 400 && cycle < watchdog_cycles) @(posedge clk);
+    waits_counted = 0;
+    wait_drain(6000, what);
+
+    waits = 0;
+    longest = 0;
+    text = "";
+    for (int stream = 0; stream <= 3; stream++) begin
+      waits += stream_waits[stream];
+      if (wait_longest[stream] > longest) longest = wait_longest[stream];
+      text = {text, $sformatf(" %0d", stream_waits[stream])};
+      if (stream_offers[stream] != counted_cycles)
+        fail($sformatf("%s: stream %0d offered a word in only %0d of %0d cycles", what, stream,
+                       stream_offers[stream], counted_cycles));
+    end
+    info($sformatf("%s: streams 0 to 3 waited %0d cycles in %0d (by stream:%s), the longest wait %0d cycles, %s REs a cycle",
+                   what, waits, counted_cycles, text, longest, rate(4 * counted_cycles - waits, counted_cycles)));
+    if (!csi2_job_whole(0, slot, 400)) fail($sformatf("%s: %s", what, csi2_job_text(0, slot)));
+    if (waits != 0)
+      fail($sformatf("%s: streams 0 to 3 waited %0d cycles while user 0's urgent words left, the longest wait %0d cycles",
+                     what, waits, longest));
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
   // one- and two-bit CSI part 1 and CSI part 2
   // user 3 also has a one-bit HARQ-ACK whose reserved REs puncture part-2 candidates, so its
   // one-bit CSI part 2 holds erasures
@@ -3502,6 +3626,10 @@ module uci_tb;
         test_uci_dense();
         restart("held_csi2_rate");
         held_csi2_rate_case();
+        restart("kept_region_rate");
+        kept_region_rate_case();
+        restart("urgent_merge_rate");
+        urgent_merge_rate_case();
       end
       "resets": test_resets();
       "errors": test_errors();
