@@ -152,6 +152,11 @@ module uci_tb;
   result_t result_presented;
   longint part1_moved_cycle;
 
+  // a moved result kept from the model until the bench has seen at the pins what the block made of it
+  bit defer_result;
+  bit result_deferred;
+  bit [31:0] deferred_result;
+
   int ready_percent_data;
   int ready_percent_uci;
   bit [SLICES-1:0] dat_hold;
@@ -250,6 +255,8 @@ module uci_tb;
     accepted_total = 0;
     result_presenting = 0;
     part1_moved_cycle = -1;
+    defer_result = 0;
+    result_deferred = 0;
     ready_percent_data = 100;
     ready_percent_uci = 100;
     dat_hold = '0;
@@ -408,7 +415,13 @@ module uci_tb;
     end
     if (result_presenting && part1_ready === 1'b1) begin
       if (trace) info($sformatf("part-1 result %08h moved", result_presented.data));
-      if (!reset_window) model.part1_in(result_presented.data);
+      if (!reset_window && defer_result) begin
+        deferred_result = result_presented.data;
+        result_deferred = 1;
+        defer_result = 0;
+      end else if (!reset_window) begin
+        model.part1_in(result_presented.data);
+      end
       part1_moved_cycle = cycle;
       for (int s = 0; s < STREAMS; s++)
         if (stream_stop[s] && stop_user[s] == int'(result_presented.data[5:0])) stop_until[s] = cycle + stop_delay[s];
@@ -1271,8 +1284,9 @@ module uci_tb;
     uci_slots = queued_slots[stream] - queued;
   endtask
 
-  // the part-1 result of every slot of user s once its CSI part-1 words have left
-  task automatic send_after_csi1(int user, int count);
+  // the part-1 result of every slot of user s once its CSI part-1 words have left, with rank entries
+  // 0 and 1 in turn unless a rank is given
+  task automatic send_after_csi1(int user, int count, int rank = -1, int slack = 60000);
     placement place;
     user_state state;
     int last_csi1;
@@ -1292,7 +1306,7 @@ module uci_tb;
         foreach (state.direct_uci[j])
           if (state.direct_uci[j].tag[7:6] == KIND_CSI1) waiting = 1;
       end while (waiting);
-      send_result(user, i % 2, 0, state.slot, 60000);
+      send_result(user, rank < 0 ? i % 2 : rank, 0, state.slot, slack);
     end
   endtask
 
@@ -2454,6 +2468,528 @@ module uci_tb;
     check_counters("kept regions");
   endtask
 
+  // user 0's shape in the kept-region timing cases: Qm 2, no DMRS, no HARQ-ACK, CSI part 1 first
+  // and rank entry 0 alone, with a payload of `payload` REs
+  function automatic user_config entry0_config(int user, int prb, int last, int csi1, int payload);
+    user_config cfg;
+    cfg = base_config(user, 2, prb, 0, last, 14'h0);
+    cfg.regs[4] = csi1;
+    cfg.set_csi2(32'h1000, 8191, 4'b0001, payload, 0, 0, 0);
+    return cfg;
+  endfunction
+
+  // returns at the falling edge after which a word put on an idle stream, or a result sent with no
+  // delay, moves at rising edge `target`, or at the next falling edge if that is too late
+  task automatic before_edge(longint target);
+    do @(negedge clk); while (cycle + 2 < target);
+  endtask
+
+  // pin monitor of the kept-region and merge cases
+  // it counts the CSI part-2 words of each user and slot number, and the word that carried the end
+  // bit, and while waits_counted is 1 the cycles in which a stream offers a word and llr_ready is 0
+  int watch_generation;
+  bit waits_counted;
+  int csi2_words[NUM_USERS][4];
+  int csi2_ends[NUM_USERS][4];
+  int csi2_end_word[NUM_USERS][4];
+  int counted_cycles;
+  int stream_offers[STREAMS];
+  int stream_waits[STREAMS];
+  int wait_run[STREAMS];
+  int wait_longest[STREAMS];
+
+  function automatic void clear_csi2(int user);
+    for (int slot = 0; slot < 4; slot++) begin
+      csi2_words[user][slot] = 0;
+      csi2_ends[user][slot] = 0;
+      csi2_end_word[user][slot] = -1;
+    end
+  endfunction
+
+  function automatic void clear_waits();
+    counted_cycles = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_offers[s] = 0;
+      stream_waits[s] = 0;
+      wait_run[s] = 0;
+      wait_longest[s] = 0;
+    end
+  endfunction
+
+  // a monitor of an earlier case stops once a new one starts
+  task automatic watch_pins();
+    watch_generation++;
+    for (int u = 0; u < NUM_USERS; u++) clear_csi2(u);
+    clear_waits();
+    waits_counted = 0;
+    fork
+      begin
+        automatic int generation = watch_generation;
+        while (generation == watch_generation) begin
+          @(posedge clk);
+          for (int t = 0; t < 2; t++) begin
+            logic [27:0] tag;
+            int user;
+            tag = uci_tag[28*t +: 28];
+            user = tag[5:0];
+            if (uci_valid[t] === 1'b1 && uci_ready[t] === 1'b1 && tag[7:6] == KIND_CSI2 && user < NUM_USERS) begin
+              csi2_words[user][tag[25:24]]++;
+              if (tag[27]) begin
+                csi2_ends[user][tag[25:24]]++;
+                csi2_end_word[user][tag[25:24]] = csi2_words[user][tag[25:24]] - 1;
+              end
+            end
+          end
+          if (waits_counted) begin
+            counted_cycles++;
+            for (int s = 0; s < STREAMS; s++) begin
+              if (llr_valid[s] === 1'b1) stream_offers[s]++;
+              if (llr_valid[s] === 1'b1 && llr_ready[s] !== 1'b1) begin
+                stream_waits[s]++;
+                wait_run[s]++;
+                if (wait_run[s] > wait_longest[s]) wait_longest[s] = wait_run[s];
+              end else begin
+                wait_run[s] = 0;
+              end
+            end
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // the bench prints only its first errors, so each of these cases gives its own count
+  function automatic void report_errors(string what, int errors_before);
+    info($sformatf("%s: %0d errors", what, errors - errors_before));
+  endfunction
+
+  // a job's CSI part-2 words at the pins: `count` of them, with the end bit on the last alone
+  function automatic bit csi2_job_whole(int user, int slot, int count);
+    return csi2_words[user][slot] == count && csi2_ends[user][slot] == 1 && csi2_end_word[user][slot] == count - 1;
+  endfunction
+
+  function automatic string csi2_job_text(int user, int slot);
+    return $sformatf("%0d CSI part-2 words of user %0d slot %0d, %0d end bits, the last on word %0d",
+                     csi2_words[user][slot], user, slot, csi2_ends[user][slot], csi2_end_word[user][slot]);
+  endfunction
+
+  // two slots behind a job that its UCI stream holds
+  // user 0 sends 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 on REs
+  // 1 to 11 and 13 to 19, and UL-SCH on REs 20 to 23. Slot A's job waits on the held UCI stream 0,
+  // so slot B's candidates wait behind it and the input stops, with B's end, C's start and C's
+  // first candidate queued close behind each other. C starts while A's job still reads and B has
+  // ended, so B's region is discarded and its entry removed as stale, and C's region must hold C's
+  // own 18 candidates
+  task automatic held_job_writes_case();
+    string what;
+    int slot_a;
+    int slot_b;
+    int slot_c;
+    longint moved;
+    longint b_first;
+    longint b_last;
+    int errors_before;
+    errors_before = errors;
+    what = "two slots behind a job held by its UCI stream";
+    watchdog_cycles = cycle + 20000;
+    configure(0, entry0_config(0, 2, 0, 2, 18));
+    enable();
+    watch_pins();
+
+    // slot A, and its job behind the held stream
+    push_slot(0, 0);
+    wait_slot_end(0, 1);
+    wait_drain(2000, {what, ", slot A"});
+    slot_a = model.users[0].slot;
+    slot_b = (slot_a + 1) % 4;
+    slot_c = (slot_a + 2) % 4;
+    uci_hold[0] = 1;
+    send_result(0, 0, 0, slot_a, 3000);
+    while (result_queue.size() != 0 || result_presenting) @(posedge clk);
+    moved = part1_moved_cycle;
+
+    // B and C back to back 30 cycles later, B's result 20 cycles into B, and the stream freed 10
+    // cycles after that
+    before_edge(moved + 30);
+    push_slot(0, 0);
+    push_slot(0, 0);
+    do @(negedge clk); while (!model.users[0].in_slot);
+    b_first = cycle;
+    before_edge(b_first + 20);
+    send_result(0, 0, 0, slot_b, 3000);
+    before_edge(b_first + 30);
+    uci_hold[0] = 0;
+    if (part1_moved_cycle != b_first + 20)
+      fail($sformatf("%s: B's result moved %0d cycles after B's first RE, not 20", what, part1_moved_cycle - b_first));
+    do @(negedge clk); while (slots_ended[0] < 2);
+    b_last = cycle;
+    info($sformatf("%s: B's first RE at %0d, its result at %0d, its last RE at %0d", what, b_first,
+                   part1_moved_cycle, b_last));
+    if (b_last - b_first < 24) fail($sformatf("%s: slot B never waited behind A's job", what));
+
+    // C's result once C has ended and its CSI part-1 words have left
+    wait_slot_end(0, 3);
+    while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+    send_result(0, 0, 0, slot_c, 3000);
+    wait_drain(3000, what);
+
+    info($sformatf("%s: %s; %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b),
+                   csi2_job_text(0, slot_c)));
+    if (!csi2_job_whole(0, slot_a, 18)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
+    if (csi2_words[0][slot_b] != 0 && !csi2_job_whole(0, slot_b, 18))
+      fail($sformatf("%s: B's job sent %s", what, csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_c, 18))
+      fail($sformatf("%s: C's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(0, slot_c)));
+    check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
+  // a result for the slot that follows a kept region, `offset` cycles after its first RE
+  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs
+  // 1 to 20. Slot A's result is accepted while A fills, and A's last RE is held until at least 20
+  // cycles after it, with slot B one cycle behind, so A's region is kept. B's result must be
+  // accepted while A's job runs, and B's region fills behind A's
+  task automatic kept_next_result_case(int offset);
+    string what;
+    re_t slot[$];
+    re_t last;
+    int slot_a;
+    int slot_b;
+    longint b_first;
+    longint read_done;
+    int errors_before;
+    errors_before = errors;
+    what = $sformatf("result %0d cycles into the slot behind a kept region", offset);
+    watchdog_cycles = cycle + 20000;
+    configure(0, entry0_config(0, 2, 3, 1, 20));
+    enable();
+    watch_pins();
+
+    // slot A but its last RE, and its result once the CSI part-1 word has left
+    slot = slot_res(model.users[0].next_cfg, 0, rng);
+    last = slot.pop_back();
+    queued_slots[0]++;
+    foreach (slot[i]) stream_queue[0].push_back(slot[i]);
+    while (!(model.users[0].in_slot && model.users[0].direct_uci.size() == 0)) @(posedge clk);
+    slot_a = model.users[0].slot;
+    slot_b = (slot_a + 1) % 4;
+    send_result(0, 0, 0, slot_a, 1000);
+    while (result_queue.size() != 0 || result_presenting) @(posedge clk);
+    while (stream_queue[0].size() != 0 || presenting[0]) @(posedge clk);
+
+    // A's last RE, B one cycle behind it, and B's result
+    before_edge(part1_moved_cycle + 20);
+    stream_queue[0].push_back(last);
+    push_slot(0, 0);
+    do @(negedge clk); while (!(model.users[0].in_slot && model.users[0].slot == slot_b));
+    b_first = cycle;
+    before_edge(b_first + offset);
+    send_result(0, 0, 0, slot_b, 1000);
+    while (result_queue.size() != 0 || result_presenting) @(posedge clk);
+    if (part1_moved_cycle != b_first + offset)
+      fail($sformatf("%s: B's result moved %0d cycles after B's first RE", what, part1_moved_cycle - b_first));
+
+    // B's entry stays in the table until B's region is complete, and B's last RE moves 95 cycles
+    // after its first at the earliest
+    apb_expect(ADDR_SCHED_STATUS, 1, {what, ", SCHED_STATUS with B's entry"});
+    read_done = cycle;
+    info($sformatf("%s: B's first RE at %0d, its result at %0d, SCHED_STATUS read by %0d", what,
+                   b_first, part1_moved_cycle, read_done));
+    if (read_done > b_first + 95) fail($sformatf("%s: SCHED_STATUS read ended too late to see B's entry", what));
+
+    wait_slot_end(0, 2);
+    wait_drain(3000, what);
+    info($sformatf("%s: %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_a, 20)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
+    if (!csi2_job_whole(0, slot_b, 20))
+      fail($sformatf("%s: B's job sent %s, expected 20 with the end bit on word 19", what, csi2_job_text(0, slot_b)));
+    check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
+  // a slot's result sent d cycles after the slot's last RE, with the next slot one cycle behind it
+  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of
+  // entry 0 on the other REs of symbol 0, with no other traffic. As d grows the block first keeps
+  // the region and runs its job, then accepts the result and removes its entry as stale, then drops
+  // it. The model makes a claim as the result moves and takes a slot start as its first RE moves,
+  // which puts every d above 0 among the drops, so each round's result and slot start are held from
+  // it until the pins show the outcome, and are then given to it in the order that the outcome needs
+  task automatic result_delay_cases();
+    localparam int DELAYS = 15;
+    localparam int RAN = 0;
+    localparam int STALE = 1;
+    localparam int DROPPED = 2;
+    int outcome[DELAYS];
+    int last_ran;
+    int first_stale;
+    int last_stale;
+    int first_dropped;
+    string text;
+    int errors_before;
+    errors_before = errors;
+    watchdog_cycles = cycle + 60000;
+    configure(0, entry0_config(0, 2, 3, 4, 20));
+    enable();
+    watch_pins();
+
+    for (int d = 0; d < DELAYS; d++) begin
+      string what;
+      re_t slot[$];
+      re_t last;
+      int ended;
+      int slot_n;
+      longint last_moved;
+      longint moved;
+      bit ran;
+      what = $sformatf("result %0d cycles after the slot's last RE", d);
+      clear_csi2(0);
+      ended = slots_ended[0];
+      slot = slot_res(model.users[0].next_cfg, 0, rng);
+      last = slot.pop_back();
+      queued_slots[0]++;
+      foreach (slot[i]) stream_queue[0].push_back(slot[i]);
+      while (stream_queue[0].size() != 0 || presenting[0]) @(posedge clk);
+      wait_cycles(40);
+      slot_n = model.users[0].slot;
+
+      // the last RE, the next slot right behind it, and the result
+      model.hold_starts(0);
+      defer_result = 1;
+      @(negedge clk);
+      stream_queue[0].push_back(last);
+      push_slot(0, 0);
+      send_result(0, 0, 0, slot_n, 4000, 1 + d);
+      do @(negedge clk); while (slots_ended[0] == ended);
+      last_moved = cycle;
+      while (!result_deferred) @(negedge clk);
+      moved = part1_moved_cycle;
+      if (moved - last_moved != d)
+        fail($sformatf("%s: the result moved %0d cycles after the last RE", what, moved - last_moved));
+
+      // a word of the job seen at a falling edge moves at the next rising edge, so the model takes
+      // the result and the kept region just before it
+      ran = 0;
+      while (!ran && cycle < moved + 200) begin
+        @(negedge clk);
+        ran = uci_valid[0] === 1'b1 && uci_ready[0] === 1'b1 && uci_tag[5:0] == 0 &&
+              uci_tag[7:6] == KIND_CSI2 && uci_tag[25:24] == slot_n;
+      end
+      if (ran) begin
+        outcome[d] = RAN;
+        model.part1_in(deferred_result);
+        model.release_starts(0);
+      end else begin
+        bit [31:0] dropped;
+        bit [31:0] stale;
+        bit error;
+        apb_read(ADDR_PART1_DROPPED, dropped, error);
+        if (error) fail({what, ": PART1_DROPPED read gave pslverr"});
+        apb_read(ADDR_JOBS_STALE, stale, error);
+        if (error) fail({what, ": JOBS_STALE read gave pslverr"});
+        model.release_starts(0);
+        if (dropped == model.part1_dropped + 1 && stale == model.jobs_stale) begin
+          outcome[d] = DROPPED;
+          model.part1_in(deferred_result);
+        end else if (dropped == model.part1_dropped && stale == model.jobs_stale + 1) begin
+          // the model has no claim in flight, so the entry that the block accepted and then
+          // removed is counted here
+          outcome[d] = STALE;
+          model.jobs_stale = model.bump(model.jobs_stale);
+        end else begin
+          outcome[d] = -1;
+          fail($sformatf("%s: no job and no single outcome, PART1_DROPPED %0d (was %0d), JOBS_STALE %0d (was %0d)",
+                         what, dropped, model.part1_dropped, stale, model.jobs_stale));
+        end
+      end
+      result_deferred = 0;
+      wait_slot_end(0, ended + 2);
+      wait_drain(3000, what);
+      info($sformatf("%s: %s, %s", what,
+                     outcome[d] == RAN ? "region kept and its job ran" :
+                     outcome[d] == STALE ? "accepted, then removed as stale" :
+                     outcome[d] == DROPPED ? "dropped" : "no outcome", csi2_job_text(0, slot_n)));
+      if (outcome[d] == RAN ? !csi2_job_whole(0, slot_n, 20) : csi2_words[0][slot_n] != 0)
+        fail($sformatf("%s: %s", what, csi2_job_text(0, slot_n)));
+      check_counters(what, 0);
+
+      // the next slot's own job
+      send_result(0, 0, 0, model.users[0].slot, 4000);
+      wait_drain(3000, {what, ", job of the next slot"});
+      if (!csi2_job_whole(0, model.users[0].slot, 20))
+        fail($sformatf("%s, job of the next slot: %s", what, csi2_job_text(0, model.users[0].slot)));
+    end
+
+    // the outcomes must run, go stale and drop in that order as d grows
+    last_ran = -1;
+    first_stale = -1;
+    last_stale = -1;
+    first_dropped = -1;
+    for (int d = 0; d < DELAYS; d++) begin
+      if (d > 0 && outcome[d] < outcome[d - 1])
+        fail($sformatf("result delays: outcome %0d at d=%0d after outcome %0d at d=%0d", outcome[d], d,
+                       outcome[d - 1], d - 1));
+      if (outcome[d] == RAN) last_ran = d;
+      if (outcome[d] == STALE && first_stale < 0) first_stale = d;
+      if (outcome[d] == STALE) last_stale = d;
+      if (outcome[d] == DROPPED && first_dropped < 0) first_dropped = d;
+    end
+    text = last_ran < 0 ? "kept for no d" : $sformatf("kept up to d=%0d", last_ran);
+    text = {text, first_stale < 0 ? ", stale for no d" : $sformatf(", stale %0d..%0d", first_stale, last_stale)};
+    text = {text, first_dropped < 0 ? ", dropped for no d" : $sformatf(", dropped from %0d", first_dropped)};
+    info($sformatf("result delays: %s", text));
+    check_user(0, "result delays");
+    check_counters("result delays");
+    report_errors("result delays", errors_before);
+  endtask
+
+  // the REs of a stream in the order user, filler, filler, filler for `positions` positions, then to
+  // the end of both open slots. Each user's next slot follows its last RE at once, and `user` sends
+  // at most `limit` slots, after which the filler takes its turns
+  task automatic shared_stream(int stream, int user, int filler, int positions, int limit, output int slots);
+    re_t own[$];
+    re_t other[$];
+    int queued;
+    queued = queued_slots[user];
+    for (int position = 0; position < positions || own.size() + other.size() != 0; position++) begin
+      bit opening;
+      bit taken;
+      re_t re;
+      opening = position < positions;
+      taken = 0;
+      if (position % 4 == 0 && (own.size() != 0 || queued_slots[user] - queued < limit))
+        taken = take_re(own, user, opening, re);
+      if (!taken) taken = take_re(other, filler, opening, re);
+      if (taken) stream_queue[stream].push_back(re);
+    end
+    slots = queued_slots[user] - queued;
+  endtask
+
+  // kept regions under the stream contract
+  // users 0 and 8 share stream 0 in the order 0, 8, 8, 8. User 0 has 14 symbols of 2 PRBs with CSI
+  // part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0 in symbol 0, and user 8 UL-SCH
+  // only. Each result follows its slot's CSI part 1, so every region is claimed long before its
+  // slot ends and is kept behind the next slot, which starts at once. The next slot's candidates
+  // wait for that job, and the input must not
+  task automatic kept_region_rate_case();
+    localparam int WARM_UP = 3000;
+    localparam int WINDOW = 12500;
+    string what;
+    int slots;
+    int words;
+    int ends;
+    int errors_before;
+    errors_before = errors;
+    what = "kept regions under the contract";
+    watchdog_cycles = cycle + 40000;
+    configure(0, entry0_config(0, 2, 13, 4, 20));
+    configure(8, base_config(8, 2, 4, 0, 13, 14'h0));
+    enable();
+    watch_pins();
+
+    shared_stream(0, 0, 8, WARM_UP + WINDOW, WARM_UP + WINDOW, slots);
+    generators++;
+    fork
+      begin
+        send_after_csi1(0, slots, 0, 3000);
+        generators--;
+      end
+    join_none
+    wait_cycles(WARM_UP);
+    waits_counted = 1;
+    wait_cycles(WINDOW);
+    waits_counted = 0;
+    while (generators != 0) @(posedge clk);
+    wait_drain(6000, what);
+
+    words = 0;
+    ends = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      words += csi2_words[0][slot];
+      ends += csi2_ends[0][slot];
+    end
+    info($sformatf("%s: stream 0 waited %0d of %0d cycles, the longest wait %0d cycles, %0.4f REs a cycle",
+                   what, stream_waits[0], counted_cycles, wait_longest[0],
+                   real'(stream_offers[0] - stream_waits[0]) / real'(counted_cycles)));
+    info($sformatf("%s: %0d slots of user 0, %0d jobs ended, %0d CSI part-2 words", what, slots, ends, words));
+    if (stream_offers[0] != counted_cycles)
+      fail($sformatf("%s: stream 0 offered a word in only %0d of %0d cycles", what, stream_offers[0], counted_cycles));
+    if (stream_waits[0] != 0)
+      fail($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, stream_waits[0],
+                     wait_longest[0]));
+    if (ends != slots || words != 20 * slots)
+      fail($sformatf("%s: %0d jobs ended with %0d CSI part-2 words for %0d slots of 20 candidates", what,
+                     ends, words, slots));
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
+  // urgent held words at a UCI merge under the stream contract
+  // streams 1 to 3 carry users 1 to 3 in slots of 12 REs with CSI part 1 on REs 0, 4 and 8, so each
+  // of slices 1 to 3 offers a direct UCI word in one cycle of four. Stream 0 carries users 0 and 8
+  // in the order 0, 8, 8, 8, and user 0 sends one slot of 10 PRBs over symbols 0 to 3 with 12 REs
+  // of CSI part 1 and 400 candidates of entry 0. With URGENT_THRESHOLD at 65535 its job is urgent
+  // from the start, and no stream may wait while its words leave
+  task automatic urgent_merge_rate_case();
+    localparam int POSITIONS = 4800;
+    string what;
+    int slots;
+    int slot;
+    int waits;
+    int longest;
+    string text;
+    int errors_before;
+    errors_before = errors;
+    what = "urgent held words at a UCI merge";
+    watchdog_cycles = cycle + 30000;
+    configure(0, entry0_config(0, 10, 3, 12, 400));
+    configure(8, base_config(8, 2, 4, 0, 13, 14'h0));
+    for (int user = 1; user <= 3; user++) begin
+      user_config cfg;
+      cfg = base_config(user, 2, 1, 0, 0, 14'h0);
+      cfg.regs[4] = 3;
+      configure(user, cfg);
+    end
+    set_threshold(65535);
+    enable();
+    watch_pins();
+
+    shared_stream(0, 0, 8, POSITIONS, 1, slots);
+    for (int stream = 1; stream <= 3; stream++) repeat (POSITIONS / 12) push_slot(stream, stream);
+
+    // the result once the slot has ended and its CSI part-1 words have left
+    wait_slot_end(0, 1);
+    while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+    slot = model.users[0].slot;
+    send_result(0, 0, 0, slot, 30000);
+    while (csi2_words[0][slot] == 0 && cycle < watchdog_cycles) @(posedge clk);
+    waits_counted = 1;
+    while (csi2_words[0][slot] < 400 && cycle < watchdog_cycles) @(posedge clk);
+    waits_counted = 0;
+    wait_drain(6000, what);
+
+    waits = 0;
+    longest = 0;
+    text = "";
+    for (int stream = 0; stream <= 3; stream++) begin
+      waits += stream_waits[stream];
+      if (wait_longest[stream] > longest) longest = wait_longest[stream];
+      text = {text, $sformatf(" %0d", stream_waits[stream])};
+      if (stream_offers[stream] != counted_cycles)
+        fail($sformatf("%s: stream %0d offered a word in only %0d of %0d cycles", what, stream,
+                       stream_offers[stream], counted_cycles));
+    end
+    info($sformatf("%s: streams 0 to 3 waited %0d cycles in %0d (by stream:%s), the longest wait %0d cycles, %s REs a cycle",
+                   what, waits, counted_cycles, text, longest, rate(4 * counted_cycles - waits, counted_cycles)));
+    if (!csi2_job_whole(0, slot, 400)) fail($sformatf("%s: %s", what, csi2_job_text(0, slot)));
+    if (waits != 0)
+      fail($sformatf("%s: streams 0 to 3 waited %0d cycles while user 0's urgent words left, the longest wait %0d cycles",
+                     what, waits, longest));
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
   // one- and two-bit CSI part 1 and CSI part 2
   // user 3 also has a one-bit HARQ-ACK whose reserved REs puncture part-2 candidates, so its
   // one-bit CSI part 2 holds erasures
@@ -3090,6 +3626,10 @@ module uci_tb;
         test_uci_dense();
         restart("held_csi2_rate");
         held_csi2_rate_case();
+        restart("kept_region_rate");
+        kept_region_rate_case();
+        restart("urgent_merge_rate");
+        urgent_merge_rate_case();
       end
       "resets": test_resets();
       "errors": test_errors();
@@ -3104,6 +3644,14 @@ module uci_tb;
         merge_cases();
         restart("kept_regions");
         kept_region_cases();
+        restart("result_delays");
+        result_delay_cases();
+        restart("held_job_writes");
+        held_job_writes_case();
+        for (int offset = 12; offset <= 18; offset++) begin
+          restart($sformatf("kept_next_result_%0d", offset));
+          kept_next_result_case(offset);
+        end
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
