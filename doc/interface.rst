@@ -340,7 +340,7 @@ Requests that meet
    * - a word of a user that is not configured
      - dropped and counted in ``UNCONFIGURED_DROPS``; with ``llr_last`` it ends the user's slot
    * - the user's next slot starts while its region is held and no job has started
-     - the region is discarded, ``DISCARDED_REGIONS`` counts it, unless it is complete, the scheduler holds an entry for the user and the slice's readout is free. Such a region is kept: its job reads it with its own slot's configuration, and the new slot's candidates are written beside it, waiting only where they reach its words, as behind a running job. It is still discarded if the entry leaves without a job, another user's job takes the slice's readout first, or a further slot of the user starts first (specification, Held regions)
+     - the region is discarded, ``DISCARDED_REGIONS`` counts it, unless it is complete, the scheduler holds an entry for the user and the slice's readout is free. Such a region is kept: its job reads it with its own slot's configuration, and the new slot's candidates are written beside it, waiting only where they reach its words, as behind a running job. It is still discarded if the entry leaves without a job, another user's job takes the slice's readout first, or a further slot of the user starts first (specification, Held regions). When the next slot's first RE moves in the cycle after the slot's last RE, a result for the slot keeps the region only if it moves on ``part1_*`` at most 4 cycles after the last RE moved on ``llr_*``. One that moves 5 to 11 cycles after is accepted and then removed as stale, and a later one is dropped
    * - the user's next slot starts while its job reads the region
      - a running first pass stops and the second pass starts (Held words); the new slot's candidates are written at once, except where the held region's slot and the slots after it hold more than 680 candidates together, a discarded slot's included: a candidate that reaches word ``d`` of the region being read is written only after the job's second pass has passed word ``d``, and the input waits while it is at the head of the write queue; the slice reports the new slot (held, not complete) at once
    * - that next slot ends while the job still reads
