@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23. A reading of the kept regions, the UCI FIFO's limit and the other mends of four faults at the ports gave rows DR-24 to DR-32.
+Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23. A reading of the kept regions, the UCI FIFO's limit and the other mends of four faults at the ports gave rows DR-24 to DR-32. A reading of the held regions as rings, the write queue's second write behind a slot start, the scheduler's window after an issue and the merge's classes gave rows DR-33 to DR-38.
 
 The last column names the testbench run or flow run that exercises the case. It says what covers the case, not that the run passes. The run records say that.
 
@@ -97,7 +97,7 @@ The last column names the testbench run or flow run that exercises the case. It 
    * - DR-17
      - The next slot can overwrite candidates that a running job has not read yet.
      - high
-     - The next slot's candidate ``i`` waits at the head of the write queue until the job's second pass has passed word ``i``. The reading state records the next slot as open or ended (specification, Held regions). Its slot end leaves the queue at once, a good end makes it complete when the second pass ends and a bad end discards it, and a further slot start discards an ended next slot. ``job_slot_held`` reports the user's latest classified slot from the cycle after its first word is classified, so a result for the next slot is accepted during the old readout. Both models cover these transitions (faults 7 and 8 of the message model, fault 8 of the pipeline model).
+     - Each slot goes on in its user's ring of bank words after the last candidate written, and a next slot's candidate that reaches word ``d`` of the region being read waits at the head of the write queue until the job's second pass has passed word ``d``. The reading state records the next slot as open or ended (specification, Held regions). Its slot end leaves the queue at once, a good end makes it complete when the second pass ends and a bad end discards it, and a further slot start discards an ended next slot. ``job_slot_held`` reports the user's latest classified slot from the cycle after its first word is classified, so a result for the next slot is accepted during the old readout. Both models cover these transitions (faults 7 and 8 of the message model, fault 8 of the pipeline model).
      - model_cases, model_cases (slot_overlap case), the protocol models
    * - DR-18
      - A CSI part 2 of one or two bits is descrambled without its placeholder rule, so its ``y`` and ``x`` bits are wrong in the same way as in DR-10.
@@ -147,8 +147,8 @@ The last column names the testbench run or flow run that exercises the case. It 
    * - DR-27
      - Under urgent held words of one slice, the other slices of a UCI merge share one grant in four, below the contract's UCI rate, and their input waits although the interface owes 8 REs a cycle.
      - medium
-     - The exception is stated beside the stream contract in the interface document. The merge's urgency rule is unchanged, and no run measures the loss.
-     - none
+     - Direct words rank with urgent words at the merge, and so does every word of a slice whose input waits on its UCI words (``uci_priority``, row DR-33). Urgent words take grants only from held words that no input waits on.
+     - uci_dense (urgent_merge_rate case)
    * - DR-28
      - The slice decides to keep a region from a claim that arrives four cycles after the scheduler's entry is written, so a result accepted shortly before the next slot's start can still find its region discarded, which the ports cannot predict.
      - medium
@@ -174,5 +174,35 @@ The last column names the testbench run or flow run that exercises the case. It 
      - low
      - No fix. The wait ends when the stale entry leaves the scheduler, a few cycles later.
      - none
+   * - DR-33
+     - With urgent words first and only direct heads in the merge's first class, a slice with non-urgent held words ahead of its direct words (two in the merge's stage and one in its FIFO) loses grants for up to 36 cycles behind another slice's urgent words. The merge runs at exactly the contract's UCI rate, so that lag is never made up, and a later burst of 16 direct words overflows the FIFO.
+     - medium
+     - The slice reports on ``uci_priority`` that its FIFO holds a direct word or that a write waits for the readout, the merge counts direct words in its stage, and either puts every word of the slice in the first class, which gets one grant in four for each slice (specification, UCI merges and Output stages).
+     - uci_dense (urgent_merge_rate case); the case with held words ahead is not run
+   * - DR-34
+     - When every slice of a merge takes its whole quarter of direct UCI words, no slice's FIFO falls below the held-word limit, and a job's held CSI part-2 words wait for as long as that traffic lasts. The readout stays busy, and another user's complete region on that slice can be discarded.
+     - medium
+     - No fix. The stream contract gives the UCI streams no capacity above its rate, and held words leave later than their REs entered. The specification states the cost (Output stages).
+     - none
+   * - DR-35
+     - Once a next slot's candidate waits for a walk whose held words fill the UCI FIFO, the walk moves at the slice's share of the merge, which other slices' traffic can make as low as one word in twelve, so the wait ``W`` bounds only the first wait.
+     - medium
+     - A waiting write puts the slice in the merge's first class (``uci_priority``), so the walk moves at one word in four or better. The specification says that ``W`` bounds the first wait only. Such waits need more than 680 candidates since the held region's base.
+     - backpressure (second_pass_delay case), with the merge to itself
+   * - DR-36
+     - A next slot that follows a discarded slot reaches the held region's words sooner than "two slots of more than 680 candidates" says, because the discarded slot's candidates moved the write position on.
+     - low
+     - The condition is stated as the candidates written since the held region's base, a discarded slot's included.
+     - none
+   * - DR-37
+     - The interface and the specification gave different ends to the window in which a result for the slot after an issued job's is accepted, and neither end is seen at the ports.
+     - low
+     - Both state the window as lasting until the slice's status shows the job started, about eight cycles after the issue, and the interface says when the issue can come.
+     - model_cases (kept_next_result cases)
+   * - DR-38
+     - The backpressure run's limit on the second pass's input wait (16 cycles) is below the specification's own ``W`` for a slot start that comes with the job or behind a kept region, and its scenario starts the slot after the first CSI part-2 word, where the input did not wait.
+     - low
+     - No change. The run measures that scenario only, and the larger cases of ``W`` are not run.
+     - backpressure (second_pass_delay case)
 
 The review also checked these points and found them sound: the bound on a write that loses a bank to an urgent read in the late arbiter change, an APB reset alone with the four-phase handshake, the bank read path (the macro's 218 ps read, 240 ps with derate, then an 8:1 multiplexer), the path from the arbiter into a bank, hold into the banks met by clocking them early, a bus register stage about every two slice pitches, the port budgets, and the top's cell estimate by unit. These are estimates made on the plan, not results of a run.
