@@ -10,7 +10,7 @@ from collections import defaultdict
 
 from count_changes import components
 
-WIDTH = 4096
+WIDTH = 65536
 MASK = (1 << WIDTH) - 1
 SEED = "urgent-read frozen list"
 
