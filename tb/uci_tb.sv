@@ -200,8 +200,7 @@ module uci_tb;
 
   // uci stream record for the merge check
   bit record_uci;
-  bit uci_record[$];
-  int uci_record_user[$];
+  logic [27:0] uci_record[$];
 
   // slot of the UL-SCH user that shares a stream with a directed case
   re_t filler_res[$];
@@ -271,7 +270,6 @@ module uci_tb;
     measure_res = 0;
     record_uci = 0;
     uci_record.delete();
-    uci_record_user.delete();
     filler_res.delete();
     counter_checked.delete();
     for (int s = 0; s < STREAMS; s++) begin
@@ -467,10 +465,7 @@ module uci_tb;
             if (uci_passes[t] > 0) uci_passes[t]--;
             if (tag[7:6] == KIND_CSI2) held_seen(tag[5:0], 1);
             else direct_seen_cycle[tag[5:0]] = cycle;
-            if (record_uci && t == 1) begin
-              uci_record.push_back(tag[26]);
-              uci_record_user.push_back(tag[5:0]);
-            end
+            if (record_uci && t == 1) uci_record.push_back(tag);
             message = model.uci_out(t, data, tag);
             if (message != "") fail(message);
           end
@@ -1669,6 +1664,13 @@ module uci_tb;
       cfg = base_config(5, 2, 4, 0, 1, 14'h0);
       cfg.regs[4] = 80;
       configure(5, cfg);
+      cfg = base_config(6, 2, 4, 0, 0, 14'h0);
+      cfg.regs[4] = 8;
+      cfg.set_csi2(32'h1000, 100, 4'b0001, 40, 0, 0, 0);
+      configure(6, cfg);
+      cfg = base_config(14, 2, 4, 0, 0, 14'h0);
+      cfg.regs[4] = 16;
+      configure(14, cfg);
     end
     set_threshold(30);
     enable();
@@ -1723,6 +1725,7 @@ module uci_tb;
     wait_drain(2000, "urgent by threshold");
 
     // merge share: urgent part 2 of slice 4 against part 1 of slice 5
+    // slice 5's input waits on its CSI part-1 words, so both slices are in the first class
     uci_hold[1] = 1;
     push_slot(4, 4);
     wait_slot_end(4, 1);
@@ -1730,11 +1733,47 @@ module uci_tb;
     wait_results();
     push_slot(5, 5);
     wait_cycles(300);
-    record_uci = 1;
-    uci_hold[1] = 0;
-    wait_drain(4000, "merge share");
-    record_uci = 0;
-    check_merge_share();
+    release_merge("merge share against part 1");
+    check_merge_share("merge share against part 1", 5, 1, 0);
+
+    // merge share: urgent part 2 of slice 4 against part 2 of slice 6
+    // slice 6's CSI part 1 has left before the hold and it has no write, so no input waits on
+    // its held words and they take the second class. User 4's words reach the held merge first,
+    // so the words that it grants before the release are all urgent
+    push_slot(4, 4);
+    push_slot(6, 6);
+    wait_slot_end(4, 2);
+    wait_slot_end(6, 1);
+    wait_drain(2000, "merge share, part 2 slots");
+    uci_hold[1] = 1;
+    send_result(4, 0, 0, model.users[4].slot, 5);
+    wait_results();
+    wait_cycles(100);
+    send_result(6, 0, 0, model.users[6].slot, 4000);
+    wait_results();
+    wait_cycles(300);
+    release_merge("merge share against part 2");
+    check_merge_share("merge share against part 2", 6, 3, 0);
+
+    // merge share: urgent part 2 of slice 4 against part 2 of slice 6 with part 1 behind it
+    // user 14's CSI part-1 words wait in slice 6's FIFO behind user 6's held words, which take the
+    // first class by uci_priority alone until a direct word reaches the merge's stage
+    push_slot(4, 4);
+    push_slot(6, 6);
+    wait_slot_end(4, 3);
+    wait_slot_end(6, 2);
+    wait_drain(2000, "merge share, slots with part 1 behind");
+    uci_hold[1] = 1;
+    send_result(4, 0, 0, model.users[4].slot, 5);
+    wait_results();
+    wait_cycles(100);
+    send_result(6, 0, 0, model.users[6].slot, 4000);
+    wait_results();
+    wait_cycles(100);
+    push_slot(6, 14);
+    wait_cycles(300);
+    release_merge("merge share against part 2 with part 1 behind");
+    check_merge_share("merge share against part 2 with part 1 behind", 6, 1, 4);
     check_counters("deadline", 0);
     held_buffer_cases();
   endtask
@@ -1754,40 +1793,73 @@ module uci_tb;
     if (!same) fail($sformatf("slice %0d issued jobs in the order%s, expected%s", slice, seen, wanted));
   endfunction
 
-  // both slices hold words from the release until one of them runs out, so between two normal
-  // words there are exactly three urgent ones, and the runs before the first normal word and after
-  // the last urgent word are left out, because the pipeline and the end of the burst shape them
-  function automatic void check_merge_share();
-    int run;
-    int last_normal;
-    int last_urgent;
-    int first_normal;
+  task automatic release_merge(string what);
+    uci_record.delete();
+    record_uci = 1;
+    uci_hold[1] = 0;
+    wait_drain(4000, what);
+    record_uci = 0;
+  endtask
+
+  // the words of UCI stream 1 after the release, user 4's urgent CSI part 2 against the words that
+  // are not urgent of slice `slice`, of which at least `held_ahead` held words come before the first
+  // direct one. Both slices hold words until one of them runs out, so exactly `run` urgent words
+  // must pass between two words of `slice`, until its last direct word if it has any. The run before
+  // the first word of `slice`, which holds the words granted before the release, is left out
+  function automatic void check_merge_share(string what, int slice, int run, int held_ahead);
     int urgent;
-    int window;
-    first_normal = -1;
-    last_normal = -1;
+    int first_other;
+    int last_other;
+    int last_direct;
+    int last_urgent;
+    int held_first;
+    int end_word;
+    int checked;
+    first_other = -1;
+    last_other = -1;
+    last_direct = -1;
     last_urgent = -1;
+    held_first = 0;
     foreach (uci_record[i]) begin
-      if (!uci_record[i] && first_normal < 0) first_normal = i;
-      if (!uci_record[i]) last_normal = i;
-      if (uci_record[i]) last_urgent = i;
-    end
-    run = 0;
-    for (int i = first_normal + 1; i <= last_normal && i <= last_urgent; i++) begin
-      if (uci_record[i]) begin
-        run++;
-        if (run == 4) fail($sformatf("UCI merge: four urgent words in a row at word %0d while part 1 waited", i));
+      logic [27:0] tag;
+      tag = uci_record[i];
+      if (tag[5:0] == 4 && tag[7:6] == KIND_CSI2 && tag[26]) begin
+        last_urgent = i;
+      end else if (tag[2:0] == slice && !tag[26]) begin
+        if (first_other < 0) first_other = i;
+        last_other = i;
+        if (tag[7:6] != KIND_CSI2) last_direct = i;
+        else if (last_direct < 0) held_first++;
       end else begin
-        if (run != 3) fail($sformatf("UCI merge: %0d urgent words between normal ones at word %0d, expected 3", run, i));
-        run = 0;
+        fail($sformatf("%s: word %0d of the record has tag %07h, not one of the two slices'", what, i, tag));
       end
     end
-    window = uci_record.size() < 32 ? uci_record.size() : 32;
+
+    end_word = last_direct >= 0 ? last_direct : last_other;
+    if (last_urgent < end_word) end_word = last_urgent;
     urgent = 0;
-    for (int i = 0; i < window; i++) urgent += uci_record[i];
-    info($sformatf("merge record: %0d words, %0d of the first %0d urgent", uci_record.size(), urgent, window));
-    if (first_normal < 0 || last_urgent < 16 || window < 32)
-      fail($sformatf("UCI merge: the burst did not hold both kinds (%0d words)", uci_record.size()));
+    checked = 0;
+    for (int i = first_other + 1; i <= end_word && first_other >= 0; i++) begin
+      if (uci_record[i][5:0] == 4) begin
+        urgent++;
+        if (urgent == run + 1)
+          fail($sformatf("%s: %0d urgent words in a row at word %0d while slice %0d waited", what, urgent, i, slice));
+      end else begin
+        if (urgent != run)
+          fail($sformatf("%s: %0d urgent words between two of slice %0d at word %0d, expected %0d", what, urgent,
+                         slice, i, run));
+        urgent = 0;
+        checked++;
+      end
+    end
+    info($sformatf("%s: %0d words, %0d of slice %0d checked between words %0d and %0d, %0d held before its first direct word",
+                   what, uci_record.size(), checked, slice, first_other, end_word, held_first));
+    if (checked < 8)
+      fail($sformatf("%s: only %0d words of slice %0d met urgent words (%0d words)", what, checked, slice,
+                     uci_record.size()));
+    if (held_first < held_ahead)
+      fail($sformatf("%s: %0d held words of slice %0d before its first direct word, expected at least %0d", what, held_first,
+                     slice, held_ahead));
   endfunction
 
   // HARQ-ACK shapes on every slice
