@@ -32,6 +32,13 @@ module uci_tb;
   // in a copy of the bench, and the ports do not show it
   localparam int KEPT_START = 4;
 
+  // outcome of a part-1 result d cycles after its slot's last RE, with the next slot one cycle behind
+  // that RE and no other traffic: the region is kept and read up to the first d, the result is
+  // accepted and its entry removed as stale from the second, and it is dropped from the third on
+  localparam int RESULT_KEPT_UP_TO = 4;
+  localparam int RESULT_STALE_FROM = 5;
+  localparam int RESULT_DROPPED_FROM = 12;
+
   // clocks and resets
   real period_ns;
   logic clk;
@@ -2911,6 +2918,10 @@ module uci_tb;
     text = {text, first_stale < 0 ? ", stale for no d" : $sformatf(", stale %0d..%0d", first_stale, last_stale)};
     text = {text, first_dropped < 0 ? ", dropped for no d" : $sformatf(", dropped from %0d", first_dropped)};
     info($sformatf("result delays: %s", text));
+    if (last_ran != RESULT_KEPT_UP_TO || first_stale != RESULT_STALE_FROM ||
+        last_stale != RESULT_DROPPED_FROM - 1 || first_dropped != RESULT_DROPPED_FROM)
+      fail($sformatf("result delays: %s, expected kept up to d=%0d, stale %0d..%0d, dropped from %0d", text,
+                     RESULT_KEPT_UP_TO, RESULT_STALE_FROM, RESULT_DROPPED_FROM - 1, RESULT_DROPPED_FROM));
     check_user(0, "result delays");
     check_counters("result delays");
     report_errors("result delays", errors_before);
