@@ -2954,7 +2954,7 @@ module uci_tb;
   // part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0 in symbol 0, and user 8 UL-SCH
   // only. Each result follows its slot's CSI part 1, so every region is claimed long before its
   // slot ends and is kept behind the next slot, which starts at once. The next slot's candidates
-  // wait for that job, and the input must not
+  // are written beside the kept region, and the input must never wait
   task automatic kept_region_rate_case();
     localparam int WARM_UP = 3000;
     localparam int WINDOW = 12500;
