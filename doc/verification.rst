@@ -95,6 +95,14 @@ Runs
      - Each stream carries the three users of its slice in the order s, s + 8, s + 16, s + 8, one RE a cycle. User s has HARQ-ACK, CSI part 1 and 32 candidates over two equal rank entries, with its part-1 result sent once its CSI part-1 words have left, and its next slot 16 cycles after its last RE. The other two users carry UL-SCH only. User s starts 8 s cycles into its stream.
      - ``FIGURE held_csi2_re_per_cycle`` over 600 cycles after 600 of start. Any input wait fails the run. Held UL-SCH never passes a second pass here, because the two entries are equal.
      - DR-26
+   * - uci_dense (case kept_region_rate)
+     - Users 0 and 8 share stream 0 in the order 0, 8, 8, 8, and each user's next slot follows its last RE at once. User 0 has 14 symbols of 2 PRBs with CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0 in symbol 0, and user 8 sends UL-SCH only. Each result (entry 0, slack 3000) is sent once its slot's CSI part-1 words have left, so every region is claimed long before its slot ends and is kept behind the next slot.
+     - Over 12,500 cycles after 3,000 of start, stream 0 must offer a word in every cycle and never wait. Every slot's job must end with its 20 CSI part-2 words (12 slots with seed 1).
+     - DR-24, DR-29
+   * - uci_dense (case urgent_merge_rate)
+     - ``URGENT_THRESHOLD`` is 65535, so every job is urgent. Streams 1 to 3 carry users 1 to 3 in slots of 12 REs with CSI part 1 on REs 0, 4 and 8, so slices 1 to 3 each offer a direct word to UCI stream 0 in one cycle of four. Stream 0 carries one slot of user 0 (10 PRBs over symbols 0 to 3, 12 REs of CSI part 1 and 400 candidates of entry 0) among user 8's UL-SCH in the order 0, 8, 8, 8, and user 0's result follows the slot's end.
+     - From user 0's first CSI part-2 word to its 400th (1,596 cycles with seed 1), streams 0 to 3 must offer and move a word in every cycle. The job's 400 words leave with the end bit on the last alone.
+     - DR-9, DR-27
    * - resets
      - A core reset alone in mid-traffic, with words and a result offered throughout and an APB access to a core register in the first ``apb_pclk`` cycle after it ends. Then an APB reset alone during an APB write to a core register, while traffic continues, with an access in the first cycle after it ends.
      - ``CORE_STATUS``, ``ID`` and ``pslverr`` with ``prdata`` 0 for core registers during the core reset, a write that has no effect, registers and counters cleared, the first access after each reset, configuration kept through the APB reset.
@@ -112,9 +120,9 @@ Runs
      - Every RE of the slot descrambled with its own sequence, ``TAG_ERRORS`` and ``DISCARDED_REGIONS``. HARQ-ACK of such a slot is not checked.
      - 
    * - deadline_wrap
-     - Three slices whose readouts are held busy while results arrive. Slice 0 gets an entry that becomes overdue and one whose deadline value wraps past 65535, slice 1 two equal deadlines, and slice 2 two deadlines in the order opposite to the users. Then an entry urgent by ``URGENT_THRESHOLD`` alone, and an urgent part-2 readout against CSI part 1 of another slice on UCI stream 1.
-     - Issue order on each slice, urgent bits in the tags, and on the UCI stream exactly three urgent words between two normal ones while both slices hold words.
-     - DR-5
+     - Three slices whose readouts are held busy while results arrive. Slice 0 gets an entry that becomes overdue and one whose deadline value wraps past 65535, slice 1 two equal deadlines, and slice 2 two deadlines in the order opposite to the users. Then an entry urgent by ``URGENT_THRESHOLD`` alone. Last come three bursts on UCI stream 1, each held until both slices have filled their outputs and then let go. In each, user 4's urgent part-2 job on slice 4 meets another slice: the 80 CSI part-1 words of user 5 on slice 5, then a job of user 6 on slice 6 that is not urgent and whose CSI part 1 left before the hold, and last such a job of user 6 with 16 CSI part-1 words of user 14 behind its held words in slice 6's FIFO.
+     - Issue order on each slice and urgent bits in the tags. On the UCI stream, from the first word of the other slice until either slice runs out, exactly one urgent word between two words of slice 5, exactly three between two held words of slice 6, and in the third burst exactly one between two words of slice 6 up to its last direct word. At least four of slice 6's held words must come before that direct word, so that they take the first class by ``uci_priority`` alone. With seed 1 the bursts check 38, 12 and 21 words of the other slice, and 6 held words come first in the third.
+     - DR-5, DR-9
    * - model_cases
      - A configuration rewritten while the slot before runs, the next slot started while the job reads the region, a job on a region with no candidate, a result while the region fills, and a discarded slot whose writes are still queued when the next slot starts.
      - The job reads with its own slot's configuration, and ``CSI2_COUNT`` shows the next one.
@@ -131,6 +139,26 @@ Runs
      - On every slice local user 1 reads and local user 2 writes, both on the slice's own stream. First a job with a failed CSI part 1 reads a region of 40 candidates to the data output, ready a quarter of the cycles, while the reader's next slot and the writer's slot arrive RE by RE, so that the reader's candidate ``i`` waits at the head of the write queue with the writer's candidate ``i``, on the same bank, behind it. Then a region of 40 candidates is read with both UCI outputs held, and a next slot of two candidates follows. Last come cases 14 and 15 of the protocol models (models document, Testbench cases), for which the writer's candidate 1 takes bank 1 in the cycle in which the first pass would read its candidate 1.
      - Every region read back. ``USER_STATUS`` shows the next slot's two candidates held while the UCI outputs are still held. In case 15 both CSI part-2 words leave while the UL-SCH word still waits at the held data output.
      - DR-15, DR-17
+   * - model_cases (task slot_behind_accepted_result, in the first case)
+     - User 0's part-1 result moves while its slot fills, its last RE 20 cycles later, and its next slot 0 and then 10 idle cycles after that, the second time with a new configuration (``Qm`` 4, ``Q'CSI2`` 24).
+     - The slot's 20 CSI part-2 words leave, ``DISCARDED_REGIONS`` stays 0, ``JOBS_STALE`` does not move, and the next slot's own job follows. Only a free readout is tried.
+     - DR-24, DR-28
+   * - model_cases (case kept_regions)
+     - On slice 1: a kept region of user 1 when user 17's job is issued first; a one-RE slot and a further slot behind a claimed region with a new configuration between them, back to back and held in front of the store; claimed regions of users 1 and 17 while user 9's job holds the readout, user 17's next slot opening with a candidate.
+     - The kept region discarded and its entry counted stale when another job takes the readout; the region behind two slot starts discarded, not read, or reporting not complete while both wait; both claimed regions discarded behind the busy readout. The next slots are read with their own configurations.
+     - DR-25, DR-30
+   * - model_cases (case result_delays)
+     - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0, and no other traffic. In each of 15 rounds the first RE of the next slot follows the slot's last RE by one cycle, and the result for the slot moves d cycles after that last RE, for d from 0 to 14. The model makes its claim as a result moves and takes a slot start as its first RE moves, so it would count every d above 0 as a drop. Each round's result and slot start are therefore kept from the model until the pins show the outcome, and are then given to it in the order that the outcome needs.
+     - The result moves exactly d cycles after the last RE, and each round gives one outcome: a CSI part-2 word of the slot within 200 cycles (the region kept and its job run), or ``PART1_DROPPED`` or ``JOBS_STALE`` up by exactly one. The slot's job sends its 20 words or none, and the next slot's own job is whole. The outcomes must be the region kept up to d = 4, the result accepted and its entry removed as stale from 5 to 11, and the result dropped from 12 (``RESULT_KEPT_UP_TO``, ``RESULT_STALE_FROM`` and ``RESULT_DROPPED_FROM`` at the head of the testbench).
+     - DR-28
+   * - model_cases (case held_job_writes)
+     - User 0 has 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 and four REs of UL-SCH. Slot A's job waits behind the held UCI stream 0. Slots B and C follow back to back 30 cycles after A's result, B's result moves 20 cycles after B's first RE, and the stream is let go 10 cycles later. C starts while A's job still reads and B has ended, so B's region is discarded and its entry removed as stale. C's result follows C's CSI part-1 words.
+     - B's result moves exactly 20 cycles into B, and B's last RE at least 24 cycles after its first, so B has waited behind A's job. A's and C's jobs each send 18 CSI part-2 words with the end bit on the last alone, and B's job, if it runs, does the same. B's outcome is decided by the model's words, ``USER_STATUS`` and every counter.
+     - DR-17
+   * - model_cases (cases kept_next_result_12 to kept_next_result_18)
+     - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs 1 to 20. Slot A's result moves once its CSI part-1 word has left, and A's last RE follows at least 20 cycles later with slot B one cycle behind it, so A's region is kept. B's result moves 12 to 18 cycles after B's first RE, one offset a case.
+     - ``SCHED_STATUS`` reads 1 with B's entry, in a read that ends at most 95 cycles after B's first RE, before B's last RE can move. A's and B's jobs each send 20 CSI part-2 words with the end bit on the last alone, and ``PART1_DROPPED`` and ``JOBS_STALE`` stay 0 as in the model.
+     - DR-24
 
 Results
 -------
@@ -140,14 +168,6 @@ The figures below come from the sign-off command's bench, coverage and mutant ch
 .. list-table::
    :header-rows: 1
 
-   * - model_cases (task slot_behind_accepted_result, in the first case)
-     - User 0's part-1 result moves while its slot fills, its last RE 20 cycles later, and its next slot 0 and then 10 idle cycles after that, the second time with a new configuration (``Qm`` 4, ``Q'CSI2`` 24).
-     - The slot's 20 CSI part-2 words leave, ``DISCARDED_REGIONS`` stays 0, ``JOBS_STALE`` does not move, and the next slot's own job follows. Only a free readout is tried.
-     - DR-24, DR-28
-   * - model_cases (case kept_regions)
-     - On slice 1: a kept region of user 1 when user 17's job is issued first; a one-RE slot and a further slot behind a claimed region with a new configuration between them, back to back and held in front of the store; claimed regions of users 1 and 17 while user 9's job holds the readout, user 17's next slot opening with a candidate.
-     - The kept region discarded and its entry counted stale when another job takes the readout; the region behind two slot starts discarded, not read, or reporting not complete while both wait; both claimed regions discarded behind the busy readout. The next slots are read with their own configurations.
-     - DR-25, DR-30
    * - figure
      - value
    * - ``bench_llr_re_per_cycle`` (workload)
@@ -246,12 +266,21 @@ The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs 
 
 ``make urgent-mutants`` on the new testbench kills all six of the late change's hand mutants, but four of them only by the arbiter's own testbench: the refusal counter stuck, the bound at four, the urgent bit ignored and the second write passing a refused first. The readout never lets the refusal counter pass 1. With the urgent bit ignored every read takes its bank from a write, and the bench's urgent-read case only asks that writes slow a plain job at all, which the oldest write's fourth try still does (351 cycles against 339 alone). That mutant also passes every run of the testbench of commit ``2688ada`` in the simulator, as the other three do, so the earlier count of three was one short. The merge point of cases 14 and 15 follows from two fixed timings of the stimulus, the next slot two cycles behind the result and the writer's two candidates right behind its slot start, which were found by watching the readout in a copy of the testbench. It is not checked at the ports. A change of the block's latency from a result to its job, or from the pins to the store, would move the merge or have the job refused. A refused job fails the run, because its words never leave, but a merge at another word does not. The last slot of the end-symbol group gives one entry of each slice (entry ``s`` mod 4) the late symbols alone, so the end-symbol compares of the other three entries of a slice at symbols 9 to 13 are not tested by it.
 
+Two probes of the UCI merge's first class were run on copies of the RTL. A merge that ignores ``uci_priority`` passed all twelve runs until the third burst of deadline_wrap was added, and now fails it ("2 urgent words in a row at word 4 while slice 6 waited"). A UCI FIFO whose ``uci_priority`` reports its direct words but not a write that waits for the readout at the head of the write queue still passes all twelve runs. No case holds a write behind its own user's job while that job's held words meet another slice's urgent words, so a waiting write as a reason for the first class is untested.
+
+The three bursts of deadline_wrap add 2,551 cycles to the run (25,741 to 28,292). The twelve runs took 34.5 s together before the change and 21.7 s after it, in the event simulator with four threads on a machine that other jobs shared, so their time follows the machine's load more than these cases.
+
 Not checked
 ~~~~~~~~~~~
 
 * The time base itself never wraps in a run, because a wrap takes 4.2 million cycles. Only the deadline values wrap.
-* Rotation among slices of equal urgency on a UCI merge is not checked, and neither is the order in which banks are granted, which no port shows.
-* A result that meets a change of region status in flight (the status lags the slice by a few cycles) is avoided by timing, since the interface document does not say which outcome it gets.
+* The UCI merge's share is checked between two slices of stream 1 at a time. Rotation among three or four slices of one class, rotation among several slices of the second class, the one-cycle lag of ``uci_priority``, and slice 6's words after its last direct word in the third burst of deadline_wrap, where its held words fall back to the second class, are not checked. Neither is the order in which banks are granted, which no port shows.
+* A result that meets a change of region status in flight (the status lags the slice by a few cycles) is avoided by timing in the other runs. result_delays and kept_next_result_12 to kept_next_result_18 send such results on purpose, for one user with no other traffic. The bounds that result_delays asserts are those that the current RTL gives, and the interface document does not state them yet.
+* The bounds of result_delays hold for a next slot one cycle behind the last RE and an idle block. A job issued to another slice first, another gap before the next slot or a busy readout would move them, and no case measures that. The model has no claim in flight and does not predict a round's outcome, which the case takes from the pins and judges only by the three bounds.
+* held_job_writes does not check at the ports that C starts while A's job still reads. If a change of timing let A's job end first, B's job would run, which the case accepts when the model agrees, so the case could pass as three ordinary slots.
+* kept_next_result_12 to kept_next_result_18 send B's result only 12 to 18 cycles into B. Where these offsets fall against the issue of A's job is not checked, and neither is the keeping of A's region, which no port shows apart from A's job running after B has started.
+* In kept_region_rate each slot holds 20 candidates, so the next slot's writes never reach a kept region's words, and the bound ``W`` for a kept region is still not measured (DR-24). Only stream 0 carries traffic, so no kept job waits behind jobs of other slices.
+* In urgent_merge_rate slices 1 to 3 offer only direct words, and only on UCI stream 0. Their input is judged, but the urgent job's own progress has no bound.
 * ``scan_en`` stays 0 in the testbench. Scan shift is simulated on the netlists (Netlist checks).
 
 Netlist checks
