@@ -153,7 +153,7 @@ The last column names the testbench run or flow run that exercises the case. It 
      - The slice decides to keep a region from a claim that arrives four cycles after the scheduler's entry is written, so a result accepted shortly before the next slot's start can still find its region discarded, which the ports cannot predict.
      - medium
      - The window is stated in Held regions, with the claim's stages. The claim stays 1 until the job has started, so a job in flight is never refused for the claim's fall.
-     - model_cases (slot_behind_accepted_result, with the result 20 cycles ahead); the window itself is not exercised
+     - model_cases (slot_behind_accepted_result, with the result 20 cycles ahead; result_delays, which sweeps the result's delay after the slot's last RE)
    * - DR-29
      - Every kept job merges its passes, because the next slot is open when it starts, so its CSI part 2 after the split waits for free data cycles behind held UL-SCH, and the readout stays busy meanwhile.
      - medium
