@@ -459,15 +459,15 @@ A reference model and a self-checking top-level testbench are written from this 
    * - backpressure
      - ``dat_ready`` and ``uci_ready`` low in bursts, a full write queue and long second passes, then the worst case described under Second pass and the input, which prints ``FIGURE second_pass_input_wait_cycles`` (at most 16) and ``FIGURE second_pass_job_wait_cycles``
    * - uci_dense
-     - UCI at the contract's limit, with urgent jobs on slices of one merge
+     - UCI at the contract's limit, with urgent jobs on slices of one merge, then kept regions whose next slots follow at once under the contract, and urgent held words of one slice against direct words of three others, both with no stream cycle lost
    * - resets
      - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
    * - errors
      - tags out of order, region overflow, unconfigured users, and missing, duplicate, failed and late part-1 results, then tag errors and full regions on every slice
    * - deadline_wrap
-     - deadline order across a wrap of the time base, with overdue entries, then jobs that start on every slice while the last job's words wait in the read buffer
+     - deadline order across a wrap of the time base, with overdue entries, the merge's classes (urgent words against direct words, against held words that no input waits on, and against held words ahead of direct ones), then jobs that start on every slice while the last job's words wait in the read buffer
    * - model_cases
-     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots that merge the passes of a job whose outputs are held, and slot starts while the sizer works
+     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots that merge the passes of a job whose outputs are held, slot starts while the sizer works, next slots behind kept regions (results for them, writes behind their starts), and the outcome of a result by its delay after the slot's last RE
 
 The ordering and ownership rules of the write queue, the bank arbiter and the readout are model-checked in Murphi before their RTL is written. The protocol models document gives what each model checks and what it leaves out, and each counterexample becomes a case of model_cases.
 
