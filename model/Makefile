@@ -21,6 +21,8 @@ FAULTS := \
   region_messages.fault8-base \
   region_messages.fault9-base \
   region_messages.fault10-base \
+  region_messages.fault11-base \
+  region_messages.fault12-base \
   bank_pipeline.fault1-eco \
   bank_pipeline.fault2-base \
   bank_pipeline.fault3-base \

@@ -10,12 +10,14 @@ const
   CANDIDATES: 2;
   SLOTS: 2;
   QUEUE_DEPTH: 2;
+  RING_WORDS: 2;
 
 type
   user_t: scalarset(USERS);
   slot_t: 0..SLOTS-1;
   index_t: 0..CANDIDATES-1;
   count_t: 0..CANDIDATES;
+  ring_t: 0..RING_WORDS-1;
 
   input_kind_t: enum {SLOT_START, CANDIDATE, SLOT_END_GOOD, SLOT_END_BAD};
 
@@ -30,6 +32,12 @@ type
     user: user_t;
     slot: slot_t;
     index: index_t;
+    word: ring_t;
+  end;
+
+  stored_t: record
+    slot: slot_t;
+    index: index_t;
   end;
 
   region_state_t: enum {EMPTY, FILLING, COMPLETE, READING};
@@ -37,6 +45,7 @@ type
   fill_t: record
     active: boolean;
     slot: slot_t;
+    base: ring_t;
     taken: count_t;
     written: count_t;
     ended: boolean;
@@ -45,6 +54,7 @@ type
   region_t: record
     state: region_state_t;
     slot: slot_t;
+    base: ring_t;
     count: count_t;
     fill: fill_t;
   end;
@@ -96,7 +106,8 @@ var
   queue: array [0..QUEUE_DEPTH-1] of write_t;
 
   region: array [user_t] of region_t;
-  bank: array [user_t] of array [index_t] of slot_t;
+  write_position: array [user_t] of ring_t;
+  bank: array [user_t] of array [ring_t] of stored_t;
   readout: readout_t;
 
   entry: array [user_t] of entry_t;
@@ -112,6 +123,40 @@ function slot_after(s: slot_t): slot_t;
 begin
   if s = SLOTS-1 then return 0; end;
   return s + 1;
+end;
+
+function ring_word(base: ring_t; offset: count_t): ring_t;
+begin
+  return (base + offset) % RING_WORDS;
+end;
+
+function ring_offset(word: ring_t; base: ring_t): ring_t;
+begin
+  return (word + RING_WORDS - base) % RING_WORDS;
+end;
+
+-- Slot numbers are only compared, so each user's numbers are kept relative to its newest slot,
+-- which is always 0. States that differ only by that numbering are stored once.
+procedure renumber_slots(u: user_t);
+begin
+  front_end[u].slot := slot_after(front_end[u].slot);
+  if region[u].state != EMPTY then region[u].slot := slot_after(region[u].slot); end;
+  if region[u].fill.active then region[u].fill.slot := slot_after(region[u].fill.slot); end;
+  for k: 0..QUEUE_DEPTH-1 do
+    if k < queue_count then
+      if queue[k].user = u then queue[k].slot := slot_after(queue[k].slot); end;
+    end;
+  end;
+  for w: ring_t do
+    if !isundefined(bank[u][w].slot) then bank[u][w].slot := slot_after(bank[u][w].slot); end;
+  end;
+  if entry[u].valid then entry[u].slot := slot_after(entry[u].slot); end;
+  if job_pending then
+    if job.user = u then job.slot := slot_after(job.slot); end;
+  end;
+  if readout.phase != IDLE then
+    if readout.user = u then readout.slot := slot_after(readout.slot); end;
+  end;
 end;
 
 -- a slot start of the user on its way from the classifier to the store
@@ -175,6 +220,47 @@ begin
   queue_count := queue_count - 1;
 end;
 
+-- The model has no banks, so a turn of one user's ring changes nothing that it checks. Each
+-- ring is kept turned so that its held region, or with none its write position, is at word 0,
+-- and states that differ only by such a turn are stored once.
+procedure turn_ring(u: user_t);
+var shift: ring_t; words: array [ring_t] of stored_t;
+begin
+  if region[u].state = EMPTY then
+    shift := write_position[u];
+  else
+    shift := region[u].base;
+  end;
+  if shift != 0 then
+    for w: ring_t do
+      if isundefined(bank[u][w].slot) then
+        undefine words[w];
+      else
+        words[w] := bank[u][w];
+      end;
+    end;
+    for w: ring_t do
+      if isundefined(words[ring_word(shift, w)].slot) then
+        undefine bank[u][w];
+      else
+        bank[u][w] := words[ring_word(shift, w)];
+      end;
+    end;
+    write_position[u] := ring_offset(write_position[u], shift);
+    if region[u].state != EMPTY then
+      region[u].base := ring_offset(region[u].base, shift);
+    end;
+    if region[u].fill.active then
+      region[u].fill.base := ring_offset(region[u].fill.base, shift);
+    end;
+    for k: 0..QUEUE_DEPTH-1 do
+      if k < queue_count then
+        if queue[k].user = u then queue[k].word := ring_offset(queue[k].word, shift); end;
+      end;
+    end;
+  end;
+end;
+
 -- a discarded slot takes its queued writes with it
 procedure kill_writes(u: user_t);
 var k: 0..QUEUE_DEPTH;
@@ -191,10 +277,18 @@ begin
   end;
 end;
 
-procedure forget_words(u: user_t; keep: count_t);
+procedure forget_words(u: user_t);
 begin
-  for i: index_t do
-    if i >= keep then undefine bank[u][i]; end;
+  for w: ring_t do undefine bank[u][w]; end;
+end;
+
+-- words of the open slot written so far
+procedure forget_fill(u: user_t; keep: boolean);
+begin
+  for w: ring_t do
+    if (ring_offset(w, region[u].fill.base) < region[u].fill.written) != keep then
+      undefine bank[u][w];
+    end;
   end;
 end;
 
@@ -218,27 +312,30 @@ procedure discard_fill(u: user_t);
 begin
   kill_writes(u);
   if region[u].state = READING then
-    -- only words the next slot wrote behind the readout
-    for i: index_t do
-      if i < region[u].fill.written then undefine bank[u][i]; end;
-    end;
+    forget_fill(u, false);
   else
-    forget_words(u, 0);
+    forget_words(u);
     region[u].state := EMPTY;
     undefine region[u].slot;
+    undefine region[u].base;
     undefine region[u].count;
   end;
   close_fill(u);
 end;
 
--- the next slot's word waits until the second pass has read past it
+-- a write onto word d of the region being read waits until the second pass has passed d
 function write_waits(w: write_t): boolean;
-var r: region_t;
+var r: region_t; offset: ring_t;
 begin
   r := region[w.user];
-  if !r.fill.active | r.fill.slot != w.slot then return false; end;
   if r.state != READING | FAULT = 2 then return false; end;
-  return !(readout.phase = PASS2 & readout.position > w.index);
+  if FAULT = 11 then
+    offset := w.index;
+  else
+    offset := ring_offset(w.word, r.base);
+  end;
+  if offset >= r.count then return false; end;
+  return !(readout.phase = PASS2 & readout.position > offset);
 end;
 
 -- a merged second pass also reads the csi part-2 words from the split on
@@ -270,6 +367,7 @@ begin
     front_end[u].slot := SLOTS-1;
     region[u].state := EMPTY;
     close_fill(u);
+    write_position[u] := 0;
     entry[u].valid := false;
   end;
   input_valid := false;
@@ -290,6 +388,7 @@ ruleset u: user_t do
   begin
     front_end[u].in_slot := true;
     front_end[u].slot := slot_after(front_end[u].slot);
+    if front_end[u].slot != 0 then renumber_slots(u); end;
     front_end[u].sent := 0;
     w.kind := SLOT_START;
     w.user := u;
@@ -344,9 +443,10 @@ begin
   -- a held region that no job has claimed is discarded
   if region[u].state = FILLING | region[u].state = COMPLETE then
     kill_writes(u);
-    forget_words(u, 0);
+    forget_words(u);
     region[u].state := EMPTY;
     undefine region[u].slot;
+    undefine region[u].base;
     undefine region[u].count;
     close_fill(u);
   end;
@@ -361,13 +461,16 @@ begin
   region[u].fill.slot := s;
   region[u].fill.ended := false;
   if !keep then
+    region[u].fill.base := write_position[u];
     region[u].fill.taken := 0;
     region[u].fill.written := 0;
   end;
   if region[u].state = EMPTY then
     region[u].state := FILLING;
     region[u].slot := s;
+    region[u].base := region[u].fill.base;
   end;
+  turn_ring(u);
 end;
 
 rule "take candidate"
@@ -386,7 +489,9 @@ begin
   queue[queue_count].user := u;
   queue[queue_count].slot := w.slot;
   queue[queue_count].index := w.index;
+  queue[queue_count].word := ring_word(region[u].fill.base, w.index);
   queue_count := queue_count + 1;
+  write_position[u] := ring_word(write_position[u], 1);
 end;
 
 rule "take slot end"
@@ -402,6 +507,7 @@ begin
     "slot end without an open slot";
   if w.kind = SLOT_END_BAD then
     discard_fill(u);
+    turn_ring(u);
   else
     region[u].fill.ended := true;
     try_complete(u);
@@ -409,14 +515,18 @@ begin
 end;
 
 -- write queue to the banks
+-- with the later change another user's write can go ahead of an oldest write that an urgent
+-- read refuses, and a write held for the readout makes no request that could be refused
 ruleset k: 0..QUEUE_DEPTH-1 do
   rule "write reaches bank"
     k < queue_count
-    & (k = 0 | (ECO & readout.phase != IDLE & readout.urgent
-                & (queue[0].user != queue[k].user | FAULT = 1)))
+    & (k = 0
+       | (ECO & readout.phase != IDLE & readout.urgent & !write_waits(queue[0])
+          & (queue[0].user != queue[k].user | FAULT = 1))
+       | (FAULT = 12 & queue[0].user = queue[k].user & write_waits(queue[0])))
     & !write_waits(queue[k])
   ==>
-  var w: write_t; u: user_t;
+  var w: write_t; u: user_t; offset: ring_t;
   begin
     w := queue[k];
     u := w.user;
@@ -424,11 +534,15 @@ ruleset k: 0..QUEUE_DEPTH-1 do
       "write for a slot the region does not hold";
     assert region[u].fill.written = w.index "written candidates are not a prefix";
     if region[u].state = READING then
-      assert readout.user = u & readout.phase = PASS2 & readout.position > w.index
-        "write over a word the readout has not passed";
-      assert w.index >= readout.count | readout.read[w.index] "write over a word not yet read";
+      offset := ring_offset(w.word, region[u].base);
+      if offset < region[u].count then
+        assert readout.user = u & readout.phase = PASS2 & readout.position > offset
+          "write over a word the readout has not passed";
+        assert readout.read[offset] "write over a word not yet read";
+      end;
     end;
-    bank[u][w.index] := w.slot;
+    bank[u][w.word].slot := w.slot;
+    bank[u][w.word].index := w.index;
     region[u].fill.written := region[u].fill.written + 1;
     remove_write(k);
     try_complete(u);
@@ -517,10 +631,9 @@ ruleset c0: boolean; c1: boolean do
        & region[u].slot = job.slot & (!start_pending(u) | FAULT = 9) then
       assert front_end[u].slot = job.slot "job copies another slot's configuration";
       if region[u].state = FILLING then
-        readout.count := region[u].fill.taken;
-      else
-        readout.count := region[u].count;
+        region[u].count := region[u].fill.taken;
       end;
+      readout.count := region[u].count;
       region[u].state := READING;
       readout.user := u;
       readout.slot := job.slot;
@@ -544,14 +657,16 @@ rule "readout step"
   readout.phase != IDLE & readout.position < readout.count
   & (FAULT != 6 | queue_count = 0)
 ==>
-var u: user_t; i: index_t;
+var u: user_t; i: index_t; w: ring_t;
 begin
   u := readout.user;
   i := readout.position;
   if in_pass(i) then
     assert region[u].state = READING & region[u].slot = readout.slot "read of a region not owned";
-    assert !isundefined(bank[u][i]) "read before the write reached the bank";
-    assert bank[u][i] = readout.slot "read returned another slot's word";
+    w := ring_word(region[u].base, i);
+    assert !isundefined(bank[u][w].slot) "read before the write reached the bank";
+    assert bank[u][w].slot = readout.slot "read returned another slot's word";
+    assert bank[u][w].index = i "read returned another candidate";
     assert !readout.read[i] "word read twice";
     readout.read[i] := true;
   end;
@@ -598,17 +713,20 @@ begin
   assert !done_pending "second job done";
   done_pending := true;
   if region[u].fill.active then
-    forget_words(u, region[u].fill.written);
+    forget_fill(u, true);
     region[u].state := FILLING;
     region[u].slot := region[u].fill.slot;
+    region[u].base := region[u].fill.base;
     undefine region[u].count;
     try_complete(u);
   else
-    forget_words(u, 0);
+    forget_words(u);
     region[u].state := EMPTY;
     undefine region[u].slot;
+    undefine region[u].base;
     undefine region[u].count;
   end;
+  turn_ring(u);
   undefine readout;
   readout.phase := IDLE;
 end;
@@ -626,9 +744,11 @@ invariant "reading only under a job"
 invariant "a complete region holds every candidate"
   forall u: user_t do
     region[u].state = COMPLETE ->
-      forall i: index_t do
-        (i < region[u].count) = !isundefined(bank[u][i])
-        & (i < region[u].count -> bank[u][i] = region[u].slot)
+      forall w: ring_t do
+        (ring_offset(w, region[u].base) < region[u].count) = !isundefined(bank[u][w].slot)
+        & (ring_offset(w, region[u].base) < region[u].count ->
+             bank[u][w].slot = region[u].slot
+             & bank[u][w].index = ring_offset(w, region[u].base))
       end
   end;
 
