@@ -32,7 +32,10 @@ FAULTS := \
   bank_pipeline.fault7-base \
   bank_pipeline.fault8-base \
   bank_pipeline.fault9-base \
-  bank_pipeline.fault10-base
+  bank_pipeline.fault10-base \
+  bank_pipeline.fault11-base \
+  bank_pipeline.fault12-base \
+  bank_pipeline.fault13-base
 
 RUNS := $(foreach m,$(MODELS),$(foreach c,$(CONFIGS),$(m).$(c)))
 

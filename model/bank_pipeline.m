@@ -9,6 +9,7 @@ const
   USERS: 2;
   BANKS: 2;
   CANDIDATES: 3;
+  RING_WORDS: 4;
   SLOTS: 2;
   QUEUE_DEPTH: 4;
   BUFFER_DEPTH: 3;
@@ -19,10 +20,17 @@ type
   slot_t: 0..SLOTS-1;
   index_t: 0..CANDIDATES-1;
   count_t: 0..CANDIDATES;
+  ring_t: 0..RING_WORDS-1;
   bank_t: 0..BANKS-1;
 
   write_t: record
     user: user_t;
+    slot: slot_t;
+    index: index_t;
+    word: ring_t;
+  end;
+
+  stored_t: record
     slot: slot_t;
     index: index_t;
   end;
@@ -32,6 +40,7 @@ type
   fill_t: record
     active: boolean;
     slot: slot_t;
+    base: ring_t;
     taken: count_t;
     written: count_t;
     ended: boolean;
@@ -40,6 +49,7 @@ type
   region_t: record
     state: region_state_t;
     slot: slot_t;
+    base: ring_t;
     count: count_t;
     fill: fill_t;
   end;
@@ -98,7 +108,8 @@ var
   queue: array [0..QUEUE_DEPTH-1] of write_t;
 
   region: array [user_t] of region_t;
-  bank: array [user_t] of array [index_t] of slot_t;
+  write_position: array [user_t] of ring_t;
+  bank: array [user_t] of array [ring_t] of stored_t;
 
   readout: readout_t;
   buffer_count: 0..BUFFER_DEPTH;
@@ -117,9 +128,26 @@ begin
   return s + 1;
 end;
 
-function bank_of(i: index_t): bank_t;
+function ring_word(base: ring_t; offset: count_t): ring_t;
 begin
-  return i % BANKS;
+  return (base + offset) % RING_WORDS;
+end;
+
+function ring_offset(word: ring_t; base: ring_t): ring_t;
+begin
+  return (word + RING_WORDS - base) % RING_WORDS;
+end;
+
+function bank_of(word: ring_t): bank_t;
+begin
+  return word % BANKS;
+end;
+
+-- ring word of the job's word i
+function read_address(i: index_t): ring_t;
+begin
+  if FAULT = 13 then return i; end;
+  return ring_word(region[readout.user].base, i);
 end;
 
 -- a merged second pass also reads the csi part-2 words from the split on
@@ -160,17 +188,28 @@ begin
   return readout.phase = PASS1 & region[readout.user].fill.active & next_word() < CANDIDATES;
 end;
 
--- the next slot's word waits until the second pass has read past it
+-- a write onto word d of the region being read waits until the second pass has passed d
 function write_waits(w: write_t): boolean;
-var r: region_t;
+var r: region_t; offset: -RING_WORDS..RING_WORDS;
 begin
   r := region[w.user];
-  if r.state != READING | !r.fill.active | r.fill.slot != w.slot then return false; end;
-  if readout.phase = PASS2 then
-    if FAULT = 2 then return readout.position < w.index; end;
-    return readout.position <= w.index;
+  if r.state != READING then return false; end;
+  if FAULT = 11 then
+    offset := w.word - r.base;
+    if offset < 0 then return false; end;
+  else
+    offset := ring_offset(w.word, r.base);
   end;
-  return readout.phase != DRAIN;
+  if offset >= r.count then return false; end;
+  if readout.phase != PASS2 then return true; end;
+  if FAULT = 2 then return readout.position < offset; end;
+  return readout.position <= offset;
+end;
+
+function write_bank(w: write_t): bank_t;
+begin
+  if FAULT = 12 then return bank_of(w.index); end;
+  return bank_of(w.word);
 end;
 
 procedure remove_write(position: 0..QUEUE_DEPTH-1);
@@ -194,10 +233,18 @@ begin
   end;
 end;
 
-procedure forget_words(u: user_t; keep: count_t);
+procedure forget_words(u: user_t);
 begin
-  for i: index_t do
-    if i >= keep then undefine bank[u][i]; end;
+  for w: ring_t do undefine bank[u][w]; end;
+end;
+
+-- words of the open slot written so far
+procedure forget_fill(u: user_t; keep: boolean);
+begin
+  for w: ring_t do
+    if (ring_offset(w, region[u].fill.base) < region[u].fill.written) != keep then
+      undefine bank[u][w];
+    end;
   end;
 end;
 
@@ -211,6 +258,7 @@ procedure empty_region(u: user_t);
 begin
   region[u].state := EMPTY;
   undefine region[u].slot;
+  undefine region[u].base;
   undefine region[u].count;
 end;
 
@@ -225,28 +273,34 @@ begin
 end;
 
 procedure write_word(w: write_t);
-var u: user_t;
+var u: user_t; offset: ring_t;
 begin
   u := w.user;
   assert region[u].fill.active & region[u].fill.slot = w.slot
     "write for a slot the region does not hold";
   assert region[u].fill.written = w.index "written candidates are not a prefix";
   if region[u].state = READING then
-    assert readout.user = u & readout.phase = PASS2 & readout.position > w.index
-      "write over a word the readout has not passed";
-    assert w.index >= readout.count | readout.read[w.index] "write over a word not yet read";
+    offset := ring_offset(w.word, region[u].base);
+    if offset < region[u].count then
+      assert readout.user = u & readout.phase = PASS2 & readout.position > offset
+        "write over a word the readout has not passed";
+      assert readout.read[offset] "write over a word not yet read";
+    end;
   end;
-  bank[u][w.index] := w.slot;
+  bank[u][w.word].slot := w.slot;
+  bank[u][w.word].index := w.index;
   region[u].fill.written := region[u].fill.written + 1;
 end;
 
 procedure read_word(i: index_t);
-var u: user_t;
+var u: user_t; w: ring_t;
 begin
   u := readout.user;
+  w := read_address(i);
   assert region[u].state = READING & region[u].slot = readout.slot "read of a region not owned";
-  assert !isundefined(bank[u][i]) "read before the write reached the bank";
-  assert bank[u][i] = readout.slot "read returned another slot's word";
+  assert !isundefined(bank[u][w].slot) "read before the write reached the bank";
+  assert bank[u][w].slot = readout.slot "read returned another slot's word";
+  assert bank[u][w].index = i "read returned another candidate";
   assert !readout.read[i] "word read twice";
   readout.read[i] := true;
   buffer[buffer_count].index := i;
@@ -299,26 +353,26 @@ begin
     assert !region[u].fill.active | region[u].fill.ended "slot start while the previous slot is open";
     if region[u].state = FILLING | region[u].state = COMPLETE then
       kill_writes(u);
-      forget_words(u, 0);
+      forget_words(u);
       empty_region(u);
       close_fill(u);
     end;
     -- an ended slot behind the readout is discarded by the slot after it
     if region[u].state = READING & region[u].fill.active & FAULT != 8 then
       kill_writes(u);
-      for i: index_t do
-        if i < region[u].fill.written then undefine bank[u][i]; end;
-      end;
+      forget_fill(u, false);
       close_fill(u);
     end;
     region[u].fill.active := true;
     region[u].fill.slot := w.slot;
+    region[u].fill.base := write_position[u];
     region[u].fill.taken := 0;
     region[u].fill.written := 0;
     region[u].fill.ended := false;
     if region[u].state = EMPTY then
       region[u].state := FILLING;
       region[u].slot := w.slot;
+      region[u].base := write_position[u];
     end;
   case CANDIDATE:
     assert region[u].fill.active & !region[u].fill.ended & region[u].fill.slot = w.slot
@@ -328,7 +382,9 @@ begin
     queue[queue_count].user := u;
     queue[queue_count].slot := w.slot;
     queue[queue_count].index := w.index;
+    queue[queue_count].word := ring_word(region[u].fill.base, w.index);
     queue_count := queue_count + 1;
+    write_position[u] := ring_word(write_position[u], 1);
   case SLOT_END_GOOD:
     assert region[u].fill.active & !region[u].fill.ended & region[u].fill.slot = w.slot
       "slot end without an open slot";
@@ -338,11 +394,9 @@ begin
       "slot end without an open slot";
     kill_writes(u);
     if region[u].state = READING then
-      for i: index_t do
-        if i < region[u].fill.written then undefine bank[u][i]; end;
-      end;
+      forget_fill(u, false);
     else
-      forget_words(u, 0);
+      forget_words(u);
       empty_region(u);
     end;
     close_fill(u);
@@ -357,6 +411,82 @@ begin
   return front_end[u].in_slot;
 end;
 
+-- Slot numbers are only compared, so each user's numbers are kept relative to its newest slot,
+-- which is always 0. States that differ only by that numbering are stored once.
+procedure renumber_slots(u: user_t);
+begin
+  front_end[u].slot := slot_after(front_end[u].slot);
+  if region[u].state != EMPTY then region[u].slot := slot_after(region[u].slot); end;
+  if region[u].fill.active then region[u].fill.slot := slot_after(region[u].fill.slot); end;
+  for k: 0..QUEUE_DEPTH-1 do
+    if k < queue_count then
+      if queue[k].user = u then queue[k].slot := slot_after(queue[k].slot); end;
+    end;
+  end;
+  for w: ring_t do
+    if !isundefined(bank[u][w].slot) then bank[u][w].slot := slot_after(bank[u][w].slot); end;
+  end;
+  if readout.phase != IDLE then
+    if readout.user = u then readout.slot := slot_after(readout.slot); end;
+  end;
+end;
+
+procedure turn_ring(u: user_t; shift: ring_t);
+var words: array [ring_t] of stored_t;
+begin
+  for w: ring_t do
+    if isundefined(bank[u][w].slot) then undefine words[w]; else words[w] := bank[u][w]; end;
+  end;
+  for w: ring_t do
+    if isundefined(words[ring_word(shift, w)].slot) then
+      undefine bank[u][w];
+    else
+      bank[u][w] := words[ring_word(shift, w)];
+    end;
+  end;
+  write_position[u] := ring_offset(write_position[u], shift);
+  if region[u].state != EMPTY then region[u].base := ring_offset(region[u].base, shift); end;
+  if region[u].fill.active then
+    region[u].fill.base := ring_offset(region[u].fill.base, shift);
+  end;
+  for k: 0..QUEUE_DEPTH-1 do
+    if k < queue_count then
+      if queue[k].user = u then queue[k].word := ring_offset(queue[k].word, shift); end;
+    end;
+  end;
+end;
+
+function ring_start(u: user_t): ring_t;
+begin
+  if region[u].state = EMPTY then return write_position[u]; end;
+  return region[u].base;
+end;
+
+-- A bank is the parity of its ring word, so a turn of one user's ring by two words, or of every
+-- ring by one word, which swaps the two banks, changes nothing that the model checks. Each ring
+-- is turned so that its held region, or with none its write position, starts at word 0 or 1,
+-- and the first user's at word 0. Variants 11 to 13 depend on where a ring starts and keep
+-- their rings as they are.
+procedure turn_rings();
+var first: boolean;
+begin
+  if FAULT < 11 | FAULT > 13 then
+    for u: user_t do
+      if ring_start(u) >= BANKS then turn_ring(u, BANKS); end;
+    end;
+    first := true;
+    for u: user_t do
+      if first & ring_start(u) % BANKS = 1 then
+        for v: user_t do turn_ring(v, 1); end;
+        for v: user_t do
+          if ring_start(v) >= BANKS then turn_ring(v, BANKS); end;
+        end;
+      end;
+      first := false;
+    end;
+  end;
+end;
+
 procedure make_offer(u: user_t; kind: 0..3);
 begin
   offer_valid := true;
@@ -364,6 +494,7 @@ begin
   if kind = 0 then
     front_end[u].in_slot := true;
     front_end[u].slot := slot_after(front_end[u].slot);
+    if front_end[u].slot != 0 then renumber_slots(u); end;
     front_end[u].sent := 0;
     offer.kind := SLOT_START;
   elsif kind = 1 then
@@ -385,6 +516,7 @@ begin
     front_end[u].slot := SLOTS-1;
     region[u].state := EMPTY;
     close_fill(u);
+    write_position[u] := 0;
   end;
   offer_valid := false;
   queue_count := 0;
@@ -443,13 +575,13 @@ ruleset uci_ready: boolean; data_free: boolean; merge: boolean do
     if w0_request then
       w0 := queue[0];
       w0_request := !write_waits(w0);
-      w0_bank := bank_of(w0.index);
+      w0_bank := write_bank(w0);
     end;
     w1_request := queue_count >= 2;
     if w1_request then
       w1 := queue[1];
       w1_request := !write_waits(w1);
-      w1_bank := bank_of(w1.index);
+      w1_bank := write_bank(w1);
     end;
 
     -- oldest finished word, held back by an older word of its own kind
@@ -482,7 +614,7 @@ ruleset uci_ready: boolean; data_free: boolean; merge: boolean do
       next := next_word();
       read_request := next < CANDIDATES & buffer_count < BUFFER_DEPTH;
       if FAULT = 4 & queue_count > 0 then read_request := false; end;
-      if read_request then read_bank := bank_of(next); end;
+      if read_request then read_bank := bank_of(read_address(next)); end;
     end;
 
     -- arbiter
@@ -495,11 +627,24 @@ ruleset uci_ready: boolean; data_free: boolean; merge: boolean do
     if ECO & read_request & w1_grant & readout.urgent & w1_bank = read_bank then
       w1_grant := false;
     end;
-    if w1_grant & !w0_grant & w0_request & w0.user = w1.user & FAULT != 1 then
+    -- a user's second write never passes its oldest write, also one held for the readout,
+    -- because with the ring a later candidate can fall outside the held region
+    if w1_grant & !w0_grant & w0.user = w1.user & !(FAULT = 1 & w0_request) then
       w1_grant := false;
     end;
     read_grant := read_request
       & !(w0_grant & w0_bank = read_bank) & !(w1_grant & w1_bank = read_bank);
+
+    -- one access per bank, by the bank of the word's ring address
+    if w0_grant & w1_grant then
+      assert bank_of(w0.word) != bank_of(w1.word) "two accesses on one bank";
+    end;
+    if w0_grant & read_grant then
+      assert bank_of(w0.word) != read_bank "two accesses on one bank";
+    end;
+    if w1_grant & read_grant then
+      assert bank_of(w1.word) != read_bank "two accesses on one bank";
+    end;
 
     if w0_request & !w0_grant then
       oldest_wait := oldest_wait + 1;
@@ -553,12 +698,13 @@ ruleset uci_ready: boolean; data_free: boolean; merge: boolean do
       readout.phase := DRAIN;
       u := readout.user;
       if region[u].fill.active then
-        forget_words(u, region[u].fill.written);
+        forget_fill(u, true);
         region[u].state := FILLING;
         region[u].slot := region[u].fill.slot;
+        region[u].base := region[u].fill.base;
         undefine region[u].count;
       else
-        forget_words(u, 0);
+        forget_words(u);
         empty_region(u);
       end;
     elsif phase = DRAIN & buffer_count = 0 then
@@ -600,6 +746,7 @@ ruleset uci_ready: boolean; data_free: boolean; merge: boolean do
     end;
 
     for v: user_t do try_complete(v); end;
+    turn_rings();
   end;
 end;
 
@@ -613,9 +760,11 @@ invariant "reading only under a job"
 invariant "a complete region holds every candidate"
   forall u: user_t do
     region[u].state = COMPLETE ->
-      forall i: index_t do
-        (i < region[u].count) = !isundefined(bank[u][i])
-        & (i < region[u].count -> bank[u][i] = region[u].slot)
+      forall w: ring_t do
+        (ring_offset(w, region[u].base) < region[u].count) = !isundefined(bank[u][w].slot)
+        & (ring_offset(w, region[u].base) < region[u].count ->
+             bank[u][w].slot = region[u].slot
+             & bank[u][w].index = ring_offset(w, region[u].base))
       end
   end;
 
@@ -623,7 +772,9 @@ invariant "written candidates form a prefix"
   forall u: user_t do
     region[u].fill.active ->
       forall i: index_t do
-        (i < region[u].fill.written -> bank[u][i] = region[u].fill.slot)
+        (i < region[u].fill.written ->
+           bank[u][ring_word(region[u].fill.base, i)].slot = region[u].fill.slot
+           & bank[u][ring_word(region[u].fill.base, i)].index = i)
       end
   end;
 
