@@ -21,6 +21,8 @@ FAULTS := \
   region_messages.fault8-base \
   region_messages.fault9-base \
   region_messages.fault10-base \
+  region_messages.fault11-base \
+  region_messages.fault12-base \
   bank_pipeline.fault1-eco \
   bank_pipeline.fault2-base \
   bank_pipeline.fault3-base \
@@ -30,7 +32,10 @@ FAULTS := \
   bank_pipeline.fault7-base \
   bank_pipeline.fault8-base \
   bank_pipeline.fault9-base \
-  bank_pipeline.fault10-base
+  bank_pipeline.fault10-base \
+  bank_pipeline.fault11-base \
+  bank_pipeline.fault12-base \
+  bank_pipeline.fault13-base
 
 RUNS := $(foreach m,$(MODELS),$(foreach c,$(CONFIGS),$(m).$(c)))
 
