@@ -306,6 +306,8 @@ Testbench cases
 
 Each case starts from reset, so every write position is 0 and candidate ``i`` of a user's first slot is in bank ``i mod 8``. A next slot falls on the words of its user's held region only when the region, the slots discarded behind it and the next slot together hold more than 680 candidates. Where a case holds a write behind the readout, the region therefore fills the ring with 680 candidates, as user 0 of the worst case in Second pass and the input does, and candidate ``i`` of the next slot then falls on word ``i`` of the region.
 
+The testbench does not run every case in the form given here. Its model_cases run holds cases 2, 3, 6, 7, 10 and 11 in their earlier form, on regions that do not fill the ring, so their next slots' writes no longer reach the held words and no longer wait for the readout. Cases 16 to 20 are not in the testbench. These cases were worked out by hand from the model traces and have not been simulated.
+
 1. Urgent read against two writes of one user (fault 1). User A's slot ends complete with three candidates, and an urgent job for A starts with CSI part 2 on candidates 0 and 2. User B starts a slot and sends candidates 0 and 1 (banks 0 and 1) in the next two cycles, so both are the two oldest writes while the first pass reads A's word 0 on bank 0. With the later change, B's candidate 1 must not reach bank 1 before B's candidate 0 reaches bank 0.
 2. Next slot onto its own held region (faults 2 in both models). User A's slot 0 ends complete with 680 candidates, its part-1 result arrives, slot 1 starts in the cycle the job starts, and slot 1's candidate 0 is presented at once. Candidate ``i`` of slot 1 must not reach its bank until the second pass has read word ``i`` of slot 0, and every held word of the job must carry slot 0's data.
 3. Bad slot with a write still queued (faults 3). User A's slot 0 completes with 680 candidates and its job starts. Slot 1 starts, its candidate 0 waits in the write queue behind the readout, and slot 1 ends with a tag out of order before the job ends. The region must be discarded (``DISCARDED_REGIONS`` counts 1) and the queued word must never reach the bank.

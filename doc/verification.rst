@@ -270,12 +270,14 @@ Two probes of the UCI merge's first class were run on copies of the RTL. A merge
 
 The three bursts of deadline_wrap add 2,551 cycles to the run (25,741 to 28,292). The twelve runs took 34.5 s together before the change and 21.7 s after it, in the event simulator with four threads on a machine that other jobs shared, so their time follows the machine's load more than these cases.
 
+The protocol models' testbench cases for the ring (protocol models document, Testbench cases) are not all in model_cases. Cases 2, 3, 6, 7, 10 and 11 run in their earlier form, on regions that do not fill the ring, so their next slots no longer wait for the readout, and cases 16 to 20 are not run. The ring's wrap itself is met in every long run, and a next slot that reaches a held region's words only in the second_pass_delay case of backpressure.
+
 Not checked
 ~~~~~~~~~~~
 
 * The time base itself never wraps in a run, because a wrap takes 4.2 million cycles. Only the deadline values wrap.
 * The UCI merge's share is checked between two slices of stream 1 at a time. Rotation among three or four slices of one class, rotation among several slices of the second class, the one-cycle lag of ``uci_priority``, and slice 6's words after its last direct word in the third burst of deadline_wrap, where its held words fall back to the second class, are not checked. Neither is the order in which banks are granted, which no port shows.
-* A result that meets a change of region status in flight (the status lags the slice by a few cycles) is avoided by timing in the other runs. result_delays and kept_next_result_12 to kept_next_result_18 send such results on purpose, for one user with no other traffic. The bounds that result_delays asserts are those that the current RTL gives, and the interface document does not state them yet.
+* A result that meets a change of region status in flight (the status lags the slice by a few cycles) is avoided by timing in the other runs. result_delays and kept_next_result_12 to kept_next_result_18 send such results on purpose, for one user with no other traffic. The bounds that result_delays asserts are those that the interface document states (Requests that meet).
 * The bounds of result_delays hold for a next slot one cycle behind the last RE and an idle block. A job issued to another slice first, another gap before the next slot or a busy readout would move them, and no case measures that. The model has no claim in flight and does not predict a round's outcome, which the case takes from the pins and judges only by the three bounds.
 * held_job_writes does not check at the ports that C starts while A's job still reads. If a change of timing let A's job end first, B's job would run, which the case accepts when the model agrees, so the case could pass as three ordinary slots.
 * kept_next_result_12 to kept_next_result_18 send B's result only 12 to 18 cycles into B. Where these offsets fall against the issue of A's job is not checked, and neither is the keeping of A's region, which no port shows apart from A's job running after B has started.
