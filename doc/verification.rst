@@ -270,7 +270,7 @@ Two probes of the UCI merge's first class were run on copies of the RTL. A merge
 
 The three bursts of deadline_wrap add 2,551 cycles to the run (25,741 to 28,292). The twelve runs took 34.5 s together before the change and 21.7 s after it, in the event simulator with four threads on a machine that other jobs shared, so their time follows the machine's load more than these cases.
 
-The protocol models' testbench cases for the ring (protocol models document, Testbench cases) are not all in model_cases. Cases 2, 3, 6, 7, 10 and 11 run in their earlier form, on regions that do not fill the ring, so their next slots no longer wait for the readout, and cases 16 to 20 are not run. The ring's wrap itself is met in every long run, and a next slot that reaches a held region's words only in the second_pass_delay case of backpressure.
+The protocol models' testbench cases for the ring (protocol models document, Testbench cases) are not all in model_cases. Cases 2, 3, 6, 7, 10 and 11 run in their earlier form, on regions that do not fill the ring, so their next slots no longer wait for the readout, and cases 16 to 20 are not run. The ring's wrap, and a next slot that reaches a held region's words, are met in the second_pass_delay case of backpressure, whose regions fill the ring. No run has counted how often other runs wrap.
 
 Not checked
 ~~~~~~~~~~~
