@@ -106,3 +106,11 @@ U31,uci_slice,-,final,-10.6,-67.3,6.6,0,-,20355,33076,leaves from the head of ea
 U32,uci_slice,4878879,signoff-slack,27.0,0.0,5.9,0,-,20355,33076,leaves from the head of the clock without the reset; 217 cells changed (150 added and moved); flow +8.9/+19.6/+6.6; gate-level urgent read passes; signoff slack electrical frozen size pass
 T54,uci_top,10008e2,signoff-slack,19.7,0.0,6.3,0,0,227580,32512,a buffer in front of each clock leaf more than 30 ps early (529 at global route); tree spread 61.2 ps at SS (T53 102.1); flow +26.1/+6.4; signoff slack electrical clocks pass; flat hold -0.1 ps at FF on dat_ready[6]
 V4,uci_top_eco,10008e2,signoff-slack,19.7,0.0,6.3,0,0,227580,32512,T54's layout with U32's views; bench placement exceptions slack electrical size constrained routing pass and recorded; no whole run
+S30,uci_slice,cd59cd7,final,136.7,0.0,6.6,0,0,20355,34319,held regions as rings; scheduler's window after an issue; direct words in the merge's first class; hold +15.6 SS
+U33,uci_slice,cd59cd7,final,-44.7,-518.4,9.4,0,-,20355,34319,revision B on S30: 375 cells changed (limit 250); worst path from the readout's select through the arbiter's grants into the region state's discard count
+S31,uci_slice,6009db1,final,105.1,0.0,6.1,0,0,20355,-,discard count registered; readout row counter beside its bank bit; uci_priority to the merge; hold +17.0 SS
+U34,uci_slice,6009db1,final,-51.2,-,8.0,0,-,20355,-,revision B on S31: 259 cells changed; worst path into the region state's counts
+S32,uci_slice,48086ff,signoff-slack,95.7,0.0,6.2,0,0,20355,34537,region state formed for the head entry left and taken and picked by the grants; flow +83.9/+24.1/+7.5
+U35,uci_slice,48086ff,signoff-slack,11.8,0.0,6.2,0,-,20355,34537,revision B on S32: 237 cells changed (163 added 43 removed 26 resized 5 moved); flow -6.3 ps; frozen table 51 exceptions after 65536-vector prediction
+T55,uci_top,cd59cd7,stopped,-,-,-,-,-,227580,-,on S30's views; stopped at routing when the slice gained uci_priority
+T56,uci_top,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33018,on S32; flow +19.7/+5.3; signoff slack electrical clocks pass; flat +5.3 setup SS +5.4 hold FF

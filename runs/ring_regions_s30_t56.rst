@@ -1,0 +1,59 @@
+Kept regions on rings, and the merge's classes (S30 to S32, U33 to U35, T55, T56)
+==================================================================================
+
+Four faults were seen at the ports of the RTL that mended the earlier port faults, each with a directed case that fails on that RTL (commit ``4f69f10``) and passes on this one (verification document):
+
+* A next slot's candidate that left the write queue together with its own slot start was written into the region that the start kept, because the second write's permission was formed a cycle ahead (held_job_writes: C's job sent 17 of its 18 CSI part-2 words, the end bit on word 16).
+* A timely result for the slot behind a kept region was dropped, because the slice reported the kept slot until that region's job had started (kept_next_result_12 to _18: ``PART1_DROPPED`` 1, no CSI part 2 of the slot).
+* Under the stream contract the next slot behind a kept region waited for the kept job (kept_region_rate: 27 cycles of 12,500 on stream 0, 0.9978 REs a cycle).
+* Urgent held words of one slice took three merge grants in four, and three other slices' direct words shared the fourth (urgent_merge_rate: streams 2 and 3 waited 456 cycles each, 2.299 REs a cycle on streams 0 to 3).
+
+Changes
+-------
+
+The write queue refuses the second write of a cycle behind a slot start of its own user. The scheduler takes a result for the slot after an issued job's as matching until its slice's status no longer shows the issued slot. Each user's 680 bank words became a ring, and every slot goes on after the last candidate written, so a next slot no longer waits for the job of the region before it unless the candidates since that region's base pass 680 (specification, Held regions). The UCI merge puts direct words, and every word of a slice that reports direct words or a waiting write behind its head (``uci_priority``, a new slice port), in the first class with urgent words.
+
+An independent reading of the changed plan found six faults (design review, DR-33 to DR-38). The first of them changed the RTL again before layout: with only direct heads in the first class, held words ahead of direct ones lost their slice's share for good, which the slice's ``uci_priority`` report mends. The protocol models were given the ring before the layouts (protocol models document). They found that a later candidate outside the held region must not pass its user's waiting oldest write, which the write queue already ensures because a second write leaves only with the first.
+
+Slice and revision B
+--------------------
+
+Revision B on the first ring base missed timing and the cell limit. Its arbiter makes the write grants follow the part-2 read's request late in the cycle, and the base's region state and readout had grown behind those grants. Three rounds of RTL shaping followed, each laid out again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - synthesized cells
+     - base flow setup / hold at SS, hold at FF (ps)
+     - revision B
+   * - S30, U33
+     - ``cd59cd7`` (ring, scheduler, first merge rule)
+     - 34,319
+     - +136.7 / +15.6, +6.6
+     - 375 cells changed (limit 250), setup -44.7 ps after the stage's repair, worst path from the readout's select through the arbiter into the region state's discard count
+   * - S31, U34
+     - ``6009db1`` (discard count registered, readout row counter, ``uci_priority``)
+     - not kept
+     - +105.1 / +17.0, +6.1
+     - 259 cells changed, setup -51.2 ps, worst path into the region state's counts
+   * - S32, U35
+     - ``48086ff`` (region state formed for both grant outcomes)
+     - 34,537
+     - +83.9 / +24.1, +7.5
+     - 237 cells changed (163 added, 43 removed, 26 resized, 5 moved), flow setup -6.3 ps, sign-off setup +11.8 ps
+
+S31's synthesized cell count was not kept. S32 is the layout that the sign-off runs below use. With the sign-off command's ``--only slack,electrical`` S32 gave setup +95.7 ps and hold +6.2 ps, and U35 setup +11.8 ps and hold +6.2 ps. U35's margin rests on the readout's walk registers behind the arbiter's read grant (``remaining``, ``row`` and ``index_bank``), which the flow put at -6.3 ps and the sign-off's parasitics at +11.8 ps.
+
+The frozen-list prediction first refused U35: the patched synthesis mapped one region-state gate of a count bit differently (``u_store.u_region_state._1227_``), and the prediction compares the two syntheses over random vectors, of which 4,096 never drew an urgent read meeting the second write with a carry into bit 7. With 65,536 vectors 1,055 endpoints differ, the prediction holds the change, and the moved-gate bad input still fails both checks. The committed table has 51 exceptions.
+
+Top
+---
+
+T55 ran on S30's views and was stopped at routing when the slice's ports changed. T56, on S32, routed with no DRC error at flow setup +19.7 ps and hold +5.3 ps at FF. The sign-off command with ``--only slack,electrical,clocks`` passed all three: setup +24.1 ps, hold +1.2 ps. Flat timing of T56 gives +5.3 ps setup at SS and +5.4 ps hold at FF, so the earlier hold miss of T54 on ``dat_ready[6]`` is gone.
+
+Own checks
+----------
+
+These passed on S32, U35 and T56, each with its bad input: the cell-change count, the slice's and the top's utilization, SLVT and clock checks, latency (14 cycles), the spare checks, the frozen list, scan shift and reset of both levels, the top's scan trace, flat timing and the gate-level urgent read (revision B's spans 339, 339 and 339 cycles against 506 for a plain read). The slice's starting utilization is 54.85% against the plan's 52%, which stays open in ``signoff/pending``. The proof that revision B differs from the base RTL was not run.
