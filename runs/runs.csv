@@ -113,4 +113,4 @@ U34,uci_slice,6009db1,final,-51.2,-,8.0,0,-,20355,-,revision B on S31: 259 cells
 S32,uci_slice,48086ff,signoff-slack,95.7,0.0,6.2,0,0,20355,34537,region state formed for the head entry left and taken and picked by the grants; flow +83.9/+24.1/+7.5
 U35,uci_slice,48086ff,signoff-slack,11.8,0.0,6.2,0,-,20355,34537,revision B on S32: 237 cells changed (163 added 43 removed 26 resized 5 moved); flow -6.3 ps; frozen table 51 exceptions after 65536-vector prediction
 T55,uci_top,cd59cd7,stopped,-,-,-,-,-,227580,-,on S30's views; stopped at routing when the slice gained uci_priority
-T56,uci_top,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33018,on S32; flow +19.7/+5.3; signoff slack electrical clocks pass; flat +5.3 setup SS +5.4 hold FF
+T56,uci_top,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,on S32; flow +19.7/+5.3; signoff slack electrical clocks pass; flat +5.3 setup SS +5.4 hold FF
