@@ -252,129 +252,6 @@ module uci_readout
   assign read_base   = base;
   assign read_count  = held;
 
-  // walk registers, formed for the read refused and granted and picked by the grant last,
-  // because in revision B the grant follows the arbiter's urgency logic late in the cycle
-  typedef struct packed {
-    walk_t                 walk;
-    logic                  busy;
-    logic                  first_pass;
-    logic                  merged;
-    logic                  past_split;
-    logic [INDEX_BITS-1:0] index;
-    logic [BANKS-1:0]      index_bank;
-    logic [RING_BITS-4:0]  row;
-    logic [INDEX_BITS-1:0] remaining;
-    logic                  early_pending;
-    logic                  skip_first;
-  } walk_state_t;
-
-  function automatic walk_state_t walk_update(input logic grant);
-    walk_state_t           next;
-    logic                  step;
-    logic                  last_step;
-    logic                  change;
-    logic                  ends;
-    logic                  merges;
-    logic [INDEX_BITS-1:0] after;
-
-    step = (walk == WALK_RUN) && (!on_word || grant);
-    last_step = step && candidate && ((first_pass && rank_final) || (remaining == INDEX_BITS'(1)));
-    change = step && symbol_done && !last_step;
-    ends = last_step
-        || (change && !next_valid && next_end)
-        || ((walk == WALK_FETCH) && ((remaining == '0) || (!next_valid && next_end)))
-        || ((walk == WALK_START) && (remaining == '0));
-    merges = first_pass && owner_later && (walk == WALK_RUN) && !ends && !fix_pending
-          && !early_pending && !skip_first;
-    after = (step && candidate) ? index + 1'b1 : index;
-
-    next.walk = walk;
-    next.busy = busy;
-    next.first_pass = first_pass;
-    next.merged = merged;
-    next.past_split = past_split;
-    next.index = index;
-    next.index_bank = index_bank;
-    next.row = row;
-    next.remaining = remaining;
-    next.early_pending = early_pending;
-    next.skip_first = skip_first;
-
-    if (early_request && grant) begin
-      next.early_pending = 1'b0;
-      next.skip_first = 1'b1;
-    end else if (walk == WALK_RUN) begin
-      next.early_pending = 1'b0;
-    end
-
-    if (step && candidate) begin
-      if (index + 1'b1 == split) begin
-        next.past_split = 1'b1;
-      end
-      next.index = index + 1'b1;
-      next.index_bank = {index_bank[BANKS-2:0], index_bank[BANKS-1]};
-      if (index_bank[BANKS-1]) begin
-        next.row = (row == (RING_BITS-3)'(REGION_WORDS - 1)) ? '0 : row + 1'b1;
-      end
-      next.remaining = remaining - 1'b1;
-      next.skip_first = 1'b0;
-    end
-
-    case (walk)
-      WALK_START: begin
-        if (restart) begin
-          next.walk = WALK_FETCH;
-        end
-      end
-      WALK_FETCH: begin
-        if (step ? load_on_step : load_on_hold) begin
-          next.walk = WALK_RUN;
-        end
-      end
-      WALK_RUN: begin
-        if (change && !next_valid && !next_end) begin
-          next.walk = WALK_FETCH;
-        end
-      end
-      default: begin
-      end
-    endcase
-
-    // the second pass walks the region again from its first word
-    if (merges) begin
-      next.first_pass = 1'b0;
-      next.merged = 1'b1;
-      next.past_split = after == '0;
-      next.walk = WALK_START;
-      next.index = '0;
-      next.index_bank = BANKS'(1) << base[2:0];
-      next.row = base[RING_BITS-1:3];
-      next.remaining = held;
-      next.skip_first = 1'b0;
-    end else if (ends && first_pass) begin
-      next.first_pass = 1'b0;
-      next.walk = WALK_START;
-      next.index = '0;
-      next.index_bank = BANKS'(1) << base[2:0];
-      next.row = base[RING_BITS-1:3];
-      next.remaining = held;
-      next.skip_first = 1'b0;
-    end else if (ends) begin
-      next.walk = WALK_IDLE;
-      next.busy = 1'b0;
-      next.early_pending = 1'b0;
-    end
-    return next;
-  endfunction
-
-  (* keep *) walk_state_t walk_refused;
-  (* keep *) walk_state_t walk_granted;
-
-  always_comb begin
-    walk_refused = walk_update(1'b0);
-    walk_granted = walk_update(1'b1);
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk <= WALK_IDLE;
@@ -401,8 +278,70 @@ module uci_readout
       early_pending <= owner_count != '0;
       skip_first <= 1'b0;
     end else begin
-      {walk, busy, first_pass, merged, past_split, index, index_bank, row, remaining, early_pending, skip_first}
-        <= read_grant ? walk_granted : walk_refused;
+      if (early_request && read_grant) begin
+        early_pending <= 1'b0;
+        skip_first <= 1'b1;
+      end else if (walk == WALK_RUN) begin
+        early_pending <= 1'b0;
+      end
+
+      if (walk_step && candidate) begin
+        if (index + 1'b1 == split) begin
+          past_split <= 1'b1;
+        end
+        index <= index + 1'b1;
+        index_bank <= {index_bank[BANKS-2:0], index_bank[BANKS-1]};
+        if (index_bank[BANKS-1]) begin
+          row <= (row == (RING_BITS-3)'(REGION_WORDS - 1)) ? '0 : row + 1'b1;
+        end
+        remaining <= remaining - 1'b1;
+        skip_first <= 1'b0;
+      end
+
+      case (walk)
+        WALK_START: begin
+          if (restart) begin
+            walk <= WALK_FETCH;
+          end
+        end
+        WALK_FETCH: begin
+          if (load) begin
+            walk <= WALK_RUN;
+          end
+        end
+        WALK_RUN: begin
+          if (symbol_change && !next_valid && !next_end) begin
+            walk <= WALK_FETCH;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // the second pass walks the region again from its first word
+      if (merge_now) begin
+        first_pass <= 1'b0;
+        merged <= 1'b1;
+        past_split <= index_after == '0;
+        walk <= WALK_START;
+        index <= '0;
+        index_bank <= BANKS'(1) << base[2:0];
+        row <= base[RING_BITS-1:3];
+        remaining <= held;
+        skip_first <= 1'b0;
+      end else if (pass_end && first_pass) begin
+        first_pass <= 1'b0;
+        walk <= WALK_START;
+        index <= '0;
+        index_bank <= BANKS'(1) << base[2:0];
+        row <= base[RING_BITS-1:3];
+        remaining <= held;
+        skip_first <= 1'b0;
+      end else if (pass_end) begin
+        walk <= WALK_IDLE;
+        busy <= 1'b0;
+        early_pending <= 1'b0;
+      end
     end
   end
 
