@@ -43,15 +43,29 @@ Revision B on the first ring base missed timing and the cell limit. Its arbiter 
      - 34,537
      - +83.9 / +24.1, +7.5
      - 237 cells changed (163 added, 43 removed, 26 resized, 5 moved), flow setup -6.3 ps, sign-off setup +11.8 ps
+   * - S33, U36
+     - ``d1c9382`` (readout's walk registers formed for both grant outcomes)
+     - not kept
+     - +90.3 / +16.5, +4.8
+     - 236 cells changed, setup -20.4 ps on the read buffer's end bits; reverted, and S32 and U35 were made again from ``8bbaedf``, equal to the first runs
 
-S31's synthesized cell count was not kept. S32 is the layout that the sign-off runs below use. With the sign-off command's ``--only slack,electrical`` S32 gave setup +95.7 ps and hold +6.2 ps, and U35 setup +11.8 ps and hold +6.2 ps. U35's margin rests on the readout's walk registers behind the arbiter's read grant (``remaining``, ``row`` and ``index_bank``), which the flow put at -6.3 ps and the sign-off's parasitics at +11.8 ps.
+S31's and S33's synthesized cell counts were not kept. S32 is the layout that the sign-off runs below use. With the sign-off command's ``--only slack,electrical`` S32 gave setup +95.7 ps and hold +6.2 ps, and U35 setup +11.8 ps and hold +6.2 ps. U35's margin rests on the readout's walk registers behind the arbiter's read grant (``remaining``, ``row`` and ``index_bank``), which the flow put at -6.3 ps and the sign-off's parasitics at +11.8 ps.
 
 The frozen-list prediction first refused U35: the patched synthesis mapped one region-state gate of a count bit differently (``u_store.u_region_state._1227_``), and the prediction compares the two syntheses over random vectors, of which 4,096 never drew an urgent read meeting the second write with a carry into bit 7. With 65,536 vectors 1,055 endpoints differ, the prediction holds the change, and the moved-gate bad input still fails both checks. The committed table has 51 exceptions.
+
+The revised slice's own timing views are written from the router's extraction, in which U35's routed paths miss by 10.2 ps at SS (``remaining[5]`` of the readout, behind the read grant), while the sign-off's extraction gives +11.8 ps. The read grant's logic is the same in both revisions. The difference is where the revised stage puts the arbiter's remade cells: U35's timing after the stage's placement was -528 ps, which its sizing and buffering brought to -6.3 ps with the base's cells held in place. Forming the readout's walk registers for both grant outcomes (S33, U36) only moved the miss to the read buffer's end bits, so it was taken back.
 
 Top
 ---
 
-T55 ran on S30's views and was stopped at routing when the slice's ports changed. T56, on S32, routed with no DRC error at flow setup +19.7 ps and hold +5.3 ps at FF. The sign-off command with ``--only slack,electrical,clocks`` passed all three: setup +24.1 ps, hold +1.2 ps. Flat timing of T56 gives +5.3 ps setup at SS and +5.4 ps hold at FF, so the earlier hold miss of T54 on ``dat_ready[6]`` is gone.
+T55 ran on S30's views and was stopped at routing when the slice's ports changed. T56, on S32, routed with no DRC error at flow setup +19.7 ps and hold +5.3 ps at FF. The sign-off command with ``--only slack,electrical,clocks`` passed all three: setup +24.1 ps, hold +1.2 ps. Flat timing of T56 gives +5.3 ps setup at SS and +5.4 ps hold at FF, so the earlier hold miss of T54 on ``dat_ready[6]`` is gone. Revision B's top (T56's layout with U35's views) passed the electrical check and failed the slack check on one item, the revised slice view's minimum period:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 1256 s
+           fail min_period/func/SS: -0.010296 ns (at least 0), slice[0].u_slice/clk; 8 of 8 endpoints miss, by 0.08237 ns in all
+
+It stands open in ``signoff/pending``. The next step is the revised stage's placement of the arbiter's remade cells beside the cells of the base that they replace.
 
 Own checks
 ----------
