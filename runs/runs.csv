@@ -116,4 +116,4 @@ T55,uci_top,cd59cd7,stopped,-,-,-,-,-,227580,-,on S30's views; stopped at routin
 T56,uci_top,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,on S32; flow +19.7/+5.3; signoff slack electrical clocks pass; flat +5.3 setup SS +5.4 hold FF
 S33,uci_slice,d1c9382,final,90.3,0.0,4.8,0,0,20355,-,readout walk registers formed for both grant outcomes; reverted; hold +16.5 SS
 U36,uci_slice,d1c9382,final,-20.4,-,7.9,0,-,20355,-,revision B on S33: 236 cells changed; miss moved to the read buffer's end bits; reverted
-V5,uci_top_eco,8bbaedf,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,T56's layout with U35's views; electrical passes; slack fails min_period/func/SS -10.3 ps at the revised slice's clk (view from the router's extraction)
+V5,uci_top_eco,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,T56's layout with U35's views; electrical passes; slack fails min_period/func/SS -10.3 ps at the revised slice's clk (view from the router's extraction)
