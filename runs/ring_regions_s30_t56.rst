@@ -53,7 +53,7 @@ S31's and S33's synthesized cell counts were not kept. S32 is the layout that th
 
 The frozen-list prediction first refused U35: the patched synthesis mapped one region-state gate of a count bit differently (``u_store.u_region_state._1227_``), and the prediction compares the two syntheses over random vectors, of which 4,096 never drew an urgent read meeting the second write with a carry into bit 7. With 65,536 vectors 1,055 endpoints differ, the prediction holds the change, and the moved-gate bad input still fails both checks. The committed table has 51 exceptions.
 
-The revised slice's own timing views are written from the router's extraction, in which U35's routed paths miss by 10.2 ps at SS (``remaining[5]`` of the readout, behind the read grant), while the sign-off's extraction gives +11.8 ps. The read grant's logic is the same in both revisions. The difference is where the revised stage puts the arbiter's remade cells: U35's timing after the stage's placement was -528 ps, which its sizing and buffering brought to -6.3 ps with the base's cells held in place. Forming the readout's walk registers for both grant outcomes (S33, U36) only moved the miss to the read buffer's end bits, so it was taken back.
+The revised slice's own timing views are written from the router's extraction, in which U35's routed paths miss by 10.2 ps at SS (``remaining[5]`` of the readout, behind the read grant), while the sign-off's extraction gives +11.8 ps. The read grant's logic is the same in both revisions. The difference is where the revised stage puts the arbiter's remade cells: U35's timing after the stage's placement was -528 ps, which its sizing and buffering brought to -6.3 ps with the base's cells held in place. Forming the readout's walk registers for both grant outcomes (S33, U36) only moved the miss to the read buffer's end bits, so it was taken back. Writing revision B's read grant with the read's valid last (U37, on S32) gave 278 changed cells and -6.7 ps after routing, with -655 ps after the stage's placement, so that too was taken back. A path report of U35 against S32 shows the cause: from the read's valid to the readout, S32's grant takes two gates, and U35's takes nine, through two remade cells, a slew buffer and two rebuffers placed beside bank 2 and through bank 2's enable gates.
 
 Top
 ---

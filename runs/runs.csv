@@ -117,3 +117,4 @@ T56,uci_top,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,on S32; flow +19
 S33,uci_slice,d1c9382,final,90.3,0.0,4.8,0,0,20355,-,readout walk registers formed for both grant outcomes; reverted; hold +16.5 SS
 U36,uci_slice,d1c9382,final,-20.4,-,7.9,0,-,20355,-,revision B on S33: 236 cells changed; miss moved to the read buffer's end bits; reverted
 V5,uci_top_eco,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,T56's layout with U35's views; electrical passes; slack fails min_period/func/SS -10.3 ps at the revised slice's clk (view from the router's extraction)
+U37,uci_slice,48086ff,final,-6.7,-,7.5,0,-,20355,34537,revision B's read grant with the read's valid last (patch not kept): 278 cells changed (limit 250); -655 ps after the stage's placement
