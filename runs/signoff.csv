@@ -6,16 +6,16 @@ uci_slice,bench_random_re_per_cycle,4.778
 uci_slice,bench_second_pass_input_wait_cycles,0
 uci_slice,bench_second_pass_job_wait_cycles,2203
 uci_slice,bench_uci_dense_re_per_cycle,8
-uci_slice,cell_area_um2,6341.63
+uci_slice,cell_area_um2,6622.66
 uci_slice,core_area_um2,19742.5
 uci_slice,die_area_um2,20354.8
 uci_slice,excepted_endpoints,2
 uci_slice,exceptions,4
-uci_slice,hold_slack_ns,0.005943
+uci_slice,hold_slack_ns,0.006247
 uci_slice,period_ns,1.176
 uci_slice,power_mw,68.7495
-uci_slice,setup_slack_ns,0.120761
-uci_slice,synth_cells,33068
+uci_slice,setup_slack_ns,0.0957
+uci_slice,synth_cells,34529
 uci_slice,timed_endpoints,36716
 uci_slice,wire_length_um,404724
 uci_slice_eco,bench_held_csi2_re_per_cycle,8
