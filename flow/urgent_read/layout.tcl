@@ -324,10 +324,6 @@ foreach net $kept_nets {
 estimate_changed_parasitics $rc_rules
 stage_report urgent_placed
 
-# slew margin on the changed nets
-# sign-off read 0.35 ns of slew into the bank pins' gates where the estimate passed them under the
-# limit of 0.32 ns, so repair keeps 15 % in hand
-repair_design -slew_margin 15
 size_changed_logic
 
 # buffers on wide nets alone
@@ -348,8 +344,15 @@ buffer_changed_logic
 foreach net $narrow_nets {
     $net setDoNotTouch 0
 }
-repair_changed_hold $hold_margin
+
+# slew margin on the changed nets
+# Sign-off read 0.35 ns of slew into the bank pins' gates where the estimate passed them under the
+# limit of 0.32 ns, so repair keeps 15 % in hand. It follows the timing-driven buffering, because
+# a slew buffer put in first fixed the shape of the read term's tree to the banks before the timer
+# saw it (U35: the term reached bank 2 through the buffers placed for banks 0 and 1, -10.2 ps
+# routed).
 repair_design -slew_margin 15
+repair_changed_hold $hold_margin
 detailed_placement
 
 # timing-driven moves of the new cells
