@@ -118,3 +118,5 @@ S33,uci_slice,d1c9382,final,90.3,0.0,4.8,0,0,20355,-,readout walk registers form
 U36,uci_slice,d1c9382,final,-20.4,-,7.9,0,-,20355,-,revision B on S33: 236 cells changed; miss moved to the read buffer's end bits; reverted
 V5,uci_top_eco,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,T56's layout with U35's views; electrical passes; slack fails min_period/func/SS -10.3 ps at the revised slice's clk (view from the router's extraction)
 U37,uci_slice,48086ff,final,-6.7,-,7.5,0,-,20355,34537,revision B's read grant with the read's valid last (patch not kept): 278 cells changed (limit 250); -655 ps after the stage's placement
+U38,uci_slice,48086ff,signoff-slack,29.3,0.0,6.2,0,-,20355,34620,revision B on S32 with slew repair after the timing-driven buffering: 230 cells changed (157 added 43 removed 26 resized 4 moved); flow +8.4 ps; frozen table 50 exceptions; frozen goals placement size slack electrical pass --record
+V6,uci_top_eco,48086ff,signoff-slack,24.1,0.0,1.2,0,-,227580,33042,T56's layout with U38's views; slack and electrical pass; min_period/func/SS +8.4 ps at the revised slice's clk
