@@ -147,6 +147,10 @@ Runs
      - On slice 1: a kept region of user 1 when user 17's job is issued first; a one-RE slot and a further slot behind a claimed region with a new configuration between them, back to back and held in front of the store; claimed regions of users 1 and 17 while user 9's job holds the readout, user 17's next slot opening with a candidate.
      - The kept region discarded and its entry counted stale when another job takes the readout; the region behind two slot starts discarded, not read, or reporting not complete while both wait; both claimed regions discarded behind the busy readout. The next slots are read with their own configurations.
      - DR-25, DR-30
+   * - model_cases (case kept_given_up)
+     - The first step of kept_regions moved to slice 0, once for each local user. Users 16, 0 and 8 are kept in turn, users 8, 8 and 16 hold the readout with a failed CSI part 1, and users 0, 16 and 0 take it from the kept region with the earlier deadline. User 16 is kept first after the reset, so its next slot starts at ring word 10.
+     - Each kept region discarded and its entry counted stale in the model, and each next slot read by its own job with the words that the model expects. ``USER_STATUS`` of the kept user after both steps.
+     - DR-30
    * - model_cases (case result_delays)
      - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0, and no other traffic. In each of 15 rounds the first RE of the next slot follows the slot's last RE by one cycle, and the result for the slot moves d cycles after that last RE, for d from 0 to 14. The model makes its claim as a result moves and takes a slot start as its first RE moves, so it would count every d above 0 as a drop. Each round's result and slot start are therefore kept from the model until the pins show the outcome, and are then given to it in the order that the outcome needs.
      - The result moves exactly d cycles after the last RE, and each round gives one outcome: a CSI part-2 word of the slot within 200 cycles (the region kept and its job run), or ``PART1_DROPPED`` or ``JOBS_STALE`` up by exactly one. The slot's job sends its 20 words or none, and the next slot's own job is whole. The outcomes must be the region kept up to d = 4, the result accepted and its entry removed as stale from 5 to 11, and the result dropped from 12 (``RESULT_KEPT_UP_TO``, ``RESULT_STALE_FROM`` and ``RESULT_DROPPED_FROM`` at the head of the testbench).
@@ -257,6 +261,10 @@ Three copies of the readout, each with a fault of the protocol models switched o
 
 The CI run of commit ``bf54866`` (the slice's mutant check on the mended RTL, one draw) caught its draws but one: ``entry[k].user == LOCAL_BITS'(u)`` stuck at 1 in the write queue's ``passed`` term, which lets a held write of one user go on another user's second pass. A write is held without a job on its user's region only while that region is complete, and every such write belongs to a next slot whose start leaves the queue first and either discards the region or keeps it. A kept region is discarded in the cycle in which another user's job starts, and a second pass runs only after its job's start-up, so no held write of a complete region meets another user's second pass. The whole sign-off run of S29 (commit ``1ad7ff2``) drew the same survivor (now line 118) and passed its mutant check with 96.7% of all mutants and 100% of the control mutants caught. This argument has not been checked by a monitor, and no case kills the mutant.
 
+The slice's mutant check on the RTL of commit ``7ee5c2d`` left two more mutants of the region state alive in slice 0, the instance that the slice's bench replaces. In the first (``uci_region_state.sv``, line 178), bit 2 of the next-slot base that the head entry leaves for local user 2 is stuck at 1. In the second (line 142), the compare ``job_user == LOCAL_BITS'(u)`` of the give-up condition is inverted only where it sets ``base``, so a kept region that another user's job gives up keeps its old base while its slot and count become the next slot's. Both change only the base from which the next slot of a kept region is read, the first only for a next slot whose base has bit 2 clear. kept_regions has another user's job give up a kept region only on slice 1 (user 1).
+
+The case kept_given_up of model_cases kills both. Each mutant was copied by hand into a copy of the RTL, in slice 0 alone and in every slice, and the second also for each local user alone. model_cases with the new testbench failed on every copy, and passed on the unchanged RTL. With the first mutant, user 16's next slot is read from ring word 14, and its first error is ``uci stream 0 CSI part 2 user 16: got data 000000000000d254 tag 1000090, expected data 000000000000ad2e tag 1000090``, where the data is that of the fifth expected word. With the second, user 16's next slot is read from the kept slot's base (ring word 0), and the first error is the same but for ``got data 000000000000e6a9``. With the compare inverted for local user 0 or 1 alone, an error of the same form comes for user 0 or user 8 in its own step. The testbench of commit ``7ee5c2d`` passed all twelve runs on both mutants in slice 0 alone, and model_cases on the second mutant for each local user of slice 0 alone. In every slice it still passes model_cases on the first mutant, and fails kept_regions on the second, on user 1 of slice 1. All runs used seed 1 in the event simulator. The case adds 7,500 cycles to model_cases (117,510 to 125,010).
+
 Known misses
 ~~~~~~~~~~~~
 
@@ -281,6 +289,7 @@ Not checked
 * The bounds of result_delays hold for a next slot one cycle behind the last RE and an idle block. A job issued to another slice first, another gap before the next slot or a busy readout would move them, and no case measures that. The model has no claim in flight and does not predict a round's outcome, which the case takes from the pins and judges only by the three bounds.
 * held_job_writes does not check at the ports that C starts while A's job still reads. If a change of timing let A's job end first, B's job would run, which the case accepts when the model agrees, so the case could pass as three ordinary slots.
 * kept_next_result_12 to kept_next_result_18 send B's result only 12 to 18 cycles into B. Where these offsets fall against the issue of A's job is not checked, and neither is the keeping of A's region, which no port shows apart from A's job running after B has started.
+* In kept_given_up no port shows that each region on slice 0 is kept and then given up to the other user's job. The case takes the offset ``KEPT_START`` that was found on slice 1, and only the two region-state mutants above, which fail it for every local user of slice 0 with seed 1, show that the give-up is reached there.
 * In kept_region_rate each slot holds 20 candidates, so the next slot's writes never reach a kept region's words, and the bound ``W`` for a kept region is still not measured (DR-24). Only stream 0 carries traffic, so no kept job waits behind jobs of other slices.
 * In urgent_merge_rate slices 1 to 3 offer only direct words, and only on UCI stream 0. Their input is judged, but the urgent job's own progress has no bound.
 * ``scan_en`` stays 0 in the testbench. Scan shift is simulated on the netlists (Netlist checks).

@@ -2345,58 +2345,84 @@ module uci_tb;
     configure(1, kept_config(1, 2, 2, 10));
     configure(17, kept_config(17, 2, 0, 12));
     enable();
-    kept_behind_other_job();
+    kept_behind_other_job(9, 1, 17);
     further_slot_behind_claim();
     starts_behind_held_word();
     claim_behind_busy_readout();
   endtask
 
-  // fill the region of each user on stream 1, and give user 9's job the readout behind the held
-  // data output
+  // fill the region of each user on the stream of its slice, and give the first user's job the
+  // readout behind the held data output
   task automatic hold_readout(int users[$], string what);
+    int slice;
+    slice = users[0] % SLICES;
     foreach (users[i]) begin
       int ended;
       ended = slots_ended[users[i]];
-      push_slot(1, users[i]);
+      push_slot(slice, users[i]);
       wait_slot_end(users[i], ended + 1);
     end
     wait_drain(2000, {what, ", slots"});
-    dat_hold[1] = 1;
-    send_result(9, 0, 1, model.users[9].slot, 4000);
+    dat_hold[slice] = 1;
+    send_result(users[0], 0, 1, model.users[users[0]].slot, 4000);
     wait_results();
     wait_cycles(40);
   endtask
 
   // another user's job takes the readout from a kept region
-  // user 17 has the earlier deadline, so its job is issued when user 9's ends, and user 1's next
-  // slot reaches the store in between
-  task automatic kept_behind_other_job();
+  // the other user has the earlier deadline, so its job is issued when the holder's ends, and the
+  // kept user's next slot reaches the store in between. That region is given up with the next
+  // slot's candidates counted from the next slot's base, which its own job must then read
+  task automatic kept_behind_other_job(int holder, int kept, int other);
     string what;
+    int slice;
     int ended;
+    int discarded;
+    int stale;
     int users[$];
-    what = "kept region and another user's job";
+    slice = kept % SLICES;
+    what = $sformatf("kept region of user %0d and user %0d's job", kept, other);
     info(what);
-    users = '{9, 1, 17};
+    discarded = model.discarded_regions[slice];
+    stale = model.jobs_stale;
+    users = '{holder, kept, other};
     hold_readout(users, what);
-    send_result(1, 0, 0, model.users[1].slot, 4000);
-    send_result(17, 0, 0, model.users[17].slot, 1000);
+    send_result(kept, 0, 0, model.users[kept].slot, 4000);
+    send_result(other, 0, 0, model.users[other].slot, 1000);
     wait_results();
     wait_cycles(40);
-    ended = slots_ended[1];
-    dat_hold[1] = 0;
+    ended = slots_ended[kept];
+    dat_hold[slice] = 0;
     wait_cycles(KEPT_START);
-    push_slot(1, 1);
-    wait_slot_end(1, ended + 1);
+    push_slot(slice, kept);
+    wait_slot_end(kept, ended + 1);
     wait_drain(2000, what);
-    if (model.discarded_regions[1] != 1 || model.jobs_stale != 1)
+    if (model.discarded_regions[slice] != discarded + 1 || model.jobs_stale != stale + 1)
       fail($sformatf("%s: the model discarded %0d regions and removed %0d stale entries", what,
-                     model.discarded_regions[1], model.jobs_stale));
-    check_user(1, what);
+                     model.discarded_regions[slice] - discarded, model.jobs_stale - stale));
+    check_user(kept, what);
     check_counters(what, 0);
 
     // the next slot filled behind the kept region and takes its own job
-    send_result(1, 0, 0, model.users[1].slot, 4000);
+    send_result(kept, 0, 0, model.users[kept].slot, 4000);
     wait_drain(2000, {what, ", job of the next slot"});
+    check_user(kept, {what, ", job of the next slot"});
+  endtask
+
+  // kept regions given up on slice 0, with each local user kept in turn
+  // user 16 goes first after reset, so that its next slot starts at ring word 10, whose bit 2 is
+  // clear, and a wrong bit of the kept next slot's base shows in its words
+  task automatic kept_given_up_cases();
+    int roles[3][3] = '{'{8, 16, 0}, '{8, 0, 16}, '{16, 8, 0}};
+    watchdog_cycles = cycle + 30000;
+    foreach (roles[i]) begin
+      configure(roles[i][0], kept_config(roles[i][0], 2, 0, 12));
+      configure(roles[i][1], kept_config(roles[i][1], 2, 2, 10));
+      configure(roles[i][2], kept_config(roles[i][2], 2, 0, 12));
+      if (i == 0) enable();
+      kept_behind_other_job(roles[i][0], roles[i][1], roles[i][2]);
+    end
+    check_counters("kept regions given up");
   endtask
 
   // a one-RE slot and a further slot right behind a claimed region
@@ -3727,6 +3753,8 @@ module uci_tb;
         merge_cases();
         restart("kept_regions");
         kept_region_cases();
+        restart("kept_given_up");
+        kept_given_up_cases();
         restart("result_delays");
         result_delay_cases();
         restart("held_job_writes");
