@@ -259,7 +259,84 @@ The second mutant treats an empty set of entries at the smallest ordinal as a wo
 
 Three copies of the readout, each with a fault of the protocol models switched on only while its case runs, fail model_cases: the split taken one word early (candidate 0 leaves twice in case 14), the word at the split stepped over (candidate 1 never leaves in case 14), and every read sealing the open CSI part-2 word without its end bit, with the merged pass no longer sealing its last CSI part-2 word as it reads it (candidate 1 leaves without its end bit in case 15). The checks that the case adds were each seen to fail once. With the UCI outputs left free, the check that the first pass still holds words fails, with the data outputs left free in case 15 the check that the UL-SCH word still waits fails, and the held-count check fails on the ``region_later`` mutant above.
 
-The CI run of commit ``bf54866`` (the slice's mutant check on the mended RTL, one draw) caught its draws but one: ``entry[k].user == LOCAL_BITS'(u)`` stuck at 1 in the write queue's ``passed`` term, which lets a held write of one user go on another user's second pass. A write is held without a job on its user's region only while that region is complete, and every such write belongs to a next slot whose start leaves the queue first and either discards the region or keeps it. A kept region is discarded in the cycle in which another user's job starts, and a second pass runs only after its job's start-up, so no held write of a complete region meets another user's second pass. The whole sign-off run of S29 (commit ``1ad7ff2``) drew the same survivor (now line 118) and passed its mutant check with 96.7% of all mutants and 100% of the control mutants caught. This argument has not been checked by a monitor, and no case kills the mutant.
+The CI run of commit ``bf54866`` (the slice's mutant check on the mended RTL, one draw) caught its draws but one: ``entry[k].user == LOCAL_BITS'(u)`` stuck at 1 in the write queue's ``passed`` term, which lets a held write of one user go on another user's second pass. A write is held without a job on its user's region only while that region is complete, and every such write belongs to a next slot whose start leaves the queue first and either discards the region or keeps it. A kept region is discarded in the cycle in which another user's job starts, and a second pass runs only after its job's start-up. A held write of a complete region can therefore meet another user's second pass only while its own slot start is still ahead of it in the queue. Such a write requests no bank before that start leaves the head, and the start then discards the region, because the readout is busy. The mutant gives the write its permission in that cycle, so it writes one cycle earlier than the design, over words that are no longer held. The whole sign-off run of S29 (commit ``1ad7ff2``) drew the same survivor (now line 118) and passed its mutant check with 96.7% of all mutants and 100% of the control mutants caught. No case kills the mutant.
+
+The argument was checked by a monitor in a copy of the write queue that is not kept in the repository. In every cycle it compares the ``passed`` term with the mutant's for every valid write, fails when the write's permission differs and no slot start of its user is ahead of it, and fails when a granted write reaches a word of its user's held region that its own second pass has not passed. It also counts how often the condition's parts occur. All twelve runs passed with it on the RTL of commit ``c49ed1e`` (seed 1, event simulator), and neither check fired. The counts below are summed over the eight slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles with a second pass
+     - write-cycles waiting for the readout
+     - write-cycles where only ``passed`` differs
+     - writes to held words, all passed
+   * - workload
+     - 2,574
+     - 0
+     - 0
+     - 0
+   * - latency
+     - 18
+     - 0
+     - 0
+     - 0
+   * - random_users
+     - 4,595
+     - 0
+     - 80
+     - 0
+   * - wide_symbol
+     - 10,376
+     - 0
+     - 0
+     - 0
+   * - harq_small
+     - 1,909
+     - 0
+     - 0
+     - 0
+   * - bank_conflict
+     - 9,250
+     - 0
+     - 0
+     - 0
+   * - backpressure
+     - 3,770
+     - 0
+     - 0
+     - 172
+   * - uci_dense
+     - 1,896
+     - 0
+     - 0
+     - 0
+   * - resets
+     - 352
+     - 0
+     - 0
+     - 0
+   * - errors
+     - 6,218
+     - 0
+     - 0
+     - 0
+   * - deadline_wrap
+     - 14,551
+     - 0
+     - 84
+     - 0
+   * - model_cases
+     - 13,677
+     - 0
+     - 370
+     - 0
+
+Where only ``passed`` differs, the write is not held and its permission is the same. No write waited for the readout in any run, so the runs never reach the mutant's condition, and they confirm the argument only in that sense. The same twelve runs pass on a copy with the mutant and the monitor, with the same counts.
+
+A probe case in a copy of the testbench reaches the condition. User 16 fills its region (680 candidates) and gets no result, user 0 fills its own and gets a result with a failed CSI part 1, and user 16's next slot starts 40 cycles after user 0's job. The monitor saw one write-cycle in which the permissions differ, user 16's candidate 0 at word 0 of its complete region behind its own slot start, with user 0's second pass at word 38. The probe passed on the design and on the mutant. With the mutant that write was never held, so its permission came a cycle early as argued, and no write reached a held word.
+
+Both checks were seen to fail on a bad input. The write queue alone was given a write of user 0 with no slot start ahead of it, into user 0's complete region of 10 words, while user 1 was on its second pass at word 5. The difference check fired in each of the 10 cycles in which the write waited, and the write went only once the region was released. With the mutant the write was granted in the next cycle, and the held-word check fired.
 
 The slice's mutant check on the RTL of commit ``7ee5c2d`` left two more mutants of the region state alive in slice 0, the instance that the slice's bench replaces. In the first (``uci_region_state.sv``, line 178), bit 2 of the next-slot base that the head entry leaves for local user 2 is stuck at 1. In the second (line 142), the compare ``job_user == LOCAL_BITS'(u)`` of the give-up condition is inverted only where it sets ``base``, so a kept region that another user's job gives up keeps its old base while its slot and count become the next slot's. Both change only the base from which the next slot of a kept region is read, the first only for a next slot whose base has bit 2 clear. kept_regions has another user's job give up a kept region only on slice 1 (user 1).
 
@@ -269,6 +346,8 @@ Known misses
 ~~~~~~~~~~~~
 
 The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). The model now frees a slice's readout when its job's last word leaves, or earlier when a held word of the slice's next job leaves first, as the slice does with ``job_done`` (specification, Second pass and the input), and keeps claimed regions. With it, seed 7 passes in Verilator (checked before the write queue's split of a slot start that also writes, not after), and 12 of seeds 1 to 300 fail in the event simulator on the current RTL, against 17 before: seeds 15, 22, 60, 98, 109, 113, 138, 186, 191, 194, 234 and 292, with the first errors recorded earlier (seed 292's one cycle later). The remaining misses come from the model's time base, which starts two cycles before the block's reset path ends, and from the model issuing a job in the cycle its result arrives, without the scheduler's input register, table write and two select stages. ``make random-users-misses-sim`` keeps each as a listed miss that must fail as recorded, and ``make random-users-seed7`` must now pass.
+
+A write queue whose writes never wait for the readout (``may_go`` without its ``held`` term), made in a copy of the RTL, passes all twelve runs with seed 1 in the event simulator. No run makes a write wait for a held word (table above), so the wait on the second pass and on a kept region, and the input wait it causes (specification, Second pass and the input), are not tested at the ports. In second_pass_delay the merged walk is already past each word that the next slot reaches.
 
 The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs made while the machine was busier (S19), above the 40 s that keeps the sign-off's gate-level and mutant checks short. The sign-off notes it then and passes. The cases of commit ``617ebfe`` add 6.7% to the simulated cycles of the twelve runs (424,821 to 453,401, all in wide_symbol and model_cases). Both Verilator builds of the top's bench check, run side by side on two pinned CPUs of a busy machine, took 9% to 10% more CPU time with the new testbench (42.4 s to 46.2 s, and 50.8 s to 55.8 s with the CPUs swapped), which puts the twelve runs near 38 s on the machine of S20. The bench checks of the runs above measured 58 s (top), 51 s (slice) and 44 s (revision B's top, whose bench also holds the case urgent_read) at load averages of 7 to 20.
 
