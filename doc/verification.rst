@@ -159,6 +159,10 @@ Runs
      - User 0 has 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 and four REs of UL-SCH. Slot A's job waits behind the held UCI stream 0. Slots B and C follow back to back 30 cycles after A's result, B's result moves 20 cycles after B's first RE, and the stream is let go 10 cycles later. C starts while A's job still reads and B has ended, so B's region is discarded and its entry removed as stale. C's result follows C's CSI part-1 words.
      - B's result moves exactly 20 cycles into B, and B's last RE at least 24 cycles after its first, so B has waited behind A's job. A's and C's jobs each send 18 CSI part-2 words with the end bit on the last alone, and B's job, if it runs, does the same. B's outcome is decided by the model's words, ``USER_STATUS`` and every counter.
      - DR-17
+   * - model_cases (case ring_wait)
+     - User 0 sends slot A with 680 candidates of entry 0 (20 PRBs over symbols 0 to 2) and then slot B with 120 (one symbol of 10 PRBs), so candidate ``i`` of B falls on word ``i`` of A's region. User 8 sends UL-SCH on three REs of every four on stream 0, which keeps the stream within the contract. In the first step A's job starts with UCI stream 0 held, B starts 40 cycles after A's result, and the stream is let go 400 cycles after B's first RE. The second step starts at ring word 120, so A wraps the ring itself. A's result moves while A fills and B follows A's last RE after three REs of user 8, so A's region is kept and B's first candidate meets A's word 0 before the job starts.
+     - In the first step stream 0 must offer a word and wait in each of the last 200 cycles of the hold. In the second no CSI part-2 word of A may leave before B's first RE, and stream 0 must wait in at least one cycle between A's last RE and B's. Every job sends all its CSI part-2 words with the end bit on the last alone. ``USER_STATUS`` and the counters.
+     - DR-17, DR-24
    * - model_cases (cases kept_next_result_12 to kept_next_result_18)
      - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs 1 to 20. Slot A's result moves once its CSI part-1 word has left, and A's last RE follows at least 20 cycles later with slot B one cycle behind it, so A's region is kept. B's result moves 12 to 18 cycles after B's first RE, one offset a case.
      - ``SCHED_STATUS`` reads 1 with B's entry, in a read that ends at most 95 cycles after B's first RE, before B's last RE can move. A's and B's jobs each send 20 CSI part-2 words with the end bit on the last alone, and ``PART1_DROPPED`` and ``JOBS_STALE`` stay 0 as in the model.
@@ -347,7 +351,9 @@ Known misses
 
 The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). The model now frees a slice's readout when its job's last word leaves, or earlier when a held word of the slice's next job leaves first, as the slice does with ``job_done`` (specification, Second pass and the input), and keeps claimed regions. With it, seed 7 passes in Verilator (checked before the write queue's split of a slot start that also writes, not after), and 12 of seeds 1 to 300 fail in the event simulator on the current RTL, against 17 before: seeds 15, 22, 60, 98, 109, 113, 138, 186, 191, 194, 234 and 292, with the first errors recorded earlier (seed 292's one cycle later). The remaining misses come from the model's time base, which starts two cycles before the block's reset path ends, and from the model issuing a job in the cycle its result arrives, without the scheduler's input register, table write and two select stages. ``make random-users-misses-sim`` keeps each as a listed miss that must fail as recorded, and ``make random-users-seed7`` must now pass.
 
-A write queue whose writes never wait for the readout (``may_go`` without its ``held`` term), made in a copy of the RTL, passes all twelve runs with seed 1 in the event simulator. No run makes a write wait for a held word (table above), so the wait on the second pass and on a kept region, and the input wait it causes (specification, Second pass and the input), are not tested at the ports. In second_pass_delay the merged walk is already past each word that the next slot reaches.
+A write queue whose writes never wait for the readout (``may_go`` without its ``held`` term), made in a copy of the RTL, passed all twelve runs of the testbench of commit ``474ce9e`` with seed 1 in the event simulator, because no run made a write wait for a held word (table above). In second_pass_delay the merged walk is already past each word that the next slot reaches. The case ring_wait of model_cases now fails on that copy and passes on the unchanged RTL. In its first step 101 of B's candidates move during the hold, against 30 with the design, the input never waits, and A's job sends B's data from its word 12 on. The first error is ``uci stream 0 CSI part 2 user 0: got data 000000000000ad22 tag 000c080, expected data 000000000000147f tag 000c080``. A copy of the testbench that prints every error shows the second step failing too: A's job sends B's first six candidates as its words 0 to 5, and the input never waits.
+
+A counter in a copy of the write queue, run over model_cases on the unchanged RTL, saw a write wait at the head of the queue in 341 cycles, all of them in ring_wait. The first step gave 325 cycles in 10 waits, the first at ring word 0 under A's job, and stream 0 waited in all 200 cycles of the window. The second gave one wait of 16 cycles at ring word 120, with the region complete and no job reading it, and stream 0 waited 7 cycles between A's last RE and B's. The other cases of model_cases make no write wait. No case makes a write wait on a kept region that another user's job gives up, on a region followed by a discarded slot, or while other slices' jobs are issued first, and the other runs make none (table above). The case adds 13,750 cycles to model_cases (125,010 to 138,760). model_cases with the case also passes on revision B's RTL and testbench, made with both patches. All these runs used seed 1 in the event simulator.
 
 The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs made while the machine was busier (S19), above the 40 s that keeps the sign-off's gate-level and mutant checks short. The sign-off notes it then and passes. The cases of commit ``617ebfe`` add 6.7% to the simulated cycles of the twelve runs (424,821 to 453,401, all in wide_symbol and model_cases). Both Verilator builds of the top's bench check, run side by side on two pinned CPUs of a busy machine, took 9% to 10% more CPU time with the new testbench (42.4 s to 46.2 s, and 50.8 s to 55.8 s with the CPUs swapped), which puts the twelve runs near 38 s on the machine of S20. The bench checks of the runs above measured 58 s (top), 51 s (slice) and 44 s (revision B's top, whose bench also holds the case urgent_read) at load averages of 7 to 20.
 
@@ -357,7 +363,7 @@ Two probes of the UCI merge's first class were run on copies of the RTL. A merge
 
 The three bursts of deadline_wrap add 2,551 cycles to the run (25,741 to 28,292). The twelve runs took 34.5 s together before the change and 21.7 s after it, in the event simulator with four threads on a machine that other jobs shared, so their time follows the machine's load more than these cases.
 
-The protocol models' testbench cases for the ring (protocol models document, Testbench cases) are not all in model_cases. Cases 2, 3, 6, 7, 10 and 11 run in their earlier form, on regions that do not fill the ring, so their next slots no longer wait for the readout, and cases 16 to 20 are not run. The ring's wrap, and a next slot that reaches a held region's words, are met in the second_pass_delay case of backpressure, whose regions fill the ring. No run has counted how often other runs wrap.
+The protocol models' testbench cases for the ring (protocol models document, Testbench cases) are not all in model_cases. Cases 2, 3, 6, 7, 10 and 11 run in their earlier form, on regions that do not fill the ring, so their next slots no longer wait for the readout, and cases 16 to 20 are not run. The ring's wrap, and a next slot that reaches a held region's words, are met in the second_pass_delay case of backpressure, whose regions fill the ring, and in ring_wait. No run has counted how often other runs wrap.
 
 Not checked
 ~~~~~~~~~~~
@@ -369,7 +375,9 @@ Not checked
 * held_job_writes does not check at the ports that C starts while A's job still reads. If a change of timing let A's job end first, B's job would run, which the case accepts when the model agrees, so the case could pass as three ordinary slots.
 * kept_next_result_12 to kept_next_result_18 send B's result only 12 to 18 cycles into B. Where these offsets fall against the issue of A's job is not checked, and neither is the keeping of A's region, which no port shows apart from A's job running after B has started.
 * In kept_given_up no port shows that each region on slice 0 is kept and then given up to the other user's job. The case takes the offset ``KEPT_START`` that was found on slice 1, and only the two region-state mutants above, which fail it for every local user of slice 0 with seed 1, show that the give-up is reached there.
-* In kept_region_rate each slot holds 20 candidates, so the next slot's writes never reach a kept region's words, and the bound ``W`` for a kept region is still not measured (DR-24). Only stream 0 carries traffic, so no kept job waits behind jobs of other slices.
+* In kept_region_rate each slot holds 20 candidates, so the next slot's writes never reach a kept region's words. Only stream 0 carries traffic, so no kept job waits behind jobs of other slices.
+* The bound ``W`` for a kept region is not checked (DR-24). ring_wait meets it once, with no other job on the block, and prints the input wait (7 cycles with seed 1), but asks only that the input waits at all.
+* In ring_wait no port shows that A's region is kept in the second step rather than read at once. A job that started just before B's slot start reached the store would also send no word before B's first RE. Only the counter in the copy of the write queue above showed the region complete and not read when the write began to wait.
 * In urgent_merge_rate slices 1 to 3 offer only direct words, and only on UCI stream 0. Their input is judged, but the urgent job's own progress has no bound.
 * ``scan_en`` stays 0 in the testbench. Scan shift is simulated on the netlists (Netlist checks).
 

@@ -2750,6 +2750,121 @@ module uci_tb;
     report_errors(what, errors_before);
   endtask
 
+  // next slots that wrap onto the ring words of user 0's held region
+  // each slot A holds exactly REGION_CANDIDATES candidates of entry 0 and each slot B one symbol of
+  // 120, so candidate i of B lands on word i of A's region. User 8 sends UL-SCH on three REs of
+  // every four, which keeps stream 0 within the stream contract. In the first step A's job waits
+  // on the held UCI stream 0 when B starts, so the merged walk stops a few words in and B's writes
+  // wait for it until the stream is let go. In the second A's result is accepted while A fills and
+  // B follows A's last RE after three REs of user 8, so A's region is kept when B starts and B's
+  // first write waits for A's job
+  task automatic ring_wait_case();
+    localparam int SETTLE = 200;
+    localparam int WINDOW = 200;
+    localparam int NEXT_CANDIDATES = 120;
+    string what;
+    user_config full_cfg;
+    user_config next_cfg;
+    user_config filler_cfg;
+    int slot_a;
+    int slot_b;
+    int ended;
+    int early_words;
+    int errors_before;
+    errors_before = errors;
+    watchdog_cycles = cycle + 40000;
+    full_cfg = entry0_config(0, 20, 2, 0, REGION_CANDIDATES);
+    next_cfg = entry0_config(0, NEXT_CANDIDATES / 12, 0, 0, NEXT_CANDIDATES);
+    filler_cfg = base_config(8, 2, 100, 0, 13, 14'h0);
+    configure(0, full_cfg);
+    configure(8, filler_cfg);
+    enable();
+    watch_pins();
+
+    // slot A fills the ring
+    what = "next slot on its own job's ring words";
+    info(what);
+    feed_interleaved(0, full_cfg, 8, filler_cfg);
+    wait_slot_end(0, 1);
+    wait_drain(4000, {what, ", slot A"});
+    slot_a = model.users[0].slot;
+    slot_b = (slot_a + 1) % 4;
+    configure(0, next_cfg);
+
+    // A's job starts behind the held stream, and slot B follows
+    uci_hold[0] = 1;
+    send_result(0, 0, 0, slot_a, 4000);
+    wait_results();
+    wait_cycles(40);
+    fork
+      feed_interleaved(0, next_cfg, 8, filler_cfg);
+    join_none
+    while (!(model.users[0].in_slot && model.users[0].slot == slot_b)) @(posedge clk);
+
+    // the input must stop on B's writes while the stream is held
+    wait_cycles(SETTLE);
+    clear_waits();
+    waits_counted = 1;
+    wait_cycles(WINDOW);
+    waits_counted = 0;
+    info($sformatf("%s: %0d of B's candidates moved, stream 0 waited %0d of the last %0d cycles", what,
+                   model.users[0].candidate, stream_waits[0], WINDOW));
+    if (stream_offers[0] != WINDOW || stream_waits[0] != WINDOW)
+      fail($sformatf("%s: stream 0 offered a word in %0d and waited in %0d of the last %0d cycles of the hold",
+                     what, stream_offers[0], stream_waits[0], WINDOW));
+
+    // A's job reads its own words, then B's job reads B's
+    uci_hold[0] = 0;
+    wait_slot_end(0, 2);
+    wait_drain(4000, {what, ", slot B"});
+    send_result(0, 0, 0, slot_b, 4000);
+    wait_drain(2000, what);
+    info($sformatf("%s: %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_a, REGION_CANDIDATES)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
+    if (!csi2_job_whole(0, slot_b, NEXT_CANDIDATES)) fail($sformatf("%s: B's job sent %s", what, csi2_job_text(0, slot_b)));
+    check_user(0, what);
+    check_counters(what, 0);
+
+    // A starts at ring word 120 and wraps the ring itself
+    what = "next slot on a kept region's ring words";
+    info(what);
+    configure(0, full_cfg);
+    ended = slots_ended[0];
+    fork
+      begin
+        while (!model.users[0].in_slot) @(posedge clk);
+        configure(0, next_cfg);
+        while (model.users[0].candidate < REGION_CANDIDATES - 80) @(posedge clk);
+        send_result(0, 0, 0, model.users[0].slot, 4000);
+      end
+    join_none
+    feed_interleaved(0, full_cfg, 8, filler_cfg);
+    slot_a = model.users[0].slot;
+    slot_b = (slot_a + 1) % 4;
+    clear_waits();
+    waits_counted = 1;
+    fork
+      feed_interleaved(0, next_cfg, 8, filler_cfg);
+    join_none
+    while (!(model.users[0].in_slot && model.users[0].slot == slot_b)) @(posedge clk);
+    early_words = csi2_words[0][slot_a];
+    wait_slot_end(0, ended + 2);
+    waits_counted = 0;
+    info($sformatf("%s: %0d of A's CSI part-2 words left before B's first RE, stream 0 waited %0d cycles from A's end to B's, at most %0d in a row",
+                   what, early_words, stream_waits[0], wait_longest[0]));
+    if (early_words != 0) fail($sformatf("%s: A's job sent %0d words before B started", what, early_words));
+    if (stream_waits[0] == 0) fail($sformatf("%s: stream 0 never waited from A's end to B's", what));
+    wait_drain(4000, {what, ", slot B"});
+    send_result(0, 0, 0, slot_b, 4000);
+    wait_drain(2000, what);
+    info($sformatf("%s: %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_a, REGION_CANDIDATES)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
+    if (!csi2_job_whole(0, slot_b, NEXT_CANDIDATES)) fail($sformatf("%s: B's job sent %s", what, csi2_job_text(0, slot_b)));
+    check_user(0, what);
+    check_counters(what);
+    report_errors("ring words", errors_before);
+  endtask
+
   // a result for the slot that follows a kept region, `offset` cycles after its first RE
   // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs
   // 1 to 20. Slot A's result is accepted while A fills, and A's last RE is held until at least 20
@@ -3759,6 +3874,8 @@ module uci_tb;
         result_delay_cases();
         restart("held_job_writes");
         held_job_writes_case();
+        restart("ring_wait");
+        ring_wait_case();
         for (int offset = 12; offset <= 18; offset++) begin
           restart($sformatf("kept_next_result_%0d", offset));
           kept_next_result_case(offset);
