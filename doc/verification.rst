@@ -157,7 +157,7 @@ Runs
      - DR-28
    * - model_cases (case held_job_writes)
      - User 0 has 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 and four REs of UL-SCH. Slot A's job waits behind the held UCI stream 0. Slots B and C follow back to back 30 cycles after A's result, B's result moves 20 cycles after B's first RE, and the stream is let go 10 cycles later. C starts while A's job still reads and B has ended, so B's region is discarded and its entry removed as stale. C's result follows C's CSI part-1 words.
-     - B's result moves exactly 20 cycles into B, and B's last RE at least 24 cycles after its first, so B has waited behind A's job. A's and C's jobs each send 18 CSI part-2 words with the end bit on the last alone, and B's job, if it runs, does the same. B's outcome is decided by the model's words, ``USER_STATUS`` and every counter.
+     - B's result moves exactly 20 cycles into B, and B's last RE at least 24 cycles after its first, so B's input has waited. A's and C's jobs each send 18 CSI part-2 words with the end bit on the last alone, and B's job, if it runs, does the same. B's outcome is decided by the model's words, ``USER_STATUS`` and every counter.
      - DR-17
    * - model_cases (case ring_wait)
      - User 0 sends slot A with 680 candidates of entry 0 (20 PRBs over symbols 0 to 2) and then slot B with 120 (one symbol of 10 PRBs), so candidate ``i`` of B falls on word ``i`` of A's region. User 8 sends UL-SCH on three REs of every four on stream 0, which keeps the stream within the contract. In the first step A's job starts with UCI stream 0 held, B starts 40 cycles after A's result, and the stream is let go 400 cycles after B's first RE. The second step starts at ring word 120, so A wraps the ring itself. A's result moves while A fills and B follows A's last RE after three REs of user 8, so A's region is kept and B's first candidate meets A's word 0 before the job starts.
@@ -372,6 +372,7 @@ Not checked
 * The UCI merge's share is checked between two slices of stream 1 at a time. Rotation among three or four slices of one class, rotation among several slices of the second class, the one-cycle lag of ``uci_priority``, and slice 6's words after its last direct word in the third burst of deadline_wrap, where its held words fall back to the second class, are not checked. Neither is the order in which banks are granted, which no port shows.
 * A result that meets a change of region status in flight (the status lags the slice by a few cycles) is avoided by timing in the other runs. result_delays and kept_next_result_12 to kept_next_result_18 send such results on purpose, for one user with no other traffic. The bounds that result_delays asserts are those that the interface document states (Requests that meet).
 * The bounds of result_delays hold for a next slot one cycle behind the last RE and an idle block. A job issued to another slice first, another gap before the next slot or a busy readout would move them, and no case measures that. The model has no claim in flight and does not predict a round's outcome, which the case takes from the pins and judges only by the three bounds.
+* In held_job_writes B's input waits, but not in the write queue: a count of write waits in a copy of the write queue saw none in this case, because on the ring B's 18 candidates never reach A's words. Which stage holds B's input was not traced.
 * held_job_writes does not check at the ports that C starts while A's job still reads. If a change of timing let A's job end first, B's job would run, which the case accepts when the model agrees, so the case could pass as three ordinary slots.
 * kept_next_result_12 to kept_next_result_18 send B's result only 12 to 18 cycles into B. Where these offsets fall against the issue of A's job is not checked, and neither is the keeping of A's region, which no port shows apart from A's job running after B has started.
 * In kept_given_up no port shows that each region on slice 0 is kept and then given up to the other user's job. The case takes the offset ``KEPT_START`` that was found on slice 1, and only the two region-state mutants above, which fail it for every local user of slice 0 with seed 1, show that the give-up is reached there.

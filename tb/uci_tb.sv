@@ -2730,7 +2730,7 @@ module uci_tb;
     b_last = cycle;
     info($sformatf("%s: B's first RE at %0d, its result at %0d, its last RE at %0d", what, b_first,
                    part1_moved_cycle, b_last));
-    if (b_last - b_first < 24) fail($sformatf("%s: slot B never waited behind A's job", what));
+    if (b_last - b_first < 24) fail($sformatf("%s: slot B's input never waited", what));
 
     // C's result once C has ended and its CSI part-1 words have left
     wait_slot_end(0, 3);
