@@ -207,6 +207,7 @@ module uci_tb;
 
   // uci stream record for the merge check
   bit record_uci;
+  int record_stream;
   logic [27:0] uci_record[$];
 
   // slot of the UL-SCH user that shares a stream with a directed case
@@ -472,7 +473,7 @@ module uci_tb;
             if (uci_passes[t] > 0) uci_passes[t]--;
             if (tag[7:6] == KIND_CSI2) held_seen(tag[5:0], 1);
             else direct_seen_cycle[tag[5:0]] = cycle;
-            if (record_uci && t == 1) uci_record.push_back(tag);
+            if (record_uci && t == record_stream) uci_record.push_back(tag);
             message = model.uci_out(t, data, tag);
             if (message != "") fail(message);
           end
@@ -1781,6 +1782,39 @@ module uci_tb;
     wait_cycles(300);
     release_merge("merge share against part 2 with part 1 behind");
     check_merge_share("merge share against part 2 with part 1 behind", 6, 1, 4);
+
+    // merge share on stream 0: urgent part 2 of slice 3 against part 2 of slice 2
+    // as the second burst, with users 3 and 18. User 18 has seven CSI part-1 REs, which leave before
+    // each hold, so the merge's stage has passed an odd number of slice 2's direct words between
+    // the two rounds
+    begin
+      user_config cfg;
+      cfg = base_config(3, 2, 4, 0, 0, 14'h0);
+      cfg.set_csi2(32'h1000, 100, 4'b0001, 40, 0, 0, 0);
+      configure(3, cfg);
+      cfg = base_config(18, 2, 4, 0, 0, 14'h0);
+      cfg.regs[4] = 7;
+      cfg.set_csi2(32'h1000, 100, 4'b0001, 40, 0, 0, 0);
+      configure(18, cfg);
+    end
+    for (int round = 0; round < 2; round++) begin
+      string what;
+      what = $sformatf("merge share on stream 0, round %0d", round);
+      push_slot(3, 3);
+      push_slot(2, 18);
+      wait_slot_end(3, slots_ended[3] + queued_slots[3]);
+      wait_slot_end(18, slots_ended[18] + queued_slots[18]);
+      wait_drain(2000, {what, ", part 2 slots"});
+      uci_hold[0] = 1;
+      send_result(3, 0, 0, model.users[3].slot, 5);
+      wait_results();
+      wait_cycles(100);
+      send_result(18, 0, 0, model.users[18].slot, 4000);
+      wait_results();
+      wait_cycles(300);
+      release_merge(what, 0);
+      check_merge_share(what, 2, 3, 0, 3);
+    end
     check_counters("deadline", 0);
     held_buffer_cases();
   endtask
@@ -1800,20 +1834,21 @@ module uci_tb;
     if (!same) fail($sformatf("slice %0d issued jobs in the order%s, expected%s", slice, seen, wanted));
   endfunction
 
-  task automatic release_merge(string what);
+  task automatic release_merge(string what, int stream = 1);
     uci_record.delete();
+    record_stream = stream;
     record_uci = 1;
-    uci_hold[1] = 0;
+    uci_hold[stream] = 0;
     wait_drain(4000, what);
     record_uci = 0;
   endtask
 
-  // the words of UCI stream 1 after the release, user 4's urgent CSI part 2 against the words that
+  // the words of the released UCI stream, user `urgent_user`'s urgent CSI part 2 against the words that
   // are not urgent of slice `slice`, of which at least `held_ahead` held words come before the first
   // direct one. Both slices hold words until one of them runs out, so exactly `run` urgent words
   // must pass between two words of `slice`, until its last direct word if it has any. The run before
   // the first word of `slice`, which holds the words granted before the release, is left out
-  function automatic void check_merge_share(string what, int slice, int run, int held_ahead);
+  function automatic void check_merge_share(string what, int slice, int run, int held_ahead, int urgent_user = 4);
     int urgent;
     int first_other;
     int last_other;
@@ -1830,7 +1865,7 @@ module uci_tb;
     foreach (uci_record[i]) begin
       logic [27:0] tag;
       tag = uci_record[i];
-      if (tag[5:0] == 4 && tag[7:6] == KIND_CSI2 && tag[26]) begin
+      if (tag[5:0] == urgent_user && tag[7:6] == KIND_CSI2 && tag[26]) begin
         last_urgent = i;
       end else if (tag[2:0] == slice && !tag[26]) begin
         if (first_other < 0) first_other = i;
@@ -1847,7 +1882,7 @@ module uci_tb;
     urgent = 0;
     checked = 0;
     for (int i = first_other + 1; i <= end_word && first_other >= 0; i++) begin
-      if (uci_record[i][5:0] == 4) begin
+      if (uci_record[i][5:0] == urgent_user) begin
         urgent++;
         if (urgent == run + 1)
           fail($sformatf("%s: %0d urgent words in a row at word %0d while slice %0d waited", what, urgent, i, slice));
@@ -3764,6 +3799,87 @@ module uci_tb;
     check_counters("second pass delay");
   endtask
 
+  // next slot on the first pass of user 12
+  // slot A fills the ring of local user 1 of slice 4 and slot B follows at once, so B's candidate
+  // 0 reaches ring word 0 while A's first pass still has almost every word. The input waits only
+  // for the merged walk's restart, as in second_pass_delay
+  task automatic next_slot_merge_case();
+    localparam int USER = 12;
+    localparam int FILLER = 4;
+    localparam int NEXT_CANDIDATES = 120;
+    localparam int WAIT_LIMIT = 25;
+    string what;
+    user_config full_cfg;
+    user_config next_cfg;
+    user_config filler_cfg;
+    int slot_a;
+    int slot_b;
+    int longest_wait;
+    int run;
+    bit watching;
+    int first_pass_left;
+    what = "next slot merge";
+    watchdog_cycles = cycle + 20000;
+    full_cfg = entry0_config(USER, 20, 2, 0, REGION_CANDIDATES);
+    next_cfg = entry0_config(USER, NEXT_CANDIDATES / 12, 0, 0, NEXT_CANDIDATES);
+    filler_cfg = base_config(FILLER, 2, 100, 0, 13, 14'h0);
+    configure(USER, full_cfg);
+    configure(FILLER, filler_cfg);
+    enable();
+    watch_pins();
+
+    // slot A and its result while it fills
+    fork
+      begin
+        while (!model.users[USER].in_slot) @(posedge clk);
+        configure(USER, next_cfg);
+        while (model.users[USER].candidate < REGION_CANDIDATES - 80) @(posedge clk);
+        send_result(USER, 0, 0, model.users[USER].slot, 4000);
+      end
+    join_none
+    feed_interleaved(USER, full_cfg, FILLER, filler_cfg);
+    slot_a = model.users[USER].slot;
+    slot_b = (slot_a + 1) % 4;
+
+    // slot B behind it
+    longest_wait = 0;
+    run = 0;
+    watching = 1;
+    first_pass_left = -1;
+    fork
+      begin
+        while (watching) begin
+          @(posedge clk);
+          if (first_pass_left < 0 && model.users[USER].slot == slot_b)
+            first_pass_left = REGION_CANDIDATES - csi2_words[USER][slot_a];
+          if (presenting[0] && llr_ready[0] !== 1'b1) run++;
+          else run = 0;
+          if (run > longest_wait) longest_wait = run;
+        end
+      end
+    join_none
+    feed_interleaved(USER, next_cfg, FILLER, filler_cfg);
+    wait_slot_end(USER, 2);
+    watching = 0;
+    info($sformatf("%s: first pass of user %0d left %0d words at B's start, longest input wait %0d cycles",
+                   what, USER, first_pass_left, longest_wait));
+    // W of a kept region with no other job issued first
+    if (longest_wait > WAIT_LIMIT)
+      fail($sformatf("%s: input waited %0d cycles on user %0d's job, more than %0d", what, longest_wait, USER, WAIT_LIMIT));
+    if (first_pass_left < REGION_CANDIDATES - 40)
+      fail($sformatf("%s: not the worst case, %0d words of the first pass left", what, first_pass_left));
+
+    // both regions read whole
+    wait_drain(4000, {what, ", slot B"});
+    send_result(USER, 0, 0, slot_b, 4000);
+    wait_drain(2000, what);
+    info($sformatf("%s: %s; %s", what, csi2_job_text(USER, slot_a), csi2_job_text(USER, slot_b)));
+    if (!csi2_job_whole(USER, slot_a, REGION_CANDIDATES)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(USER, slot_a)));
+    if (!csi2_job_whole(USER, slot_b, NEXT_CANDIDATES)) fail($sformatf("%s: B's job sent %s", what, csi2_job_text(USER, slot_b)));
+    check_user(USER, what);
+    check_counters(what);
+  endtask
+
   // next slots that start while random regions are read, with outputs ready 70% of the time
   // half of the users get a large region that overflows or holds entries with different end symbols
   task automatic merge_random_cases();
@@ -3876,6 +3992,8 @@ module uci_tb;
         held_job_writes_case();
         restart("ring_wait");
         ring_wait_case();
+        restart("next_slot_merge");
+        next_slot_merge_case();
         for (int offset = 12; offset <= 18; offset++) begin
           restart($sformatf("kept_next_result_%0d", offset));
           kept_next_result_case(offset);
