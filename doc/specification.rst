@@ -465,9 +465,9 @@ A reference model and a self-checking top-level testbench are written from this 
    * - errors
      - tags out of order, region overflow, unconfigured users, and missing, duplicate, failed and late part-1 results, then tag errors and full regions on every slice
    * - deadline_wrap
-     - deadline order across a wrap of the time base, with overdue entries, the merge's classes (urgent words against direct words, against held words that no input waits on, and against held words ahead of direct ones), then jobs that start on every slice while the last job's words wait in the read buffer
+     - deadline order across a wrap of the time base, with overdue entries, the merge's classes (urgent words against direct words, against held words that no input waits on, on both UCI streams, and against held words ahead of direct ones), then jobs that start on every slice while the last job's words wait in the read buffer
    * - model_cases
-     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots that merge the passes of a job whose outputs are held, slot starts while the sizer works, next slots behind kept regions (results for them, writes behind their starts, kept regions given up to another user's job for each local user), next slots whose writes wrap the ring onto held words and wait, and the outcome of a result by its delay after the slot's last RE
+     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots that merge the passes of a job whose outputs are held, slot starts while the sizer works, next slots behind kept regions (results for them, writes behind their starts, kept regions given up to another user's job for each local user), next slots whose writes wrap the ring onto held words and wait, or meet their own job's first pass, which must merge, and the outcome of a result by its delay after the slot's last RE
 
 The ordering and ownership rules of the write queue, the bank arbiter and the readout are model-checked in Murphi before their RTL is written. The protocol models document gives what each model checks and what it leaves out, and each counterexample becomes a case of model_cases.
 

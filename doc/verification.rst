@@ -120,8 +120,8 @@ Runs
      - Every RE of the slot descrambled with its own sequence, ``TAG_ERRORS`` and ``DISCARDED_REGIONS``. HARQ-ACK of such a slot is not checked.
      - 
    * - deadline_wrap
-     - Three slices whose readouts are held busy while results arrive. Slice 0 gets an entry that becomes overdue and one whose deadline value wraps past 65535, slice 1 two equal deadlines, and slice 2 two deadlines in the order opposite to the users. Then an entry urgent by ``URGENT_THRESHOLD`` alone. Last come three bursts on UCI stream 1, each held until both slices have filled their outputs and then let go. In each, user 4's urgent part-2 job on slice 4 meets another slice: the 80 CSI part-1 words of user 5 on slice 5, then a job of user 6 on slice 6 that is not urgent and whose CSI part 1 left before the hold, and last such a job of user 6 with 16 CSI part-1 words of user 14 behind its held words in slice 6's FIFO.
-     - Issue order on each slice and urgent bits in the tags. On the UCI stream, from the first word of the other slice until either slice runs out, exactly one urgent word between two words of slice 5, exactly three between two held words of slice 6, and in the third burst exactly one between two words of slice 6 up to its last direct word. At least four of slice 6's held words must come before that direct word, so that they take the first class by ``uci_priority`` alone. With seed 1 the bursts check 38, 12 and 21 words of the other slice, and 6 held words come first in the third.
+     - Three slices whose readouts are held busy while results arrive. Slice 0 gets an entry that becomes overdue and one whose deadline value wraps past 65535, slice 1 two equal deadlines, and slice 2 two deadlines in the order opposite to the users. Then an entry urgent by ``URGENT_THRESHOLD`` alone. Last come three bursts on UCI stream 1, each held until both slices have filled their outputs and then let go. In each, user 4's urgent part-2 job on slice 4 meets another slice: the 80 CSI part-1 words of user 5 on slice 5, then a job of user 6 on slice 6 that is not urgent and whose CSI part 1 left before the hold, and last such a job of user 6 with 16 CSI part-1 words of user 14 behind its held words in slice 6's FIFO. Two rounds on UCI stream 0 follow, each like the second burst, with user 3's urgent job on slice 3 and a job of user 18 on slice 2. User 18 has seven CSI part-1 REs, so an odd number of slice 2's direct words pass the merge between the rounds.
+     - Issue order on each slice and urgent bits in the tags. On the UCI stream, from the first word of the other slice until either slice runs out, exactly one urgent word between two words of slice 5, exactly three between two held words of slice 6, and in the third burst exactly one between two words of slice 6 up to its last direct word. At least four of slice 6's held words must come before that direct word, so that they take the first class by ``uci_priority`` alone. In both rounds on stream 0, exactly three urgent words between two held words of slice 2. With seed 1 the bursts check 38, 12 and 21 words of the other slice, and 6 held words come first in the third. Each round checks 12 words of slice 2.
      - DR-5, DR-9
    * - model_cases
      - A configuration rewritten while the slot before runs, the next slot started while the job reads the region, a job on a region with no candidate, a result while the region fills, and a discarded slot whose writes are still queued when the next slot starts.
@@ -163,6 +163,10 @@ Runs
      - User 0 sends slot A with 680 candidates of entry 0 (20 PRBs over symbols 0 to 2) and then slot B with 120 (one symbol of 10 PRBs), so candidate ``i`` of B falls on word ``i`` of A's region. User 8 sends UL-SCH on three REs of every four on stream 0, which keeps the stream within the contract. In the first step A's job starts with UCI stream 0 held, B starts 40 cycles after A's result, and the stream is let go 400 cycles after B's first RE. The second step starts at ring word 120, so A wraps the ring itself. A's result moves while A fills and B follows A's last RE after three REs of user 8, so A's region is kept and B's first candidate meets A's word 0 before the job starts.
      - In the first step stream 0 must offer a word and wait in each of the last 200 cycles of the hold. In the second no CSI part-2 word of A may leave before B's first RE, and stream 0 must wait in at least one cycle between A's last RE and B's. Every job sends all its CSI part-2 words with the end bit on the last alone. ``USER_STATUS`` and the counters.
      - DR-17, DR-24
+   * - model_cases (case next_slot_merge)
+     - User 12 (local user 1 of slice 4) sends slot A with 680 candidates of entry 0 and then slot B with 120, shaped as in ring_wait, with user 4's UL-SCH on three REs of every four on stream 0. A's result moves while A fills, and B's first RE follows A's last RE after three REs of user 4, so B's candidate 0 falls on word 0 of A's region before A's first pass has sent a word.
+     - At B's first RE at least ``REGION_CANDIDATES`` - 40 of A's CSI part-2 words must still be due, and stream 0 may wait at most 25 cycles in a row until B's last RE, the figure of ``W`` for a kept region with no other job (7 cycles with seed 1). Both jobs send all their CSI part-2 words with the end bit on the last alone. ``USER_STATUS`` and the counters.
+     - DR-15, DR-24
    * - model_cases (cases kept_next_result_12 to kept_next_result_18)
      - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs 1 to 20. Slot A's result moves once its CSI part-1 word has left, and A's last RE follows at least 20 cycles later with slot B one cycle behind it, so A's region is kept. B's result moves 12 to 18 cycles after B's first RE, one offset a case.
      - ``SCHED_STATUS`` reads 1 with B's entry, in a read that ends at most 95 cycles after B's first RE, before B's last RE can move. A's and B's jobs each send 20 CSI part-2 words with the end bit on the last alone, and ``PART1_DROPPED`` and ``JOBS_STALE`` stay 0 as in the model.
@@ -346,6 +350,18 @@ The slice's mutant check on the RTL of commit ``7ee5c2d`` left two more mutants 
 
 The case kept_given_up of model_cases kills both. Each mutant was copied by hand into a copy of the RTL, in slice 0 alone and in every slice, and the second also for each local user alone. model_cases with the new testbench failed on every copy, and passed on the unchanged RTL. With the first mutant, user 16's next slot is read from ring word 14, and its first error is ``uci stream 0 CSI part 2 user 16: got data 000000000000d254 tag 1000090, expected data 000000000000ad2e tag 1000090``, where the data is that of the fifth expected word. With the second, user 16's next slot is read from the kept slot's base (ring word 0), and the first error is the same but for ``got data 000000000000e6a9``. With the compare inverted for local user 0 or 1 alone, an error of the same form comes for user 0 or user 8 in its own step. The testbench of commit ``7ee5c2d`` passed all twelve runs on both mutants in slice 0 alone, and model_cases on the second mutant for each local user of slice 0 alone. In every slice it still passes model_cases on the first mutant, and fails kept_regions on the second, on user 1 of slice 1. All runs used seed 1 in the event simulator. The case adds 7,500 cycles to model_cases (117,510 to 125,010).
 
+The top's mutant check on the RTL of commit ``ce4504a`` with the testbench of commit ``7ee5c2d`` left three more mutants alive. Each was copied by hand into a copy of the RTL, limited by its instance path to the merge or slice that the draw names, and run in all twelve runs of the testbench of commit ``ce4504a`` (with kept_given_up and ring_wait), with seed 1 in the event simulator. All three passed every run.
+
+In the first, ``direct_in`` of UCI merge 0's input 2 (``uci_uci_merge.sv``, line 77) is stuck at 0. The count of slice 2's direct words in the merge's stage then falls by one with each direct word granted and never rises, so slice 2 sits in the first class whenever that count is not a multiple of 4, and can miss it while a direct word waits there. The merge's classes were checked only in the bursts of deadline_wrap, all on stream 1. The two rounds on stream 0 in deadline_wrap now kill the mutant. With it, round 0 fails with ``merge share on stream 0, round 0: 1 urgent words between two of slice 2 at word 4, expected 3``, and round 1 fails the same way (seen with the error print limit raised in a copy of the testbench). Because seven direct words of user 18 leave between the rounds, the count cannot be a multiple of 4 in both. A first form of the rounds, with eight CSI part-1 REs for user 18, passed on the mutant.
+
+In the second, ``region_later[1]`` of slice 4's readout (``uci_store.sv``, line 217) is stuck at 0, so local user 1 (user 12) never merges its passes. merge_cases killed it before the ring, through the held count of the next slot's candidates at word 0. On the ring those candidates go to fresh words, and no run let a next slot of user 12 reach its own region during a first pass. The case next_slot_merge now kills it: the first error is ``next slot merge: input waited 685 cycles on user 12's job, more than 25``, because B's candidate 0 waits at word 0 until the first pass has sent all 680 words. The same case gives a wait of 7 cycles on the unchanged RTL. Its check of the first pass left was seen to fail once, in a copy of the testbench that lets A's job end before B starts.
+
+The third (``uci_region_state.sv``, line 180, slice 5) holds ``head_first`` at 1 where the condition of the reading state sets ``follower``, so every entry of user ``u`` that leaves the head of the write queue while ``u``'s region is being read records a next slot. It changes no output. While a job reads ``u``'s region with no next slot recorded, every slot of ``u`` whose start has left the head has ended. The region entered the reading state from complete, and complete with no next slot recorded means that the region's own slot, or the next slot that took its place, has ended. A slot start of ``u`` that leaves while the region is complete either discards it or keeps it with the next slot recorded, and a job on a kept region keeps that record. Under the job the record is cleared only by a bad end of the next slot, which is that slot's last entry. Every slot begins with a slot start, because the classifier queues the first word of every configured slot as one, and the words of a slot that is not configured never enter the queue. The next entry of ``u`` to leave is therefore a slot start, for which the design sets ``follower`` as the mutant does. One reset clears the queues and the region state together.
+
+A monitor in a copy of the region state checks this in every slice. It fails when an entry of user ``u`` that is not a slot start leaves the head in a cycle in which ``u``'s region is reading with no next slot, after the updates of that cycle's job start, job end and kept region. All twelve runs passed with it on the unchanged RTL and the testbench of commit ``4ba43af``, and it never fired. Summed over the eight slices, 42,744 entries left the head, 2,393 of them were entries of a job's own user under the job that were not slot starts, and 62 were slot starts under the job (slice 5 alone: 4,554, 270 and 12). With ``head_first`` cleared in slice 5 for slot starts that leave under their own user's job, the monitor fired 191 times in model_cases, and the run failed (``next slot during readout: words still expected after 6000 cycles``). The mutant copy also passed all twelve runs of the new testbench.
+
+Together the two new parts add 10,825 simulated cycles: 8,750 to model_cases (138,760 to 147,510) and 2,075 to deadline_wrap (28,292 to 30,367). All twelve runs pass on the unchanged RTL, and model_cases and deadline_wrap pass on revision B's RTL and testbench, made with both patches. All these runs used seed 1 in the event simulator.
+
 Known misses
 ~~~~~~~~~~~~
 
@@ -369,7 +385,7 @@ Not checked
 ~~~~~~~~~~~
 
 * The time base itself never wraps in a run, because a wrap takes 4.2 million cycles. Only the deadline values wrap.
-* The UCI merge's share is checked between two slices of stream 1 at a time. Rotation among three or four slices of one class, rotation among several slices of the second class, the one-cycle lag of ``uci_priority``, and slice 6's words after its last direct word in the third burst of deadline_wrap, where its held words fall back to the second class, are not checked. Neither is the order in which banks are granted, which no port shows.
+* The UCI merge's share is checked between two slices of one stream at a time, on stream 0 only against held words that no input waits on. Rotation among three or four slices of one class, rotation among several slices of the second class, the one-cycle lag of ``uci_priority``, and slice 6's words after its last direct word in the third burst of deadline_wrap, where its held words fall back to the second class, are not checked. Neither is the order in which banks are granted, which no port shows.
 * A result that meets a change of region status in flight (the status lags the slice by a few cycles) is avoided by timing in the other runs. result_delays and kept_next_result_12 to kept_next_result_18 send such results on purpose, for one user with no other traffic. The bounds that result_delays asserts are those that the interface document states (Requests that meet).
 * The bounds of result_delays hold for a next slot one cycle behind the last RE and an idle block. A job issued to another slice first, another gap before the next slot or a busy readout would move them, and no case measures that. The model has no claim in flight and does not predict a round's outcome, which the case takes from the pins and judges only by the three bounds.
 * In held_job_writes B's input waits, but not in the write queue: a count of write waits in a copy of the write queue saw none in this case, because on the ring B's 18 candidates never reach A's words. Which stage holds B's input was not traced.
@@ -377,7 +393,7 @@ Not checked
 * kept_next_result_12 to kept_next_result_18 send B's result only 12 to 18 cycles into B. Where these offsets fall against the issue of A's job is not checked, and neither is the keeping of A's region, which no port shows apart from A's job running after B has started.
 * In kept_given_up no port shows that each region on slice 0 is kept and then given up to the other user's job. The case takes the offset ``KEPT_START`` that was found on slice 1, and only the two region-state mutants above, which fail it for every local user of slice 0 with seed 1, show that the give-up is reached there.
 * In kept_region_rate each slot holds 20 candidates, so the next slot's writes never reach a kept region's words. Only stream 0 carries traffic, so no kept job waits behind jobs of other slices.
-* The bound ``W`` for a kept region is not checked (DR-24). ring_wait meets it once, with no other job on the block, and prints the input wait (7 cycles with seed 1), but asks only that the input waits at all.
+* The bound ``W`` for a kept region is not checked at the slice's input (DR-24). ring_wait meets it once, with no other job on the block, and prints the input wait (7 cycles with seed 1), but asks only that the input waits at all. next_slot_merge asks that stream 0 waits at most 25 cycles, but the pins see the slice's stop only after its input buffer has filled, so the slice can wait longer than the pins do. No port shows that A's region is kept in that case either.
 * In ring_wait no port shows that A's region is kept in the second step rather than read at once. A job that started just before B's slot start reached the store would also send no word before B's first RE. Only the counter in the copy of the write queue above showed the region complete and not read when the write began to wait.
 * In urgent_merge_rate slices 1 to 3 offer only direct words, and only on UCI stream 0. Their input is judged, but the urgent job's own progress has no bound.
 * ``scan_en`` stays 0 in the testbench. Scan shift is simulated on the netlists (Netlist checks).
