@@ -377,6 +377,8 @@ The testbench's twelve runs took 34.6 s together in S20, but 53 to 59 s in runs 
 
 Two probes of the UCI merge's first class were run on copies of the RTL. A merge that ignores ``uci_priority`` passed all twelve runs until the third burst of deadline_wrap was added, and now fails it ("2 urgent words in a row at word 4 while slice 6 waited"). A UCI FIFO whose ``uci_priority`` reports its direct words but not a write that waits for the readout at the head of the write queue still passes all twelve runs. No case holds a write behind its own user's job while that job's held words meet another slice's urgent words, so a waiting write as a reason for the first class is untested.
 
+The mutant of ``direct_in`` that the stream 0 rounds kill, moved to UCI merge 1's input 2 (slice 6) in a copy of the RTL, passes all twelve runs of the testbench of commit ``4ba43af`` with seed 1 in the event simulator. In deadline_wrap slice 6's users send 8 and 16 CSI part-1 words a slot, both multiples of 4, so the wrong count is 0 in each of its bursts. The other inputs of either merge were not tried with this mutant.
+
 The three bursts of deadline_wrap add 2,551 cycles to the run (25,741 to 28,292). The twelve runs took 34.5 s together before the change and 21.7 s after it, in the event simulator with four threads on a machine that other jobs shared, so their time follows the machine's load more than these cases.
 
 The protocol models' testbench cases for the ring (protocol models document, Testbench cases) are not all in model_cases. Cases 2, 3, 6, 7, 10 and 11 run in their earlier form, on regions that do not fill the ring, so their next slots no longer wait for the readout, and cases 16 to 20 are not run. The ring's wrap, and a next slot that reaches a held region's words, are met in the second_pass_delay case of backpressure, whose regions fill the ring, and in ring_wait. No run has counted how often other runs wrap.
