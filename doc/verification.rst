@@ -346,11 +346,11 @@ A probe case in a copy of the testbench reaches the condition. User 16 fills its
 
 Both checks were seen to fail on a bad input. The write queue alone was given a write of user 0 with no slot start ahead of it, into user 0's complete region of 10 words, while user 1 was on its second pass at word 5. The difference check fired in each of the 10 cycles in which the write waited, and the write went only once the region was released. With the mutant the write was granted in the next cycle, and the held-word check fired.
 
-The slice's mutant check on the RTL of commit ``7ee5c2d`` left two more mutants of the region state alive in slice 0, the instance that the slice's bench replaces. In the first (``uci_region_state.sv``, line 178), bit 2 of the next-slot base that the head entry leaves for local user 2 is stuck at 1. In the second (line 142), the compare ``job_user == LOCAL_BITS'(u)`` of the give-up condition is inverted only where it sets ``base``, so a kept region that another user's job gives up keeps its old base while its slot and count become the next slot's. Both change only the base from which the next slot of a kept region is read, the first only for a next slot whose base has bit 2 clear. kept_regions has another user's job give up a kept region only on slice 1 (user 1).
+The slice's mutant check in the whole sign-off run of S32 (commit ``7ee5c2d``) left two more mutants of the region state alive in slice 0, the instance that the slice's bench replaces. In the first (``uci_region_state.sv``, line 178), bit 2 of the next-slot base that the head entry leaves for local user 2 is stuck at 1. In the second (line 142), the compare ``job_user == LOCAL_BITS'(u)`` of the give-up condition is inverted only where it sets ``base``, so a kept region that another user's job gives up keeps its old base while its slot and count become the next slot's. Both change only the base from which the next slot of a kept region is read, the first only for a next slot whose base has bit 2 clear. kept_regions has another user's job give up a kept region only on slice 1 (user 1).
 
 The case kept_given_up of model_cases kills both. Each mutant was copied by hand into a copy of the RTL, in slice 0 alone and in every slice, and the second also for each local user alone. model_cases with the new testbench failed on every copy, and passed on the unchanged RTL. With the first mutant, user 16's next slot is read from ring word 14, and its first error is ``uci stream 0 CSI part 2 user 16: got data 000000000000d254 tag 1000090, expected data 000000000000ad2e tag 1000090``, where the data is that of the fifth expected word. With the second, user 16's next slot is read from the kept slot's base (ring word 0), and the first error is the same but for ``got data 000000000000e6a9``. With the compare inverted for local user 0 or 1 alone, an error of the same form comes for user 0 or user 8 in its own step. The testbench of commit ``7ee5c2d`` passed all twelve runs on both mutants in slice 0 alone, and model_cases on the second mutant for each local user of slice 0 alone. In every slice it still passes model_cases on the first mutant, and fails kept_regions on the second, on user 1 of slice 1. All runs used seed 1 in the event simulator. The case adds 7,500 cycles to model_cases (117,510 to 125,010).
 
-The top's mutant check on the RTL of commit ``ce4504a`` with the testbench of commit ``7ee5c2d`` left three more mutants alive. Each was copied by hand into a copy of the RTL, limited by its instance path to the merge or slice that the draw names, and run in all twelve runs of the testbench of commit ``ce4504a`` (with kept_given_up and ring_wait), with seed 1 in the event simulator. All three passed every run.
+The top's mutant check in the whole sign-off run of T56 (commit ``7ee5c2d``) left three more mutants alive. Each was copied by hand into a copy of the RTL, limited by its instance path to the merge or slice that the draw names, and run in all twelve runs of the testbench of commit ``ce4504a`` (with kept_given_up and ring_wait), with seed 1 in the event simulator. All three passed every run.
 
 In the first, ``direct_in`` of UCI merge 0's input 2 (``uci_uci_merge.sv``, line 77) is stuck at 0. The count of slice 2's direct words in the merge's stage then falls by one with each direct word granted and never rises, so slice 2 sits in the first class whenever that count is not a multiple of 4, and can miss it while a direct word waits there. The merge's classes were checked only in the bursts of deadline_wrap, all on stream 1. The two rounds on stream 0 in deadline_wrap now kill the mutant. With it, round 0 fails with ``merge share on stream 0, round 0: 1 urgent words between two of slice 2 at word 4, expected 3``, and round 1 fails the same way (seen with the error print limit raised in a copy of the testbench). Because seven direct words of user 18 leave between the rounds, the count cannot be a multiple of 4 in both. A first form of the rounds, with eight CSI part-1 REs for user 18, passed on the mutant.
 
