@@ -303,4 +303,4 @@ Release 1.0 is the design of commit ``c70739e``. The release runs of a clean bui
 
 Release 1.1 (commit ``f698ccc``) adds spare cells to both levels and makes revision B again on that base (``runs/release_1_1_spares.rst``). Its release run, one clean ``make signoff`` at that commit, ended SIGNOFF PASS with the release bars at the slice and the top of revision A (S23, T36) and of revision B (U21, V3), with the figures in ``runs/release_1_1.rst``, and its power figures are 68.7 mW a slice and 567.5 mW for the block. The proof that revision B differs from the base RTL again ended undecided and stays the one open item. The hand-off constraint check passed on its layouts. The random-users run fails with some seeds other than the sign-off's, through faults of the reference model that are listed in the verification document.
 
-The RTL after release 1.1 mends eight faults at the ports. It adds the slice input ``job_claimed`` and the slice output ``uci_priority`` (interface, Slice ports), and it stores each user's candidates on a ring of bank words (specification, Held regions). It is not signed off at every level, and its hand-off views are not to be taken for release 1.1's. Its slice (S32) and top (T56) pass the sign-off's timing and electrical checks, and revision B's slice (U35) passes its slack, electrical and frozen checks. Revision B's top fails the slack check on the revised slice view's minimum period (-10.3 ps at SS), which stays open in ``signoff/pending``. S32's whole sign-off run with the release bars passed 28 checks and failed only the record check on S29's recorded figures, which were then recorded. No whole run of either top has been made. The record is ``runs/ring_regions_s30_t56.rst``, and the earlier records of this RTL are ``runs/port_faults_s24_t45.rst``, ``runs/rev_b_s28_u28.rst`` and ``runs/rev_b_u32_t54.rst``.
+The RTL after release 1.1 mends eight faults at the ports. It adds the slice input ``job_claimed`` and the slice output ``uci_priority`` (interface, Slice ports), and it stores each user's candidates on a ring of bank words (specification, Held regions). It is not signed off at every level, and its hand-off views are not to be taken for release 1.1's. Its slice (S32) ends SIGNOFF PASS in a whole run of the sign-off command with the release bars. Its top (T56) ends SIGNOFF PASS in a whole run with the release bars as well, with 569.4 mW on the workload at TT and a total static IR drop of 1.243% VDD and 1.007% VSS. Revision B's slice (U38) passes its frozen, goal, placement, size, slack and electrical checks and is proved equal to the patched RTL, and revision B's top (V6) passes its slack and electrical checks, the revised slice view's minimum period included (+8.4 ps at SS). The whole runs of U38 and V6 have not been made. The hand-off constraints matched the project's in all 24 sessions of both revisions (worst difference 0.000 ps). The records are ``runs/ring_regions_s30_t56.rst`` and ``runs/rev_b_u38_v6.rst``, and the earlier records of this RTL are ``runs/port_faults_s24_t45.rst``, ``runs/rev_b_s28_u28.rst`` and ``runs/rev_b_u32_t54.rst``.

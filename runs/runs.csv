@@ -110,10 +110,10 @@ S30,uci_slice,cd59cd7,final,136.7,0.0,6.6,0,0,20355,34319,held regions as rings;
 U33,uci_slice,cd59cd7,final,-44.7,-518.4,9.4,0,-,20355,34319,revision B on S30: 375 cells changed (limit 250); worst path from the readout's select through the arbiter's grants into the region state's discard count
 S31,uci_slice,6009db1,final,105.1,0.0,6.1,0,0,20355,-,discard count registered; readout row counter beside its bank bit; uci_priority to the merge; hold +17.0 SS
 U34,uci_slice,6009db1,final,-51.2,-,8.0,0,-,20355,-,revision B on S31: 259 cells changed; worst path into the region state's counts
-S32,uci_slice,48086ff,signoff-whole,95.7,0.0,6.2,0,0,20355,34537,region state formed for the head entry left and taken and picked by the grants; flow +83.9/+24.1/+7.5; whole run with release bars 28 pass, record fails on S29's figures, then recorded
+S32,uci_slice,48086ff,signoff-whole,95.7,0.0,6.2,0,0,20355,34537,region state formed for the head entry left and taken and picked by the grants; flow +83.9/+24.1/+7.5; whole run with release bars 28 pass, record fails on S29's figures, then recorded; second whole run with release bars (7ee5c2d) SIGNOFF PASS 29 checks
 U35,uci_slice,48086ff,signoff-slack,11.8,0.0,6.2,0,-,20355,34537,revision B on S32: 237 cells changed (163 added 43 removed 26 resized 5 moved); flow -6.3 ps; frozen table 51 exceptions after 65536-vector prediction
 T55,uci_top,cd59cd7,stopped,-,-,-,-,-,227580,-,on S30's views; stopped at routing when the slice gained uci_priority
-T56,uci_top,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,on S32; flow +19.7/+5.3; signoff slack electrical clocks pass; flat +5.3 setup SS +5.4 hold FF
+T56,uci_top,48086ff,signoff-whole,24.1,0.0,1.2,0,0,227580,33042,on S32; flow +19.7/+5.3; signoff slack electrical clocks pass; flat +5.3 setup SS +5.4 hold FF; whole run with release bars (7ee5c2d) SIGNOFF PASS 30 checks, IR 1.083/0.853%, power 569.4 mW, mutants 28/30 and 18/20
 S33,uci_slice,d1c9382,final,90.3,0.0,4.8,0,0,20355,-,readout walk registers formed for both grant outcomes; reverted; hold +16.5 SS
 U36,uci_slice,d1c9382,final,-20.4,-,7.9,0,-,20355,-,revision B on S33: 236 cells changed; miss moved to the read buffer's end bits; reverted
 V5,uci_top_eco,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,T56's layout with U35's views; electrical passes; slack fails min_period/func/SS -10.3 ps at the revised slice's clk (view from the router's extraction)
