@@ -85,15 +85,15 @@ Each local user ``u`` has ``8 * floor(256 / U)`` bank words (680 at ``U`` = 3), 
      - the slot ends good and every candidate is written (complete), or it ends bad (discarded, empty)
    * - complete
      - as above, or the second pass ends after the next slot ended good
-     - a job with its slot number starts (reading), or the next slot reaches the head of the write queue: kept when the scheduler holds an entry for the user (``job_claimed``) and the readout is free, otherwise discarded (filling)
+     - a job with its slot number starts (reading), or the next slot reaches the head of the write queue: kept when the scheduler holds an entry for the user (``job_claimed``), otherwise discarded (filling)
    * - kept
-     - the next slot reaches the head while the region is complete and claimed, and the readout is free
-     - its job starts (reading, with the next slot behind it), or the claim falls without a job, another user's job starts, or a further slot of the user is classified (discarded; the next slot's region is filling, or complete if that slot has ended)
+     - the next slot reaches the head while the region is complete and claimed, or the second pass ends while the region waits behind the job
+     - its job starts (reading, with the next slot behind it), or the claim falls without a job, or a further slot of the user is classified (discarded; the next slot's region is filling, or complete if that slot has ended)
    * - reading
      - a job starts
-     - the second pass ends: empty with no next slot, filling with the next slot open, complete with the next slot ended good
+     - the second pass ends: empty with no next slot, filling with the next slot open, complete with the next slot ended good, kept with a region waiting behind the job
 
-While a region is being read, the user's next slot fills behind the readout. The kept and reading states therefore also record the next slot, with these transitions:
+While a region is being read, the user's next slot fills behind the readout. The kept and reading states therefore also record the next slot, and a reading region can also hold one ended slot waiting behind the job, with these transitions:
 
 .. list-table::
    :header-rows: 1
@@ -110,15 +110,26 @@ While a region is being read, the user's next slot fills behind the readout. The
    * - open
      - the next slot ends bad
      - none, and the next slot is discarded
-   * - ended
+   * - ended, claimed before a further slot was classified (reading only)
+     - a further slot starts
+     - the ended slot waits behind the job, and the further slot is open
+   * - ended, otherwise
      - a further slot starts
      - open, and the ended slot is discarded
+   * - waiting behind the job, further slot open or ended
+     - the claim falls, or another slot of the user is classified
+     - the waiting slot is discarded, and the further slot is the next slot, open or ended
+   * - waiting behind the job, further slot open
+     - the further slot ends bad
+     - the further slot is discarded
 
 Each of these takes effect when the entry that carries it reaches the head of the write queue, and the entry leaves the queue in that cycle. Only a candidate waits for the readout. The job goes on through every transition of the table, and a discard here is counted in ``DISCARDED_REGIONS`` like any other. Because the queue keeps arrival order, every candidate of an ended slot has been written when its end leaves the queue, so that region is complete in the cycle after the second pass ends and can take its job at once.
 
-A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank. A write of a later slot waits only when its ring word ``w`` holds a word of the user's held region, that is when ``d = (w - base) mod 680`` is less than the region's count. Under a job it waits at the head of the write queue until the second pass has passed word ``d``. Behind a complete or kept region it waits until a job reads the region or the region is discarded. A later slot therefore reaches the held words only when the candidates written since the region's base, those of the region, of any discarded slot and of the later slot, pass 680, and then its first such write meets word 0. The writes that a next slot makes while its region is kept count for the next slot.
+A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank. A write of a later slot waits only when its ring word ``w`` holds a word of the user's held region, that is when ``d = (w - base) mod 680`` is less than the region's count. Under a job it waits at the head of the write queue until the second pass has passed word ``d``. Behind a complete or kept region it waits until a job reads the region or the region is discarded. Behind a job with a region waiting behind it, a write of the further slot waits on both. A later slot therefore reaches the held words only when the candidates written since the region's base, those of the region, of any discarded slot and of the later slot, pass 680, and then its first such write meets word 0. The writes that a next slot makes while its region is kept count for the next slot.
 
-A region is kept so that a part-1 result accepted while its slot filled is not lost when the user's next slot follows at once. The job needs about 9 cycles from the region's completion to the slice (two status stages, the two select stages, the issue register, three job-bus stages and the job register), and more when other slices' jobs are issued first, one a cycle. ``job_claimed`` runs in the job bus's three stages and is registered at the slice, so a claim reaches the region state four cycles after the entry is written and falls only after its job has started. A result whose entry is written less than four cycles before the next slot reaches the head of the write queue can therefore still find its region discarded, and its entry is then removed as stale. Another user's job takes the readout from a kept region, because a next slot that reaches the kept words would otherwise wait for that whole job. The write queue keeps arrival order, so a user's written candidates always form a prefix.
+A region is kept so that a part-1 result accepted while its slot filled is not lost when the user's next slot follows at once. The job needs about 9 cycles from the region's completion to the slice (two status stages, the two select stages, the issue register, three job-bus stages and the job register), and more when other slices' jobs are issued first, one a cycle. ``job_claimed`` runs in the job bus's three stages and is registered at the slice, so a claim reaches the region state four cycles after the entry is written and falls only after its job has started. A result whose entry is written less than four cycles before the next slot reaches the head of the write queue can therefore still find its region discarded, and its entry is then removed as stale. A kept region waits for its job while another user's job holds the readout, and its next slot fills beside it meanwhile. Only a write that reaches the kept words waits, and then for the other job and the kept region's own.
+
+A region waits behind a job for the same reason, when the user's further slot starts before the job ends. A job's held UL-SCH leaves only in free data cycles, so under the stream contract a job can outlast the slot behind it (Second pass and the input). The waiting region is read with the previous configuration, so another slot of the user that is classified before its job starts discards it. One region can wait behind a job. The write queue keeps arrival order, so a user's written candidates always form a prefix.
 
 The slice reports each region on ``job_held``, ``job_complete`` and ``job_slot_held``:
 
@@ -153,8 +164,12 @@ The slice reports each region on ``job_held``, ``job_complete`` and ``job_slot_h
      - 1
      - 0
      - the user's latest classified slot, one more than the job's slot (modulo 4) for the next slot
+   * - reading, the next slot ended and claimed before a further slot was classified, or waiting behind the job
+     - 1
+     - 0
+     - the ended or waiting slot
 
-While a region is read, a later slot is reported from the cycle after its first word is classified, before that word reaches the store. A further slot therefore replaces an ended next slot in the status as soon as it is classified, and a part-1 result for the ended slot that arrives after that is dropped, because the further slot discards that region. Its part-1 result, which can only follow that word's CSI part 1 out of the slice, is therefore accepted while the old job still runs, and its job is issued once the region is complete after the second pass.
+While a region is read, a later slot is reported from the cycle after its first word is classified, before that word reaches the store. Its part-1 result, which can only follow that word's CSI part 1 out of the slice, is therefore accepted while the old job still runs, and its job is issued once the region is complete after the second pass. An ended next slot whose result was accepted before a further slot was classified goes on being reported, and waits behind the job when the further slot starts. Otherwise a further slot replaces the ended next slot in the status as soon as it is classified, and a part-1 result for the ended slot that arrives after that is dropped, because the further slot discards that region.
 
 The protocol models (see Protocol models) fixed these further rules:
 
@@ -175,12 +190,12 @@ Readout
 
 A job carries the local user, the rank entry, the slot number, the urgency bit and the CRC failure bit. The readout replays the placement of CSI part 2 without visiting other REs: in each symbol it keeps, for every valid entry, the next ordinal that the entry takes among the REs available to CSI part 2. The smallest of these is the next held word. The word is CSI part 2 when the job's entry takes that ordinal, and every entry whose next ordinal equals it moves on. The count available to CSI part 2 in a full symbol follows from the spans of steps 1 and 2. The first pass reads the CSI part-2 words and sends them to the UCI output. The second pass walks again and reads the rest, which go to the data output in the cycles that direct UL-SCH leaves free. A failed CSI part 1 has the second pass only, over every held word. When the user's next slot starts during the first pass, the two passes are merged (Second pass and the input). The first word's bank request is made in the cycle after the job register, which holds the copied configuration.
 
-Read words wait in a buffer of three entries until their data has arrived and it is known whether each is the last word of its kind, which is the end bit of its tag. The oldest such word leaves first, and no word passes an older word of its own kind. A word of one kind can therefore leave while an older word of the other kind still waits for the walk to find the next word of that kind.
+Read words wait in a buffer of four entries until their data has arrived and it is known whether each is the last word of its kind, which is the end bit of its tag. The oldest such word leaves first, and no word passes an older word of its own kind. A word of one kind can therefore leave while an older word of the other kind still waits for the walk to find the next word of that kind. A word holds its entry from its grant until it leaves, three cycles at the least, so the walk reads one word a cycle while one open word of the other kind waits in the fourth entry.
 
 Second pass and the input
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A job on a region of ``C`` candidates, ``P`` of them CSI part 2 for the job's entry, ends when its second pass steps past the last candidate. In the cycle after, the slice releases the region and sends ``job_done``. Its next job can then start while up to three of the job's words still wait in the read buffer and more in the output stages, and these leave ahead of the next job's words of their kind. Under the stream contract a slice can take a direct UL-SCH word in every cycle, for example from a user with no UCI, and then the data output has no free cycle. The delay that a second pass puts on the slice's next job therefore has no bound in cycles. The pass reads only into a free entry of the read buffer, so it ends only once ``C - P - 3`` of its words have left in free data cycles, and a busy data output can postpone them for as long as its direct UL-SCH lasts. This costs no input rate. It can cost a complete region of another user of the slice, which is discarded if that user's next slot reaches the store before its job starts.
+A job on a region of ``C`` candidates, ``P`` of them CSI part 2 for the job's entry, ends when its second pass steps past the last candidate. In the cycle after, the slice releases the region and sends ``job_done``. Its next job can then start while up to four of the job's words still wait in the read buffer and more in the output stages, and these leave ahead of the next job's words of their kind. Under the stream contract a slice can take a direct UL-SCH word in every cycle, for example from a user with no UCI, and then the data output has no free cycle. The delay that a second pass puts on the slice's next job therefore has no bound in cycles. The pass reads only into a free entry of the read buffer, so it ends only once ``C - P - 4`` of its words have left in free data cycles, and a busy data output can postpone them for as long as its direct UL-SCH lasts. This costs no input rate, and a complete region of another user of the slice that is claimed is kept until its job starts (Held regions).
 
 The input waits on a job only through the next slot of the job's own user, because the slot starts and slot ends of that slot leave the write queue at once, and only when that slot's candidates reach the ring words of the job's region, which needs more than 680 candidates written since the region's base (Held regions). The first candidate that does so meets word 0 and waits at the head of the write queue until the second pass has passed that word. Four entries later the queue is full and the slice stops taking words. The same holds for a next slot behind a kept region, whose job has not yet started. Every other next slot fills beside the region at the input's rate.
 
