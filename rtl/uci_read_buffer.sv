@@ -51,7 +51,7 @@ module uci_read_buffer
   output logic                             ro_end
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
 
   logic [DEPTH-1:0]                  used;
   logic [DEPTH-1:0]                  filled;

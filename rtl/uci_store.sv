@@ -63,6 +63,7 @@ module uci_store
   // write queue
   logic [USERS_PER_SLICE-1:0]           reading;
   logic [USERS_PER_SLICE-1:0]           holding;
+  logic [USERS_PER_SLICE-1:0]           behind;
   logic                                 second_pass;
   logic [INDEX_BITS-1:0]                read_index;
   logic [RING_BITS-1:0]                 read_base;
@@ -126,6 +127,7 @@ module uci_store
     .fe_data        (fe_data),
     .reading        (reading),
     .holding        (holding),
+    .behind         (behind),
     .held_base      (held_base),
     .held_count     (held_count),
     .second_pass    (second_pass),
@@ -177,6 +179,7 @@ module uci_store
     .reading       (reading),
     .holding       (holding),
     .older         (region_older),
+    .behind        (behind),
     .job_held      (job_held),
     .job_complete  (job_complete),
     .job_slot_held (job_slot_held),

@@ -18,6 +18,7 @@ module uci_write_queue
   // held regions and the readout position, for writes that reach a held region's words
   input  logic [USERS_PER_SLICE-1:0]                 reading,
   input  logic [USERS_PER_SLICE-1:0]                 holding,
+  input  logic [USERS_PER_SLICE-1:0]                 behind,
   input  logic [RING_BITS*USERS_PER_SLICE-1:0]       held_base,
   input  logic [INDEX_BITS*USERS_PER_SLICE-1:0]      held_count,
   input  logic                                       second_pass,
@@ -135,37 +136,44 @@ module uci_write_queue
   end
 
   // a write that reaches a word of its user's held region waits: under a job until the second
-  // pass has read past that word, behind a complete region until a job reads it or the region
-  // is discarded
+  // pass has read past that word, behind a complete region, or one waiting behind the job, until
+  // a job reads it or the region is discarded
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      logic                 held;
-      logic                 passed;
-      logic [RING_BITS-1:0] base;
+      logic                  in_read;
+      logic                  in_held;
+      logic                  passed;
+      logic [RING_BITS-1:0]  base;
       logic [INDEX_BITS-1:0] count;
-      logic [RING_BITS:0]   offset;
-      held = 1'b0;
-      passed = 1'b0;
+      logic [RING_BITS:0]    read_offset;
+      logic [RING_BITS:0]    held_offset;
+      in_read = 1'b0;
+      in_held = 1'b0;
       base = '0;
       count = '0;
       for (int u = 0; u < USERS_PER_SLICE; u++) begin
         if (entry[k].user == LOCAL_BITS'(u)) begin
-          held = holding[u];
-          base = reading[u] ? read_base : held_base[RING_BITS*u +: RING_BITS];
-          count = reading[u] ? read_count : held_count[INDEX_BITS*u +: INDEX_BITS];
+          in_read = reading[u];
+          in_held = (holding[u] && !reading[u]) || behind[u];
+          base = held_base[RING_BITS*u +: RING_BITS];
+          count = held_count[INDEX_BITS*u +: INDEX_BITS];
         end
       end
-      offset = {1'b0, entry[k].position} - {1'b0, base};
-      if (offset[RING_BITS]) begin
-        offset = offset + (RING_BITS+1)'(REGION_CANDIDATES);
+
+      read_offset = {1'b0, entry[k].position} - {1'b0, read_base};
+      if (read_offset[RING_BITS]) begin
+        read_offset = read_offset + (RING_BITS+1)'(REGION_CANDIDATES);
       end
-      for (int u = 0; u < USERS_PER_SLICE; u++) begin
-        if (entry[k].user == LOCAL_BITS'(u) && reading[u]) begin
-          passed = second_pass && offset[RING_BITS-1:0] < read_index;
-        end
+      passed = second_pass && read_offset[RING_BITS-1:0] < read_index;
+      in_read = in_read && (read_offset[RING_BITS-1:0] < read_count) && !passed;
+
+      held_offset = {1'b0, entry[k].position} - {1'b0, base};
+      if (held_offset[RING_BITS]) begin
+        held_offset = held_offset + (RING_BITS+1)'(REGION_CANDIDATES);
       end
-      held = held && (offset[RING_BITS-1:0] < count);
-      may_go[k] = (!held || !entry[k].write || passed) && !(entry[k].first && entry[k].write);
+      in_held = in_held && (held_offset[RING_BITS-1:0] < count);
+
+      may_go[k] = (!(in_read || in_held) || !entry[k].write) && !(entry[k].first && entry[k].write);
     end
   end
 
