@@ -528,7 +528,7 @@ Bound on a write's wait
 
 The counter bounds the wait whatever the reads do. The oldest write can be refused in at most three cycles in a row, because in the fourth the counter reads 3 and the write wins. The counter needs the values 0 to 3, which fit in two bits, and it never wraps, because a count of 3 always ends in a grant that clears it. A write behind the oldest waits for it as in revision A, and then at most three more cycles once it is the oldest.
 
-In the slice the readout's order gives a tighter bound. Candidate ``i`` is held in bank ``i mod 8``, and a pass reads its words in candidate order and steps at most one candidate a cycle. Once the read has taken bank ``b`` for word ``i``, its next request for bank ``b`` in the same pass is for word ``i + 8`` or later, at least 8 cycles on. A new pass starts again at word 0 only after its restart, which takes at least two cycles without a bank request. An urgent read that wins therefore asks for another bank in the next cycle, and the oldest write loses at most once each time the read passes its bank. It gets the bank in the cycle after, so the counter never passes 1 in the slice. The counter is kept so that the bound does not rest on the readout's order, which a later change of the readout could alter.
+In the slice the readout's order gives a tighter bound. Candidate ``i`` of a region is held in bank ``(base + i) mod 8``, and a pass reads its words in candidate order and steps at most one candidate a cycle. Once the read has taken bank ``b`` for word ``i``, its next request for bank ``b`` in the same pass is for word ``i + 8`` or later, at least 8 cycles on. A new pass starts again at word 0 only after its restart, which takes at least two cycles without a bank request. An urgent read that wins therefore asks for another bank in the next cycle, and the oldest write loses at most once each time the read passes its bank. It gets the bank in the cycle after, so the counter never passes 1 in the slice. The counter is kept so that the bound does not rest on the readout's order, which a later change of the readout could alter.
 
 Each cycle in which the oldest write is refused retires no write. A slice whose input brings a candidate in every cycle can therefore lose one input cycle for each such refusal, and no run has measured how many that costs under the stream contract. A next-slot write held behind its own user's job (Held regions) is not refused by the arbiter, because it makes no request, so the bound ``W`` of Second pass and the input grows by at most the one cycle that such a write can lose once it is released.
 
