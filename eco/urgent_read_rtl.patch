@@ -95,11 +95,11 @@
 +    $past(first_request != '0 && !first_grant, 2) |=> (first_request == '0 || first_grant));
 +
    // pins, driven in the request cycle
-   always_comb begin
-     for (int b = 0; b < BANKS; b++) begin
-@@ -61,7 +118,7 @@
+   // The address takes the read's term first, so that a change of who wins a bank changes only
+   // that term. A bank that no one enables takes the second write's address.
+@@ -63,7 +120,7 @@
        end else begin
-         bank_address[b] = read_address;
+         bank_address[b] = second_address;
        end
 -      bank_write_data[b] = second_wins[b] ? second_data : first_data;
 +      bank_write_data[b] = second_free[b] ? second_data : first_data;
@@ -108,7 +108,7 @@
  
 --- a/rtl/uci_store.sv
 +++ b/rtl/uci_store.sv
-@@ -228,6 +228,10 @@
+@@ -243,6 +243,10 @@
    );
  
    uci_bank_arbiter u_bank_arbiter (

@@ -50,16 +50,18 @@ module uci_bank_arbiter
   assign read_grant   = |read_wins;
 
   // pins, driven in the request cycle
+  // The address takes the read's term first, so that a change of who wins a bank changes only
+  // that term. A bank that no one enables takes the second write's address.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_enable[b] = write_holds[b] | read_wins[b];
       bank_write[b] = write_holds[b];
-      if (first_wins[b]) begin
-        bank_address[b] = first_address;
-      end else if (second_wins[b]) begin
-        bank_address[b] = second_address;
-      end else begin
+      if (read_wins[b]) begin
         bank_address[b] = read_address;
+      end else if (first_request[b]) begin
+        bank_address[b] = first_address;
+      end else begin
+        bank_address[b] = second_address;
       end
       bank_write_data[b] = second_wins[b] ? second_data : first_data;
     end

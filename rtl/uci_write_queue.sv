@@ -77,16 +77,13 @@ module uci_write_queue
   logic [USERS_PER_SLICE-1:0][RING_BITS-1:0] write_position;
   logic [RING_BITS-1:0] incoming_position;
   logic   [DEPTH-1:0] may_go;
-  logic   [1:0]       pops;
   logic   [2:0]       count;
-  logic   [2:0]       fill;
 
-  entry_t [DEPTH-1:0] next_entry;
-  logic   [DEPTH-1:0] next_valid;
   logic               retire;
   logic               start_only;
 
-  // head registers for none, one and two retired entries
+  // entries and head registers for none, one and two retired entries
+  (* keep *) entry_t [2:0][DEPTH-1:0] entry_after;
   (* keep *) logic [2:0][DEPTH-1:0] valid_after;
   (* keep *) logic [2:0]            allowed_after;
   (* keep *) logic [2:0][BANKS-1:0] first_after;
@@ -188,7 +185,6 @@ module uci_write_queue
   // the second entry retires only with the first
   assign retire     = valid[0] && lead_allowed && (!entry[0].write || first_grant);
   assign second_pop = retire && second_grant;
-  assign pops       = {1'b0, retire} + {1'b0, second_pop};
 
   always_comb begin
     count = '0;
@@ -197,30 +193,7 @@ module uci_write_queue
     end
   end
 
-  assign fill = count - {1'b0, pops};
-
-  // shift down by the retired entries, then append
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      next_entry[k] = entry[k];
-      next_valid[k] = 1'b0;
-      for (int j = 0; j < DEPTH; j++) begin
-        if (j == k + int'(pops)) begin
-          next_entry[k] = entry[j];
-          next_valid[k] = valid[j];
-        end
-      end
-      if (!next_valid[k] && push && fill == 3'(k)) begin
-        next_entry[k] = incoming;
-        next_valid[k] = 1'b1;
-      end
-    end
-    if (start_only) begin
-      next_entry[0].first = 1'b0;
-    end
-  end
-
-  // requests for the next cycle
+  // entries shifted down by the retired ones and appended, and requests for the next cycle
   // A write behind a slot start of its own user took its permission before the start reached
   // the region state, which may keep the region in that cycle, so it waits to be the head.
   // A newly queued entry waits a cycle and takes its permission from the region state it will
@@ -254,6 +227,12 @@ module uci_write_queue
                          && after[1].write && !after[1].first && !after[1].last
                          && !(after[0].first && after[0].user == after[1].user)) ? after[1].bank : '0;
       ready_after[p] = !after_valid[DEPTH-1];
+
+      // a slot start that also writes keeps its write at the head
+      if (p == 0 && start_only) begin
+        after[0].first = 1'b0;
+      end
+      entry_after[p] = after;
     end
   end
 
@@ -286,7 +265,13 @@ module uci_write_queue
   end
 
   always_ff @(posedge clk) begin
-    entry <= next_entry;
+    if (second_pop) begin
+      entry <= entry_after[2];
+    end else if (retire) begin
+      entry <= entry_after[1];
+    end else begin
+      entry <= entry_after[0];
+    end
   end
 
   // outputs
