@@ -120,3 +120,14 @@ V5,uci_top_eco,48086ff,signoff-slack,24.1,0.0,1.2,0,0,227580,33042,T56's layout 
 U37,uci_slice,48086ff,final,-6.7,-,7.5,0,-,20355,34537,revision B's read grant with the read's valid last (patch not kept): 278 cells changed (limit 250); -655 ps after the stage's placement
 U38,uci_slice,48086ff,signoff-slack,29.3,0.0,6.2,0,-,20355,34620,revision B on S32 with slew repair after the timing-driven buffering: 230 cells changed (157 added 43 removed 26 resized 4 moved); flow +8.4 ps; frozen table 50 exceptions; frozen goals placement size slack electrical pass --record
 V6,uci_top_eco,48086ff,signoff-slack,24.1,0.0,1.2,0,-,227580,33042,T56's layout with U38's views; slack and electrical pass; min_period/func/SS +8.4 ps at the revised slice's clk
+S34,uci_slice,696267c,final,135.4,0.0,8.1,0,0,20355,35619,regions kept behind a busy readout and behind the user's own job; read buffer of four entries; signoff slack electrical pass (setup +152.8 SS; hold +8.0 FF)
+U39,uci_slice,696267c,final,-10.5,-,8.1,0,-,20355,-,revision B on S34: 276 cells changed (184 added 49 removed 38 resized 5 moved); write queue entries behind an adder of retired entries
+T57,uci_top,696267c,final,42.2,0.0,7.5,0,0,227580,33042,on S34's views
+S35,uci_slice,-,final,139.2,0.0,5.1,0,0,20355,35721,write queue entries picked by the grants last; RTL not kept on its own; built in a folder of its own
+U40,uci_slice,-,final,-16.7,-,5.1,0,-,20355,-,revision B on S35: 364 cells changed; miss moved to the readout's walk registers
+S36,uci_slice,-,final,119.8,0.0,9.2,0,0,20355,-,address selects as kept nets (synthesis dropped their names); not kept
+U41,uci_slice,-,final,3.6,-,9.2,0,-,20355,-,revision B on S36: 339 cells changed (bank address multiplexers rebuilt)
+S37,uci_slice,2da1e93,final,125.7,0.0,8.4,0,0,20355,35947,write queue entries picked last and the read's address term first; utilization 55.74%
+U42,uci_slice,2da1e93,signoff-slack,-3.1,-,8.4,0,0,20355,35753,revision B on S37: 165 cells changed (130 added 29 removed 5 resized 1 moved); signoff slack electrical pass (setup +20.1 SS; hold +8.4 FF); frozen table 33 exceptions
+T58,uci_top,2da1e93,signoff-slack,18.3,0.0,9.2,0,0,227580,33042,on S37's views; signoff slack electrical pass (setup +32.0 SS; hold +24.4 SS +9.1 FF; slice min period +125.7)
+V7,uci_top_eco,2da1e93,signoff-slack,18.3,0.0,9.2,0,-,227580,33042,T58's layout with U42's views; slack fails min_period/func/SS -3.1 ps at the revised slice's clk (view from the router's extraction); pending

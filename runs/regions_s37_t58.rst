@@ -1,0 +1,72 @@
+Regions behind a busy readout: S34 to S37, T57 and T58, U39 to U42, V7
+=======================================================================
+
+The RTL of commit ``696267c`` keeps a claimed complete region when its user's next slot arrives while another user's job holds the readout, lets one ended slot whose result was accepted wait behind its own user's job, and gives the read buffer a fourth entry so that a merged pass reads one word a cycle beside an open word of the other kind. Both levels were laid out again on it, and revision B was made again on each new base.
+
+Revision B on the first base
+----------------------------
+
+S34 met timing (+135.4 ps setup at SS, +8.1 ps hold at FF in the router's extraction, 35,619 synthesized cells). Revision B on it (U39) changed 276 cells, over the limit of 250, and missed setup by 10.5 ps at four bits of the write queue's entries::
+
+    u_store.u_readout.u_select.lowest[3]$_SDFFE_PP0P_/QN   354.3
+    ... arbiter grants (eco cells)                          783.9
+    u_store.u_write_queue._2042_/SN (FAx1)                  903.8
+    remap2133/Y (OAI21x1)                                  1020.0
+    load_slew1392, _2954_, load_slew1413, load_slew1412    1254.5
+    u_store.u_write_queue.entry[165]$_DFFE_PP_/D           1347.3   slack -10.5
+
+In the base the grants come early, so the entries were shifted by a count of retired entries built with an adder, and the grant passed the adder and three buffer stages before the multiplexers. In revision B the grant depends on the read's request and arrives late. The entries are now formed for none, one and two retired entries and the grants pick one last, as the head registers already were (S35). The miss moved to the readout's walk registers (U40, -16.7 ps), and the change grew to 364 cells.
+
+Most of the changed cells were the banks' address multiplexers. The base chose a bank's address by the first write's grant, then the second's, then the read. Revision B's first grant includes the refusal, so synthesis rebuilt the multiplexers of every bank (53 removed and 71 added in the bank wrappers in U41). Nets kept by attribute did not help (S36), because synthesis drops the name of a net that equals another. The address now takes the read's term first, then the first write's request, then the second write's address, which is the same choice on every enabled bank. Revision B changes only the read's term, so the multiplexers stay (S37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base change
+     - base setup / hold (ps)
+     - revision B cells changed (added, removed, resized, moved)
+     - revision B setup (ps)
+   * - S34, U39
+     - the RTL of ``696267c``
+     - +135.4 / +8.1
+     - 276 (184, 49, 38, 5)
+     - -10.5
+   * - S35, U40
+     - entries picked by the grants last
+     - +139.2 / +5.1
+     - 364 (239, 67, 52, 6)
+     - -16.7
+   * - S36, U41
+     - address selects as kept nets
+     - +119.8 / +9.2
+     - 339 (234, 63, 38, 4)
+     - +3.6
+   * - S37, U42
+     - the read's address term first
+     - +125.7 / +8.4
+     - 165 (130, 29, 5, 1)
+     - -3.1 (sign-off +20.1)
+
+Slacks are the router's extraction, setup at SS and hold at FF. S35, S36, U40 and U41 were built in folders of their own and are not kept.
+
+Sign-off on S37 and U42
+-----------------------
+
+``signoff run signoff/uci_slice.toml --only slack,electrical`` on S34 passed (setup +152.8 ps at SS, hold +8.0 ps at FF). On U42 the same checks of ``uci_slice_eco`` passed with setup +20.1 ps at SS (``first_request[0]`` to ``u_readout.past_split``) and hold +8.4 ps at FF. The frozen list was predicted again (48 names, 33 exceptions written), and every changed cell of the base was in the prediction.
+
+The top
+-------
+
+T57 on S34's views reached GDS with setup +42.2 ps at SS and hold +7.5 ps at FF. T58 on S37's views: setup +18.3 ps at SS and hold +9.2 ps at FF in the router's extraction, with no overflow after global routing and no routing violation. ``signoff run signoff/uci_top.toml --only slack,electrical`` passed on T58 (setup +32.0 ps at SS, hold +24.4 ps at SS and +9.1 ps at FF, the slice view's minimum period +125.7 ps).
+
+Revision B's top (V7, T58's layout with U42's views) passed electrical and failed slack on one item::
+
+    min_period/func/SS  fail  -0.003108 ns, slice[0].u_slice/clk; 8 of 8 endpoints miss
+
+The revised slice's timing view is written from the router's own extraction, in which U42 misses by 3.1 ps at ``u_readout.row[3]``. The path runs from ``write_queue.first_request[0]`` through revision B's read term (about 490 ps, ten levels) to the read grant, and then through the readout's walk logic (about 540 ps), which is the base's and stays as placed. The stage's repair sizes only the change's own cells and ended at -13.1 ps by its estimate. The sign-off's extraction of U42 gives +20.1 ps on the same slice. The item stands in ``signoff/pending``.
+
+Not run here
+------------
+
+No whole sign-off run was made on these layouts.
