@@ -260,7 +260,7 @@ The contract under which the block owes 8 REs per cycle:
 * In every cycle the eight stream heads address eight different slices, for example when stream ``s`` carries only users whose number is ``s`` modulo 8.
 * Over any 64 cycles, UCI REs (HARQ-ACK, CSI part 1 and held CSI part 2) are at most 16 of each slice's REs.
 
-Under other traffic the block loses and reorders no word within a stream, and is slower. A user's later slot whose candidates reach the bank words of the user's held region can make the input wait even under the contract (Requests that meet). That needs more than 680 candidates in the held region's slot and the slots after it together, a discarded slot's included.
+Under other traffic the block loses and reorders no word within a stream, and is slower. The block does not reach this rate on all traffic under the contract. A user's later slot whose candidates reach the bank words of the user's held region waits for that region's job (Requests that meet), which happens when the held region's slot and the slots after it hold more than 680 candidates together, a discarded slot's included. A user alone on its stream whose back-to-back slots of 720 REs each hold 680 candidates moved 0.979 REs a cycle on that stream (specification, Second pass and the input).
 
 A user's next slot may come on another stream only after two more words have moved on the stream that carried its previous slot's last RE, because the block keeps no order between streams. Otherwise the crossbar can pass the next slot's first RE to the slice ahead of that last RE. The previous slot then ends bad, and every RE of the next slot is dropped as a tag error.
 

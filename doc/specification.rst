@@ -197,17 +197,17 @@ Second pass and the input
 
 A job on a region of ``C`` candidates, ``P`` of them CSI part 2 for the job's entry, ends when its second pass steps past the last candidate. In the cycle after, the slice releases the region and sends ``job_done``. Its next job can then start while up to four of the job's words still wait in the read buffer and more in the output stages, and these leave ahead of the next job's words of their kind. Under the stream contract a slice can take a direct UL-SCH word in every cycle, for example from a user with no UCI, and then the data output has no free cycle. The delay that a second pass puts on the slice's next job therefore has no bound in cycles. The pass reads only into a free entry of the read buffer, so it ends only once ``C - P - 4`` of its words have left in free data cycles, and a busy data output can postpone them for as long as its direct UL-SCH lasts. This costs no input rate, and a complete region of another user of the slice that is claimed is kept until its job starts (Held regions).
 
-The input waits on a job only through the next slot of the job's own user, because the slot starts and slot ends of that slot leave the write queue at once, and only when that slot's candidates reach the ring words of the job's region, which needs more than 680 candidates written since the region's base (Held regions). The first candidate that does so meets word 0 and waits at the head of the write queue until the second pass has passed that word. Four entries later the queue is full and the slice stops taking words. The same holds for a next slot behind a kept region, whose job has not yet started. Every other next slot fills beside the region at the input's rate.
+The input waits on a held region only through a later slot of the region's own user, because the slot starts and slot ends of that slot leave the write queue at once, and only when that slot's candidates reach the ring words of the region, which needs more than 680 candidates written since the region's base (Held regions). The first candidate that does so meets word 0 and waits at the head of the write queue, under a job until the second pass has passed that word, and behind a kept region or one waiting behind a job until that region's job reads it. Four entries later the queue is full and the slice stops taking words. Every other later slot fills beside the region at the input's rate.
 
 A first pass still running at that point would hold the input until it ended, because the second pass only starts after it. That is up to ``REGION_CANDIDATES`` words (680 at ``USERS_PER_SLICE`` = 3) when every candidate of the region is CSI part 2 for the job's entry. The UCI clause of the stream contract counts REs as they enter the slice, so it spreads those 680 REs over at least 2,720 input cycles of their own slot but does not limit how fast the first pass sends them back, and no clause keeps the user's next slot from starting meanwhile.
 
 The readout therefore merges the passes as soon as the job's user has a later slot, which is the case from the cycle in which that slot's start enters the write queue. The merge is made while the first pass runs within a symbol, after the fix of the first word. The first pass stops after word ``s - 1``, the last word that it passed, and the second pass starts at word 0. This second pass reads every word that is not CSI part 2 for the job's entry, as usual, and also every CSI part-2 word from word ``s`` on. Each word goes to the output of its kind, and the CSI part-2 words before ``s``, which the first pass has read, are stepped over. Every word is therefore read once, and each output receives its words in candidate order. The end bit of each kind goes on the last word of that kind that the job reads. Because a write that reaches the region waits on the second pass as before, Held regions and the protocol models' rule on the next slot's writes apply unchanged.
 
-Once running, the second pass steps one candidate a cycle and waits only for a bank grant, room in the read buffer or the plan of the next symbol. While a candidate waits at the head of the write queue no write takes a bank, the UCI FIFO takes held words up to its full 16 words (Output stages), and once the queue is full no direct word reaches either output, so with ``dat_ready`` and ``uci_ready`` at 1 and no other slice using the merge the walk then moves one candidate a cycle. The walk falls behind a later candidate only by cycles in which a write of the next slot takes its bank, at most one for each such write. The UCI clause of the stream contract allows at most 16 of those candidates in any 64 cycles, while the walk steps every cycle, so the walk gains on them and the first candidate's wait is the longest. The longest wait of the input is therefore
+Once running, the second pass steps at most one candidate a cycle and waits for a bank grant, room in the read buffer or the plan of the next symbol. Its held UL-SCH words leave only in free cycles of the data output, so the read buffer fills whenever direct UL-SCH takes that output. While a candidate waits at the head of the write queue no write takes a bank, the UCI FIFO takes held words up to its full 16 words (Output stages), and once the queue is full no direct word reaches either output, so with ``dat_ready`` and ``uci_ready`` at 1 and no other slice using the merge the walk then moves one candidate a cycle. Once the input runs again, the next slot's candidates arrive at up to one a cycle. Most of them are held UL-SCH, which the UCI clause of the stream contract does not count, and the walk loses a cycle whenever a write takes its bank or a held UL-SCH word finds the data output taken. The walk therefore need not gain on the candidates, and a later candidate can meet it and wait again. The first wait of the input is at most
 
 ``W = L + R - F``
 
-where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, taken as if the slot's first candidate already reached the region (a later first conflict finds the job further on), ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, plus about 5 cycles for the second pass to restart at word 0. When the slot start arrives with the job, that wait is the job's start-up of about 14 cycles. When the slot start reaches a kept region (Held regions), the job arrives about 9 cycles later, a cycle or two later still for each job that the scheduler issues to another slice first, and then starts up. ``W`` is therefore about 20 cycles when the slot start comes with the job, about 25 when it reaches a kept region and no other job is issued first, and up to about 40 when jobs are issued to all seven other slices first. These figures follow from the stage counts and were not measured. They apply only to the slots described above, whose candidates pass 680 since the held region's base, and the stream contract does not exclude them. ``W`` bounds the first wait only. Once the walk depends on the UCI merge, because its held words fill the FIFO, it moves at the slice's share of the merge, one word in four or better while the slice is in the merge's first class (UCI merges), and the next slot's later candidates can wait on it again.
+where ``L`` is the time from the slot start entering the write queue to the second pass reaching word 0, taken as if the slot's first candidate already reached the region (a later first conflict finds the job further on), ``R`` is the read of that word (about 2 cycles, the grant and the registered release of the write), and ``F`` is the number of cycles in which the input still runs while the four queue entries fill. ``L`` is the merge's wait for the first pass to run, plus about 5 cycles for the second pass to restart at word 0. When the slot start arrives with the job, that wait is the job's start-up of about 14 cycles. When the slot start reaches a kept region (Held regions), the job arrives about 9 cycles later, a cycle or two later still for each job that the scheduler issues to another slice first, and then starts up. ``W`` is therefore about 20 cycles when the slot start comes with the job, about 25 when it reaches a kept region and no other job is issued first, and up to about 40 when jobs are issued to all seven other slices first. These figures follow from the stage counts and were not measured. A kept region or one waiting behind a job whose job waits for another user's job to end adds that job's remaining time, which has no bound in cycles. ``W`` bounds the first wait only. Once the walk depends on the UCI merge, because its held words fill the FIFO, it moves at the slice's share of the merge, one word in four or better while the slice is in the merge's first class (UCI merges), and the next slot's later candidates can wait on it again. Such slots are within the stream contract, and the input does not reach one RE a cycle on them. The ring_full_rate case of the uci_dense run measures one such user, alone on its stream with back-to-back slots of 720 REs that each hold 680 candidates, 8 of them CSI part 2: with seed 1, stream 0 moved 5,760 REs in 5,886 cycles (0.979 REs a cycle), and waited 126 cycles, at most 18 at a time.
 
 The merge has a cost in part-2 latency. A CSI part-2 word read after the split can wait behind up to three held UL-SCH words of the same job, which leave only in free cycles of the data output. While the next slot is open, direct UL-SCH can therefore delay the job's remaining CSI part-2 words as it delays a second pass, without a bound in cycles, at no cost in input rate. A job whose user has no later slot keeps its first pass, so the part-1 latency and the rule that held UL-SCH never delays CSI part 2 are unchanged in that case. A job with a failed CSI part 1 or no valid entry has no first pass and is never merged.
 
