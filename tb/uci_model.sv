@@ -657,10 +657,6 @@ package uci_model;
       return us.entry && us.entry_slot == us.region_slot;
     endfunction
 
-    function bit readout_free(int slice);
-      return jobs[slice] == null || !jobs[slice].started;
-    endfunction
-
     // the oldest slot behind the region takes its place
     function void promote(user_state us);
       slot_record next;
@@ -685,10 +681,10 @@ package uci_model;
     endfunction
 
     // the oldest start behind a complete region reaches the store, and the region is kept only
-    // when it is claimed, the readout is free and no further start follows
+    // when it is claimed and no further start follows, whichever job holds the readout
     function void start_at_store(user_state us);
       while (us.behind.size() != 0) begin
-        if (us.behind.size() == 1 && claimed(us) && readout_free(us.user % SLICES)) return;
+        if (us.behind.size() == 1 && claimed(us)) return;
         give_up(us);
       end
     endfunction
@@ -696,6 +692,7 @@ package uci_model;
     function void slot_start(user_state us);
       int slice;
       job_record job;
+      bit own_job;
       slice = us.user % SLICES;
       us.in_slot = 1;
       us.active_cfg = us.next_cfg.copy();
@@ -713,9 +710,11 @@ package uci_model;
       // a further slot takes the previous configuration from a region kept behind the next one
       if (us.behind.size() != 0 && !us.behind_waits) give_up(us);
 
-      // behind a complete region that no job reads yet
+      // behind a complete region that no job reads yet, or under the user's own job behind an
+      // ended next slot whose result was accepted first, which then waits for a job of its own
       job = jobs[slice];
-      if (us.region == REGION_COMPLETE && (job == null || job.user != us.user || !job.started)) begin
+      own_job = job != null && job.user == us.user && job.started;
+      if (us.region == REGION_COMPLETE && (!own_job || claimed(us))) begin
         slot_record next;
         next = new();
         next.slot = us.slot;
@@ -728,7 +727,7 @@ package uci_model;
         return;
       end
 
-      // behind the user's own job, where an ended next slot gives way
+      // behind the user's own job, where an ended next slot with no entry gives way
       if (us.region == REGION_COMPLETE || us.region == REGION_FILLING) discard(slice);
       drop_entry(us.user);
       us.region = REGION_FILLING;
@@ -1019,13 +1018,6 @@ package uci_model;
       us.held.delete();
       if (job.words != 0) us.open_jobs.push_back(job);
 
-      // another user's kept region gives way to the job
-      for (int u = slice; u < NUM_USERS; u += SLICES) begin
-        user_state other;
-        other = users[u];
-        if (u != job.user && other.behind.size() != 0 && !other.behind_waits) give_up(other);
-      end
-
       // the user's next slot goes on behind the job
       if (us.behind.size() != 0) begin
         promote(us);
@@ -1045,13 +1037,14 @@ package uci_model;
 
     // a held word shows that its job has started, and that the slice's job before it has freed the
     // readout while some of its words were still on their way out. That job must have sent a word
-    // already, so that a different choice of the next job is not taken for an early end
+    // already, so that a different choice of the next job is not taken for an early end. It can be
+    // the user's own job, whose words of this kind have all left when this is called
     function void job_seen(int user);
       int slice;
       job_record job;
       slice = user % SLICES;
       job = jobs[slice];
-      if (job != null && job.user != user && job.seen) begin
+      if (job != null && job.started && job.seen) begin
         finish_job(slice);
         job = jobs[slice];
       end
@@ -1059,14 +1052,20 @@ package uci_model;
     endfunction
 
     // a job's words leave ahead of the words of its kind of every later job of the slice
+    // a word belongs to the user's oldest job with words of its kind left, because the user's next
+    // job can send one kind while the job before still holds words of the other
     function string job_word(int user, bit csi2);
       user_state us;
       job_record job;
+      int index;
       string result;
       us = users[user];
       result = "";
-      if (us.open_jobs.size() == 0) return result;
-      job = us.open_jobs[0];
+      index = -1;
+      foreach (us.open_jobs[i])
+        if (index < 0 && (csi2 ? us.open_jobs[i].left_csi2 : us.open_jobs[i].left_data) != 0) index = i;
+      if (index < 0) return result;
+      job = us.open_jobs[index];
       job.seen = 1;
       for (int u = user % SLICES; u < NUM_USERS; u += SLICES) begin
         user_state other;
@@ -1079,7 +1078,7 @@ package uci_model;
       if (csi2) job.left_csi2--;
       else job.left_data--;
       if (job.left_csi2 == 0 && job.left_data == 0) begin
-        void'(us.open_jobs.pop_front());
+        us.open_jobs.delete(index);
         if (jobs[user % SLICES] == job) finish_job(user % SLICES);
       end
       return result;

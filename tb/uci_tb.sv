@@ -28,8 +28,8 @@ module uci_tb;
 
   // user 1's next slot put on the stream this many cycles after user 9's held words are let go
   // reaches the store 5 cycles after user 9's job ends and 4 before user 17's job starts, so its
-  // region is kept until that job takes the readout. This was found by watching the region state
-  // in a copy of the bench, and the ports do not show it
+  // region is already kept when that job takes the readout. This was found by watching the region
+  // state in a copy of the bench, and the ports do not show it
   localparam int KEPT_START = 4;
 
   // outcome of a part-1 result d cycles after its slot's last RE, with the next slot one cycle behind
@@ -2404,10 +2404,10 @@ module uci_tb;
     wait_cycles(40);
   endtask
 
-  // another user's job takes the readout from a kept region
+  // another user's job takes the readout while a region is kept
   // the other user has the earlier deadline, so its job is issued when the holder's ends, and the
-  // kept user's next slot reaches the store in between. That region is given up with the next
-  // slot's candidates counted from the next slot's base, which its own job must then read
+  // kept user's next slot reaches the store in between. The kept region waits for that job and is
+  // then read by its own, and the next slot, which fills beside it, by the next slot's job
   task automatic kept_behind_other_job(int holder, int kept, int other);
     string what;
     int slice;
@@ -2432,7 +2432,7 @@ module uci_tb;
     push_slot(slice, kept);
     wait_slot_end(kept, ended + 1);
     wait_drain(2000, what);
-    if (model.discarded_regions[slice] != discarded + 1 || model.jobs_stale != stale + 1)
+    if (model.discarded_regions[slice] != discarded || model.jobs_stale != stale)
       fail($sformatf("%s: the model discarded %0d regions and removed %0d stale entries", what,
                      model.discarded_regions[slice] - discarded, model.jobs_stale - stale));
     check_user(kept, what);
@@ -2444,7 +2444,7 @@ module uci_tb;
     check_user(kept, {what, ", job of the next slot"});
   endtask
 
-  // kept regions given up on slice 0, with each local user kept in turn
+  // kept regions behind another user's job on slice 0, with each local user kept in turn
   // user 16 goes first after reset, so that its next slot starts at ring word 10, whose bit 2 is
   // clear, and a wrong bit of the kept next slot's base shows in its words
   task automatic kept_given_up_cases();
@@ -2570,8 +2570,8 @@ module uci_tb;
   endtask
 
   // next slots of users 1 and 17 reach the store while user 9's job holds the readout
-  // both claimed regions are discarded and their entries removed as stale. User 17's start is
-  // also a write, which the region state must not hold behind the complete region
+  // both claimed regions are kept and wait for that job. User 17's start is also a write, which
+  // the region state must not hold behind the kept region
   task automatic claim_behind_busy_readout();
     string what;
     int users[$];
@@ -2600,7 +2600,7 @@ module uci_tb;
     dat_hold[1] = 0;
     wait_drain(2000, what);
 
-    // the next slots take their own jobs
+    // the kept regions' jobs have run, and the next slots take their own
     send_result(1, 0, 0, model.users[1].slot, 4000);
     send_result(17, 0, 0, model.users[17].slot, 4000);
     wait_drain(2000, {what, ", jobs of the next slots"});
@@ -2718,8 +2718,8 @@ module uci_tb;
   // 1 to 11 and 13 to 19, and UL-SCH on REs 20 to 23. Slot A's job waits on the held UCI stream 0,
   // so slot B's candidates wait behind it and the input stops, with B's end, C's start and C's
   // first candidate queued close behind each other. C starts while A's job still reads and B has
-  // ended, so B's region is discarded and its entry removed as stale, and C's region must hold C's
-  // own 18 candidates
+  // ended with its result accepted, so B's region waits behind A's job and takes its own job
+  // next, and C's region must hold C's own 18 candidates
   task automatic held_job_writes_case();
     string what;
     int slot_a;
@@ -3474,13 +3474,14 @@ module uci_tb;
     wait_results();
     check_counters("result for the next slot during the first pass", 0);
 
-    // a further slot discards the ended one and its entry, and its own result is taken
+    // a further slot, behind which the ended slot waits with its entry, so that the further
+    // slot's result is a duplicate
     push_slot(slice, user);
     wait_slot_end(user, 3);
     wait_cycles(60);
     if (model.users[user].held_csi2.size() < 20)
       fail($sformatf("old job ended early: %0d CSI part-2 words left", model.users[user].held_csi2.size()));
-    apb_expect(user_address(user, 9), {28'h0, 2'd2, 1'b0, 1'b1}, "further slot during the first pass",
+    apb_expect(user_address(user, 9), {28'h0, 2'd1, 1'b0, 1'b1}, "further slot during the first pass",
                32'h0000_001F);
     send_result(user, 0, 0, 2, 4000);
     wait_results();
@@ -3497,10 +3498,13 @@ module uci_tb;
       fail($sformatf("held UL-SCH left while the data output was held: %0d words left",
                      model.users[user].held_data.size()));
 
-    // the old job ends, and the region of the further slot takes its job at once
+    // the old job ends, and the waiting slot takes its job at once, then the further slot its own
     dat_hold[slice] = 0;
-    wait_drain(4000, "job of the further slot");
-    check_user(user, "after both jobs");
+    wait_drain(4000, "job of the waiting slot");
+    check_user(user, "after the waiting slot's job");
+    send_result(user, 0, 0, 2, 4000);
+    wait_drain(2000, "job of the further slot");
+    check_user(user, "after the further slot's job");
     check_counters("slot overlap");
   endtask
 
