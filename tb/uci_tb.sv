@@ -3884,6 +3884,182 @@ module uci_tb;
     check_counters(what);
   endtask
 
+  // 30 PRBs over symbols 0 and 1, CSI part 1 on four REs of symbol 0, and rank entries 0 and 1 of
+  // `payload` and 8 REs. Entry 1's REs lie among entry 0's, so the region holds `payload`
+  // candidates, and a job of entry 1 sends 8 CSI part-2 words and the others as held UL-SCH
+  function automatic user_config entry1_config(int user, int payload);
+    user_config cfg;
+    cfg = base_config(user, 2, 30, 0, 1, 14'h0);
+    cfg.regs[4] = 4;
+    cfg.set_csi2(32'h1000, 8191, 4'b0011, payload, 8, 0, 0);
+    return cfg;
+  endfunction
+
+  // a kept region behind another user's job
+  // user 8's job of entry 1 on a full region holds 672 UL-SCH words, which leave only in the free
+  // cycles of slice 0's data output. User 0's slot and its next slot fill that output with direct
+  // UL-SCH, so user 8's job still reads when user 0's next slot reaches the store. User 0's region
+  // is claimed by then, so it must be kept, wait for user 8's job and be read by its own
+  task automatic busy_readout_keep_case();
+    localparam int ROUNDS = 2;
+    localparam int BUSY_WORDS = 100;
+    string what;
+    int errors_before;
+    errors_before = errors;
+    watchdog_cycles = cycle + 16000;
+    configure(8, entry1_config(8, REGION_CANDIDATES));
+    configure(0, entry0_config(0, 12, 1, 4, 20));
+    enable();
+    watch_pins();
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      re_t slot[$];
+      re_t last;
+      int holder_slot;
+      int kept_slot;
+      int next_slot;
+      int holder_left;
+      what = $sformatf("kept region behind another user's job, round %0d", round);
+      info(what);
+
+      // user 8's slot, and its job once the result has moved
+      push_slot(0, 8);
+      wait_slot_end(8, round + 1);
+      while (model.users[8].direct_uci.size() != 0) @(posedge clk);
+      holder_slot = model.users[8].slot;
+      first_held_cycle[8] = -1;
+      send_result(8, 1, 0, holder_slot, 1000);
+      while (first_held_cycle[8] < 0) @(posedge clk);
+
+      // user 0's slot but its last RE, which moves 20 cycles after the result, with the next slot
+      // right behind it
+      slot = slot_res(model.users[0].next_cfg, 0, rng);
+      last = slot.pop_back();
+      queued_slots[0]++;
+      foreach (slot[i]) stream_queue[0].push_back(slot[i]);
+      while (stream_queue[0].size() != 0 || presenting[0]) @(posedge clk);
+      kept_slot = model.users[0].slot;
+      next_slot = (kept_slot + 1) % 4;
+      hold_stream(0, 0, 20);
+      stream_queue[0].push_back(last);
+      push_slot(0, 0);
+      while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+      send_result(0, 0, 0, kept_slot, 1000);
+      while (!(model.users[0].in_slot && model.users[0].slot == next_slot)) @(posedge clk);
+      holder_left = model.users[8].held_data.size();
+      info($sformatf("%s: user 0's next slot started with %0d of user 8's held words still due", what, holder_left));
+      if (holder_left < BUSY_WORDS)
+        fail($sformatf("%s: user 8's job had only %0d held words left at user 0's next slot", what, holder_left));
+
+      // user 8's job, then the kept region's own
+      wait_slot_end(0, 2 * round + 2);
+      wait_drain(3000, what);
+      info($sformatf("%s: %s; %s", what, csi2_job_text(8, holder_slot), csi2_job_text(0, kept_slot)));
+      if (!csi2_job_whole(8, holder_slot, 8)) fail($sformatf("%s: user 8's job sent %s", what, csi2_job_text(8, holder_slot)));
+      if (!csi2_job_whole(0, kept_slot, 20))
+        fail($sformatf("%s: the kept region's job sent %s, expected 20 with the end bit on word 19", what,
+                       csi2_job_text(0, kept_slot)));
+      apb_expect(ADDR_SLICE + 8, 32'h0, {what, ", DISCARDED_REGIONS of slice 0"});
+      apb_expect(ADDR_JOBS_STALE, 32'h0, {what, ", JOBS_STALE"});
+
+      // the next slot filled beside the kept region and takes its own job
+      send_result(0, 0, 0, next_slot, 4000);
+      wait_drain(2000, {what, ", job of the next slot"});
+      if (!csi2_job_whole(0, next_slot, 20))
+        fail($sformatf("%s, job of the next slot: %s", what, csi2_job_text(0, next_slot)));
+    end
+    check_user(0, "kept region behind another user's job");
+    check_user(8, "kept region behind another user's job");
+    check_counters("kept region behind another user's job");
+    report_errors("kept region behind another user's job", errors_before);
+  endtask
+
+  // user 0's slots back to back on stream 0, `count` of them, each with its result for rank entry 1
+  // and a slack of 3000 once its CSI part-1 words have left. Returns the REs moved on stream 0, the
+  // cycles from the first RE to the last, and the cycles in between in which the stream waited
+  task automatic back_to_back_slots(int count, output int moved, output int span, output int waits,
+                                    output int longest);
+    placement place;
+    int total;
+    int run;
+    place = new(model.users[0].next_cfg);
+    total = count * place.total();
+    generators++;
+    fork
+      begin
+        send_after_csi1(0, count, 1, 3000);
+        generators--;
+      end
+    join_none
+    repeat (count) push_slot(0, 0);
+
+    moved = 0;
+    span = 0;
+    waits = 0;
+    longest = 0;
+    run = 0;
+    while (moved < total) begin
+      @(posedge clk);
+      if (llr_valid[0] === 1'b1 && llr_ready[0] === 1'b1) begin
+        moved++;
+        run = 0;
+      end else if (llr_valid[0] === 1'b1 && moved != 0) begin
+        waits++;
+        run++;
+        if (run > longest) longest = run;
+      end
+      if (moved != 0) span++;
+    end
+    while (generators != 0) @(posedge clk);
+  endtask
+
+  // every job of user 0's last `count` slots sent its 8 CSI part-2 words with one end bit
+  function automatic void check_entry1_jobs(string what, int count);
+    int words;
+    int ends;
+    words = 0;
+    ends = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      words += csi2_words[0][slot];
+      ends += csi2_ends[0][slot];
+    end
+    info($sformatf("%s: %0d slots, %0d jobs ended, %0d CSI part-2 words", what, count, ends, words));
+    if (ends != count || words != 8 * count)
+      fail($sformatf("%s: %0d jobs ended with %0d CSI part-2 words for %0d slots of 8", what, ends, words, count));
+  endfunction
+
+  // jobs that outlast the slot behind them
+  // user 0's slots follow each other at once, with 340 candidates and 16 UL-SCH REs in symbol 0 and
+  // 360 UL-SCH REs in symbol 1. A job of entry 1 holds 332 UL-SCH words, which leave only in the
+  // data output's free cycles, and those come in symbol 0 alone. A job therefore still reads when
+  // the slot after its next slot starts, and that next slot, ended and claimed, must wait behind
+  // it and take its own job. Its writes never reach the job's words, so the input never waits
+  task automatic job_outlasts_slot_case();
+    localparam int SLOTS = 6;
+    string what;
+    int moved;
+    int span;
+    int waits;
+    int longest;
+    int errors_before;
+    errors_before = errors;
+    what = "jobs that outlast the slot behind them";
+    watchdog_cycles = cycle + 12000;
+    configure(0, entry1_config(0, 340));
+    enable();
+    watch_pins();
+
+    back_to_back_slots(SLOTS, moved, span, waits, longest);
+    info($sformatf("%s: %0d REs in %0d cycles, stream 0 waited %0d cycles, the longest wait %0d cycles",
+                   what, moved, span, waits, longest));
+    if (waits != 0) fail($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, waits, longest));
+    wait_drain(4000, what);
+    check_entry1_jobs(what, SLOTS);
+    check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
   // next slots that start while random regions are read, with outputs ready 70% of the time
   // half of the users get a large region that overflows or holds entries with different end symbols
   task automatic merge_random_cases();
@@ -3998,6 +4174,10 @@ module uci_tb;
         ring_wait_case();
         restart("next_slot_merge");
         next_slot_merge_case();
+        restart("busy_readout_keep");
+        busy_readout_keep_case();
+        restart("job_outlasts_slot");
+        job_outlasts_slot_case();
         for (int offset = 12; offset <= 18; offset++) begin
           restart($sformatf("kept_next_result_%0d", offset));
           kept_next_result_case(offset);
