@@ -3184,6 +3184,37 @@ module uci_tb;
     report_errors(what, errors_before);
   endtask
 
+  // input rate with every region filling the ring
+  // user 0's slots follow each other at once, each with 680 candidates, so candidate i of a slot
+  // lands on word i of the region before it, and its write waits until that region's second pass
+  // has passed the word. Each job of entry 1 sends 8 CSI part-2 words and 672 held UL-SCH words.
+  // The rate has no bound in the specification, so it is printed and not judged
+  task automatic ring_full_rate_case();
+    localparam int SLOTS = 8;
+    string what;
+    int moved;
+    int span;
+    int waits;
+    int longest;
+    int errors_before;
+    errors_before = errors;
+    what = "regions that fill the ring";
+    watchdog_cycles = cycle + 20000;
+    configure(0, entry1_config(0, REGION_CANDIDATES));
+    enable();
+    watch_pins();
+
+    back_to_back_slots(SLOTS, moved, span, waits, longest);
+    info($sformatf("%s: %0d REs in %0d cycles from the first RE to the last", what, moved, span));
+    info($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, waits, longest));
+    $display("FIGURE ring_full_re_per_cycle %s", rate(moved, span));
+    wait_drain(4000, what);
+    check_entry1_jobs(what, SLOTS);
+    check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
   // urgent held words at a UCI merge under the stream contract
   // streams 1 to 3 carry users 1 to 3 in slots of 12 REs with CSI part 1 on REs 0, 4 and 8, so each
   // of slices 1 to 3 offers a direct UCI word in one cycle of four. Stream 0 carries users 0 and 8
@@ -4148,6 +4179,8 @@ module uci_tb;
         held_csi2_rate_case();
         restart("kept_region_rate");
         kept_region_rate_case();
+        restart("ring_full_rate");
+        ring_full_rate_case();
         restart("urgent_merge_rate");
         urgent_merge_rate_case();
       end
