@@ -2767,17 +2767,19 @@ module uci_tb;
                    part1_moved_cycle, b_last));
     if (b_last - b_first < 24) fail($sformatf("%s: slot B's input never waited", what));
 
-    // C's result once C has ended and its CSI part-1 words have left
+    // C's result once C has ended, its CSI part-1 words have left and B's job has sent a word.
+    // B's entry leaves the scheduler only when its job is issued, and a result for C before that
+    // is a duplicate, so the result is kept clear of that instant, which the ports do not show
     wait_slot_end(0, 3);
-    while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+    while (model.users[0].direct_uci.size() != 0 || csi2_words[0][slot_b] == 0) @(posedge clk);
     send_result(0, 0, 0, slot_c, 3000);
     wait_drain(3000, what);
 
     info($sformatf("%s: %s; %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b),
                    csi2_job_text(0, slot_c)));
     if (!csi2_job_whole(0, slot_a, 18)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
-    if (csi2_words[0][slot_b] != 0 && !csi2_job_whole(0, slot_b, 18))
-      fail($sformatf("%s: B's job sent %s", what, csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_b, 18))
+      fail($sformatf("%s: B's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(0, slot_b)));
     if (!csi2_job_whole(0, slot_c, 18))
       fail($sformatf("%s: C's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(0, slot_c)));
     check_user(0, what);
@@ -3196,6 +3198,7 @@ module uci_tb;
     int span;
     int waits;
     int longest;
+    int least_due;
     int errors_before;
     errors_before = errors;
     what = "regions that fill the ring";
@@ -3204,7 +3207,7 @@ module uci_tb;
     enable();
     watch_pins();
 
-    back_to_back_slots(SLOTS, moved, span, waits, longest);
+    back_to_back_slots(SLOTS, moved, span, waits, longest, least_due);
     info($sformatf("%s: %0d REs in %0d cycles from the first RE to the last", what, moved, span));
     info($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, waits, longest));
     $display("FIGURE ring_full_re_per_cycle %s", rate(moved, span));
@@ -4007,12 +4010,15 @@ module uci_tb;
 
   // user 0's slots back to back on stream 0, `count` of them, each with its result for rank entry 1
   // and a slack of 3000 once its CSI part-1 words have left. Returns the REs moved on stream 0, the
-  // cycles from the first RE to the last, and the cycles in between in which the stream waited
+  // cycles from the first RE to the last, the cycles in between in which the stream waited, and the
+  // fewest held UL-SCH words still due as the third or a later slot started
   task automatic back_to_back_slots(int count, output int moved, output int span, output int waits,
-                                    output int longest);
+                                    output int longest, output int least_due);
     placement place;
     int total;
     int run;
+    int opened;
+    bit was_open;
     place = new(model.users[0].next_cfg);
     total = count * place.total();
     generators++;
@@ -4028,7 +4034,10 @@ module uci_tb;
     span = 0;
     waits = 0;
     longest = 0;
+    least_due = -1;
     run = 0;
+    opened = 0;
+    was_open = 0;
     while (moved < total) begin
       @(posedge clk);
       if (llr_valid[0] === 1'b1 && llr_ready[0] === 1'b1) begin
@@ -4040,6 +4049,12 @@ module uci_tb;
         if (run > longest) longest = run;
       end
       if (moved != 0) span++;
+      if (model.users[0].in_slot && !was_open) begin
+        opened++;
+        if (opened >= 3 && (least_due < 0 || model.users[0].held_data.size() < least_due))
+          least_due = model.users[0].held_data.size();
+      end
+      was_open = model.users[0].in_slot;
     end
     while (generators != 0) @(posedge clk);
   endtask
@@ -4064,26 +4079,35 @@ module uci_tb;
   // 360 UL-SCH REs in symbol 1. A job of entry 1 holds 332 UL-SCH words, which leave only in the
   // data output's free cycles, and those come in symbol 0 alone. A job therefore still reads when
   // the slot after its next slot starts, and that next slot, ended and claimed, must wait behind
-  // it and take its own job. Its writes never reach the job's words, so the input never waits
+  // it and take its own job. Its writes never reach the job's words, so the input never waits.
+  // Four slots make two such waits, the second behind the job of a slot that waited itself
   task automatic job_outlasts_slot_case();
-    localparam int SLOTS = 6;
+    localparam int SLOTS = 4;
+    localparam int IN_FLIGHT = 12;
     string what;
     int moved;
     int span;
     int waits;
     int longest;
+    int least_due;
     int errors_before;
     errors_before = errors;
     what = "jobs that outlast the slot behind them";
-    watchdog_cycles = cycle + 12000;
+    watchdog_cycles = cycle + 10000;
     configure(0, entry1_config(0, 340));
     enable();
     watch_pins();
 
-    back_to_back_slots(SLOTS, moved, span, waits, longest);
+    back_to_back_slots(SLOTS, moved, span, waits, longest, least_due);
     info($sformatf("%s: %0d REs in %0d cycles, stream 0 waited %0d cycles, the longest wait %0d cycles",
                    what, moved, span, waits, longest));
+    info($sformatf("%s: at least %0d held UL-SCH words due as each slot from the third started", what, least_due));
     if (waits != 0) fail($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, waits, longest));
+
+    // more words than the read buffer and the output stages hold, so the job's second pass still ran
+    if (least_due < IN_FLIGHT)
+      fail($sformatf("%s: only %0d held words due as a later slot started, so no job outlasted the slot behind it",
+                     what, least_due));
     wait_drain(4000, what);
     check_entry1_jobs(what, SLOTS);
     check_user(0, what);
