@@ -1662,6 +1662,14 @@ module uci_tb;
       cfg = base_config(user, 2, 1, 0, 0, 14'h0);
       cfg.regs[4] = 4;
       cfg.set_csi2(32'h1000, 100, 4'b0001, 8, 0, 0, 0);
+
+      // the holders' 20 words are more than the read buffer and the output stages take, so their
+      // jobs keep the readouts busy while the data outputs are held
+      if (user >= 16) begin
+        cfg = base_config(user, 2, 2, 0, 0, 14'h0);
+        cfg.regs[4] = 4;
+        cfg.set_csi2(32'h1000, 100, 4'b0001, 20, 0, 0, 0);
+      end
       configure(user, cfg);
     end
     begin
