@@ -2779,7 +2779,8 @@ module uci_tb;
     // B's entry leaves the scheduler only when its job is issued, and a result for C before that
     // is a duplicate, so the result is kept clear of that instant, which the ports do not show
     wait_slot_end(0, 3);
-    while (model.users[0].direct_uci.size() != 0 || csi2_words[0][slot_b] == 0) @(posedge clk);
+    while ((model.users[0].direct_uci.size() != 0 || csi2_words[0][slot_b] == 0) && cycle < b_last + 2000) @(posedge clk);
+    if (csi2_words[0][slot_b] == 0) fail($sformatf("%s: B's job sent no word within 2000 cycles of B's end", what));
     send_result(0, 0, 0, slot_c, 3000);
     wait_drain(3000, what);
 
@@ -4009,6 +4010,9 @@ module uci_tb;
       wait_drain(2000, {what, ", job of the next slot"});
       if (!csi2_job_whole(0, next_slot, 20))
         fail($sformatf("%s, job of the next slot: %s", what, csi2_job_text(0, next_slot)));
+
+      // the model's readout stays with a job that never ran, so a later round would only wait
+      if (errors != errors_before) break;
     end
     check_user(0, "kept region behind another user's job");
     check_user(8, "kept region behind another user's job");
