@@ -49,21 +49,26 @@ random-users-seed7-trace: $(SEED7)/trace/obj/bench
 	@grep -E '^\[[0-9]+\] (probe|model|part-1|user)' $(SEED7)/trace/seed7.log > $(SEED7)/trace/chain.log
 	@echo "chain of events in $(SEED7)/trace/chain.log, $$(wc -l < $(SEED7)/trace/chain.log) lines"
 
-# random_users misses in the event simulator, seeds 1 to 300, each with its first error; five of the
-# earlier seventeen pass since the model frees a slice's readout as the RTL does
-SIM_MISS_SEEDS := 15 22 60 98 109 113 138 186 191 194 234 292
-SIM_MISS_15 := ERROR at cycle 28506: uci stream 0: unexpected CSI part-2 word, tag 1000289 data 0000000000000000
+# random_users misses in the event simulator, seeds 1 to 300, each with its first error; seeds 167,
+# 180 and 290 joined with the read buffer of four entries, and seed 51 with the model that keeps
+# regions behind other users' jobs
+SIM_MISS_SEEDS := 15 22 51 60 98 109 113 138 167 180 186 191 194 234 290 292
+SIM_MISS_15 := ERROR at cycle 28505: uci stream 0: unexpected CSI part-2 word, tag 1000289 data 0000000000000000
 SIM_MISS_22 := ERROR at cycle 29492: data stream 7: unexpected held word, tag 400007 data 00000000000000e8
-SIM_MISS_60 := ERROR at cycle 29384: uci stream 0: unexpected CSI part-2 word, tag 1000080 data 00000000a2fddd90
-SIM_MISS_98 := ERROR at cycle 31104: uci stream 1: unexpected CSI part-2 word, tag 3000097 data 0000000000005189
+SIM_MISS_51 := ERROR at cycle 28884: uci stream 1: unexpected CSI part-2 word, tag 2000084 data 0000000000003861
+SIM_MISS_60 := ERROR at cycle 29383: uci stream 0: unexpected CSI part-2 word, tag 1000080 data 00000000a2fddd90
+SIM_MISS_98 := ERROR at cycle 31103: uci stream 1: unexpected CSI part-2 word, tag 3000097 data 0000000000005189
 SIM_MISS_109 := ERROR at cycle 28680: data stream 2: unexpected held word, tag 400092 data 00000000a589ea22
 SIM_MISS_113 := ERROR at cycle 28695: data stream 6: unexpected held word, tag 40008e data 0000000000000000
-SIM_MISS_138 := ERROR at cycle 30311: data stream 5: unexpected held word, tag 400015 data 0000000000000000
-SIM_MISS_186 := ERROR at cycle 30289: data stream 0: unexpected held word, tag 400088 data 000017e11da7690e
-SIM_MISS_191 := ERROR at cycle 29568: data stream 2: unexpected held word, tag 400012 data 0000000000000095
-SIM_MISS_194 := ERROR at cycle 29251: uci stream 0: unexpected CSI part-2 word, tag 1000088 data e54657e3d56e1e04
-SIM_MISS_234 := ERROR at cycle 28877: data stream 3: unexpected held word, tag 400003 data 0000000000000000
-SIM_MISS_292 := ERROR at cycle 28433: data stream 4: unexpected held word, tag 400084 data 0000000000008d27
+SIM_MISS_138 := ERROR at cycle 30310: data stream 5: unexpected held word, tag 400015 data 0000000000000000
+SIM_MISS_167 := ERROR at cycle 29475: uci stream 0: unexpected CSI part-2 word, tag 1000190 data 0000000000000089
+SIM_MISS_180 := ERROR at cycle 30417: data stream 1: unexpected held word, tag 400051 data 00000000918052d7
+SIM_MISS_186 := ERROR at cycle 30288: data stream 0: unexpected held word, tag 400088 data 000017e11da7690e
+SIM_MISS_191 := ERROR at cycle 29567: data stream 2: unexpected held word, tag 400012 data 0000000000000095
+SIM_MISS_194 := ERROR at cycle 29249: uci stream 0: unexpected CSI part-2 word, tag 1000088 data e54657e3d56e1e04
+SIM_MISS_234 := ERROR at cycle 28477: data stream 5: unexpected held word, tag 400045 data 0000000000000000
+SIM_MISS_290 := ERROR at cycle 29203: data stream 5: unexpected held word, tag 400005 data 00000000f93e8b34
+SIM_MISS_292 := ERROR at cycle 28432: data stream 4: unexpected held word, tag 400084 data 0000000000008d27
 
 random-users-misses-sim: SIM_THREADS := 2
 random-users-misses-sim: $(BENCH_FILES)
