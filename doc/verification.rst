@@ -99,6 +99,10 @@ Runs
      - Users 0 and 8 share stream 0 in the order 0, 8, 8, 8, and each user's next slot follows its last RE at once. User 0 has 14 symbols of 2 PRBs with CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0 in symbol 0, and user 8 sends UL-SCH only. Each result (entry 0, slack 3000) is sent once its slot's CSI part-1 words have left, so every region is claimed long before its slot ends and is kept behind the next slot.
      - Over 12,500 cycles after 3,000 of start, stream 0 must offer a word in every cycle and never wait. Every slot's job must end with its 20 CSI part-2 words (12 slots with seed 1).
      - DR-24, DR-29
+   * - uci_dense (case ring_full_rate)
+     - User 0 alone on stream 0 sends eight slots back to back, one RE a cycle. Each slot has 30 PRBs over symbols 0 and 1 with no DMRS and no HARQ-ACK, four CSI part-1 REs, 680 candidates of rank entry 0 and 36 UL-SCH REs. Rank entry 1 takes 8 of the candidates. Each result (entry 1, slack 3000) moves once its slot's CSI part-1 words have left. Candidate ``i`` of a slot lands on word ``i`` of the region before it, so its write waits until that region's second pass has passed the word.
+     - ``FIGURE ring_full_re_per_cycle``, the REs moved on stream 0 over the cycles from the first slot's first RE to the last slot's last RE, with the wait cycles and the longest wait as info lines. The specification gives this rate no bound, so it is measured and reported, not judged. Every job must send its 8 CSI part-2 words with one end bit, and every word must match the model.
+     - DR-15, DR-17
    * - uci_dense (case urgent_merge_rate)
      - ``URGENT_THRESHOLD`` is 65535, so every job is urgent. Streams 1 to 3 carry users 1 to 3 in slots of 12 REs with CSI part 1 on REs 0, 4 and 8, so slices 1 to 3 each offer a direct word to UCI stream 0 in one cycle of four. Stream 0 carries one slot of user 0 (10 PRBs over symbols 0 to 3, 12 REs of CSI part 1 and 400 candidates of entry 0) among user 8's UL-SCH in the order 0, 8, 8, 8, and user 0's result follows the slot's end.
      - From user 0's first CSI part-2 word to its 400th (1,596 cycles with seed 1), streams 0 to 3 must offer and move a word in every cycle. The job's 400 words leave with the end bit on the last alone.
@@ -120,7 +124,7 @@ Runs
      - Every RE of the slot descrambled with its own sequence, ``TAG_ERRORS`` and ``DISCARDED_REGIONS``. HARQ-ACK of such a slot is not checked.
      - 
    * - deadline_wrap
-     - Three slices whose readouts are held busy while results arrive. Slice 0 gets an entry that becomes overdue and one whose deadline value wraps past 65535, slice 1 two equal deadlines, and slice 2 two deadlines in the order opposite to the users. Then an entry urgent by ``URGENT_THRESHOLD`` alone. Last come three bursts on UCI stream 1, each held until both slices have filled their outputs and then let go. In each, user 4's urgent part-2 job on slice 4 meets another slice: the 80 CSI part-1 words of user 5 on slice 5, then a job of user 6 on slice 6 that is not urgent and whose CSI part 1 left before the hold, and last such a job of user 6 with 16 CSI part-1 words of user 14 behind its held words in slice 6's FIFO. Two rounds on UCI stream 0 follow, each like the second burst, with user 3's urgent job on slice 3 and a job of user 18 on slice 2. User 18 has seven CSI part-1 REs, so an odd number of slice 2's direct words pass the merge between the rounds.
+     - Three slices whose readouts are held busy while results arrive, each by a job with a failed CSI part 1 on 20 candidates, more than the read buffer and the output stages take behind the held data output. Slice 0 gets an entry that becomes overdue and one whose deadline value wraps past 65535, slice 1 two equal deadlines, and slice 2 two deadlines in the order opposite to the users. Then an entry urgent by ``URGENT_THRESHOLD`` alone. Last come three bursts on UCI stream 1, each held until both slices have filled their outputs and then let go. In each, user 4's urgent part-2 job on slice 4 meets another slice: the 80 CSI part-1 words of user 5 on slice 5, then a job of user 6 on slice 6 that is not urgent and whose CSI part 1 left before the hold, and last such a job of user 6 with 16 CSI part-1 words of user 14 behind its held words in slice 6's FIFO. Two rounds on UCI stream 0 follow, each like the second burst, with user 3's urgent job on slice 3 and a job of user 18 on slice 2. User 18 has seven CSI part-1 REs, so an odd number of slice 2's direct words pass the merge between the rounds.
      - Issue order on each slice and urgent bits in the tags. On the UCI stream, from the first word of the other slice until either slice runs out, exactly one urgent word between two words of slice 5, exactly three between two held words of slice 6, and in the third burst exactly one between two words of slice 6 up to its last direct word. At least four of slice 6's held words must come before that direct word, so that they take the first class by ``uci_priority`` alone. In both rounds on stream 0, exactly three urgent words between two held words of slice 2. With seed 1 the bursts check 38, 12 and 21 words of the other slice, and 6 held words come first in the third. Each round checks 12 words of slice 2.
      - DR-5, DR-9
    * - model_cases
@@ -128,8 +132,8 @@ Runs
      - The job reads with its own slot's configuration, and ``CSI2_COUNT`` shows the next one.
      - DR-13, DR-17
    * - model_cases (case slot_overlap)
-     - User 5's job on a region of 120 candidates, of which entry 0 takes 60 and the first UL-SCH word is candidate 43, with both outputs held. A next slot of 12 candidates starts during the first pass, and a further slot replaces it. The UCI output is then freed while the data output stays held, and freed last.
-     - The next slot ends without a word leaving, and ``USER_STATUS`` shows it open, then ended, then replaced, with the results for both slots taken. Once the UCI output is freed, at most 17 and at least one CSI part-2 word stay behind the held UL-SCH words, and at least 40 UL-SCH words are still held.
+     - User 5's job on a region of 120 candidates, of which entry 0 takes 60 and the first UL-SCH word is candidate 43, with both outputs held. A next slot of 12 candidates starts during the first pass, its result is accepted once it has ended, and a further slot follows. The UCI output is then freed while the data output stays held, and freed last. The further slot's result is sent again once the waiting slot's job has run.
+     - The next slot ends without a word leaving, and ``USER_STATUS`` shows it open, then ended, then still held and not complete behind the job after the further slot has started. The further slot's first result counts in ``PART1_DUPLICATE``. Once the UCI output is freed, at most 17 and at least one CSI part-2 word stay behind the held UL-SCH words, and at least 40 UL-SCH words are still held. The waiting slot's job follows the old job, and the further slot's job follows its own result.
      - DR-15, DR-17
    * - model_cases (case sizer_race)
      - Writes of user 6's scrambling, CSI part-1 count, CSI part-2 scale, shape and configured bit, each with the user's slot starting at the pins during the write, and user 14 configured by a write during which its first slot starts.
@@ -145,19 +149,19 @@ Runs
      - DR-24, DR-28
    * - model_cases (case kept_regions)
      - On slice 1: a kept region of user 1 when user 17's job is issued first; a one-RE slot and a further slot behind a claimed region with a new configuration between them, back to back and held in front of the store; claimed regions of users 1 and 17 while user 9's job holds the readout, user 17's next slot opening with a candidate.
-     - The kept region discarded and its entry counted stale when another job takes the readout; the region behind two slot starts discarded, not read, or reporting not complete while both wait; both claimed regions discarded behind the busy readout. The next slots are read with their own configurations.
+     - The kept region waits while another user's job takes the readout and is then read by its own job. The region behind two slot starts is discarded, is not read, and reports not complete while both starts wait. Both claimed regions are kept behind the busy readout and read once it is free. The next slots are read with their own configurations.
      - DR-25, DR-30
    * - model_cases (case kept_given_up)
-     - The first step of kept_regions moved to slice 0, once for each local user. Users 16, 0 and 8 are kept in turn, users 8, 8 and 16 hold the readout with a failed CSI part 1, and users 0, 16 and 0 take it from the kept region with the earlier deadline. User 16 is kept first after the reset, so its next slot starts at ring word 10.
-     - Each kept region discarded and its entry counted stale in the model, and each next slot read by its own job with the words that the model expects. ``USER_STATUS`` of the kept user after both steps.
+     - The first step of kept_regions moved to slice 0, once for each local user. Users 16, 0 and 8 are kept in turn, users 8, 8 and 16 hold the readout with a failed CSI part 1, and users 0, 16 and 0, whose deadline is earlier, take it before the kept region's job. User 16 is kept first after the reset, so its next slot starts at ring word 10. The name comes from the earlier rule, under which the other user's job gave the kept region up.
+     - Each kept region stays kept in the model, with no discard and no stale entry, and is read by its own job after the other user's. Each next slot is read by its own job with the words that the model expects. ``USER_STATUS`` of the kept user after both steps.
      - DR-30
    * - model_cases (case result_delays)
      - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0, and no other traffic. In each of 15 rounds the first RE of the next slot follows the slot's last RE by one cycle, and the result for the slot moves d cycles after that last RE, for d from 0 to 14. The model makes its claim as a result moves and takes a slot start as its first RE moves, so it would count every d above 0 as a drop. Each round's result and slot start are therefore kept from the model until the pins show the outcome, and are then given to it in the order that the outcome needs.
      - The result moves exactly d cycles after the last RE, and each round gives one outcome: a CSI part-2 word of the slot within 200 cycles (the region kept and its job run), or ``PART1_DROPPED`` or ``JOBS_STALE`` up by exactly one. The slot's job sends its 20 words or none, and the next slot's own job is whole. The outcomes must be the region kept up to d = 4, the result accepted and its entry removed as stale from 5 to 11, and the result dropped from 12 (``RESULT_KEPT_UP_TO``, ``RESULT_STALE_FROM`` and ``RESULT_DROPPED_FROM`` at the head of the testbench).
      - DR-28
    * - model_cases (case held_job_writes)
-     - User 0 has 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 and four REs of UL-SCH. Slot A's job waits behind the held UCI stream 0. Slots B and C follow back to back 30 cycles after A's result, B's result moves 20 cycles after B's first RE, and the stream is let go 10 cycles later. C starts while A's job still reads and B has ended, so B's region is discarded and its entry removed as stale. C's result follows C's CSI part-1 words.
-     - B's result moves exactly 20 cycles into B, and B's last RE at least 24 cycles after its first, so B's input has waited. A's and C's jobs each send 18 CSI part-2 words with the end bit on the last alone, and B's job, if it runs, does the same. B's outcome is decided by the model's words, ``USER_STATUS`` and every counter.
+     - User 0 has 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 and four REs of UL-SCH. Slot A's job waits behind the held UCI stream 0. Slots B and C follow back to back 30 cycles after A's result, B's result moves 20 cycles after B's first RE, and the stream is let go 10 cycles later. C starts while A's job still reads and B has ended with its result accepted, so B's region waits behind A's job and is read next. C's result follows C's CSI part-1 words and the first word of B's job, because B's entry leaves the scheduler only when B's job is issued.
+     - B's result moves exactly 20 cycles into B, and B's last RE at least 24 cycles after its first, so B's input has waited. A's, B's and C's jobs each send 18 CSI part-2 words with the end bit on the last alone. ``USER_STATUS`` and every counter.
      - DR-17
    * - model_cases (case ring_wait)
      - User 0 sends slot A with 680 candidates of entry 0 (20 PRBs over symbols 0 to 2) and then slot B with 120 (one symbol of 10 PRBs), so candidate ``i`` of B falls on word ``i`` of A's region. User 8 sends UL-SCH on three REs of every four on stream 0, which keeps the stream within the contract. In the first step A's job starts with UCI stream 0 held, B starts 40 cycles after A's result, and the stream is let go 400 cycles after B's first RE. The second step starts at ring word 120, so A wraps the ring itself. A's result moves while A fills and B follows A's last RE after three REs of user 8, so A's region is kept and B's first candidate meets A's word 0 before the job starts.
@@ -167,6 +171,14 @@ Runs
      - User 12 (local user 1 of slice 4) sends slot A with 680 candidates of entry 0 and then slot B with 120, shaped as in ring_wait, with user 4's UL-SCH on three REs of every four on stream 0. A's result moves while A fills, and B's first RE follows A's last RE after three REs of user 4, so B's candidate 0 falls on word 0 of A's region before A's first pass has sent a word.
      - At B's first RE at least ``REGION_CANDIDATES`` - 40 of A's CSI part-2 words must still be due, and stream 0 may wait at most 25 cycles in a row until B's last RE, the figure of ``W`` for a kept region with no other job (7 cycles with seed 1). Both jobs send all their CSI part-2 words with the end bit on the last alone. ``USER_STATUS`` and the counters.
      - DR-15, DR-24
+   * - model_cases (case busy_readout_keep)
+     - Users 0 and 8 share stream 0 (slice 0), one RE a cycle, with no other traffic. User 8 has 30 PRBs over symbols 0 and 1, four CSI part-1 REs and rank entries 0 and 1 of 680 and 8 REs, so its job of entry 1 reads 8 CSI part-2 words and 672 held UL-SCH words. User 0 has 12 PRBs over symbols 0 and 1, four CSI part-1 REs and 20 candidates of entry 0. User 8's result (entry 1, slack 1000) moves after its slot, and user 0's slot follows once the job's first words have left. User 0's result (slack 1000) moves once its CSI part-1 words have left, its last RE 20 cycles later, and its next slot in the cycle after. Two rounds.
+     - At the next slot's first RE at least 100 of user 8's held words must still be due, so user 8's job holds the readout (657 with seed 1). User 0's region is kept, and its job, after user 8's, sends 20 CSI part-2 words with the end bit on the last alone. ``DISCARDED_REGIONS`` of slice 0 and ``JOBS_STALE`` read 0, and the next slot's own job is whole.
+     - DR-24, DR-30
+   * - model_cases (case job_outlasts_slot)
+     - User 0 alone on stream 0 sends four slots back to back, one RE a cycle. Each slot has 30 PRBs over symbols 0 and 1 with no DMRS and no HARQ-ACK: four CSI part-1 REs, 340 candidates of rank entry 0 and 16 UL-SCH REs in symbol 0, and 360 UL-SCH REs in symbol 1. Rank entry 1 takes 8 of the candidates. Each result (entry 1, slack 3000) moves once its slot's CSI part-1 words have left. A job's 332 held UL-SCH words leave only in the free data cycles of symbol 0, so the job is still reading when the slot after next starts, and the ended slot between them waits behind it.
+     - Stream 0 never waits from the first RE to the last. As the third and the fourth slot start, at least 12 held UL-SCH words of the running job must still be due, more than the read buffer and the output stages hold (19 with seed 1). Every job sends its 8 CSI part-2 words with one end bit, and every word and counter matches the model.
+     - DR-15, DR-17
    * - model_cases (cases kept_next_result_12 to kept_next_result_18)
      - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs 1 to 20. Slot A's result moves once its CSI part-1 word has left, and A's last RE follows at least 20 cycles later with slot B one cycle behind it, so A's region is kept. B's result moves 12 to 18 cycles after B's first RE, one offset a case.
      - ``SCHED_STATUS`` reads 1 with B's entry, in a read that ends at most 95 cycles after B's first RE, before B's last RE can move. A's and B's jobs each send 20 CSI part-2 words with the end bit on the last alone, and ``PART1_DROPPED`` and ``JOBS_STALE`` stay 0 as in the model.
@@ -362,10 +374,43 @@ A monitor in a copy of the region state checks this in every slice. It fails whe
 
 Together the two new parts add 10,825 simulated cycles: 8,750 to model_cases (138,760 to 147,510) and 2,075 to deadline_wrap (28,292 to 30,367). All twelve runs pass on the unchanged RTL, and model_cases and deadline_wrap pass on revision B's RTL and testbench, made with both patches. All these runs used seed 1 in the event simulator.
 
+Kept and waiting regions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification of commit ``50736e3`` keeps a claimed complete region when its user's next slot reaches the store while another user's job holds the readout, and no longer gives it up when another user's job starts. An ended next slot whose result was accepted before a further slot was classified now waits behind its own user's job and is read next, and the read buffer has four entries. The model follows the first two rules. A kept region stays kept whatever job holds the readout, and a further slot start under the user's own job puts a claimed ended next slot behind the job. A held word of the user's own next job now frees the readout as another user's word does, and each held word is counted against the user's oldest job that still owes words of its kind.
+
+Four cases asked for the earlier rules and now ask for the new ones: kept_regions, kept_given_up, slot_overlap and held_job_writes (rows above). In held_job_writes C's result now follows the first word of B's job, because B's entry stays in the scheduler until that job is issued and a result for C before it counts as a duplicate. The holders of deadline_wrap had 8 candidates, which the read buffer of four entries and the output stages take whole behind the held data output. Their second passes then ended, and slice 1 issued its jobs in the order 17 9 1 and slice 2 in the order 18 2 10, with the testbench of ``50736e3`` too. With 20 candidates the holders keep the readouts busy and the order is right on both RTLs.
+
+The new cases, with seed 1 in the event simulator, the testbench of commit ``392f2b6``, and the RTL of commit ``50736e3`` before the change and of commit ``696267c`` after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - cycles
+     - before
+     - after
+   * - busy_readout_keep (model_cases)
+     - 10,000
+     - fails, user 0's region discarded in round 0
+     - passes, 657 of user 8's held words due at the next slot
+   * - job_outlasts_slot (model_cases)
+     - 7,500
+     - fails, 3 of 4 jobs
+     - passes, no input wait, at least 19 held words due
+   * - ring_full_rate (uci_dense)
+     - 11,250
+     - 0.829 REs a cycle (5,760 REs in 6,950 cycles, 1,190 wait cycles, the longest 18)
+     - 0.979 REs a cycle (5,760 REs in 5,886 cycles, 126 wait cycles, the longest 18)
+
+Before the change busy_readout_keep fails with ``kept region behind another user's job, round 0: words still expected after 3000 cycles: user 0: direct data 0, direct uci 0, held data 0, csi2 20;``, and ``DISCARDED_REGIONS`` of slice 0 and ``JOBS_STALE`` read 1. job_outlasts_slot fails first with ``uci stream 0 CSI part 2 user 0: got data 000000000000ac0a tag 2000080, expected data 00000000000058f6 tag 1000080``, a word of slot 2 where slot 1's was due, and ``JOBS_STALE`` and ``DISCARDED_REGIONS`` read 1. Both lines come from runs of the case alone, because model_cases prints only its first 30 errors. Each check that the two cases add was seen to fail once on a bad input in a copy of the testbench: the check of user 8's words due with user 0's slot sent only after user 8's job had ended, the input-wait check of job_outlasts_slot with 680 candidates a slot, and its check of words due with 40.
+
+All twelve runs pass on the RTL of ``696267c`` (637,687 cycles together). model_cases grows from 147,510 to 165,010 cycles, uci_dense from 53,930 to 65,180 and deadline_wrap from 30,367 to 30,461, against the testbench of ``50736e3`` on its own RTL. On the RTL of ``50736e3`` the new testbench fails model_cases (in slot_overlap, kept_regions, kept_given_up, held_job_writes, busy_readout_keep and job_outlasts_slot) and passes the other eleven runs. The sign-off's record check will list ``bench_ring_full_re_per_cycle`` as a figure not yet recorded.
+
 Known misses
 ~~~~~~~~~~~~
 
-The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). The model now frees a slice's readout when its job's last word leaves, or earlier when a held word of the slice's next job leaves first, as the slice does with ``job_done`` (specification, Second pass and the input), and keeps claimed regions. With it, seed 7 passes in Verilator (checked before the write queue's split of a slot start that also writes, not after), and 12 of seeds 1 to 300 fail in the event simulator on the current RTL, against 17 before: seeds 15, 22, 60, 98, 109, 113, 138, 186, 191, 194, 234 and 292, with the first errors recorded earlier (seed 292's one cycle later). The remaining misses come from the model's time base, which starts two cycles before the block's reset path ends, and from the model issuing a job in the cycle its result arrives, without the scheduler's input register, table write and two select stages. ``make random-users-misses-sim`` keeps each as a listed miss that must fail as recorded, and ``make random-users-seed7`` must now pass.
+The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). The model now frees a slice's readout when its job's last word leaves, or earlier when a held word of the slice's next job leaves first, as the slice does with ``job_done`` (specification, Second pass and the input), and keeps claimed regions. With it, seed 7 passes in Verilator (checked before the write queue's split of a slot start that also writes, not after), and 12 of seeds 1 to 300 failed in the event simulator on the RTL of commit ``50736e3``, against 17 before: seeds 15, 22, 60, 98, 109, 113, 138, 186, 191, 194, 234 and 292. On the RTL of commit ``696267c``, with the read buffer of four entries, and the testbench of commit ``392f2b6`` 16 fail: those twelve, seven of them one cycle earlier, seed 194 two cycles earlier and seed 234 with another first error, and seeds 51, 167, 180 and 290. Seeds 167, 180 and 290 fail there with the testbench of ``50736e3`` too. Seed 51 fails with the new model on either RTL and passed with the old one. Every first error is a held word that the model does not expect, and none of the four new seeds was traced. The remaining misses come from the model's time base, which starts two cycles before the block's reset path ends, and from the model issuing a job in the cycle its result arrives, without the scheduler's input register, table write and two select stages. ``make random-users-misses-sim`` keeps each as a listed miss that must fail as recorded, and ``make random-users-seed7`` must now pass.
 
 A write queue whose writes never wait for the readout (``may_go`` without its ``held`` term), made in a copy of the RTL, passed all twelve runs of the testbench of commit ``474ce9e`` with seed 1 in the event simulator, because no run made a write wait for a held word (table above). In second_pass_delay the merged walk is already past each word that the next slot reaches. The case ring_wait of model_cases now fails on that copy and passes on the unchanged RTL. In its first step 101 of B's candidates move during the hold, against 30 with the design, the input never waits, and A's job sends B's data from its word 12 on. The first error is ``uci stream 0 CSI part 2 user 0: got data 000000000000ad22 tag 000c080, expected data 000000000000147f tag 000c080``. A copy of the testbench that prints every error shows the second step failing too: A's job sends B's first six candidates as its words 0 to 5, and the input never waits.
 
@@ -383,6 +428,8 @@ The three bursts of deadline_wrap add 2,551 cycles to the run (25,741 to 28,292)
 
 The protocol models' testbench cases for the ring (protocol models document, Testbench cases) are not all in model_cases. Cases 2, 3, 6, 7, 10 and 11 run in their earlier form, on regions that do not fill the ring, so their next slots no longer wait for the readout, and cases 16 to 20 are not run. The ring's wrap, and a next slot that reaches a held region's words, are met in the second_pass_delay case of backpressure, whose regions fill the ring, and in ring_wait. No run has counted how often other runs wrap.
 
+A copy of the testbench that runs job_outlasts_slot with 32 slots, not kept, failed on the RTL of ``696267c`` with 31 jobs for 32 slots, while every word and counter matched the model. The held UL-SCH words still due as a slot starts grow by about 16 a slot (19 at the third slot, 286 at the twentieth). A slot leaves 344 free data cycles for a job's 332 held words, but only about 316 of them carry a held word, and where the others go was not traced. The result of the 19th slot moved 3 cycles before the 18th slot's job was issued, while the 18th slot still waited behind the 17th slot's job with its entry. It counted in ``PART1_DUPLICATE``, and the 19th slot was discarded when the 20th started. This follows from one entry a user and one waiting region in the specification, and the case with four slots does not reach it.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -391,9 +438,12 @@ Not checked
 * A result that meets a change of region status in flight (the status lags the slice by a few cycles) is avoided by timing in the other runs. result_delays and kept_next_result_12 to kept_next_result_18 send such results on purpose, for one user with no other traffic. The bounds that result_delays asserts are those that the interface document states (Requests that meet).
 * The bounds of result_delays hold for a next slot one cycle behind the last RE and an idle block. A job issued to another slice first, another gap before the next slot or a busy readout would move them, and no case measures that. The model has no claim in flight and does not predict a round's outcome, which the case takes from the pins and judges only by the three bounds.
 * In held_job_writes B's input waits, but not in the write queue: a count of write waits in a copy of the write queue saw none in this case, because on the ring B's 18 candidates never reach A's words. Which stage holds B's input was not traced.
-* held_job_writes does not check at the ports that C starts while A's job still reads. If a change of timing let A's job end first, B's job would run, which the case accepts when the model agrees, so the case could pass as three ordinary slots.
+* held_job_writes does not check at the ports that C starts while A's job still reads. If a change of timing let A's job end first, B's job would run without waiting behind it, and the case would pass as three ordinary slots.
 * kept_next_result_12 to kept_next_result_18 send B's result only 12 to 18 cycles into B. Where these offsets fall against the issue of A's job is not checked, and neither is the keeping of A's region, which no port shows apart from A's job running after B has started.
-* In kept_given_up no port shows that each region on slice 0 is kept and then given up to the other user's job. The case takes the offset ``KEPT_START`` that was found on slice 1, and only the two region-state mutants above, which fail it for every local user of slice 0 with seed 1, show that the give-up is reached there.
+* In kept_given_up no port shows whether the kept region's next slot reached the store before or after the other user's job took the readout. The case keeps the offset ``KEPT_START`` that was found on slice 1 for the earlier rule, under which that order decided the outcome. Under the current rule both orders keep the region.
+* No case lets a next slot's write reach the words of a region kept behind another user's job, which must then wait for both jobs, or a further slot's write reach the words of a region that waits behind its own user's job.
+* The model follows the discard of a region that waits behind its own user's job, when the claim falls or another slot of the user is classified first, and a bad end of the further slot behind it, but no case makes either happen.
+* job_outlasts_slot runs four slots. Its jobs fall further behind with every slot, and a longer run loses a job (Known misses).
 * In kept_region_rate each slot holds 20 candidates, so the next slot's writes never reach a kept region's words. Only stream 0 carries traffic, so no kept job waits behind jobs of other slices.
 * The bound ``W`` for a kept region is not checked at the slice's input (DR-24). ring_wait meets it once, with no other job on the block, and prints the input wait (7 cycles with seed 1), but asks only that the input waits at all. next_slot_merge asks that stream 0 waits at most 25 cycles, but the pins see the slice's stop only after its input buffer has filled, so the slice can wait longer than the pins do. No port shows that A's region is kept in that case either.
 * In ring_wait no port shows that A's region is kept in the second step rather than read at once. A job that started just before B's slot start reached the store would also send no word before B's first RE. Only the counter in the copy of the write queue above showed the region complete and not read when the write began to wait.
