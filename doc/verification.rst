@@ -405,7 +405,7 @@ The new cases, with seed 1 in the event simulator, the testbench of commit ``392
 
 Before the change busy_readout_keep fails with ``kept region behind another user's job, round 0: words still expected after 3000 cycles: user 0: direct data 0, direct uci 0, held data 0, csi2 20;``, and ``DISCARDED_REGIONS`` of slice 0 and ``JOBS_STALE`` read 1. job_outlasts_slot fails first with ``uci stream 0 CSI part 2 user 0: got data 000000000000ac0a tag 2000080, expected data 00000000000058f6 tag 1000080``, a word of slot 2 where slot 1's was due, and ``JOBS_STALE`` and ``DISCARDED_REGIONS`` read 1. Both lines come from runs of the case alone, because model_cases prints only its first 30 errors. Each check that the two cases add was seen to fail once on a bad input in a copy of the testbench: the check of user 8's words due with user 0's slot sent only after user 8's job had ended, the input-wait check of job_outlasts_slot with 680 candidates a slot, and its check of words due with 40.
 
-All twelve runs pass on the RTL of ``696267c`` (637,687 cycles together). model_cases grows from 147,510 to 165,010 cycles, uci_dense from 53,930 to 65,180 and deadline_wrap from 30,367 to 30,461, against the testbench of ``50736e3`` on its own RTL. On the RTL of ``50736e3`` the new testbench fails model_cases (in slot_overlap, kept_regions, kept_given_up, held_job_writes, busy_readout_keep and job_outlasts_slot) and passes the other eleven runs. The sign-off's record check will list ``bench_ring_full_re_per_cycle`` as a figure not yet recorded.
+All twelve runs pass on the RTL of ``696267c`` (637,687 cycles together). model_cases grows from 147,510 to 165,010 cycles, uci_dense from 53,930 to 65,180 and deadline_wrap from 30,367 to 30,461, against the testbench of ``50736e3`` on its own RTL. On the RTL of ``50736e3`` the new testbench fails model_cases (in slot_overlap, kept_regions, kept_given_up, held_job_writes, busy_readout_keep and job_outlasts_slot) and passes the other eleven runs. The sign-off's record check will list ``bench_ring_full_re_per_cycle`` as a figure not yet recorded. On the merged RTL ``make urgent-bench`` passes its 13 runs, and ``make urgent-mutants`` kills all six mutants, urgent_ignored, urgent_dropped and grant_inverted also in bank_conflict.
 
 Known misses
 ~~~~~~~~~~~~
