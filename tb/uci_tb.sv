@@ -28,8 +28,8 @@ module uci_tb;
 
   // user 1's next slot put on the stream this many cycles after user 9's held words are let go
   // reaches the store 5 cycles after user 9's job ends and 4 before user 17's job starts, so its
-  // region is kept until that job takes the readout. This was found by watching the region state
-  // in a copy of the bench, and the ports do not show it
+  // region is already kept when that job takes the readout. This was found by watching the region
+  // state in a copy of the bench, and the ports do not show it
   localparam int KEPT_START = 4;
 
   // outcome of a part-1 result d cycles after its slot's last RE, with the next slot one cycle behind
@@ -1662,6 +1662,14 @@ module uci_tb;
       cfg = base_config(user, 2, 1, 0, 0, 14'h0);
       cfg.regs[4] = 4;
       cfg.set_csi2(32'h1000, 100, 4'b0001, 8, 0, 0, 0);
+
+      // the holders' 20 words are more than the read buffer and the output stages take, so their
+      // jobs keep the readouts busy while the data outputs are held
+      if (user >= 16) begin
+        cfg = base_config(user, 2, 2, 0, 0, 14'h0);
+        cfg.regs[4] = 4;
+        cfg.set_csi2(32'h1000, 100, 4'b0001, 20, 0, 0, 0);
+      end
       configure(user, cfg);
     end
     begin
@@ -2404,10 +2412,10 @@ module uci_tb;
     wait_cycles(40);
   endtask
 
-  // another user's job takes the readout from a kept region
+  // another user's job takes the readout while a region is kept
   // the other user has the earlier deadline, so its job is issued when the holder's ends, and the
-  // kept user's next slot reaches the store in between. That region is given up with the next
-  // slot's candidates counted from the next slot's base, which its own job must then read
+  // kept user's next slot reaches the store in between. The kept region waits for that job and is
+  // then read by its own, and the next slot, which fills beside it, by the next slot's job
   task automatic kept_behind_other_job(int holder, int kept, int other);
     string what;
     int slice;
@@ -2432,7 +2440,7 @@ module uci_tb;
     push_slot(slice, kept);
     wait_slot_end(kept, ended + 1);
     wait_drain(2000, what);
-    if (model.discarded_regions[slice] != discarded + 1 || model.jobs_stale != stale + 1)
+    if (model.discarded_regions[slice] != discarded || model.jobs_stale != stale)
       fail($sformatf("%s: the model discarded %0d regions and removed %0d stale entries", what,
                      model.discarded_regions[slice] - discarded, model.jobs_stale - stale));
     check_user(kept, what);
@@ -2444,7 +2452,7 @@ module uci_tb;
     check_user(kept, {what, ", job of the next slot"});
   endtask
 
-  // kept regions given up on slice 0, with each local user kept in turn
+  // kept regions behind another user's job on slice 0, with each local user kept in turn
   // user 16 goes first after reset, so that its next slot starts at ring word 10, whose bit 2 is
   // clear, and a wrong bit of the kept next slot's base shows in its words
   task automatic kept_given_up_cases();
@@ -2570,8 +2578,8 @@ module uci_tb;
   endtask
 
   // next slots of users 1 and 17 reach the store while user 9's job holds the readout
-  // both claimed regions are discarded and their entries removed as stale. User 17's start is
-  // also a write, which the region state must not hold behind the complete region
+  // both claimed regions are kept and wait for that job. User 17's start is also a write, which
+  // the region state must not hold behind the kept region
   task automatic claim_behind_busy_readout();
     string what;
     int users[$];
@@ -2600,7 +2608,7 @@ module uci_tb;
     dat_hold[1] = 0;
     wait_drain(2000, what);
 
-    // the next slots take their own jobs
+    // the kept regions' jobs have run, and the next slots take their own
     send_result(1, 0, 0, model.users[1].slot, 4000);
     send_result(17, 0, 0, model.users[17].slot, 4000);
     wait_drain(2000, {what, ", jobs of the next slots"});
@@ -2718,8 +2726,8 @@ module uci_tb;
   // 1 to 11 and 13 to 19, and UL-SCH on REs 20 to 23. Slot A's job waits on the held UCI stream 0,
   // so slot B's candidates wait behind it and the input stops, with B's end, C's start and C's
   // first candidate queued close behind each other. C starts while A's job still reads and B has
-  // ended, so B's region is discarded and its entry removed as stale, and C's region must hold C's
-  // own 18 candidates
+  // ended with its result accepted, so B's region waits behind A's job and takes its own job
+  // next, and C's region must hold C's own 18 candidates
   task automatic held_job_writes_case();
     string what;
     int slot_a;
@@ -2767,17 +2775,20 @@ module uci_tb;
                    part1_moved_cycle, b_last));
     if (b_last - b_first < 24) fail($sformatf("%s: slot B's input never waited", what));
 
-    // C's result once C has ended and its CSI part-1 words have left
+    // C's result once C has ended, its CSI part-1 words have left and B's job has sent a word.
+    // B's entry leaves the scheduler only when its job is issued, and a result for C before that
+    // is a duplicate, so the result is kept clear of that instant, which the ports do not show
     wait_slot_end(0, 3);
-    while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+    while ((model.users[0].direct_uci.size() != 0 || csi2_words[0][slot_b] == 0) && cycle < b_last + 2000) @(posedge clk);
+    if (csi2_words[0][slot_b] == 0) fail($sformatf("%s: B's job sent no word within 2000 cycles of B's end", what));
     send_result(0, 0, 0, slot_c, 3000);
     wait_drain(3000, what);
 
     info($sformatf("%s: %s; %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b),
                    csi2_job_text(0, slot_c)));
     if (!csi2_job_whole(0, slot_a, 18)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
-    if (csi2_words[0][slot_b] != 0 && !csi2_job_whole(0, slot_b, 18))
-      fail($sformatf("%s: B's job sent %s", what, csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_b, 18))
+      fail($sformatf("%s: B's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(0, slot_b)));
     if (!csi2_job_whole(0, slot_c, 18))
       fail($sformatf("%s: C's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(0, slot_c)));
     check_user(0, what);
@@ -3184,6 +3195,38 @@ module uci_tb;
     report_errors(what, errors_before);
   endtask
 
+  // input rate with every region filling the ring
+  // user 0's slots follow each other at once, each with 680 candidates, so candidate i of a slot
+  // lands on word i of the region before it, and its write waits until that region's second pass
+  // has passed the word. Each job of entry 1 sends 8 CSI part-2 words and 672 held UL-SCH words.
+  // The rate has no bound in the specification, so it is printed and not judged
+  task automatic ring_full_rate_case();
+    localparam int SLOTS = 8;
+    string what;
+    int moved;
+    int span;
+    int waits;
+    int longest;
+    int least_due;
+    int errors_before;
+    errors_before = errors;
+    what = "regions that fill the ring";
+    watchdog_cycles = cycle + 20000;
+    configure(0, entry1_config(0, REGION_CANDIDATES));
+    enable();
+    watch_pins();
+
+    back_to_back_slots(SLOTS, moved, span, waits, longest, least_due);
+    info($sformatf("%s: %0d REs in %0d cycles from the first RE to the last", what, moved, span));
+    info($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, waits, longest));
+    $display("FIGURE ring_full_re_per_cycle %s", rate(moved, span));
+    wait_drain(4000, what);
+    check_entry1_jobs(what, SLOTS);
+    check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
   // urgent held words at a UCI merge under the stream contract
   // streams 1 to 3 carry users 1 to 3 in slots of 12 REs with CSI part 1 on REs 0, 4 and 8, so each
   // of slices 1 to 3 offers a direct UCI word in one cycle of four. Stream 0 carries users 0 and 8
@@ -3474,13 +3517,14 @@ module uci_tb;
     wait_results();
     check_counters("result for the next slot during the first pass", 0);
 
-    // a further slot discards the ended one and its entry, and its own result is taken
+    // a further slot, behind which the ended slot waits with its entry, so that the further
+    // slot's result is a duplicate
     push_slot(slice, user);
     wait_slot_end(user, 3);
     wait_cycles(60);
     if (model.users[user].held_csi2.size() < 20)
       fail($sformatf("old job ended early: %0d CSI part-2 words left", model.users[user].held_csi2.size()));
-    apb_expect(user_address(user, 9), {28'h0, 2'd2, 1'b0, 1'b1}, "further slot during the first pass",
+    apb_expect(user_address(user, 9), {28'h0, 2'd1, 1'b0, 1'b1}, "further slot during the first pass",
                32'h0000_001F);
     send_result(user, 0, 0, 2, 4000);
     wait_results();
@@ -3497,10 +3541,13 @@ module uci_tb;
       fail($sformatf("held UL-SCH left while the data output was held: %0d words left",
                      model.users[user].held_data.size()));
 
-    // the old job ends, and the region of the further slot takes its job at once
+    // the old job ends, and the waiting slot takes its job at once, then the further slot its own
     dat_hold[slice] = 0;
-    wait_drain(4000, "job of the further slot");
-    check_user(user, "after both jobs");
+    wait_drain(4000, "job of the waiting slot");
+    check_user(user, "after the waiting slot's job");
+    send_result(user, 0, 0, 2, 4000);
+    wait_drain(2000, "job of the further slot");
+    check_user(user, "after the further slot's job");
     check_counters("slot overlap");
   endtask
 
@@ -3880,6 +3927,206 @@ module uci_tb;
     check_counters(what);
   endtask
 
+  // 30 PRBs over symbols 0 and 1, CSI part 1 on four REs of symbol 0, and rank entries 0 and 1 of
+  // `payload` and 8 REs. Entry 1's REs lie among entry 0's, so the region holds `payload`
+  // candidates, and a job of entry 1 sends 8 CSI part-2 words and the others as held UL-SCH
+  function automatic user_config entry1_config(int user, int payload);
+    user_config cfg;
+    cfg = base_config(user, 2, 30, 0, 1, 14'h0);
+    cfg.regs[4] = 4;
+    cfg.set_csi2(32'h1000, 8191, 4'b0011, payload, 8, 0, 0);
+    return cfg;
+  endfunction
+
+  // a kept region behind another user's job
+  // user 8's job of entry 1 on a full region holds 672 UL-SCH words, which leave only in the free
+  // cycles of slice 0's data output. User 0's slot and its next slot fill that output with direct
+  // UL-SCH, so user 8's job still reads when user 0's next slot reaches the store. User 0's region
+  // is claimed by then, so it must be kept, wait for user 8's job and be read by its own
+  task automatic busy_readout_keep_case();
+    localparam int ROUNDS = 2;
+    localparam int BUSY_WORDS = 100;
+    string what;
+    int errors_before;
+    errors_before = errors;
+    watchdog_cycles = cycle + 16000;
+    configure(8, entry1_config(8, REGION_CANDIDATES));
+    configure(0, entry0_config(0, 12, 1, 4, 20));
+    enable();
+    watch_pins();
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      re_t slot[$];
+      re_t last;
+      int holder_slot;
+      int kept_slot;
+      int next_slot;
+      int holder_left;
+      what = $sformatf("kept region behind another user's job, round %0d", round);
+      info(what);
+
+      // user 8's slot, and its job once the result has moved
+      push_slot(0, 8);
+      wait_slot_end(8, round + 1);
+      while (model.users[8].direct_uci.size() != 0) @(posedge clk);
+      holder_slot = model.users[8].slot;
+      first_held_cycle[8] = -1;
+      send_result(8, 1, 0, holder_slot, 1000);
+      while (first_held_cycle[8] < 0) @(posedge clk);
+
+      // user 0's slot but its last RE, which moves 20 cycles after the result, with the next slot
+      // right behind it
+      slot = slot_res(model.users[0].next_cfg, 0, rng);
+      last = slot.pop_back();
+      queued_slots[0]++;
+      foreach (slot[i]) stream_queue[0].push_back(slot[i]);
+      while (stream_queue[0].size() != 0 || presenting[0]) @(posedge clk);
+      kept_slot = model.users[0].slot;
+      next_slot = (kept_slot + 1) % 4;
+      hold_stream(0, 0, 20);
+      stream_queue[0].push_back(last);
+      push_slot(0, 0);
+      while (model.users[0].direct_uci.size() != 0) @(posedge clk);
+      send_result(0, 0, 0, kept_slot, 1000);
+      while (!(model.users[0].in_slot && model.users[0].slot == next_slot)) @(posedge clk);
+      holder_left = model.users[8].held_data.size();
+      info($sformatf("%s: user 0's next slot started with %0d of user 8's held words still due", what, holder_left));
+      if (holder_left < BUSY_WORDS)
+        fail($sformatf("%s: user 8's job had only %0d held words left at user 0's next slot", what, holder_left));
+
+      // user 8's job, then the kept region's own
+      wait_slot_end(0, 2 * round + 2);
+      wait_drain(3000, what);
+      info($sformatf("%s: %s; %s", what, csi2_job_text(8, holder_slot), csi2_job_text(0, kept_slot)));
+      if (!csi2_job_whole(8, holder_slot, 8)) fail($sformatf("%s: user 8's job sent %s", what, csi2_job_text(8, holder_slot)));
+      if (!csi2_job_whole(0, kept_slot, 20))
+        fail($sformatf("%s: the kept region's job sent %s, expected 20 with the end bit on word 19", what,
+                       csi2_job_text(0, kept_slot)));
+      apb_expect(ADDR_SLICE + 8, 32'h0, {what, ", DISCARDED_REGIONS of slice 0"});
+      apb_expect(ADDR_JOBS_STALE, 32'h0, {what, ", JOBS_STALE"});
+
+      // the next slot filled beside the kept region and takes its own job
+      send_result(0, 0, 0, next_slot, 4000);
+      wait_drain(2000, {what, ", job of the next slot"});
+      if (!csi2_job_whole(0, next_slot, 20))
+        fail($sformatf("%s, job of the next slot: %s", what, csi2_job_text(0, next_slot)));
+
+      // the model's readout stays with a job that never ran, so a later round would only wait
+      if (errors != errors_before) break;
+    end
+    check_user(0, "kept region behind another user's job");
+    check_user(8, "kept region behind another user's job");
+    check_counters("kept region behind another user's job");
+    report_errors("kept region behind another user's job", errors_before);
+  endtask
+
+  // user 0's slots back to back on stream 0, `count` of them, each with its result for rank entry 1
+  // and a slack of 3000 once its CSI part-1 words have left. Returns the REs moved on stream 0, the
+  // cycles from the first RE to the last, the cycles in between in which the stream waited, and the
+  // fewest held UL-SCH words still due as the third or a later slot started
+  task automatic back_to_back_slots(int count, output int moved, output int span, output int waits,
+                                    output int longest, output int least_due);
+    placement place;
+    int total;
+    int run;
+    int opened;
+    bit was_open;
+    place = new(model.users[0].next_cfg);
+    total = count * place.total();
+    generators++;
+    fork
+      begin
+        send_after_csi1(0, count, 1, 3000);
+        generators--;
+      end
+    join_none
+    repeat (count) push_slot(0, 0);
+
+    moved = 0;
+    span = 0;
+    waits = 0;
+    longest = 0;
+    least_due = -1;
+    run = 0;
+    opened = 0;
+    was_open = 0;
+    while (moved < total) begin
+      @(posedge clk);
+      if (llr_valid[0] === 1'b1 && llr_ready[0] === 1'b1) begin
+        moved++;
+        run = 0;
+      end else if (llr_valid[0] === 1'b1 && moved != 0) begin
+        waits++;
+        run++;
+        if (run > longest) longest = run;
+      end
+      if (moved != 0) span++;
+      if (model.users[0].in_slot && !was_open) begin
+        opened++;
+        if (opened >= 3 && (least_due < 0 || model.users[0].held_data.size() < least_due))
+          least_due = model.users[0].held_data.size();
+      end
+      was_open = model.users[0].in_slot;
+    end
+    while (generators != 0) @(posedge clk);
+  endtask
+
+  // every job of user 0's last `count` slots sent its 8 CSI part-2 words with one end bit
+  function automatic void check_entry1_jobs(string what, int count);
+    int words;
+    int ends;
+    words = 0;
+    ends = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      words += csi2_words[0][slot];
+      ends += csi2_ends[0][slot];
+    end
+    info($sformatf("%s: %0d slots, %0d jobs ended, %0d CSI part-2 words", what, count, ends, words));
+    if (ends != count || words != 8 * count)
+      fail($sformatf("%s: %0d jobs ended with %0d CSI part-2 words for %0d slots of 8", what, ends, words, count));
+  endfunction
+
+  // jobs that outlast the slot behind them
+  // user 0's slots follow each other at once, with 340 candidates and 16 UL-SCH REs in symbol 0 and
+  // 360 UL-SCH REs in symbol 1. A job of entry 1 holds 332 UL-SCH words, which leave only in the
+  // data output's free cycles, and those come in symbol 0 alone. A job therefore still reads when
+  // the slot after its next slot starts, and that next slot, ended and claimed, must wait behind
+  // it and take its own job. Its writes never reach the job's words, so the input never waits.
+  // Four slots make two such waits, the second behind the job of a slot that waited itself
+  task automatic job_outlasts_slot_case();
+    localparam int SLOTS = 4;
+    localparam int IN_FLIGHT = 12;
+    string what;
+    int moved;
+    int span;
+    int waits;
+    int longest;
+    int least_due;
+    int errors_before;
+    errors_before = errors;
+    what = "jobs that outlast the slot behind them";
+    watchdog_cycles = cycle + 10000;
+    configure(0, entry1_config(0, 340));
+    enable();
+    watch_pins();
+
+    back_to_back_slots(SLOTS, moved, span, waits, longest, least_due);
+    info($sformatf("%s: %0d REs in %0d cycles, stream 0 waited %0d cycles, the longest wait %0d cycles",
+                   what, moved, span, waits, longest));
+    info($sformatf("%s: at least %0d held UL-SCH words due as each slot from the third started", what, least_due));
+    if (waits != 0) fail($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, waits, longest));
+
+    // more words than the read buffer and the output stages hold, so the job's second pass still ran
+    if (least_due < IN_FLIGHT)
+      fail($sformatf("%s: only %0d held words due as a later slot started, so no job outlasted the slot behind it",
+                     what, least_due));
+    wait_drain(4000, what);
+    check_entry1_jobs(what, SLOTS);
+    check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
   // next slots that start while random regions are read, with outputs ready 70% of the time
   // half of the users get a large region that overflows or holds entries with different end symbols
   task automatic merge_random_cases();
@@ -3968,6 +4215,8 @@ module uci_tb;
         held_csi2_rate_case();
         restart("kept_region_rate");
         kept_region_rate_case();
+        restart("ring_full_rate");
+        ring_full_rate_case();
         restart("urgent_merge_rate");
         urgent_merge_rate_case();
       end
@@ -3994,6 +4243,10 @@ module uci_tb;
         ring_wait_case();
         restart("next_slot_merge");
         next_slot_merge_case();
+        restart("busy_readout_keep");
+        busy_readout_keep_case();
+        restart("job_outlasts_slot");
+        job_outlasts_slot_case();
         for (int offset = 12; offset <= 18; offset++) begin
           restart($sformatf("kept_next_result_%0d", offset));
           kept_next_result_case(offset);
