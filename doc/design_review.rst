@@ -204,5 +204,35 @@ The last column names the testbench run or flow run that exercises the case. It 
      - low
      - No change. The run measures that scenario only, and the larger cases of ``W`` are not run.
      - backpressure (second_pass_delay case)
+   * - DR-39
+     - A merged pass whose open CSI part-2 word holds one of the read buffer's three entries reads about two words in three cycles, because a word holds its entry for three cycles from its grant. A job then outlasts the slot behind it, and a next slot that fills the ring waits on the walk again and again (0.829 REs a cycle in ring_full_rate).
+     - high
+     - The read buffer has four entries.
+     - uci_dense (ring_full_rate case), model_cases (job_outlasts_slot case)
+   * - DR-40
+     - A claimed region kept behind another user's job lets its next slot fill beside it, but a next slot that wraps the ring onto the kept words waits for the other job and then for the kept region's own, with no bound in cycles.
+     - medium
+     - No fix. The wait needs more than 680 candidates since the kept region's base, and the specification states it (Second pass and the input).
+     - none
+   * - DR-41
+     - A region waiting behind its own user's job is read with the previous configuration, which the next classified slot of the user replaces.
+     - high
+     - The waiting region is discarded when another slot of the user is classified or its claim falls, before its job can start.
+     - none; no case makes either happen
+   * - DR-42
+     - While an ended slot waits behind the job, the status must go on reporting its number, or its entry is removed as stale. Reporting it only while the claim is up would flip the status to the further slot when that slot's result is accepted, and that entry would then be stale in turn.
+     - medium
+     - The slice takes up the claim for the ended slot only before a further slot is classified, and reports the ended slot from then until its job starts or it is discarded.
+     - model_cases (job_outlasts_slot, held_job_writes)
+   * - DR-43
+     - A further slot's writes can reach the words of the region waiting behind the job as well as those of the job's own region, and the write queue compared them with the job's region alone.
+     - high
+     - The write queue compares each write with both regions.
+     - none; no case lets a further slot's write reach the waiting region
+   * - DR-44
+     - A user whose held UL-SCH takes nearly every free data cycle of each slot (332 held words against 344 free cycles in job_outlasts_slot's shape) falls behind by about 16 words a slot, because a job starts some cycles after the previous one ends. After about 18 slots a result arrives while the previous slot still waits with its entry, and it is dropped as a duplicate.
+     - medium
+     - No fix. The scheduler holds one entry a user and the slice one waiting region.
+     - a 32-slot variant of job_outlasts_slot, not kept (verification document, known misses)
 
 The review also checked these points and found them sound: the bound on a write that loses a bank to an urgent read in the late arbiter change, an APB reset alone with the four-phase handshake, the bank read path (the macro's 218 ps read, 240 ps with derate, then an 8:1 multiplexer), the path from the arbiter into a bank, hold into the banks met by clocking them early, a bus register stage about every two slice pitches, the port budgets, and the top's cell estimate by unit. These are estimates made on the plan, not results of a run.

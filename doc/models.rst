@@ -182,7 +182,7 @@ What the models leave out
 * The message model has two candidates a slot on a ring of two words and a two-entry write queue. The pipeline model has three candidates a slot on a ring of four words and the full four-entry queue. A slot reaches the words of a held region after a few candidates in the models, and in the block only when the region, the slots discarded behind it and the slot together hold more than 680 candidates (Testbench cases).
 * The pipeline model issues the next job only once the read buffer is empty, so a job that starts while the previous job's words wait in the buffer is not modelled. The testbench's held-buffer cases start such jobs (verification document).
 * With the later change the pipeline model grants a second write of another user in a cycle in which the urgent read refuses the oldest write, and the message model lets such a write reach its bank ahead of the oldest. The arbiter holds the second write in that cycle, which the pipeline model checks only for writes of one user.
-* The kept region is not modelled: a complete region that the scheduler's entry claims stays behind the user's next slot until its job starts. The next slot's writes that fall on its ring words wait for it as behind a running job, and the others go at once and count toward the next slot. In the models a complete region is discarded when the next slot starts, so no write ever meets a complete region, and these rules are covered by the testbench's directed cases and the random runs, not by a model check.
+* The kept region is not modelled: a complete region that the scheduler's entry claims stays behind the user's next slot until its job starts. The next slot's writes that fall on its ring words wait for it as behind a running job, and the others go at once and count toward the next slot. In the models a complete region is discarded when the next slot starts, so no write ever meets a complete region, and these rules are covered by the testbench's directed cases and the random runs, not by a model check. The same holds for an ended next slot that waits behind its own user's job when a further slot starts, and for a kept region behind another user's job.
 * Deadlines, the time base, configuration writes, the region overflow and the UCI and data output stages beyond their ready signals are not modelled. The scheduler issues any eligible job.
 * The message model stands for the configuration by the slot number: every slot start at the front end is taken to make a new configuration active, the worst case for a held region. A slot that starts while the sizer works keeps the previous configuration and so changes less. That the sizer replaces its results in one cycle, and that a slot of an unconfigured user leaves the placement active, are properties of the RTL and are not modelled.
 * The status of a filling or complete region with a slot start of its user still on the way to the store shows the old slot in the block, for the few cycles the slot start needs to reach the head of the write queue. The message model shows it only for a region being read, where a first candidate that falls on the region's words can hold the slot start at the head for a whole first pass.
@@ -205,7 +205,7 @@ The specification left these points open. The models assume the rule given, and 
 * Writes of the next slot that go during a job count toward the next slot. When the second pass ends, the next slot becomes the user's region with its own base and the words it has written, and it completes once every candidate it has taken is written.
 * With the later change, the second write is never granted in a cycle in which the oldest write is refused. The loss counter counts the cycles in which the urgent read refuses the oldest write and clears in every other cycle.
 * A job and a slot start of the same user in one cycle: the job claims the complete region, and the slot start opens the next slot.
-* The readout requests a bank only while the read buffer has a free entry at the start of the cycle, as the RTL's ``space`` does. With one open word of each kind, three entries always hold a sealed word that can leave, so the buffer never stops the walk for good, and the progress property holds with it.
+* The readout requests a bank only while the read buffer has a free entry at the start of the cycle, as the RTL's ``space`` does. The models keep the three entries that the RTL had when they were run. The RTL now has four, and the models were not run with four. With one open word of each kind, three entries always hold a sealed word that can leave, so the buffer never stops the walk for good, and the progress property holds with it.
 * The region is released and ``job_done`` is sent in the cycle after the second pass steps past the region's last candidate. The slice's next job can then start while up to three of the job's words still wait in the read buffer, and these leave ahead of the next job's words of their kind.
 
 Counterexamples

@@ -175,7 +175,7 @@ The protocol models (see Protocol models) fixed these further rules:
 
 * A discard takes effect at the head of the write queue, in order with the writes, so no write of a discarded region reaches a bank after the discard.
 * While a job reads a region and the user's next slot has started, the status reports the next slot's number, because a part-1 result for that slot must not be dropped.
-* A further slot start of that user, with the next slot already ended, discards the ended slot and opens the new one. The input does not wait for the job.
+* A further slot start of that user, with the next slot already ended, discards the ended slot and opens the new one. The input does not wait for the job. (The RTL now keeps an ended slot whose result was accepted before the further slot was classified, behind the job. The models do not hold this rule, see Protocol models.)
 * A write that reaches word ``d`` of the region being read requests its bank only in a cycle after the second pass has passed word ``d``, by a granted read or, after a merge, by stepping over a word that the first pass read.
 * A job and a slot start of one user in the same cycle: the job claims the region, and the slot start opens the next slot.
 * The readout requests a bank only when its output buffer has room for every word already requested.
@@ -252,7 +252,7 @@ The data output merges direct UL-SCH (first) and held UL-SCH words into one regi
 
 The slice reports on ``uci_priority``, a cycle later, that its FIFO holds a direct word or that a write waits for the walk. The UCI merge then ranks every word of the slice with urgent words (UCI merges), so a slice whose input depends on its UCI words gets at least one grant in four, whatever the other slices offer. The stream contract allows a slice 16 UCI REs in any 64 cycles, all of them direct in the worst case and arriving one a cycle. Such a burst therefore leaves at most 12 direct words waiting, behind at most 4 held words, which the 16 words hold. After a write has waited, held words can hold more of the FIFO when the next burst comes, and that burst can then stop the input until the merge has drained them.
 
-The contract counts held words as their REs enter the slice, but the words leave later, and the two UCI streams have no capacity beyond the contract's rate. While a slice's direct words take its whole quarter of a merge, its held words enter only as far as the limit of 4 allows and then wait, so a job can stay unfinished for as long as that traffic lasts. Its readout stays busy meanwhile, and a complete region of another user of the slice is discarded if that user's next slot reaches the store first. The held words of a job make up the difference in the cycles that direct words leave free.
+The contract counts held words as their REs enter the slice, but the words leave later, and the two UCI streams have no capacity beyond the contract's rate. While a slice's direct words take its whole quarter of a merge, its held words enter only as far as the limit of 4 allows and then wait, so a job can stay unfinished for as long as that traffic lasts. Its readout stays busy meanwhile. A complete region of another user of the slice is kept if the scheduler holds an entry for it when that user's next slot reaches the store, and discarded otherwise. The held words of a job make up the difference in the cycles that direct words leave free.
 
 Top level
 ---------
@@ -482,7 +482,7 @@ A reference model and a self-checking top-level testbench are written from this 
    * - deadline_wrap
      - deadline order across a wrap of the time base, with overdue entries, the merge's classes (urgent words against direct words, against held words that no input waits on, on both UCI streams, and against held words ahead of direct ones), then jobs that start on every slice while the last job's words wait in the read buffer
    * - model_cases
-     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots that merge the passes of a job whose outputs are held, slot starts while the sizer works, next slots behind kept regions (results for them, writes behind their starts, kept regions given up to another user's job for each local user), next slots whose writes wrap the ring onto held words and wait, or meet their own job's first pass, which must merge, and the outcome of a result by its delay after the slot's last RE
+     - the counterexamples of the protocol models, back-to-back slots of one user with different configurations, next slots that merge the passes of a job whose outputs are held, slot starts while the sizer works, next slots behind kept regions (results for them, writes behind their starts, kept regions behind another user's job for each local user, an ended slot waiting behind its own user's job), next slots whose writes wrap the ring onto held words and wait, or meet their own job's first pass, which must merge, and the outcome of a result by its delay after the slot's last RE
 
 The ordering and ownership rules of the write queue, the bank arbiter and the readout are model-checked in Murphi before their RTL is written. The protocol models document gives what each model checks and what it leaves out, and each counterexample becomes a case of model_cases.
 
