@@ -48,7 +48,7 @@ Most of the changed cells were the banks' address multiplexers. The base chose a
      - 165 (130, 29, 5, 1)
      - -3.1 (sign-off +20.1)
 
-Slacks are the router's extraction, setup at SS and hold at FF. S35, S36, U40 and U41 were built in folders of their own and are not kept.
+Slacks are the router's extraction, setup at SS and hold at FF. S35, S36, U40 and U41 were built in folders of their own and are not kept. The README's picture is the routed S37 (``make picture-route``).
 
 Sign-off on S37 and U42
 -----------------------
