@@ -297,7 +297,7 @@ Direct UL-SCH words have priority at the slice's data output, and held UL-SCH wo
 Part-2 jobs
 -----------
 
-A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u``, and the region's slot number equals the result's. A region is held while it fills or is complete. While a job reads the region of ``u``, the slice holds instead the region of the user's next slot, from the cycle after that slot's first word is classified, so a result for the next slot is accepted while the job runs. From the issue of a job until the slice's status has shown the job started, about eight cycles, a result for the slot after the job's is also accepted, and its entry is removed as stale if the slice then holds no region for that slot. The issue is not seen at the ports. It comes at the earliest three cycles after the result of the job's own slot moved, when that region is complete and the slice's readout free. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from the cycle in which the core leaves reset, six cycles after ``rst_n`` is first sampled high (two synchronizer stages and four pipeline registers), and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
+A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u``, and the region's slot number equals the result's. A region is held while it fills or is complete. While a job reads the region of ``u``, the slice holds instead the region of the user's next slot, from the cycle after that slot's first word is classified, so a result for the next slot is accepted while the job runs. An ended next slot whose result was accepted before a further slot was classified stays the held region while it waits behind the job. From the issue of a job until the slice's status has shown the job started, about eight cycles, a result for the slot after the job's is also accepted, and its entry is removed as stale if the slice then holds no region for that slot. The issue is not seen at the ports. It comes at the earliest three cycles after the result of the job's own slot moved, when that region is complete and the slice's readout free. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from the cycle in which the core leaves reset, six cycles after ``rst_n`` is first sampled high (two synchronizer stages and four pipeline registers), and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
 
 An entry is eligible when its slice reports the region complete (its slot has ended and every candidate has reached the banks) with the entry's slot number, and the slice's readout is free. Among eligible entries the scheduler issues the one with the earliest deadline. Overdue entries come first, equal deadlines go to the lower user number. At most one job a cycle is issued. A slice's readout is free again once the slice has released the last job's region and sent ``job_done``, while up to four of that job's words can still wait in the read buffer and more in the output stages. Those words leave ahead of the next job's words of their kind.
 
