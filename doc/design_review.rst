@@ -97,7 +97,7 @@ The last column names the testbench run or flow run that exercises the case. It 
    * - DR-17
      - The next slot can overwrite candidates that a running job has not read yet.
      - high
-     - Each slot goes on in its user's ring of bank words after the last candidate written, and a next slot's candidate that reaches word ``d`` of the region being read waits at the head of the write queue until the job's second pass has passed word ``d``. The reading state records the next slot as open or ended (specification, Held regions). Its slot end leaves the queue at once, a good end makes it complete when the second pass ends and a bad end discards it, and a further slot start discards an ended next slot. ``job_slot_held`` reports the user's latest classified slot from the cycle after its first word is classified, so a result for the next slot is accepted during the old readout. Both models cover these transitions (faults 7 and 8 of the message model, fault 8 of the pipeline model).
+     - Each slot goes on in its user's ring of bank words after the last candidate written, and a next slot's candidate that reaches word ``d`` of the region being read waits at the head of the write queue until the job's second pass has passed word ``d``. The reading state records the next slot as open or ended (specification, Held regions). Its slot end leaves the queue at once, a good end makes it complete when the second pass ends and a bad end discards it, and a further slot start discards an ended next slot unless its result was accepted first, in which case the ended slot waits behind the job (DR-41, DR-42). ``job_slot_held`` reports the user's latest classified slot from the cycle after its first word is classified, except a claimed ended slot, so a result for the next slot is accepted during the old readout. Both models cover these transitions (faults 7 and 8 of the message model, fault 8 of the pipeline model).
      - model_cases, model_cases (slot_overlap case), the protocol models
    * - DR-18
      - A CSI part 2 of one or two bits is descrambled without its placeholder rule, so its ``y`` and ``x`` bits are wrong in the same way as in DR-10.
