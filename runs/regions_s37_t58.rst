@@ -66,7 +66,14 @@ Revision B's top (V7, T58's layout with U42's views) passed electrical and faile
 
 The revised slice's timing view is written from the router's own extraction, in which U42 misses by 3.1 ps at ``u_readout.row[3]``. The path runs from ``write_queue.first_request[0]`` through revision B's read term (about 490 ps, ten levels) to the read grant, and then through the readout's walk logic (about 540 ps), which is the base's and stays as placed. The stage's repair sizes only the change's own cells and ended at -13.1 ps by its estimate. The sign-off's extraction of U42 gives +20.1 ps on the same slice. The item stands in ``signoff/pending``.
 
+The project's own checks
+------------------------
+
+On S37, U42 and T58, each with its bad input seen to fail: the change count (165 of 250), the routed slice and top (slice starting utilization 55.74%, routed 63.02%, SLVT 2.55% of 42,578 cells; top SLVT 10.90% of 67,142 cells, clock spread within limits at SS and FF), the latency (14 cycles), the spares (296 free in each slice, 90 free at the top, none used by revision B), the frozen list, the scan shift through the slice's chain of 8,975 flops and the top's of 80,962, the four-state reset runs, the top's scan trace, and the gate-level urgent read (revision B's routed slice passes bank_conflict, the base's fails it on the urgent read alone). The flat timing of T58 gives setup +18.3 ps at SS and hold -12.1 ps at FF, on a port path of the top alone (``dat_ready[3]`` into slice 3's data port stage) that the sign-off's slack check passes with +9.1 ps; the flat loss against the hierarchical figures is at most 1.8 ps on hold. The cause of the difference on the port path was not traced, and the figure stands in ``signoff/pending``.
+
+``make urgent-read-equiv`` proved U42 equal to the patched RTL. The proof that U42 differs from the base RTL ended undecided again (exit 2), and its pending row stands.
+
 Not run here
 ------------
 
-No whole sign-off run was made on these layouts.
+No whole sign-off run of U42, T58 or V7 was made, and no hand-off constraint check.
