@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -u
-cd "$(dirname "$0")/.."
+self=$(realpath "$0")
+cd "$(dirname "$self")/.."
 
 jobs="${CI_JOBS:-8}"
 mkdir -p build/ci
@@ -62,7 +63,7 @@ slice_flow &
 other_checks &
 wait
 
-expected=15
+expected=$(grep -c '^  step ' "$self")
 passed=$(grep -l '^pass$' build/ci/*.result 2>/dev/null | wc -l)
 failures=$(grep -L '^pass$' build/ci/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
 ran=$(ls build/ci/*.result 2>/dev/null | wc -l)
