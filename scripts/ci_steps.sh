@@ -30,14 +30,19 @@ verdict() {
   grep -q '"verdict"' "$out/report.json"
 }
 
-# four independent groups run side by side, each in its own order, because the testbench's
+# five independent groups run side by side, each in its own order, because the testbench's
 # compile in each simulating check is single-threaded and long
 slice_function() {
-  step slice-function verdict build/ci/slice-function signoff/uci_slice.toml -j "$jobs" --only lock,design,bench,coverage,mutants
+  step slice-function verdict build/ci/slice-function signoff/uci_slice.toml -j 4 --only lock,design,bench,coverage
+}
+
+# the mutants build their own testbench on the mutated netlist, so they run beside the bench
+slice_mutants() {
+  step slice-mutants verdict build/ci/slice-mutants signoff/uci_slice.toml -j "$jobs" --only mutants
 }
 
 top_function() {
-  step top-function verdict build/ci/top-function signoff/uci_top.toml -j 2 --only lock,design,bench,coverage
+  step top-function verdict build/ci/top-function signoff/uci_top.toml -j 4 --only lock,design,bench,coverage
 }
 
 slice_flow() {
@@ -58,6 +63,7 @@ other_checks() {
 }
 
 slice_function &
+slice_mutants &
 top_function &
 slice_flow &
 other_checks &
