@@ -73,7 +73,19 @@ On S37, U42 and T58, each with its bad input seen to fail: the change count (165
 
 ``make urgent-read-equiv`` proved U42 equal to the patched RTL. The proof that U42 differs from the base RTL ended undecided again (exit 2), and its pending row stands.
 
+A whole run of the slice
+------------------------
+
+``signoff run signoff/uci_slice.toml -j 6 --record`` on S37 ran beside a CI run and was stopped after 2 h 40 min, before it ended, so it gave no verdict and recorded no figures. The checks that had ended all passed::
+
+    PASS  lock, grid, placement, size, structure, design, lvs, macros, equiv, crossings
+    PASS  parasitics, electrical, slack (36 items), corners, exceptions, constrained, clocks, sdc
+    PASS  bench        15 of 15 items passed, 7719 s
+    PASS  rtl          6 of 6 items passed, 8501 s
+
+Coverage, mutants, gatesim, routing, antenna, DRC, power and IR had not ended. The DRC took about an hour for some of its windows, and the testbench builds of coverage, gatesim, the mutants and the activity run about 70 minutes each. The CI run of commit ``c66aebd`` (same RTL and testbench) passed the slice's coverage (97.7% of lines, 97.5% of branches) and mutants (26 of 30 caught and one more proved equivalent, 20 of 20 in control logic), and the top's bench and coverage.
+
 Not run here
 ------------
 
-No whole sign-off run of U42, T58 or V7 was made, and no hand-off constraint check.
+No whole sign-off run of U42, T58 or V7 was made.
