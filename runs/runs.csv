@@ -127,7 +127,7 @@ S35,uci_slice,-,final,139.2,0.0,5.1,0,0,20355,35721,write queue entries picked b
 U40,uci_slice,-,final,-16.7,-,5.1,0,-,20355,-,revision B on S35: 364 cells changed; miss moved to the readout's walk registers
 S36,uci_slice,-,final,119.8,0.0,9.2,0,0,20355,-,address selects as kept nets (synthesis dropped their names); not kept
 U41,uci_slice,-,final,3.6,-,9.2,0,-,20355,-,revision B on S36: 339 cells changed (bank address multiplexers rebuilt)
-S37,uci_slice,2da1e93,final,125.7,0.0,8.4,0,0,20355,35947,write queue entries picked last and the read's address term first; utilization 55.74%
+S37,uci_slice,2da1e93,signoff-partial,125.7,0.0,8.4,0,0,20355,35947,write queue entries picked last and the read's address term first; utilization 55.74%; signoff slack electrical pass (setup +139.1 SS; hold +8.4 FF); whole run stopped after 20 checks passed (no verdict)
 U42,uci_slice,2da1e93,signoff-slack,-3.1,-,8.4,0,0,20355,35753,revision B on S37: 165 cells changed (130 added 29 removed 5 resized 1 moved); signoff slack electrical pass (setup +20.1 SS; hold +8.4 FF); frozen table 33 exceptions
 T58,uci_top,2da1e93,signoff-slack,18.3,0.0,9.2,0,0,227580,33042,on S37's views; signoff slack electrical pass (setup +32.0 SS; hold +24.4 SS +9.1 FF; slice min period +125.7)
 V7,uci_top_eco,2da1e93,signoff-slack,18.3,0.0,9.2,0,-,227580,33042,T58's layout with U42's views; slack fails min_period/func/SS -3.1 ps at the revised slice's clk (view from the router's extraction); pending
