@@ -53,7 +53,7 @@ Slacks are the router's extraction, setup at SS and hold at FF. S35, S36, U40 an
 Sign-off on S37 and U42
 -----------------------
 
-``signoff run signoff/uci_slice.toml --only slack,electrical`` passed on S34 (setup +152.8 ps at SS, hold +8.0 ps at FF) and on S37 (setup +139.1 ps at SS, hold +22.3 ps at SS and +8.4 ps at FF). On U42 the same checks of ``uci_slice_eco`` passed with setup +20.1 ps at SS (``first_request[0]`` to ``u_readout.past_split``) and hold +8.4 ps at FF. The frozen list was predicted again (48 names, 33 exceptions written), and every changed cell of the base was in the prediction.
+``signoff run signoff/uci_slice.toml --only slack,electrical`` passed on S34 (setup +152.8 ps at SS, hold +8.0 ps at FF) and on S37 (setup +139.1 ps at SS, hold +22.3 ps at SS and +8.4 ps at FF). On U42 the same checks of ``uci_slice_eco`` passed with setup +20.1 ps at SS (``first_request[0]`` to ``u_readout.past_split``) and hold +8.4 ps at FF. A second run of ``uci_slice_eco`` with ``--only frozen,goals,placement,size,slack,electrical --record`` passed all six (frozen: no change of ports, pins, pin order, outline, clock tree or placement outside the table; goals: 131 cells added and moved and 165 changed, each at most 250) and recorded their figures. The frozen list was predicted again (48 names, 33 exceptions written), and every changed cell of the base was in the prediction.
 
 The top
 -------
