@@ -88,4 +88,4 @@ Coverage, mutants, gatesim, routing, antenna, DRC, power and IR had not ended. T
 Not run here
 ------------
 
-No whole sign-off run of U42, T58 or V7 was made.
+No whole sign-off run of U42, T58 or V7 was made. ``make handoff-sdc-check`` was started on these layouts and stopped after the base's sessions and half of revision B's, before its comparison, so it gave no result.
