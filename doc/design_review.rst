@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23. A reading of the kept regions, the UCI FIFO's limit and the other mends of four faults at the ports gave rows DR-24 to DR-32. A reading of the held regions as rings, the write queue's second write behind a slot start, the scheduler's window after an issue and the merge's classes gave rows DR-33 to DR-38.
+Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23. A reading of the kept regions, the UCI FIFO's limit and the other mends of four faults at the ports gave rows DR-24 to DR-32. A reading of the held regions as rings, the write queue's second write behind a slot start, the scheduler's window after an issue and the merge's classes gave rows DR-33 to DR-38. Rows DR-39 to DR-44, on regions kept behind a busy readout and slots that wait behind their own user's job, come from the testbench's cases and from working the change through its cases, and no separate reading of that change was made.
 
 The last column names the testbench run or flow run that exercises the case. It says what covers the case, not that the run passes. The run records say that.
 
