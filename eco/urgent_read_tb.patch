@@ -1,6 +1,6 @@
 --- a/tb/uci_tb.sv
 +++ b/tb/uci_tb.sv
-@@ -171,6 +171,7 @@
+@@ -189,6 +189,7 @@
    longint last_accepted_cycle[NUM_USERS];
    longint first_csi2_cycle[NUM_USERS];
    longint first_held_cycle[NUM_USERS];
@@ -8,7 +8,7 @@
    longint issue_cycle[NUM_USERS];
    longint direct_seen_cycle[NUM_USERS];
    int job_order[SLICES][$];
-@@ -287,6 +288,7 @@
+@@ -306,6 +307,7 @@
        last_accepted_cycle[u] = -1;
        first_csi2_cycle[u] = -1;
        first_held_cycle[u] = -1;
@@ -16,7 +16,7 @@
        issue_cycle[u] = -1000;
        direct_seen_cycle[u] = -1000;
        seen_held[u] = 0;
-@@ -342,6 +344,7 @@
+@@ -361,6 +363,7 @@
    function automatic void held_seen(int user, bit csi2);
      if (csi2 && first_csi2_cycle[user] < 0) first_csi2_cycle[user] = cycle;
      if (first_held_cycle[user] < 0) first_held_cycle[user] = cycle;
@@ -24,7 +24,7 @@
      if (!seen_held[user]) begin
        seen_held[user] = 1;
        job_order[user % SLICES].push_back(user);
-@@ -2546,6 +2549,116 @@
+@@ -4181,6 +4184,116 @@
      check_counters("merge random");
    endtask
  
@@ -138,15 +138,36 @@
 +    check_counters("urgent read");
 +  endtask
 +
+   // test selection
+   typedef enum {
+     NO_CASE,
+@@ -4192,6 +4305,7 @@
+     CSI_PLACEHOLDER,
+     BANK_CONFLICT,
+     MERGE_RANDOM,
++    URGENT_READ,
+     BACKPRESSURE,
+     SECOND_PASS_DELAY,
+     UCI_DENSE,
+@@ -4245,7 +4359,7 @@
+       "random_users": run_cases('{RANDOM_USERS});
+       "wide_symbol": run_cases('{WIDE_SYMBOL});
+       "harq_small": run_cases('{HARQ_SMALL, CSI_PLACEHOLDER});
+-      "bank_conflict": run_cases('{BANK_CONFLICT, MERGE_RANDOM});
++      "bank_conflict": run_cases('{BANK_CONFLICT, MERGE_RANDOM, URGENT_READ});
+       "backpressure": run_cases('{BACKPRESSURE, SECOND_PASS_DELAY});
+       "uci_dense": run_cases('{UCI_DENSE, HELD_CSI2_RATE, KEPT_REGION_RATE, RING_FULL_RATE,
+                                URGENT_MERGE_RATE});
+@@ -4312,6 +4426,12 @@
+     running_case = NO_CASE;
+   end
+ 
++  initial begin
++    wait (running_case == URGENT_READ);
++    urgent_read_cases();
++    running_case = NO_CASE;
++  end
++
    initial begin
-     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2568,6 +2681,8 @@
-         test_bank_conflict();
-         restart("merge_random");
-         merge_random_cases();
-+        restart("urgent_read");
-+        urgent_read_cases();
-       end
-       "backpressure": begin
-         test_backpressure();
+     wait (running_case == BACKPRESSURE);
+     test_backpressure();

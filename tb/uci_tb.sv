@@ -4181,7 +4181,57 @@ module uci_tb;
     check_counters("merge random");
   endtask
 
+  // test selection
+  typedef enum {
+    NO_CASE,
+    WORKLOAD,
+    LATENCY,
+    RANDOM_USERS,
+    WIDE_SYMBOL,
+    HARQ_SMALL,
+    CSI_PLACEHOLDER,
+    BANK_CONFLICT,
+    MERGE_RANDOM,
+    BACKPRESSURE,
+    SECOND_PASS_DELAY,
+    UCI_DENSE,
+    HELD_CSI2_RATE,
+    KEPT_REGION_RATE,
+    RING_FULL_RATE,
+    URGENT_MERGE_RATE,
+    RESETS,
+    ERRORS,
+    DEADLINE_WRAP,
+    MODEL_CASES,
+    SLOT_OVERLAP,
+    SIZER_RACE,
+    MERGE_CASES,
+    KEPT_REGIONS,
+    KEPT_GIVEN_UP,
+    RESULT_DELAYS,
+    HELD_JOB_WRITES,
+    RING_WAIT,
+    NEXT_SLOT_MERGE,
+    BUSY_READOUT_KEEP,
+    JOB_OUTLASTS_SLOT,
+    KEPT_NEXT_RESULT_12
+  } bench_case_t;
+
+  // Each case runs in an initial block of its own, which waits for its name and clears it at the
+  // end. With every case in one block, Verilator's code for that block took an hour to compile.
+  bench_case_t running_case;
+
+  task automatic run_cases(input bench_case_t cases[$]);
+    foreach (cases[i]) begin
+      if (i > 0) restart(cases[i].name().tolower());
+      running_case = cases[i];
+      wait (running_case == NO_CASE);
+    end
+    finish();
+  endtask
+
   initial begin
+    running_case = NO_CASE;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
@@ -4190,71 +4240,219 @@ module uci_tb;
     power_on();
     info($sformatf("test %s, seed %0d", test_name, seed));
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "random_users": test_random_users();
-      "wide_symbol": test_wide_symbol();
-      "harq_small": begin
-        test_harq_small();
-        restart("csi_placeholder");
-        csi_placeholder_cases();
+      "workload": run_cases('{WORKLOAD});
+      "latency": run_cases('{LATENCY});
+      "random_users": run_cases('{RANDOM_USERS});
+      "wide_symbol": run_cases('{WIDE_SYMBOL});
+      "harq_small": run_cases('{HARQ_SMALL, CSI_PLACEHOLDER});
+      "bank_conflict": run_cases('{BANK_CONFLICT, MERGE_RANDOM});
+      "backpressure": run_cases('{BACKPRESSURE, SECOND_PASS_DELAY});
+      "uci_dense": run_cases('{UCI_DENSE, HELD_CSI2_RATE, KEPT_REGION_RATE, RING_FULL_RATE,
+                               URGENT_MERGE_RATE});
+      "resets": run_cases('{RESETS});
+      "errors": run_cases('{ERRORS});
+      "deadline_wrap": run_cases('{DEADLINE_WRAP});
+      "model_cases": run_cases('{MODEL_CASES, SLOT_OVERLAP, SIZER_RACE, MERGE_CASES, KEPT_REGIONS,
+                                 KEPT_GIVEN_UP, RESULT_DELAYS, HELD_JOB_WRITES, RING_WAIT,
+                                 NEXT_SLOT_MERGE, BUSY_READOUT_KEEP, JOB_OUTLASTS_SLOT,
+                                 KEPT_NEXT_RESULT_12});
+      default: begin
+        fail($sformatf("no test named %s", test_name));
+        finish();
       end
-      "bank_conflict": begin
-        test_bank_conflict();
-        restart("merge_random");
-        merge_random_cases();
-      end
-      "backpressure": begin
-        test_backpressure();
-        restart("second_pass_delay");
-        second_pass_delay_cases();
-      end
-      "uci_dense": begin
-        test_uci_dense();
-        restart("held_csi2_rate");
-        held_csi2_rate_case();
-        restart("kept_region_rate");
-        kept_region_rate_case();
-        restart("ring_full_rate");
-        ring_full_rate_case();
-        restart("urgent_merge_rate");
-        urgent_merge_rate_case();
-      end
-      "resets": test_resets();
-      "errors": test_errors();
-      "deadline_wrap": test_deadline_wrap();
-      "model_cases": begin
-        test_model_cases();
-        restart("slot_overlap");
-        slot_overlap_cases();
-        restart("sizer_race");
-        sizer_race_cases();
-        restart("merge_cases");
-        merge_cases();
-        restart("kept_regions");
-        kept_region_cases();
-        restart("kept_given_up");
-        kept_given_up_cases();
-        restart("result_delays");
-        result_delay_cases();
-        restart("held_job_writes");
-        held_job_writes_case();
-        restart("ring_wait");
-        ring_wait_case();
-        restart("next_slot_merge");
-        next_slot_merge_case();
-        restart("busy_readout_keep");
-        busy_readout_keep_case();
-        restart("job_outlasts_slot");
-        job_outlasts_slot_case();
-        for (int offset = 12; offset <= 18; offset++) begin
-          restart($sformatf("kept_next_result_%0d", offset));
-          kept_next_result_case(offset);
-        end
-      end
-      default: fail($sformatf("no test named %s", test_name));
     endcase
-    finish();
+  end
+
+  // cases
+  initial begin
+    wait (running_case == WORKLOAD);
+    test_workload();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == LATENCY);
+    test_latency();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == RANDOM_USERS);
+    test_random_users();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == WIDE_SYMBOL);
+    test_wide_symbol();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == HARQ_SMALL);
+    test_harq_small();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == CSI_PLACEHOLDER);
+    csi_placeholder_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == BANK_CONFLICT);
+    test_bank_conflict();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == MERGE_RANDOM);
+    merge_random_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == BACKPRESSURE);
+    test_backpressure();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == SECOND_PASS_DELAY);
+    second_pass_delay_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == UCI_DENSE);
+    test_uci_dense();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == HELD_CSI2_RATE);
+    held_csi2_rate_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == KEPT_REGION_RATE);
+    kept_region_rate_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == RING_FULL_RATE);
+    ring_full_rate_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == URGENT_MERGE_RATE);
+    urgent_merge_rate_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == RESETS);
+    test_resets();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == ERRORS);
+    test_errors();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == DEADLINE_WRAP);
+    test_deadline_wrap();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == MODEL_CASES);
+    test_model_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == SLOT_OVERLAP);
+    slot_overlap_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == SIZER_RACE);
+    sizer_race_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == MERGE_CASES);
+    merge_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == KEPT_REGIONS);
+    kept_region_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == KEPT_GIVEN_UP);
+    kept_given_up_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == RESULT_DELAYS);
+    result_delay_cases();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == HELD_JOB_WRITES);
+    held_job_writes_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == RING_WAIT);
+    ring_wait_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == NEXT_SLOT_MERGE);
+    next_slot_merge_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == BUSY_READOUT_KEEP);
+    busy_readout_keep_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == JOB_OUTLASTS_SLOT);
+    job_outlasts_slot_case();
+    running_case = NO_CASE;
+  end
+
+  // the later offsets restart within the block
+  initial begin
+    wait (running_case == KEPT_NEXT_RESULT_12);
+    kept_next_result_case(12);
+    for (int offset = 13; offset <= 18; offset++) begin
+      restart($sformatf("kept_next_result_%0d", offset));
+      kept_next_result_case(offset);
+    end
+    running_case = NO_CASE;
   end
 
 endmodule
