@@ -122,7 +122,7 @@ The last column names the testbench run or flow run that exercises the case. It 
    * - DR-22
      - A frozen exception list taken from the synthesized difference misses the base's repair cells on the changed nets, and the frozen check fails. Taken from the run's own changes, it excepts whatever moved, so the check tests nothing.
      - medium
-     - The list is predicted before the layout from the base database and the netlist difference (replaced and re-mapped gates, repair cells on their nets by connectivity, the new flops), and the observed changes must be a subset of it.
+     - The list is predicted before the layout from the base database and the netlist difference (replaced and re-mapped gates, repair cells on their nets by connectivity, the new flops), and the observed changes must be a subset of it. The gates of the base on register-to-register paths through those cells are predicted as a class of their own, which may only take another threshold flavour where it stands.
      - the frozen check of ``uci_slice_eco``, and its negative case that moves one store gate outside the list
    * - DR-23
      - Where a revision uses a spare, a list that still names it as free lets a later metal-only change reuse a cell that already carries logic.

@@ -10,6 +10,7 @@ FROZEN_KEEP := ports,pins,pin_order,outline,clock_tree,placement
 FROZEN_KEEP_OUT := spare_*
 FROZEN_FLOPS := ^(SDF|DFF)
 FROZEN_FILL := ^(DECAP|FILLER)
+FROZEN_FLAVOURS := _ASAP7_75t_(L|SL)$$
 FROZEN_GATES := ^(AND|OR|NAND|NOR|XOR|XNOR|AO|OA)
 FROZEN_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib.gz)) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 FROZEN_LIST = taskset -c $(FROZEN_CPUS) $(PYTHON) flow/urgent_read/frozen_list.py
@@ -41,7 +42,7 @@ urgent-read-frozen-predict:
 urgent-read-frozen-check: urgent-read-frozen-predict
 	$(call frozen_need,$(FROZEN_START) $(FROZEN_REVISED))
 	$(FROZEN_LIST) check --predicted $(FROZEN_PREDICTED) --base-def $(FROZEN_START) --revised-def $(FROZEN_REVISED) \
-	  --flop-masters '$(FROZEN_FLOPS)' --fill-masters '$(FROZEN_FILL)' --fragment $(FROZEN_BUILD)/$(notdir $(FROZEN_FRAGMENT)) \
+	  --flop-masters '$(FROZEN_FLOPS)' --fill-masters '$(FROZEN_FILL)' --flavours '$(FROZEN_FLAVOURS)' --fragment $(FROZEN_BUILD)/$(notdir $(FROZEN_FRAGMENT)) \
 	  --keep $(FROZEN_KEEP) --target urgent-read-frozen-list --sources $(FROZEN_INPUTS) $(FROZEN_START) $(FROZEN_REVISED)
 
 # the table again, which must equal the committed copy
@@ -56,15 +57,24 @@ urgent-read-frozen-signoff:
 
 # a copy of the revision with one gate of the store outside the prediction moved by four sites:
 # the check and the sign-off's frozen check must both fail on it, and both must name the gate
+# A second copy gives one gate of the store outside every predicted class its low-threshold twin
+# in place, and the check must fail on it and name the gate.
 FROZEN_MOVED := $(FROZEN_BUILD)/moved.def
+FROZEN_LOWERED := $(FROZEN_BUILD)/lowered.def
 urgent-read-frozen-negative: urgent-read-frozen-predict
 	$(call frozen_need,$(FROZEN_START) $(FROZEN_REVISED))
 	$(FROZEN_LIST) shift --predicted $(FROZEN_PREDICTED) --def $(FROZEN_REVISED) --cell 'u_store.*' \
 	  --gate-masters '$(FROZEN_GATES)' --sites 4 --out $(FROZEN_MOVED)
 	! $(FROZEN_LIST) check --predicted $(FROZEN_PREDICTED) --base-def $(FROZEN_START) --revised-def $(FROZEN_MOVED) \
-	  --flop-masters '$(FROZEN_FLOPS)' --fill-masters '$(FROZEN_FILL)' > $(FROZEN_BUILD)/moved_check.log
+	  --flop-masters '$(FROZEN_FLOPS)' --fill-masters '$(FROZEN_FILL)' --flavours '$(FROZEN_FLAVOURS)' > $(FROZEN_BUILD)/moved_check.log
 	cat $(FROZEN_BUILD)/moved_check.log
 	grep -F "  not predicted: moved $$(cat $(FROZEN_MOVED).cell) (" $(FROZEN_BUILD)/moved_check.log
 	! $(FROZEN_SIGNOFF) --out $(FROZEN_BUILD)/frozen_negative -D revised_def=$(FROZEN_MOVED) > $(FROZEN_BUILD)/moved_signoff.log 2>&1
 	tail -n 5 $(FROZEN_BUILD)/moved_signoff.log
 	$(FROZEN_LIST) verdict --report $(FROZEN_BUILD)/frozen_negative/report.json --cell "$$(cat $(FROZEN_MOVED).cell)"
+	$(FROZEN_LIST) lower --predicted $(FROZEN_PREDICTED) --base-def $(FROZEN_START) --def $(FROZEN_REVISED) --cell 'u_store.*' \
+	  --gate-masters '$(FROZEN_GATES)' --from-suffix _ASAP7_75t_L --to-suffix _ASAP7_75t_SL --out $(FROZEN_LOWERED)
+	! $(FROZEN_LIST) check --predicted $(FROZEN_PREDICTED) --base-def $(FROZEN_START) --revised-def $(FROZEN_LOWERED) \
+	  --flop-masters '$(FROZEN_FLOPS)' --fill-masters '$(FROZEN_FILL)' --flavours '$(FROZEN_FLAVOURS)' > $(FROZEN_BUILD)/lowered_check.log
+	cat $(FROZEN_BUILD)/lowered_check.log
+	grep -F "  not predicted: resized $$(cat $(FROZEN_LOWERED).cell) (" $(FROZEN_BUILD)/lowered_check.log

@@ -495,6 +495,49 @@ def repair_cells(layout, base, gates, keep_out):
     return sorted(found)
 
 
+def path_gates(layout, masters, starts, keep_out):
+    """Gates of the base on register-to-register paths through the given cells.
+
+    The search runs forward from the cells' outputs and backward from their inputs, through
+    combinational cells of the core, and stops at registers, macros, ports and clock nets.
+    """
+    drivers = {}
+    for name, (_, _, pins) in layout.cells.items():
+        for _, direction, net in pins:
+            if direction == "OUTPUT":
+                drivers[net] = name
+
+    def combinational(name):
+        master, master_type, pins = layout.cells[name]
+        if master_type != "CORE" or master not in masters or masters[master].state:
+            return False
+        return listed(name, keep_out) and not any(net in layout.clock_nets for _, _, net in pins)
+
+    found = set()
+    for forward in (True, False):
+        queue = [(name, forward) for name in starts if name in layout.cells]
+        seen = set()
+        while queue:
+            name, _ = queue.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            for _, direction, net in layout.cells[name][2]:
+                if net in layout.clock_nets:
+                    continue
+                if forward and direction == "OUTPUT":
+                    neighbours = layout.loads.get(net, [])
+                elif not forward and direction == "INPUT":
+                    neighbours = [drivers[net]] if net in drivers else []
+                else:
+                    continue
+                for neighbour in neighbours:
+                    if neighbour not in seen and combinational(neighbour):
+                        found.add(neighbour)
+                        queue.append((neighbour, forward))
+    return sorted(found)
+
+
 # prediction
 
 def predict(arguments):
@@ -525,6 +568,8 @@ def predict(arguments):
     repairs = [name for name in repair_cells(layout, base, gates, keep_out) if name not in gates]
     loaded = sorted(name for name in changes["loaded"] if listed(name, keep_out) and name not in gates
                     and name not in repairs)
+    named = set(gates) | set(repairs) | set(loaded)
+    flavour = [name for name in path_gates(layout, masters, gates + loaded, keep_out) if name not in named]
     with open(arguments.out, "w") as stream:
         for kind in ("removed", "resized", "remade"):
             for name in taken[kind]:
@@ -535,6 +580,8 @@ def predict(arguments):
             stream.write("loaded %s\n" % name)
         for name in new_registers:
             stream.write("register %s\n" % name)
+        for name in flavour:
+            stream.write("flavour %s\n" % name)
 
     print("frozen list: the synthesized netlists differ at %d endpoints, whose fan-in holds %d gates of the base"
           % (len(changed), len(reachable)))
@@ -543,6 +590,8 @@ def predict(arguments):
           "registers, %d names in all"
           % (len(taken["removed"]), len(taken["resized"]), len(taken["remade"]), len(repairs), len(loaded),
              len(new_registers), len(gates) + len(repairs) + len(loaded) + len(new_registers)))
+    print("frozen list: predicted %d gates of the base on paths through them, which may only change threshold "
+          "flavour in place" % len(flavour))
 
 
 def read_prediction(path):
@@ -550,7 +599,8 @@ def read_prediction(path):
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             words = line.split()
-            if len(words) != 2 or words[0] not in ("removed", "resized", "remade", "repair", "loaded", "register"):
+            if len(words) != 2 or words[0] not in ("removed", "resized", "remade", "repair", "loaded", "register",
+                                                   "flavour"):
                 fail("%s:%d: unread line: %s" % (path, number, line.strip()))
             predicted[words[0]].add(words[1])
     if not predicted:
@@ -564,9 +614,14 @@ def toml_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
+def same_cell(master, other, flavours):
+    """Two masters that differ only in threshold flavour."""
+    return master != other and re.sub(flavours, "", master) == re.sub(flavours, "", other)
+
+
 def check(arguments):
     predicted = read_prediction(arguments.predicted)
-    names = set().union(*predicted.values())
+    names = set().union(*(cells for kind, cells in predicted.items() if kind != "flavour"))
     base = components(arguments.base_def)
     revised = components(arguments.revised_def)
     flops = re.compile(arguments.flop_masters)
@@ -588,10 +643,17 @@ def check(arguments):
             changes["removed"].append((plain(name), master))
 
     # a new cell is not in the start layout, but a new register is a new sink of the clock tree
+    # a gate on a path through the change may take another threshold flavour where it stands
     outside = []
+    lowered = []
+    moved = set(name for name, _ in changes["moved"])
     for kind in ("added", "removed", "resized", "moved"):
         for name, master in sorted(changes[kind]):
             if kind == "added" and not flops.match(master):
+                continue
+            if kind == "resized" and name not in names and name in predicted["flavour"] and name not in moved \
+                    and same_cell(master, base[name][0], arguments.flavours):
+                lowered.append(name)
                 continue
             if name not in names:
                 outside.append("%s %s (%s)" % (kind, name, master))
@@ -602,7 +664,8 @@ def check(arguments):
     touched = set(name for kind in ("removed", "resized", "moved") for name, _ in changes[kind]) | set(registers)
     print("frozen list: predicted names that changed: %s"
           % ", ".join("%s %d of %d" % (kind, len(predicted[kind] & touched), len(predicted[kind]))
-                      for kind in ("removed", "resized", "remade", "repair", "loaded", "register")))
+                      for kind in ("removed", "resized", "remade", "repair", "loaded", "register", "flavour")))
+    print("frozen list: %d gates of the base changed threshold flavour in place" % len(lowered))
     if outside:
         for entry in outside:
             print("  not predicted: " + entry)
@@ -641,7 +704,8 @@ DEF_ROW = re.compile(r"^ROW\s.*\sSTEP\s+(\d+)\s+\d+\s*;")
 
 
 def shift(arguments):
-    names = set().union(*read_prediction(arguments.predicted).values())
+    predicted = read_prediction(arguments.predicted)
+    names = set().union(*(cells for kind, cells in predicted.items() if kind != "flavour"))
     with open(arguments.def_file) as stream:
         lines = stream.read().split("\n")
     steps = [int(match.group(1)) for match in map(DEF_ROW.match, lines) if match]
@@ -669,6 +733,38 @@ def shift(arguments):
         print("frozen list: %s (%s) moved by %d sites in %s" % (name, match.group(4), arguments.sites, arguments.out))
         return
     fail("no cell of %s outside the prediction in %s" % (arguments.cell, arguments.def_file))
+
+
+def lower(arguments):
+    """A copy of the revision with one gate of the base outside every predicted class given its other flavour."""
+    names = set().union(*read_prediction(arguments.predicted).values())
+    base = components(arguments.base_def)
+    with open(arguments.def_file) as stream:
+        lines = stream.read().split("\n")
+    inside = False
+    for index, line in enumerate(lines):
+        if line.startswith("COMPONENTS"):
+            inside = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        match = DEF_COMPONENT.match(line) if inside else None
+        if not match:
+            continue
+        name = plain(match.group(2))
+        master = match.group(4)
+        if name in names or not fnmatch.fnmatchcase(name, arguments.cell) or not re.match(arguments.gate_masters, master) \
+                or not master.endswith(arguments.from_suffix) or base.get(match.group(2), (None,))[0] != master:
+            continue
+        twin = master[:-len(arguments.from_suffix)] + arguments.to_suffix
+        lines[index] = "".join(match.group(1, 2, 3)) + twin + "".join(match.group(5, 6, 7))
+        with open(arguments.out, "w") as stream:
+            stream.write("\n".join(lines))
+        with open(arguments.out + ".cell", "w") as stream:
+            stream.write(name + "\n")
+        print("frozen list: %s (%s) given %s in %s" % (name, master, twin, arguments.out))
+        return
+    fail("no gate of %s outside the prediction in %s" % (arguments.cell, arguments.def_file))
 
 
 def verdict(arguments):
@@ -705,6 +801,7 @@ def main():
     command.add_argument("--revised-def", required=True)
     command.add_argument("--flop-masters", required=True)
     command.add_argument("--fill-masters", required=True)
+    command.add_argument("--flavours", required=True, help="master name suffix of the threshold flavour")
     command.add_argument("--fragment", help="the [frozen] table to write when the check passes")
     command.add_argument("--keep")
     command.add_argument("--target", help="make target named in the fragment")
@@ -718,6 +815,16 @@ def main():
     command.add_argument("--sites", type=int, required=True)
     command.add_argument("--out", required=True)
 
+    command = commands.add_parser("lower")
+    command.add_argument("--predicted", required=True)
+    command.add_argument("--base-def", required=True)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--cell", required=True)
+    command.add_argument("--gate-masters", required=True)
+    command.add_argument("--from-suffix", required=True)
+    command.add_argument("--to-suffix", required=True)
+    command.add_argument("--out", required=True)
+
     command = commands.add_parser("verdict")
     command.add_argument("--report", required=True)
     command.add_argument("--cell", required=True)
@@ -725,7 +832,7 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "check" and arguments.fragment and not (arguments.keep and arguments.target and arguments.sources):
         parser.error("--fragment needs --keep, --target and --sources")
-    {"predict": predict, "check": check, "shift": shift, "verdict": verdict}[arguments.command](arguments)
+    {"predict": predict, "check": check, "shift": shift, "lower": lower, "verdict": verdict}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

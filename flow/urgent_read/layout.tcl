@@ -396,13 +396,94 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 detailed_route -check_only -output_drc $build/final_drc.rpt
 
+# timing on extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+stage_report urgent_routed
+
+# threshold flavour of the base's gates on late paths
+# Sizing reaches only the change's own cells, and a late path through the change can leave the
+# rest of its delay in gates of the base (U42: -3.1 ps at the readout's walk registers, with half
+# the path in the base's walk logic). Such a gate takes its low-threshold twin, which has the same
+# footprint and pins, so that no cell moves and no wire changes. On each path under the margin
+# that passes a changed cell, the base gate of most delay is swapped if its hold slack keeps the
+# margin and a reserve, and the rounds stop when no such path or gate is left.
+proc base_gate_delay {pin previous} {
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set before [expr {max([get_property $previous arrival_max_rise], [get_property $previous arrival_max_fall])}]
+    return [expr {$arrival - $before}]
+}
+
+proc lower_flavour {margin hold_limit changed} {
+    set block [ord::get_db_block]
+    set swapped {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        # the path lists its pins from the endpoint back
+        set pins [lreverse [[$path_end path] pins]]
+        set through 0
+        set best ""
+        set best_delay 0.0
+        set previous ""
+        foreach pin $pins {
+            set name [regsub {/[^/]+$} [get_full_name $pin] ""]
+            if {[dict exists $changed $name]} {
+                set through 1
+            }
+            set inst [$block findInst $name]
+            if {$previous ne "" && $inst ne "NULL" && [get_property $pin direction] eq "output"} {
+                set master [[$inst getMaster] getName]
+                set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+                set output [$inst getFirstOutput]
+                if {[regexp {_ASAP7_75t_L$} $master] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]
+                    && $output ne "NULL" && [[$output getNet] getSigType] ne "CLOCK"
+                    && $twin ne "NULL" && ![dict exists $changed $name] && $name ni $swapped
+                    && [get_property $pin slack_min] >= $hold_limit} {
+                    set delay [base_gate_delay $pin $previous]
+                    if {$delay > $best_delay} {
+                        set best $inst
+                        set best_delay $delay
+                    }
+                }
+            }
+            set previous $pin
+        }
+        if {$through && $best ne ""} {
+            lappend swapped [$best getName]
+            $best swapMaster [[ord::get_db] findMaster [regsub {_L$} [[$best getMaster] getName] _SL]]
+        }
+    }
+    return $swapped
+}
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $status $name] || $name in $remade || $name in $loaded} {
+        dict set changed $name 1
+    }
+}
+set flavour_margin 10
+set flavour_hold_reserve 10
+set lowered {}
+for {set round 0} {$round < 20} {incr round} {
+    set swapped [lower_flavour $flavour_margin [expr {$hold_margin + $flavour_hold_reserve}] $changed]
+    if {![llength $swapped]} {
+        break
+    }
+    lappend lowered {*}$swapped
+    read_spef $build/final.spef
+    puts "urgent read: round $round lowered the flavour of [llength $swapped] gates of the base, setup [sta::format_time [sta::worst_slack_cmd max] 1]"
+}
+set stream [open $build/lowered.txt w]
+foreach name $lowered {
+    puts $stream $name
+}
+close $stream
+puts "urgent read: [llength $lowered] gates of the base lowered in flavour"
+
 # final database, layout and netlist
 write_db $build/finish.odb
 write_def $build/final.def
 write_verilog $build/final.v
-
-# final timing on extracted wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/final.spef
-read_spef $build/final.spef
 stage_report final
