@@ -189,12 +189,14 @@ top-scan-check-negative: $(TOP_SCAN_DEF)
 # flat timing with the slices' routed netlists and parasitics, against the top's own figures
 TOP_STA = taskset -c $(TOP_CPUS) sta -no_splash -exit
 top-flat-timing: $(TOP_BUILD)/final.v
+	$(TOP_PNR) scripts/flat_reference.tcl
 	$(TOP_STA) scripts/flat_timing.tcl
 
 # the comparison must fail when a section of the top's figures is missing
 top-flat-timing-negative: $(TOP_BUILD)/final.v
 	sed '/^== hold ff$$/,$$d' $(TOP_BUILD)/hier_endpoints.rpt > $(TOP_BUILD)/hier_endpoints_cut.rpt
 	! grep -q '^== hold ff' $(TOP_BUILD)/hier_endpoints_cut.rpt
+	$(TOP_PNR) scripts/flat_reference.tcl
 	! FLAT_HIER=$(TOP_BUILD)/hier_endpoints_cut.rpt $(TOP_STA) scripts/flat_timing.tcl > $(TOP_BUILD)/flat_cut.log 2>&1
 	grep -q "section 'hold ff' is missing" $(TOP_BUILD)/flat_cut.log
 

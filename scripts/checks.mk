@@ -109,9 +109,11 @@ FLAT_TIMING_DIR ?= $(CHECKS_PD)/flat
 FLAT_TIMING_INPUTS = $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/hier_endpoints.rpt $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef
 CHECK_STA_THREADS ?= 4
 CHECK_STA = taskset -c $(CHECKS_PD_CPUS) sta -no_splash -threads $(CHECK_STA_THREADS) -exit
+CHECK_PNR = taskset -c $(CHECKS_PD_CPUS) $(PNR_RUN)
 
 check-flat-timing:
 	$(call show_inputs,$(FLAT_TIMING_INPUTS))
+	FLAT_OUT=$(FLAT_TIMING_DIR) $(CHECK_PNR) scripts/flat_reference.tcl
 	FLAT_OUT=$(FLAT_TIMING_DIR) $(CHECK_STA) scripts/flat_timing.tcl
 
 # the comparison must fail when a section of the top's figures is missing
@@ -120,5 +122,6 @@ check-flat-timing-negative:
 	$(call show_inputs,$(FLAT_TIMING_INPUTS))
 	sed '/^== hold ff$$/,$$d' $(TOP_BUILD)/hier_endpoints.rpt > $(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt
 	! grep -q '^== hold ff' $(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt
+	FLAT_OUT=$(FLAT_TIMING_DIR)/cut $(CHECK_PNR) scripts/flat_reference.tcl
 	! FLAT_HIER=$(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt FLAT_OUT=$(FLAT_TIMING_DIR)/cut $(CHECK_STA) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/cut/flat_timing.log 2>&1
 	grep -q "section 'hold ff' is missing" $(FLAT_TIMING_DIR)/cut/flat_timing.log

@@ -29,10 +29,45 @@ read_verilog $slice_netlist
 read_verilog $top_netlist
 link_design $design
 
+# port budgets from the registers that the top's own timing chose (flat_reference.tcl)
+set reference_file [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : "$out_dir/reference_pins.txt"}]
+if {![file exists $reference_file]} {
+    error "missing $reference_file"
+}
+set references [dict create]
+set handle [open $reference_file]
+while {[gets $handle line] >= 0} {
+    if {[llength $line] != 2} {
+        error "unparsed line in $reference_file: $line"
+    }
+    dict set references {*}$line
+}
+close $handle
+proc flat_reference {clock} {
+    if {![dict exists $::references $clock]} {
+        error "no reference register for $clock in $::reference_file"
+    }
+    set pin [get_pins -quiet [dict get $::references $clock]]
+    if {![llength $pin]} {
+        error "no pin [dict get $::references $clock] in the flat design"
+    }
+    return [list -clock $clock -reference_pin $pin]
+}
+set stream [open $func_sdc]
+set constraints [read $stream]
+close $stream
+if {[string first {[at_mean_arrival } $constraints] < 0} {
+    error "$func_sdc sets no budget against the mean clock arrival"
+}
+set flat_sdc $out_dir/flat_func.sdc
+set stream [open $flat_sdc w]
+puts -nonewline $stream [string map {{[at_mean_arrival } {[flat_reference }} $constraints]
+close $stream
+
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 read_spef $top_spef
+read_sdc $flat_sdc
+set_propagated_clock [all_clocks]
 set slice_insts [lsort [lmap cell [get_cells -filter "ref_name == $slice_master"] {get_full_name $cell}]]
 if {[llength $slice_insts] != 8} {
     error "expected 8 instances of $slice_master in the flat design, found [llength $slice_insts]"
