@@ -2722,14 +2722,13 @@ module uci_tb;
   endfunction
 
   // two slots behind a job that its UCI stream holds
-  // user 0 sends 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 on REs
-  // 1 to 11 and 13 to 19, and UL-SCH on REs 20 to 23. Slot A's job waits on the held UCI stream 0,
-  // so slot B's candidates wait behind it and the input stops, with B's end, C's start and C's
-  // first candidate queued close behind each other. C starts while A's job still reads and B has
-  // ended with its result accepted, so B's region waits behind A's job and takes its own job
-  // next, and C's region must hold C's own 18 candidates
-  task automatic held_job_writes_case();
-    string what;
+  // the user, one of slice 0's, sends 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18
+  // candidates of entry 0 on REs 1 to 11 and 13 to 19, and UL-SCH on REs 20 to 23. Slot A's job
+  // waits on the held UCI stream 0, so slot B's candidates wait behind it and the input stops,
+  // with B's end, C's start and C's first candidate queued close behind each other. C starts
+  // while A's job still reads and B has ended with its result accepted, so B's region waits
+  // behind A's job and takes its own job next, and C's region must hold C's own 18 candidates
+  task automatic held_job_writes(int user, string what, bit counters = 1);
     int slot_a;
     int slot_b;
     int slot_c;
@@ -2738,38 +2737,37 @@ module uci_tb;
     longint b_last;
     int errors_before;
     errors_before = errors;
-    what = "two slots behind a job held by its UCI stream";
     watchdog_cycles = cycle + 20000;
-    configure(0, entry0_config(0, 2, 0, 2, 18));
+    configure(user, entry0_config(user, 2, 0, 2, 18));
     enable();
     watch_pins();
 
     // slot A, and its job behind the held stream
-    push_slot(0, 0);
-    wait_slot_end(0, 1);
+    push_slot(0, user);
+    wait_slot_end(user, 1);
     wait_drain(2000, {what, ", slot A"});
-    slot_a = model.users[0].slot;
+    slot_a = model.users[user].slot;
     slot_b = (slot_a + 1) % 4;
     slot_c = (slot_a + 2) % 4;
     uci_hold[0] = 1;
-    send_result(0, 0, 0, slot_a, 3000);
+    send_result(user, 0, 0, slot_a, 3000);
     while (result_queue.size() != 0 || result_presenting) @(posedge clk);
     moved = part1_moved_cycle;
 
     // B and C back to back 30 cycles later, B's result 20 cycles into B, and the stream freed 10
     // cycles after that
     before_edge(moved + 30);
-    push_slot(0, 0);
-    push_slot(0, 0);
-    do @(negedge clk); while (!model.users[0].in_slot);
+    push_slot(0, user);
+    push_slot(0, user);
+    do @(negedge clk); while (!model.users[user].in_slot);
     b_first = cycle;
     before_edge(b_first + 20);
-    send_result(0, 0, 0, slot_b, 3000);
+    send_result(user, 0, 0, slot_b, 3000);
     before_edge(b_first + 30);
     uci_hold[0] = 0;
     if (part1_moved_cycle != b_first + 20)
       fail($sformatf("%s: B's result moved %0d cycles after B's first RE, not 20", what, part1_moved_cycle - b_first));
-    do @(negedge clk); while (slots_ended[0] < 2);
+    do @(negedge clk); while (slots_ended[user] < 2);
     b_last = cycle;
     info($sformatf("%s: B's first RE at %0d, its result at %0d, its last RE at %0d", what, b_first,
                    part1_moved_cycle, b_last));
@@ -2778,22 +2776,34 @@ module uci_tb;
     // C's result once C has ended, its CSI part-1 words have left and B's job has sent a word.
     // B's entry leaves the scheduler only when its job is issued, and a result for C before that
     // is a duplicate, so the result is kept clear of that instant, which the ports do not show
-    wait_slot_end(0, 3);
-    while ((model.users[0].direct_uci.size() != 0 || csi2_words[0][slot_b] == 0) && cycle < b_last + 2000) @(posedge clk);
-    if (csi2_words[0][slot_b] == 0) fail($sformatf("%s: B's job sent no word within 2000 cycles of B's end", what));
-    send_result(0, 0, 0, slot_c, 3000);
+    wait_slot_end(user, 3);
+    while ((model.users[user].direct_uci.size() != 0 || csi2_words[user][slot_b] == 0) && cycle < b_last + 2000) @(posedge clk);
+    if (csi2_words[user][slot_b] == 0) fail($sformatf("%s: B's job sent no word within 2000 cycles of B's end", what));
+    send_result(user, 0, 0, slot_c, 3000);
     wait_drain(3000, what);
 
-    info($sformatf("%s: %s; %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b),
-                   csi2_job_text(0, slot_c)));
-    if (!csi2_job_whole(0, slot_a, 18)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
-    if (!csi2_job_whole(0, slot_b, 18))
-      fail($sformatf("%s: B's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(0, slot_b)));
-    if (!csi2_job_whole(0, slot_c, 18))
-      fail($sformatf("%s: C's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(0, slot_c)));
-    check_user(0, what);
-    check_counters(what);
+    info($sformatf("%s: %s; %s; %s", what, csi2_job_text(user, slot_a), csi2_job_text(user, slot_b),
+                   csi2_job_text(user, slot_c)));
+    if (!csi2_job_whole(user, slot_a, 18)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(user, slot_a)));
+    if (!csi2_job_whole(user, slot_b, 18))
+      fail($sformatf("%s: B's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(user, slot_b)));
+    if (!csi2_job_whole(user, slot_c, 18))
+      fail($sformatf("%s: C's job sent %s, expected 18 with the end bit on word 17", what, csi2_job_text(user, slot_c)));
+    check_user(user, what);
+    if (counters) check_counters(what);
     report_errors(what, errors_before);
+  endtask
+
+  task automatic held_job_writes_case();
+    held_job_writes(0, "two slots behind a job held by its UCI stream");
+  endtask
+
+  // the region state keeps each local user apart, so the steps of held_job_writes are repeated
+  // for local users 1 and 2 of slice 0. The counters are read once, at the end, because their
+  // reads take some 2,400 cycles.
+  task automatic held_job_writes_local_case();
+    held_job_writes(8, "two slots behind a job held by its UCI stream, user 8", 0);
+    held_job_writes(16, "two slots behind a job held by its UCI stream, user 16");
   endtask
 
   // next slots that wrap onto the ring words of user 0's held region
@@ -4214,7 +4224,8 @@ module uci_tb;
     NEXT_SLOT_MERGE,
     BUSY_READOUT_KEEP,
     JOB_OUTLASTS_SLOT,
-    KEPT_NEXT_RESULT_12
+    KEPT_NEXT_RESULT_12,
+    HELD_JOB_WRITES_LOCAL
   } bench_case_t;
 
   // Each case runs in an initial block of its own, which waits for its name and clears it at the
@@ -4255,7 +4266,7 @@ module uci_tb;
       "model_cases": run_cases('{MODEL_CASES, SLOT_OVERLAP, SIZER_RACE, MERGE_CASES, KEPT_REGIONS,
                                  KEPT_GIVEN_UP, RESULT_DELAYS, HELD_JOB_WRITES, RING_WAIT,
                                  NEXT_SLOT_MERGE, BUSY_READOUT_KEEP, JOB_OUTLASTS_SLOT,
-                                 KEPT_NEXT_RESULT_12});
+                                 KEPT_NEXT_RESULT_12, HELD_JOB_WRITES_LOCAL});
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish();
@@ -4452,6 +4463,12 @@ module uci_tb;
       restart($sformatf("kept_next_result_%0d", offset));
       kept_next_result_case(offset);
     end
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == HELD_JOB_WRITES_LOCAL);
+    held_job_writes_local_case();
     running_case = NO_CASE;
   end
 
