@@ -183,6 +183,10 @@ Runs
      - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs 1 to 20. Slot A's result moves once its CSI part-1 word has left, and A's last RE follows at least 20 cycles later with slot B one cycle behind it, so A's region is kept. B's result moves 12 to 18 cycles after B's first RE, one offset a case.
      - ``SCHED_STATUS`` reads 1 with B's entry, in a read that ends at most 95 cycles after B's first RE, before B's last RE can move. A's and B's jobs each send 20 CSI part-2 words with the end bit on the last alone, and ``PART1_DROPPED`` and ``JOBS_STALE`` stay 0 as in the model.
      - DR-24
+   * - model_cases (case held_job_writes_local)
+     - The steps of held_job_writes for user 8 and then for user 16, local users 1 and 2 of slice 0, each on stream 0 with UCI stream 0 held. The counters are read once, after user 16's steps.
+     - As in held_job_writes, for each user.
+     - DR-17
 
 Results
 -------
@@ -406,6 +410,21 @@ The new cases, with seed 1 in the event simulator, the testbench of commit ``392
 Before the change busy_readout_keep fails with ``kept region behind another user's job, round 0: words still expected after 3000 cycles: user 0: direct data 0, direct uci 0, held data 0, csi2 20;``, and ``DISCARDED_REGIONS`` of slice 0 and ``JOBS_STALE`` read 1. job_outlasts_slot fails first with ``uci stream 0 CSI part 2 user 0: got data 000000000000ac0a tag 2000080, expected data 00000000000058f6 tag 1000080``, a word of slot 2 where slot 1's was due, and ``JOBS_STALE`` and ``DISCARDED_REGIONS`` read 1. Both lines come from runs of the case alone, because model_cases prints only its first 30 errors. Each check that the two cases add was seen to fail once on a bad input in a copy of the testbench: the check of user 8's words due with user 0's slot sent only after user 8's job had ended, the input-wait check of job_outlasts_slot with 680 candidates a slot, and its check of words due with 40.
 
 All twelve runs pass on the RTL of ``696267c`` (637,687 cycles together). model_cases grows from 147,510 to 165,010 cycles, uci_dense from 53,930 to 65,180 and deadline_wrap from 30,367 to 30,461, against the testbench of ``50736e3`` on its own RTL. On the RTL of ``50736e3`` the new testbench fails model_cases (in slot_overlap, kept_regions, kept_given_up, held_job_writes, busy_readout_keep and job_outlasts_slot) and passes the other eleven runs. The sign-off's record check will list ``bench_ring_full_re_per_cycle`` as a figure not yet recorded. On the merged RTL ``make urgent-bench`` passes its 13 runs, and ``make urgent-mutants`` kills all six mutants, urgent_ignored, urgent_dropped and grant_inverted also in bank_conflict.
+
+Survivors in the region state and the write queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's mutant check (``signoff run signoff/uci_slice.toml --only mutants``) on the testbench of commit ``13aa270`` left four survivors in slice 0, the instance that the slice's bench replaces. The draw names the region state's mutants by the signal they feed, not by the local user. The local user of each was found by tracing the mutated cell in the check's netlist back to the compare of ``job_user`` or ``head_user`` that selects its branch. Each mutant was then copied by hand into a copy of the RTL, switched on in slice 0 alone by a parameter of the copied slice, store and region state, and every copy passed model_cases of the old testbench. All runs in this section used seed 1 in the event simulator.
+
+The first (``uci_region_state.sv``, line 213, local user 2) inverts bit 0 of ``head_slot`` where a slot start that reaches the head under its own user's job, with no region waiting, becomes the next slot. That slot then holds the wrong slot number, and no job can start on it. The case held_job_writes_local kills it. It repeats the steps of held_job_writes for user 8 and then for user 16. In user 16's steps slot B starts under A's job, and the first error is ``two slots behind a job held by its UCI stream, user 16: B's job sent no word within 2000 cycles of B's end``. B's and C's 18 CSI part-2 words never leave, and ``PART1_DROPPED`` reads 2. The old testbench ran held_job_writes for user 0 alone, and its next slot during the readout in the first case of model_cases is on slice 5.
+
+The second (line 206, local user 1) inverts bit 0 of ``state_after`` in the further slot's compare with READING, only where that condition sets ``base``. A reading region then fails the compare, so a further slot start under its own user's job writes its ring position into the base of the region that waits behind the job. held_job_writes_local kills it in user 8's steps, where B waits behind A's job when C starts. B's job reads C's words, and all 18 of its CSI part-2 words are wrong, the first with ``uci stream 0 CSI part 2 user 8: got data 000000000000ff79 tag 1000088, expected data 00000000000005e1 tag 1000088 (the data of candidate 0 of the user's next slot)``.
+
+The third (line 160, local user 1) inverts the compare ``job_user == LOCAL_BITS'(u)`` in the condition that gives up a kept region, in the update for a cycle in which no entry leaves the head of the write queue. No case kills it. It differs from the design only in a cycle in which a job starts while user 8's region is kept and its claim is gone or a slot start of user 8 waits in the queue. The design gives the region up in the first cycle in which that holds, unless user 8's own job starts then, so the job must start in exactly that cycle. With another user's job, the mutant gives the region up one cycle later with the same slot, count, base and discard, and only the status to the scheduler, the write queue's permissions and the discard pulse are a cycle late. That holds because a queued slot start cannot leave in between. Whether a fallen claim can return in the next cycle, which would keep the region, was not checked. With user 8's own job, the mutant discards the next slot as the job starts, where the design keeps it behind the job. ``follower_claimed`` stays 0 while a slot start of the user is queued, so that start later discards the next slot in the design too, with the same count, and until then only the cycle of the ``DISCARDED_REGIONS`` increment differs. The outcomes differ only if user 8's job ends before the start leaves the head. The design then completes the next slot's region, which the start keeps if it is claimed, and the mutant holds no region, so a claimed next slot would lose its job. A case would need a slot start queued in exactly the cycle of a job start, which the pins do not show, and for a lost job a head of the queue blocked for the whole job. A monitor of every slice's region state, in a copy of the testbench that is not kept, counted over the twelve runs of the new testbench on the unchanged RTL the cycles in which a kept region is given up (2, both on local user 0 of slice 1 in model_cases) and those in which the condition meets a job start (none).
+
+The fourth (``uci_write_queue.sv``, line 217) holds bit 1 of ``count`` at 0 in ``count == 3'(k + p)``. The drawn cell is a compare with 4, that of the update for two retired entries (k = 2 with p = 2). It changes no output under any input. ``count`` is the sum of the four ``valid`` bits, so it lies between 0 and 4, and with bit 1 at 0 the compare is true for 4 and 6 alone. This needs no argument about reachable states. The argument above for ``entry[k].user`` in the ``passed`` term (line 118) concerns another term and does not cover this one. A copy with the fault in both compares with 4 (k + p = 4) passed model_cases with the old and the new testbench. A first copy, with bit 1 cleared in the compares with every constant, failed model_cases.
+
+held_job_writes_local adds 6,216 cycles to model_cases (165,010 to 171,226), and the twelve runs take 643,903 cycles together, against 637,687. All twelve pass on the unchanged RTL. The logs of the other eleven runs are unchanged, and so is that of model_cases up to the new case. The copies with the third and the fourth mutant pass all twelve runs of the new testbench. model_cases and bank_conflict pass on revision B's RTL and testbench, made with both patches, and the bench patch still applies, with offsets of 10 and 11 lines.
 
 Known misses
 ~~~~~~~~~~~~
