@@ -426,6 +426,8 @@ The fourth (``uci_write_queue.sv``, line 217) holds bit 1 of ``count`` at 0 in `
 
 held_job_writes_local adds 6,216 cycles to model_cases (165,010 to 171,226), and the twelve runs take 643,903 cycles together, against 637,687. All twelve pass on the unchanged RTL. The logs of the other eleven runs are unchanged, and so is that of model_cases up to the new case. The copies with the third and the fourth mutant pass all twelve runs of the new testbench. model_cases and bank_conflict pass on revision B's RTL and testbench, made with both patches, and the bench patch still applies, with offsets of 10 and 11 lines.
 
+``signoff run signoff/uci_slice.toml --only bench,mutants -j 3`` on commit ``6af98db``, pinned to three CPUs of a machine with a load average near 9, passed both checks. The bench's twelve runs took 101 s together, and the check noted that this is above its 40 s. The mutant check caught 28 of 30 mutants over all modules (93.3%, one more proved equivalent) and all 20 in control logic (one more proved equivalent), with the survivors on lines 160 and 217 above. model_cases caught the mutants of lines 213 and 206. The run of line 213 gave the hand copy's first error. That of line 206 first gave ``two slots behind a job held by its UCI stream, user 8: B's job sent no word within 2000 cycles of B's end``, and then C's words with C's slot number where B's were due, so in the check's netlist the inverted compare decides the whole further-slot branch for user 8, where the hand copy changes only ``base``.
+
 Known misses
 ~~~~~~~~~~~~
 
