@@ -90,7 +90,9 @@ handoff-sdc-check: $(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_case_work,
 		$(foreach case,$(HANDOFF_SDC_CASES),$(case):$(call handoff_case_work,$(case)).project:$(call handoff_case_work,$(case)).handoff)
 
 # The check must fail on the base slice's functional constraints at SS with the clock's reference
-# moved to the register that FF picks, and on a slack table with one line cut short.
+# moved to the register that FF picks, and on a slack table with one line cut short. The two
+# registers can arrive within the slack tolerance of each other (0.3 ps on S37), and the
+# constraints as held then show the move.
 HANDOFF_SDC_BAD := $(HANDOFF_SDC_BUILD)/negative
 handoff-sdc-check-negative: $(HANDOFF_SDC_WORK)/rev_a/uci_slice_func_ss.project.slacks $(HANDOFF_SDC_WORK)/rev_a/uci_slice_func_ff.project.slacks $(HANDOFF_SDC_BUILD)/rev_a/uci_slice_func_ss.sdc
 	@mkdir -p $(HANDOFF_SDC_BAD)
@@ -104,7 +106,7 @@ handoff-sdc-check-negative: $(HANDOFF_SDC_WORK)/rev_a/uci_slice_func_ss.project.
 	$(call handoff_session,rev_a,slice,func,ss,$(HANDOFF_SDC_BAD)/uci_slice_func_ss.sdc,$(HANDOFF_SDC_BAD)/moved) > $(HANDOFF_SDC_BAD)/moved.log 2>&1
 	! python3 scripts/handoff_sdc.py compare rev_a/slice/func/ss:$(HANDOFF_SDC_WORK)/rev_a/uci_slice_func_ss.project:$(HANDOFF_SDC_BAD)/moved > $(HANDOFF_SDC_BAD)/moved.out 2>&1
 	cat $(HANDOFF_SDC_BAD)/moved.out
-	grep -E '^handoff sdc check: FAIL: rev_a/slice/func/ss: (setup|hold) slack of .* differs by [0-9.]+ ps$$' $(HANDOFF_SDC_BAD)/moved.out
+	grep -E '^handoff sdc check: FAIL: rev_a/slice/func/ss: ((setup|hold) slack of .* differs by [0-9.]+ ps|[0-9]+ lines of the constraints as held differ)$$' $(HANDOFF_SDC_BAD)/moved.out
 	awk 'NR == 5 { NF = 2 } { print }' $(HANDOFF_SDC_WORK)/rev_a/uci_slice_func_ss.project.slacks > $(HANDOFF_SDC_BAD)/short.slacks
 	cp $(HANDOFF_SDC_WORK)/rev_a/uci_slice_func_ss.project.sdc $(HANDOFF_SDC_BAD)/short.sdc
 	! python3 scripts/handoff_sdc.py compare rev_a/slice/func/ss:$(HANDOFF_SDC_WORK)/rev_a/uci_slice_func_ss.project:$(HANDOFF_SDC_BAD)/short > $(HANDOFF_SDC_BAD)/short.out 2>&1
