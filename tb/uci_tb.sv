@@ -4035,22 +4035,24 @@ module uci_tb;
   // cycles from the first RE to the last, the cycles in between in which the stream waited, and the
   // fewest held UL-SCH words still due as the third or a later slot started
   task automatic back_to_back_slots(int count, output int moved, output int span, output int waits,
-                                    output int longest, output int least_due);
+                                    output int longest, output int least_due, input int user = 0);
     placement place;
+    int stream;
     int total;
     int run;
     int opened;
     bit was_open;
-    place = new(model.users[0].next_cfg);
+    place = new(model.users[user].next_cfg);
+    stream = user % STREAMS;
     total = count * place.total();
     generators++;
     fork
       begin
-        send_after_csi1(0, count, 1, 3000);
+        send_after_csi1(user, count, 1, 3000);
         generators--;
       end
     join_none
-    repeat (count) push_slot(0, 0);
+    repeat (count) push_slot(stream, user);
 
     moved = 0;
     span = 0;
@@ -4062,34 +4064,34 @@ module uci_tb;
     was_open = 0;
     while (moved < total) begin
       @(posedge clk);
-      if (llr_valid[0] === 1'b1 && llr_ready[0] === 1'b1) begin
+      if (llr_valid[stream] === 1'b1 && llr_ready[stream] === 1'b1) begin
         moved++;
         run = 0;
-      end else if (llr_valid[0] === 1'b1 && moved != 0) begin
+      end else if (llr_valid[stream] === 1'b1 && moved != 0) begin
         waits++;
         run++;
         if (run > longest) longest = run;
       end
       if (moved != 0) span++;
-      if (model.users[0].in_slot && !was_open) begin
+      if (model.users[user].in_slot && !was_open) begin
         opened++;
-        if (opened >= 3 && (least_due < 0 || model.users[0].held_data.size() < least_due))
-          least_due = model.users[0].held_data.size();
+        if (opened >= 3 && (least_due < 0 || model.users[user].held_data.size() < least_due))
+          least_due = model.users[user].held_data.size();
       end
-      was_open = model.users[0].in_slot;
+      was_open = model.users[user].in_slot;
     end
     while (generators != 0) @(posedge clk);
   endtask
 
-  // every job of user 0's last `count` slots sent its 8 CSI part-2 words with one end bit
-  function automatic void check_entry1_jobs(string what, int count);
+  // every job of the user's last `count` slots sent its 8 CSI part-2 words with one end bit
+  function automatic void check_entry1_jobs(string what, int count, int user = 0);
     int words;
     int ends;
     words = 0;
     ends = 0;
     for (int slot = 0; slot < 4; slot++) begin
-      words += csi2_words[0][slot];
-      ends += csi2_ends[0][slot];
+      words += csi2_words[user][slot];
+      ends += csi2_ends[user][slot];
     end
     info($sformatf("%s: %0d slots, %0d jobs ended, %0d CSI part-2 words", what, count, ends, words));
     if (ends != count || words != 8 * count)
@@ -4133,6 +4135,39 @@ module uci_tb;
     wait_drain(4000, what);
     check_entry1_jobs(what, SLOTS);
     check_user(0, what);
+    check_counters(what);
+    report_errors(what, errors_before);
+  endtask
+
+  // next slots on the words of a running job, on slice 3
+  // user 3 (local user 0 of slice 3) sends slots of REGION_CANDIDATES candidates back to back on
+  // stream 3, as ring_full_rate does for user 0, so candidate i of the second slot lands on word i
+  // of the first slot's region while its job reads it. The write must wait until the second pass
+  // has read past that word, which stops stream 3 at the pins
+  task automatic second_pass_writes_case();
+    localparam int USER = 3;
+    localparam int SLOTS = 2;
+    string what;
+    int moved;
+    int span;
+    int waits;
+    int longest;
+    int least_due;
+    int errors_before;
+    errors_before = errors;
+    what = "next slot on a running job's words, slice 3";
+    watchdog_cycles = cycle + 10000;
+    configure(USER, entry1_config(USER, REGION_CANDIDATES));
+    enable();
+    watch_pins();
+
+    back_to_back_slots(SLOTS, moved, span, waits, longest, least_due, USER);
+    info($sformatf("%s: %0d REs in %0d cycles, stream 3 waited %0d cycles, the longest wait %0d cycles",
+                   what, moved, span, waits, longest));
+    if (waits == 0) fail($sformatf("%s: stream 3 never waited, so no write met the job's unread words", what));
+    wait_drain(4000, what);
+    check_entry1_jobs(what, SLOTS, USER);
+    check_user(USER, what);
     check_counters(what);
     report_errors(what, errors_before);
   endtask
@@ -4225,7 +4260,8 @@ module uci_tb;
     BUSY_READOUT_KEEP,
     JOB_OUTLASTS_SLOT,
     KEPT_NEXT_RESULT_12,
-    HELD_JOB_WRITES_LOCAL
+    HELD_JOB_WRITES_LOCAL,
+    SECOND_PASS_WRITES
   } bench_case_t;
 
   // Each case runs in an initial block of its own, which waits for its name and clears it at the
@@ -4266,7 +4302,7 @@ module uci_tb;
       "model_cases": run_cases('{MODEL_CASES, SLOT_OVERLAP, SIZER_RACE, MERGE_CASES, KEPT_REGIONS,
                                  KEPT_GIVEN_UP, RESULT_DELAYS, HELD_JOB_WRITES, RING_WAIT,
                                  NEXT_SLOT_MERGE, BUSY_READOUT_KEEP, JOB_OUTLASTS_SLOT,
-                                 KEPT_NEXT_RESULT_12, HELD_JOB_WRITES_LOCAL});
+                                 KEPT_NEXT_RESULT_12, HELD_JOB_WRITES_LOCAL, SECOND_PASS_WRITES});
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish();
@@ -4469,6 +4505,12 @@ module uci_tb;
   initial begin
     wait (running_case == HELD_JOB_WRITES_LOCAL);
     held_job_writes_local_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == SECOND_PASS_WRITES);
+    second_pass_writes_case();
     running_case = NO_CASE;
   end
 
