@@ -4143,7 +4143,9 @@ module uci_tb;
   // user 3 (local user 0 of slice 3) sends slots of REGION_CANDIDATES candidates back to back on
   // stream 3, as ring_full_rate does for user 0, so candidate i of the second slot lands on word i
   // of the first slot's region while its job reads it. The write must wait until the second pass
-  // has read past that word, which stops stream 3 at the pins
+  // has read past that word. The data outputs are ready in 85% of cycles, so the second pass stalls
+  // now and then with writes queued behind the head, and a write that moves up the queue carries a
+  // permission formed behind it
   task automatic second_pass_writes_case();
     localparam int USER = 3;
     localparam int SLOTS = 2;
@@ -4153,6 +4155,9 @@ module uci_tb;
     int waits;
     int longest;
     int least_due;
+    int first_ended;
+    int due_at_next;
+    bit sent;
     int errors_before;
     errors_before = errors;
     what = "next slot on a running job's words, slice 3";
@@ -4160,11 +4165,29 @@ module uci_tb;
     configure(USER, entry1_config(USER, REGION_CANDIDATES));
     enable();
     watch_pins();
+    ready_percent_data = 85;
+
+    // held words due as the first job is issued, while the second slot is still open
+    first_ended = slots_ended[USER];
+    due_at_next = -1;
+    sent = 0;
+    fork
+      begin
+        while (!sent && !(model.users[USER].in_slot && slots_ended[USER] == first_ended + 1)) @(posedge clk);
+        while (!sent && slots_ended[USER] == first_ended + 1 && model.users[USER].held_data.size() == 0)
+          @(posedge clk);
+        if (!sent && slots_ended[USER] == first_ended + 1) due_at_next = model.users[USER].held_data.size();
+      end
+    join_none
 
     back_to_back_slots(SLOTS, moved, span, waits, longest, least_due, USER);
+    sent = 1;
     info($sformatf("%s: %0d REs in %0d cycles, stream 3 waited %0d cycles, the longest wait %0d cycles",
                    what, moved, span, waits, longest));
-    if (waits == 0) fail($sformatf("%s: stream 3 never waited, so no write met the job's unread words", what));
+    info($sformatf("%s: %0d held UL-SCH words due as the first job was issued in the second slot", what, due_at_next));
+    if (due_at_next < REGION_CANDIDATES - 40)
+      fail($sformatf("%s: %0d held words due as the first job was issued in the second slot, so its writes may not meet unread words",
+                     what, due_at_next));
     wait_drain(4000, what);
     check_entry1_jobs(what, SLOTS, USER);
     check_user(USER, what);
