@@ -187,6 +187,10 @@ Runs
      - The steps of held_job_writes for user 8 and then for user 16, local users 1 and 2 of slice 0, each on stream 0 with UCI stream 0 held. The counters are read once, after user 16's steps.
      - As in held_job_writes, for each user.
      - DR-17
+   * - model_cases (case second_pass_writes)
+     - User 3 (local user 0 of slice 3) alone on stream 3 sends two slots back to back, one RE a cycle, each shaped as in ring_full_rate with ``REGION_CANDIDATES`` candidates of rank entry 0, of which rank entry 1 takes 8. Each result (entry 1, slack 3000) moves once its slot's CSI part-1 words have left. The data outputs are ready in 85% of cycles. Candidate ``i`` of the second slot lands on word ``i`` of the first slot's region while that slot's job reads it.
+     - The model must issue the first slot's job while the second slot is open, with at least ``REGION_CANDIDATES`` - 40 held UL-SCH words due (672 with seed 1). Both jobs send their 8 CSI part-2 words with one end bit, and every held UL-SCH word must match the model. ``USER_STATUS`` and every counter. Stream 3's wait cycles are printed (117 with seed 1, the longest 17) and not judged.
+     - DR-17
 
 Results
 -------
@@ -428,6 +432,48 @@ held_job_writes_local adds 6,216 cycles to model_cases (165,010 to 171,226), and
 
 ``signoff run signoff/uci_slice.toml --only bench,mutants -j 3`` on commit ``6af98db``, pinned to three CPUs of a machine with a load average near 9, passed both checks. The bench's twelve runs took 101 s together, and the check noted that this is above its 40 s. The mutant check caught 28 of 30 mutants over all modules (93.3%, one more proved equivalent) and all 20 in control logic (one more proved equivalent), with the survivors on lines 160 and 217 above. model_cases caught the mutants of lines 213 and 206. The run of line 213 gave the hand copy's first error. That of line 206 first gave ``two slots behind a job held by its UCI stream, user 8: B's job sent no word within 2000 cycles of B's end``, and then C's words with C's slot number where B's were due, so in the check's netlist the inverted compare decides the whole further-slot branch for user 8, where the hand copy changes only ``base``.
 
+Survivors of the top's mutant check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check (``signoff run signoff/uci_top.toml``, check ``mutants``) draws its mutants over the whole top RTL, slices included, and names the slice instance of each. On the testbench of commit ``13aa270`` it left the four survivors below. Each was copied by hand into a copy of the RTL, in which the mutated module compares its own instance path with the named slice and applies the fault there alone. Every copy passed all twelve runs of the testbench of commit ``f2022fc``, which holds held_job_writes_local. All runs in this section used seed 1 in the event simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 8 40
+
+   * - draw
+     - fault
+     - slice
+     - outcome
+   * - 9
+     - ``uci_region_state.sv``, line 161: the condition that gives up a kept region is 0 where it clears ``ended``
+     - 1
+     - changes no output (argued below)
+   * - 100
+     - ``uci_read_buffer.sv``, line 115: the compare ``csi2[f] == csi2[e]`` is 0, so only an eligible older word holds a word back
+     - 0
+     - changes no output (argued below)
+   * - 103
+     - ``uci_read_select.sv``, line 65: ``smallest != '0`` is 1 in ``stepped_pass_word``
+     - 6
+     - changes no output (argued below)
+   * - 109
+     - ``uci_write_queue.sv``, line 165: ``in_read && (read_offset < read_count)`` is 0 in ``may_go``
+     - 3
+     - killed by second_pass_writes, except in the form for entry 3 alone
+
+With draw 109 a write never waits for a region that its own user's job is reading, only for complete regions and those waiting behind a job. Before, only slice 0 (ring_wait, ring_full_rate) and slice 4 (next_slot_merge) had a next slot reach a reading region's words. The case second_pass_writes, added to model_cases, sends two slots of user 3 that each fill the ring, so the second slot's candidates land on the words that the first slot's job has still to read. On the copy with the fault in every entry's term the case fails with 679 errors, the first ``data stream 3 held user 3: got data 000000000000f139 tag 0400403, expected data 000000000000c396 tag 0400403 (the data of candidate 1 of the user's next slot)``. The first job's held UL-SCH words then carry the second slot's candidates. The draw's report names ``may_go`` but not the entry whose copy of the term holds the mutated cell, so copies with the fault in one entry alone were also run. Entry 0 gives the same first error. Entries 1 and 2 fail with 477 and 51 errors. A first form of the case, with the data outputs always ready, failed on the copies for every entry and for entry 0 and passed on those for entries 1, 2 and 3, so the outputs are now ready in 85% of cycles. The copy for entry 3 passes the final case, and also passes it with the outputs ready in 40%, 60%, 75%, 90%, 95% or 97% of cycles. Entry 3's term decides only the second write request formed in a cycle in which two entries retire. It differs from the design only when the second pass has passed entry 2's word but not entry 3's, and the write then reaches the bank before the pass reads that word. No case was written for it, and that form is left alive. The case's check of the held words due was seen to fail on a copy of the testbench that sends one slot. An earlier check that stream 3 waits at all was dropped, because with the outputs ready in 85% of cycles a single slot also makes the stream wait (2 cycles).
+
+Draw 9 leaves ``ended`` set where a kept region is given up, while ``follower`` is cleared in the same update. Every read of ``ended`` is made while ``follower`` is 1: the test of a kept region, the job end's test of an ended next slot, the compare for a further slot and the discard of an ended next slot behind a complete region. ``follower`` is set only by a slot start under the user's job (line 222) or behind a claimed complete region (line 236), and both clear ``ended`` in the same update. Neither register is an output. The copy therefore differs from the design only in ``ended`` while ``follower`` is 0, where nothing reads it, and the difference is gone once ``follower`` is set again. A monitor in the copy's region state, over the twelve runs of the final testbench, counted 2 give-ups (slice 1, model_cases), neither with ``ended`` set, and never saw ``follower`` rise while ``ended`` was set.
+
+Draw 100 lets a sealed and filled word pass an older word of its own kind that is not yet sealed or filled. That state does not arise. The readout keeps one open word of each kind and seals it in the cycle in which the walk stands on the next word of that kind, which is the cycle of that word's request, or at the end of the pass. The read of a job's first word is made before the walk runs, after the previous pass end has sealed every word. A word is filled in the cycle after its grant. An older word of the same kind is therefore sealed and filled, and so eligible, from the first cycle in which the younger word holds an entry, and the compare never decides ``pick``. A monitor in every slice's read buffer of the copy, over the twelve runs of the final testbench, never saw a used entry behind an older entry of its own kind that was not eligible. It did see an eligible entry behind an older one of the other kind that was not eligible (4,341 cycles, 3,942 of them in slice 0), the case that the compare keeps apart.
+
+Draw 103 sets ``stepped_pass_word`` in the second pass after a step that leaves no candidate. In the first pass it reads ``smallest[rank]``, which is then 0 as in the design. ``stepped_lowest`` is 0 only when every active entry was at its last ordinal of the symbol (``symbol_done``), because the ordering by ``stepped_ahead`` always leaves an active entry lowest. Such a step therefore ends the pass, loads the next symbol, with ``pass_word`` taken from ``loaded_pass_word``, which the fault does not touch, or sends the walk to WALK_FETCH. ``pass_word`` is read only in ``on_word`` while the walk is in WALK_RUN, and the walk enters WALK_RUN only through a load, which writes ``pass_word`` again. Monitors in the copy counted 75 steps in slice 6 over the twelve runs of the final testbench in which the fault stores a different value, and never saw the walk in WALK_RUN with ``pass_word`` set and no candidate, in any slice.
+
+second_pass_writes adds 6,224 cycles to model_cases (171,226 to 177,450), and the twelve runs take 650,127 cycles together, against 643,903. All twelve pass on the unchanged RTL. The logs of the other eleven runs are unchanged, and so is that of model_cases up to the new case. The copies of draws 9, 100 and 103, with their monitors, pass all twelve runs of the final testbench. model_cases and bank_conflict pass on revision B's RTL and testbench, made with both patches, and the bench patch still applies, with offsets of 68 and 70 lines. ``back_to_back_slots`` and ``check_entry1_jobs`` now take the user, and ring_full_rate and job_outlasts_slot still call them for user 0.
+
+``signoff run signoff/uci_slice.toml --only bench -j 3`` on the testbench of commit ``7e01ebe``, pinned to three CPUs of a machine with a load average near 12, passed 15 of 15 items. The twelve runs took 106 s together, and the check noted that this is above its 40 s. In Verilator second_pass_writes printed the same lines as in the event simulator. The top's mutant check was not run again.
+
 Known misses
 ~~~~~~~~~~~~
 
@@ -469,6 +515,7 @@ Not checked
 * The bound ``W`` for a kept region is not checked at the slice's input (DR-24). ring_wait meets it once, with no other job on the block, and prints the input wait (7 cycles with seed 1), but asks only that the input waits at all. next_slot_merge asks that stream 0 waits at most 25 cycles, but the pins see the slice's stop only after its input buffer has filled, so the slice can wait longer than the pins do. No port shows that A's region is kept in that case either.
 * In ring_wait no port shows that A's region is kept in the second step rather than read at once. A job that started just before B's slot start reached the store would also send no word before B's first RE. Only the counter in the copy of the write queue above showed the region complete and not read when the write began to wait.
 * In urgent_merge_rate slices 1 to 3 offer only direct words, and only on UCI stream 0. Their input is judged, but the urgent job's own progress has no bound.
+* No case makes two entries of a write queue retire together while the second pass stands between the words of the third and the fourth, so the fourth entry's permission for the second write request is untested (Survivors of the top's mutant check).
 * ``scan_en`` stays 0 in the testbench. Scan shift is simulated on the netlists (Netlist checks).
 
 Netlist checks
