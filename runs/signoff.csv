@@ -23,8 +23,9 @@ uci_slice_eco,bench_held_csi2_re_per_cycle,8
 uci_slice_eco,bench_llr_re_per_cycle,8
 uci_slice_eco,bench_part2_latency_cycles,14
 uci_slice_eco,bench_random_re_per_cycle,4.778
+uci_slice_eco,bench_ring_full_re_per_cycle,0.979
 uci_slice_eco,bench_second_pass_input_wait_cycles,0
-uci_slice_eco,bench_second_pass_job_wait_cycles,2203
+uci_slice_eco,bench_second_pass_job_wait_cycles,2202
 uci_slice_eco,bench_uci_dense_re_per_cycle,8
 uci_slice_eco,cell_area_um2,6750.93
 uci_slice_eco,core_area_um2,19742.5
@@ -33,13 +34,13 @@ uci_slice_eco,excepted_endpoints,2
 uci_slice_eco,exceptions,4
 uci_slice_eco,hold_slack_ns,0.008404
 uci_slice_eco,period_ns,1.176
-uci_slice_eco,power_mw,68.7534
+uci_slice_eco,power_mw,69.034
 uci_slice_eco,setup_slack_ns,0.038067
 uci_slice_eco,synth_cells,35745
-uci_slice_eco,timed_endpoints,36728
+uci_slice_eco,timed_endpoints,37590
 uci_slice_eco,urgent_read_cells_added_and_moved,131
 uci_slice_eco,urgent_read_cells_changed,177
-uci_slice_eco,wire_length_um,407235
+uci_slice_eco,wire_length_um,411737
 uci_top,bench_held_csi2_re_per_cycle,8
 uci_top,bench_llr_re_per_cycle,8
 uci_top,bench_part2_latency_cycles,14

@@ -147,7 +147,23 @@ The run recorded its figures in ``runs/signoff.csv``. Its four surviving mutants
 
 ``make handoff-sdc-check`` passed on both revisions (24 sessions, worst difference 0.000 ps). Its bad copy that moves the base slice's reference register to the one that FF picks was still rejected, but by the comparison of the constraints as held and not by slack, because on S37 the two registers arrive within 0.3 ps of each other. The target now accepts either failure. The project's own checks passed on S37, T58 and U43, each with its bad input: the change count, the routed slice and top, the latency, the spares, the frozen list, scan shift and reset of both levels, the top's scan trace, flat timing, the gate-level urgent read (revision B's spans 339, 339 and 339 cycles against 506 for a plain read) and the total IR drop.
 
+Revision B's slice, whole
+-------------------------
+
+``signoff run signoff/uci_slice_eco.toml -j 10 --record`` on U43 followed T58's run, with the testbench of commit ``186cf12`` (the case held_job_writes_local added), and ended SIGNOFF PASS in 47 minutes::
+
+   PASS  frozen       7 of 7 items passed, 270 s
+   PASS  bench        15 of 15 items passed, 960 s
+   PASS  drc          3 of 3 items passed, 1761 s
+   PASS  ir           2 of 2 items passed, 2114 s
+   PASS  mutants      2 of 2 items passed, 2686 s
+   PASS  gatesim      24 of 24 items passed, 2791 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS uci_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are S37's to within a few tenths of a picosecond except setup at SS (+38.1 ps, ``first_request[0]`` to the readout's walk registers), with hold +22.4 ps at SS and +8.4 ps at FF, IR drop 0.178% on VSS, 69.0 mW on the workload, lines 97.7% and branches 97.6% covered, and 28 of 30 mutants caught with 20 of 20 in control logic. The two survivors are the write queue's compare with 4 and the region state's give-up compare of line 160, as on the slice with that testbench. The cell-change goals passed with 131 cells added and moved and 177 changed, each at most 250.
+
 Not run here
 ------------
 
-No whole run of U43 or V8 has ended. ``make handoff-sdc-check`` and ``make signoff`` were not run.
+No whole run of V8 (revision B's top) was made, since the top's whole run takes close to three hours and would not have ended within this round of work, so revision B is not signed off at the top. ``make signoff`` was not run. The case second_pass_writes (commit ``9dc7b92``), which answers a survivor of T58's mutant check, came after all four runs above.
