@@ -133,6 +133,6 @@ T58,uci_top,2da1e93,signoff-slack,18.3,0.0,9.2,0,0,227580,33042,on S37's views; 
 V7,uci_top_eco,2da1e93,signoff-slack,18.3,0.0,9.2,0,-,227580,33042,T58's layout with U42's views; slack fails min_period/func/SS -3.1 ps at the revised slice's clk (view from the router's extraction); pending
 S37,uci_slice,2da1e93,signoff,125.7,0.0,8.4,0,0,20355,35939,whole sign-off run with --record at commit 13aa270 (the testbench split into one initial block a case): SIGNOFF PASS 28 checks; setup +139.1 SS; hold +8.4 FF; IR 0.178%; mutants 26 of 30 and 20 of 20
 U43,uci_slice,2da1e93,signoff-slack,13.6,0.0,8.4,0,0,20355,35745,revision B on S37 with 12 base gates on late paths lowered to their low-threshold twins after extraction: 177 cells changed (130 added 29 removed 17 resized 1 moved); frozen goals placement size slack electrical pass with --record (setup +38.1 SS; hold +8.4 FF)
-V8,uci_top_eco,2da1e93,signoff-slack,18.3,0.0,9.2,0,-,227580,33042,T58's layout with U43's views; electrical passes and all 36 slack items pass (setup +32.0 SS; hold +9.1 FF; revised slice view's min period +13.6 SS); the slack check failed only on its pending row for the old miss; row removed
+V8,uci_top_eco,2da1e93,signoff-slack,18.3,0.0,9.2,0,-,227580,33042,T58's layout with U43's views; electrical passes and all 36 slack items pass (setup +32.0 SS; hold +9.1 FF; revised slice view's min period +13.6 SS); the slack check failed only on its pending row for the old miss; row removed and the run repeated with both checks passing
 T58,uci_top,2da1e93,signoff,18.3,0.0,9.2,0,0,227580,33034,whole sign-off run with --record at commit 13aa270 after S37's: SIGNOFF PASS 29 checks; setup +32.0 SS; hold +9.1 FF; IR 1.083% VDD 0.853% VSS; mutants 29 of 30 and 17 of 20; DRC none judged on 465 windows
 U43,uci_slice,2da1e93,signoff,13.6,0.0,8.4,0,0,20355,35745,whole sign-off run of uci_slice_eco with --record at commit 186cf12 (testbench with held_job_writes_local): SIGNOFF PASS 29 checks; setup +38.1 SS; hold +8.4 FF; frozen 7 of 7; 177 cells changed; mutants 28 of 30 and 20 of 20

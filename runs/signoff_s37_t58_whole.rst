@@ -75,7 +75,7 @@ The frozen list predicts these gates before the layout: the gates of the base on
 
 ``signoff run signoff/uci_slice_eco.toml --only frozen,goals,placement,size,slack,electrical --record`` passed all six on U43 (frozen 7 of 7, 131 cells added and moved and 177 changed against 250). ``make urgent-read-frozen-list`` passed with 11 gates of the flavour class lowered and one repair cell of the base, which was already predicted. U43's layout is the same on a second build (``build/u43`` and the default folder gave the same DEF).
 
-V8 is T58's layout with U43's views. ``signoff run signoff/uci_top_eco.toml --only slack,electrical`` passed electrical and all 36 slack items: setup +32.0 ps at SS, hold +9.1 ps at FF, and the revised slice view's minimum period +13.6 ps at SS. The slack check still failed, on its pending row alone, since nothing failed under it any more. The row was removed.
+V8 is T58's layout with U43's views. ``signoff run signoff/uci_top_eco.toml --only slack,electrical`` passed electrical and all 36 slack items: setup +32.0 ps at SS, hold +9.1 ps at FF, and the revised slice view's minimum period +13.6 ps at SS. The slack check still failed, on its pending row alone, since nothing failed under it any more. The row was removed, and the same run again gave both checks PASS (SIGNOFF PARTIAL, since the other checks were left out).
 
 Flat timing's port reference
 ----------------------------
