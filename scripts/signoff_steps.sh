@@ -6,6 +6,7 @@
 # at one configuration at a time, in this order: uci_slice, uci_top, uci_slice_eco, uci_top_eco (a
 # top reads its slice's report). SIGNOFF_RELEASE=1 (the default) gives each whole run the release
 # bars (--release: every check, nothing may be open); SIGNOFF_RELEASE=0 runs them plainly.
+# SIGNOFF_RECORD=1 writes each whole run's figures to runs/signoff.csv (--record).
 #
 # A step whose own row stands in signoff/pending (an own check that is not met, with its reason) is
 # printed as open, not as a pass; any other failed or skipped step fails the target.
@@ -18,9 +19,12 @@ unset TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_FAST_LIB
 # the top's run reads all eight slices' GDS, so it takes fewer tools at once than the slice's
 jobs_slice="${SIGNOFF_JOBS_SLICE:-10}"
 jobs_top="${SIGNOFF_JOBS_TOP:-5}"
-release=()
+run_options=()
 if [ "${SIGNOFF_RELEASE:-1}" = 1 ]; then
-  release=(--release)
+  run_options=(--release)
+fi
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  run_options+=(--record)
 fi
 steps=build/signoff_steps
 rm -rf "$steps"
@@ -73,7 +77,7 @@ needs() {
 whole_run() {
   local jobs=$jobs_slice
   case $1 in uci_top*) jobs=$jobs_top ;; esac
-  signoff run "signoff/$1.toml" -j "$jobs" "${release[@]}"
+  signoff run "signoff/$1.toml" -j "$jobs" "${run_options[@]}"
 }
 
 # the slice first: every other step starts from its routed database
