@@ -116,12 +116,23 @@ check-flat-timing:
 	FLAT_OUT=$(FLAT_TIMING_DIR) $(CHECK_PNR) scripts/flat_reference.tcl
 	FLAT_OUT=$(FLAT_TIMING_DIR) $(CHECK_STA) scripts/flat_timing.tcl
 
-# the comparison must fail when a section of the top's figures is missing
+# the check must fail when a section of the top's figures is missing, and when the core clock's
+# port budgets count from a register inside a slice, the one that a mean over every register of
+# the flat design chose before the reference was taken from the top's own timing
+FLAT_MOVED_REFERENCE = slice[6].u_slice/u_user_config.g_user[0].g_word[2].g_bit[23].g_used.stored$$_SDFF_PP0_/CLK
+
 check-flat-timing-negative:
-	@mkdir -p $(FLAT_TIMING_DIR)/cut
+	@mkdir -p $(FLAT_TIMING_DIR)/cut $(FLAT_TIMING_DIR)/moved
 	$(call show_inputs,$(FLAT_TIMING_INPUTS))
 	sed '/^== hold ff$$/,$$d' $(TOP_BUILD)/hier_endpoints.rpt > $(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt
 	! grep -q '^== hold ff' $(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt
-	FLAT_OUT=$(FLAT_TIMING_DIR)/cut $(CHECK_PNR) scripts/flat_reference.tcl
-	! FLAT_HIER=$(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt FLAT_OUT=$(FLAT_TIMING_DIR)/cut $(CHECK_STA) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/cut/flat_timing.log 2>&1
+	FLAT_HIER=$(FLAT_TIMING_DIR)/cut/hier_endpoints.rpt FLAT_OUT=$(FLAT_TIMING_DIR)/cut $(CHECK_PNR) scripts/flat_reference.tcl
+	! FLAT_OUT=$(FLAT_TIMING_DIR)/cut $(CHECK_STA) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/cut/flat_timing.log 2>&1
 	grep -q "section 'hold ff' is missing" $(FLAT_TIMING_DIR)/cut/flat_timing.log
+	test -s $(FLAT_TIMING_DIR)/hier_worst.rpt
+	grep -q '^apb_pclk ' $(FLAT_TIMING_DIR)/reference_pins.txt
+	grep '^apb_pclk ' $(FLAT_TIMING_DIR)/reference_pins.txt > $(FLAT_TIMING_DIR)/moved/reference_pins.txt
+	printf 'clk {%s}\n' '$(FLAT_MOVED_REFERENCE)' >> $(FLAT_TIMING_DIR)/moved/reference_pins.txt
+	cp $(FLAT_TIMING_DIR)/hier_worst.rpt $(FLAT_TIMING_DIR)/moved/hier_worst.rpt
+	! FLAT_OUT=$(FLAT_TIMING_DIR)/moved $(CHECK_STA) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/moved/flat_timing.log 2>&1
+	grep -E '^Error: .*flat timing: FAIL: .*hold ff -' $(FLAT_TIMING_DIR)/moved/flat_timing.log

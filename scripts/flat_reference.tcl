@@ -26,3 +26,54 @@ foreach clock {clk apb_pclk} {
 }
 close $out
 puts "flat reference: [exec cat $out_file]"
+
+# hierarchical slack of each listed endpoint, worst over every path group
+# The top's endpoint list names an endpoint under each group in which it is among the worst, so a
+# crossing endpoint can stand there with its crossing path alone. The flat query takes the worst
+# path of any group, so the comparison takes the same here.
+set hier_file [expr {[info exists ::env(FLAT_HIER)] ? $::env(FLAT_HIER) : "$build/hier_endpoints.rpt"}]
+if {![file exists $hier_file]} {
+    error "missing $hier_file"
+}
+set worst_file $out_dir/hier_worst.rpt
+file delete $worst_file
+set handle [open $hier_file]
+set out [open $worst_file w]
+set seen {}
+while {[gets $handle line] >= 0} {
+    if {[regexp {^== (\S+) (\S+)$} $line -> check corner]} {
+        set delay [expr {$check eq "setup" ? "max" : "min"}]
+        set seen {}
+        puts $out $line
+        continue
+    }
+    if {[string trim $line] eq ""} continue
+    if {![info exists delay] || ![regexp {^(\S+)\s+(-?[\d.]+)$} $line -> endpoint listed]} {
+        error "unparsed line in $hier_file: $line"
+    }
+    if {[dict exists $seen $endpoint]} continue
+    dict set seen $endpoint 1
+    set name [string map {\\ {}} $endpoint]
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        set pins [get_ports -quiet [lindex [split $name /] end]]
+    }
+    if {![llength $pins]} {
+        error "no pin or port $name in the routed top"
+    }
+    with_output_to_variable text [list report_checks -to $pins -path_delay $delay -scenes $corner \
+        -format end -digits 1 -no_line_splits]
+    set slacks {}
+    foreach row [split $text \n] {
+        if {[regexp {\s(-?[\d.]+) \((?:MET|VIOLATED)\)} $row -> value]} {
+            lappend slacks $value
+        }
+    }
+    if {![llength $slacks]} {
+        error "no slack for $name ($check $corner) in: $text"
+    }
+    puts $out "$endpoint [tcl::mathfunc::min {*}$slacks]"
+}
+close $handle
+close $out
+puts "hierarchical endpoints: $worst_file"

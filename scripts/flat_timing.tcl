@@ -4,8 +4,8 @@ set slice_netlist $slice_build/final.v
 set slice_spef $slice_build/final.spef
 set top_netlist $build/final.v
 set top_spef $build/final.spef
-set hier_file [expr {[info exists ::env(FLAT_HIER)] ? $::env(FLAT_HIER) : "$build/hier_endpoints.rpt"}]
 set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : $build}]
+set hier_file $out_dir/hier_worst.rpt
 set out_file $out_dir/flat_timing.rpt
 foreach file [list $slice_netlist $slice_spef $top_netlist $top_spef $hier_file] {
     if {![file exists $file]} {
@@ -151,6 +151,7 @@ foreach section {{setup ss} {hold ss} {setup ff} {hold ff}} {
 
 # whole design, inside the slices too
 puts $out "== worst flat"
+set worst_flat [dict create]
 foreach corner {ss ff} {
     foreach {check delay} {setup max hold min} {
         with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner -format end -digits 1 -no_line_splits]
@@ -163,7 +164,9 @@ foreach corner {ss ff} {
         if {![llength $slacks]} {
             error "no worst $check slack at $corner"
         }
-        puts $out [format "%s %s %.1f" $corner $check [tcl::mathfunc::min {*}$slacks]]
+        set worst [tcl::mathfunc::min {*}$slacks]
+        dict set worst_flat "$check $corner" $worst
+        puts $out [format "%s %s %.1f" $corner $check $worst]
     }
 }
 
@@ -190,3 +193,16 @@ close $out
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $out_dir/flat_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $out_dir/flat_paths.rpt
 puts "flat timing: $out_file"
+
+# verdict on the flat design's own slack
+set misses {}
+dict for {name slack} $worst_flat {
+    if {$slack < 0.0} {
+        lappend misses "$name [format %.1f $slack] ps"
+    }
+}
+set summary [join [lmap {name slack} $worst_flat {format "%s %.1f" $name $slack}] ", "]
+if {[llength $misses]} {
+    error "flat timing: FAIL: [join $misses {, }] (worst flat slack: $summary)"
+}
+puts "flat timing: PASS: worst flat slack $summary ps"
