@@ -4,7 +4,7 @@ CHECK_OPENROAD = taskset -c $(CHECKS_PD_CPUS) openroad -no_init -exit
 CHECK_TOP = CHECK_LEVEL=top $(CHECK_OPENROAD)
 
 .PHONY: check-top-routed check-top-routed-negative check-total-ir check-total-ir-negative check-latency check-latency-negative \
-	check-flat-timing check-flat-timing-negative
+	check-flat-timing check-flat-timing-negative check-flat-timing-urgent
 
 # the top's files are never prerequisites here, because their rules would start the top's layout
 # flow; each script fails on a missing input instead, and the date of each input is printed first
@@ -136,3 +136,9 @@ check-flat-timing-negative:
 	cp $(FLAT_TIMING_DIR)/hier_worst.rpt $(FLAT_TIMING_DIR)/moved/hier_worst.rpt
 	! FLAT_OUT=$(FLAT_TIMING_DIR)/moved $(CHECK_STA) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/moved/flat_timing.log 2>&1
 	grep -E '^Error: .*flat timing: FAIL: .*hold ff -' $(FLAT_TIMING_DIR)/moved/flat_timing.log
+
+# the same with revision B's routed slice in the base top, as its sign-off configuration has it
+check-flat-timing-urgent:
+	$(MAKE) check-flat-timing SLICE_BUILD=$(URGENT_BUILD) FLAT_TIMING_DIR=$(CHECKS_PD)/flat_urgent \
+		TOP_SLICE_LEF=$(abspath $(URGENT_BUILD))/uci_slice.lef TOP_SLICE_LIB=$(abspath $(URGENT_BUILD))/uci_slice_ss.lib \
+		TOP_SLICE_FAST_LIB=$(abspath $(URGENT_BUILD))/uci_slice_ff.lib
