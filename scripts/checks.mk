@@ -4,7 +4,7 @@ CHECK_OPENROAD = taskset -c $(CHECKS_PD_CPUS) openroad -no_init -exit
 CHECK_TOP = CHECK_LEVEL=top $(CHECK_OPENROAD)
 
 .PHONY: check-top-routed check-top-routed-negative check-total-ir check-total-ir-negative check-latency check-latency-negative \
-	check-flat-timing check-flat-timing-negative check-flat-timing-urgent
+	check-flat-timing check-flat-timing-negative check-flat-timing-urgent check-slvt-urgent
 
 # the top's files are never prerequisites here, because their rules would start the top's layout
 # flow; each script fails on a missing input instead, and the date of each input is printed first
@@ -142,3 +142,8 @@ check-flat-timing-urgent:
 	$(MAKE) check-flat-timing SLICE_BUILD=$(URGENT_BUILD) FLAT_TIMING_DIR=$(CHECKS_PD)/flat_urgent \
 		TOP_SLICE_LEF=$(abspath $(URGENT_BUILD))/uci_slice.lef TOP_SLICE_LIB=$(abspath $(URGENT_BUILD))/uci_slice_ss.lib \
 		TOP_SLICE_FAST_LIB=$(abspath $(URGENT_BUILD))/uci_slice_ff.lib
+
+# revision B's routed slice against the SLVT limit; the bad copy of check-routed-negative serves
+# the same script
+check-slvt-urgent:
+	SLICE_BUILD=$(URGENT_BUILD) openroad -no_init -exit scripts/check_slvt.tcl
