@@ -4,7 +4,7 @@ CHECK_OPENROAD = taskset -c $(CHECKS_PD_CPUS) openroad -no_init -exit
 CHECK_TOP = CHECK_LEVEL=top $(CHECK_OPENROAD)
 
 .PHONY: check-top-routed check-top-routed-negative check-total-ir check-total-ir-negative check-latency check-latency-negative \
-	check-flat-timing check-flat-timing-negative check-flat-timing-urgent check-slvt-urgent
+	check-flat-timing check-flat-timing-negative check-flat-timing-urgent check-slvt-urgent check-total-ir-urgent
 
 # the top's files are never prerequisites here, because their rules would start the top's layout
 # flow; each script fails on a missing input instead, and the date of each input is printed first
@@ -62,6 +62,11 @@ export TOTAL_IR_SLICE_REPORT TOTAL_IR_TOP_REPORT
 
 check-total-ir:
 	python3 scripts/total_ir.py
+
+# revision B: its slice's and its top's whole runs
+check-total-ir-urgent:
+	TOTAL_IR_SLICE_REPORT=build/signoff/uci_slice_eco/report.json TOTAL_IR_SLICE_NAME=uci_slice_eco \
+	TOTAL_IR_TOP_REPORT=build/signoff/uci_top_eco/report.json TOTAL_IR_TOP_NAME=uci_top_eco python3 scripts/total_ir.py
 
 # the slice's report stands in for the top's, which only a whole top run writes, and a copy with
 # the slice's VDD drop raised to 2.9% must fail; so must copies without the ir check or with a

@@ -8,8 +8,8 @@ import sys
 LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
 LEVELS = (
-    ("slice", "TOTAL_IR_SLICE_REPORT", "build/signoff/uci_slice/report.json", "uci_slice"),
-    ("top", "TOTAL_IR_TOP_REPORT", "build/signoff/uci_top/report.json", "uci_top"),
+    ("slice", "TOTAL_IR_SLICE_REPORT", "build/signoff/uci_slice/report.json", "TOTAL_IR_SLICE_NAME", "uci_slice"),
+    ("top", "TOTAL_IR_TOP_REPORT", "build/signoff/uci_top/report.json", "TOTAL_IR_TOP_NAME", "uci_top"),
 )
 ITEM_TEXT = re.compile(r"^([-+0-9.eE]+) % \(at most ([-+0-9.eE]+)\), ([-+0-9.eE]+) mV at ")
 
@@ -65,8 +65,8 @@ def rail_drops(level, path, name):
 
 levels = {}
 try:
-    for level, variable, default, name in LEVELS:
-        levels[level] = rail_drops(level, os.environ.get(variable, default), name)
+    for level, variable, default, name_variable, name in LEVELS:
+        levels[level] = rail_drops(level, os.environ.get(variable, default), os.environ.get(name_variable, name))
 except ValueError as error:
     print(f"total ir check: FAIL: {error}")
     sys.exit(1)
