@@ -108,12 +108,15 @@ needs "top-layout urgent-layout" urgent-top-views \
   needs top-layout reset make reset-sim-slice reset-sim-slice-negative reset-sim-top reset-sim-top-negative
   needs top-layout top-scan-trace make top-scan-check top-scan-check-negative
   needs top-layout flat-timing make check-flat-timing check-flat-timing-negative
+  needs "top-layout urgent-layout" urgent-flat-timing make check-flat-timing-urgent
+  needs urgent-layout urgent-slvt make check-slvt-urgent
   needs slice-layout latency make check-latency check-latency-negative
   needs "slice-signoff top-signoff" total-ir make check-total-ir check-total-ir-negative
   needs "top-layout urgent-layout" spares make spares-slice spares-top spares-urgent spares-slice-negative spares-selftest
   needs urgent-layout urgent-gate make urgent-read-gate urgent-read-gate-negative
   needs urgent-layout frozen-list make urgent-read-frozen-list urgent-read-frozen-negative
   needs "top-layout urgent-top-views" handoff-sdc make -j3 handoff-sdc-check handoff-sdc-check-negative
+  needs "urgent-slice-signoff urgent-top-signoff" urgent-total-ir make check-total-ir-urgent
 ) &
 
 wait
