@@ -516,6 +516,7 @@ Not checked
 * In ring_wait no port shows that A's region is kept in the second step rather than read at once. A job that started just before B's slot start reached the store would also send no word before B's first RE. Only the counter in the copy of the write queue above showed the region complete and not read when the write began to wait.
 * In urgent_merge_rate slices 1 to 3 offer only direct words, and only on UCI stream 0. Their input is judged, but the urgent job's own progress has no bound.
 * No case makes two entries of a write queue retire together while the second pass stands between the words of the third and the fourth, so the fourth entry's permission for the second write request is untested (Survivors of the top's mutant check).
+* No case measures a slice's input rate while its urgent job reads beside writes to other banks. The whole sign-off run of revision B's top drew, in slice 6's bank arbiter, bit 6 of ``first_request & read_bank`` inverted in ``first_meets_read``, which makes an urgent read refuse the oldest write of every bank but bank 6, up to three times in a row. Every word is still written and read in order, so only the input's rate can show it, and the mutant survived. It is left alive.
 * ``scan_en`` stays 0 in the testbench. Scan shift is simulated on the netlists (Netlist checks).
 
 Netlist checks

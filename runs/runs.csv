@@ -136,3 +136,7 @@ U43,uci_slice,2da1e93,signoff-slack,13.6,0.0,8.4,0,0,20355,35745,revision B on S
 V8,uci_top_eco,2da1e93,signoff-slack,18.3,0.0,9.2,0,-,227580,33042,T58's layout with U43's views; electrical passes and all 36 slack items pass (setup +32.0 SS; hold +9.1 FF; revised slice view's min period +13.6 SS); the slack check failed only on its pending row for the old miss; row removed and the run repeated with both checks passing
 T58,uci_top,2da1e93,signoff,18.3,0.0,9.2,0,0,227580,33034,whole sign-off run with --record at commit 13aa270 after S37's: SIGNOFF PASS 29 checks; setup +32.0 SS; hold +9.1 FF; IR 1.083% VDD 0.853% VSS; mutants 29 of 30 and 17 of 20; DRC none judged on 465 windows
 U43,uci_slice,2da1e93,signoff,13.6,0.0,8.4,0,0,20355,35745,whole sign-off run of uci_slice_eco with --record at commit 186cf12 (testbench with held_job_writes_local): SIGNOFF PASS 29 checks; setup +38.1 SS; hold +8.4 FF; frozen 7 of 7; 177 cells changed; mutants 28 of 30 and 20 of 20
+S37,uci_slice,2da1e93,signoff,125.7,0.0,8.4,0,0,20355,35939,make signoff at commit 0bd9427 (current testbench; plain whole runs with --record): SIGNOFF PASS 28 checks in 34 min; same figures as before; mutants 28 of 30 and 20 of 20
+T58,uci_top,2da1e93,signoff,18.3,0.0,9.2,0,0,227580,33034,make signoff at commit 0bd9427: SIGNOFF PASS 29 checks in 2 h 7 min at 8 cores; setup +32.0 SS; hold +9.1 FF; IR 1.083% VDD 0.853% VSS; mutants 29 of 30 and 18 of 20
+U43,uci_slice,2da1e93,signoff,13.6,0.0,8.4,0,0,20355,35745,make signoff at commit 0bd9427: uci_slice_eco SIGNOFF PASS 29 checks in 38 min; frozen 7 of 7; 177 cells changed; mutants 28 of 30 and 20 of 20
+V8,uci_top_eco,2da1e93,signoff,18.3,0.0,9.2,0,0,227580,33034,make signoff at commit 0bd9427: first whole run of revision B's top; SIGNOFF PASS 29 checks in 2 h 7 min; setup +32.0 SS; hold +9.1 FF; revised slice view's min period +13.6 SS; IR 1.083% VDD; mutants 28 of 30 and 18 of 20 (new survivor in slice 6's arbiter listed)

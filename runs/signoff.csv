@@ -66,19 +66,20 @@ uci_top_eco,bench_held_csi2_re_per_cycle,8
 uci_top_eco,bench_llr_re_per_cycle,8
 uci_top_eco,bench_part2_latency_cycles,14
 uci_top_eco,bench_random_re_per_cycle,4.778
+uci_top_eco,bench_ring_full_re_per_cycle,0.979
 uci_top_eco,bench_second_pass_input_wait_cycles,0
-uci_top_eco,bench_second_pass_job_wait_cycles,2203
+uci_top_eco,bench_second_pass_job_wait_cycles,2202
 uci_top_eco,bench_uci_dense_re_per_cycle,8
-uci_top_eco,cell_area_um2,8353.92
+uci_top_eco,cell_area_um2,8546.37
 uci_top_eco,core_area_um2,226197
 uci_top_eco,die_area_um2,227580
 uci_top_eco,excepted_endpoints,180
 uci_top_eco,exceptions,14
-uci_top_eco,hold_slack_ns,0.006343
+uci_top_eco,hold_slack_ns,0.009118
 uci_top_eco,max_delays_ns,6.176
 uci_top_eco,period_ns,1.176
-uci_top_eco,power_mw,571.114
-uci_top_eco,setup_slack_ns,0.019726
-uci_top_eco,synth_cells,32504
-uci_top_eco,timed_endpoints,40430
-uci_top_eco,wire_length_um,1.07848e+06
+uci_top_eco,power_mw,569.801
+uci_top_eco,setup_slack_ns,0.032047
+uci_top_eco,synth_cells,33034
+uci_top_eco,timed_endpoints,40686
+uci_top_eco,wire_length_um,1.10416e+06

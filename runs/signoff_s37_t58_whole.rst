@@ -166,4 +166,4 @@ Its figures are S37's to within a few tenths of a picosecond except setup at SS 
 Not run here
 ------------
 
-No whole run of V8 (revision B's top) was made, since the top's whole run takes close to three hours and would not have ended within this round of work, so revision B is not signed off at the top. ``make signoff`` was not run. The case second_pass_writes (commit ``9dc7b92``), which answers a survivor of T58's mutant check, came after all four runs above.
+No whole run of V8 (revision B's top) was made, since the top's whole run takes close to three hours and would not have ended within this round of work, so revision B is not signed off at the top. ``make signoff`` was not run. The case second_pass_writes (commit ``9dc7b92``), which answers a survivor of T58's mutant check, came after all four runs above. All four were run again afterwards, V8 for the first time, in one ``make signoff`` with that testbench (``runs/make_signoff_s37_t58_u43_v8.rst``).
