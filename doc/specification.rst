@@ -69,7 +69,9 @@ A part-2 candidate is descrambled as ordinary bits, because the size of its CSI 
 Held regions
 ------------
 
-Each local user ``u`` has ``8 * floor(256 / U)`` bank words (680 at ``U`` = 3), used as a ring. Ring word ``w`` of user ``u`` is in bank ``w mod 8`` at address ``u * floor(256 / U) + floor(w / 8)``. The write queue keeps a write position for each user, which moves on by one ring word, modulo 680, with every candidate written and is cleared only by reset. A slot's base is the position at its start, so its candidate ``i`` is held in ring word ``(base + i) mod 680``, and each slot goes on from the word after the last candidate written before it. A region is its slot's base and candidate count, and a job reads its words from the base. A region passes through these states:
+Each local user ``u`` has ``8 * floor(256 / U)`` bank words (680 at ``U`` = 3), used as a ring. Ring word ``w`` of user ``u`` is in bank ``w mod 8`` at address ``u * floor(256 / U) + floor(w / 8)``. The write queue keeps a write position for each user, which moves on by one ring word, modulo 680, with every candidate written and is cleared only by reset. A slot's base is the position at its start, so its candidate ``i`` is held in ring word ``(base + i) mod 680``, and each slot goes on from the word after the last candidate written before it. A region is its slot's base and candidate count, and a job reads its words from the base.
+
+A slot ends for the store with the RE that ends its region: the slot's first RE in a data symbol after the last symbol of every valid rank entry's CSI part 2 (the largest end symbol among the ranks' spans), or its last RE when none comes (interface, Part-2 jobs). The user's tracker marks that RE, once a slot, and it carries the slot's end into the write queue in place of ``llr_last``. The REs behind it are UL-SCH, none of them enters the write queue, and a tag out of order among them no longer makes the slot bad. The region is then complete while its slot's last symbols still arrive, so the job can start while direct UL-SCH fills the data output and has its held words ready for the next free cycles. In the tables below a slot ends with the RE that ends its region. A region passes through these states:
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +127,11 @@ While a region is being read, the user's next slot fills behind the readout. The
 
 Each of these takes effect when the entry that carries it reaches the head of the write queue, and the entry leaves the queue in that cycle. Only a candidate waits for the readout. The job goes on through every transition of the table, and a discard here is counted in ``DISCARDED_REGIONS`` like any other. Because the queue keeps arrival order, every candidate of an ended slot has been written when its end leaves the queue, so that region is complete in the cycle after the second pass ends and can take its job at once.
 
-A slot is bad when one of its words had a tag out of order. A slot with no candidate is complete at its end, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank. A write of a later slot waits only when its ring word ``w`` holds a word of the user's held region, that is when ``d = (w - base) mod 680`` is less than the region's count. Under a job it waits at the head of the write queue until the second pass has passed word ``d``. Behind a complete or kept region it waits until a job reads the region or the region is discarded. Behind a job with a region waiting behind it, a write of the further slot waits on both. A later slot therefore reaches the held words only when the candidates written since the region's base, those of the region, of any discarded slot and of the later slot, pass 680, and then its first such write meets word 0. The writes that a next slot makes while its region is kept count for the next slot.
+A slot is bad when one of its words up to the end of its region had a tag out of order. A slot with no candidate is complete at its last RE, and its job only ends. The readout reads candidate ``i`` only after its write has reached the bank. A write of a later slot waits only when its ring word ``w`` holds a word of the user's held region, that is when ``d = (w - base) mod 680`` is less than the region's count. Under a job it waits at the head of the write queue until the second pass has passed word ``d``. Behind a complete or kept region it waits until a job reads the region or the region is discarded. Behind a job with a region waiting behind it, a write of the further slot waits on both. A later slot therefore reaches the held words only when the candidates written since the region's base, those of the region, of any discarded slot and of the later slot, pass 680, and then its first such write meets word 0. The writes that a next slot makes while its region is kept count for the next slot.
 
 A region is kept so that a part-1 result accepted while its slot filled is not lost when the user's next slot follows at once. The job needs about 9 cycles from the region's completion to the slice (two status stages, the two select stages, the issue register, three job-bus stages and the job register), and more when other slices' jobs are issued first, one a cycle. ``job_claimed`` runs in the job bus's three stages and is registered at the slice, so a claim reaches the region state four cycles after the entry is written and falls only after its job has started. A result whose entry is written less than four cycles before the next slot reaches the head of the write queue can therefore still find its region discarded, and its entry is then removed as stale. A kept region waits for its job while another user's job holds the readout, and its next slot fills beside it meanwhile. Only a write that reaches the kept words waits, and then for the other job and the kept region's own.
 
-A region waits behind a job for the same reason, when the user's further slot starts before the job ends. A job's held UL-SCH leaves only in free data cycles, so under the stream contract a job can outlast the slot behind it (Second pass and the input). The waiting region is read with the previous configuration, so another slot of the user that is classified before its job starts discards it. One region can wait behind a job. The write queue keeps arrival order, so a user's written candidates always form a prefix.
+A region waits behind a job for the same reason, when the user's further slot starts before the job ends. A job's held UL-SCH leaves only in free data cycles, so under the stream contract a job can outlast the region behind it (Second pass and the input). The waiting region is read with the previous configuration, so another slot of the user that is classified before its job starts discards it. One region can wait behind a job. The write queue keeps arrival order, so a user's written candidates always form a prefix.
 
 The slice reports each region on ``job_held``, ``job_complete`` and ``job_slot_held``:
 

@@ -45,6 +45,7 @@ module uci_classifier
   output logic [SYMBOL_BITS-1:0]  s1_symbol,
   output logic [SC_BITS-1:0]      s1_subcarrier,
   output logic                    s1_last,
+  output logic                    s1_region_last,
   output logic                    s1_first,
   output logic [SLOT_BITS-1:0]    s1_slot,
   output logic                    s1_bad,
@@ -66,6 +67,7 @@ module uci_classifier
   logic [USERS_PER_SLICE-1:0]  tag_ok_u;
   logic [SLOT_BITS-1:0]        slot_u      [USERS_PER_SLICE];
   logic [USERS_PER_SLICE-1:0]  bad_u;
+  logic [USERS_PER_SLICE-1:0]  region_last_u;
   logic [USERS_PER_SLICE-1:0]  ack_u;
   logic [USERS_PER_SLICE-1:0]  csi1_u;
   logic [USERS_PER_SLICE-1:0]  candidate_u;
@@ -80,6 +82,7 @@ module uci_classifier
   logic                   first;
   logic [SLOT_BITS-1:0]   slot;
   logic                   bad;
+  logic                   region_last;
   logic                   harq_ack;
   logic                   csi1;
   logic                   candidate;
@@ -112,6 +115,7 @@ module uci_classifier
       .tag_ok                 (tag_ok_u[u]),
       .slot                   (slot_u[u]),
       .bad                    (bad_u[u]),
+      .region_last            (region_last_u[u]),
       .harq_ack               (ack_u[u]),
       .csi1                   (csi1_u[u]),
       .candidate              (candidate_u[u]),
@@ -185,6 +189,7 @@ module uci_classifier
     first = 1'b0;
     slot = '0;
     bad = 1'b0;
+    region_last = 1'b0;
     harq_ack = 1'b0;
     csi1 = 1'b0;
     candidate = 1'b0;
@@ -200,6 +205,7 @@ module uci_classifier
         first = !user_open[u];
         slot = slot_u[u];
         bad = bad_u[u];
+        region_last = region_last_u[u];
         harq_ack = ack_u[u];
         csi1 = csi1_u[u];
         candidate = candidate_u[u];
@@ -228,6 +234,7 @@ module uci_classifier
     s1_symbol     <= head_symbol;
     s1_subcarrier <= head_subcarrier;
     s1_last       <= head_last;
+    s1_region_last <= region_last;
     s1_first      <= first;
     s1_slot       <= slot;
     s1_bad        <= bad;

@@ -10,6 +10,7 @@ module uci_dispatch_queue
   input  logic [SYMBOL_BITS-1:0]  s1_symbol,
   input  logic [SC_BITS-1:0]      s1_subcarrier,
   input  logic                    s1_last,
+  input  logic                    s1_region_last,
   input  logic                    s1_first,
   input  logic [SLOT_BITS-1:0]    s1_slot,
   input  logic                    s1_bad,
@@ -53,6 +54,7 @@ module uci_dispatch_queue
   logic [SYMBOL_BITS-1:0] entry_symbol     [DEPTH];
   logic [SC_BITS-1:0]     entry_subcarrier [DEPTH];
   logic                   entry_last       [DEPTH];
+  logic                   entry_region_last [DEPTH];
   logic                   entry_first      [DEPTH];
   logic [SLOT_BITS-1:0]   entry_slot       [DEPTH];
   logic                   entry_bad        [DEPTH];
@@ -84,6 +86,7 @@ module uci_dispatch_queue
       entry_symbol[write_pointer]     <= s1_symbol;
       entry_subcarrier[write_pointer] <= s1_subcarrier;
       entry_last[write_pointer]       <= s1_last;
+      entry_region_last[write_pointer] <= s1_region_last;
       entry_first[write_pointer]      <= s1_first;
       entry_slot[write_pointer]       <= s1_slot;
       entry_bad[write_pointer]        <= s1_bad;
@@ -103,7 +106,7 @@ module uci_dispatch_queue
   assign fe_user   = entry_user[read_pointer];
   assign fe_first  = entry_first[read_pointer];
   assign fe_slot   = entry_slot[read_pointer];
-  assign fe_last   = entry_last[read_pointer];
+  assign fe_last   = entry_region_last[read_pointer];
   assign fe_bad    = entry_bad[read_pointer];
   assign fe_write  = entry_write[read_pointer];
   assign fe_data   = entry_erase[read_pointer] ? '0 : entry_llrs[read_pointer];

@@ -112,6 +112,7 @@ module uci_slice
   logic                       s1_first;
   logic [SLOT_BITS-1:0]       s1_slot;
   logic                       s1_bad;
+  logic                       s1_region_last;
   logic                       s1_to_uci;
   logic                       s1_csi1;
   logic                       s1_to_data;
@@ -231,6 +232,7 @@ module uci_slice
     .s1_symbol              (s1_symbol),
     .s1_subcarrier          (s1_subcarrier),
     .s1_last                (s1_last),
+    .s1_region_last         (s1_region_last),
     .s1_first               (s1_first),
     .s1_slot                (s1_slot),
     .s1_bad                 (s1_bad),
@@ -270,6 +272,7 @@ module uci_slice
     .s1_symbol       (s1_symbol),
     .s1_subcarrier   (s1_subcarrier),
     .s1_last         (s1_last),
+    .s1_region_last  (s1_region_last),
     .s1_first        (s1_first),
     .s1_slot         (s1_slot),
     .s1_bad          (s1_bad),

@@ -24,6 +24,7 @@ module uci_user_tracker
   output logic                  tag_ok,
   output logic [SLOT_BITS-1:0]  slot,
   output logic                  bad,
+  output logic                  region_last,
   output logic                  harq_ack,
   output logic                  csi1,
   output logic                  candidate,
@@ -41,6 +42,7 @@ module uci_user_tracker
   logic [SLOT_BITS-1:0]   next_slot;
   logic [INDEX_BITS-1:0]  index_reg;
   logic                   full_reg;
+  logic                   closed_reg;
 
   logic [SYMBOL_BITS-1:0] symbol;
   logic                   good;
@@ -48,6 +50,8 @@ module uci_user_tracker
   logic [13:0]            later_symbols;
   logic                   later_found;
   logic [SYMBOL_BITS-1:0] later_symbol;
+  logic                   any_csi2;
+  logic [SYMBOL_BITS-1:0] csi2_last_symbol;
 
   logic               many;
   logic               open_ack_started;
@@ -134,6 +138,32 @@ module uci_user_tracker
 
   assign slot = open ? slot_reg : next_slot;
   assign bad  = bad_reg || !tag_ok;
+
+  // the store takes a slot as ended with its first word after the last CSI part-2 symbol of
+  // every rank in the table, because no candidate can follow, so its job need not wait for the
+  // UL-SCH symbols behind it
+  always_comb begin
+    any_csi2 = 1'b0;
+    csi2_last_symbol = '0;
+    for (int r = 0; r < RANKS; r++) begin
+      if (active_place.csi2[r].used) begin
+        any_csi2 = 1'b1;
+        if (active_place.csi2[r].end_symbol > csi2_last_symbol) begin
+          csi2_last_symbol = active_place.csi2[r].end_symbol;
+        end
+      end
+    end
+  end
+
+  assign region_last = !closed_reg && (word_last || (open && any_csi2 && symbol_reg > csi2_last_symbol));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (take && word_last)) begin
+      closed_reg <= 1'b0;
+    end else if (take && region_last) begin
+      closed_reg <= 1'b1;
+    end
+  end
 
   // placement levels
   assign many              = open ? (active_place.ack_mode == ACK_MANY) : (next_place.ack_mode == ACK_MANY);
@@ -240,7 +270,7 @@ module uci_user_tracker
   end
 
   closed_slot_at_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 16'hC35A)
-    !open |-> (subcarrier_reg == '0 && !beyond_reg && !bad_reg && index_reg == '0));
+    !open |-> (subcarrier_reg == '0 && !beyond_reg && !bad_reg && !closed_reg && index_reg == '0));
   full_is_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 16'hC35A)
     full_reg == (index_reg >= INDEX_BITS'(REGION_CANDIDATES)));
 

@@ -283,6 +283,7 @@ package uci_model;
     bit [3:0] ranks[][];
     int ordinal[][];
     int q_csi2[RANKS];
+    int last_candidate_symbol;
 
     function new(user_config cfg);
       int first_dmrs;
@@ -323,6 +324,11 @@ package uci_model;
         place(3, q_csi2[rank], 0, rank);
       end
       if (ack_mode == 1 || ack_mode == 2) place(4, cfg.q_ack(), ack_start, 0);
+
+      last_candidate_symbol = -1;
+      foreach (ranks[k])
+        for (int sc = 0; sc < width; sc++)
+          if (ranks[k][sc] != 0) last_candidate_symbol = symbols[k];
 
       foreach (flags[k]) begin
         int count;
@@ -438,6 +444,7 @@ package uci_model;
     bit in_slot;
     bit slot_on;
     bit bad;
+    bit closed;
     int slot_count;
     int slot;
     int k;
@@ -486,6 +493,7 @@ package uci_model;
       in_slot = 0;
       slot_on = 0;
       bad = 0;
+      closed = 0;
       slot_count = 0;
       slot = 0;
       k = 0;
@@ -706,6 +714,7 @@ package uci_model;
       us.sc = 0;
       us.candidate = 0;
       us.bad = 0;
+      us.closed = 0;
 
       // a further slot takes the previous configuration from a region kept behind the next one
       if (us.behind.size() != 0 && !us.behind_waits) give_up(us);
@@ -738,6 +747,20 @@ package uci_model;
 
     function void slot_end(user_state us);
       us.in_slot = 0;
+      if (!us.closed) region_end(us);
+      us.closed = 0;
+    endfunction
+
+    // the store takes the slot as ended at its first RE after the last candidate symbol, or at
+    // its last RE, and only the tag errors before that make it bad
+    function void candidates_end(user_state us);
+      if (us.closed || us.place.last_candidate_symbol < 0) return;
+      if (us.k >= us.place.symbols.size() || us.place.symbols[us.k] <= us.place.last_candidate_symbol) return;
+      region_end(us);
+      us.closed = 1;
+    endfunction
+
+    function void region_end(user_state us);
       if (!us.slot_on) return;
       if (us.behind.size() != 0) begin
         slot_record last;
@@ -807,9 +830,11 @@ package uci_model;
           re.symbol != us.place.symbols[us.k] || re.subcarrier != us.sc) begin
         tag_errors[slice] = bump(tag_errors[slice]);
         us.bad = 1;
+        candidates_end(us);
         if (re.last) slot_end(us);
         return;
       end
+      candidates_end(us);
 
       qm = us.active_cfg.qm();
       mode = us.active_cfg.ack_mode();

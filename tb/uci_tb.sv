@@ -1572,8 +1572,10 @@ module uci_tb;
     send_result(NUM_USERS - 1, 0, 0, 0, 4000);
 
     // duplicate, back to back, while filling
+    // the candidates of this configuration end with symbol 0, and the region with them
     push_slot(4, 4);
-    wait_position(4, 0, 2);
+    while (!(model.users[4].in_slot && model.users[4].slot_on && model.users[4].slot == 0 &&
+             (model.users[4].k > 0 || model.users[4].sc >= 20))) @(posedge clk);
     send_result(4, 1, 0, 0, 4000);
     send_result(4, 1, 0, 0, 4000);
     wait_slot_end(4, 1);
@@ -2922,11 +2924,13 @@ module uci_tb;
   endtask
 
   // a result for the slot that follows a kept region, `offset` cycles after its first RE
-  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs
-  // 1 to 20. Slot A's result is accepted while A fills, and A's last RE is held until at least 20
-  // cycles after it, with slot B one cycle behind, so A's region is kept. B's result must be
-  // accepted while A's job runs, and B's region fills behind A's
+  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on RE 0 and 75 candidates of entry 0 on the
+  // other REs of symbols 0 to 2 and on REs 0, 6, 12 and 18 of symbol 3, so that each region ends
+  // with its slot's last RE. Slot A's result is accepted while A fills, and A's last RE is held
+  // until at least 20 cycles after it, with slot B one cycle behind, so A's region is kept. B's
+  // result must be accepted while A's job runs, and B's region fills behind A's
   task automatic kept_next_result_case(int offset);
+    localparam int CANDIDATES = 75;
     string what;
     re_t slot[$];
     re_t last;
@@ -2938,7 +2942,7 @@ module uci_tb;
     errors_before = errors;
     what = $sformatf("result %0d cycles into the slot behind a kept region", offset);
     watchdog_cycles = cycle + 20000;
-    configure(0, entry0_config(0, 2, 3, 1, 20));
+    configure(0, entry0_config(0, 2, 3, 1, CANDIDATES));
     enable();
     watch_pins();
 
@@ -2977,23 +2981,26 @@ module uci_tb;
     wait_slot_end(0, 2);
     wait_drain(3000, what);
     info($sformatf("%s: %s; %s", what, csi2_job_text(0, slot_a), csi2_job_text(0, slot_b)));
-    if (!csi2_job_whole(0, slot_a, 20)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
-    if (!csi2_job_whole(0, slot_b, 20))
-      fail($sformatf("%s: B's job sent %s, expected 20 with the end bit on word 19", what, csi2_job_text(0, slot_b)));
+    if (!csi2_job_whole(0, slot_a, CANDIDATES)) fail($sformatf("%s: A's job sent %s", what, csi2_job_text(0, slot_a)));
+    if (!csi2_job_whole(0, slot_b, CANDIDATES))
+      fail($sformatf("%s: B's job sent %s, expected %0d with the end bit on the last", what, csi2_job_text(0, slot_b),
+                     CANDIDATES));
     check_user(0, what);
     check_counters(what);
     report_errors(what, errors_before);
   endtask
 
   // a slot's result sent d cycles after the slot's last RE, with the next slot one cycle behind it
-  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of
-  // entry 0 on the other REs of symbol 0, with no other traffic. As d grows the block first keeps
+  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 of symbol 0 and 72
+  // candidates of entry 0 on the other REs of symbols 0 to 2 and on REs 0, 6, 12 and 18 of symbol
+  // 3, so that the region ends with the slot's last RE, with no other traffic. As d grows the block first keeps
   // the region and runs its job, then accepts the result and removes its entry as stale, then drops
   // it. The model makes a claim as the result moves and takes a slot start as its first RE moves,
   // which puts every d above 0 among the drops, so each round's result and slot start are held from
   // it until the pins show the outcome, and are then given to it in the order that the outcome needs
   task automatic result_delay_cases();
     localparam int DELAYS = 15;
+    localparam int CANDIDATES = 72;
     localparam int RAN = 0;
     localparam int STALE = 1;
     localparam int DROPPED = 2;
@@ -3006,7 +3013,7 @@ module uci_tb;
     int errors_before;
     errors_before = errors;
     watchdog_cycles = cycle + 60000;
-    configure(0, entry0_config(0, 2, 3, 4, 20));
+    configure(0, entry0_config(0, 2, 3, 4, CANDIDATES));
     enable();
     watch_pins();
 
@@ -3086,14 +3093,14 @@ module uci_tb;
                      outcome[d] == RAN ? "region kept and its job ran" :
                      outcome[d] == STALE ? "accepted, then removed as stale" :
                      outcome[d] == DROPPED ? "dropped" : "no outcome", csi2_job_text(0, slot_n)));
-      if (outcome[d] == RAN ? !csi2_job_whole(0, slot_n, 20) : csi2_words[0][slot_n] != 0)
+      if (outcome[d] == RAN ? !csi2_job_whole(0, slot_n, CANDIDATES) : csi2_words[0][slot_n] != 0)
         fail($sformatf("%s: %s", what, csi2_job_text(0, slot_n)));
       check_counters(what, 0);
 
       // the next slot's own job
       send_result(0, 0, 0, model.users[0].slot, 4000);
       wait_drain(3000, {what, ", job of the next slot"});
-      if (!csi2_job_whole(0, model.users[0].slot, 20))
+      if (!csi2_job_whole(0, model.users[0].slot, CANDIDATES))
         fail($sformatf("%s, job of the next slot: %s", what, csi2_job_text(0, model.users[0].slot)));
     end
 
@@ -3765,7 +3772,8 @@ module uci_tb;
     int after_traffic;
     int job_wait;
     watchdog_cycles = cycle + 80000;
-    full_cfg = base_config(0, 2, 20, 0, 13, 14'b100);
+    // symbols 0, 1 and 3, so that the candidates reach the last symbol and the region ends with it
+    full_cfg = base_config(0, 2, 20, 0, 3, 14'b100);
     full_cfg.regs[4] = 12;
     full_cfg.set_csi2(32'h1000, REGION_CANDIDATES, 4'b0001, REGION_CANDIDATES, 0, 0, 0);
     configure(0, full_cfg);
@@ -4098,15 +4106,16 @@ module uci_tb;
       fail($sformatf("%s: %0d jobs ended with %0d CSI part-2 words for %0d slots of 8", what, ends, words, count));
   endfunction
 
-  // jobs that outlast the slot behind them
+  // jobs of back-to-back slots that fill the data output's free cycles
   // user 0's slots follow each other at once, with 340 candidates and 16 UL-SCH REs in symbol 0 and
   // 360 UL-SCH REs in symbol 1. A job of entry 1 holds 332 UL-SCH words, which leave only in the
-  // data output's free cycles, and those come in symbol 0 alone. A job therefore still reads when
-  // the slot after its next slot starts, and that next slot, ended and claimed, must wait behind
-  // it and take its own job. Its writes never reach the job's words, so the input never waits.
-  // Four slots make two such waits, the second behind the job of a slot that waited itself
-  task automatic job_outlasts_slot_case();
-    localparam int SLOTS = 4;
+  // data output's free cycles, and a slot has 344 of them, all in symbol 0. Each region ends with
+  // its symbol 1's first RE, so its job starts while direct UL-SCH keeps the data output busy, and
+  // all its held words are due as the next slot starts. Over 24 slots every job must run, and the
+  // input never waits
+  task automatic sustained_jobs_case();
+    localparam int SLOTS = 24;
+    localparam int HELD_DATA = 332;
     localparam int IN_FLIGHT = 12;
     string what;
     int moved;
@@ -4116,8 +4125,8 @@ module uci_tb;
     int least_due;
     int errors_before;
     errors_before = errors;
-    what = "jobs that outlast the slot behind them";
-    watchdog_cycles = cycle + 10000;
+    what = "jobs of back-to-back slots";
+    watchdog_cycles = cycle + 24000;
     configure(0, entry1_config(0, 340));
     enable();
     watch_pins();
@@ -4128,9 +4137,10 @@ module uci_tb;
     info($sformatf("%s: at least %0d held UL-SCH words due as each slot from the third started", what, least_due));
     if (waits != 0) fail($sformatf("%s: stream 0 waited %0d cycles, the longest wait %0d cycles", what, waits, longest));
 
-    // more words than the read buffer and the output stages hold, so the job's second pass still ran
-    if (least_due < IN_FLIGHT)
-      fail($sformatf("%s: only %0d held words due as a later slot started, so no job outlasted the slot behind it",
+    // all but what the read buffer and the output stages hold, so each job had only the next
+    // slot's free cycles for its words
+    if (least_due < HELD_DATA - IN_FLIGHT)
+      fail($sformatf("%s: only %0d held words due as a later slot started, so the jobs left free cycles unused",
                      what, least_due));
     wait_drain(4000, what);
     check_entry1_jobs(what, SLOTS);
@@ -4281,7 +4291,7 @@ module uci_tb;
     RING_WAIT,
     NEXT_SLOT_MERGE,
     BUSY_READOUT_KEEP,
-    JOB_OUTLASTS_SLOT,
+    SUSTAINED_JOBS,
     KEPT_NEXT_RESULT_12,
     HELD_JOB_WRITES_LOCAL,
     SECOND_PASS_WRITES
@@ -4324,7 +4334,7 @@ module uci_tb;
       "deadline_wrap": run_cases('{DEADLINE_WRAP});
       "model_cases": run_cases('{MODEL_CASES, SLOT_OVERLAP, SIZER_RACE, MERGE_CASES, KEPT_REGIONS,
                                  KEPT_GIVEN_UP, RESULT_DELAYS, HELD_JOB_WRITES, RING_WAIT,
-                                 NEXT_SLOT_MERGE, BUSY_READOUT_KEEP, JOB_OUTLASTS_SLOT,
+                                 NEXT_SLOT_MERGE, BUSY_READOUT_KEEP, SUSTAINED_JOBS,
                                  KEPT_NEXT_RESULT_12, HELD_JOB_WRITES_LOCAL, SECOND_PASS_WRITES});
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -4509,8 +4519,8 @@ module uci_tb;
   end
 
   initial begin
-    wait (running_case == JOB_OUTLASTS_SLOT);
-    job_outlasts_slot_case();
+    wait (running_case == SUSTAINED_JOBS);
+    sustained_jobs_case();
     running_case = NO_CASE;
   end
 
