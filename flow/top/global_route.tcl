@@ -44,7 +44,14 @@ global_route -end_incremental
 global_connect
 
 # a fresh route of the repaired placement, as detailed routing will take it
+# The router writes the markers that earlier routes left into a route's report even when that
+# route finds no congestion (T59: one marker of the incremental route, none of the fresh one),
+# so they are removed first and the report holds this route's own.
 file delete $build/grt_congestion.rpt
+set earlier [$block findMarkerCategory "Global route"]
+if {$earlier ne "NULL"} {
+    odb::dbMarkerCategory_destroy $earlier
+}
 with_output_to_variable route_log [list global_route -allow_congestion -congestion_report_file $build/grt_congestion.rpt]
 puts $route_log
 estimate_parasitics -global_routing
