@@ -125,7 +125,7 @@ def chain_of(base):
             if cell_master.startswith("SDF"):
                 chain[key(name)] = ("flop", key(cell), inverted)
                 break
-            if cell_master.startswith("INV"):
+            if cell_master.startswith("INV") or cell_master.startswith("CKINV"):
                 inverted = not inverted
             elif not cell_master.startswith("BUF") and not cell_master.startswith("HB"):
                 raise SystemExit("scan_target: the chain into %s passes %s (%s)" % (name, cell, cell_master))
