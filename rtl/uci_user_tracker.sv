@@ -139,9 +139,10 @@ module uci_user_tracker
   assign slot = open ? slot_reg : next_slot;
   assign bad  = bad_reg || !tag_ok;
 
-  // the store takes a slot as ended with its first word after the last CSI part-2 symbol of
-  // every rank in the table, because no candidate can follow, so its job need not wait for the
-  // UL-SCH symbols behind it
+  // the store takes a slot as ended with its first word in the last data symbol that comes after
+  // the last CSI part-2 symbol of every rank in the table, because no candidate can follow, so its
+  // job starts while that symbol still arrives. Waiting for the last symbol keeps a job that direct
+  // UL-SCH stalls from holding the readout through a long slot
   always_comb begin
     any_csi2 = 1'b0;
     csi2_last_symbol = '0;
@@ -155,7 +156,7 @@ module uci_user_tracker
     end
   end
 
-  assign region_last = !closed_reg && (word_last || (open && any_csi2 && symbol_reg > csi2_last_symbol));
+  assign region_last = !closed_reg && (word_last || (open && any_csi2 && symbol_reg > csi2_last_symbol && !later_found));
 
   always_ff @(posedge clk) begin
     if (!rst_n || (take && word_last)) begin

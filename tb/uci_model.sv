@@ -751,11 +751,11 @@ package uci_model;
       us.closed = 0;
     endfunction
 
-    // the store takes the slot as ended at its first RE after the last candidate symbol, or at
-    // its last RE, and only the tag errors before that make it bad
+    // the store takes the slot as ended at its first RE in the last data symbol after the last
+    // candidate symbol, or at its last RE, and only the tag errors before that make it bad
     function void candidates_end(user_state us);
       if (us.closed || us.place.last_candidate_symbol < 0) return;
-      if (us.k >= us.place.symbols.size() || us.place.symbols[us.k] <= us.place.last_candidate_symbol) return;
+      if (us.k != us.place.symbols.size() - 1 || us.place.symbols[us.k] <= us.place.last_candidate_symbol) return;
       region_end(us);
       us.closed = 1;
     endfunction

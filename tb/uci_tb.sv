@@ -34,10 +34,14 @@ module uci_tb;
 
   // outcome of a part-1 result d cycles after its slot's last RE, with the next slot one cycle behind
   // that RE and no other traffic: the region is kept and read up to the first d, the result is
-  // accepted and its entry removed as stale from the second, and it is dropped from the third on
+  // accepted and its entry removed as stale from the second, and it is dropped from the third on.
+  // Where the region ended before the last RE, its job is issued at once and found no region at
+  // the slice from the fourth to just before the second
   localparam int RESULT_KEPT_UP_TO = 4;
   localparam int RESULT_STALE_FROM = 5;
   localparam int RESULT_DROPPED_FROM = 12;
+  localparam int RESULT_JOB_DROPPED_FROM = 5;
+  localparam int RESULT_EARLY_STALE_FROM = 6;
 
   // clocks and resets
   real period_ns;
@@ -1580,6 +1584,10 @@ module uci_tb;
     send_result(4, 1, 0, 0, 4000);
     wait_slot_end(4, 1);
 
+    // the same result again once the job has read the region, which the slice no longer holds
+    wait_drain(4000, "duplicate's job");
+    send_result(4, 1, 0, 0, 4000);
+
     // failed CSI part-1 CRC
     push_slot(5, 5);
     wait_slot_end(5, 1);
@@ -2991,21 +2999,31 @@ module uci_tb;
   endtask
 
   // a slot's result sent d cycles after the slot's last RE, with the next slot one cycle behind it
-  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 of symbol 0 and 72
-  // candidates of entry 0 on the other REs of symbols 0 to 2 and on REs 0, 6, 12 and 18 of symbol
-  // 3, so that the region ends with the slot's last RE, with no other traffic. As d grows the block first keeps
-  // the region and runs its job, then accepts the result and removes its entry as stale, then drops
-  // it. The model makes a claim as the result moves and takes a slot start as its first RE moves,
-  // which puts every d above 0 among the drops, so each round's result and slot start are held from
-  // it until the pins show the outcome, and are then given to it in the order that the outcome needs
+  // user 0 sends 96 REs in symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 of symbol 0, with no
+  // other traffic. With 72 candidates of entry 0, on the other REs of symbols 0 to 2 and on REs 0,
+  // 6, 12 and 18 of symbol 3, the region ends with the slot's last RE. With 20, on the other REs of
+  // symbol 0, it ends with symbol 3's first RE, so the region is complete when the result comes.
+  // As d grows the block first keeps the region and runs its job, then accepts the result and
+  // removes its entry as stale, then drops it; a region that ended early can also see its job
+  // issued and dropped at the slice in between. The model makes a claim as the result moves and
+  // takes a slot start as its first RE moves, which puts every d above 0 among the drops, so each
+  // round's result and slot start are held from it until the pins show the outcome, and are then
+  // given to it in the order that the outcome needs
   task automatic result_delay_cases();
+    result_delays_of(72, RESULT_STALE_FROM, RESULT_STALE_FROM);
+    restart("result_delays_early_end");
+    result_delays_of(20, RESULT_JOB_DROPPED_FROM, RESULT_EARLY_STALE_FROM);
+  endtask
+
+  task automatic result_delays_of(int candidates, int job_dropped_from, int stale_from);
     localparam int DELAYS = 15;
-    localparam int CANDIDATES = 72;
     localparam int RAN = 0;
-    localparam int STALE = 1;
-    localparam int DROPPED = 2;
+    localparam int JOB_DROPPED = 1;
+    localparam int STALE = 2;
+    localparam int DROPPED = 3;
     int outcome[DELAYS];
     int last_ran;
+    int first_job_dropped;
     int first_stale;
     int last_stale;
     int first_dropped;
@@ -3013,7 +3031,7 @@ module uci_tb;
     int errors_before;
     errors_before = errors;
     watchdog_cycles = cycle + 60000;
-    configure(0, entry0_config(0, 2, 3, 4, CANDIDATES));
+    configure(0, entry0_config(0, 2, 3, 4, candidates));
     enable();
     watch_pins();
 
@@ -3026,7 +3044,7 @@ module uci_tb;
       longint last_moved;
       longint moved;
       bit ran;
-      what = $sformatf("result %0d cycles after the slot's last RE", d);
+      what = $sformatf("result %0d cycles after the slot's last RE, %0d candidates", d, candidates);
       clear_csi2(0);
       ended = slots_ended[0];
       slot = slot_res(model.users[0].next_cfg, 0, rng);
@@ -3066,24 +3084,35 @@ module uci_tb;
       end else begin
         bit [31:0] dropped;
         bit [31:0] stale;
+        bit [31:0] jobs_dropped;
         bit error;
         apb_read(ADDR_PART1_DROPPED, dropped, error);
         if (error) fail({what, ": PART1_DROPPED read gave pslverr"});
         apb_read(ADDR_JOBS_STALE, stale, error);
         if (error) fail({what, ": JOBS_STALE read gave pslverr"});
+        apb_read(ADDR_SLICE + 12, jobs_dropped, error);
+        if (error) fail({what, ": JOBS_DROPPED of slice 0 read gave pslverr"});
         model.release_starts(0);
-        if (dropped == model.part1_dropped + 1 && stale == model.jobs_stale) begin
+        if (dropped == model.part1_dropped + 1 && stale == model.jobs_stale
+            && jobs_dropped == model.jobs_dropped[0]) begin
           outcome[d] = DROPPED;
           model.part1_in(deferred_result);
-        end else if (dropped == model.part1_dropped && stale == model.jobs_stale + 1) begin
+        end else if (dropped == model.part1_dropped && stale == model.jobs_stale + 1
+                     && jobs_dropped == model.jobs_dropped[0]) begin
           // the model has no claim in flight, so the entry that the block accepted and then
           // removed is counted here
           outcome[d] = STALE;
           model.jobs_stale = model.bump(model.jobs_stale);
+        end else if (dropped == model.part1_dropped && stale == model.jobs_stale
+                     && jobs_dropped == model.jobs_dropped[0] + 1) begin
+          // nor a job in flight, whose region the next slot discarded before the job arrived
+          outcome[d] = JOB_DROPPED;
+          model.jobs_dropped[0] = model.bump(model.jobs_dropped[0]);
         end else begin
           outcome[d] = -1;
-          fail($sformatf("%s: no job and no single outcome, PART1_DROPPED %0d (was %0d), JOBS_STALE %0d (was %0d)",
-                         what, dropped, model.part1_dropped, stale, model.jobs_stale));
+          fail($sformatf("%s: no job and no single outcome, PART1_DROPPED %0d (was %0d), JOBS_STALE %0d (was %0d), JOBS_DROPPED %0d (was %0d)",
+                         what, dropped, model.part1_dropped, stale, model.jobs_stale, jobs_dropped,
+                         model.jobs_dropped[0]));
         end
       end
       result_deferred = 0;
@@ -3091,21 +3120,23 @@ module uci_tb;
       wait_drain(3000, what);
       info($sformatf("%s: %s, %s", what,
                      outcome[d] == RAN ? "region kept and its job ran" :
+                     outcome[d] == JOB_DROPPED ? "accepted, its job issued and dropped at the slice" :
                      outcome[d] == STALE ? "accepted, then removed as stale" :
                      outcome[d] == DROPPED ? "dropped" : "no outcome", csi2_job_text(0, slot_n)));
-      if (outcome[d] == RAN ? !csi2_job_whole(0, slot_n, CANDIDATES) : csi2_words[0][slot_n] != 0)
+      if (outcome[d] == RAN ? !csi2_job_whole(0, slot_n, candidates) : csi2_words[0][slot_n] != 0)
         fail($sformatf("%s: %s", what, csi2_job_text(0, slot_n)));
       check_counters(what, 0);
 
       // the next slot's own job
       send_result(0, 0, 0, model.users[0].slot, 4000);
       wait_drain(3000, {what, ", job of the next slot"});
-      if (!csi2_job_whole(0, model.users[0].slot, CANDIDATES))
+      if (!csi2_job_whole(0, model.users[0].slot, candidates))
         fail($sformatf("%s, job of the next slot: %s", what, csi2_job_text(0, model.users[0].slot)));
     end
 
-    // the outcomes must run, go stale and drop in that order as d grows
+    // the outcomes must run, drop the job, go stale and drop the result in that order as d grows
     last_ran = -1;
+    first_job_dropped = -1;
     first_stale = -1;
     last_stale = -1;
     first_dropped = -1;
@@ -3114,21 +3145,24 @@ module uci_tb;
         fail($sformatf("result delays: outcome %0d at d=%0d after outcome %0d at d=%0d", outcome[d], d,
                        outcome[d - 1], d - 1));
       if (outcome[d] == RAN) last_ran = d;
+      if (outcome[d] == JOB_DROPPED && first_job_dropped < 0) first_job_dropped = d;
       if (outcome[d] == STALE && first_stale < 0) first_stale = d;
       if (outcome[d] == STALE) last_stale = d;
       if (outcome[d] == DROPPED && first_dropped < 0) first_dropped = d;
     end
     text = last_ran < 0 ? "kept for no d" : $sformatf("kept up to d=%0d", last_ran);
+    text = {text, first_job_dropped < 0 ? ", job dropped for no d" : $sformatf(", job dropped from %0d", first_job_dropped)};
     text = {text, first_stale < 0 ? ", stale for no d" : $sformatf(", stale %0d..%0d", first_stale, last_stale)};
     text = {text, first_dropped < 0 ? ", dropped for no d" : $sformatf(", dropped from %0d", first_dropped)};
-    info($sformatf("result delays: %s", text));
-    if (last_ran != RESULT_KEPT_UP_TO || first_stale != RESULT_STALE_FROM ||
-        last_stale != RESULT_DROPPED_FROM - 1 || first_dropped != RESULT_DROPPED_FROM)
-      fail($sformatf("result delays: %s, expected kept up to d=%0d, stale %0d..%0d, dropped from %0d", text,
-                     RESULT_KEPT_UP_TO, RESULT_STALE_FROM, RESULT_DROPPED_FROM - 1, RESULT_DROPPED_FROM));
+    info($sformatf("result delays, %0d candidates: %s", candidates, text));
+    if (last_ran != RESULT_KEPT_UP_TO || first_job_dropped != (job_dropped_from == stale_from ? -1 : job_dropped_from)
+        || first_stale != stale_from || last_stale != RESULT_DROPPED_FROM - 1 || first_dropped != RESULT_DROPPED_FROM)
+      fail($sformatf("result delays, %0d candidates: %s, expected kept up to d=%0d, job dropped from %0d, stale %0d..%0d, dropped from %0d",
+                     candidates, text, RESULT_KEPT_UP_TO, job_dropped_from, stale_from, RESULT_DROPPED_FROM - 1,
+                     RESULT_DROPPED_FROM));
     check_user(0, "result delays");
     check_counters("result delays");
-    report_errors("result delays", errors_before);
+    report_errors($sformatf("result delays, %0d candidates", candidates), errors_before);
   endtask
 
   // the REs of a stream in the order user, filler, filler, filler for `positions` positions, then to
