@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23. A reading of the kept regions, the UCI FIFO's limit and the other mends of four faults at the ports gave rows DR-24 to DR-32. A reading of the held regions as rings, the write queue's second write behind a slot start, the scheduler's window after an issue and the merge's classes gave rows DR-33 to DR-38. Rows DR-39 to DR-44, on regions kept behind a busy readout and slots that wait behind their own user's job, come from the testbench's cases and from working the change through its cases, and no separate reading of that change was made.
+Before design work began, the plan of Leszno-UCI was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that a case could show. Each fault below has its case, and the fix is now part of the specification and the interface document. A second reading of the revised plan, on the same terms, gave rows DR-13 to DR-18. A reading of the plan for release 1.1, which adds spare cells for metal-only changes, gave rows DR-19 to DR-23. A reading of the kept regions, the UCI FIFO's limit and the other mends of four faults at the ports gave rows DR-24 to DR-32. A reading of the held regions as rings, the write queue's second write behind a slot start, the scheduler's window after an issue and the merge's classes gave rows DR-33 to DR-38. Rows DR-39 to DR-44, on regions kept behind a busy readout and slots that wait behind their own user's job, come from the testbench's cases and from working the change through its cases, and no separate reading of that change was made. A reading of the region that ends before its slot's last RE, given the requirements, the plan and the changed sections of the specification and the interface, gave rows DR-45 to DR-49.
 
 The last column names the testbench run or flow run that exercises the case. It says what covers the case, not that the run passes. The run records say that.
 
@@ -230,9 +230,36 @@ The last column names the testbench run or flow run that exercises the case. It 
      - The write queue compares each write with both regions.
      - none; no case lets a further slot's write reach the waiting region
    * - DR-44
-     - A user whose held UL-SCH takes nearly every free data cycle of each slot (332 held words against 344 free cycles in job_outlasts_slot's shape) falls behind by about 16 words a slot, because a job starts some cycles after the previous one ends. After about 18 slots a result arrives while the previous slot still waits with its entry, and it is dropped as a duplicate.
+     - A user whose held UL-SCH takes nearly every free data cycle of each slot (332 held words against 344 free cycles in sustained_jobs' shape) falls behind by about 16 words a slot. A job starts only after its slot's last RE, and its start, the round trip between jobs, its held CSI part-2 words on the read buffer's one output and the read latency take about 28 of the next slot's free cycles. After about 18 slots a result arrives while the previous slot still waits with its entry, and it is dropped as a duplicate.
      - medium
-     - No fix. The scheduler holds one entry a user and the slice one waiting region.
-     - a 32-slot variant of job_outlasts_slot, not kept (verification document, known misses)
+     - A slot's region ends with its first RE after its last CSI part-2 symbol, so the job starts while its own slot's UL-SCH symbols fill the data output and meets the next slot's free cycles with its words ready (specification, Held regions).
+     - model_cases (sustained_jobs case, 24 slots)
+   * - DR-45
+     - With 14 symbols, DMRS in symbol 2 and CSI inside symbols 0 and 1, HARQ-ACK starts at symbol 3, behind the RE that ends the region. The documents called every RE behind that RE UL-SCH, and the latency bound's "no other traffic" did not exclude the slot's own HARQ-ACK still arriving beside the job.
+     - medium
+     - The documents say that the REs behind it hold no candidate and are classified and sent as usual, and the latency bound counts the slot's last RE as traffic.
+     - none; the workload's HARQ-ACK follows DMRS but ends before the last symbol, where its region ends
+   * - DR-46
+     - A region that ends with the first RE after symbol 1 of a 14-symbol slot of 3,960 further UL-SCH REs takes its job at once. Its second pass finds no free data cycle for the rest of the slot and holds the readout, and another user's job on the slice, whose result came a cycle later, waits about 4,000 cycles.
+     - medium
+     - The region ends in the slot's last data symbol at the earliest, so a slot's own direct UL-SCH holds the readout for one symbol at most. A job whose held words find no free cycle still holds it, as under other users' direct UL-SCH before (specification, Second pass and the input).
+     - model_cases (sustained_jobs); the wait of another user's job is not measured
+   * - DR-47
+     - The keep and stale window was stated only for a region that ends with the slot's last RE, and the cases that measure it were moved to such regions, leaving the common case without figure or case.
+     - low
+     - The interface states both windows, and result_delays runs both shapes: with an earlier end the job is issued at once and, at 5 cycles, dropped at the slice (``JOBS_DROPPED``).
+     - model_cases (result_delays, 72 and 20 candidates)
+   * - DR-48
+     - A second result for a slot whose job has already started, which the later issue used to count as a duplicate, now counts in ``PART1_DROPPED``, and the errors run's duplicate was moved ahead of the region's end.
+     - low
+     - The errors run sends the result again after the job, and expects ``PART1_DROPPED``; the interface's row for a user with no held region covers it.
+     - errors
+   * - DR-49
+     - The documents did not say that ``llr_last`` on a word with a tag out of order ends the slot. Since a tag error behind the region's end no longer discards the region, a lost RE there would otherwise take the next slot with it.
+     - low
+     - The interface says that such a word still ends the slot, as the tracker does.
+     - none; no case sends ``llr_last`` on a word with a tag out of order
+
+The reading of the early region end also worked through the stride in the last CSI part-2 symbol, the reserved REs of one- and two-bit HARQ-ACK, DMRS symbols, the descrambler, configuration changes, bad, cut-short and one-RE slots, the status, the latency and the ring, and found them sound. Frequency hopping is neither allowed nor excluded by the plan. The block does not hop, and a hopping slot's second hop would need its own span.
 
 The review also checked these points and found them sound: the bound on a write that loses a bank to an urgent read in the late arbiter change, an APB reset alone with the four-phase handshake, the bank read path (the macro's 218 ps read, 240 ps with derate, then an 8:1 multiplexer), the path from the arbiter into a bank, hold into the banks met by clocking them early, a bus register stage about every two slice pitches, the port budgets, and the top's cell estimate by unit. These are estimates made on the plan, not results of a run.

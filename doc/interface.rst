@@ -299,11 +299,11 @@ Part-2 jobs
 
 A part-1 result for user ``u`` is accepted when the scheduler has no entry for ``u``, slice ``u mod 8`` holds a region for ``u``, and the region's slot number equals the result's. A region is held while it fills or is complete. While a job reads the region of ``u``, the slice holds instead the region of the user's next slot, from the cycle after that slot's first word is classified, so a result for the next slot is accepted while the job runs. An ended next slot whose result was accepted before a further slot was classified stays the held region while it waits behind the job. From the issue of a job until the slice's status has shown the job started, about eight cycles, a result for the slot after the job's is also accepted, and its entry is removed as stale if the slice then holds no region for that slot. The issue is not seen at the ports. It comes at the earliest three cycles after the result of the job's own slot moved, when that region is complete and the slice's readout free. The entry's deadline is the arrival time plus ``slack``. Time counts units of 64 core cycles in 16 bits from the cycle in which the core leaves reset, six cycles after ``rst_n`` is first sampled high (two synchronizer stages and four pipeline registers), and is compared modulo 2^16. An entry's overdue bit is set, and stays set, once the time reaches its deadline. An entry is urgent when it is overdue or its deadline is less than ``URGENT_THRESHOLD`` units ahead.
 
-A slot's region ends with the slot's first RE in a data symbol after the last symbol that holds CSI part 2 for any valid rank entry, or with the slot's last RE when no such RE comes. No candidate can follow that RE, so the region is complete once its candidates have reached the banks, while the slot's UL-SCH REs behind it still arrive, and its job can run beside them.
+A slot's region ends with the slot's first RE in its last data symbol, if that symbol comes after the last symbol that holds CSI part 2 for any valid rank entry, and otherwise with the slot's last RE. No candidate can follow that RE, so the region is complete once its candidates have reached the banks, while the rest of the slot still arrives. Those REs are classified and sent as usual (HARQ-ACK can be among them), and the job can run beside them. A job that starts there holds the slice's readout while its held UL-SCH words wait for free data cycles, which the slot's own direct UL-SCH can take for the rest of that symbol.
 
 An entry is eligible when its slice reports the region complete (its region has ended and every candidate has reached the banks) with the entry's slot number, and the slice's readout is free. Among eligible entries the scheduler issues the one with the earliest deadline. Overdue entries come first, equal deadlines go to the lower user number. At most one job a cycle is issued. A slice's readout is free again once the slice has released the last job's region and sent ``job_done``, while up to four of that job's words can still wait in the read buffer and more in the output stages. Those words leave ahead of the next job's words of their kind.
 
-Latency: with no other traffic, the region complete and the slice's readout free, the first CSI part-2 word is valid at the UCI pins at most 15 cycles after the edge at which the part-1 result moved.
+Latency: with no other traffic, the slot's last RE included, the region complete and the slice's readout free, the first CSI part-2 word is valid at the UCI pins at most 15 cycles after the edge at which the part-1 result moved.
 
 Requests that meet
 ------------------
@@ -336,13 +336,13 @@ Requests that meet
    * - more candidates than the region holds
      - the rest go to the data stream as UL-SCH, the overflow bit is set
    * - a tag that is not the user's next expected position
-     - the word is dropped and ``TAG_ERRORS`` counts it; the expected position does not move. Up to the RE that ends the slot's region (Part-2 jobs) this marks the slot bad, and the region is then discarded at that RE and counted in ``DISCARDED_REGIONS``; after it the region stays good
+     - the word is dropped and ``TAG_ERRORS`` counts it; the expected position does not move. Up to the RE that ends the slot's region (Part-2 jobs) this marks the slot bad, and the region is then discarded at that RE and counted in ``DISCARDED_REGIONS``; after it the region stays good. ``llr_last`` on such a word still ends the slot
    * - ``llr_last`` before the last RE of the slot's mapping
      - the slot ends there, and its region too if it has not ended before, good unless a tag was out of order up to the region's end, and its job reads the candidates held. A word after the mapping's last RE is a tag out of order
    * - a word of a user that is not configured
      - dropped and counted in ``UNCONFIGURED_DROPS``; with ``llr_last`` it ends the user's slot
    * - the user's next slot starts while its region is held and no job has started
-     - the region is discarded, ``DISCARDED_REGIONS`` counts it, unless it is complete and the scheduler holds an entry for the user. Such a region is kept: its job reads it with its own slot's configuration, and the new slot's candidates are written beside it, waiting only where they reach its words, as behind a running job. It waits for its job while another user's job holds the slice's readout. It is still discarded if the entry leaves without a job or a further slot of the user starts first (specification, Held regions). When the slot's region ends with its last RE and the next slot's first RE moves in the cycle after it, a result for the slot keeps the region only if it moves on ``part1_*`` at most 4 cycles after the last RE moved on ``llr_*``. One that moves 5 to 11 cycles after is accepted and then removed as stale, and a later one is dropped
+     - the region is discarded, ``DISCARDED_REGIONS`` counts it, unless it is complete and the scheduler holds an entry for the user. Such a region is kept: its job reads it with its own slot's configuration, and the new slot's candidates are written beside it, waiting only where they reach its words, as behind a running job. It waits for its job while another user's job holds the slice's readout. It is still discarded if the entry leaves without a job or a further slot of the user starts first (specification, Held regions). When the next slot's first RE moves in the cycle after the slot's last RE, a result for the slot keeps the region only if it moves on ``part1_*`` at most 4 cycles after the last RE moved on ``llr_*``. If the region ended with the last RE, one that moves 5 to 11 cycles after is accepted and then removed as stale. If it ended before, the result finds the region complete and its job is issued at once: at 5 cycles the job arrives after the next slot has discarded the region and counts in ``JOBS_DROPPED``, and from 6 to 11 cycles the entry is removed as stale. A later one is dropped
    * - the user's next slot starts while its job reads the region
      - a running first pass stops and the second pass starts (Held words); the new slot's candidates are written at once, except where the held region's slot and the slots after it hold more than 680 candidates together, a discarded slot's included: a candidate that reaches word ``d`` of the region being read is written only after the job's second pass has passed word ``d``, and the input waits while it is at the head of the write queue; the slice reports the new slot (held, not complete) at once
    * - that next slot's region ends while the job still reads

@@ -71,7 +71,7 @@ Held regions
 
 Each local user ``u`` has ``8 * floor(256 / U)`` bank words (680 at ``U`` = 3), used as a ring. Ring word ``w`` of user ``u`` is in bank ``w mod 8`` at address ``u * floor(256 / U) + floor(w / 8)``. The write queue keeps a write position for each user, which moves on by one ring word, modulo 680, with every candidate written and is cleared only by reset. A slot's base is the position at its start, so its candidate ``i`` is held in ring word ``(base + i) mod 680``, and each slot goes on from the word after the last candidate written before it. A region is its slot's base and candidate count, and a job reads its words from the base.
 
-A slot ends for the store with the RE that ends its region: the slot's first RE in a data symbol after the last symbol of every valid rank entry's CSI part 2 (the largest end symbol among the ranks' spans), or its last RE when none comes (interface, Part-2 jobs). The user's tracker marks that RE, once a slot, and it carries the slot's end into the write queue in place of ``llr_last``. The REs behind it are UL-SCH, none of them enters the write queue, and a tag out of order among them no longer makes the slot bad. The region is then complete while its slot's last symbols still arrive, so the job can start while direct UL-SCH fills the data output and has its held words ready for the next free cycles. In the tables below a slot ends with the RE that ends its region. A region passes through these states:
+A slot ends for the store with the RE that ends its region: the slot's first RE in its last data symbol when that symbol comes after the last CSI part-2 symbol of every valid rank entry (the largest end symbol among the ranks' spans), and otherwise its last RE (interface, Part-2 jobs). The user's tracker marks that RE, once a slot, and it carries the slot's end into the write queue in place of ``llr_last``. The REs behind it hold no candidate, so none of them enters the write queue. They are classified and sent as usual, and a tag out of order among them no longer makes the slot bad. The region is then complete while its slot's last symbol still arrives, so the job can start while that symbol's direct UL-SCH fills the data output, run its first pass there, and have its held words ready for the next free cycles. The last symbol is waited for, and not the first RE after the last candidate symbol, because a job whose held UL-SCH finds no free data cycle holds the slice's readout, and a slot's own direct UL-SCH would then hold it for the rest of a long slot. In the tables below a slot ends with the RE that ends its region. A region passes through these states:
 
 .. list-table::
    :header-rows: 1

@@ -84,7 +84,7 @@ Runs
      - The stability rule under stalls.
      -
    * - backpressure (case second_pass_delay)
-     - The worst case given in the specification (Second pass and the input). User 0's full region of CSI part 2 for entry 0 and user 8's UL-SCH share stream 0, and user 0's next slot starts as the first pass begins. Then come a failed CRC for that slot, a result for user 16's waiting region, and 1,500 more REs of user 8.
+     - The worst case given in the specification (Second pass and the input). User 0's full region of CSI part 2 for entry 0 (20 PRBs over symbols 0, 1 and 3, with DMRS in symbol 2, so that the candidates reach the last symbol and the region ends with the slot's last RE) and user 8's UL-SCH share stream 0, and user 0's next slot starts as the first pass begins. Then come a failed CRC for that slot, a result for user 16's waiting region, and 1,500 more REs of user 8.
      - ``FIGURE second_pass_input_wait_cycles``, the longest run of cycles in which stream 0 offers a word without ``llr_ready``. It must be at most 16 (the merge within 8 cycles and the credit loop of 8), with at least ``REGION_CANDIDATES`` - 40 words of the first pass left at the next slot's start. User 16's first CSI part-2 word comes after user 8's last word, by at least the number of second-pass words left then and at most 18 cycles more. ``FIGURE second_pass_job_wait_cycles`` counts from the acceptance of user 16's result.
      - DR-15
    * - uci_dense
@@ -116,8 +116,8 @@ Runs
      - Each read ends with ``apb_pslverr`` 1 and 0, or ``apb_pslverr`` 0 and 0x2c8e. Each delay meets one APB-to-core phase only.
      - DR-31
    * - errors
-     - A tag out of order with the result after the discard, and another with the result while the region fills. Region overflow (88 candidates beyond ``REGION_CANDIDATES``). Results with no held region, a duplicate sent back to back, a failed CRC, a result after the next slot started, words of an unconfigured user, and then such words for every slice, each from the stream of the next slice.
-     - Every counter, the sticky overflow bit and its clearing, unmapped addresses, reserved bits, counters cleared by a write (three alone, then all 32 of the slices), ``TIME``.
+     - A tag out of order with the result after the discard, and another with the result while the region fills. Region overflow (88 candidates beyond ``REGION_CANDIDATES``). Results with no held region, a duplicate sent back to back while the region fills (20 REs into symbol 0, before the region ends in the slot's last symbol) and the same result once more after the slot's job has ended, a failed CRC, a result after the next slot started, words of an unconfigured user, and then such words for every slice, each from the stream of the next slice.
+     - Every counter (the result sent after the job counts in ``PART1_DROPPED``, since the slice holds no region for it), the sticky overflow bit and its clearing, unmapped addresses, reserved bits, counters cleared by a write (three alone, then all 32 of the slices), ``TIME``.
      - DR-3, DR-4, DR-8, DR-16
    * - errors (its end, task first_word_tag_cases)
      - A slot of user 0 whose first word has a wrong tag (symbol 1, subcarrier 5) after a complete slot, twice, the second time with a new ``Qm``, symbols and scrambling identity and with CSI part 1.
@@ -156,8 +156,8 @@ Runs
      - Each kept region stays kept in the model, with no discard and no stale entry, and is read by its own job after the other user's. Each next slot is read by its own job with the words that the model expects. ``USER_STATUS`` of the kept user after both steps.
      - DR-30
    * - model_cases (case result_delays)
-     - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 and 20 candidates of entry 0, and no other traffic. In each of 15 rounds the first RE of the next slot follows the slot's last RE by one cycle, and the result for the slot moves d cycles after that last RE, for d from 0 to 14. The model makes its claim as a result moves and takes a slot start as its first RE moves, so it would count every d above 0 as a drop. Each round's result and slot start are therefore kept from the model until the pins show the outcome, and are then given to it in the order that the outcome needs.
-     - The result moves exactly d cycles after the last RE, and each round gives one outcome: a CSI part-2 word of the slot within 200 cycles (the region kept and its job run), or ``PART1_DROPPED`` or ``JOBS_STALE`` up by exactly one. The slot's job sends its 20 words or none, and the next slot's own job is whole. The outcomes must be the region kept up to d = 4, the result accepted and its entry removed as stale from 5 to 11, and the result dropped from 12 (``RESULT_KEPT_UP_TO``, ``RESULT_STALE_FROM`` and ``RESULT_DROPPED_FROM`` at the head of the testbench).
+     - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 of symbol 0, and no other traffic. Two sets of rounds: 72 candidates of entry 0, on the other REs of symbols 0 to 2 and on REs 0, 6, 12 and 18 of symbol 3, so that the region ends with the slot's last RE, and 20 candidates on the other REs of symbol 0, so that it ends with symbol 3's first RE and is complete when the result comes. In each of 15 rounds the first RE of the next slot follows the slot's last RE by one cycle, and the result for the slot moves d cycles after that last RE, for d from 0 to 14. The model makes its claim as a result moves and takes a slot start as its first RE moves, so it would count every d above 0 as a drop. Each round's result and slot start are therefore kept from the model until the pins show the outcome, and are then given to it in the order that the outcome needs.
+     - The result moves exactly d cycles after the last RE, and each round gives one outcome: a CSI part-2 word of the slot within 200 cycles (the region kept and its job run), or ``PART1_DROPPED``, ``JOBS_STALE`` or slice 0's ``JOBS_DROPPED`` up by exactly one. The slot's job sends its 72 or 20 words or none, and the next slot's own job is whole. With 72 candidates the outcomes must be the region kept up to d = 4, the result accepted and its entry removed as stale from 5 to 11, and the result dropped from 12. With 20 they must be the region kept up to d = 4, the job issued and dropped at the slice at 5, the entry removed as stale from 6 to 11, and the result dropped from 12 (the ``RESULT_*`` figures at the head of the testbench).
      - DR-28
    * - model_cases (case held_job_writes)
      - User 0 has 24 REs in symbol 0: CSI part 1 on REs 0 and 12, 18 candidates of entry 0 and four REs of UL-SCH. Slot A's job waits behind the held UCI stream 0. Slots B and C follow back to back 30 cycles after A's result, B's result moves 20 cycles after B's first RE, and the stream is let go 10 cycles later. C starts while A's job still reads and B has ended with its result accepted, so B's region waits behind A's job and is read next. C's result follows C's CSI part-1 words and the first word of B's job, because B's entry leaves the scheduler only when B's job is issued.
@@ -175,13 +175,13 @@ Runs
      - Users 0 and 8 share stream 0 (slice 0), one RE a cycle, with no other traffic. User 8 has 30 PRBs over symbols 0 and 1, four CSI part-1 REs and rank entries 0 and 1 of 680 and 8 REs, so its job of entry 1 reads 8 CSI part-2 words and 672 held UL-SCH words. User 0 has 12 PRBs over symbols 0 and 1, four CSI part-1 REs and 20 candidates of entry 0. User 8's result (entry 1, slack 1000) moves after its slot, and user 0's slot follows once the job's first words have left. User 0's result (slack 1000) moves once its CSI part-1 words have left, its last RE 20 cycles later, and its next slot in the cycle after. Two rounds.
      - At the next slot's first RE at least 100 of user 8's held words must still be due, so user 8's job holds the readout (657 with seed 1). User 0's region is kept, and its job, after user 8's, sends 20 CSI part-2 words with the end bit on the last alone. ``DISCARDED_REGIONS`` of slice 0 and ``JOBS_STALE`` read 0, and the next slot's own job is whole.
      - DR-24, DR-30
-   * - model_cases (case job_outlasts_slot)
-     - User 0 alone on stream 0 sends four slots back to back, one RE a cycle. Each slot has 30 PRBs over symbols 0 and 1 with no DMRS and no HARQ-ACK: four CSI part-1 REs, 340 candidates of rank entry 0 and 16 UL-SCH REs in symbol 0, and 360 UL-SCH REs in symbol 1. Rank entry 1 takes 8 of the candidates. Each result (entry 1, slack 3000) moves once its slot's CSI part-1 words have left. A job's 332 held UL-SCH words leave only in the free data cycles of symbol 0, so the job is still reading when the slot after next starts, and the ended slot between them waits behind it.
-     - Stream 0 never waits from the first RE to the last. As the third and the fourth slot start, at least 12 held UL-SCH words of the running job must still be due, more than the read buffer and the output stages hold (19 with seed 1). Every job sends its 8 CSI part-2 words with one end bit, and every word and counter matches the model.
-     - DR-15, DR-17
+   * - model_cases (case sustained_jobs)
+     - User 0 alone on stream 0 sends 24 slots back to back, one RE a cycle. Each slot has 30 PRBs over symbols 0 and 1 with no DMRS and no HARQ-ACK: four CSI part-1 REs, 340 candidates of rank entry 0 and 16 UL-SCH REs in symbol 0, and 360 UL-SCH REs in symbol 1. Rank entry 1 takes 8 of the candidates. Each result (entry 1, slack 3000) moves once its slot's CSI part-1 words have left. A job's 332 held UL-SCH words leave only in the data output's free cycles, 344 a slot and all in symbol 0. The region ends with symbol 1's first RE, so each job starts while direct UL-SCH fills the data output.
+     - Stream 0 never waits from the first RE to the last. As each slot from the third starts, at least 320 held UL-SCH words must still be due (332 with seed 1), so each job has only the next slot's free cycles for its words. Every one of the 24 jobs sends its 8 CSI part-2 words with one end bit, and every word and counter matches the model.
+     - DR-15, DR-44
    * - model_cases (cases kept_next_result_12 to kept_next_result_18)
-     - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on RE 0 and 20 candidates of entry 0 on REs 1 to 20. Slot A's result moves once its CSI part-1 word has left, and A's last RE follows at least 20 cycles later with slot B one cycle behind it, so A's region is kept. B's result moves 12 to 18 cycles after B's first RE, one offset a case.
-     - ``SCHED_STATUS`` reads 1 with B's entry, in a read that ends at most 95 cycles after B's first RE, before B's last RE can move. A's and B's jobs each send 20 CSI part-2 words with the end bit on the last alone, and ``PART1_DROPPED`` and ``JOBS_STALE`` stay 0 as in the model.
+     - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on RE 0 and 75 candidates of entry 0 on the other REs of symbols 0 to 2 and on REs 0, 6, 12 and 18 of symbol 3, so that each region ends with its slot's last RE. Slot A's result moves once its CSI part-1 word has left, and A's last RE follows at least 20 cycles later with slot B one cycle behind it, so A's region is kept. B's result moves 12 to 18 cycles after B's first RE, one offset a case.
+     - ``SCHED_STATUS`` reads 1 with B's entry, in a read that ends at most 95 cycles after B's first RE, before B's last RE can move. A's and B's jobs each send 75 CSI part-2 words with the end bit on the last alone, and ``PART1_DROPPED`` and ``JOBS_STALE`` stay 0 as in the model.
      - DR-24
    * - model_cases (case held_job_writes_local)
      - The steps of held_job_writes for user 8 and then for user 16, local users 1 and 2 of slice 0, each on stream 0 with UCI stream 0 held. The counters are read once, after user 16's steps.
@@ -415,6 +415,33 @@ Before the change busy_readout_keep fails with ``kept region behind another user
 
 All twelve runs pass on the RTL of ``696267c`` (637,687 cycles together). model_cases grows from 147,510 to 165,010 cycles, uci_dense from 53,930 to 65,180 and deadline_wrap from 30,367 to 30,461, against the testbench of ``50736e3`` on its own RTL. On the RTL of ``50736e3`` the new testbench fails model_cases (in slot_overlap, kept_regions, kept_given_up, held_job_writes, busy_readout_keep and job_outlasts_slot) and passes the other eleven runs. The sign-off's record check will list ``bench_ring_full_re_per_cycle`` as a figure not yet recorded. On the merged RTL ``make urgent-bench`` passes its 13 runs, and ``make urgent-mutants`` kills all six mutants, urgent_ignored, urgent_dropped and grant_inverted also in bank_conflict.
 
+Region end before the UL-SCH symbols
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit ``4d3a424`` a copy of the testbench that ran job_outlasts_slot (now sustained_jobs) with 32 slots lost the 19th slot's job, although every word and counter matched the model. A trace of slice 0's data output and readout in the event simulator, made with a probe that is not kept, counted 344 free data cycles in each slot, of which about 316 carried a held word. Of the other 28 cycles, about 7 lay between one job's end and the next job's start at the slice (``job_done``, the status, the select and the job bus), about 10 in the next job's start (the plan of its first pass, then the merge into a second pass from word 0), about 7 in which a held CSI part-2 word took the read buffer's one output, and about 4 in read latency and bank conflicts. All of them fell in symbol 0, because a job could start only after its slot's last RE. A probe RTL that started a job in a merged pass at once when its user already had a later slot took back about 4 of them, and still lost a job, in the 25th slot. It was not kept.
+
+The region now ends with the first RE of the slot's last data symbol, when that symbol comes after the last CSI part-2 symbol (specification, Held regions). Each job then starts while its own slot's symbol 1 fills the data output with direct UL-SCH, runs its first pass there, and meets the next slot's symbol 0 with its held words ready. The same trace on the final RTL shows 332 of the 344 free cycles carrying a held word in every slot, and a copy with 32 slots runs all 32 jobs. The model ends a region at the same RE. The first form of the change (commit ``164ddc3``) ended the region with the first RE after the last CSI part-2 symbol. A reading of it (design review, DR-45 to DR-49) showed that a job could then hold the readout through the rest of a long slot, so the end moved to the last symbol, and that the window of result_delays had no case for a region that ends before the slot's last RE.
+
+Four cases were built around a region that ends with the slot's last RE and would no longer meet it: result_delays and kept_next_result now place candidates up to symbol 3 (72 and 75), second_pass_delay uses symbols 0, 1 and 3 in place of 0 to 13, and the errors run sends its back-to-back duplicate 20 REs into symbol 0, while the region still fills. With these, the windows of result_delays with 72 candidates and the figures of second_pass_delay are unchanged (kept up to d = 4, stale from 5 to 11, dropped from 12, an input wait of 0 and a job wait of 2,202 cycles) on the RTL of ``4d3a424`` and on the final RTL. result_delays also runs its rounds with the earlier 20 candidates, whose region ends with symbol 3's first RE, and the errors run sends the duplicate once more after the job. On the RTL of ``4d3a424`` the final testbench passes errors and fails model_cases in sustained_jobs and in the rounds of 20 candidates, where d = 5 gives a stale entry in place of a dropped job. bank_conflict and backpressure draw their users and ready cycles from one random generator, so the earlier jobs change their sequence, and they run 25,035 and 27,637 cycles against 43,955 and 46,906. model_cases grows from 177,450 to 207,450 cycles and errors from 43,020 to 43,063. The other seven runs take the same cycles as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - input cycles
+     - RTL of ``4d3a424``
+     - final RTL
+   * - sustained_jobs (model_cases)
+     - 17,280
+     - fails, 23 jobs for 24 slots, at least 19 held words due as a slot starts
+     - passes, 24 jobs, at least 332 held words due as a slot starts, no input wait
+   * - result_delays with 20 candidates (model_cases)
+     - 15 rounds
+     - fails, stale from d = 5, no dropped job
+     - passes, job dropped at d = 5, stale from 6 to 11
+
+These are runs of seed 1 in the event simulator. On the new RTL all twelve runs pass, ``make urgent-bench`` passes its 13 runs on revision B's patched RTL and testbench, and ``make urgent-mutants`` kills all six mutants.
+
 Survivors in the region state and the write queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -495,8 +522,6 @@ The three bursts of deadline_wrap add 2,551 cycles to the run (25,741 to 28,292)
 
 The protocol models' testbench cases for the ring (protocol models document, Testbench cases) are not all in model_cases. Cases 2, 3, 6, 7, 10 and 11 run in their earlier form, on regions that do not fill the ring, so their next slots no longer wait for the readout, and cases 16 to 20 are not run. The ring's wrap, and a next slot that reaches a held region's words, are met in the second_pass_delay case of backpressure, whose regions fill the ring, and in ring_wait. No run has counted how often other runs wrap.
 
-A copy of the testbench that runs job_outlasts_slot with 32 slots, not kept, failed on the RTL of ``696267c`` with 31 jobs for 32 slots, while every word and counter matched the model. The held UL-SCH words still due as a slot starts grow by about 16 a slot (19 at the third slot, 286 at the twentieth). A slot leaves 344 free data cycles for a job's 332 held words, but only about 316 of them carry a held word, and where the others go was not traced. The result of the 19th slot moved 3 cycles before the 18th slot's job was issued, while the 18th slot still waited behind the 17th slot's job with its entry. It counted in ``PART1_DUPLICATE``, and the 19th slot was discarded when the 20th started. This follows from one entry a user and one waiting region in the specification, and the case with four slots does not reach it.
-
 Not checked
 ~~~~~~~~~~~
 
@@ -510,7 +535,7 @@ Not checked
 * In kept_given_up no port shows whether the kept region's next slot reached the store before or after the other user's job took the readout. The case keeps the offset ``KEPT_START`` that was found on slice 1 for the earlier rule, under which that order decided the outcome. Under the current rule both orders keep the region.
 * No case lets a next slot's write reach the words of a region kept behind another user's job, which must then wait for both jobs, or a further slot's write reach the words of a region that waits behind its own user's job.
 * The model follows the discard of a region that waits behind its own user's job, when the claim falls or another slot of the user is classified first, and a bad end of the further slot behind it, but no case makes either happen.
-* job_outlasts_slot runs four slots. Its jobs fall further behind with every slot, and a longer run loses a job (Known misses).
+* sustained_jobs runs 24 slots of one shape, whose region ends a whole symbol before the slot's last RE. A user whose candidates reach its slot's last symbol and whose held UL-SCH still takes nearly every free data cycle would start each job only after its slot's last RE, as before, and no case runs such slots back to back. No case now lets an ended slot wait behind its own user's job apart from held_job_writes and held_job_writes_local.
 * In kept_region_rate each slot holds 20 candidates, so the next slot's writes never reach a kept region's words. Only stream 0 carries traffic, so no kept job waits behind jobs of other slices.
 * The bound ``W`` for a kept region is not checked at the slice's input (DR-24). ring_wait meets it once, with no other job on the block, and prints the input wait (7 cycles with seed 1), but asks only that the input waits at all. next_slot_merge asks that stream 0 waits at most 25 cycles, but the pins see the slice's stop only after its input buffer has filled, so the slice can wait longer than the pins do. No port shows that A's region is kept in that case either.
 * In ring_wait no port shows that A's region is kept in the second step rather than read at once. A job that started just before B's slot start reached the store would also send no word before B's first RE. Only the counter in the copy of the write queue above showed the region complete and not read when the write began to wait.
