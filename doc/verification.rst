@@ -504,7 +504,7 @@ second_pass_writes adds 6,224 cycles to model_cases (171,226 to 177,450), and th
 Known misses
 ~~~~~~~~~~~~
 
-The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). The model now frees a slice's readout when its job's last word leaves, or earlier when a held word of the slice's next job leaves first, as the slice does with ``job_done`` (specification, Second pass and the input), and keeps claimed regions. With it, seed 7 passes in Verilator (checked before the write queue's split of a slot start that also writes, not after), and 12 of seeds 1 to 300 failed in the event simulator on the RTL of commit ``50736e3``, against 17 before: seeds 15, 22, 60, 98, 109, 113, 138, 186, 191, 194, 234 and 292. On the RTL of commit ``696267c``, with the read buffer of four entries, and the testbench of commit ``392f2b6`` 16 fail: those twelve, seven of them one cycle earlier, seed 194 two cycles earlier and seed 234 with another first error, and seeds 51, 167, 180 and 290. Seeds 167, 180 and 290 fail there with the testbench of ``50736e3`` too. Seed 51 fails with the new model on either RTL and passed with the old one. Every first error is a held word that the model does not expect, and none of the four new seeds was traced. The remaining misses come from the model's time base, which starts two cycles before the block's reset path ends, and from the model issuing a job in the cycle its result arrives, without the scheduler's input register, table write and two select stages. ``make random-users-misses-sim`` keeps each as a listed miss that must fail as recorded, and ``make random-users-seed7`` must now pass.
+The random-users run fails with other seeds, because the reference model fixes orders that the specification leaves free (runs/random_users_seed7.rst). The model now frees a slice's readout when its job's last word leaves, or earlier when a held word of the slice's next job leaves first, as the slice does with ``job_done`` (specification, Second pass and the input), and keeps claimed regions. With it, seed 7 passes in Verilator (checked before the write queue's split of a slot start that also writes, not after), and 12 of seeds 1 to 300 failed in the event simulator on the RTL of commit ``50736e3``, against 17 before: seeds 15, 22, 60, 98, 109, 113, 138, 186, 191, 194, 234 and 292. On the RTL of commit ``696267c``, with the read buffer of four entries, and the testbench of commit ``392f2b6`` 16 fail: those twelve, seven of them one cycle earlier, seed 194 two cycles earlier and seed 234 with another first error, and seeds 51, 167, 180 and 290. Seeds 167, 180 and 290 fail there with the testbench of ``50736e3`` too. Seed 51 fails with the new model on either RTL and passed with the old one. Every first error is a held word that the model does not expect, and none of the four new seeds was traced. The remaining misses come from the model's time base, which starts two cycles before the block's reset path ends, and from the model issuing a job in the cycle its result arrives, without the scheduler's input register, table write and two select stages. ``make random-users-misses-sim`` keeps each as a listed miss that must fail as recorded, and ``make random-users-seed7`` must now pass. With the region that ends in the slot's last symbol (RTL of commit ``fbfa9c7``) seeds 1 to 300 were run again in the event simulator: the same 16 seeds fail with the same first errors, and the other 284 pass.
 
 A write queue whose writes never wait for the readout (``may_go`` without its ``held`` term), made in a copy of the RTL, passed all twelve runs of the testbench of commit ``474ce9e`` with seed 1 in the event simulator, because no run made a write wait for a held word (table above). In second_pass_delay the merged walk is already past each word that the next slot reaches. The case ring_wait of model_cases now fails on that copy and passes on the unchanged RTL. In its first step 101 of B's candidates move during the hold, against 30 with the design, the input never waits, and A's job sends B's data from its word 12 on. The first error is ``uci stream 0 CSI part 2 user 0: got data 000000000000ad22 tag 000c080, expected data 000000000000147f tag 000c080``. A copy of the testbench that prints every error shows the second step failing too: A's job sends B's first six candidates as its words 0 to 5, and the input never waits.
 
@@ -535,6 +535,7 @@ Not checked
 * In kept_given_up no port shows whether the kept region's next slot reached the store before or after the other user's job took the readout. The case keeps the offset ``KEPT_START`` that was found on slice 1 for the earlier rule, under which that order decided the outcome. Under the current rule both orders keep the region.
 * No case lets a next slot's write reach the words of a region kept behind another user's job, which must then wait for both jobs, or a further slot's write reach the words of a region that waits behind its own user's job.
 * The model follows the discard of a region that waits behind its own user's job, when the claim falls or another slot of the user is classified first, and a bad end of the further slot behind it, but no case makes either happen.
+* No case measures how long another user's job waits behind a job that its own slot's last symbol stalls (DR-46).
 * sustained_jobs runs 24 slots of one shape, whose region ends a whole symbol before the slot's last RE. A user whose candidates reach its slot's last symbol and whose held UL-SCH still takes nearly every free data cycle would start each job only after its slot's last RE, as before, and no case runs such slots back to back. No case now lets an ended slot wait behind its own user's job apart from held_job_writes and held_job_writes_local.
 * In kept_region_rate each slot holds 20 candidates, so the next slot's writes never reach a kept region's words. Only stream 0 carries traffic, so no kept job waits behind jobs of other slices.
 * The bound ``W`` for a kept region is not checked at the slice's input (DR-24). ring_wait meets it once, with no other job on the block, and prints the input wait (7 cycles with seed 1), but asks only that the input waits at all. next_slot_merge asks that stream 0 waits at most 25 cycles, but the pins see the slice's stop only after its input buffer has filled, so the slice can wait longer than the pins do. No port shows that A's region is kept in that case either.

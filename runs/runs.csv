@@ -140,3 +140,13 @@ S37,uci_slice,2da1e93,signoff,125.7,0.0,8.4,0,0,20355,35939,make signoff at comm
 T58,uci_top,2da1e93,signoff,18.3,0.0,9.2,0,0,227580,33034,make signoff at commit 0bd9427: SIGNOFF PASS 29 checks in 2 h 7 min at 8 cores; setup +32.0 SS; hold +9.1 FF; IR 1.083% VDD 0.853% VSS; mutants 29 of 30 and 18 of 20
 U43,uci_slice,2da1e93,signoff,13.6,0.0,8.4,0,0,20355,35745,make signoff at commit 0bd9427: uci_slice_eco SIGNOFF PASS 29 checks in 38 min; frozen 7 of 7; 177 cells changed; mutants 28 of 30 and 20 of 20
 V8,uci_top_eco,2da1e93,signoff,18.3,0.0,9.2,0,0,227580,33034,make signoff at commit 0bd9427: first whole run of revision B's top; SIGNOFF PASS 29 checks in 2 h 7 min; setup +32.0 SS; hold +9.1 FF; revised slice view's min period +13.6 SS; IR 1.083% VDD; mutants 28 of 30 and 18 of 20 (new survivor in slice 6's arbiter listed)
+S38,uci_slice,164ddc3,final,84.1,0.0,9.1,0,0,20355,36549,region ends with the first RE after the last CSI part-2 symbol; synthesis left the readout 595 cells larger and its walk 126 ps slower at u_select.left[4] than S37
+U44,uci_slice,164ddc3,final,-32.7,-155.0,9.0,0,-,20355,-,revision B on S38: 421 cells changed (67 added 12 removed 342 resized) with 340 base gates lowered in flavour; change check fails (limit 250); placed -379.3 repaired -119.6
+T59,uci_top,164ddc3,final,11.1,0.0,5.7,0,0,227580,33034,on S38's views; the global route gate first failed on one congestion marker left by the incremental route although the fresh route had none; markers now cleared before that route
+S39,uci_slice,164ddc3,final,73.9,0.0,6.6,0,0,20355,36549,trial: the base repaired with 150 ps more setup margin on the readout's registers; not kept
+U45,uci_slice,164ddc3,final,0.8,0.0,6.6,0,-,20355,-,revision B on S39: 414 cells changed (328 gates lowered); placed -377.1 repaired -119.6; the margin did not reach the late path (through the grant into the walk); not kept
+S40,uci_slice,164ddc3,final,58.0,0.0,8.0,0,0,20355,36549,trial: margin also on the region state and write queue; not kept
+U46,uci_slice,164ddc3,final,-86.9,-,8.0,0,-,20355,-,revision B on S40: 808 cells changed (722 resized); not kept
+S41,uci_slice,fbfa9c7,final,142.3,0.0,7.6,0,0,20355,36589,region ends in the slot's last data symbol at the earliest
+U47,uci_slice,fbfa9c7,final,11.3,0.0,7.6,0,-,20355,-,revision B on S41: 70 cells changed (51 added 9 removed 7 resized 3 moved) and no gate lowered; placed -211.9 repaired -6.1 routed +11.3
+T60,uci_top,fbfa9c7,final,28.7,0.0,8.2,0,0,227580,33034,on S41's views; global route wns +7.9 with no overflow
