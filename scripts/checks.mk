@@ -122,9 +122,10 @@ check-flat-timing:
 	FLAT_OUT=$(FLAT_TIMING_DIR) $(CHECK_STA) scripts/flat_timing.tcl
 
 # the check must fail when a section of the top's figures is missing, and when the core clock's
-# port budgets count from a register inside a slice, the one that a mean over every register of
-# the flat design chose before the reference was taken from the top's own timing
-FLAT_MOVED_REFERENCE = slice[6].u_slice/u_user_config.g_user[0].g_word[2].g_bit[23].g_used.stored$$_SDFF_PP0_/CLK
+# port budgets count from the clock tree's root buffer, ahead of the tree's insertion delay. A
+# register inside slice 6, which a mean over every register of the flat design once chose, made
+# hold at FF fail on T58 (-2.6 ps) but not on T60 (+4.2 ps), so the bad copy takes the root.
+FLAT_MOVED_REFERENCE = clkbuf_0_clk/A
 
 check-flat-timing-negative:
 	@mkdir -p $(FLAT_TIMING_DIR)/cut $(FLAT_TIMING_DIR)/moved
@@ -136,6 +137,7 @@ check-flat-timing-negative:
 	grep -q "section 'hold ff' is missing" $(FLAT_TIMING_DIR)/cut/flat_timing.log
 	test -s $(FLAT_TIMING_DIR)/hier_worst.rpt
 	grep -q '^apb_pclk ' $(FLAT_TIMING_DIR)/reference_pins.txt
+	grep -q '^ *BUFx[0-9a-z]*_ASAP7_75t_[A-Z]* clkbuf_0_clk (.A(clk),' $(TOP_BUILD)/final.v
 	grep '^apb_pclk ' $(FLAT_TIMING_DIR)/reference_pins.txt > $(FLAT_TIMING_DIR)/moved/reference_pins.txt
 	printf 'clk {%s}\n' '$(FLAT_MOVED_REFERENCE)' >> $(FLAT_TIMING_DIR)/moved/reference_pins.txt
 	cp $(FLAT_TIMING_DIR)/hier_worst.rpt $(FLAT_TIMING_DIR)/moved/hier_worst.rpt
