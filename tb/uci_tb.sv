@@ -4140,6 +4140,40 @@ module uci_tb;
       fail($sformatf("%s: %0d jobs ended with %0d CSI part-2 words for %0d slots of 8", what, ends, words, count));
   endfunction
 
+  // candidates up to the slot's last symbol, for each local user of slice 0
+  // users 0, 8 and 16 in turn send 96 REs over symbols 0 to 3 with CSI part 1 on REs 0, 6, 12 and
+  // 18 of symbol 0 and 72 candidates of entry 0 up to REs 0, 6, 12 and 18 of symbol 3, the last
+  // symbol, which is odd. The result moves once the CSI part-1 words have left, so a region that
+  // ended with symbol 3's first RE would take its job before its last four candidates
+  task automatic late_candidates_case();
+    localparam int CANDIDATES = 72;
+    int users[3] = '{0, 8, 16};
+    string what;
+    int slot;
+    int errors_before;
+    errors_before = errors;
+    watchdog_cycles = cycle + 12000;
+    foreach (users[i]) configure(users[i], entry0_config(users[i], 2, 3, 4, CANDIDATES));
+    enable();
+    watch_pins();
+    foreach (users[i]) begin
+      what = $sformatf("candidates in the last symbol, user %0d", users[i]);
+      push_slot(0, users[i]);
+      while (!(model.users[users[i]].in_slot && model.users[users[i]].direct_uci.size() == 0)) @(posedge clk);
+      slot = model.users[users[i]].slot;
+      send_result(users[i], 0, 0, slot, 4000);
+      wait_slot_end(users[i], 1);
+      wait_drain(3000, what);
+      info($sformatf("%s: %s", what, csi2_job_text(users[i], slot)));
+      if (!csi2_job_whole(users[i], slot, CANDIDATES))
+        fail($sformatf("%s: the job sent %s, expected %0d with the end bit on the last", what,
+                       csi2_job_text(users[i], slot), CANDIDATES));
+      check_user(users[i], what);
+    end
+    check_counters("candidates in the last symbol");
+    report_errors("candidates in the last symbol", errors_before);
+  endtask
+
   // jobs of back-to-back slots that fill the data output's free cycles
   // user 0's slots follow each other at once, with 340 candidates and 16 UL-SCH REs in symbol 0 and
   // 360 UL-SCH REs in symbol 1. A job of entry 1 holds 332 UL-SCH words, which leave only in the
@@ -4326,6 +4360,7 @@ module uci_tb;
     NEXT_SLOT_MERGE,
     BUSY_READOUT_KEEP,
     SUSTAINED_JOBS,
+    LATE_CANDIDATES,
     KEPT_NEXT_RESULT_12,
     HELD_JOB_WRITES_LOCAL,
     SECOND_PASS_WRITES
@@ -4368,7 +4403,7 @@ module uci_tb;
       "deadline_wrap": run_cases('{DEADLINE_WRAP});
       "model_cases": run_cases('{MODEL_CASES, SLOT_OVERLAP, SIZER_RACE, MERGE_CASES, KEPT_REGIONS,
                                  KEPT_GIVEN_UP, RESULT_DELAYS, HELD_JOB_WRITES, RING_WAIT,
-                                 NEXT_SLOT_MERGE, BUSY_READOUT_KEEP, SUSTAINED_JOBS,
+                                 NEXT_SLOT_MERGE, BUSY_READOUT_KEEP, SUSTAINED_JOBS, LATE_CANDIDATES,
                                  KEPT_NEXT_RESULT_12, HELD_JOB_WRITES_LOCAL, SECOND_PASS_WRITES});
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -4555,6 +4590,12 @@ module uci_tb;
   initial begin
     wait (running_case == SUSTAINED_JOBS);
     sustained_jobs_case();
+    running_case = NO_CASE;
+  end
+
+  initial begin
+    wait (running_case == LATE_CANDIDATES);
+    late_candidates_case();
     running_case = NO_CASE;
   end
 
