@@ -208,7 +208,7 @@ The last column names the testbench run or flow run that exercises the case. It 
      - A merged pass whose open CSI part-2 word holds one of the read buffer's three entries reads about two words in three cycles, because a word holds its entry for three cycles from its grant. A job then outlasts the slot behind it, and a next slot that fills the ring waits on the walk again and again (0.829 REs a cycle in ring_full_rate).
      - high
      - The read buffer has four entries.
-     - uci_dense (ring_full_rate case), model_cases (job_outlasts_slot case)
+     - uci_dense (ring_full_rate case), model_cases (sustained_jobs case)
    * - DR-40
      - A claimed region kept behind another user's job lets its next slot fill beside it, but a next slot that wraps the ring onto the kept words waits for the other job and then for the kept region's own, with no bound in cycles.
      - medium
@@ -223,7 +223,7 @@ The last column names the testbench run or flow run that exercises the case. It 
      - While an ended slot waits behind the job, the status must go on reporting its number, or its entry is removed as stale. Reporting it only while the claim is up would flip the status to the further slot when that slot's result is accepted, and that entry would then be stale in turn.
      - medium
      - The slice takes up the claim for the ended slot only before a further slot is classified, and reports the ended slot from then until its job starts or it is discarded.
-     - model_cases (job_outlasts_slot, held_job_writes)
+     - model_cases (held_job_writes)
    * - DR-43
      - A further slot's writes can reach the words of the region waiting behind the job as well as those of the job's own region, and the write queue compared them with the job's region alone.
      - high

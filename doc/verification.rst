@@ -179,6 +179,10 @@ Runs
      - User 0 alone on stream 0 sends 24 slots back to back, one RE a cycle. Each slot has 30 PRBs over symbols 0 and 1 with no DMRS and no HARQ-ACK: four CSI part-1 REs, 340 candidates of rank entry 0 and 16 UL-SCH REs in symbol 0, and 360 UL-SCH REs in symbol 1. Rank entry 1 takes 8 of the candidates. Each result (entry 1, slack 3000) moves once its slot's CSI part-1 words have left. A job's 332 held UL-SCH words leave only in the data output's free cycles, 344 a slot and all in symbol 0. The region ends with symbol 1's first RE, so each job starts while direct UL-SCH fills the data output.
      - Stream 0 never waits from the first RE to the last. As each slot from the third starts, at least 320 held UL-SCH words must still be due (332 with seed 1), so each job has only the next slot's free cycles for its words. Every one of the 24 jobs sends its 8 CSI part-2 words with one end bit, and every word and counter matches the model.
      - DR-15, DR-44
+   * - model_cases (case late_candidates)
+     - Users 0, 8 and 16 (the three local users of slice 0) in turn send 96 REs over symbols 0 to 3, CSI part 1 on REs 0, 6, 12 and 18 of symbol 0 and 72 candidates of entry 0 up to REs 0, 6, 12 and 18 of symbol 3, the last and an odd symbol. Each result moves once the slot's CSI part-1 words have left.
+     - Each job sends its 72 CSI part-2 words with the end bit on the last alone, so no region ended before its last candidate. ``USER_STATUS`` and the counters.
+     - DR-44
    * - model_cases (cases kept_next_result_12 to kept_next_result_18)
      - User 0 has 96 REs over symbols 0 to 3, CSI part 1 on RE 0 and 75 candidates of entry 0 on the other REs of symbols 0 to 2 and on REs 0, 6, 12 and 18 of symbol 3, so that each region ends with its slot's last RE. Slot A's result moves once its CSI part-1 word has left, and A's last RE follows at least 20 cycles later with slot B one cycle behind it, so A's region is kept. B's result moves 12 to 18 cycles after B's first RE, one offset a case.
      - ``SCHED_STATUS`` reads 1 with B's entry, in a read that ends at most 95 cycles after B's first RE, before B's last RE can move. A's and B's jobs each send 75 CSI part-2 words with the end bit on the last alone, and ``PART1_DROPPED`` and ``JOBS_STALE`` stay 0 as in the model.
@@ -402,7 +406,7 @@ The new cases, with seed 1 in the event simulator, the testbench of commit ``392
      - 10,000
      - fails, user 0's region discarded in round 0
      - passes, 657 of user 8's held words due at the next slot
-   * - job_outlasts_slot (model_cases)
+   * - job_outlasts_slot (model_cases, four slots; now sustained_jobs)
      - 7,500
      - fails, 3 of 4 jobs
      - passes, no input wait, at least 19 held words due
@@ -439,6 +443,8 @@ Four cases were built around a region that ends with the slot's last RE and woul
      - 15 rounds
      - fails, stale from d = 5, no dropped job
      - passes, job dropped at d = 5, stale from 6 to 11
+
+T60's mutant check left one survivor in the new logic: rank 0's end symbol bit 0 stuck at 0 in the user tracker's search for the last CSI part-2 symbol (slice 0, local user 1), which matters only where the candidates reach an odd last symbol. late_candidates was added for it after the whole runs (commit ``8d9fc8f``). It fails on a copy of the RTL with that bit held at 0 in every tracker (70 of 72 CSI part-2 words, the region ended with symbol 3's first RE) and passes on the RTL. model_cases then takes 213,700 cycles.
 
 These are runs of seed 1 in the event simulator. On the new RTL all twelve runs pass, ``make urgent-bench`` passes its 13 runs on revision B's patched RTL and testbench, and ``make urgent-mutants`` kills all six mutants.
 
