@@ -303,6 +303,10 @@ Release 1.0 is the design of commit ``c70739e``. The release runs of a clean bui
 
 Release 1.1 (commit ``f698ccc``) adds spare cells to both levels and makes revision B again on that base (``runs/release_1_1_spares.rst``). Its release run, one clean ``make signoff`` at that commit, ended SIGNOFF PASS with the release bars at the slice and the top of revision A (S23, T36) and of revision B (U21, V3), with the figures in ``runs/release_1_1.rst``, and its power figures are 68.7 mW a slice and 567.5 mW for the block. The proof that revision B differs from the base RTL again ended undecided and stays the one open item. The hand-off constraint check passed on its layouts. The random-users run fails with some seeds other than the sign-off's, through faults of the reference model that are listed in the verification document.
 
-The RTL after release 1.1 mends ten faults at the ports. It adds the slice input ``job_claimed`` and the slice output ``uci_priority`` (interface, Slice ports), and it stores each user's candidates on a ring of bank words (specification, Held regions). Its hand-off views are not to be taken for release 1.1's. Its layouts (commit ``2da1e93``) are the slice S37, the top T58, and revision B's slice U43 (177 cells changed, twelve of them gates of the base given their low-threshold twins in place) with V8, T58's layout with U43's views. One ``make signoff`` at commit ``0bd9427`` ended SIGNOFF PASS at all four configurations in whole runs of the sign-off command, on the working build and without the release bars (``runs/make_signoff_s37_t58_u43_v8.rst``). The project's own checks passed in it except two, which stay open in ``signoff/pending``: the slice's starting utilization (55.74% against the plan's 52%, the outline being frozen) and the proof that revision B differs from the base RTL, which ended undecided again, as on every earlier layout. The earlier records of this RTL's line are ``runs/signoff_s37_t58_whole.rst``, ``runs/regions_s37_t58.rst``, ``runs/signoff_s32_t56_whole.rst``, ``runs/ring_regions_s30_t56.rst``, ``runs/rev_b_u38_v6.rst``, ``runs/port_faults_s24_t45.rst``, ``runs/rev_b_s28_u28.rst`` and ``runs/rev_b_u32_t54.rst``.
+The RTL after release 1.1 mends ten faults at the ports. It adds the slice input ``job_claimed`` and the slice output ``uci_priority`` (interface, Slice ports), and it stores each user's candidates on a ring of bank words (specification, Held regions). Its hand-off views are not to be taken for release 1.1's. The layouts of commit ``2da1e93`` (S37, T58, U43, V8) passed the sign-off command at all four configurations in one ``make signoff`` (``runs/make_signoff_s37_t58_u43_v8.rst``).
 
-Under the stream contract the input does not reach one RE a cycle for a user whose slots fill its 680 bank words (0.979 REs a cycle measured, interface, Slots and the stream contract), and a user whose held UL-SCH takes nearly every free data cycle of its slots can lose a job (verification document, known misses).
+The current RTL (commit ``fbfa9c7``) ends a slot's region in its last data symbol once no candidate can follow (specification, Held regions), so that jobs of back-to-back slots keep pace with their held UL-SCH. Its layouts are the slice S41, the top T60, revision B's slice U47 (70 cells changed) and V9, T60's layout with U47's views (``runs/region_end_s41_t60_u47.rst``). One ``make signoff`` at commit ``f4a525b`` ended SIGNOFF PASS at the slice and the top of revision A; revision B's runs followed once its frozen table was regenerated (``runs/make_signoff_s41_t60_u47_v9.rst``). Two rows stay open in ``signoff/pending``: the slice's starting utilization (56.16% against the plan's 52%, the outline being frozen) and the proof that revision B differs from the base RTL, which ended undecided again, as on every earlier layout. Revision B's whole runs ended SIGNOFF PASS at U47 and V9.
+
+Revision B's closure rests on how synthesis builds the readout's walk. On the first layout of the current RTL's first form (S38) the walk came out 126 ps slower through the read grant than on S37, and the late change, which may size only its own cells and the base gates that drive them, needed 421 changed cells. Two trials that gave the base more setup margin on the readout's registers did not help. Any later change to the slice's RTL should therefore be followed by ``make urgent-read`` before its layout is taken.
+
+Under the stream contract the input does not reach one RE a cycle for a user whose slots fill its 680 bank words (0.979 REs a cycle measured, interface, Slots and the stream contract). A user whose candidates reach its slot's last symbol gains nothing from the earlier region end, and back-to-back slots of such a user whose held UL-SCH takes nearly every free data cycle are not run (verification document, Not checked).

@@ -150,3 +150,7 @@ U46,uci_slice,164ddc3,final,-86.9,-,8.0,0,-,20355,-,revision B on S40: 808 cells
 S41,uci_slice,fbfa9c7,final,142.3,0.0,7.6,0,0,20355,36589,region ends in the slot's last data symbol at the earliest
 U47,uci_slice,fbfa9c7,final,11.3,0.0,7.6,0,-,20355,-,revision B on S41: 70 cells changed (51 added 9 removed 7 resized 3 moved) and no gate lowered; placed -211.9 repaired -6.1 routed +11.3
 T60,uci_top,fbfa9c7,final,28.7,0.0,8.2,0,0,227580,33034,on S41's views; global route wns +7.9 with no overflow
+S41,uci_slice,fbfa9c7,signoff,151.2,0.0,6.6,0,0,20355,36589,make signoff at commit f4a525b: SIGNOFF PASS 28 checks in 27 min; IR 0.136% VDD 0.154% VSS; mutants 28 of 30 and 20 of 20
+T60,uci_top,fbfa9c7,signoff,36.9,0.0,8.1,0,0,227580,33034,make signoff at commit f4a525b: SIGNOFF PASS 29 checks in 1 h 32 min; IR 1.091% VDD 0.860% VSS; mutants 28 of 30 and 18 of 20 (new survivor in the user tracker; late_candidates added after)
+U47,uci_slice,fbfa9c7,signoff,34.6,0.0,6.6,0,0,20355,36702,whole run after make signoff (frozen table regenerated at 6e749e5): SIGNOFF PASS 29 checks in 34 min; frozen 7 of 7; 70 cells changed; mutants 28 of 30 and 20 of 20
+V9,uci_top_eco,fbfa9c7,signoff,36.9,0.0,8.1,0,0,227580,33034,whole run after U47's: SIGNOFF PASS 29 checks in 1 h 30 min; total IR with U47 VDD 1.226% VSS 1.014%; mutants 27 of 30 and 18 of 20
